@@ -1,0 +1,497 @@
+Mullite-TSM interface
+=====================
+
+This document gives what is seen at the ports and registers of ``mullite_tsm``,
+fully enough to verify the block from. The block keeps counters and their
+triggered operations: the match pipeline sends counter events, the host posts
+operations against counters, and when a counter reaches the threshold of an
+operation, that operation leaves on the release port. Lists that do not fit on
+chip are spilled to host memory and fetched back when their counter nears them.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 893 MHz (1.1198 ns). Events, release, counters, lists, host framing.
+   * - ``ctl_clk``
+     - in
+     - 446.5 MHz, from the same source as ``core_clk``, divided 2:1 and
+       edge-aligned with it. AXI4-Lite.
+   * - ``host_clk``
+     - in
+     - 1.0 GHz, asynchronous to the other two. Spill and refill streams.
+   * - ``scan_clk``
+     - in
+     - 100 MHz, scan shift only.
+   * - ``core_rst_n``
+     - in
+     - Active low, asynchronous at the pin, synchronized inside.
+   * - ``ctl_rst_n``
+     - in
+     - Active low, as above.
+   * - ``host_rst_n``
+     - in
+     - Active low, as above.
+
+Every reset must be held low for at least 72 ns. That covers 64 ``core_clk``
+cycles, 32 ``ctl_clk`` cycles and 72 ``host_clk`` cycles, which is the longest
+that a reset takes to pass its own two-stage synchronizer, reach the other side
+of each host FIFO through a second synchronizer and clear both sides. The
+resets may be asserted and released in any order and at any time.
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Every counter and operation on chip is lost: values, lists, the post
+       queue, spills and refills in flight. The host FIFOs of both directions
+       are cleared. ``evt_ready`` stays low and the refill stream is not read
+       until the banks have cleared their 256 rows and the free list is
+       rebuilt (about 260 ``core_clk`` cycles after the reset is released).
+       The block then sends a core marker (kind 1) on the spill stream. The
+       registers keep their settings.
+   * - ``ctl_rst_n``
+     - The settings return to their reset values and the AXI4-Lite port drops
+       any transfer in progress. Counters, lists and statistics are kept.
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
+       during the reset.
+   * - ``host_rst_n``
+     - The host FIFOs of both directions are cleared, so every beat in flight
+       is lost. The core keeps its state. ``spill_valid`` and ``refill_ready``
+       are low during the reset. Afterwards the block sends a host marker
+       (kind 0), drops refill beats until the echo, and then replays what was
+       not answered.
+
+No port accepts a transfer while the logic behind it is in reset:
+``evt_ready`` is low while the core is in reset or clearing, ``refill_ready``
+is low while either the host side or the core side of the refill FIFOs is in
+reset, and the AXI4-Lite ready outputs are low while ``ctl_rst_n`` is
+asserted.
+
+Event port
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``evt_valid``
+     - in
+     - 2
+     - One bit per lane.
+   * - ``evt_ready``
+     - out
+     - 2
+     - One bit per lane.
+   * - ``evt_data``
+     - in
+     - 128
+     - Lane 0 in bits 63:0, lane 1 in bits 127:64.
+
+Each lane is a valid/ready port clocked by ``core_clk``. An event is taken when
+``evt_valid`` and ``evt_ready`` of its lane are both high at a rising edge.
+Each lane may present a new event every cycle.
+
+.. list-table:: Event word (per lane)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:0
+     - increment
+     - Unsigned amount added to the counter.
+   * - 42:32
+     - counter
+     - Counter id, 0 to 2047.
+   * - 43
+     - failure
+     - The event reports a failed transfer. It is counted in
+       ``STAT_FAILURE_EVENTS`` and does not change the counter.
+   * - 63:44
+     - reserved
+     - Ignored.
+
+A counter value is unsigned and saturates at 2^32 - 1. An event is applied
+exactly once, and events on one counter from one lane are applied in their
+order. Events of the two lanes on one counter may be applied in either order,
+which gives the same value since adds commute.
+
+Both lanes are taken in the same cycle whenever they name different banks and
+neither bank is backed up. The bank of counter ``c`` is
+``c[2:0] ^ c[5:3] ^ c[8:6]``. When both lanes name one bank, one lane is taken
+and the other waits; the lane that waited last time goes first next time, so a
+burst on one lane cannot hold the other for more than one cycle at a time.
+
+Release port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``rel_valid``
+     - out
+     - 1
+   * - ``rel_ready``
+     - in
+     - 1
+   * - ``rel_data``
+     - out
+     - 128
+
+A released operation is transferred when ``rel_valid`` and ``rel_ready`` are
+high at a rising edge of ``core_clk``. ``rel_data`` holds the operation
+descriptor below with bits 127:107 zero. Once raised, ``rel_valid`` stays high
+and ``rel_data`` stays stable until the transfer.
+
+.. list-table:: Operation descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31:0
+     - threshold
+     - Counter value at which the operation is released.
+   * - 79:32
+     - handle
+     - Command handle, opaque to the block.
+   * - 95:80
+     - tag
+     - Arrival number of the operation on its counter, given by the block.
+   * - 106:96
+     - counter
+     - Counter id.
+
+Release rules:
+
+* An operation is released once its counter's value is at or above its
+  threshold, and never before.
+* Operations of one counter are released in order of threshold and then
+  arrival. An operation posted later with an equal threshold is released after
+  the earlier one.
+* Between counters the order is free.
+* Every operation is released exactly once unless a core reset discards it.
+* With a resident list and no contention (``rel_ready`` high, no list
+  operation running), the operation leaves at most 10 ``core_clk`` cycles
+  after the event that reaches its threshold is taken.
+* The tag is the counter's arrival count, starting at 0 after a core reset and
+  wrapping at 2^16. Order never depends on comparing tags.
+
+Host streams
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``spill_valid``, ``spill_ready``, ``spill_data``
+     - out, in, out
+     - 1, 1, 128
+     - Block to host: spills, refill requests and confirms, credits, markers.
+   * - ``refill_valid``, ``refill_ready``, ``refill_data``
+     - in, out, in
+     - 1, 1, 128
+     - Host to block: posts, refill answers, acknowledgements, marker echoes.
+
+Both are valid/ready streams on ``host_clk``. Every beat carries its type in
+bits 127:124. A message that is longer than one beat is sent as consecutive
+beats of one stream, except that on the refill stream the host may put posts,
+acknowledgements and echoes between the beats of a refill answer. Refill
+answers are not interleaved with each other. The block takes every refill beat
+without waiting for a later one, so the host can always make progress.
+
+Spill stream beats
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Fields
+   * - 0x1
+     - SPILL_BEGIN
+     - counter 10:0, sequence 31:16
+   * - 0x2
+     - SPILL_DESC
+     - operation descriptor in bits 106:0
+   * - 0x3
+     - SPILL_END
+     - counter 10:0, count 26:16 (1 to 1024), sequence 47:32
+   * - 0x4
+     - REFILL_REQUEST
+     - counter 10:0, most descriptors wanted 21:16 (1 to 32)
+   * - 0x5
+     - REFILL_CONFIRM
+     - counter 10:0, position 31:16, count 37:32
+   * - 0x6
+     - CREDIT
+     - count 3:0 (1 to 8)
+   * - 0x7
+     - MARKER
+     - epoch 15:0, kind 16 (1: on-chip state lost)
+
+Refill stream beats
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Fields
+   * - 0x8
+     - POST
+     - threshold 31:0, handle 79:32, counter 106:96 (tag bits ignored)
+   * - 0x9
+     - REFILL_HEADER
+     - counter 10:0, count 21:16 (0 to 32), position 47:32, remaining 63:48,
+       next threshold 95:64
+   * - 0xA
+     - REFILL_DESC
+     - operation descriptor in bits 106:0
+   * - 0xB
+     - SPILL_ACK
+     - counter 10:0, sequence 31:16
+   * - 0xC
+     - CONFIRM_ACK
+     - counter 10:0, position 31:16
+   * - 0xD
+     - MARKER_ECHO
+     - epoch 15:0
+
+Bits not named are zero when sent and ignored when received. A refill beat of
+any other type, or one that the block does not expect in its state (a
+REFILL_DESC with no answer open, an acknowledgement that matches nothing in
+flight), is dropped and counted in ``STAT_PROTOCOL_ERRORS``.
+
+What the host must do
+~~~~~~~~~~~~~~~~~~~~~
+
+The host keeps one region per counter, an ordered list of descriptors (the
+counter's spilled part), with a 16-bit front position and the sequence of the
+last spill it applied. It serves the spill stream in order and sends its
+answers in the order of the requests.
+
+* SPILL_BEGIN, SPILL_DESC beats and SPILL_END: if the sequence equals the last
+  one applied for that counter, the descriptors are dropped. Otherwise they are
+  put in front of the region, in the order received, the front position goes
+  back by the count, and the sequence is recorded. In both cases the host
+  answers SPILL_ACK with the counter and sequence. A spill cut short by a host
+  reset (no SPILL_END) is dropped.
+* REFILL_REQUEST: the host answers REFILL_HEADER with the first
+  ``n = min(wanted, length)`` descriptors, its front position, the number that
+  remain after them and the threshold of the first of those, then ``n``
+  REFILL_DESC beats. It removes nothing.
+* REFILL_CONFIRM: if the position equals the front, the host removes ``count``
+  descriptors from the front and moves the front on by ``count``. It answers
+  CONFIRM_ACK in every case, so a repeated confirm is harmless.
+* CREDIT: the host may send that many more POST beats.
+* MARKER: the host sets its credits to zero, and for kind 1 it clears every
+  region and sequence. It answers MARKER_ECHO with the same epoch after all
+  its earlier answers.
+
+What the block does
+~~~~~~~~~~~~~~~~~~~
+
+* The block grants one credit for each free slot of its 8-slot post queue, and
+  only while the op store has an entry to back it outside the refill pool.
+  A POST is therefore always taken at once. The operation gets the counter's
+  next tag and joins its list behind every operation with a lower or equal
+  threshold.
+* When fewer free entries remain than ``SPILL_LEVEL``, or a refill cannot
+  reserve its chunk, the block chooses the counter whose list is least urgent
+  (largest distance to its next threshold) and that has an operation ahead of
+  its spilled part, and spills that prefix. The on-chip copies are freed when
+  SPILL_ACK arrives.
+* When a spilled counter comes within ``REFILL_WATERMARK`` of its spilled part
+  (the distance is at or below the setting), the block reserves a chunk of up
+  to ``REFILL_CHUNK`` entries and sends REFILL_REQUEST. It merges the answer
+  only when all its beats have arrived, then sends REFILL_CONFIRM, and asks for
+  the next chunk of that counter only after CONFIRM_ACK.
+* After every core or host reset, the block first sends MARKER with a new
+  epoch (and kind 1 after a core reset), drops refill beats until MARKER_ECHO
+  with that epoch, then grants credits for its free post slots, and replays in
+  this order: spills not acknowledged (same sequence), refill requests whose
+  answer had not fully arrived (their staged entries are freed first), and
+  confirms not acknowledged.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Both lanes on one bank in a cycle
+     - One is taken, the other waits one cycle; the lane that waited goes
+       first at the next collision.
+   * - Both lanes on one counter in a cycle
+     - As above; both increments are applied, in either order.
+   * - A post and a fire on one counter
+     - The list engine serves one list operation at a time. A post that is
+       served before the release walk is released by that walk if the value
+       has reached it; otherwise it waits for the next fire. No operation is
+       lost or released twice.
+   * - A refill and a post on one counter
+     - The post joins the resident list behind the spilled part's marker when
+       its threshold is equal or higher, so after the merge it follows every
+       older operation of equal threshold.
+   * - A spill and a release on one counter
+     - Never at once: a counter with a fire pending is not chosen as a victim,
+       and a spilled prefix waits in host memory until the counter nears it.
+   * - AXI4-Lite read and write of one register in the same cycle
+     - The write channel is served first; the read returns the new value.
+   * - A statistics read while the statistic counts
+     - The read returns the count at the ``ctl_clk`` edge that accepts the
+       read address. Counts are exact (no event lost between reads).
+   * - Statistics clear while counting
+     - Counts taken in the cycle of the clear are lost; later ones count.
+
+Registers
+---------
+
+The AXI4-Lite slave has 32-bit data and a 12-bit byte address, on
+``ctl_clk``. Accesses are word-wide; ``s_axil_wstrb`` must be all ones for a
+write to take effect (a partial write is ignored and answered OKAY).
+Unmapped addresses read as zero and answer SLVERR (``2'b10``); writes to
+read-only or unmapped addresses are ignored and answer SLVERR. One read and one
+write can be outstanding at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``IDENT``
+     - RO
+     - 0x4D54_0100
+     - Block identifier and version.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0: the core is ready (rows cleared, free list built). Bit 1: the
+       host link is up (the last marker is echoed).
+   * - 0x008
+     - ``FREE_ENTRIES``
+     - RO
+     - 1024
+     - Free op store entries, 0 to 1024.
+   * - 0x010
+     - ``SPILL_LEVEL``
+     - RW
+     - 96
+     - Bits 10:0. Spill when fewer entries are free.
+   * - 0x014
+     - ``REFILL_WATERMARK``
+     - RW
+     - 256
+     - Distance at or below which a spilled part is fetched back.
+   * - 0x018
+     - ``REFILL_CHUNK``
+     - RW
+     - 32
+     - Bits 5:0, 1 to 32; 0 and values above 32 are taken as 32.
+   * - 0x020
+     - ``STAT_EVENTS``
+     - RO
+     - 0
+     - Events taken that were not failures.
+   * - 0x024
+     - ``STAT_FAILURE_EVENTS``
+     - RO
+     - 0
+     - Events taken with the failure bit.
+   * - 0x028
+     - ``STAT_POSTS``
+     - RO
+     - 0
+     - POST beats taken.
+   * - 0x02C
+     - ``STAT_RELEASES``
+     - RO
+     - 0
+     - Operations released.
+   * - 0x030
+     - ``STAT_SPILLS``
+     - RO
+     - 0
+     - Spills sent, replays not counted.
+   * - 0x034
+     - ``STAT_REFILLS``
+     - RO
+     - 0
+     - Refill chunks merged.
+   * - 0x038
+     - ``STAT_PROTOCOL_ERRORS``
+     - RO
+     - 0
+     - Refill beats dropped as unexpected.
+   * - 0x03C
+     - ``STAT_MARKERS``
+     - RO
+     - 0
+     - Markers sent.
+   * - 0x040
+     - ``STAT_CLEAR``
+     - WO
+     - n/a
+     - Writing bit 0 as 1 clears every statistic.
+
+Statistics are 32 bits, wrap at 2^32, count in the core domain and are reset by
+``core_rst_n`` as well as by ``STAT_CLEAR``.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_mode``
+     - in
+     - 1
+     - High in shift mode: every functional clock is replaced by ``scan_clk``.
+   * - ``scan_en``
+     - in
+     - 1
+     - High in shift mode: flops shift.
+   * - ``scan_in``
+     - in
+     - 8
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 8
+     - Chain outputs.
+
+In functional operation ``scan_mode`` and ``scan_en`` are low. In the RTL the
+scan outputs are tied low; the chains are inserted after synthesis.
