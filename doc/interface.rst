@@ -186,6 +186,12 @@ Release rules:
   arrival. An operation posted later with an equal threshold is released after
   the earlier one.
 * Between counters the order is free.
+* A post joins its counter's list when the list engine serves it, which can
+  be some cycles after its POST beat is taken: the engine serves fire requests
+  first. A release walk that runs in the meantime does not wait for it, so an
+  operation is ordered against the other operations of its counter from the
+  moment it is linked. An operation posted with a threshold that its counter
+  has already reached is released at once after it is linked.
 * Every operation is released exactly once unless a core reset discards it.
 * With a resident list and no contention (``rel_ready`` high, no list
   operation running), the operation leaves at most 10 ``core_clk`` cycles
@@ -279,10 +285,14 @@ Refill stream beats
      - MARKER_ECHO
      - epoch 15:0
 
-Bits not named are zero when sent and ignored when received. A refill beat of
-any other type, or one that the block does not expect in its state (a
+Bits not named are zero when sent and ignored when received. A refill beat that
+the block does not expect in its state is dropped and counted in
+``STAT_PROTOCOL_ERRORS``: an unknown or spill-direction type, a POST with no
+credit outstanding, a REFILL_HEADER for a counter with no request in flight,
+while another answer is open or with more descriptors than were asked for, a
 REFILL_DESC with no answer open, an acknowledgement that matches nothing in
-flight), is dropped and counted in ``STAT_PROTOCOL_ERRORS``.
+flight, and a MARKER_ECHO while no marker waits for one. Beats dropped while
+the block waits for a marker echo are not counted.
 
 What the host must do
 ~~~~~~~~~~~~~~~~~~~~~
@@ -328,8 +338,11 @@ What the block does
   to ``REFILL_CHUNK`` entries and sends REFILL_REQUEST. It merges the answer
   only when all its beats have arrived, then sends REFILL_CONFIRM, and asks for
   the next chunk of that counter only after CONFIRM_ACK.
+* A chunk may be smaller than ``REFILL_CHUNK`` when the store is nearly
+  full; the block always keeps one entry for the marker of a spill.
 * After every core or host reset, the block first sends MARKER with a new
-  epoch (and kind 1 after a core reset), drops refill beats until MARKER_ECHO
+  epoch (the first after a core reset is epoch 1; kind 1 is repeated until a
+  kind-1 marker has been echoed), drops refill beats until MARKER_ECHO
   with that epoch, then grants credits for its free post slots, and replays in
   this order: spills not acknowledged (same sequence), refill requests whose
   answer had not fully arrived (their staged entries are freed first), and

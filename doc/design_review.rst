@@ -1,0 +1,170 @@
+Mullite-TSM design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each
+finding below gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. The first series (DR-1 to DR-12)
+came from the first review of the plan; the second series (SR-1 to SR-6) from
+a second review of the plan and the requirements; the MC rows from the
+protocol model checks.
+
+Bench runs are named by their ``+test`` argument; see *Mullite-TSM testbench*
+in the testbench's own notes for what each does.
+
+First series
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Counter 5 holds 10; +1 issues in cycle 0 and +1 in cycle 2. The second
+       reads 10 from the macro and compares only with S3, so both write 11.
+       Rows X, Y, X fail the same way.
+     - serious
+     - S1 compares the row with S2, S3 and the history H1; S2 takes the
+       youngest match among S3, H1 and H2.
+     - pipeline model check; bench ``forwarding`` (gaps of 1 to 6, X Y X)
+   * - DR-2
+     - An append to counter 9 waits at the head of the refill FIFO for a busy
+       bit that only refill data behind it clears; with the store full, an
+       append waits for entries that only an acknowledgement behind it frees.
+     - serious
+     - Posts only against credits, each backed by a post-queue slot and a
+       store entry; every refill beat is taken at once.
+     - message model check; bench ``host_protocol``
+   * - DR-3
+     - Spill level 32, 33 entries free, counter 300 needs 40 back: nothing
+       spills and the counter never releases. A counter with 500 resident and
+       600 spilled operations needs more than the store.
+     - serious
+     - 64-entry refill pool, chunks of at most 32 from the front, release up to
+       the marker, spills of other counters when a chunk can't be reserved.
+     - message model check; bench ``host_protocol``
+   * - DR-4
+     - Counter 77 has 10 descriptors in host memory, takes 3 appends and is
+       chosen again; the new spill overwrites the old region.
+     - serious
+     - A spill is put in front of the region, never over it, and the victim
+       selector skips counters with a spill or refill in flight.
+     - message model check; bench ``host_protocol``
+   * - DR-5
+     - Two banks hit every cycle with new rows give one event per cycle.
+     - serious
+     - Two copies of each bank macro and a copy table; each bank reads and
+       writes every cycle (SR-1).
+     - bench ``two_banks`` (``events_per_cycle_two_banks``) and ``workload``
+   * - DR-6
+     - Lane 0 bursts on bank 5 and lane 1's next event is also for bank 5;
+       with lane 0 always first, lane 1 waits for the whole burst.
+     - minor
+     - After a collision the lane that lost goes first.
+     - bench ``forwarding``
+   * - DR-7
+     - A threshold of 0x9000_0000 at value 0x10 reads as a negative distance;
+       95 less 0xFFFF_FF00 wraps to 351.
+     - serious
+     - Unsigned distance, fire when the increment is at least the distance,
+       clamp at zero, saturating value.
+     - bench ``forwarding``
+   * - DR-8
+     - An append of 150 to counter 33 is about to link after its first entry
+       when +20 fires the counter and frees that entry.
+     - serious
+     - The list lock (fire pending): every list operation takes it first, and
+       a post that finds it set is retried after the walk.
+     - message model check; bench ``host_protocol``
+   * - DR-9
+     - A host reset alone during a refill loses its beats and strands the
+       reserved entries; a core reset alone makes beat 6 read as a header, and
+       a post in the first cycle after it finds no free list.
+     - serious
+     - Typed beats, markers with a 16-bit epoch and drop until the echo,
+       replay of what was not answered, the refill FIFO read held until the
+       free list is built.
+     - message model check; bench ``resets``
+   * - DR-10
+     - The append after tag 65,535 takes tag 0 and would sort first.
+     - minor
+     - Order never depends on comparing tags.
+     - message model check (narrow tag)
+   * - DR-11
+     - Eight 43-um slices, the op store and four FIFO macros side by side come
+       to 480 to 500 um against a 475-um core.
+     - serious
+     - 38-um slices with 13-um channels, copies stacked two high, FIFO macros
+       two high in two columns, and a width budget.
+     - first floorplan; floorplan check in CI
+   * - DR-12
+     - ``scan_clk`` from the west pin to the centre muxes and down the
+       functional tree takes 395 to 495 ps.
+     - serious
+     - 90 ps of trunk on M7, 20 ps of mux, 230 ps of tree.
+     - first clock tree run; insertion script in both modes (not run yet)
+
+Second series
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With single-port banks and a 4-entry write-back buffer, two fixed banks
+       with new rows give 1.0 event per cycle, and a uniform stream about
+       1.97, against 2.0.
+     - serious
+     - Two copies of each bank macro (16 more macros) and a copy table per
+       bank; the floorplan is sized for 40 macros.
+     - bench ``workload`` and ``two_banks``
+   * - SR-2
+     - 20 counters each hold 48 spilled and 48 newer resident operations; two
+       refills of 32 empty the pool; a third counter reaches a spilled
+       threshold and no victim exists, since every list has a spilled part.
+     - serious
+     - Prefix spills: every operation ahead of a counter's marker can go back
+       to host memory, so refilled entries can always be given back.
+     - message model check; bench ``second_review``
+   * - SR-3
+     - A host reset clears the refill FIFO holding operations 0 to 31 of a
+       counter whose host front has already moved to 32; the replay fetches
+       32 to 39.
+     - serious
+     - The host moves its front only on REFILL_CONFIRM with the chunk's
+       position, sent after the merge and repeated until acknowledged.
+     - message model check; bench ``second_review``
+   * - SR-4
+     - Tags 0 to 39 at one threshold are spilled; the second chunk (32 to 39)
+       is merged ahead of the first as the spilled entry that is always older.
+     - serious
+     - The marker stays behind the last merged entry, so each chunk is merged
+       at the marker, behind the one before.
+     - message model check; bench ``second_review``
+   * - SR-5
+     - A host reset clears all eight credits in the spill FIFO and nothing can
+       be posted again; a one-bit epoch repeats after two resets.
+     - serious
+     - After every reset a marker with a 16-bit epoch, drop until its echo;
+       the host zeroes credits at the marker and the block grants again.
+     - message model check; bench ``second_review`` and ``resets``
+   * - SR-6
+     - ``rel_ready`` low, bank 0 fires more counters than the list manager
+       holds; a request waiting in S3 stops the bank, and the walk's closing
+       re-arm cannot pass it.
+     - serious
+     - An 8-entry fire queue per bank and admission that keeps a slot for
+       every op in the pipeline and one for a command.
+     - pipeline model check; bench ``second_review``

@@ -1,0 +1,536 @@
+Mullite-TSM specification
+=========================
+
+Mullite-TSM is the triggered-operation spill manager of an 800 GbE NIC. The
+match pipeline reports counter events, two per ``core_clk`` cycle. The block
+adds each increment to its counter, and when a counter reaches the threshold of
+a pending operation, that operation leaves on the release port. The host posts
+operations against counters. Up to 1,024 operations are held on chip; when the
+store runs low, the least urgent lists are spilled to host memory, and they are
+fetched back when their counter comes close to them.
+
+The block is one flat level, ``mullite_tsm``, on ASAP7, closed at 893 MHz. Its
+ports and registers are specified in *Mullite-TSM interface*; this document
+describes how the block works inside and why it is sized as it is.
+
+Function
+--------
+
+An event names a counter (11-bit id), an increment and a failure flag. The
+value of a counter is unsigned and saturates at 2^32 - 1. Each counter has a
+list of pending operations sorted by threshold and then by arrival. For each
+counter the block keeps the *distance*: the count still needed to reach the
+first entry of its list. A counter fires when an increment is at least its
+distance, and the distance then clamps at zero, so no comparison ever depends
+on a signed or wrapped difference.
+
+When a counter fires, the list engine walks its list from the head and
+releases every operation whose threshold the value has reached, in order, then
+re-arms the counter with the new head. Between counters the order of releases
+is free.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Event ingest and crossbar
+     - ``tsm_ingest``
+     - core
+     - Two lane skid registers at the north port, bank steering, collision
+       arbitration.
+   * - Counter bank, 8 copies
+     - ``tsm_counter_bank``
+     - core
+     - Two copies each of the value macro (256x64) and list macro (256x32), a
+       256-bit copy table, the read-modify-write pipeline, a 4-entry event
+       queue and an 8-entry fire queue.
+   * - Op store
+     - ``tsm_op_store``
+     - core
+     - Four 256x128 macros holding 1,024 entries.
+   * - List manager
+     - ``tsm_list_manager``
+     - core
+     - The list engine: free list, posts, release walks, spills, merges.
+   * - Victim selector
+     - ``tsm_victim_select``
+     - core
+     - ``VICTIM_ENTRIES`` flop entries (a multiple of 8, 8 per bank at 64),
+       pipelined tournament tree.
+   * - Spill and refill engine
+     - ``tsm_spill_refill``
+     - core
+     - Host stream framing, credits, the in-flight table, markers and replay.
+   * - Release sequencer
+     - ``tsm_release``
+     - core
+     - Release queue and the port register.
+   * - Registers
+     - ``tsm_regs``
+     - ctl and core
+     - AXI4-Lite slave and settings on ``ctl_clk``, statistics counters on
+       ``core_clk``.
+   * - Host FIFOs, 4 copies
+     - ``tsm_host_fifo``
+     - core and host
+     - 128x64 two-clock macro, Gray pointers, two-stage synchronizers.
+
+SRAMs, clock gates, clock muxes and synchronizers are reached only through
+the wrappers ``tsm_sram_*``, ``tsm_clock_gate``, ``tsm_clock_mux`` and
+``tsm_sync``.
+
+Counters and the bank pipeline
+------------------------------
+
+A counter id has 11 bits. The row is ``id[10:3]`` and the bank is
+``id[2:0] ^ id[5:3] ^ id[8:6]``, so that strided ids spread over the banks and
+the mapping stays one to one.
+
+.. list-table:: Bank records
+   :header-rows: 1
+
+   * - Macro
+     - Fields
+   * - Value (256x64)
+     - value[31:0], distance[31:0]
+   * - List (256x32)
+     - head[9:0], head valid, marker in list, head is marker, refilling,
+       fire pending, next tag[15:0], one spare bit
+
+Two copies of each macro
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every event needs a read and a write of its row, and the kit's macros are
+single port. With one copy per bank, a stream that sends new rows of two fixed
+banks every cycle would run at one event per cycle, half the required rate,
+and even a uniform stream loses a few percent whenever a write-back buffer
+fills. Each bank therefore keeps two copies of each macro and a 256-bit flop
+table that names, for each row, the copy holding its current record. A read
+goes to the current copy; the write of the same cycle goes to the other copy,
+and the table then points the row there. A bank reads and writes in every
+cycle, so it takes one event per cycle whatever the row pattern, and two lanes
+on distinct banks sustain two events per cycle. This costs 16 more macros
+(8,427 um2) than a plan with one copy, and the floorplan below is sized for
+all 40.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - Issue. A command from the list manager goes ahead of an event. Both
+       macros of the row's current copy are read.
+   * - S1
+     - The macro outputs are registered. The row is compared with the ops in
+       S2, S3 and the history register H1.
+   * - S2
+     - Forward mux: the youngest match among S3, H1 and H2, else the macro
+       data. Then the update: saturating add and distance, or the command's
+       field writes.
+   * - S3
+     - Result register. Both macros of the other copy are written. Fire and
+       refill detection, the fire queue, the victim update and the command
+       reply.
+   * - H1, H2
+     - The last two results, kept for forwarding only.
+
+An op issued one, two or three cycles after another on the same row reads the
+macro before that write lands, so it must take the other op's result from the
+pipeline. The compare happens in S1, so the only one-cycle loop is the S3 to
+S2 path: the forward mux, the 32-bit add and the distance subtract beside it.
+
+A command that writes the head re-arms the row: the distance becomes
+``threshold - value`` (zero if the value is already there), computed with the
+current, forwarded value, so an event that arrived during a list walk is never
+lost. Fire detection runs on every written row: a row fires when its head is
+an operation, its distance is zero and fire pending is clear. It then sets
+fire pending and queues a fire request with the counter, the value and the
+head. A row whose head is the marker of a spilled part asks for a refill when
+its distance is at or below ``REFILL_WATERMARK`` and refilling is clear.
+
+Fire queue and admission
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has an 8-entry fire queue. An event is admitted into S0 only when
+the queue has a free slot for every op already in S0 to S3 and one more for a
+command. A firing op therefore never waits in S3, and the list manager's
+closing re-arm always finds room, so the bank and the list manager cannot wait
+for each other. A 4-entry event queue in front of S0 absorbs the cycles lost to
+commands and admission, so the lanes keep running.
+
+The list lock
+~~~~~~~~~~~~~
+
+Fire pending doubles as the lock of a counter's list. The bank sets it when it
+queues a fire request. The list manager sets it with its first command before
+any other change to a list, and its reply (the row as it stood before the
+command) shows whether it was already set; if so, the operation is put back
+and retried after the fire queues are served. The closing command of every
+list operation clears it. Two list operations on one counter therefore never
+overlap, and the head carried by a fire request stays valid until the walk
+that serves it.
+
+Operations and the store
+------------------------
+
+.. list-table:: Store entry (256x128 rows, entry ``e`` in bank ``e[1:0]``, row ``e[9:2]``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - threshold
+   * - 79:32
+     - handle
+   * - 95:80
+     - tag
+   * - 106:96
+     - counter
+   * - 116:107
+     - next entry
+   * - 117
+     - next valid
+   * - 118
+     - marker
+
+Lists are singly linked and sorted by threshold and then arrival. A new
+operation goes behind every entry with a lower or equal threshold, so order
+never depends on comparing tags, and a tag that wraps does no harm. Free
+entries are linked through the store.
+
+Posts and credits
+~~~~~~~~~~~~~~~~~
+
+The host posts operations over the refill stream, only against credits. The
+block grants one credit for each free slot of its 8-slot post queue, and only
+while an entry outside the refill pool backs it. Every POST is therefore taken
+at once. The list manager then locks the counter, allocates the reserved
+entry, gives it the counter's next tag, inserts it and re-arms the counter.
+
+Release walk
+~~~~~~~~~~~~
+
+A fire request starts a walk at the head it carries. Each operation whose
+threshold is at or below the value is pushed to the release queue and freed.
+The walk stops at the first operation above the value or at a marker, and the
+closing command re-arms the counter with the new head and clears the lock.
+
+Event to release for a resident list, with ``rel_ready`` high and the list
+manager idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - Lane register at the event port
+   * - 2 to 5
+     - Bank S0 to S3 (the event queue is bypassed when empty)
+   * - 6
+     - Fire request taken from the fire queue; store read issued
+   * - 7
+     - Store macro read
+   * - 8
+     - Store output registered, threshold compared, pushed to the release
+       queue
+   * - 9
+     - Release port register
+
+That is 9 cycles, within the limit of 10.
+
+Spill
+~~~~~
+
+A spill starts when the free entries, less those reserved for credits and the
+refill pool, fall below ``SPILL_LEVEL``, or when a refill cannot reserve its
+chunk. The victim selector names the resident list with the largest distance
+among counters whose head is an operation and which are neither locked nor
+refilling. The list manager locks it and checks that no spill or refill of it
+is in flight.
+
+The spilled part is the *prefix* of the list: every operation ahead of its
+marker, or the whole list when it has none. It is sent as SPILL_BEGIN, one
+SPILL_DESC per operation and SPILL_END with the count and a 16-bit sequence.
+The host puts the prefix in front of the counter's region. On chip the prefix
+is detached and held until SPILL_ACK, so that a host reset can replay it; it
+is freed at the acknowledgement.
+
+The list is left as the marker followed by whatever came after it. The marker
+is one store entry that stands for the whole spilled part: it carries the
+threshold of the spilled part's first descriptor and sorts as if it had
+arrived before every entry behind it. A whole-list spill allocates a new
+marker; a prefix spill gives the existing marker the prefix's first threshold.
+The counter is re-armed with the marker at its head, so its distance still
+measures the way to its nearest operation, wherever it lies.
+
+Spilling a prefix rather than only whole lists matters when the store is full
+of spilled counters: a counter whose refilled chunk sits ahead of its marker
+can give those entries back, so a refill for another counter can always find
+room (see the design review, second series, case 2).
+
+Refill and merge
+~~~~~~~~~~~~~~~~
+
+When the marker is at the head and the distance is at or below
+``REFILL_WATERMARK``, the bank sets refilling and asks for a refill. The list
+manager reserves ``REFILL_CHUNK`` entries (at most 32) from the refill pool of
+64 entries, which posts never take, and sends REFILL_REQUEST. If the pool
+cannot give the chunk, the request waits and a spill is started. The host
+answers with REFILL_HEADER (count, its front position, the number remaining
+and the next threshold) and the descriptors, which it keeps until confirmed.
+
+Each descriptor is written into a reserved entry as it arrives and linked into
+a staging chain. Only when the whole chunk is in does the merge start, so a
+reset can never leave half a chunk in a list. The merge locks the counter and
+puts the chunk in place of the marker, merged with the entries behind the
+marker by threshold; on equal thresholds the chunk entry goes first, because
+every entry behind the marker arrived after every spilled one. When operations
+remain in host memory, the marker stays, with the next threshold, behind the
+last chunk entry and ahead of later entries of equal threshold. A second chunk
+is therefore merged behind the first, never ahead of it.
+
+After the merge the block sends REFILL_CONFIRM with the position and count of
+the chunk. The host removes the chunk only if its front still equals that
+position, and always acknowledges. Refilling stays set until CONFIRM_ACK, so a
+counter never asks for its next chunk while the host may still hold the last
+one at its front. A replayed request before the confirm gets the same chunk,
+and a replayed confirm after it is ignored.
+
+Markers, epochs and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of either side of the host FIFOs empties them in both directions. When
+the reset ends, the block sends MARKER with a new 16-bit epoch before any other
+beat, and drops every refill beat until MARKER_ECHO with that epoch. The host
+answers in order, so every answer to a request from before the reset is ahead
+of the echo and is dropped. At the marker the host zeroes its credits, and
+after the echo the block grants credits for its free post slots again, so no
+credit is lost or counted twice. The block then replays, in order, the spills
+not acknowledged (same sequence, which the host applies once), the refill
+requests whose answer was not complete (the staged entries are freed first)
+and the confirms not acknowledged. A core reset sends the marker with kind 1,
+at which the host drops every region.
+
+Victim selector
+~~~~~~~~~~~~~~~
+
+Each bank sends a victim update for every row it writes: the counter, its
+distance and whether it can be spilled. The selector keeps ``VICTIM_ENTRIES /
+8`` entries per bank. A present counter has its distance updated or is dropped
+when it can no longer be spilled; an absent one takes a free entry or replaces
+the entry of smallest distance when its own is larger. A tournament tree,
+registered every few levels, gives the entry with the largest distance. Its
+answer may be a few cycles old; the list manager's lock and checks make that
+harmless. The array size moves the area most and does not change the event
+rate.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Port edge
+     - Notes
+   * - ``core_clk``
+     - 1.1198 ns
+     - chip clock controller
+     - north, centre
+     - main clock
+   * - ``ctl_clk``
+     - 2.2396 ns
+     - same source, divided 2:1
+     - north, centre
+     - edge-aligned with ``core_clk``, timed against it both ways
+   * - ``host_clk``
+     - 1.000 ns
+     - host interface
+     - south, centre
+     - asynchronous, crosses only through the host FIFOs
+   * - ``scan_clk``
+     - 10.0 ns
+     - test controller
+     - west
+     - shift only
+
+Each functional clock reaches its tree through ``tsm_clock_mux``, which
+selects ``scan_clk`` when ``scan_mode`` is high. Settings pass from ``ctl_clk``
+to ``core_clk`` registers, and statistics back, as ordinary timed paths,
+because the two clocks come from one source with aligned edges. The host clock
+crosses only through the Gray-coded FIFO pointers and the resets, each signal
+synchronized once by two flops.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps; timing
+carries a 5% on-chip variation derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - Core register to register
+     - about 1,030 ps
+     - 1,119.8 ps less 33.6 ps uncertainty, over 1.05
+   * - Event and release ports
+     - about 590 ps inside
+     - 1,119.8 ps less the neighbour's 500 ps and 33.6 ps uncertainty; the
+       port register sits at the edge
+   * - Spill and refill ports
+     - about 520 ps inside
+     - 1,000 ps less 450 ps and 30 ps
+   * - AXI4-Lite ports
+     - about 970 ps inside
+     - 2,239.6 ps less 1,200 ps and 67.2 ps
+   * - Macro read to register
+     - 218 ps clock to output
+     - the S1 register takes the macro output directly
+   * - Crossings to ``host_clk``
+     - 1,000 ps
+     - ``set_max_delay`` on each Gray pointer and reset input into its
+       synchronizer
+
+Resets
+------
+
+The resets ``core_rst_n``, ``ctl_rst_n`` and ``host_rst_n`` are asynchronous
+at the pins and synchronized into their own domains; every flop uses a
+synchronous reset, so that each can be an ASAP7 scan flop. A reset on either
+side of a host FIFO resets both of its sides through a second synchronizer.
+
+Each reset must last at least 72 ns: 64 ``core_clk`` cycles, 32 ``ctl_clk``
+cycles or 72 ``host_clk`` cycles. The longest chain it must clear is a host
+reset passing its own synchronizer (2 cycles), the other side's synchronizer
+into the core (3 core cycles), and the FIFO pointers and output registers of
+both sides; 72 ns leaves several times that margin and also covers the list
+manager, whose in-flight state needs no more than the one cycle it is held.
+
+After a core reset the banks clear their 256 rows in both copies and the list
+manager rebuilds the free list, about 260 cycles; ``evt_ready`` and the refill
+FIFO read wait for both. What a reset of one domain alone does is given in
+*Mullite-TSM interface*, section Clocks and resets.
+
+Scan
+----
+
+In ``shift`` mode ``scan_mode`` and ``scan_en`` are high and only ``scan_clk``
+runs, through the three clock muxes. Eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``) run through all three functional trees, stitched by
+placement. A lockup latch sits at every change of tree in a chain, and no chain
+ends on a synchronizer's first stage. ASAP7 has no scan flop with a reset
+pin, which the synchronous resets allow for; its SDFH flop has an inverted
+output only, so the chains invert at every flop. Clock gates take ``scan_en``
+as their test enable.
+
+Floorplan
+---------
+
+The outline is a strip of aspect 5:1 between the match pipeline (north) and
+the host interface (south). Utilization, standard cells plus macros over the
+core area, is 52% at the first full synthesis, and the outline is fixed at RTL
+freeze.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instances
+     - Kit macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - Bank value macros, two copies
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 16
+     - 11,236
+   * - Bank list macros, two copies
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 16
+     - 5,618
+   * - Op store
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 5,618
+   * - Host FIFOs
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - 1,124
+
+The macros cover 23,595 um2. Their pins are all on one edge (M4), so each pair
+faces a shared channel with one macro mirrored, and the registers that drive
+them sit in that channel.
+
+From west to east: the register block and the west-edge pins, banks 0 to 3,
+the centre, and banks 4 to 7. Each bank is a slice with its value and list
+macros facing a channel, copy 0 on the south edge and copy 1 stacked above
+it, and its pipeline and victim entries north of them. The centre holds the
+op store in two facing pairs, the list manager and release sequencer between
+them towards the north, and the spill and refill engine with the FIFO macros
+on the south edge, stacked two high in two columns that face one channel. The
+event and release ports sit at the north centre and the spill and refill
+ports at the south centre. The two event lanes run east and west along the
+north band.
+
+.. list-table:: Width budget
+   :header-rows: 1
+
+   * - Along the strip
+     - Width (um)
+   * - Register block and west-edge port registers
+     - 10
+   * - Eight bank slices (16.72 + 13 + 8.36)
+     - 8 x 38 = 304
+   * - Op store, two facing pairs with 18-um channels
+     - 2 x 51.4 = 103
+   * - FIFO columns and their channel
+     - 2 x 8.4 + 10 = 27
+   * - Halos and margin
+     - about 30
+   * - Total
+     - about 474
+
+Stacking the two copies keeps the width of the plan with one copy; the height
+must then hold two 42-um macros, 84 um plus halos. The outline that 52%
+utilization gives is wider and taller than this budget, and the spare width
+goes to the channels and the logic between slices. The figures of the first
+synthesis and the resulting outline are recorded in the runs table.
+
+Clock tree, power and hold
+--------------------------
+
+Each clock tree is rooted at its mux near its port. The macros' clock pins
+hang on the register tree of their own bank. Targets are 80 ps of skew within
+each domain and between ``core_clk`` and ``ctl_clk``, and 350 ps of insertion
+(420 ps on ``ctl_clk``). In shift mode ``scan_clk`` runs from the west edge to
+the muxes at the centre: 90 ps of trunk on M7, 20 ps of mux and 230 ps of
+tree, so the functional trees are planned for 230 ps from their muxes.
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
+block's supply pins. Signals route on M2 to M7. Static IR drop stays within 3%
+per rail, with 3, 2 and 1 mW for the 256x128, 256x64 and smaller macros; these
+power figures are estimates.
+
+Hold is expected from three places: core-to-control paths, the macros' 50-ps
+hold at every corner, and shift paths between trees. Balanced core and control
+trees, lockup latches and delay cells cover them. Hold buffers stay under 10%
+of standard-cell area, and SLVT cells under 25% of instances.
