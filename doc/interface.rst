@@ -71,7 +71,11 @@ resets may be asserted and released in any order and at any time.
        (kind 0), drops refill beats until the echo, and then replays what was
        not answered.
 
-No port accepts a transfer while the logic behind it is in reset:
+A reset takes effect once it has passed its synchronizer, two to three cycles
+of the clock concerned (six ``host_clk`` cycles for a core reset seen at the
+refill port). A beat taken by the refill port in that window is dropped, and
+the marker that follows the reset covers it. No port accepts a transfer while
+the logic behind it is in reset:
 ``evt_ready`` is low while the core is in reset or clearing, ``refill_ready``
 is low while either the host side or the core side of the refill FIFOs is in
 reset, and the AXI4-Lite ready outputs are low while ``ctl_rst_n`` is
@@ -389,7 +393,8 @@ The AXI4-Lite slave has 32-bit data and a 12-bit byte address, on
 write to take effect (a partial write is ignored and answered OKAY).
 Unmapped addresses read as zero and answer SLVERR (``2'b10``); writes to
 read-only or unmapped addresses are ignored and answer SLVERR. One read and one
-write can be outstanding at a time.
+write can be outstanding at a time. Address bits 1:0 are ignored. A read of
+``STAT_CLEAR`` returns zero and answers OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +482,8 @@ write can be outstanding at a time.
      - Writing bit 0 as 1 clears every statistic.
 
 Statistics are 32 bits, wrap at 2^32, count in the core domain and are reset by
-``core_rst_n`` as well as by ``STAT_CLEAR``.
+``core_rst_n`` as well as by ``STAT_CLEAR``. A statistic shows a count about
+two ``core_clk`` cycles after the transfer that it counts.
 
 Scan
 ----
