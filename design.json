@@ -77,7 +77,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=two_banks",
+      "+test=pipeline",
+      "+test=store",
+      "+test=refill_pool",
+      "+test=host_reset +host_period_ns=1.006 +host_phase_ns=0.21",
+      "+test=core_reset",
+      "+test=reset_sweep +host_period_ns=0.994",
+      "+test=registers",
+      "+test=backpressure +host_period_ns=1.007 +host_phase_ns=0.63"
     ]
   },
   "spec": "doc/plan.rst",

@@ -133,11 +133,15 @@ exactly once, and events on one counter from one lane are applied in their
 order. Events of the two lanes on one counter may be applied in either order,
 which gives the same value since adds commute.
 
-Both lanes are taken in the same cycle whenever they name different banks and
-neither bank is backed up. The bank of counter ``c`` is
-``c[2:0] ^ c[5:3] ^ c[8:6]``. When both lanes name one bank, one lane is taken
-and the other waits; the lane that waited last time goes first next time, so a
-burst on one lane cannot hold the other for more than one cycle at a time.
+Each lane ends at the port in a two-entry register, so ``evt_ready`` comes from
+a flop and a lane is held only when its register is full. From there each
+event goes to its counter's bank, at most one event per bank per cycle. The
+bank of counter ``c`` is ``c[2:0] ^ c[5:3] ^ c[8:6]``. Both lanes move on in
+the same cycle whenever their next events name different banks and neither
+bank is backed up. When both name one bank, one goes and the other waits a
+cycle; the lane that waited goes first at the next collision. Under a burst of
+both lanes on one bank the lanes therefore alternate, each at half the bank's
+rate of one event per cycle.
 
 Release port
 ------------
@@ -345,8 +349,9 @@ What the block does
 * A chunk may be smaller than ``REFILL_CHUNK`` when the store is nearly
   full; the block always keeps one entry for the marker of a spill.
 * After every core or host reset, the block first sends MARKER with a new
-  epoch (the first after a core reset is epoch 1; kind 1 is repeated until a
-  kind-1 marker has been echoed), drops refill beats until MARKER_ECHO
+  epoch (the epoch counts on across core resets and has no defined start
+  value, so an echo owed from before a reset never matches; kind 1 is
+  repeated until a kind-1 marker has been echoed), drops refill beats until MARKER_ECHO
   with that epoch, then grants credits for its free post slots, and replays in
   this order: spills not acknowledged (same sequence), refill requests whose
   answer had not fully arrived (their staged entries are freed first), and
@@ -361,8 +366,9 @@ Outcomes where requests meet
    * - Case
      - Outcome
    * - Both lanes on one bank in a cycle
-     - One is taken, the other waits one cycle; the lane that waited goes
-       first at the next collision.
+     - Both may be taken into their port registers. Towards the bank one goes
+       and the other waits one cycle; the lane that waited goes first at the
+       next collision.
    * - Both lanes on one counter in a cycle
      - As above; both increments are applied, in either order.
    * - A post and a fire on one counter
