@@ -1,0 +1,11 @@
+# Scan shift clock, in ps
+
+create_clock -name scan_clk -period 10000.0 -waveform {0 5000.0} [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10.0 [get_clocks scan_clk]
+
+# Scan mode high: all three clock muxes select scan_clk
+set_case_analysis 1 [get_ports scan_mode]
+# Scan enable high: every scan flop takes SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]

@@ -1,0 +1,82 @@
+# Mullite-TSM physical flow, run from the project root
+#
+# Each stage runs again only when the hash of its inputs (scripts, constraints,
+# the previous stage's output, its command and the tool version) differs from
+# its stamp, so that a build folder restored from elsewhere is reused whatever
+# its dates.
+
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_THREADS ?= 8
+OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+FLOW_COMMON := flow/config.tcl
+OPENROAD_COMMON := $(FLOW_COMMON) flow/open.tcl
+
+export FLOW_BUILD
+export FLOW_RTL
+
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report check-floorplan check-floorplan-fault early
+
+# stage name, input files, output file, command, tool
+define stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@key=$$({ echo '$(2) $(4)'; $(5) 2>&1 | head -1; cat $(2); } | sha256sum | cut -c1-64); \
+	if [ -f "$(3)" ] && [ "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(3)"; \
+	else \
+	  rm -f $(FLOW_BUILD)/$(1).stamp; \
+	  echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! ( $(4) ) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	    tail -n 25 $(FLOW_BUILD)/logs/$(1).log; echo "$(1): failed"; exit 1; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$$seconds" > $(FLOW_BUILD)/logs/$(1).seconds; \
+	  grep -h '^[A-Z]* ' $(FLOW_BUILD)/logs/$(1).log | grep -E '^(SYNTH|FLOORPLAN|SCAN|REPORT) ' || true; \
+	  echo "$(1): done in $$seconds s"; \
+	  echo "$$key" > $(FLOW_BUILD)/$(1).stamp; \
+	fi
+endef
+
+flow-synth:
+	$(call stage,synth,$(FLOW_COMMON) flow/synth.tcl $(FLOW_RTL),$(FLOW_BUILD)/synth.v,yosys -c flow/synth.tcl,yosys -V)
+
+flow-floorplan: flow-synth
+	$(call stage,floorplan,$(OPENROAD_COMMON) flow/floorplan.tcl $(FLOW_BUILD)/synth.v,$(FLOW_BUILD)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl,openroad -version)
+
+flow-pdn: flow-floorplan
+	$(call stage,pdn,$(OPENROAD_COMMON) flow/pdn.tcl $(FLOW_BUILD)/floorplan.odb,$(FLOW_BUILD)/pdn.odb,$(OPENROAD) flow/pdn.tcl,openroad -version)
+
+flow-scan: flow-pdn
+	$(call stage,scan,$(OPENROAD_COMMON) flow/scan.tcl $(FLOW_BUILD)/pdn.odb,$(FLOW_BUILD)/scan.odb,$(OPENROAD) flow/scan.tcl,openroad -version)
+
+# Placement ends with the timing and legality report of both modes, which
+# fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply.
+flow-place: flow-report
+
+flow-placement: flow-scan
+	$(call stage,place,$(OPENROAD_COMMON) flow/place.tcl flow/stitch.tcl constraints/*.sdc $(FLOW_BUILD)/scan.odb,$(FLOW_BUILD)/place.odb,$(OPENROAD) flow/place.tcl,openroad -version)
+
+REPORT_COMMAND = FLOW_MODE=func $(OPENROAD) flow/report.tcl; func=$$?; FLOW_MODE=shift $(OPENROAD) flow/report.tcl && [ $$func -eq 0 ]
+
+flow-report: flow-placement
+	$(call stage,report,$(OPENROAD_COMMON) flow/report.tcl constraints/*.sdc $(FLOW_BUILD)/place.odb,$(FLOW_BUILD)/reports/timing_shift.txt,$(REPORT_COMMAND),openroad -version)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: flow-place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a copy of the placed design with one macro flipped
+check-floorplan-fault: flow-place
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) scripts/check_floorplan_fault.tcl > $(FLOW_BUILD)/logs/check_floorplan_fault.log 2>&1
+	@if FLOW_CHECK_DB=$(FLOW_BUILD)/fault/place_flipped.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    >> $(FLOW_BUILD)/logs/check_floorplan_fault.log 2>&1; then \
+	  echo "check-floorplan-fault: the flipped macro was not caught"; exit 1; \
+	fi
+	@grep '^CHECK FAIL' $(FLOW_BUILD)/logs/check_floorplan_fault.log
+	@echo "check-floorplan-fault: the check failed on the flipped macro, as it must"
+
+early: flow-place
+	signoff run signoff/mullite_tsm.toml --early $(FLOW_BUILD)/place.odb
