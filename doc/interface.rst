@@ -55,8 +55,8 @@ resets may be asserted and released in any order and at any time.
      - Every counter and operation on chip is lost: values, lists, the post
        queue, spills and refills in flight. The host FIFOs of both directions
        are cleared. ``evt_ready`` stays low and the refill stream is not read
-       until the banks have cleared their 256 rows and the free list is
-       rebuilt (about 260 ``core_clk`` cycles after the reset is released).
+       until the banks have cleared their 256 rows (about 260 ``core_clk``
+       cycles after the reset is released).
        The block then sends a core marker (kind 1) on the spill stream. The
        registers keep their settings.
    * - ``ctl_rst_n``
@@ -339,7 +339,9 @@ What the block does
 * When fewer free entries remain than ``SPILL_LEVEL``, or a refill cannot
   reserve its chunk, the block chooses the counter whose list is least urgent
   (largest distance to its next threshold) and that has an operation ahead of
-  its spilled part, and spills that prefix. The on-chip copies are freed when
+  its spilled part, and spills that prefix. A counter whose distance is at or
+  below ``REFILL_WATERMARK`` is never chosen, since it would be fetched back
+  at once. The on-chip copies are freed when
   SPILL_ACK arrives.
 * When a spilled counter comes within ``REFILL_WATERMARK`` of its spilled part
   (the distance is at or below the setting), the block reserves a chunk of up

@@ -208,12 +208,29 @@ operation goes behind every entry with a lower or equal threshold, so order
 never depends on comparing tags, and a tag that wraps does no harm. Free
 entries are linked through the store.
 
+List engine
+~~~~~~~~~~~
+
+The list manager is one sequential engine: it runs one list operation at a
+time, so two operations never overlap on any counter, and it keeps at most one
+bank command in flight, waiting for its reply. The in-flight table of host
+transactions (four slots: spills waiting for SPILL_ACK, refills waiting for
+their answer, confirms waiting for CONFIRM_ACK) sits in the list manager, the
+only unit that reads and writes it; ``tsm_spill_refill`` is the link layer
+around it (markers, credits, the post queue, beat parsing and send order).
+Fire requests are served first, then spills and merges that store pressure
+calls for, then posts. The store keeps a free count and hands out entries
+from a never-used range first and then from the free list, so no rebuild is
+needed after a reset.
+
 Posts and credits
 ~~~~~~~~~~~~~~~~~
 
 The host posts operations over the refill stream, only against credits. The
 block grants one credit for each free slot of its 8-slot post queue, and only
-while an entry outside the refill pool backs it. Every POST is therefore taken
+while an entry outside the refill pool backs it: the *available* count, free
+entries less the refill reservations and less the granted credits and filled
+post slots, must stay above 64. Every POST is therefore taken
 at once. The list manager then locks the counter, allocates the reserved
 entry, gives it the counter's next tag, inserts it and re-arms the counter.
 
@@ -226,7 +243,8 @@ The walk stops at the first operation above the value or at a marker, and the
 closing command re-arms the counter with the new head and clears the lock.
 
 Event to release for a resident list, with ``rel_ready`` high and the list
-manager idle:
+manager idle, counted in ``core_clk`` cycles from the edge that takes the event
+at the port:
 
 .. list-table::
    :header-rows: 1
@@ -235,19 +253,26 @@ manager idle:
      - Stage
    * - 1
      - Lane register at the event port
-   * - 2 to 5
-     - Bank S0 to S3 (the event queue is bypassed when empty)
+   * - 2
+     - Bank event queue row, which is the bank's input register
+   * - 3 to 5
+     - Bank S0, S1 and S2; the fire is found in S2
    * - 6
-     - Fire request taken from the fire queue; store read issued
+     - Fire request register (S3); the list manager takes it
    * - 7
-     - Store macro read
+     - Op store request register, read of the head issued
    * - 8
+     - Store macro read
+   * - 9
      - Store output registered, threshold compared, pushed to the release
        queue
-   * - 9
+   * - 10
      - Release port register
 
-That is 9 cycles, within the limit of 10.
+That is 10 cycles, exactly the limit. The event queue is not bypassed into S0
+and the op store registers its request, because the crossbar with the copy
+table lookup, and the list manager's choice with the macro address, each take
+more than a cycle at the slow corner. The testbench measures this figure.
 
 Spill
 ~~~~~
@@ -255,8 +280,10 @@ Spill
 A spill starts when the free entries, less those reserved for credits and the
 refill pool, fall below ``SPILL_LEVEL``, or when a refill cannot reserve its
 chunk. The victim selector names the resident list with the largest distance
-among counters whose head is an operation and which are neither locked nor
-refilling. The list manager locks it and checks that no spill or refill of it
+among counters whose head is an operation, which are neither locked nor
+refilling, and whose distance is above ``REFILL_WATERMARK``; a list within the
+watermark would be fetched straight back, and spilling it again and again
+would stop the store from draining. The list manager locks it and checks that no spill or refill of it
 is in flight.
 
 The spilled part is the *prefix* of the list: every operation ahead of its
@@ -312,7 +339,8 @@ Markers, epochs and replay
 
 A reset of either side of the host FIFOs empties them in both directions. When
 the reset ends, the block sends MARKER with a new 16-bit epoch before any other
-beat, and drops every refill beat until MARKER_ECHO with that epoch. The host
+beat (the epoch register has no reset, so the count goes on across core resets
+and an echo that the host still owed from before a core reset cannot match), and drops every refill beat until MARKER_ECHO with that epoch. The host
 answers in order, so every answer to a request from before the reset is ahead
 of the echo and is dropped. At the marker the host zeroes its credits, and
 after the echo the block grants credits for its free post slots again, so no
@@ -423,7 +451,7 @@ both sides; 72 ns leaves several times that margin and also covers the list
 manager, whose in-flight state needs no more than the one cycle it is held.
 
 After a core reset the banks clear their 256 rows in both copies and the list
-manager rebuilds the free list, about 260 cycles; ``evt_ready`` and the refill
+manager restarts its free count, about 260 cycles; ``evt_ready`` and the refill
 FIFO read wait for both. What a reset of one domain alone does is given in
 *Mullite-TSM interface*, section Clocks and resets.
 
