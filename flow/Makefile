@@ -1,9 +1,9 @@
 # Mullite-TSM physical flow, run from the project root
 #
-# Each stage runs again only when the hash of its inputs (scripts, constraints,
-# the previous stage's output, its command and the tool version) differs from
-# its stamp, so that a build folder restored from elsewhere is reused whatever
-# its dates.
+# Each stage runs again only when the hashes of its inputs (scripts,
+# constraints, the previous stage's output), its command or the tool version
+# differ from its stamp, so that a build folder restored from elsewhere is
+# reused whatever its dates. A rerun names the inputs that changed.
 
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -15,26 +15,28 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD
 export FLOW_RTL
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report check-floorplan check-floorplan-fault early
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report layout-picture check-floorplan check-floorplan-fault early
 
 # stage name, input files, output file, command, tool
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	@key=$$({ echo '$(2) $(4)'; $(5) 2>&1 | head -1; cat $(2); } | sha256sum | cut -c1-64); \
-	if [ -f "$(3)" ] && [ "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" = "$$key" ]; then \
+	@exec 9> $(FLOW_BUILD)/.lock; flock 9; \
+	{ echo 'command $(4)'; echo "tool $$($(5) 2>&1 | head -1)"; sha256sum $(2); } > $(FLOW_BUILD)/$(1).inputs; \
+	if [ -f "$(3)" ] && cmp -s $(FLOW_BUILD)/$(1).inputs $(FLOW_BUILD)/$(1).stamp; then \
+	  rm $(FLOW_BUILD)/$(1).inputs; \
 	  echo "$(1): inputs unchanged, keeping $(3)"; \
 	else \
+	  changed=$$(diff $(FLOW_BUILD)/$(1).stamp $(FLOW_BUILD)/$(1).inputs 2>/dev/null | \
+	    sed -n -e 's/^> [0-9a-f]\{64\}  //p' -e 's/^> \(command\|tool\) .*/\1/p' | tr '\n' ' '); \
 	  rm -f $(FLOW_BUILD)/$(1).stamp; \
-	  echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log"; \
-	  start=$$(date +%s); \
-	  if ! ( $(4) ) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log, changed: $${changed:-no stamp}"; \
+	  if ! /usr/bin/time -f '%e %M' -o $(FLOW_BUILD)/logs/$(1).usage sh -c '$(4)' > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
 	    tail -n 25 $(FLOW_BUILD)/logs/$(1).log; echo "$(1): failed"; exit 1; \
 	  fi; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "$$seconds" > $(FLOW_BUILD)/logs/$(1).seconds; \
+	  read seconds kilobytes < $(FLOW_BUILD)/logs/$(1).usage; \
 	  grep -h '^[A-Z]* ' $(FLOW_BUILD)/logs/$(1).log | grep -E '^(SYNTH|FLOORPLAN|SCAN|REPORT) ' || true; \
-	  echo "$(1): done in $$seconds s"; \
-	  echo "$$key" > $(FLOW_BUILD)/$(1).stamp; \
+	  echo "$(1): done in $$seconds s, peak memory $$(( kilobytes / 1024 )) MiB"; \
+	  mv $(FLOW_BUILD)/$(1).inputs $(FLOW_BUILD)/$(1).stamp; \
 	fi
 endef
 
@@ -62,6 +64,10 @@ REPORT_COMMAND = FLOW_MODE=func $(OPENROAD) flow/report.tcl; func=$$?; FLOW_MODE
 
 flow-report: flow-placement
 	$(call stage,report,$(OPENROAD_COMMON) flow/report.tcl constraints/*.sdc $(FLOW_BUILD)/place.odb,$(FLOW_BUILD)/reports/timing_shift.txt,$(REPORT_COMMAND),openroad -version)
+
+# Picture of the placed design, drawn by the GUI on Qt's offscreen platform
+layout-picture: flow-place
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads 1 scripts/layout_picture.tcl
 
 # Floorplan and scan targets on the placed design
 check-floorplan: flow-place

@@ -14,9 +14,9 @@ set slow_libs {}
 set fast_libs {}
 foreach {tag vt} $vt_names {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set slow [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    set slow [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
     lappend slow_libs {*}$slow
-    lappend fast_libs {*}[glob $liberty_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+    lappend fast_libs {*}[lsort [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]]
     if {$tag eq $vt_tag} {
       lappend map_libs {*}$slow
     }
