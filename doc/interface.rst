@@ -340,8 +340,10 @@ What the block does
   reserve its chunk, the block chooses the counter whose list is least urgent
   (largest distance to its next threshold) and that has an operation ahead of
   its spilled part, and spills that prefix. A counter whose distance is at or
-  below ``REFILL_WATERMARK`` is never chosen, since it would be fetched back
-  at once. The on-chip copies are freed when
+  below ``REFILL_WATERMARK`` would be fetched back at once, so it is spilled
+  only to make room for a refill that cannot reserve its chunk; when the spill
+  level alone calls for a spill and the least urgent list is that near, spills
+  for the level pause for 255 cycles. The on-chip copies are freed when
   SPILL_ACK arrives.
 * When a spilled counter comes within ``REFILL_WATERMARK`` of its spilled part
   (the distance is at or below the setting), the block reserves a chunk of up
@@ -427,7 +429,8 @@ write can be outstanding at a time. Address bits 1:0 are ignored. A read of
      - ``FREE_ENTRIES``
      - RO
      - 1024
-     - Free op store entries, 0 to 1024.
+     - Free op store entries, 0 to 1024, counting the free entries of the
+       refill pool and those that back granted credits.
    * - 0x010
      - ``SPILL_LEVEL``
      - RW

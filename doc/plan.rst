@@ -101,7 +101,7 @@ the mapping stays one to one.
      - value[31:0], distance[31:0]
    * - List (256x32)
      - head[9:0], head valid, marker in list, head is marker, refilling,
-       fire pending, next tag[15:0], one spare bit
+       fire pending, next tag[15:0], near watermark
 
 Two copies of each macro
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +219,10 @@ their answer, confirms waiting for CONFIRM_ACK) sits in the list manager, the
 only unit that reads and writes it; ``tsm_spill_refill`` is the link layer
 around it (markers, credits, the post queue, beat parsing and send order).
 Fire requests are served first, then spills and merges that store pressure
-calls for, then posts. The store keeps a free count and hands out entries
+calls for, then posts. A refill request that finds no slot in the table is
+handed back to its bank (refilling is cleared and the bank raises it again),
+and that hand-back alternates with taking new refills, so a request at the
+head of a bank's queue never holds the fire requests behind it. The store keeps a free count and hands out entries
 from a never-used range first and then from the free list, so no rebuild is
 needed after a reset.
 
@@ -281,9 +284,14 @@ A spill starts when the free entries, less those reserved for credits and the
 refill pool, fall below ``SPILL_LEVEL``, or when a refill cannot reserve its
 chunk. The victim selector names the resident list with the largest distance
 among counters whose head is an operation, which are neither locked nor
-refilling, and whose distance is above ``REFILL_WATERMARK``; a list within the
-watermark would be fetched straight back, and spilling it again and again
-would stop the store from draining. The list manager locks it and checks that no spill or refill of it
+refilling. A list within ``REFILL_WATERMARK`` of its threshold would be
+fetched straight back, and spilling it again and again would stop the store
+from draining, so the bank marks such a row in the list macro's last bit
+(near watermark), and the list manager spills it only to make room for a
+refill that cannot reserve its chunk. When the spill level alone calls for a
+spill and the victim is near, spills for the level pause for 255 cycles. The
+list manager serves spills and merges ahead of posts, so a steady stream of
+posts cannot hold off the spills that make room for it. The list manager locks it and checks that no spill or refill of it
 is in flight.
 
 The spilled part is the *prefix* of the list: every operation ahead of its
