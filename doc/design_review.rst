@@ -10,8 +10,8 @@ came from the first review of the plan; the second series (SR-1 to SR-6) from
 a second review of the plan and the requirements; the MC rows from the
 protocol model checks.
 
-Bench runs are named by their ``+test`` argument; see *Mullite-TSM testbench*
-in the testbench's own notes for what each does.
+Bench runs are named by their ``+test`` argument (the run list of the
+testbench); the part of a run that covers a row is given in brackets.
 
 First series
 ------------
@@ -32,7 +32,7 @@ First series
      - serious
      - S1 compares the row with S2, S3 and the history H1; S2 takes the
        youngest match among S3, H1 and H2.
-     - pipeline model check; bench ``forwarding`` (gaps of 1 to 6, X Y X)
+     - pipeline model check; bench ``pipeline`` (row gaps of 1 to 6, X Y X)
    * - DR-2
      - An append to counter 9 waits at the head of the refill FIFO for a busy
        bit that only refill data behind it clears; with the store full, an
@@ -40,7 +40,7 @@ First series
      - serious
      - Posts only against credits, each backed by a post-queue slot and a
        store entry; every refill beat is taken at once.
-     - message model check; bench ``host_protocol``
+     - message model check; bench ``store`` (full store)
    * - DR-3
      - Spill level 32, 33 entries free, counter 300 needs 40 back: nothing
        spills and the counter never releases. A counter with 500 resident and
@@ -48,14 +48,15 @@ First series
      - serious
      - 64-entry refill pool, chunks of at most 32 from the front, release up to
        the marker, spills of other counters when a chunk can't be reserved.
-     - message model check; bench ``host_protocol``
+     - message model check; bench ``store`` (spill level edge) and
+       ``refill_pool`` (spilled part longer than the store)
    * - DR-4
      - Counter 77 has 10 descriptors in host memory, takes 3 appends and is
        chosen again; the new spill overwrites the old region.
      - serious
      - A spill is put in front of the region, never over it, and the victim
        selector skips counters with a spill or refill in flight.
-     - message model check; bench ``host_protocol``
+     - message model check; bench ``store`` (spill, append, spill)
    * - DR-5
      - Two banks hit every cycle with new rows give one event per cycle.
      - serious
@@ -67,21 +68,21 @@ First series
        with lane 0 always first, lane 1 waits for the whole burst.
      - minor
      - After a collision the lane that lost goes first.
-     - bench ``forwarding``
+     - bench ``pipeline`` (lane fairness)
    * - DR-7
      - A threshold of 0x9000_0000 at value 0x10 reads as a negative distance;
        95 less 0xFFFF_FF00 wraps to 351.
      - serious
      - Unsigned distance, fire when the increment is at least the distance,
        clamp at zero, saturating value.
-     - bench ``forwarding``
+     - bench ``pipeline`` (table of wide values)
    * - DR-8
      - An append of 150 to counter 33 is about to link after its first entry
        when +20 fires the counter and frees that entry.
      - serious
      - The list lock (fire pending): every list operation takes it first, and
        a post that finds it set is retried after the walk.
-     - message model check; bench ``host_protocol``
+     - message model check; bench ``pipeline`` (append and fire)
    * - DR-9
      - A host reset alone during a refill loses its beats and strands the
        reserved entries; a core reset alone makes beat 6 read as a header, and
@@ -90,7 +91,8 @@ First series
      - Typed beats, markers with a 16-bit epoch and drop until the echo,
        replay of what was not answered, the refill FIFO read held until the
        free list is built.
-     - message model check; bench ``resets``
+     - message model check; bench ``host_reset``, ``core_reset`` and
+       ``reset_sweep``
    * - DR-10
      - The append after tag 65,535 takes tag 0 and would sort first.
      - minor
@@ -137,7 +139,7 @@ Second series
      - serious
      - Prefix spills: every operation ahead of a counter's marker can go back
        to host memory, so refilled entries can always be given back.
-     - message model check; bench ``second_review``
+     - message model check; bench ``refill_pool``
    * - SR-3
      - A host reset clears the refill FIFO holding operations 0 to 31 of a
        counter whose host front has already moved to 32; the replay fetches
@@ -145,21 +147,22 @@ Second series
      - serious
      - The host moves its front only on REFILL_CONFIRM with the chunk's
        position, sent after the merge and repeated until acknowledged.
-     - message model check; bench ``second_review``
+     - message model check; bench ``host_reset`` (mid refill)
    * - SR-4
      - Tags 0 to 39 at one threshold are spilled; the second chunk (32 to 39)
        is merged ahead of the first as the spilled entry that is always older.
      - serious
      - The marker stays behind the last merged entry, so each chunk is merged
        at the marker, behind the one before.
-     - message model check; bench ``second_review``
+     - message model check; bench ``store`` (equal thresholds)
    * - SR-5
      - A host reset clears all eight credits in the spill FIFO and nothing can
        be posted again; a one-bit epoch repeats after two resets.
      - serious
      - After every reset a marker with a 16-bit epoch, drop until its echo;
        the host zeroes credits at the marker and the block grants again.
-     - message model check; bench ``second_review`` and ``resets``
+     - message model check; bench ``host_reset`` (credits) and
+       ``core_reset``
    * - SR-6
      - ``rel_ready`` low, bank 0 fires more counters than the list manager
        holds; a request waiting in S3 stops the bank, and the walk's closing
@@ -167,4 +170,74 @@ Second series
      - serious
      - An 8-entry fire queue per bank and admission that keeps a slot for
        every op in the pipeline and one for a command.
-     - pipeline model check; bench ``second_review``
+     - pipeline model check; bench ``pipeline`` (release backlog)
+
+Protocol model findings
+-----------------------
+
+The message and pipeline models (*Protocol models*, sections Decisions and
+Counterexamples) each found the cases below when one rule was left out. All
+but MC-1 are rules of the specification and of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - The host posts a(1) on a credit; a host reset empties the refill FIFO
+       before the block takes the POST. The marker exchange restores credits,
+       but nothing tells the host that a(1) was lost.
+     - serious
+     - MARKER carries the count of POST beats taken since the last core reset,
+       and the host sends again every post after it. Not built yet: the
+       interface has no such field, and the bench treats posts in flight at a
+       host reset as possibly lost.
+     - message model check; open
+   * - MC-2
+     - A core reset discards a post, and a host reset before the kind-1 marker
+       is echoed turns it into a kind-0 marker, so the host keeps its regions.
+     - serious
+     - Kind 1 is repeated until a kind-1 marker is echoed.
+     - message model check; bench ``core_reset``
+   * - MC-3, MC-4
+     - A kept marker placed behind a newer post of equal threshold, or a
+       chunk merged behind one, releases the newer operation first.
+     - serious
+     - Chunk entries go ahead of resident entries of equal threshold, and the
+       kept marker goes right after the last chunk entry (SR-4).
+     - message model check; bench ``store`` (equal thresholds)
+   * - MC-5
+     - A counter spilled again between its merge and CONFIRM_ACK puts its
+       descriptors in host memory twice.
+     - serious
+     - No victim while a refill is in flight, up to CONFIRM_ACK.
+     - message model check; bench ``refill_pool``
+   * - MC-6 to MC-13
+     - Lost beats at a host reset: a refill request ahead of its spill, a
+       repeated confirm or spill applied twice, a marker entry taken from a
+       credit's backing, a post ahead of an equal threshold, and a spill,
+       confirm or refill reservation not sent again.
+     - serious
+     - Replays in order (spills before refill requests), position-checked
+       confirms, sequence-checked spills, a whole-list spill only with an
+       entry outside the credit reserve, posts behind equal thresholds.
+     - message model check; bench ``host_reset``
+   * - MC-14 to MC-17
+     - Without H2, with S1 comparing only with S2, without the issue-time
+       copy-table bypass, or with the fire decision outside the forwarded
+       record, an event reads stale data or fires twice.
+     - serious
+     - H1 and H2, S1 compares with S2, S3 and H1, the bypass, fire pending in
+       the forwarded record.
+     - pipeline model check; bench ``pipeline`` (row gaps)
+   * - MC-18
+     - A list operation that goes on after its lock finds fire pending set
+       clears it while the fire is still queued, and the counter fires twice.
+     - serious
+     - The operation backs off and is retried after the walk.
+     - pipeline model check; bench ``pipeline`` (append and fire)
