@@ -318,7 +318,8 @@ answers in the order of the requests.
   reset (no SPILL_END) is dropped.
 * REFILL_REQUEST: the host answers REFILL_HEADER with the first
   ``n = min(wanted, length)`` descriptors, its front position, the number that
-  remain after them and the threshold of the first of those, then ``n``
+  remain after them and the threshold of the first descriptor that remains
+  (the first one after the chunk), then ``n``
   REFILL_DESC beats. It removes nothing.
 * REFILL_CONFIRM: if the position equals the front, the host removes ``count``
   descriptors from the front and moves the front on by ``count``. It answers
