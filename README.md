@@ -71,7 +71,9 @@ package `rumur`).
 | `make flow-place` | Synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
 | `make model` | The two Murphi protocol models |
 
-`build/` is where every result goes; nothing in it is committed.
+`build/` is where every result goes; nothing in it is committed. A run of
+`.ci/run` on a clean clone took 22 minutes on 15 cores (bench and mutants 9,
+flow through placement 10, checks and `--early` 3).
 
 ## Layout of the repository
 
