@@ -226,7 +226,9 @@ Host streams
      - 1, 1, 128
      - Host to block: posts, refill answers, acknowledgements, marker echoes.
 
-Both are valid/ready streams on ``host_clk``. Every beat carries its type in
+Both are valid/ready streams on ``host_clk``. The spill stream gives at most
+one beat every second ``host_clk`` cycle, because its port register loads only
+while empty, so that ``spill_ready`` reaches one flop alone. Every beat carries its type in
 bits 127:124. A message that is longer than one beat is sent as consecutive
 beats of one stream, except that on the refill stream the host may put posts,
 acknowledgements and echoes between the beats of a refill answer. Refill

@@ -128,15 +128,19 @@ Pipeline
    * - Stage
      - Work
    * - S0
-     - Issue. A command from the list manager goes ahead of an event. Both
-       macros of the row's current copy are read.
+     - Issue. A command from the list manager goes ahead of an event; it is
+       held one cycle in a local register before it issues, so that its copy
+       lookup starts from a flop. Both macros of the row's current copy are
+       read. The row is compared with the ops in S1, S2 and H1, and the hit
+       bits are registered.
    * - S1
-     - The macro outputs are registered. The row is compared with the ops in
-       S2, S3 and the history register H1.
+     - The macro outputs are registered. The update from a history record
+       (H1 or H2), if one is selected, is computed here.
    * - S2
-     - Forward mux: the youngest match among S3, H1 and H2, else the macro
-       data. Then the update: saturating add and distance, or the command's
-       field writes.
+     - The update from S3's result and from the macro data, then a mux of the
+       three candidate updates by the registered hit bits (youngest match
+       first: S3, then H1 and H2, else the macro data). A command's field
+       writes are applied here.
    * - S3
      - Result register. Both macros of the other copy are written. Fire and
        refill detection, the fire queue, the victim update and the command
@@ -146,8 +150,11 @@ Pipeline
 
 An op issued one, two or three cycles after another on the same row reads the
 macro before that write lands, so it must take the other op's result from the
-pipeline. The compare happens in S1, so the only one-cycle loop is the S3 to
-S2 path: the forward mux, the 32-bit add and the distance subtract beside it.
+pipeline. The compare happens in S0 and every candidate other than S3 is
+computed a cycle ahead, so the only one-cycle loop is the S3 to S2 path: the
+32-bit add and distance subtract on S3's result and the final select. A
+command's reply leaves the bank one cycle after the command is taken plus the
+four stages.
 
 A command that writes the head re-arms the row: the distance becomes
 ``threshold - value`` (zero if the value is already there), computed with the
@@ -449,7 +456,9 @@ Resets
 The resets ``core_rst_n``, ``ctl_rst_n`` and ``host_rst_n`` are asynchronous
 at the pins and synchronized into their own domains; every flop uses a
 synchronous reset, so that each can be an ASAP7 scan flop. A reset on either
-side of a host FIFO resets both of its sides through a second synchronizer.
+side of a host FIFO resets both of its sides: each domain's reset is
+synchronized once into the other domain, in the top level, and drives the
+FIFOs' other sides from there.
 
 Each reset must last at least 72 ns: 64 ``core_clk`` cycles, 32 ``ctl_clk``
 cycles or 72 ``host_clk`` cycles. The longest chain it must clear is a host

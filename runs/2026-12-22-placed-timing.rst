@@ -1,5 +1,5 @@
-Placed timing: from -364 ps to the freeze of this pass
-=======================================================
+Placed timing: from -364 ps to -53.5 ps
+=======================================
 
 All figures are from the flow's report stage on the placed database at the
 SS corner, with scan flops, clock gates, 5% derates, 3% setup uncertainty,
@@ -79,14 +79,14 @@ The functional fixes at the end of the pass cost about 100 ps on core_clk:
 the worst path now starts at ``g_bank[0].u_bank.s2_select_value`` and runs
 through the bank's forwarding mux and update, where the near-watermark flag
 and the refill decision now sit behind the distance compare. The limit for
-this stage, core_clk no worse than -56 ps, was met at 22:53 and 23:05 and is
-missed by the frozen RTL of this pass; it stays open.
+this stage, core_clk no worse than -56 ps, was met at 22:53 and 23:05 and
+missed by the RTL of 23:48; the run of 01:00 below meets it again.
 
 Placement repeats exactly: two runs from scratch on one RTL snapshot gave
 byte-identical databases and reports (build/flow2, 23:20).
 
-Frozen RTL of this pass
------------------------
+RTL of 23:53 (commit a6fc03e)
+-----------------------------
 
 The flow run of the committed RTL (``make flow-place``, build/flow, 00:05)
 repeats the 23:48 figures exactly:
@@ -105,6 +105,47 @@ The worst path (``g_bank[0].u_bank.s2_select_value[1]`` to
 24 loads (200 ps), the forwarded distance enters a 32-bit increment-versus-
 distance compare that synthesis built as a chain of thirteen AO221 and OA31
 stages (about 600 ps), and the result selects all 32 distance bits through a
-second fanout of 24 (150 ps). The fix for the next pass is in the RTL: a
-parallel-prefix compare, or the compare against each forwarding source
-computed a cycle early so that the loop keeps only the select.
+second fanout of 24 (150 ps). Trying other adder structures in
+the RTL (plain, carry-select, an explicit Kogge-Stone) gave the same mapped
+netlist of about 260 gates and 630 ps, and a tighter synthesis target moved
+nothing, so the fix takes work out of the loop instead.
+
+Forwarding work moved out of the loop (01:00)
+---------------------------------------------
+
+The bank now makes the forwarding compare in S0 and registers the hit bits,
+computes the update from a history record (H1 or H2) in S1, and computes the
+update from the macro data straight from its register, so the one-cycle loop
+keeps only the add on S3's own result and the final three-way select. The
+list manager registers its available-count tests. The bench (10 of 10 runs),
+event to release (10 cycles) and both throughput figures (2.0000) are
+unchanged. ``make flow-place`` (build/flow):
+
+.. code-block:: text
+
+   SYNTH instances 127907, without buffers 117077, registers 22834
+   REPORT func core_clk   setup       -53.5      -4239.0      24646
+   REPORT func ctl_clk    setup       302.4          0.0        225
+   REPORT func host_clk   setup       198.0          0.0       1087
+   REPORT func core_clk   hold         25.4          0.0      24612
+   REPORT shift scan_clk   setup      3656.1          0.0      48933
+   REPORT shift scan_clk   hold         10.1          0.0      48933
+
+.. list-table::
+   :header-rows: 1
+
+   * - Remaining path
+     - WNS (ps)
+   * - Bank S3 to S2 forwarding loop
+     - -53.5
+   * - Op store read data into the list manager's merge (``previous_data``)
+     - about -48
+   * - ``rel_ready`` port into the release port register
+     - about -30
+   * - List manager in-flight table writes
+     - about -29
+
+The computed-twice arithmetic adds about 10,000 instances against the 23:53
+RTL. The placement repair buffers high fanout with chains of BUFx2 at about
+100 ps per 24 loads, which is behind most of what is left; the clock tree and
+routing stages, not yet run, will move these figures.

@@ -64,3 +64,12 @@ not been run yet.
      - not routed
      - 15,819 + 23,595
      - placed timing
+   * - 01:00, commit after a6fc03e (build/flow)
+     - placement
+     - -53.5 / -4,239
+     - +198.0
+     - 10.2
+     - not routed
+     - not routed
+     - 17,031 + 23,595
+     - placed timing

@@ -6,7 +6,7 @@ counters and up to 1,024 triggered operations on chip, releases each
 operation when its counter reaches the operation's threshold, and spills the
 least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
-1 GHz host clock and a scan clock, 40 SRAM macros and about 118,000
+1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
 instances.
 
 ![Placed layout](runs/layout_place.png)
@@ -20,9 +20,9 @@ The design is **not signed off**. It has been taken through placement; clock
 tree, routing and the full sign-off run have not been done yet. See the table
 below and `signoff/pending`.
 
-Figures from commit a6fc03e: the bench and mutants from
+Figures from the RTL of the commit that carries this table: the bench and mutants from
 `signoff run --only lock,design,bench,mutants` (build/signoff/function), the
-flow from `make flow-place` (build/flow, 00:05), the floorplan check and
+flow from `make flow-place` (build/flow, 01:00), the floorplan check and
 `signoff run --early` on that placed database.
 
 | Target | Limit | Measured | Run | State |
@@ -34,14 +34,14 @@ flow from `make flow-place` (build/flow, 00:05), the floorplan check and
 | Mutants, all modules | 85% | 73% (22 of 30) | mutants | open |
 | Mutants, control logic | 70% | met | mutants | met |
 | Instances at first synthesis | nearest 50,000 with `VICTIM_ENTRIES` 32 to 80 | 109,693 at 32 (128,120 at 64) | runs/2026-12-22-first-synthesis.rst | 32 chosen; twice the estimate |
-| Synthesized cells without buffers | at most 150,000 (1.5 x 100,000) | 107,910 | build/flow | met |
+| Synthesized cells without buffers | at most 150,000 (1.5 x 100,000) | 117,077 (127,907 with buffers) | build/flow | met |
 | Utilization at floorplan | 52% | 52.00% | build/flow | met |
-| Outline | 5:1 | core 614.3 x 123.4 um, die 618.6 x 127.7 um | build/flow | not frozen |
-| Placed core_clk WNS | no worse than -56 ps | -154.4 ps (TNS -15,121 ps) | build/flow | open |
-| Placed host_clk WNS | about 5% of 1.0 ns | +269.4 ps | build/flow | met |
-| Placed ctl_clk WNS | positive | +294.7 ps | build/flow | met |
-| Placed scan_clk (shift) setup, hold | positive | +3,549.8, +9.6 ps | build/flow | met |
-| Scan chains | 8, within one flop | 8 of 2,756 to 2,757 flops, 2 lockup latches | check-floorplan | met |
+| Outline | 5:1 | core 625.0 x 125.0 um, die 629.3 x 129.3 um | build/flow | not frozen |
+| Placed core_clk WNS | no worse than -56 ps | -53.5 ps (TNS -4,239 ps) | build/flow | met |
+| Placed host_clk WNS | about 5% of 1.0 ns | +198.0 ps | build/flow | met |
+| Placed ctl_clk WNS | positive | +302.4 ps | build/flow | met |
+| Placed scan_clk (shift) setup, hold | positive | +3,656.1, +10.1 ps | build/flow | met |
+| Scan chains | 8, within one flop | 8 of 2,854 to 2,855 flops, 2 lockup latches | check-floorplan | met |
 | Floorplan rules (halos, pin sides, facing pairs, layers) | as specified | all pass | check-floorplan | met |
 | Constraints (`--early`: sdc, constrained, exceptions, taps) | pass | PARTIAL, 5 of 5 checks pass | signoff early | met |
 | Setup and hold at SS and FF, both modes, extracted | positive | not run | | open |
@@ -52,9 +52,10 @@ What is closed at this commit: the specification, interface and review table;
 the protocol models; the full RTL and testbench with all ten runs passing and
 both throughput figures at 2.0; constraints for both modes; the flow through
 placement with a designed floorplan, power grid and stitched scan chains; the
-floorplan check and its bad-input test; CI. What is open: placed core_clk
-timing (the bank's forwarding loop, see runs/2026-12-22-placed-timing.rst),
-mutant survivors (signoff/pending), and everything from the clock tree on.
+floorplan check and its bad-input test; CI. Placed timing is within the trial limits
+(runs/2026-12-22-placed-timing.rst). What is open: mutant survivors and the
+post count that MARKER still lacks (signoff/pending), and everything from the
+clock tree on.
 
 ## Building and testing
 
