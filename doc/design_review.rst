@@ -176,8 +176,8 @@ Protocol model findings
 -----------------------
 
 The message and pipeline models (*Protocol models*, sections Decisions and
-Counterexamples) each found the cases below when one rule was left out. All
-but MC-1 are rules of the specification and of the RTL.
+Counterexamples) each found the cases below when one rule was left out. Each
+fix is a rule of the specification and of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -194,10 +194,8 @@ but MC-1 are rules of the specification and of the RTL.
        but nothing tells the host that a(1) was lost.
      - serious
      - MARKER carries the count of POST beats taken since the last core reset,
-       and the host sends again every post after it. Not built yet: the
-       interface has no such field, and the bench treats posts in flight at a
-       host reset as possibly lost.
-     - message model check; open
+       and the host sends again every post after it.
+     - message model check; bench ``host_reset``
    * - MC-2
      - A core reset discards a post, and a host reset before the kind-1 marker
        is echoed turns it into a kind-0 marker, so the host keeps its regions.

@@ -264,7 +264,7 @@ Spill stream beats
      - count 3:0 (1 to 8)
    * - 0x7
      - MARKER
-     - epoch 15:0, kind 16 (1: on-chip state lost)
+     - epoch 15:0, kind 16 (1: on-chip state lost), posts taken 47:32
 
 Refill stream beats
 ~~~~~~~~~~~~~~~~~~~
@@ -308,16 +308,23 @@ What the host must do
 ~~~~~~~~~~~~~~~~~~~~~
 
 The host keeps one region per counter, an ordered list of descriptors (the
-counter's spilled part), with a 16-bit front position and the sequence of the
-last spill it applied. It serves the spill stream in order and sends its
+counter's spilled part), with a 16-bit front position. It also keeps the
+newest spill sequence it has applied and the number of POST beats it has sent
+since the last kind-1 marker. It serves the spill stream in order and sends its
 answers in the order of the requests.
 
-* SPILL_BEGIN, SPILL_DESC beats and SPILL_END: if the sequence equals the last
-  one applied for that counter, the descriptors are dropped. Otherwise they are
-  put in front of the region, in the order received, the front position goes
-  back by the count, and the sequence is recorded. In both cases the host
-  answers SPILL_ACK with the counter and sequence. A spill cut short by a host
-  reset (no SPILL_END) is dropped.
+* SPILL_BEGIN, SPILL_DESC beats and SPILL_END: the block numbers new spills in
+  one sequence for the whole block and replays a spill with its own number, so
+  a spill is new when its sequence is 1 to 32,767 ahead of the newest one
+  applied (modulo 65,536), or when none has been applied since the last
+  kind-1 marker. A new spill's descriptors are put in front of the region, in
+  the order received, the front position goes back by the count, and its
+  sequence becomes the newest applied. Any other spill is a replay, and its
+  descriptors are dropped. In both cases the host answers SPILL_ACK with the
+  counter and sequence. A spill cut short by a host reset (no SPILL_END) is
+  dropped. Note that comparing with the last sequence of the same counter is
+  not enough, because the block-wide sequence can come round to it again
+  after 65,536 spills.
 * REFILL_REQUEST: the host answers REFILL_HEADER with the first
   ``n = min(wanted, length)`` descriptors, its front position, the number that
   remain after them and the threshold of the first descriptor that remains
@@ -327,9 +334,14 @@ answers in the order of the requests.
   descriptors from the front and moves the front on by ``count``. It answers
   CONFIRM_ACK in every case, so a repeated confirm is harmless.
 * CREDIT: the host may send that many more POST beats.
-* MARKER: the host sets its credits to zero, and for kind 1 it clears every
-  region and sequence. It answers MARKER_ECHO with the same epoch after all
-  its earlier answers.
+* MARKER: the host sets its credits to zero. For kind 1 it clears every
+  region, forgets the newest sequence and sets its post count to zero. For
+  kind 0 the posts-taken field says how many of its POST beats the block has
+  taken (modulo 65,536), so the beats sent after that many were lost in the
+  host FIFOs. The host sends those posts again, in their first order and
+  ahead of new posts, as credits arrive, and sets its post count back to the
+  posts-taken field. It answers MARKER_ECHO with the same epoch after all its
+  earlier answers.
 
 What the block does
 ~~~~~~~~~~~~~~~~~~~

@@ -365,6 +365,19 @@ requests whose answer was not complete (the staged entries are freed first)
 and the confirms not acknowledged. A core reset sends the marker with kind 1,
 at which the host drops every region.
 
+The marker also carries the number of POST beats that the block has taken
+since the core reset, counted modulo 65,536. A host reset can empty the refill
+FIFOs while posts sent on credits are still in them, and nothing else would
+tell the host that they were lost. The host compares the count with the number
+it has sent and sends the missing posts again, first, on the new credits. For
+example, if the host has sent 40 posts and the marker says 37, posts 38 to 40
+are sent again, in that order.
+
+Spill sequences are block-wide and a replay keeps its number, so the host
+applies a spill only when its sequence is ahead of the newest one it has
+applied. A rule per counter would not do, because after 65,536 spills a new
+spill of a counter can carry the same sequence as that counter's last one.
+
 Victim selector
 ~~~~~~~~~~~~~~~
 
