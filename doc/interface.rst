@@ -313,8 +313,9 @@ newest spill sequence it has applied and the number of POST beats it has sent
 since the last kind-1 marker. It serves the spill stream in order and sends its
 answers in the order of the requests.
 
-* SPILL_BEGIN, SPILL_DESC beats and SPILL_END: the block numbers new spills in
-  one sequence for the whole block and replays a spill with its own number, so
+* SPILL_BEGIN, SPILL_DESC beats and SPILL_END: the block numbers new spills
+  one after another in one sequence for the whole block, from 0 after a core
+  reset, and replays a spill with its own number, so
   a spill is new when its sequence is 1 to 32,767 ahead of the newest one
   applied (modulo 65,536), or when none has been applied since the last
   kind-1 marker. A new spill's descriptors are put in front of the region, in
@@ -337,7 +338,8 @@ answers in the order of the requests.
 * MARKER: the host sets its credits to zero. For kind 1 it clears every
   region, forgets the newest sequence and sets its post count to zero. For
   kind 0 the posts-taken field says how many of its POST beats the block has
-  taken (modulo 65,536), so the beats sent after that many were lost in the
+  taken since the core reset (modulo 65,536; it is 0 in a kind-1 marker), so
+  the beats sent after that many were lost in the
   host FIFOs. The host sends those posts again, in their first order and
   ahead of new posts, as credits arrive, and sets its post count back to the
   posts-taken field. It answers MARKER_ECHO with the same epoch after all its
