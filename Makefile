@@ -9,13 +9,13 @@ SHELL := /bin/bash
 CONFIG := signoff/mullite_tsm.toml
 JOBS ?= 8
 
-.PHONY: test function bench model signoff clean
+.PHONY: test function bench model signoff signoff-run project-checks clean
 
 test: function flow-place check-floorplan check-floorplan-fault early
 
 # Function checks on the sources
 function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
@@ -24,6 +24,23 @@ model:
 	$(MAKE) -C model
 
 include flow/Makefile
+include mk/sims.mk
+include mk/checks.mk
+
+# Everything from the checkout to GDS, then the sign-off command and the
+# project's own checks. Each part runs even when an earlier one fails, and
+# the target fails if any of them did.
+signoff:
+	@status=0; \
+	$(MAKE) flow-gds || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(CONFIG) -j $(JOBS)
+
+project-checks: check-floorplan check-floorplan-fault checks sims
 
 clean:
 	rm -rf build/*

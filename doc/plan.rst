@@ -491,8 +491,11 @@ Scan
 In ``shift`` mode ``scan_mode`` and ``scan_en`` are high and only ``scan_clk``
 runs, through the three clock muxes. Eight chains (``scan_in[7:0]`` to
 ``scan_out[7:0]``) run through all three functional trees, stitched by
-placement. A lockup latch sits at every change of tree in a chain, and no chain
-ends on a synchronizer's first stage. ASAP7 has no scan flop with a reset
+placement. The flops are ordered by tree and then by position, so the eight
+chains together cover all three trees, and a chain changes tree only where
+the order passes from one tree to the next (two places at present). A lockup
+latch sits at every change of tree in a chain, and no chain ends on a
+synchronizer's first stage. ASAP7 has no scan flop with a reset
 pin, which the synchronous resets allow for; its SDFH flop has an inverted
 output only, so the chains invert at every flop. Clock gates take ``scan_en``
 as their test enable.
@@ -582,6 +585,20 @@ each domain and between ``core_clk`` and ``ctl_clk``, and 350 ps of insertion
 (420 ps on ``ctl_clk``). In shift mode ``scan_clk`` runs from the west edge to
 the muxes at the centre: 90 ps of trunk on M7, 20 ps of mux and 230 ps of
 tree, so the functional trees are planned for 230 ps from their muxes.
+
+The trees are built as follows. At SS a level of LVT clock buffers costs about
+40 ps, and the ``core_clk`` tree needs five to six levels to span the strip,
+so the clock path is SLVT from the muxes down: the three muxes, the 133 clock
+gates and every tree buffer (BUFx16f and BUFx24). The macro clock pins are
+taken off their nets before the tree is built, so that the tree builder does
+not give the SRAMs a tree of their own, and each is then joined to the
+nearest leaf of its own clock. A tree buffer left more than 40 um from the
+centre of its loads is moved most of the way to them. ``ctl_clk`` reaches
+only the register block at the west end, so its tree is shorter than
+``core_clk``'s, and delay buffers after its mux bring the middle of its
+arrival range to within 15 ps of ``core_clk``'s. The ``scan_clk`` trunk has a
+BUFx24 repeater about every 100 um from the west pin to the muxes; it is
+routed like any other clock net on M4 to M7, not on M7 alone.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
 block's supply pins. Signals route on M2 to M7. Static IR drop stays within 3%

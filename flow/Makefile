@@ -15,7 +15,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD
 export FLOW_RTL
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report layout-picture check-floorplan check-floorplan-fault early
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts flow-route flow-detail-route flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
 
 # stage name, input files, output file, command, tool
 define stage
@@ -34,7 +34,7 @@ define stage
 	    tail -n 25 $(FLOW_BUILD)/logs/$(1).log; echo "$(1): failed"; exit 1; \
 	  fi; \
 	  read seconds kilobytes < $(FLOW_BUILD)/logs/$(1).usage; \
-	  grep -h '^[A-Z]* ' $(FLOW_BUILD)/logs/$(1).log | grep -E '^(SYNTH|FLOORPLAN|SCAN|REPORT) ' || true; \
+	  grep -h '^[A-Z]* ' $(FLOW_BUILD)/logs/$(1).log | grep -E '^(SYNTH|FLOORPLAN|SCAN|REPORT|CTS|TIMING|ROUTE|FINAL) ' || true; \
 	  echo "$(1): done in $$seconds s, peak memory $$(( kilobytes / 1024 )) MiB"; \
 	  mv $(FLOW_BUILD)/$(1).inputs $(FLOW_BUILD)/$(1).stamp; \
 	fi
@@ -64,6 +64,24 @@ REPORT_COMMAND = FLOW_MODE=func $(OPENROAD) flow/report.tcl; func=$$?; FLOW_MODE
 
 flow-report: flow-placement
 	$(call stage,report,$(OPENROAD_COMMON) flow/report.tcl constraints/*.sdc $(FLOW_BUILD)/place.odb,$(FLOW_BUILD)/reports/timing_shift.txt,$(REPORT_COMMAND),openroad -version)
+
+# Clock trees and repair in the functional mode, then hold repair in shift
+CTS_COMMAND = FLOW_MODE=func $(OPENROAD) flow/cts.tcl && FLOW_MODE=shift $(OPENROAD) flow/cts.tcl
+
+flow-cts: flow-report
+	$(call stage,cts,$(OPENROAD_COMMON) flow/cts.tcl constraints/*.sdc $(FLOW_BUILD)/place.odb,$(FLOW_BUILD)/cts.odb,$(CTS_COMMAND),openroad -version)
+
+flow-route: flow-cts
+	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl constraints/*.sdc $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/route_global.odb,$(OPENROAD) flow/route.tcl,openroad -version)
+
+flow-detail-route: flow-route
+	$(call stage,detail_route,$(OPENROAD_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/route_global.odb,$(FLOW_BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl,openroad -version)
+
+flow-final: flow-detail-route
+	$(call stage,final,$(OPENROAD_COMMON) flow/final.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/final.odb,$(OPENROAD) flow/final.tcl,openroad -version)
+
+flow-gds: flow-final
+	$(call stage,gds,$(FLOW_COMMON) flow/gds.tcl $(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.gds,tclsh flow/gds.tcl,klayout -v)
 
 # Picture of the placed design, drawn by the GUI on Qt's offscreen platform
 layout-picture: flow-place

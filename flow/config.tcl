@@ -7,7 +7,7 @@ set threads 8
 
 # Libraries: LVT maps the logic, RVT serves the kit cells that the RTL names
 set vt_tag L
-set vt_names {L LVT R RVT}
+set vt_names {L LVT R RVT SL SLVT}
 set liberty_dir $platform_dir/lib/NLDM
 set map_libs {}
 set slow_libs {}
@@ -15,10 +15,10 @@ set fast_libs {}
 foreach {tag vt} $vt_names {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set slow [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
-    lappend slow_libs {*}$slow
-    lappend fast_libs {*}[lsort [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]]
+    lappend slow_libs [lindex $slow 0]
+    lappend fast_libs [lindex [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
     if {$tag eq $vt_tag} {
-      lappend map_libs {*}$slow
+      lappend map_libs [lindex $slow 0]
     }
   }
 }
@@ -35,8 +35,9 @@ foreach {tag vt} $vt_names {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-# Cells the mapper and the resizer leave alone; RVT only where the RTL names it
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* *_ASAP7_75t_R}
+# Cells the mapper and the resizer leave alone: RVT only where the RTL names
+# it, and SLVT only on the clock path, where the tree stage puts it
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* *_ASAP7_75t_R *_ASAP7_75t_SL}
 set tie_high_cell TIEHIx1_ASAP7_75t_$vt_tag
 set tie_low_cell TIELOx1_ASAP7_75t_$vt_tag
 set buffer_cell BUFx2_ASAP7_75t_$vt_tag
@@ -82,3 +83,21 @@ set max_routing_layer M7
 set min_clock_layer M4
 set place_density 0.62
 set max_fanout 24
+
+# Clock trees, in SLVT from the clock muxes down: at SS each LVT level of
+# the tree costs about 40 ps, which the 350-ps insertion target cannot carry
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_path_swaps {AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
+set clock_cluster_size 30
+set clock_cluster_diameter 45
+set clock_buffer_distance 80
+set balance_buffer BUFx8_ASAP7_75t_L
+set balance_buffers_max 8
+set balance_tolerance 15.0
+set scan_trunk_buffer BUFx24_ASAP7_75t_SL
+set scan_trunk_step 100.0
+
+# Timing repair margins, in ps
+set setup_margin 10
+set hold_margin 15

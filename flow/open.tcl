@@ -4,8 +4,22 @@ set_thread_count $threads
 suppress_message STA 1212
 suppress_message ORD 2011
 
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty $lib
+# Slow corner alone unless the stage asks for both. The macros have one
+# (typical) view, which serves at both corners with its own derate.
+if {![info exists flow_corners]} {
+  set flow_corners {slow}
+}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    foreach lib [concat [set ${corner}_libs] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+  }
 }
 
 proc open_stage {stage} {
@@ -54,4 +68,74 @@ proc clock_tree {inst} {
     set net [[$source findITerm $input] getNet]
   }
   error "clock of [$inst getName] not traced to a clock mux"
+}
+
+# Nets of a clock tree that reach registers, below its buffers only, so that
+# no gated branch is taken
+proc clock_leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set register_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match BUF* $name] || [string match CKBUF* $name]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master isSequential] && ![string match ICG* $name]} {
+        incr register_loads
+      }
+    }
+    if {$register_loads && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Worst slack and total negative slack, setup and hold, in the log
+proc report_clock_timing_summary {label} {
+  foreach check {max min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $check]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
+    puts [format "TIMING %s %s wns %.1f ps tns %.1f ps" $label [expr {$check eq "max" ? "setup" : "hold"}] $slack $tns]
+  }
+}
+
+# Midpoint of a clock's earliest and latest register arrival at the slow corner
+proc clock_latency_midpoint {clock} {
+  utl::teeStringBegin
+  report_clock_latency -clocks $clock -scenes slow
+  set report [utl::teeStringEnd]
+  if {![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $report -> early late]} {
+    error "no latency for $clock"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Delay buffers after the clock mux of the earlier clock until its midpoint
+# is within balance_tolerance of the later one's
+proc balance_clock_latency {early mux late} {
+  set output [[find_instance $mux.u_mux] findITerm Y]
+  lassign [[$output getInst] getLocation] x y
+  for {set count 0} {$count < $::balance_buffers_max} {incr count} {
+    set gap [expr {[clock_latency_midpoint $late] - [clock_latency_midpoint $early]}]
+    puts [format "CTS %s midpoint %.1f ps before %s" $early $gap $late]
+    if {$gap < $::balance_tolerance} {
+      break
+    }
+    insert_buffer -buffer_cell $::balance_buffer -net [[$output getNet] getName] \
+      -location [list [microns $x] [microns $y]] -buffer_name ${early}_balance_$count -net_name ${early}_balance_net
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }

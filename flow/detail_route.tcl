@@ -1,0 +1,39 @@
+# Detailed route and antenna rounds
+source flow/open.tcl
+open_stage route_global
+if {![grt::have_routes]} {
+  error "route_global.odb holds no global routes"
+}
+
+# Detailed route on the global route's guides, on the layers that
+# open_stage sets
+file mkdir $build_dir/reports
+set route_arguments [list -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+puts "ROUTE violations after detailed route: [drt::detailed_route_num_drvs]"
+
+# Antenna rounds. repair_antennas inserts jumpers and takes the libraries'
+# antenna cell for diodes, and each round is routed again.
+set antenna_violations [check_antennas -report_file $build_dir/reports/antenna.rpt]
+puts "ROUTE antenna violations after detailed route: $antenna_violations"
+for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route {*}$route_arguments
+  set antenna_violations [check_antennas -report_file $build_dir/reports/antenna.rpt]
+  puts "ROUTE antenna violations after round $round: $antenna_violations, routing violations [drt::detailed_route_num_drvs]"
+}
+
+# Result
+set violations [drt::detailed_route_num_drvs]
+set routed [design_is_routed -verbose]
+puts "ROUTE detailed route: $violations violations, $antenna_violations antenna violations, [expr {$routed ? "every net routed" : "unrouted nets"}]"
+write_db $build_dir/route.odb
+if {!$routed} {
+  error "the design has unrouted nets"
+}
+if {$violations > 0} {
+  error "$violations routing violations remain, listed in $build_dir/reports/route_drc.rpt"
+}
+if {$antenna_violations > 0} {
+  error "$antenna_violations antenna violations remain, listed in $build_dir/reports/antenna.rpt"
+}

@@ -1,0 +1,79 @@
+# Global route, repair on global-route parasitics, and antenna repair
+set flow_corners {slow fast}
+source flow/open.tcl
+open_stage cts
+
+# Constraints with the built trees, as at the end of the clock tree stage
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Scan inputs free, as in placement, so that their paths are repaired
+unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
+
+# Clock wires as in the clock tree stage, for nets not yet routed
+set_wire_rc -clock -layer M5
+
+# Capacity by layer. Over the macros M2 to M4 lie under their obstructions,
+# so a net that crosses the macro band runs on M6 horizontally and on M5 or
+# M7 vertically. In a first pass with the platform's flat 0.25, 7,800 of the
+# 8,500 units of overflow were horizontal and over the macros, so M6 keeps
+# all its tracks and M7, nearly unused, most of them. M2 and M3 keep more
+# in reserve for pin access in the rows. The first pass then overflowed by
+# 1,350, which the rip-up iterations cleared.
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.15 M6 0.0 M7 0.1}
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route; it stops with an error if overflow remains
+file mkdir $build_dir/reports
+global_route -congestion_iterations 50 -critical_nets_percentage 10 \
+  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+# Electrical repair on routed parasitics
+estimate_parasitics -global_routing
+report_clock_timing_summary route_global-before
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
+
+# Timing repair: setup at the slow corner, hold at both
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# Antennas. The ASAP7 technology LEF states no antenna rules, so the check
+# is expected to find nothing; a violation is repaired with the kit's
+# antenna cell, and the stage fails if the kit has none.
+set antenna_violations [check_antennas -report_file $build_dir/reports/antenna_global.rpt]
+puts "ROUTE antenna violations after global route: $antenna_violations"
+if {$antenna_violations > 0} {
+  set diodes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes [$master getName]
+      }
+    }
+  }
+  if {![llength $diodes]} {
+    error "$antenna_violations antenna violations and no antenna cell in the libraries"
+  }
+  repair_antennas [lindex $diodes 0] -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  set antenna_violations [check_antennas -report_file $build_dir/reports/antenna_global.rpt]
+  puts "ROUTE antenna violations after repair: $antenna_violations"
+}
+
+estimate_parasitics -global_routing
+report_clock_timing_summary route_global-after
+global_connect
+
+write_guides $build_dir/route.guide
+write_db $build_dir/route_global.odb

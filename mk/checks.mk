@@ -1,0 +1,97 @@
+# Clock and area targets of the specification that the sign-off command does not measure
+
+FLOW_BUILD ?= build/flow
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 4
+CHECKS_OPENROAD := openroad -no_init -no_splash -exit
+
+export FLOW_BUILD
+export CHECKS_BUILD
+
+.PHONY: checks check-clocks check-area check-clocks-fault check-area-fault
+
+# Every target runs even when an earlier one misses
+checks:
+	@status=0; \
+	for target in check-clocks check-area check-clocks-fault check-area-fault; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+# The scripts measure the database that CHECK_DB names, else final.odb,
+# else the newest of route.odb, route_global.odb, cts.odb and place.odb.
+# The clock figures read CHECK_SPEF, or final.spef beside final.odb, and
+# run both modes at both corners, each in a session of its own, all at once.
+CLOCK_RUNS := func:slow func:fast shift:slow shift:fast
+
+check-clocks:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@pids=; \
+	for run in $(CLOCK_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_THREADS=1 $(CHECKS_OPENROAD) -threads 1 scripts/clock_figures.tcl \
+	    > $(CHECKS_BUILD)/logs/clock_figures_$${mode}_$${corner}.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	for run in $(CLOCK_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  grep -h -e '^NOTE database' -e '^FIGURE' -e '^FAIL' -e '^Error' $(CHECKS_BUILD)/logs/clock_figures_$${mode}_$${corner}.log; \
+	done; \
+	exit $$status
+
+check-area:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@$(CHECKS_OPENROAD) -threads 1 scripts/area_figures.tcl > $(CHECKS_BUILD)/logs/area_figures.log 2>&1; \
+	status=$$?; \
+	grep -h -e '^NOTE' -e '^FIGURE' -e '^FAIL' -e '^Error' $(CHECKS_BUILD)/logs/area_figures.log; \
+	exit $$status
+
+# The clock figures must fail on a copy of the tree whose latest core_clk
+# leaf buffer is made very weak, on the skew of core_clk, and that skew must
+# exceed the one measured on the tree as it is
+CLOCK_FAULT_RUN = CHECK_MODE=func CHECK_CORNER=slow CHECK_THREADS=2 $(CHECKS_OPENROAD) -threads 2 scripts/clock_figures.tcl
+
+check-clocks-fault:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@log=$(CHECKS_BUILD)/logs/clock_figures_fault.log; \
+	if ! CHECK_THREADS=$(CHECKS_THREADS) $(CHECKS_OPENROAD) -threads $(CHECKS_THREADS) scripts/clock_figures_fault.tcl > $$log 2>&1; then \
+	  tail -n 5 $$log; echo "check-clocks-fault: no faulty copy could be made"; exit 1; \
+	fi; \
+	grep '^FAULT' $$log; \
+	CHECK_REPORT=clock_figures_fault_base $(CLOCK_FAULT_RUN) > $$log.base 2>&1 & \
+	base=$$!; \
+	CHECK_DB=$(CHECKS_BUILD)/fault/clock_weak_buffer.odb CHECK_REPORT=clock_figures_fault $(CLOCK_FAULT_RUN) >> $$log 2>&1; \
+	caught=$$?; \
+	wait $$base; \
+	before=$$(awk '$$2 == "core_clk_skew_slow_ps" {print $$3}' $(CHECKS_BUILD)/clock_figures_fault_base.txt); \
+	after=$$(awk '$$2 == "core_clk_skew_slow_ps" {print $$3}' $(CHECKS_BUILD)/clock_figures_fault.txt); \
+	echo "core_clk skew at the slow corner: $${before:-none} ps as built, $${after:-none} ps with the weak buffer"; \
+	if [ $$caught -eq 0 ]; then \
+	  echo "check-clocks-fault: the weak clock buffer was not caught"; exit 1; \
+	fi; \
+	if ! grep -q '^FIGURE core_clk_skew_slow_ps .* FAIL$$' $(CHECKS_BUILD)/clock_figures_fault.txt || \
+	    [ -z "$$before" ] || ! awk -v before=$$before -v after=$$after 'BEGIN {exit !(after > before)}'; then \
+	  grep -h -e '^FAIL' -e '^Error' $$log; echo "check-clocks-fault: the check failed, but not on a wider core_clk skew"; exit 1; \
+	fi; \
+	echo "check-clocks-fault: the check failed on the weak clock buffer, as it must"
+
+# The area figures must fail on a copy with every third cell swapped to SLVT
+check-area-fault:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@log=$(CHECKS_BUILD)/logs/area_figures_fault.log; \
+	if ! $(CHECKS_OPENROAD) -threads 1 scripts/area_figures_fault.tcl > $$log 2>&1; then \
+	  tail -n 5 $$log; echo "check-area-fault: no faulty copy could be made"; exit 1; \
+	fi; \
+	grep '^FAULT' $$log; \
+	if CHECK_DB=$(CHECKS_BUILD)/fault/area_slvt.odb CHECK_REPORT=area_figures_fault \
+	    $(CHECKS_OPENROAD) -threads 1 scripts/area_figures.tcl >> $$log 2>&1; then \
+	  echo "check-area-fault: the SLVT cells were not caught"; exit 1; \
+	fi; \
+	if ! grep '^FIGURE slvt_instance_pct .* FAIL$$' $(CHECKS_BUILD)/area_figures_fault.txt; then \
+	  grep -e '^FAIL' -e '^Error' $$log; echo "check-area-fault: the check failed, but not on the SLVT share"; exit 1; \
+	fi; \
+	echo "check-area-fault: the check failed on the SLVT cells, as it must"

@@ -1,0 +1,185 @@
+# Clock insertion delay and skew of one mode at one corner
+source flow/config.tcl
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set report_name clock_figures_${mode}_${corner}
+source scripts/figures.tcl
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
+suppress_message STA 1212
+suppress_message ORD 2011
+
+# Limits of the specification, in ps
+set skew_limit 80.0
+set insertion_limits {core_clk 350.0 ctl_clk 420.0 host_clk 350.0 scan_clk 350.0}
+set clocks_of_mode {func {core_clk ctl_clk host_clk} shift {scan_clk}}
+set related_clocks {core_clk ctl_clk}
+
+# A leaf of a built tree drives a cluster of a few tens of clock pins, so a
+# net that drives more sinks than this is taken as a missing tree
+set leaf_limit 100
+
+set database [database_to_measure]
+if {$database eq "" || ![file exists $database]} {
+  unmeasured "no database to measure"
+  finish
+}
+
+# Libraries of the corner, as the flow reads them
+if {$corner eq "slow"} {
+  set corner_libs $slow_libs
+} elseif {$corner eq "fast"} {
+  set corner_libs $fast_libs
+} else {
+  error "corner $corner is neither slow nor fast"
+}
+foreach lib [concat $corner_libs $macro_libs] {
+  read_liberty $lib
+}
+
+read_db $database
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Clock wires on M5, as the tree and routing stages estimate them, in place
+# of the platform's figure for thin layers
+set_wire_rc -clock -layer M5
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# would drop every gated register from scan_clk. Hold SE high on the scan
+# flops alone, so that the clock gates pass scan_clk.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+}
+
+# Parasitics: extracted if given or beside the final database, else from
+# global routing, else from placement
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef eq "" && $database eq "$build_dir/final.odb" && [file exists $build_dir/final.spef]} {
+  set spef $build_dir/final.spef
+}
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "extracted ($spef)"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global routing estimate"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+note "database $database, mode $mode, corner $corner, $parasitics, propagated clocks"
+note "arrival: OpenSTA pin property arrival_max_rise (late rising edge, with the mode's derates) at each sink, from the clock port"
+note "sinks: clock pins of edge-triggered registers and of macros; lockup latches and the clock gates' own CLK pins are not sinks"
+
+# Macro clock pins: every macro pin that carries a clock
+set macro_cells {}
+foreach master $macro_masters {
+  lappend macro_cells {*}[get_cells -quiet -filter "ref_name == $master" *]
+}
+set macro_clock_pins [get_pins -quiet -of_objects $macro_cells -filter "is_clock"]
+
+set arrivals {}
+foreach clock [dict get $clocks_of_mode $mode] {
+  set registers [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  set macro_sinks {}
+  foreach pin $macro_clock_pins {
+    if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+      lappend macro_sinks $pin
+    }
+  }
+  set sinks [concat $registers $macro_sinks]
+  set falling [all_registers -fall_clock $clock -edge_triggered -clock_pins]
+  if {[llength $falling]} {
+    unmeasured "$clock: [llength $falling] registers take the falling edge, which is not measured here"
+  }
+  if {![llength $sinks]} {
+    unmeasured "$clock has no sinks"
+    continue
+  }
+
+  # Sinks per net, to find a missing tree
+  set per_net {}
+  foreach pin $sinks {
+    dict incr per_net [get_full_name [get_nets -of_objects $pin]]
+  }
+  set widest 0
+  set widest_net ""
+  dict for {net count} $per_net {
+    if {$count > $widest} {
+      set widest $count
+      set widest_net $net
+    }
+  }
+  if {$widest > $leaf_limit} {
+    unmeasured "$clock has no tree: net $widest_net drives $widest of its [llength $sinks] sinks"
+    continue
+  }
+
+  set times {}
+  set register_times {}
+  set earliest_pin ""
+  set latest_pin ""
+  set index 0
+  foreach pin $sinks {
+    incr index
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      unmeasured "$clock: no arrival at [get_full_name $pin]"
+      continue
+    }
+    if {$earliest_pin eq "" || $time < $earliest} {
+      set earliest $time
+      set earliest_pin [get_full_name $pin]
+    }
+    if {$latest_pin eq "" || $time > $latest} {
+      set latest $time
+      set latest_pin [get_full_name $pin]
+    }
+    lappend times $time
+    if {$index <= [llength $registers]} {
+      lappend register_times $time
+    }
+  }
+  if {![llength $times]} {
+    continue
+  }
+  dict set arrivals $clock $times
+  set register_spread [expr {[llength $register_times] ? [tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times] : 0.0}]
+  note [format "%s: %d sinks, %d of them macro clock pins, at most %d on one net, earliest %s, latest %s, registers alone spread over %.1f ps" \
+    $clock [llength $times] [llength $macro_sinks] $widest $earliest_pin $latest_pin $register_spread]
+}
+
+# Insertion and skew within each domain
+dict for {clock times} $arrivals {
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+  set limit [dict get $insertion_limits $clock]
+  figure ${clock}_insertion_min_${corner}_ps $earliest $limit
+  figure ${clock}_insertion_mean_${corner}_ps $mean $limit
+  figure ${clock}_insertion_max_${corner}_ps $latest $limit
+  figure ${clock}_skew_${corner}_ps [expr {$latest - $earliest}] $skew_limit
+}
+
+# Core and control clocks share their source and edges, so their skew is
+# the spread over both domains together
+if {$mode eq "func"} {
+  set together {}
+  foreach clock $related_clocks {
+    if {![dict exists $arrivals $clock]} {
+      unmeasured "skew between [join $related_clocks " and "]: $clock not measured"
+      set together {}
+      break
+    }
+    lappend together {*}[dict get $arrivals $clock]
+  }
+  if {[llength $together]} {
+    set spread [expr {[tcl::mathfunc::max {*}$together] - [tcl::mathfunc::min {*}$together]}]
+    figure [join $related_clocks _]_skew_${corner}_ps $spread $skew_limit
+  }
+}
+
+finish

@@ -1,0 +1,80 @@
+# Bad input for the clock figures: a copy of the tree with its latest core_clk leaf buffer made very weak
+source flow/config.tcl
+set report_name clock_figures_fault
+source scripts/figures.tcl
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
+suppress_message STA 1212
+set weak_master HB1xp67_ASAP7_75t_$vt_tag
+
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+set database [database_to_measure]
+read_db $database
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Leaf buffers of the core tree: buffers that drive register clock pins,
+# found by walking down from the clock mux through buffers and clock gates
+set mux [$block findInst "[lindex $clock_muxes 0].u_mux"]
+if {$mux eq "NULL"} {
+  error "no clock mux [lindex $clock_muxes 0]"
+}
+set nets {}
+foreach iterm [$mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend nets [$iterm getNet]
+  }
+}
+set leaves {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      incr registers
+    } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$registers && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend leaves [$driver getInst]
+  }
+}
+if {![llength $leaves]} {
+  error "no buffer drives core_clk registers in $database: no clock tree to weaken"
+}
+
+# The latest leaf, so that slowing it widens the spread of arrivals
+set latest ""
+set latest_arrival 0.0
+foreach leaf $leaves {
+  set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+  if {$latest eq "" || $arrival > $latest_arrival} {
+    set latest $leaf
+    set latest_arrival $arrival
+  }
+}
+
+set old_master [[$latest getMaster] getName]
+$latest swapMaster [[ord::get_db] findMaster $weak_master]
+puts [format "FAULT %s: %s made %s, output arrival %.1f ps, of %d leaf buffers" \
+  [$latest getName] $old_master $weak_master $latest_arrival [llength $leaves]]
+
+file mkdir $checks_dir/fault
+write_db $checks_dir/fault/clock_weak_buffer.odb
