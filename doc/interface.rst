@@ -356,7 +356,9 @@ What the block does
 * When fewer free entries remain than ``SPILL_LEVEL``, or a refill cannot
   reserve its chunk, the block chooses the counter whose list is least urgent
   (largest distance to its next threshold) and that has an operation ahead of
-  its spilled part, and spills that prefix. A counter whose distance is at or
+  its spilled part, and spills that prefix. A counter with a refill in
+  flight, from its REFILL_REQUEST up to its CONFIRM_ACK, or with a fire
+  pending, is not chosen. A counter whose distance is at or
   below ``REFILL_WATERMARK`` would be fetched back at once, so it is spilled
   only to make room for a refill that cannot reserve its chunk; when the spill
   level alone calls for a spill and the least urgent list is that near, spills

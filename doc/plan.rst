@@ -576,6 +576,28 @@ utilization gives is wider and taller than this budget, and the spare width
 goes to the channels and the logic between slices. The figures of the first
 synthesis and the resulting outline are recorded in the runs table.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that adds this section. With 17,058 um2 of
+standard cells at synthesis and 23,595 um2 of macros, 52% utilization at 5:1
+gives the outline below, which is now fixed. Later RTL changes need a reason
+from a report, a review or a failing test, and are recorded in the runs
+table.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - Core
+     - 624.078 x 125.280
+     - 78,184
+   * - Die (2.16-um margin on each side)
+     - 628.398 x 129.600
+     - 81,440
+
 Clock tree, power and hold
 --------------------------
 

@@ -87,7 +87,11 @@ if {$mode eq "func"} {
   }
   puts "CTS $moved clock buffers moved towards their loads"
 
-  # Macro clock pins onto the nearest leaf of their own tree
+  # Each macro clock pin gets a buffer of its own beside the pin, driven from
+  # the net that feeds the nearest leaf of its own tree, so that it arrives
+  # with that leaf's registers. Hung on the leaf itself, the wire round the
+  # macro slowed every register of the leaf by up to 200 ps once routed.
+  set macro_clock_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
   set hung 0
   foreach {iterm root} $macro_clocks {
     set pin_box [$iterm getBBox]
@@ -107,10 +111,20 @@ if {$mode eq "func"} {
     if {$best eq ""} {
       error "no leaf of [$root getName] for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set name [[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block $macro_clock_buffer clkbuf_macro_$hung]
+    set net [odb::dbNet_create $block clknet_macro_$hung]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
     incr hung
   }
-  puts "CTS $hung macro clock pins on register leaves"
+  puts "CTS $hung macro clock pins on buffers of their own beside the register leaves"
+  global_connect
   set_dont_use $clock_buffers
   set_dont_use $clock_root_buffer
   detailed_placement

@@ -34,14 +34,21 @@ global_route -congestion_iterations 50 -critical_nets_percentage 10 \
 # Electrical repair on routed parasitics
 estimate_parasitics -global_routing
 report_clock_timing_summary route_global-before
+write_db $build_dir/route_global_unrepaired.odb
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/reports/route_global_setup_paths.txt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build_dir/reports/route_global_hold_paths.txt
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
-# Timing repair: setup at the slow corner, hold at both
+# Setup repair at the slow corner
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
+
+# Hold repair at both corners. Each inserted buffer reroutes its nets and
+# rebuilds the router's usage of the whole grid, so a pass over a few
+# thousand endpoints takes well over 20 minutes here.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement

@@ -7,7 +7,7 @@ operation when its counter reaches the operation's threshold, and spills the
 least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
-instances.
+instances at synthesis (155,412 after the clock trees and hold repair).
 
 ![Placed layout](runs/layout_place.png)
 
@@ -16,14 +16,15 @@ The specification is in `doc/plan.rst`, the ports and registers in
 
 ## Status
 
-The design is **not signed off**. It has been taken through placement; clock
-tree, routing and the full sign-off run have not been done yet. See the table
-below and `signoff/pending`.
+The design is **not signed off**. The RTL is frozen (see *Mullite-TSM
+specification*, section RTL freeze), and the flow now runs through clock
+trees and global routing with repair. Detailed routing, GDS and the full
+sign-off run have not yet given a result; see `runs/` and `signoff/pending`.
 
-Figures from the RTL of the commit that carries this table: the bench and mutants from
-`signoff run --only lock,design,bench,mutants` (build/signoff/function), the
-flow from `make flow-place` (build/flow, 01:00), the floorplan check and
-`signoff run --early` on that placed database.
+Figures come from the RTL and flow of the commit that carries this table: the
+bench, coverage and mutants from `make function` (build/signoff/function),
+the flow from `make flow-route` (build/flow), the project's checks from
+`make checks` and `make sims` on the databases named.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -31,50 +32,52 @@ flow from `make flow-place` (build/flow, 01:00), the floorplan check and
 | Events per cycle, two fixed banks | 2.0 (plan) | 2.0000 | bench `test=two_banks` | met |
 | Event to release, resident list | at most 10 core cycles | 10 | bench `test=pipeline` | met |
 | Bench runs | all pass | 10 of 10 | bench | met |
-| Mutants, all modules | 85% | 73% (22 of 30) | mutants | open |
-| Mutants, control logic | 70% | met | mutants | met |
-| Instances at first synthesis | nearest 50,000 with `VICTIM_ENTRIES` 32 to 80 | 109,693 at 32 (128,120 at 64) | runs/2026-12-22-first-synthesis.rst | 32 chosen; twice the estimate |
-| Synthesized cells without buffers | at most 150,000 (1.5 x 100,000) | 117,077 (127,907 with buffers) | build/flow | met |
-| Utilization at floorplan | 52% | 52.00% | build/flow | met |
-| Outline | 5:1 | core 625.0 x 125.0 um, die 629.3 x 129.3 um | build/flow | not frozen |
-| Placed core_clk WNS | no worse than -56 ps | -53.5 ps (TNS -4,239 ps) | build/flow | met |
-| Placed host_clk WNS | about 5% of 1.0 ns | +198.0 ps | build/flow | met |
-| Placed ctl_clk WNS | positive | +302.4 ps | build/flow | met |
-| Placed scan_clk (shift) setup, hold | positive | +3,656.1, +10.1 ps | build/flow | met |
-| Scan chains | 8, within one flop | 8 of 2,854 to 2,855 flops, 2 lockup latches | check-floorplan | met |
-| Floorplan rules (halos, pin sides, facing pairs, layers) | as specified | all pass | check-floorplan | met |
-| Constraints (`--early`: sdc, constrained, exceptions, taps) | pass | PARTIAL, 5 of 5 checks pass | signoff early | met |
-| Setup and hold at SS and FF, both modes, extracted | positive | not run | | open |
-| Skew 80 ps, insertion 350 ps (420 on ctl_clk) | | not run (no clock tree) | | open |
-| Hold buffers under 10%, SLVT at most 25%, IR drop 3% | | not run | | open |
-
-What is closed at this commit: the specification, interface and review table;
-the protocol models; the full RTL and testbench with all ten runs passing and
-both throughput figures at 2.0; constraints for both modes; the flow through
-placement with a designed floorplan, power grid and stitched scan chains; the
-floorplan check and its bad-input test; CI. Placed timing is within the trial limits
-(runs/2026-12-22-placed-timing.rst). What is open: mutant survivors and the
-post count that MARKER still lacks (signoff/pending), and everything from the
-clock tree on.
+| Mutants, all modules | 26 of 30 | 27 of 30 | mutants | met |
+| Mutants, control logic | 14 of 20 | 14 of 20 | mutants | met |
+| Coverage, lines and branches | 90% | 96.9% lines, 95.5% branches | coverage | met |
+| Instances at synthesis | within 1.5 x 100,000 without buffers | 128,110 (117,343 without buffers) | build/flow synth | met |
+| Utilization at floorplan | 52% | 52.00% | build/flow floorplan | met |
+| Outline | 5:1, fixed at freeze | core 624.078 x 125.280 um, die 628.398 x 129.600 um | build/flow floorplan | frozen |
+| Scan chains | 8, within one flop | 8 of 2,856 to 2,857 flops, 2 lockup latches | check-floorplan, scan-sim on place.odb | met |
+| Scan shift simulation | every chain | all 8 pass (ideal scan clock, see below) | scan-sim | met |
+| Four-state reset simulation | no control output unknown | all known (epoch given a random start) | reset-sim on synth.v | met |
+| Setup after the tree, SS, func | positive | -0.7 ps (1 endpoint) | build/flow cts, placement parasitics | open |
+| Hold after the tree, SS and FF, func | positive | +13.4 ps | build/flow cts | met at this stage |
+| Hold after the tree, shift | positive | -79.9 ps (TNS -66.7 ns) | build/flow cts | open |
+| Setup and hold at global route, func | positive | -53.3 / -119.0 ps before repair | runs/2026-12-23-clock-tree-and-global-route.rst | open |
+| Skew within core_clk, SS (FF) | 80 ps | 112.8 ps (104.6) | check-clocks on cts.odb | open |
+| Insertion, core_clk, SS (FF) | 350 ps | 491 ps, mean 432 (358) | check-clocks on cts.odb | open |
+| Insertion, ctl_clk, SS (FF) | 420 ps | 440 ps (309) | check-clocks on cts.odb | open |
+| Skew core_clk to ctl_clk, SS (FF) | 80 ps | 112.8 ps (104.6) | check-clocks on cts.odb | open |
+| Insertion and skew, scan_clk in shift, SS | 350 ps, 80 ps | 786 ps, 324.8 ps | check-clocks on cts.odb | open |
+| Hold buffers | under 10% of cell area | 8.59% | check-area on cts.odb | met at this stage |
+| SLVT share | at most 25% of instances | 1.15% | check-area on cts.odb | met |
+| Setup and hold at SS and FF, both modes, extracted | positive | not run (no routed database) | | open |
+| IR drop, DRC, LVS, antennas | as locked | not run | | open |
 
 ## Building and testing
 
 Tools needed, all on the build machine's PATH: `signoff` (the project's
-sign-off command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, GNU make, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts
-at `$FLOW_HOME/platforms/asap7`. `make model` also needs `rumur` (Debian
-package `rumur`).
+sign-off command), Yosys with `read_slang`, OpenROAD, KLayout, Verilator,
+Icarus Verilog, GNU make, Python 3, and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also
+needs `rumur` (Debian package `rumur`).
 
 | Command | What it does |
 | --- | --- |
-| `make test` | What CI runs (`.ci/run`): lock, design, bench and mutants through `signoff`, the flow through placement, the floorplan and scan check (and its bad-input test), and `signoff run --early` on the placed database |
+| `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff`, the flow through placement, the floorplan and scan check (and its bad-input test), and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | Synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
+| `make flow-gds` | The flow on to clock trees, routing, fill, the final database and GDS |
+| `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, each with its bad-input test |
+| `make sims` | Four-state reset simulation and scan shift simulation, each with its bad-input test |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full and the project's own checks |
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone took 22 minutes on 15 cores (bench and mutants 9,
-flow through placement 10, checks and `--early` 3).
+`.ci/run` on a clean clone took 22 minutes on 15 cores at the trial netlist.
+Detailed routing needs more than 43 GB at this size, so a machine with
+48 GB needs swap for `make flow-gds`.
 
 ## Layout of the repository
 
@@ -88,6 +91,7 @@ flow through placement 10, checks and `--early` 3).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | The project's own checks |
+| `mk/` | Make rules of the project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `runs/` | Run table and records |
 | `doc/` | Specification, interface and design review |
