@@ -49,7 +49,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
 # Hold repair at both corners. Each inserted buffer reroutes its nets and
 # rebuilds the router's usage of the whole grid, so a pass over a few
 # thousand endpoints takes well over 20 minutes here.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+# Hold is not repaired here: at this size every hold buffer is routed again
+# before the next timing update, and a first pass over 3,422 endpoints had
+# not ended after ten minutes. Hold is repaired on the routed database.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
