@@ -15,7 +15,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD
 export FLOW_RTL
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts flow-route flow-detail-route flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts flow-route flow-detail-route flow-eco flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
 
 # stage name, input files, output file, command, tool
 define stage
@@ -76,6 +76,11 @@ flow-route: flow-cts
 
 flow-detail-route: flow-route
 	$(call stage,detail_route,$(OPENROAD_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/route_global.odb,$(FLOW_BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl,openroad -version)
+
+# Hold repair on the routed database, with extracted parasitics. It is not
+# yet part of the chain to GDS: flow-final still reads route.odb.
+flow-eco: flow-detail-route
+	$(call stage,eco,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_eco.odb,$(OPENROAD) flow/eco.tcl,openroad -version)
 
 flow-final: flow-detail-route
 	$(call stage,final,$(OPENROAD_COMMON) flow/final.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/final.odb,$(OPENROAD) flow/final.tcl,openroad -version)

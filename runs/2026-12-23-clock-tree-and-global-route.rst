@@ -85,10 +85,27 @@ routing without repair then gave::
      - -53.3 / -6,298.8
      - -119.0 / -13,880.3
 
+The flow's own run (commit 081d784) then added the shift-mode pass of the
+tree stage, whose 12,128 hold buffers on the scan paths change the placement
+and the routes, and gave on global route::
+
+   TIMING route_global-before setup wns -225.7 ps tns -31896.6 ps
+   TIMING route_global-before hold wns -210.4 ps tns -92359.4 ps
+   TIMING route_global-after setup wns -57.5 ps tns -159.5 ps
+   TIMING route_global-after hold wns -210.4 ps tns -94415.6 ps
+
+The worst setup paths are inputs of the refill stream, timed from the mean
+host_clk arrival, against registers whose leaf reads 294 ps at SS. The leaf
+drives 31 registers within 10 x 15 um in the FIFO channel, so the delay is in
+the routed clock wire that reaches it round the FIFO macros; the clock nets
+route on M4 to M7 only, and M4 is closed over the macros.
+
 Hold repair on global-route parasitics is slow at this size, because every
 inserted buffer is routed again before the next timing update: the first
 pass over 3,422 endpoints had not ended after 10 minutes, and that run was
-stopped when the macro clock fault was found.
+stopped when the macro clock fault was found. Global route now repairs setup
+only, and hold is left to a repair on the routed database (``flow/eco.tcl``,
+written but not yet run).
 
 Detailed route
 --------------

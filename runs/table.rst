@@ -2,10 +2,11 @@ Runs
 ====
 
 Every run that decided something in the first pass, newest last. Timing is at
-the SS corner with 5% derates and 3% setup uncertainty, from the flow's report
-stage (placement parasitics, ideal clocks). Hold is the worst hold slack over
-the functional clocks. Overflow and DRC counts come from routing, which has
-not been run yet.
+the SS corner with 5% derates and 3% setup uncertainty. Up to placement it
+comes from the flow's report stage (placement parasitics, ideal clocks); from
+the clock tree on, from the stage's own summary with propagated clocks, both
+corners loaded and hold at the worse of SS and FF. Hold is the worst hold
+slack over the functional clocks unless the row says shift.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +74,58 @@ not been run yet.
      - not routed
      - 17,031 + 23,595
      - placed timing
+   * - 03:30, commit da8b047, clock tree with LVT buffers (scratch folder)
+     - clock tree, repair
+     - -0.6 / -0.6
+     - 
+     - +12.7
+     - not routed
+     - not routed
+     - 
+     - clock tree trials
+   * - 03:50 to 04:20, trials base to H (scratch folder)
+     - clock tree, no repair
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - clock tree trials
+   * - 04:40, commit 898ad9e (build/flow)
+     - clock tree, repair in both modes
+     - -0.7 / -0.7
+     - 
+     - +13.3 func, -74.9 shift
+     - not routed
+     - not routed
+     - 57.6% utilization
+     - clock tree and global route
+   * - 05:20, commit 898ad9e (build/flow)
+     - global route, before repair
+     - -333.8 / -37,941
+     - 
+     - -194.2
+     - 0
+     - not routed
+     - 
+     - clock tree and global route
+   * - 05:55, macro clock buffers (scratch folder)
+     - global route, no repair
+     - -53.3 / -6,299
+     - 
+     - -119.0
+     - 0
+     - not routed
+     - 
+     - clock tree and global route
+   * - 06:40, commit 081d784 (build/flow)
+     - global route, setup repair
+     - -57.5 / -159.5
+     - 
+     - -210.4
+     - 0
+     - 
+     - 155,412 instances at the tree
+     - clock tree and global route
+
