@@ -7,8 +7,9 @@ and corners, the clock and power plans, and the design's own hazards. Each
 finding below gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. The first series (DR-1 to DR-12)
 came from the first review of the plan; the second series (SR-1 to SR-6) from
-a second review of the plan and the requirements; the MC rows from the
-protocol model checks.
+a second review of the plan and the requirements; the IM rows from the
+bring-up of the RTL, the bench and the flow; the MC rows from the protocol
+model checks.
 
 Bench runs are named by their ``+test`` argument (the run list of the
 testbench); the part of a run that covers a row is given in brackets.
@@ -171,6 +172,50 @@ Second series
      - An 8-entry fire queue per bank and admission that keeps a slot for
        every op in the pipeline and one for a command.
      - pipeline model check; bench ``pipeline`` (release backlog)
+
+Implementation findings
+-----------------------
+
+Faults found while the RTL, the bench and the flow were brought up, after
+both reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IM-1
+     - Counter 12 is spilled with sequence 40. Exactly 65,536 spills later
+       it is spilled again and the block-wide sequence is 40 again; a host
+       that compares with the counter's last applied sequence drops the new
+       spill as a replay, and its operations are lost.
+     - serious
+     - The host applies a spill only when its sequence is 1 to 32,767 ahead
+       of the newest one it has applied (*Mullite-TSM interface*, section
+       What the host must do).
+     - bench host model; ``host_reset`` and ``reset_sweep`` (replays checked
+       against applied spills)
+   * - IM-2
+     - An SRAM clock pin joined to a register leaf of its tree pulls the
+       routed wire round the macro into that leaf: at global route the
+       leaf's registers arrive up to 200 ps late, -333.8 ps setup and
+       -194.2 ps hold before repair.
+     - serious
+     - Each macro clock pin gets a buffer of its own beside the pin, fed
+       from the net that drives the nearest leaf.
+     - flow run records (Clock tree and global route in the flow)
+   * - IM-3
+     - In shift mode every flop's D pin was timed, so functional paths
+       between the three trees, all on ``scan_clk``, asked for 11,658 hold
+       repairs that shift does not need.
+     - minor
+     - The shift constraints switch off the scan flops' D checks, as the
+       functional ones switch off SI.
+     - sign-off timing in shift mode
 
 Protocol model findings
 -----------------------
