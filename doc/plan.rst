@@ -631,3 +631,11 @@ Hold is expected from three places: core-to-control paths, the macros' 50-ps
 hold at every corner, and shift paths between trees. Balanced core and control
 trees, lockup latches and delay cells cover them. Hold buffers stay under 10%
 of standard-cell area, and SLVT cells under 25% of instances.
+
+Timing is repaired in three places. After the trees, setup is repaired at SS
+and hold at SS and FF in the functional mode, then hold in shift, with
+placement parasitics; setup repair may swap cells to SLVT, and hold buffers
+are LVT. After global routing, setup is repaired again on the routed
+estimates. Hold is repaired last on the routed database with extracted
+parasitics, because at global route every hold buffer is routed again before
+the next timing update, which takes too long at this size.

@@ -17,9 +17,14 @@ The specification is in `doc/plan.rst`, the ports and registers in
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see *Mullite-TSM
-specification*, section RTL freeze), and the flow now runs through clock
-trees and global routing with repair. Detailed routing, GDS and the full
-sign-off run have not yet given a result; see `runs/` and `signoff/pending`.
+specification*, section RTL freeze), and the flow runs through clock trees and
+global routing with setup repair. Detailed routing has not yet given a routed
+database: at this size the router needs 46 GB and its first two passes take
+about 50 minutes, with 46,870 violations after the first. GDS and the full
+sign-off run therefore have no result yet. Logic checks on the clock tree
+database pass for equivalence, structure and crossings; the comparison of the
+final netlist with the RTL (`rtl`) does not yet match register names. Every
+known miss stands in `signoff/pending` and in the table below.
 
 Figures come from the RTL and flow of the commit that carries this table: the
 bench, coverage and mutants from `make function` (build/signoff/function),
@@ -52,6 +57,8 @@ the flow from `make flow-route` (build/flow), the project's checks from
 | Insertion and skew, scan_clk in shift, SS | 350 ps, 80 ps | 786 ps, 324.8 ps | check-clocks on cts.odb | open |
 | Hold buffers | under 10% of cell area | 8.59% | check-area on cts.odb | met at this stage |
 | SLVT share | at most 25% of instances | 1.15% | check-area on cts.odb | met |
+| Equivalence, structure, crossings | pass | pass | `signoff run -D stage=cts --only logic` | met |
+| Final netlist against the RTL (`rtl`) | pass | 302 of 302 outputs equal; 1,463 registers unmatched by name, 24 next states differ | same run | open |
 | Setup and hold at SS and FF, both modes, extracted | positive | not run (no routed database) | | open |
 | IR drop, DRC, LVS, antennas | as locked | not run | | open |
 
