@@ -62,6 +62,29 @@ the flow from `make flow-route` (build/flow), the project's checks from
 | Setup and hold at SS and FF, both modes, extracted | positive | not run (no routed database) | | open |
 | IR drop, DRC, LVS, antennas | as locked | not run | | open |
 
+## Known weaknesses
+
+- Operations behind the marker entry of a spilled part are never spilled
+  themselves; only the prefix ahead of the marker is.
+- The list macro's field `spare` (`list_row_t` in `rtl/tsm_pkg.sv`) holds the
+  near-watermark flag under that name.
+- Three mutants of the main draw survive: the refill FIFO write clock
+  inverted, a macro copy enable stuck at 1, and the victim drop decode. The
+  first two have no effect seen at the ports in zero-delay simulation; the
+  third only changes when spills happen, which the specification leaves free.
+- The bench's victim-order case expects the exact order, which holds only
+  while the selector tree settles between spills.
+- The scan shift simulation clocks every scan flop straight from `scan_clk`,
+  because in zero-delay simulation data raced through flops behind later tree
+  buffers; the trees are checked to pass `scan_clk`, and shift hold is left
+  to static timing. Only chains 0 and 7 change tree.
+- The reset simulation releases the three resets together at their minimum
+  length; single-domain resets are covered by the bench.
+- The `scan_clk` trunk is buffered every 100 um but routed on M4 to M7 like
+  every clock, not on M7 alone.
+- The hold repair stage on the routed database (`flow/eco.tcl`) has not been
+  run yet.
+
 ## Building and testing
 
 Tools needed, all on the build machine's PATH: `signoff` (the project's
