@@ -128,4 +128,13 @@ slack over the functional clocks unless the row says shift.
      - 
      - 155,412 instances at the tree
      - clock tree and global route
+   * - 08:27, commit 545bf7f (build/flow)
+     - detailed route, fill, GDS
+     - -164.9 / -1,343 (extracted)
+     - 
+     - -213.5
+     - 0
+     - 0 (router)
+     - 993,743 fillers, 16,599 taps
+     - first routed design
 

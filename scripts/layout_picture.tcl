@@ -7,8 +7,10 @@ read_db $database
 # Macro pins and obstructions on M4, and the M7 straps of the power grid.
 # The M1 and M2 rails and the M5 and M6 straps are too dense at this scale,
 # so they are left out.
+# A routed database shows its signal layers instead (FLOW_PICTURE_LAYERS).
+set layers [expr {[info exists ::env(FLOW_PICTURE_LAYERS)] ? $::env(FLOW_PICTURE_LAYERS) : {M4 M7}}]
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M4 M7} {
+foreach layer $layers {
   gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -21,7 +23,9 @@ gui::set_heatmap Placement GridY 2.0
 gui::set_heatmap Placement Alpha 140
 gui::set_heatmap Placement ShowLegend 0
 gui::set_heatmap Placement rebuild
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {![info exists ::env(FLOW_PICTURE_LAYERS)]} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 # Whole die, 1200 pixels wide. The area must be given: without it the
 # offscreen viewer has no size and writes no image.

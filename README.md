@@ -9,7 +9,7 @@ block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
 instances at synthesis (155,412 after the clock trees and hold repair).
 
-![Placed layout](runs/layout_place.png)
+![Routed layout: macros hatched, M3 and M5 wires](runs/layout_route.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and the review table in `doc/design_review.rst`.
