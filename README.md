@@ -17,19 +17,21 @@ The specification is in `doc/plan.rst`, the ports and registers in
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see *Mullite-TSM
-specification*, section RTL freeze), and the flow runs through clock trees and
-global routing with setup repair. Detailed routing has not yet given a routed
-database: at this size the router needs 46 GB and its first two passes take
-about 50 minutes, with 46,870 violations after the first. GDS and the full
-sign-off run therefore have no result yet. Logic checks on the clock tree
-database pass for equivalence, structure and crossings; the comparison of the
-final netlist with the RTL (`rtl`) does not yet match register names. Every
-known miss stands in `signoff/pending` and in the table below.
+specification*, section RTL freeze), and the flow now runs from the RTL to a
+routed database and GDS (`make flow-gds`). The first full sign-off run on it
+(`make signoff-run`, build/signoff/mullite_tsm, at commit 7bf273d) passes
+equivalence, structure, crossings, DRC, LVS, the power grid, power, coverage,
+mutants and the bench, and fails on slack and electrical checks: hold is
+not yet repaired after routing (-166 ps at SS, -213 ps at FF), and one
+host_clk branch in the FIFO channel has a clock slew of 0.70 ns. The gate
+simulation failed in that run on a bench fault, fixed since and passing in
+its own run (build/signoff/gatesim). Every miss stands in `signoff/pending`
+and in the table below.
 
-Figures come from the RTL and flow of the commit that carries this table: the
-bench, coverage and mutants from `make function` (build/signoff/function),
-the flow from `make flow-route` (build/flow), the project's checks from
-`make checks` and `make sims` on the databases named.
+Figures come from the RTL and flow of the commits named: the bench, coverage
+and mutants from `make function` (build/signoff/function), the flow from
+`make flow-gds` (build/flow), the project's checks from `make checks` and
+`make sims` on the databases named, and sign-off from the full run.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -59,8 +61,16 @@ the flow from `make flow-route` (build/flow), the project's checks from
 | SLVT share | at most 25% of instances | 1.15% | check-area on cts.odb | met |
 | Equivalence, structure, crossings | pass | pass | `signoff run -D stage=cts --only logic` | met |
 | Final netlist against the RTL (`rtl`) | pass | 302 of 302 outputs equal; 1,463 registers unmatched by name, 24 next states differ | same run | open |
-| Setup and hold at SS and FF, both modes, extracted | positive | not run (no routed database) | | open |
-| IR drop, DRC, LVS, antennas | as locked | not run | | open |
+| Detailed route | no violations | 0 after 13 passes, 96 min, 47.6 GB | runs/2026-12-23-first-routed-design.rst | met |
+| Setup, func, SS, extracted | positive | -20.4 ps (1 of 25,695 endpoints) | signoff slack | open |
+| Output setup, func, SS | positive | -164.9 ps (22 of 279, `spill_data`) | signoff slack | open |
+| Hold, func, SS / TT / FF | positive | -165.8 / -190.6 / -213.5 ps (644 / 1,180 / 2,205 endpoints) | signoff slack | open |
+| Hold, shift, SS / TT | positive | -197.1 / -213.6 ps | signoff slack | open |
+| Clock slew and pin slew | at most 0.32 ns | 0.70 ns at SS on two host_clk leaf inputs, 145 pins over | signoff electrical | open |
+| Minimum pulse width, func | positive | -203 ps at SS on one spill FIFO register | signoff slack | open |
+| DRC, LVS | no error | pass, pass | signoff drc, lvs | met |
+| Power grid, power | pass | pass | signoff grid, power | met |
+| Gate simulation | all runs | 20 of 20 | build/signoff/gatesim | met |
 
 ## Known weaknesses
 
