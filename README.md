@@ -20,8 +20,9 @@ The design is **not signed off**. The RTL is frozen (see *Mullite-TSM
 specification*, section RTL freeze), and the flow now runs from the RTL to a
 routed database and GDS (`make flow-gds`). The first full sign-off run on it
 (`make signoff-run`, build/signoff/mullite_tsm, at commit 7bf273d) passes
-equivalence, structure, crossings, DRC, LVS, the power grid, power, coverage,
-mutants and the bench, and fails on slack and electrical checks: hold is
+equivalence, structure, crossings, DRC, LVS, the power grid, power, the SDC
+checks, coverage, mutants and the bench, and fails on slack, clock and
+electrical checks: hold is
 not yet repaired after routing (-166 ps at SS, -213 ps at FF), and one
 host_clk branch in the FIFO channel has a clock slew of 0.70 ns. The gate
 simulation failed in that run on a bench fault, fixed since and passing in
@@ -68,6 +69,9 @@ and mutants from `make function` (build/signoff/function), the flow from
 | Hold, shift, SS / TT | positive | -197.1 / -213.6 ps | signoff slack | open |
 | Clock slew and pin slew | at most 0.32 ns | 0.70 ns at SS on two host_clk leaf inputs, 145 pins over | signoff electrical | open |
 | Minimum pulse width, func | positive | -203 ps at SS on one spill FIFO register | signoff slack | open |
+| Clock-pin slew at TT | at most 60 ps | 717 ps on 32 pins of the FIFO-channel host_clk leaves | signoff clocks | open |
+| Port-register skew, host_clk | within 50 ps of the mean | 142 ps at SS, 240 of 259 registers over | signoff clocks | open |
+| SDC, exceptions, constraints | pass | pass | signoff sdc, exceptions, constrained | met |
 | DRC, LVS | no error | pass, pass | signoff drc, lvs | met |
 | Power grid, power | pass | pass | signoff grid, power | met |
 | Gate simulation | all runs | 20 of 20 | build/signoff/gatesim | met |
