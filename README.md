@@ -19,15 +19,17 @@ The specification is in `doc/plan.rst`, the ports and registers in
 The design is **not signed off**. The RTL is frozen (see *Mullite-TSM
 specification*, section RTL freeze), and the flow now runs from the RTL to a
 routed database and GDS (`make flow-gds`). The first full sign-off run on it
-(`make signoff-run`, build/signoff/mullite_tsm, at commit 7bf273d) passes
+(`make signoff-run`, build/signoff/mullite_tsm, at commit 7bf273d; verdict
+SIGNOFF FAIL, 23 checks passed) passes routing,
 equivalence, structure, crossings, DRC, LVS, the power grid, power, the SDC
 checks, coverage, mutants and the bench, and fails on slack, clock and
 electrical checks: hold is
 not yet repaired after routing (-166 ps at SS, -213 ps at FF), and one
 host_clk branch in the FIFO channel has a clock slew of 0.70 ns. The gate
 simulation failed in that run on a bench fault, fixed since and passing in
-its own run (build/signoff/gatesim). Every miss stands in `signoff/pending`
-and in the table below.
+its own run (build/signoff/gatesim). The figures record (`runs/signoff.csv`)
+has not been written: it needs a full run with `--record`, which has not been
+made. Every miss stands in `signoff/pending` and in the table below.
 
 Figures come from the RTL and flow of the commits named: the bench, coverage
 and mutants from `make function` (build/signoff/function), the flow from
@@ -66,14 +68,16 @@ and mutants from `make function` (build/signoff/function), the flow from
 | Setup, func, SS, extracted | positive | -20.4 ps (1 of 25,695 endpoints) | signoff slack | open |
 | Output setup, func, SS | positive | -164.9 ps (22 of 279, `spill_data`) | signoff slack | open |
 | Hold, func, SS / TT / FF | positive | -165.8 / -190.6 / -213.5 ps (644 / 1,180 / 2,205 endpoints) | signoff slack | open |
-| Hold, shift, SS / TT | positive | -197.1 / -213.6 ps | signoff slack | open |
+| Hold, shift, SS / TT / FF | positive | -197.1 / -213.6 / -230.1 ps | signoff slack | open |
+| Output hold, shift, SS / TT / FF | positive | -44.1 / -61.8 / -75.6 ps (`spill_data`) | signoff slack | open |
+| Final netlist against the RTL (`rtl`), full run | pass | 1,487 of 22,866 next states differ, 2 FIFO macro inputs | signoff rtl | open |
 | Clock slew and pin slew | at most 0.32 ns | 0.70 ns at SS on two host_clk leaf inputs, 145 pins over | signoff electrical | open |
 | Minimum pulse width, func | positive | -203 ps at SS on one spill FIFO register | signoff slack | open |
 | Clock-pin slew at TT | at most 60 ps | 717 ps on 32 pins of the FIFO-channel host_clk leaves | signoff clocks | open |
 | Port-register skew, host_clk | within 50 ps of the mean | 142 ps at SS, 240 of 259 registers over | signoff clocks | open |
 | SDC, exceptions, constraints | pass | pass | signoff sdc, exceptions, constrained | met |
 | DRC, LVS | no error | pass, pass | signoff drc, lvs | met |
-| Power grid, power | pass | pass | signoff grid, power | met |
+| Power grid, power, static IR drop (3% per rail) | pass | pass | signoff grid, power, ir | met |
 | Gate simulation | all runs | 20 of 20 | build/signoff/gatesim | met |
 
 ## Known weaknesses
