@@ -216,6 +216,19 @@ both reviews.
      - The shift constraints switch off the scan flops' D checks, as the
        functional ones switch off SI.
      - sign-off timing in shift mode
+   * - IM-4
+     - With the FIFO macros on the south edge, the placer put host-side
+       FIFO logic and port registers behind the spill and refill macros,
+       and the tree builder clustered them with registers in the channel.
+       Their routed clock wire went round the FIFO stack: 0.70 ns of clock
+       slew, 0.29 ns in one leaf buffer, 142 ps of host port-register skew
+       and up to -213 ps of hold in the first full sign-off run.
+     - serious
+     - The FIFO block stands on a 16.2-um band of rows above the south
+       edge, under the spill and refill pins, which holds the port
+       registers and the host side of the FIFOs.
+     - floorplan check (``make check-floorplan``); sign-off clocks and
+       electrical checks
 
 Protocol model findings
 -----------------------

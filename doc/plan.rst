@@ -547,7 +547,11 @@ macros facing a channel, copy 0 on the south edge and copy 1 stacked above
 it, and its pipeline and victim entries north of them. The centre holds the
 op store in two facing pairs, the list manager and release sequencer between
 them towards the north, and the spill and refill engine with the FIFO macros
-on the south edge, stacked two high in two columns that face one channel. The
+stacked two high in two columns that face one channel. The FIFO block stands
+on a band of rows 16.2 um high above the south edge, under the spill and
+refill pins, which holds the port registers and the host side of the FIFOs,
+so that the ``host_clk`` tree reaches all of them without crossing a macro
+(*Mullite-TSM design review*, section Implementation findings, IM-4). The
 event and release ports sit at the north centre and the spill and refill
 ports at the south centre. The two event lanes run east and west along the
 north band.
@@ -638,4 +642,8 @@ placement parasitics; setup repair may swap cells to SLVT, and hold buffers
 are LVT. After global routing, setup is repaired again on the routed
 estimates. Hold is repaired last on the routed database with extracted
 parasitics, because at global route every hold buffer is routed again before
-the next timing update, which takes too long at this size.
+the next timing update, which takes too long at this size. That repair runs
+in two rounds, the functional mode and then shift, each in a session of its
+own with the sign-off's constraints of that mode. In each round the cells
+already placed are locked while the new buffers are legalized, and only the
+nets of new cells are routed again.

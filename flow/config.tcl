@@ -55,6 +55,10 @@ set macro_stack_gap 1.08
 set bank_channel 13.0
 set store_channel 18.0
 set fifo_channel 10.0
+# Rows under the FIFO block for the spill and refill port registers and the
+# host side of the FIFOs, so that the host_clk tree reaches them without
+# crossing a macro
+set fifo_port_band 16.2
 set register_block_width 10.0
 set tap_distance 25
 

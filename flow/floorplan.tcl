@@ -83,7 +83,8 @@ puts [format "FLOORPLAN slices %.2f um, op store pairs %.2f um, FIFO block %.2f 
 if {$gap < 2 * $macro_halo} {
   error "macros and channels need [format %.1f $used_width] um of a [format %.1f $core_width] um core"
 }
-if {2 * $value_height + $macro_stack_gap > $core_height || $store_height > $core_height} {
+if {2 * $value_height + $macro_stack_gap > $core_height || $store_height > $core_height ||
+    $fifo_port_band + 2 * $fifo_height + $macro_stack_gap > $core_height} {
   error "macro stacks are taller than the core"
 }
 
@@ -106,11 +107,13 @@ foreach bank {0 1 2 3} {
   set x [expr {$x + $slice_width + $gap}]
 }
 
-# Centre: op store pairs either side of the host FIFOs
+# Centre: op store pairs either side of the host FIFOs, which stand on a band
+# of rows that holds the spill and refill port registers under them
 place_pair "u_op_store.g_bank[0].u_sram.u_macro" "u_op_store.g_bank[1].u_sram.u_macro" $x $core_bottom $store_channel
 set x [expr {$x + $store_pair_width + $gap}]
-set fifo_upper [expr {$core_bottom + $fifo_height + $macro_stack_gap}]
-foreach index {0 1} y [list $core_bottom $fifo_upper] {
+set fifo_bottom [expr {$core_bottom + $fifo_port_band}]
+set fifo_upper [expr {$fifo_bottom + $fifo_height + $macro_stack_gap}]
+foreach index {0 1} y [list $fifo_bottom $fifo_upper] {
   place_pair "g_spill_fifo[$index].u_fifo.u_ram.u_macro" "g_refill_fifo[$index].u_fifo.u_ram.u_macro" $x $y $fifo_channel
 }
 set x [expr {$x + $fifo_block_width + $gap}]

@@ -117,7 +117,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
   }
 }
 
-# Op store pairs either side of the FIFO block, FIFOs stacked on the south edge at the centre
+# Op store pairs either side of the FIFO block, FIFOs stacked at the centre on the port band
 incr good [check_pair "u_op_store.g_bank\[0\].u_sram.u_macro" "u_op_store.g_bank\[1\].u_sram.u_macro" $store_channel]
 incr good [check_pair "u_op_store.g_bank\[2\].u_sram.u_macro" "u_op_store.g_bank\[3\].u_sram.u_macro" $store_channel]
 foreach index {0 1} {
@@ -131,8 +131,8 @@ lassign [box "g_spill_fifo\[0\].u_fifo.u_ram.u_macro"] fifo_left fifo_bottom
 lassign [box "g_refill_fifo\[0\].u_fifo.u_ram.u_macro"] - - fifo_right
 if {!($store_west_end < $fifo_left && $fifo_right < $store_east_start && $fifo_left < $centre && $centre < $fifo_right)} {
   fail "the FIFO block does not sit at the centre between the op store pairs"
-} elseif {abs($fifo_bottom - $core_bottom) > 0.01} {
-  fail "the FIFO block is not on the south edge"
+} elseif {abs($fifo_bottom - $core_bottom - $fifo_port_band) > 0.01} {
+  fail "the FIFO block does not stand on the port band above the south edge"
 } else {
   incr good
 }
