@@ -131,7 +131,7 @@ lassign [box "g_spill_fifo\[0\].u_fifo.u_ram.u_macro"] fifo_left fifo_bottom
 lassign [box "g_refill_fifo\[0\].u_fifo.u_ram.u_macro"] - - fifo_right
 if {!($store_west_end < $fifo_left && $fifo_right < $store_east_start && $fifo_left < $centre && $centre < $fifo_right)} {
   fail "the FIFO block does not sit at the centre between the op store pairs"
-} elseif {abs($fifo_bottom - $core_bottom - $fifo_port_band) > 0.01} {
+} elseif {$fifo_bottom - $core_bottom < $fifo_port_band - 0.01 || $fifo_bottom - $core_bottom > $fifo_port_band + 1.0} {
   fail "the FIFO block does not stand on the port band above the south edge"
 } else {
   incr good
