@@ -15,7 +15,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD
 export FLOW_RTL
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts flow-route flow-detail-route flow-eco flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts flow-route flow-detail-route flow-eco flow-eco-shift flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
 
 # stage name, input files, output file, command, tool
 define stage
@@ -34,7 +34,7 @@ define stage
 	    tail -n 25 $(FLOW_BUILD)/logs/$(1).log; echo "$(1): failed"; exit 1; \
 	  fi; \
 	  read seconds kilobytes < $(FLOW_BUILD)/logs/$(1).usage; \
-	  grep -h '^[A-Z]* ' $(FLOW_BUILD)/logs/$(1).log | grep -E '^(SYNTH|FLOORPLAN|SCAN|REPORT|CTS|TIMING|ROUTE|FINAL) ' || true; \
+	  grep -h '^[A-Z]* ' $(FLOW_BUILD)/logs/$(1).log | grep -E '^(SYNTH|FLOORPLAN|SCAN|REPORT|CTS|TIMING|ROUTE|ECO|FINAL) ' || true; \
 	  echo "$(1): done in $$seconds s, peak memory $$(( kilobytes / 1024 )) MiB"; \
 	  mv $(FLOW_BUILD)/$(1).inputs $(FLOW_BUILD)/$(1).stamp; \
 	fi
@@ -77,10 +77,15 @@ flow-route: flow-cts
 flow-detail-route: flow-route
 	$(call stage,detail_route,$(OPENROAD_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/route_global.odb,$(FLOW_BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl,openroad -version)
 
-# Hold repair on the routed database, with extracted parasitics. It is not
-# yet part of the chain to GDS: flow-final still reads route.odb.
+# Hold repair on the routed database, with extracted parasitics, in a round
+# for each mode, each with its own detailed route of the nets it changed.
+# Not yet part of the chain to GDS: flow-final still reads route.odb, since
+# the functional round's detailed route has not yet been seen to finish.
 flow-eco: flow-detail-route
-	$(call stage,eco,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_eco.odb,$(OPENROAD) flow/eco.tcl,openroad -version)
+	$(call stage,eco_func,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_eco_func.odb,FLOW_MODE=func $(OPENROAD) flow/eco.tcl,openroad -version)
+
+flow-eco-shift: flow-eco
+	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_MODE=shift $(OPENROAD) flow/eco.tcl,openroad -version)
 
 flow-final: flow-detail-route
 	$(call stage,final,$(OPENROAD_COMMON) flow/final.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/final.odb,$(OPENROAD) flow/final.tcl,openroad -version)

@@ -1,22 +1,34 @@
-# Hold repair on the routed design, with extracted parasitics
+# Hold repair on the routed design in one mode, with extracted parasitics
+#
+# One round for each mode: the functional round reads route.odb and writes
+# route_eco_func.odb, the shift round reads that and writes route_eco.odb.
+# The sign-off's port budgets refuse a second mode's input delays in one
+# session, so each mode gets a session and a detailed route of its own.
 set flow_corners {slow fast}
 source flow/open.tcl
-open_stage route
+set mode $::env(FLOW_MODE)
+set rounds {func {route route_eco_func} shift {route_eco_func route_eco}}
+lassign [dict get $rounds $mode] input output
+open_stage $input
 set block [ord::get_db_block]
 set_thread_count 12
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
-
 # Parasitics of the routed wires, at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
-foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/route.spef
+proc read_extracted {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::build_dir/$name.spef
+  }
 }
-report_clock_timing_summary eco-before
+read_extracted ${output}_before
+
+# The sign-off's constraints of this mode, as they stand
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+report_clock_timing_summary eco_$mode-before
+report_check_types -max_slew -max_capacitance
 
 # Where every cell stands now, so that the wires of moved cells can go
 set locations {}
@@ -24,20 +36,41 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
-# Hold buffers, then legal places for them. Cells that were there keep
-# their places unless the legalizer must move them.
+# Hold buffers, then legal places for them. The cells that were there are
+# locked while the legalizer runs, so that only new and resized cells move
+# and the wires of the rest stand.
 global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+report_checks -path_delay min -group_path_count 3 -format end
 
 # Wires of every net on a new or moved cell are removed, and the global
 # router gives those nets new guides
 set rewired {}
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
     continue
   }
+  incr moved
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -50,19 +83,25 @@ dict for {name net} $rewired {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-puts "ECO [dict size $rewired] nets routed again"
+# The hold buffers crowd the FIFO channel, where the macros' inputs need
+# them, and the global router leaves some overflow there; the detailed
+# router clears it, and its violations are counted below
+global_route -end_incremental -allow_congestion
+puts "ECO $mode: $moved cells new or moved, [dict size $rewired] nets routed again"
 
 # Detailed route of those nets, with the router's own checks
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16
-puts "ECO violations after detailed route: [drt::detailed_route_num_drvs]"
+file mkdir $build_dir/reports
+detailed_route -output_drc $build_dir/reports/eco_${mode}_drc.rpt -verbose 1 -droute_end_iter 16
+set violations [drt::detailed_route_num_drvs]
+set routed [design_is_routed -verbose]
+puts "ECO $mode: $violations violations after detailed route, [expr {$routed ? "every net routed" : "unrouted nets"}]"
 global_connect
+write_db $build_dir/$output.odb
+if {!$routed} {
+  error "the design has unrouted nets"
+}
 
 # Timing of the result, on fresh parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route_eco.spef
-foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/route_eco.spef
-}
-report_clock_timing_summary eco-after
-write_db $build_dir/route_eco.odb
+read_extracted $output
+report_clock_timing_summary eco_$mode-after
+report_check_types -max_slew -max_capacitance

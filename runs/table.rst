@@ -137,4 +137,21 @@ slack over the functional clocks unless the row says shift.
      - 0 (router)
      - 993,743 fillers, 16,599 taps
      - first routed design
-
+   * - 13:50, commit 4f8dc61 (build/flow), FIFO block on the port band
+     - detailed route
+     - -21.0 / -113 (extracted)
+     - 
+     - -131.4
+     - 0
+     - 0 (router)
+     - 
+     - port band and hold repair
+   * - 16:15, same, hold repair, functional round
+     - hold repair; detailed route stopped
+     - 
+     - 
+     - +15.0 at repair (619 buffers)
+     - congested (GRT-0116 without -allow_congestion)
+     - 2,004,543 at 30% of the first pass
+     - 
+     - port band and hold repair

@@ -9,7 +9,7 @@ block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
 instances at synthesis (155,412 after the clock trees and hold repair).
 
-![Routed layout: macros hatched, M3 and M5 wires](runs/layout_route.png)
+![Routed layout of commit 4f8dc61: macros hatched, M3 and M5 wires](runs/layout_route.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and the review table in `doc/design_review.rst`.
@@ -17,19 +17,28 @@ The specification is in `doc/plan.rst`, the ports and registers in
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see *Mullite-TSM
-specification*, section RTL freeze), and the flow now runs from the RTL to a
-routed database and GDS (`make flow-gds`). The first full sign-off run on it
-(`make signoff-run`, build/signoff/mullite_tsm, at commit 7bf273d; verdict
-SIGNOFF FAIL, 23 checks passed) passes routing,
+specification*, section RTL freeze), and the flow runs from the RTL to a
+routed database and GDS (`make flow-gds`). The last full sign-off run
+(build/signoff/mullite_tsm, at commit 7bf273d; verdict SIGNOFF FAIL, 23
+checks passed) judged the first routed design. It passes routing,
 equivalence, structure, crossings, DRC, LVS, the power grid, power, the SDC
-checks, coverage, mutants and the bench, and fails on slack, clock and
-electrical checks: hold is
-not yet repaired after routing (-166 ps at SS, -213 ps at FF), and one
-host_clk branch in the FIFO channel has a clock slew of 0.70 ns. The gate
-simulation failed in that run on a bench fault, fixed since and passing in
-its own run (build/signoff/gatesim). The figures record (`runs/signoff.csv`)
-has not been written: it needs a full run with `--record`, which has not been
-made. Every miss stands in `signoff/pending` and in the table below.
+checks, coverage, mutants and the bench. It fails on slack, clock and
+electrical checks, and on the figures record (`runs/signoff.csv`), which
+needs a full run with `--record` that has not been made.
+
+Since that run the FIFO block stands on a band of port rows above the south
+edge (review row IM-4), which took the host_clk leaves out from behind the
+FIFO macros. The routed design of commit 4f8dc61 has a setup WNS of -21.0 ps
+(TNS -113 ps) and a hold WNS of -131.4 ps with extracted parasitics, against
+-164.9 and -213.5 ps before. The hold repair on the routed database
+(`flow/eco.tcl`, `make flow-eco`) met hold at SS and FF within its 15-ps
+margin with 619 buffers, but its legalization moved 9,630 placed cells as
+well, and the detailed route of the 18,605 nets that this touched did not
+converge, so the round was stopped and is not yet in the chain to GDS
+(runs/2026-12-23-port-band-and-hold-repair.rst). The shift round is written
+(`make flow-eco-shift`) but not run. No sign-off run has
+judged this design yet. Every miss stands in `signoff/pending` and in the
+table below.
 
 Figures come from the RTL and flow of the commits named: the bench, coverage
 and mutants from `make function` (build/signoff/function), the flow from
@@ -71,6 +80,13 @@ and mutants from `make function` (build/signoff/function), the flow from
 | Hold, shift, SS / TT / FF | positive | -197.1 / -213.6 / -230.1 ps | signoff slack | open |
 | Output hold, shift, SS / TT / FF | positive | -44.1 / -61.8 / -75.6 ps (`spill_data`) | signoff slack | open |
 | Final netlist against the RTL (`rtl`), full run | pass | 1,487 of 22,866 next states differ, 2 FIFO macro inputs | signoff rtl | open |
+| Setup / hold, routed design of 4f8dc61, extracted, before hold repair | positive | -21.0 ps (TNS -113) / -131.4 ps (TNS -54,876) | eco_func stage log | open |
+| Hold after the functional hold round, SS and FF | positive | +15.0 ps at repair (619 buffers); its detailed route stopped, not converging | eco_func stage log | open |
+| Skew within core_clk, routed, SS (FF) | 80 ps | 196.5 ps (174.9) | check-clocks on route.odb of 4f8dc61, extracted | open |
+| Insertion, core_clk, routed, SS | 350 ps | 560.5 ps, mean 450.1 | same | open |
+| Insertion, ctl_clk, routed, SS | 420 ps | 371.6 ps | same | met |
+| Skew within host_clk, routed, SS (FF) | 80 ps | 159.9 ps (156.3) | same | open |
+| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 771.5 ps, 405.5 ps | same | open |
 | Clock slew and pin slew | at most 0.32 ns | 0.70 ns at SS on two host_clk leaf inputs, 145 pins over | signoff electrical | open |
 | Minimum pulse width, func | positive | -203 ps at SS on one spill FIFO register | signoff slack | open |
 | Clock-pin slew at TT | at most 60 ps | 717 ps on 32 pins of the FIFO-channel host_clk leaves | signoff clocks | open |
@@ -100,8 +116,26 @@ and mutants from `make function` (build/signoff/function), the flow from
   length; single-domain resets are covered by the bench.
 - The `scan_clk` trunk is buffered every 100 um but routed on M4 to M7 like
   every clock, not on M7 alone.
-- The hold repair stage on the routed database (`flow/eco.tcl`) has not been
-  run yet.
+- The shift round of the hold repair on the routed database
+  (`make flow-eco-shift`) has not been run, and is not in the chain to GDS.
+- In the functional hold round the placed cells are set LOCKED around
+  legalization, yet 10,249 cells moved or were new for 619 hold buffers, and
+  18,605 nets were routed again; the lock did not hold the legalizer, the
+  cause is not yet found, and the detailed route of those nets did not
+  converge (two million violations in its first pass), so the routed
+  design still has no hold repair.
+- Synthesis merges registers with equal inputs (`hit_s3` into the kept
+  `history_s3_*` flops, and the reset-age, in-reset and write-pending flops
+  of the two FIFOs of a stream), which leaves the `rtl` check without name
+  pairs for 1,463 registers. Keeping every register out of merging proved
+  all 22,977 registers of a synthesized netlist against the RTL, for 64 more
+  flops; the change waits for the next full rebuild.
+- The synthesis script's line that keeps the Gray pointer registers out of
+  merging selects nothing (its pattern is passed as one word); the RTL has no
+  duplicate Gray bit, so nothing is merged today.
+- The routed clock trees spread more than their placement estimate:
+  core_clk skew 196.5 ps at SS against 112.8 ps at the tree stage, and
+  host_clk 159.9 ps, where the leaves above the FIFO stack arrive latest.
 
 ## Building and testing
 
@@ -123,7 +157,7 @@ needs `rumur` (Debian package `rumur`).
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone took 22 minutes on 15 cores at the trial netlist.
+`.ci/run` on a clean clone took 23 minutes on 15 cores at commit 510bdb2.
 Detailed routing needs more than 43 GB at this size, so a machine with
 48 GB needs swap for `make flow-gds`.
 
