@@ -101,7 +101,10 @@ The lock did not hold the legalizer: it moved 9,630 placed cells besides the
 619 new buffers (22,866 um in all, the same as without the lock), and with
 18,605 nets routed again into the wires of the rest the detailed router's
 first pass counted two million violations at 30%, with the machine at 46 GB
-and swapping. The run was stopped there. The round stays out of the chain to
+and swapping. The run was stopped there. A separate test on the tree database, with 300
+buffers inserted and every other cell set LOCKED (or FIRM), moved none of
+the 157,536 placed cells in legalization, so the lock itself works and the
+moves come from elsewhere in the round. The round stays out of the chain to
 GDS until only new cells move; the design of record is still route.odb.
 
 Clock figures on the routed tree

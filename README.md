@@ -120,10 +120,16 @@ and mutants from `make function` (build/signoff/function), the flow from
   (`make flow-eco-shift`) has not been run, and is not in the chain to GDS.
 - In the functional hold round the placed cells are set LOCKED around
   legalization, yet 10,249 cells moved or were new for 619 hold buffers, and
-  18,605 nets were routed again; the lock did not hold the legalizer, the
-  cause is not yet found, and the detailed route of those nets did not
+  18,605 nets were routed again. A separate test on the tree database
+  (300 buffers inserted, every other cell LOCKED or FIRM) moved no placed
+  cell, so the moves come from elsewhere in the round; the cause is not yet
+  found, and the detailed route of those nets did not
   converge (two million violations in its first pass), so the routed
   design still has no hold repair.
+- On the routed design of 4f8dc61 the clock buffer of the refill FIFO [0]
+  macro, `clkbuf_macro_32`, has an input slew of 461 ps at SS, over the
+  320-ps limit: its net runs up the FIFO channel from the host_clk branch
+  buffer in the band.
 - Synthesis merges registers with equal inputs (`hit_s3` into the kept
   `history_s3_*` flops, and the reset-age, in-reset and write-pending flops
   of the two FIFOs of a stream), which leaves the `rtl` check without name
