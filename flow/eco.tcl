@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+puts "ECO $mode: [llength $locked] placed cells locked, [expr {[llength [$block getInsts]] - [dict size $masters]}] new"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -65,12 +66,18 @@ report_checks -path_delay min -group_path_count 3 -format end
 # router gives those nets new guides
 set rewired {}
 set moved 0
+set moved_masters {}
+set moved_status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
     continue
   }
   incr moved
+  if {[dict exists $locations $name]} {
+    dict incr moved_masters [[$inst getMaster] getName]
+    dict incr moved_status [$inst getPlacementStatus]
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -88,6 +95,8 @@ dict for {name net} $rewired {
 # router clears it, and its violations are counted below
 global_route -end_incremental -allow_congestion
 puts "ECO $mode: $moved cells new or moved, [dict size $rewired] nets routed again"
+puts "ECO $mode: placed cells that moved, by status: $moved_status"
+puts "ECO $mode: placed cells that moved, by master: [lrange [lsort -stride 2 -index 1 -integer -decreasing $moved_masters] 0 19]"
 
 # Detailed route of those nets, with the router's own checks
 file mkdir $build_dir/reports

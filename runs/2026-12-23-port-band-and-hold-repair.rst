@@ -58,7 +58,7 @@ Stages
      - 72 min, 47.6 GB
    * - hold repair, functional round, at repair (routed wires of the rest)
      - not reported
-     - +15.0 / 0
+     - +15.0 / 0 (10,249 new cells)
      - 45 min to the end of repair
 
 Detailed route::
@@ -97,15 +97,24 @@ and leaves it to the detailed router. In the second attempt::
         Completing 20% with 1620951 violations.
         Completing 30% with 2004543 violations.
 
-The lock did not hold the legalizer: it moved 9,630 placed cells besides the
-619 new buffers (22,866 um in all, the same as without the lock), and with
-18,605 nets routed again into the wires of the rest the detailed router's
-first pass counted two million violations at 30%, with the machine at 46 GB
-and swapping. The run was stopped there. A separate test on the tree database, with 300
-buffers inserted and every other cell set LOCKED (or FIRM), moved none of
-the 157,536 placed cells in legalization, so the lock itself works and the
-moves come from elsewhere in the round. The round stays out of the chain to
-GDS until only new cells move; the design of record is still route.odb.
+A diagnostic run of the same round (same database, same repair) then
+counted the cells::
+
+    [INFO RSZ-0032] Inserted 619 hold buffers.
+    ECO func: 157723 placed cells locked, 10249 new
+    ECO func: 10249 cells new or moved, 18605 nets routed again
+    ECO func: placed cells that moved, by status:
+
+Every one of the 10,249 cells is new: the repair's own count of 619 leaves
+most of its buffers out, and no placed cell moved. A test on the tree
+database with 300 buffers inserted and every other cell LOCKED (or FIRM)
+moved none either. With 18,605 nets routed again among the wires of the
+rest, the detailed router's first pass counted two million violations at
+30%, with the machine at 46 GB and swapping, and the run was stopped. Ten
+thousand hold buffers are too many to route in on this database: the repair
+has to come before detailed routing, or the routed clock skew that calls for
+it has to fall. The round stays out of the chain to GDS, and the design of
+record is still route.odb.
 
 Clock figures on the routed tree
 --------------------------------

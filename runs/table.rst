@@ -150,7 +150,7 @@ slack over the functional clocks unless the row says shift.
      - hold repair; detailed route stopped
      - 
      - 
-     - +15.0 at repair (619 buffers)
+     - +15.0 at repair (10,249 new cells)
      - congested (GRT-0116 without -allow_congestion)
      - 2,004,543 at 30% of the first pass
      - 

@@ -32,9 +32,9 @@ FIFO macros. The routed design of commit 4f8dc61 has a setup WNS of -21.0 ps
 (TNS -113 ps) and a hold WNS of -131.4 ps with extracted parasitics, against
 -164.9 and -213.5 ps before. The hold repair on the routed database
 (`flow/eco.tcl`, `make flow-eco`) met hold at SS and FF within its 15-ps
-margin with 619 buffers, but its legalization moved 9,630 placed cells as
-well, and the detailed route of the 18,605 nets that this touched did not
-converge, so the round was stopped and is not yet in the chain to GDS
+margin, but with 10,249 new cells (the repair reports 619 hold buffers),
+and the detailed route of the 18,605 nets they touch did not converge, so
+the round was stopped and is not yet in the chain to GDS
 (runs/2026-12-23-port-band-and-hold-repair.rst). The shift round is written
 (`make flow-eco-shift`) but not run. No sign-off run has
 judged this design yet. Every miss stands in `signoff/pending` and in the
@@ -81,7 +81,7 @@ and mutants from `make function` (build/signoff/function), the flow from
 | Output hold, shift, SS / TT / FF | positive | -44.1 / -61.8 / -75.6 ps (`spill_data`) | signoff slack | open |
 | Final netlist against the RTL (`rtl`), full run | pass | 1,487 of 22,866 next states differ, 2 FIFO macro inputs | signoff rtl | open |
 | Setup / hold, routed design of 4f8dc61, extracted, before hold repair | positive | -21.0 ps (TNS -113) / -131.4 ps (TNS -54,876) | eco_func stage log | open |
-| Hold after the functional hold round, SS and FF | positive | +15.0 ps at repair (619 buffers); its detailed route stopped, not converging | eco_func stage log | open |
+| Hold after the functional hold round, SS and FF | positive | +15.0 ps at repair (10,249 new cells); its detailed route stopped, not converging | eco_func stage log | open |
 | Skew within core_clk, routed, SS (FF) | 80 ps | 196.5 ps (174.9) | check-clocks on route.odb of 4f8dc61, extracted | open |
 | Insertion, core_clk, routed, SS | 350 ps | 560.5 ps, mean 450.1 | same | open |
 | Insertion, ctl_clk, routed, SS | 420 ps | 371.6 ps | same | met |
@@ -118,14 +118,13 @@ and mutants from `make function` (build/signoff/function), the flow from
   every clock, not on M7 alone.
 - The shift round of the hold repair on the routed database
   (`make flow-eco-shift`) has not been run, and is not in the chain to GDS.
-- In the functional hold round the placed cells are set LOCKED around
-  legalization, yet 10,249 cells moved or were new for 619 hold buffers, and
-  18,605 nets were routed again. A separate test on the tree database
-  (300 buffers inserted, every other cell LOCKED or FIRM) moved no placed
-  cell, so the moves come from elsewhere in the round; the cause is not yet
-  found, and the detailed route of those nets did not
-  converge (two million violations in its first pass), so the routed
-  design still has no hold repair.
+- The functional hold round on the routed database adds 10,249 cells,
+  although the repair reports 619 hold buffers (RSZ-0032); no placed cell
+  moves (all 157,723 are locked). The 18,605 nets that those buffers touch
+  did not route again (two million violations in the detailed router's first
+  pass), so the routed design still has no hold repair. The repair has to
+  come before detailed routing, or the routed clock skew that calls for it
+  has to fall.
 - On the routed design of 4f8dc61 the clock buffer of the refill FIFO [0]
   macro, `clkbuf_macro_32`, has an input slew of 461 ps at SS, over the
   320-ps limit: its net runs up the FIFO channel from the host_clk branch
