@@ -47,8 +47,11 @@ set synthesis_target_ps 1000
 
 # Floorplan
 set site asap7sc7p5t
+# Core at RTL freeze: 52% utilization at an aspect ratio of 5:1 over the
+# 17,058 um2 of cells and 23,595 um2 of macros of that synthesis, on the row
+# and site grid
+set frozen_core_size {624.078 125.280}
 set utilization 0.52
-set aspect_ratio 5.0
 set core_margin 2.16
 set macro_halo 1.0
 set macro_stack_gap 1.08

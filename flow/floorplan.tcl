@@ -25,18 +25,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core outline at the target utilization and aspect ratio, on the row grid
-foreach lib [[ord::get_db] getLibs] {
-  set site_master [$lib findSite $site]
-  if {$site_master ne "NULL"} {
-    break
-  }
-}
-set row_height [microns [$site_master getHeight]]
-set site_width [microns [$site_master getWidth]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# Core outline, fixed at RTL freeze; later netlists keep it, and their
+# utilization is printed below
+lassign $frozen_core_size core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -84,7 +75,8 @@ if {$gap < 2 * $macro_halo} {
   error "macros and channels need [format %.1f $used_width] um of a [format %.1f $core_width] um core"
 }
 if {2 * $value_height + $macro_stack_gap > $core_height || $store_height > $core_height ||
-    $fifo_port_band + 2 * $fifo_height + $macro_stack_gap > $core_height} {
+    $fifo_port_band + 2 * $fifo_height + $macro_stack_gap > $core_height ||
+    $fifo_port_band + $store_height > $core_height} {
   error "macro stacks are taller than the core"
 }
 
@@ -107,17 +99,20 @@ foreach bank {0 1 2 3} {
   set x [expr {$x + $slice_width + $gap}]
 }
 
-# Centre: op store pairs either side of the host FIFOs, which stand on a band
-# of rows that holds the spill and refill port registers under them
-place_pair "u_op_store.g_bank[0].u_sram.u_macro" "u_op_store.g_bank[1].u_sram.u_macro" $x $core_bottom $store_channel
-set x [expr {$x + $store_pair_width + $gap}]
+# Centre: op store pairs either side of the host FIFOs. All three stand on
+# one band of rows along the south edge, the host region, which holds the
+# spill and refill port registers and the host side of the FIFOs under the
+# spill and refill pins. The band under the FIFO block alone holds about
+# 430 um2 of rows, against about 1,900 um2 for the 850 host flops.
 set fifo_bottom [expr {$core_bottom + $fifo_port_band}]
+place_pair "u_op_store.g_bank[0].u_sram.u_macro" "u_op_store.g_bank[1].u_sram.u_macro" $x $fifo_bottom $store_channel
+set x [expr {$x + $store_pair_width + $gap}]
 set fifo_upper [expr {$fifo_bottom + $fifo_height + $macro_stack_gap}]
 foreach index {0 1} y [list $fifo_bottom $fifo_upper] {
   place_pair "g_spill_fifo[$index].u_fifo.u_ram.u_macro" "g_refill_fifo[$index].u_fifo.u_ram.u_macro" $x $y $fifo_channel
 }
 set x [expr {$x + $fifo_block_width + $gap}]
-place_pair "u_op_store.g_bank[2].u_sram.u_macro" "u_op_store.g_bank[3].u_sram.u_macro" $x $core_bottom $store_channel
+place_pair "u_op_store.g_bank[2].u_sram.u_macro" "u_op_store.g_bank[3].u_sram.u_macro" $x $fifo_bottom $store_channel
 set x [expr {$x + $store_pair_width + $gap}]
 
 # Banks 4 to 7 east of the centre

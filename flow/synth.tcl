@@ -41,12 +41,13 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
-# Generic synthesis. The top bit of a binary count equals that of its Gray
-# code, so the Gray registers are kept out of merging before bits are split,
-# and the crossing constraints find every bit under its own name.
-synth -flatten -top $design -noabc -extra-map +/choices/kogge-stone.v -run :fine
-setattr -set keep 1 {w:*_pointer_gray %ci1 t:$*dff* %i}
-synth -flatten -top $design -noabc -extra-map +/choices/kogge-stone.v -run fine:
+# Generic synthesis. Every register is kept out of merging: registers with
+# equal inputs (a copy kept for fanout, the reset state of the two FIFOs of
+# a stream, the top bit of a binary count and of its Gray code) would
+# otherwise fold into one, and the netlist would lose the names that the
+# crossing constraints and the equivalence of registers need.
+setattr -set keep 1 t:$*dff*
+synth -flatten -top $design -noabc -extra-map +/choices/kogge-stone.v
 
 # Registers named after their outputs
 splitnets
@@ -54,7 +55,8 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # Mapping, with the Gray registers marked again on their new cells
 dfflibmap -liberty $seq_lib {*}$dont_use_args
-setattr -set keep 1 {n:*_pointer_gray*_reg}
+setattr -unset keep t:DFF*
+setattr -set keep 1 n:*_pointer_gray*_reg
 opt
 setundef -zero
 set constraints [open $build_dir/abc.constr w]

@@ -136,7 +136,16 @@ if {!($store_west_end < $fifo_left && $fifo_right < $store_east_start && $fifo_l
 } else {
   incr good
 }
-set wanted [expr {8 * 5 + 2 + 2 + 2 + 1}]
+# The op store pairs stand on the same band, which makes the host region
+foreach bank {0 1 2 3} {
+  lassign [box "u_op_store.g_bank\[$bank\].u_sram.u_macro"] - store_bottom
+  if {$store_bottom - $core_bottom < $fifo_port_band - 0.01 || $store_bottom - $core_bottom > $fifo_port_band + 1.0} {
+    fail "op store bank $bank does not stand on the port band above the south edge"
+  } else {
+    incr good
+  }
+}
+set wanted [expr {8 * 5 + 2 + 2 + 2 + 1 + 4}]
 if {$good == $wanted && [dict size $macros] == 40} {
   pass "40 macros in facing pairs, stacked and on their sides"
 }
