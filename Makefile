@@ -26,6 +26,7 @@ model:
 include flow/Makefile
 include mk/sims.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 # Everything from the checkout to GDS, then the sign-off command and the
 # project's own checks. Each part runs even when an earlier one fails, and

@@ -15,7 +15,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD
 export FLOW_RTL
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts flow-route flow-detail-route flow-eco flow-eco-shift flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts-func flow-cts flow-route flow-detail-route flow-eco flow-eco-shift flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
 
 # stage name, input files, output file, command, tool
 define stage
@@ -65,30 +65,36 @@ REPORT_COMMAND = FLOW_MODE=func $(OPENROAD) flow/report.tcl; func=$$?; FLOW_MODE
 flow-report: flow-placement
 	$(call stage,report,$(OPENROAD_COMMON) flow/report.tcl constraints/*.sdc $(FLOW_BUILD)/place.odb,$(FLOW_BUILD)/reports/timing_shift.txt,$(REPORT_COMMAND),openroad -version)
 
-# Clock trees and repair in the functional mode, then hold repair in shift
-CTS_COMMAND = FLOW_MODE=func $(OPENROAD) flow/cts.tcl && FLOW_MODE=shift $(OPENROAD) flow/cts.tcl
+# Clock distribution, trees and repair in the functional mode, then the scan
+# clock balance and hold repair in shift, each a stage of its own
+CTS_FUNC_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_spine.tcl flow/clock_procs.tcl flow/clock_balance.tcl constraints/*.sdc
+CTS_SHIFT_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_procs.tcl flow/clock_shift.tcl flow/restitch.tcl constraints/*.sdc
 
-flow-cts: flow-report
-	$(call stage,cts,$(OPENROAD_COMMON) flow/cts.tcl constraints/*.sdc $(FLOW_BUILD)/place.odb,$(FLOW_BUILD)/cts.odb,$(CTS_COMMAND),openroad -version)
+flow-cts-func: flow-report
+	$(call stage,cts_func,$(CTS_FUNC_INPUTS) $(FLOW_BUILD)/place.odb,$(FLOW_BUILD)/cts_func.odb,FLOW_MODE=func $(OPENROAD) flow/cts.tcl,openroad -version)
+
+flow-cts: flow-cts-func
+	$(call stage,cts,$(CTS_SHIFT_INPUTS) $(FLOW_BUILD)/cts_func.odb,$(FLOW_BUILD)/cts.odb,FLOW_MODE=shift $(OPENROAD) flow/cts.tcl,openroad -version)
+
+# Global route and repair in the functional mode, then hold in shift
+ROUTE_COMMAND = $(OPENROAD) flow/route.tcl && $(OPENROAD) flow/route_shift.tcl
 
 flow-route: flow-cts
-	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl constraints/*.sdc $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/route_global.odb,$(OPENROAD) flow/route.tcl,openroad -version)
+	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl flow/route_shift.tcl flow/clock_config.tcl constraints/*.sdc $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/route_global.odb,$(ROUTE_COMMAND),openroad -version)
 
 flow-detail-route: flow-route
 	$(call stage,detail_route,$(OPENROAD_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/route_global.odb,$(FLOW_BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl,openroad -version)
 
 # Hold repair on the routed database, with extracted parasitics, in a round
-# for each mode, each with its own detailed route of the nets it changed.
-# Not yet part of the chain to GDS: flow-final still reads route.odb, since
-# the functional round's detailed route has not yet been seen to finish.
+# for each mode, each with its own detailed route of the nets it changed
 flow-eco: flow-detail-route
 	$(call stage,eco_func,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_eco_func.odb,FLOW_MODE=func $(OPENROAD) flow/eco.tcl,openroad -version)
 
 flow-eco-shift: flow-eco
 	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_MODE=shift $(OPENROAD) flow/eco.tcl,openroad -version)
 
-flow-final: flow-detail-route
-	$(call stage,final,$(OPENROAD_COMMON) flow/final.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/final.odb,$(OPENROAD) flow/final.tcl,openroad -version)
+flow-final: flow-eco-shift
+	$(call stage,final,$(OPENROAD_COMMON) flow/final.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco.odb,$(FLOW_BUILD)/final.odb,$(OPENROAD) flow/final.tcl,openroad -version)
 
 flow-gds: flow-final
 	$(call stage,gds,$(FLOW_COMMON) flow/gds.tcl $(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.gds,tclsh flow/gds.tcl,klayout -v)

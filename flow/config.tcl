@@ -87,23 +87,9 @@ set clock_muxes {u_core_clock_mux u_ctl_clock_mux u_host_clock_mux}
 # Placement and routing
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+set min_clock_layer M5
 set place_density 0.62
 set max_fanout 24
-
-# Clock trees, in SLVT from the clock muxes down: at SS each LVT level of
-# the tree costs about 40 ps, which the 350-ps insertion target cannot carry
-set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set clock_path_swaps {AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
-set clock_cluster_size 30
-set clock_cluster_diameter 45
-set clock_buffer_distance 80
-set balance_buffer BUFx8_ASAP7_75t_L
-set balance_buffers_max 8
-set balance_tolerance 15.0
-set scan_trunk_buffer BUFx24_ASAP7_75t_SL
-set scan_trunk_step 100.0
 
 # Timing repair margins, in ps
 set setup_margin 10

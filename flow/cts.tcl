@@ -1,6 +1,7 @@
 # Clock trees, port budgets from the trees, and timing repair in one mode
 set flow_corners {slow fast}
 source flow/open.tcl
+source flow/clock_config.tcl
 set mode $::env(FLOW_MODE)
 if {$mode eq "func"} {
   open_stage place
@@ -10,9 +11,9 @@ if {$mode eq "func"} {
 set block [ord::get_db_block]
 read_sdc constraints/$mode.sdc
 
-# The platform's clock wire estimate (51 ohm/um) is for thin layers; the
-# trees route on M4 to M7, where M5 is typical
-set_wire_rc -clock -layer M5
+# The platform's clock wire estimate (51 ohm/um) is for thin layers; clock
+# nets route on M5 to M7, horizontally on M6 and vertically on M5
+set_wire_rc -clock -layers {M5 M6}
 
 if {$mode eq "func"} {
   # Macro clock pins off their nets, so that the tree builder does not give
@@ -41,20 +42,41 @@ if {$mode eq "func"} {
   }
   puts "CTS $swapped clock muxes and gates moved to SLVT"
 
-  # Trees
-  set clock_buffer_reach 40.0
-  set clock_buffer_pull 0.8
+  # Distribution ahead of the tree builder, legalized and then held
+  source flow/clock_spine.tcl
+  detailed_placement
+  foreach inst $distribution_cells {
+    $inst setPlacementStatus FIRM
+  }
+  create_ndr -name clock_wide -spacing {M5 0.048 M6 0.064 M7 0.064} -width {M5 0.048 M6 0.064 M7 0.064}
+  foreach net $distribution_nets {
+    assign_ndr -ndr clock_wide -net [$net getName]
+  }
+
+  # Local trees under the taps, the ctl_clk and host_clk roots, and every
+  # clock gate's own net. SLVT buffers up to BUFx16f: BUFx24 costs 24 ps
+  # even unloaded and serves only the spine's long wires.
+  set gated_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gated_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  set local_roots [concat $tap_nets [list $ctl_root $host_root]]
+  set tree_nets [lmap net [concat $local_roots $gated_nets] {$net getName}]
   unset_dont_use $clock_buffers
   unset_dont_use $clock_root_buffer
-  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance -balance_levels -repair_clock_nets
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  puts "CTS local trees on [llength $local_roots] roots and [llength $gated_nets] gated nets"
 
   # The builder leaves some buffers at their branch point, up to 100 um from
   # the leaves they drive, and that wire made the latest arrivals. Such a
   # buffer is moved most of the way to its loads, where its input wire then
   # carries a single pin.
+  set clock_buffer_reach 40.0
+  set clock_buffer_pull 0.8
   set moved 0
   foreach pass {1 2} {
     foreach inst [$block getInsts] {
@@ -86,89 +108,21 @@ if {$mode eq "func"} {
     }
   }
   puts "CTS $moved clock buffers moved towards their loads"
+  detailed_placement
+  write_db $build_dir/cts_trees.odb
 
-  # Each macro clock pin gets a buffer of its own beside the pin, driven from
-  # the net that feeds the nearest leaf of its own tree, so that it arrives
-  # with that leaf's registers. Hung on the leaf itself, the wire round the
-  # macro slowed every register of the leaf by up to 200 ps once routed.
-  set macro_clock_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-  set hung 0
-  foreach {iterm root} $macro_clocks {
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf [clock_leaf_nets $root] {
-      set driver [[$leaf getFirstOutput] getInst]
-      lassign [$driver getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "no leaf of [$root getName] for [[$iterm getInst] getName]"
-    }
-    set leaf_buffer [[$best getFirstOutput] getInst]
-    set name [[$iterm getInst] getName]
-    set buffer [odb::dbInst_create $block $macro_clock_buffer clkbuf_macro_$hung]
-    set net [odb::dbNet_create $block clknet_macro_$hung]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    incr hung
-  }
-  puts "CTS $hung macro clock pins on buffers of their own beside the register leaves"
-  global_connect
+  # Gates, taps and macro clock pins balanced on propagated clocks
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  source flow/clock_balance.tcl
   set_dont_use $clock_buffers
   set_dont_use $clock_root_buffer
-  detailed_placement
 }
 
 if {$mode eq "shift"} {
-  # scan_clk trunk: repeaters from the west pin to the clock muxes at the centre
-  set trunk [[$block findBTerm scan_clk] getNet]
-  set pin_box [[$block findBTerm scan_clk] getBBox]
-  # Past the port buffer that placement gave the input
-  while {[llength [$trunk getITerms]] == 1} {
-    set port_buffer [[lindex [$trunk getITerms] 0] getInst]
-    if {![string match BUF* [[$port_buffer getMaster] getName]]} {
-      break
-    }
-    set trunk [[$port_buffer findITerm Y] getNet]
-  }
-  set start_x [$pin_box xMin]
-  set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set end_x 0
-  set end_y 0
-  set loads 0
-  foreach iterm [$trunk getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    incr end_x $x
-    incr end_y $y
-    incr loads
-  }
-  set end_x [expr {$end_x / $loads}]
-  set end_y [expr {$end_y / $loads}]
-  set steps [expr {max(1, int(ceil([microns [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]] / $scan_trunk_step)))}]
-  set net_name [$trunk getName]
-  unset_dont_use $scan_trunk_buffer
-  for {set step 1} {$step <= $steps} {incr step} {
-    set x [microns [expr {$start_x + ($end_x - $start_x) * $step / $steps}]]
-    set y [microns [expr {$start_y + ($end_y - $start_y) * $step / $steps}]]
-    set buffer [insert_buffer -buffer_cell $scan_trunk_buffer -net $net_name -location [list $x $y] \
-      -buffer_name scan_trunk_$step -net_name scan_trunk_net_$step]
-    set net_name [[[find_instance [get_full_name $buffer]] findITerm Y] getNet]
-    set net_name [$net_name getName]
-  }
-  set_dont_use $scan_trunk_buffer
-  puts "CTS scan_clk trunk of $steps repeaters"
-  detailed_placement
+  source flow/clock_shift.tcl
 }
 
 # Port budgets follow the trees from here on
@@ -203,7 +157,21 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
   set_dont_use $setup_repair_cells
 }
+
+# Hold at both corners. The cells that the repair adds are counted from the
+# database, by master, against its own message.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict incr added [[$inst getMaster] getName]
+  }
+}
+puts "CTS $mode hold repair added [tcl::mathop::+ 0 {*}[dict values $added]] cells: $added"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

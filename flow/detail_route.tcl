@@ -2,9 +2,9 @@
 source flow/open.tcl
 open_stage route_global
 
-# The router runs alone, so it takes twelve threads; the count stays
-# fixed so that the result repeats
-set_thread_count 12
+# Eight threads: at twelve the router's peak reached 47.6 GB on this
+# 48-GB machine. The count stays fixed so that the result repeats.
+set_thread_count 8
 if {![grt::have_routes]} {
   error "route_global.odb holds no global routes"
 }

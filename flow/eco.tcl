@@ -11,7 +11,9 @@ set rounds {func {route route_eco_func} shift {route_eco_func route_eco}}
 lassign [dict get $rounds $mode] input output
 open_stage $input
 set block [ord::get_db_block]
-set_thread_count 12
+# Eight threads, as in the detailed route stage, to keep the router under
+# 40 GB
+set_thread_count 8
 
 # Parasitics of the routed wires, at both corners
 proc read_extracted {name} {
@@ -98,10 +100,17 @@ puts "ECO $mode: $moved cells new or moved, [dict size $rewired] nets routed aga
 puts "ECO $mode: placed cells that moved, by status: $moved_status"
 puts "ECO $mode: placed cells that moved, by master: [lrange [lsort -stride 2 -index 1 -integer -decreasing $moved_masters] 0 19]"
 
-# Detailed route of those nets, with the router's own checks
+# Detailed route of those nets, with the router's own checks. A round that
+# changed no cell keeps the routed wires as they are: the router would
+# still take about half an hour over the whole block.
 file mkdir $build_dir/reports
-detailed_route -output_drc $build_dir/reports/eco_${mode}_drc.rpt -verbose 1 -droute_end_iter 16
-set violations [drt::detailed_route_num_drvs]
+if {$moved > 0} {
+  detailed_route -output_drc $build_dir/reports/eco_${mode}_drc.rpt -verbose 1 -droute_end_iter 16
+  set violations [drt::detailed_route_num_drvs]
+} else {
+  set violations "no new"
+  puts "ECO $mode: no cell added or moved, the routed wires stand"
+}
 set routed [design_is_routed -verbose]
 puts "ECO $mode: $violations violations after detailed route, [expr {$routed ? "every net routed" : "unrouted nets"}]"
 global_connect

@@ -1,7 +1,9 @@
 # Global route, repair on global-route parasitics, and antenna repair
 set flow_corners {slow fast}
 source flow/open.tcl
+source flow/clock_config.tcl
 open_stage cts
+set block [ord::get_db_block]
 
 # Constraints with the built trees, as at the end of the clock tree stage
 set ::clock_tree_built 1
@@ -12,7 +14,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
 
 # Clock wires as in the clock tree stage, for nets not yet routed
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M5 M6}
 
 # Capacity by layer. Over the macros M2 to M4 lie under their obstructions,
 # so a net that crosses the macro band runs on M6 horizontally and on M5 or
@@ -46,12 +48,15 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
 
-# Hold repair at both corners. Each inserted buffer reroutes its nets and
-# rebuilds the router's usage of the whole grid, so a pass over a few
-# thousand endpoints takes well over 20 minutes here.
-# Hold is not repaired here: at this size every hold buffer is routed again
-# before the next timing update, and a first pass over 3,422 endpoints had
-# not ended after ten minutes. Hold is repaired on the routed database.
+# Hold at both corners, on global-route parasitics, for what the clock
+# stage left. The clock stage repaired hold with its margin, so only a few
+# endpoints are expected here; each buffer reroutes its nets, which made a
+# pass over 3,422 endpoints take more than ten minutes on an earlier tree.
+report_clock_timing_summary route_global_func-hold-before
+set before [llength [$block getInsts]]
+set route_hold_margin 10
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2
+puts "ROUTE func hold repair on global-route parasitics added [expr {[llength [$block getInsts]] - $before}] cells"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
@@ -84,5 +89,4 @@ estimate_parasitics -global_routing
 report_clock_timing_summary route_global-after
 global_connect
 
-write_guides $build_dir/route.guide
-write_db $build_dir/route_global.odb
+write_db $build_dir/route_global_func.odb

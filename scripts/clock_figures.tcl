@@ -1,5 +1,6 @@
 # Clock insertion delay and skew of one mode at one corner
 source flow/config.tcl
+source flow/clock_config.tcl
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set report_name clock_figures_${mode}_${corner}
@@ -40,9 +41,9 @@ read_db $database
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Clock wires on M5, as the tree and routing stages estimate them, in place
-# of the platform's figure for thin layers
-set_wire_rc -clock -layer M5
+# Clock wires on M6 and M5, as the tree and routing stages estimate them, in
+# place of the platform's figure for thin layers
+set_wire_rc -clock -layers {M5 M6}
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -73,6 +74,7 @@ if {$spef ne ""} {
 note "database $database, mode $mode, corner $corner, $parasitics, propagated clocks"
 note "arrival: OpenSTA pin property arrival_max_rise (late rising edge, with the mode's derates) at each sink, from the clock port"
 note "sinks: clock pins of edge-triggered registers and of macros; lockup latches and the clock gates' own CLK pins are not sinks"
+note "macro clock pins are measured with the designed advance added: [dict get $macro_advance $corner] ps at this corner"
 
 # Macro clock pins: every macro pin that carries a clock
 set macro_cells {}
@@ -118,6 +120,9 @@ foreach clock [dict get $clocks_of_mode $mode] {
     continue
   }
 
+  # A macro clock pin is designed to lead by the macro advance, so it is
+  # measured with that offset added back
+  set advance [dict get $macro_advance $corner]
   set times {}
   set register_times {}
   set earliest_pin ""
@@ -129,6 +134,9 @@ foreach clock [dict get $clocks_of_mode $mode] {
     if {![string is double -strict $time] || abs($time) > 1e6} {
       unmeasured "$clock: no arrival at [get_full_name $pin]"
       continue
+    }
+    if {$index > [llength $registers]} {
+      set time [expr {$time + $advance}]
     }
     if {$earliest_pin eq "" || $time < $earliest} {
       set earliest $time

@@ -1,0 +1,389 @@
+Mullite-TSM integration notes
+=============================
+
+Mullite-TSM is one hard block, ``mullite_tsm``, placed in the NIC between the
+match pipeline to the north and the host interface to the south. It is a strip
+of 628.398 x 129.600 um (core 624.078 x 125.280 um with a 2.16-um margin),
+routed on M1 to M7, with its supply pins on M7. It runs on two clocks from
+the chip clock controller, one from the host interface and one from the test
+controller. The behaviour at the ports and registers is specified in
+*Mullite-TSM interface*, and the reasons for the sizes in *Mullite-TSM
+specification*.
+
+The block is not yet signed off (see Open items). Every view below is built by
+``make handoff`` from the final routed database, and the files kept in the
+repository under ``handoff/`` name the database and commit that they came
+from in their manifest.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed block with fill, and its SHA-256
+   * - Netlist
+     - Verilog of the final database, once in full and once without taps,
+       fill, decap and other physical-only cells
+   * - Constraints
+     - ``func`` and ``shift``, each flattened into one SDC file as the
+       sign-off reads it, and the insertion delay of every routed tree
+   * - Abstract
+     - LEF with the pins on their edges and layers, the M7 supply straps, and
+       a blockage over each layer that the block uses
+   * - Timing models
+     - Liberty at SS, TT and FF, functional mode, each written in a session
+       with that corner alone
+   * - Parasitics
+     - SPEF at SS, TT and FF, extracted with the kit's RC rules
+   * - Hold report
+     - Hold slack of both modes at every corner, the ten worst paths of each,
+       and the hold-buffer share of standard-cell area
+
+The kit has one RC rules file, so the three SPEF files carry the same wires;
+they differ only in name. The SRAM and register-file views are typical only,
+so every timing figure that passes through a macro is an estimate.
+
+Outline and pins
+----------------
+
+The block is used in R0. Every layer from M1 to M7 is blocked over the whole
+outline in the abstract, so no chip net may route across the block. Signal
+pins are on M5 on the north and south edges and on M4 on the west edge; the
+east edge has none. Positions are along the edge from the south-west corner of
+the die, read from the placed database by ``make handoff`` (the pin map in
+the abstract view).
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um)
+   * - North
+     - M5
+     - ``evt_valid[1:0]``, ``evt_ready[1:0]``, ``evt_data[127:0]``
+     - 291.9 to 384.1
+   * - North
+     - M5
+     - ``rel_valid``, ``rel_ready``, ``rel_data[127:0]``
+     - 311.1 to 323.6
+   * - North
+     - M5
+     - ``core_clk``, ``ctl_clk``, ``core_rst_n``
+     - 313.3, 315.2, 323.7
+   * - South
+     - M5
+     - ``refill_valid``, ``refill_ready``, ``refill_data[127:0]``
+     - 301.9 to 314.4
+   * - South
+     - M5
+     - ``spill_valid``, ``spill_ready``, ``spill_data[127:0]``
+     - 314.5 to 326.9
+   * - South
+     - M5
+     - ``host_clk``, ``host_rst_n``
+     - 314.2, 301.8
+   * - West
+     - M4
+     - ``s_axil_*``, ``ctl_rst_n``
+     - 59.3 to 128.7
+   * - West
+     - M4
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_out[7:0]``
+     - 59.6 to 70.2
+   * - West
+     - M4
+     - ``scan_in[7:0]``
+     - 127.7 to 128.4
+
+The event lane 0 pins lie west of the release port and lane 1 east of it. The
+supply pins are 58 ``VDD`` and 58 ``VSS`` straps on M7, 0.544 um wide at a
+pitch of 10.8 um, each running the full height of the block, so they can be
+reached from either long edge or from the chip's grid above.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Pin
+   * - ``core_clk``
+     - chip clock controller
+     - 1.1198 ns (893 MHz)
+     - north
+   * - ``ctl_clk``
+     - chip clock controller, ``core_clk``'s source divided 2:1
+     - 2.2396 ns
+     - north
+   * - ``host_clk``
+     - host interface, asynchronous to the others
+     - 1.000 ns
+     - south
+   * - ``scan_clk``
+     - test controller, shift only
+     - 10.0 ns
+     - west
+
+Each clock has its own tree inside the block, rooted at a clock mux near its
+pin that selects ``scan_clk`` in scan mode. The table below is filled from the
+clock insertion table of ``make handoff``: the arrival of the late rising
+edge at the register clock pins, from the clock pin, with the mode's 5% OCV
+derates. Macro clock pins are left out, because they are fed deliberately
+early to cover the SRAMs' hold.
+
+.. list-table:: Insertion delay, min / mean / max (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+   * - ``ctl_clk``
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+   * - ``host_clk``
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+   * - ``scan_clk`` (shift)
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+
+The targets of the specification are 350 ps of insertion (420 ps on
+``ctl_clk``) and 80 ps of skew within each domain, at SS on the routed design.
+The chip tree should balance each clock to the block's mean arrival, because
+the port budgets below count from it.
+
+Skew between core_clk and ctl_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``ctl_clk`` come from one source, and paths between them are
+timed in both directions as ordinary synchronous paths. The constraints take
+both rising edges as leaving their pins at the same time, and every second
+``core_clk`` rising edge must coincide with a ``ctl_clk`` rising edge. Any
+skew that the chip's clock controller adds between the two pins moves setup
+and hold of these paths against each other. If ``ctl_clk`` arrives late by
+``s``, the hold slack of ``core_clk`` to ``ctl_clk`` paths and the setup slack
+of ``ctl_clk`` to ``core_clk`` paths both fall by ``s``; if it arrives early,
+the other two fall. The controller must therefore hold the pin-to-pin skew,
+in each direction, below the smaller of the two slacks that it eats.
+
+.. list-table:: Slack of core and control paths, functional mode (ps)
+   :header-rows: 1
+
+   * - Launch to capture
+     - Check
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` to ``ctl_clk``
+     - hold
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+   * - ``ctl_clk`` to ``core_clk``
+     - setup
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+   * - ``ctl_clk`` to ``core_clk``
+     - hold
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+   * - ``core_clk`` to ``ctl_clk``
+     - setup
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+     - not yet measured on the final routed database
+
+These figures are in the hold report of ``make handoff``. The first two rows
+bound a late ``ctl_clk``, the last two an early one. Until they are measured
+no skew allowance can be given, and the constraints carry none beyond their
+10-ps hold uncertainty.
+
+Port budgets
+------------
+
+Every port is registered next to its pin. The budget is the input or output
+delay that the block's constraints give the outside, counted from the mean
+arrival of the port's clock at the block's registers. The neighbour owns that
+part of the cycle and the block owns the rest. Minimum delays are 0, so the
+outside must hold its data until the clock edge has reached the block's
+registers (at their mean arrival). Inputs are timed as driven by a
+``BUFx4_ASAP7_75t_L`` and outputs as loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (input and output delay)
+     - Owner of the outside part
+     - Left inside
+   * - ``evt_*``, ``rel_*``
+     - ``core_clk``
+     - 500 ps
+     - match pipeline, the abutting neighbour
+     - about 590 ps
+   * - ``spill_*``, ``refill_*``
+     - ``host_clk``
+     - 450 ps
+     - host interface
+     - about 520 ps
+   * - ``s_axil_*``
+     - ``ctl_clk``
+     - 1,200 ps
+     - chip fabric, across the die
+     - about 970 ps
+   * - ``scan_*``, and every port in shift
+     - ``scan_clk``
+     - 5,000 ps
+     - test controller
+     - the rest of 10 ns
+
+The resets have no budget of their own. Each is asynchronous at its pin and
+passes a two-flop synchronizer, with a 1,000-ps bound on the wire to the
+first stage.
+
+The flattened constraints source the sign-off command's SDC helper, which
+takes as the reference of each port delay the register whose clock arrives
+nearest the clock's mean. The insertion table names that register for each
+clock and corner, so a chip flow without the helper can give the same
+reference pin.
+
+Resets
+------
+
+``core_rst_n``, ``ctl_rst_n`` and ``host_rst_n`` are active low, asynchronous
+at their pins, and may be asserted and released in any order and at any time.
+Each must be held low for at least 72 ns (64 ``core_clk``, 32 ``ctl_clk`` or
+72 ``host_clk`` cycles), which covers a reset passing its own synchronizer,
+the other side's synchronizer of the host FIFOs, and both sides of the FIFOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - What it clears
+     - Ports held off
+   * - ``core_rst_n``
+     - 72 ns
+     - All counters and operations, the host FIFOs in both directions; the
+       settings are kept
+     - ``evt_ready`` low until the banks have cleared their rows, about 260
+       ``core_clk`` cycles after release (``STATUS`` bit 0); the refill stream
+       is not read until then
+   * - ``ctl_rst_n``
+     - 72 ns
+     - The settings and any AXI4-Lite transfer in progress
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` low during
+       the reset
+   * - ``host_rst_n``
+     - 72 ns
+     - The host FIFOs in both directions; the core keeps its state
+     - ``spill_valid`` and ``refill_ready`` low during the reset
+
+A reset takes effect two to three cycles of its clock after the pin falls (six
+``host_clk`` cycles for a core reset seen at the refill port), and a refill
+beat taken in that window is dropped. After a core or host reset the block
+starts the link again with a marker, as below.
+
+Host rules
+----------
+
+The host side of the NIC must follow the protocol of *Mullite-TSM interface*,
+section Host streams. The rules that are easiest to get wrong are these:
+
+* Posts only against credits. Each CREDIT beat allows that many more POST
+  beats. A POST without a credit is dropped and counted as a protocol error.
+* Answers in order. The host serves the spill stream in order and answers in
+  the order of the requests, and a MARKER_ECHO goes after every earlier
+  answer.
+* Markers and epochs. At a MARKER the host sets its credits to zero and
+  answers MARKER_ECHO with the same epoch. The block drops every refill beat
+  until that echo. A kind-1 marker (core reset) means every spilled region is
+  lost, the newest spill sequence is forgotten and the post count restarts at
+  zero. A kind-0 marker (host reset) carries the number of POST beats taken,
+  modulo 65,536, and the host sends again, first and in order, every post
+  after that number. For example, with 40 posts sent and a marker that says
+  37, posts 38 to 40 are sent again.
+* Spill sequences. A spill is new when its sequence is 1 to 32,767 ahead of
+  the newest one applied (modulo 65,536), or when none has been applied since
+  the last kind-1 marker; its descriptors go in front of the counter's region.
+  Any other spill is a replay and its descriptors are dropped. Every spill
+  gets a SPILL_ACK, a replay too.
+* Refill confirmation. A REFILL_REQUEST is answered with a header and up to
+  the wanted number of descriptors from the front of the region, and nothing
+  is removed. Descriptors are removed only at REFILL_CONFIRM, and only if its
+  position equals the region's front. Every confirm gets a CONFIRM_ACK, so a
+  replayed confirm does no harm.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Chains
+     - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
+   * - Length
+     - 2,856 to 2,857 flops per chain, on the placed database
+   * - Lockup latches
+     - 2, where chains 0 and 7 change clock tree
+   * - Shift
+     - ``scan_mode`` = 1, ``scan_en`` = 1, ``scan_clk`` at up to 100 MHz
+   * - Functional
+     - ``scan_mode`` = 0, ``scan_en`` = 0, ``scan_in`` held at 0
+
+The chains run through all three functional trees, which take ``scan_clk``
+through their clock muxes in scan mode. The ASAP7 scan flop has an inverted
+output only, so a chain inverts its data at every flop; the test patterns
+must allow for this. No chain ends on a synchronizer's first stage. The
+functional constraints assume ``scan_in`` low, so the chip must hold it low
+outside test.
+
+Power and IR drop
+-----------------
+
+The block has one supply, ``VDD`` and ``VSS``, with M1 and M2 rails, M5 and
+M6 straps and the M7 straps that form its pins. Its power and static IR drop
+are not yet measured on the final routed database. The specification allows
+3% of static drop per rail inside the block, counted from the M7 pins, so the
+chip's own drop to those pins is budgeted apart from it. The IR analysis uses
+3 mW per 256x128 macro, 2 mW per 256x64, and 1 mW per 256x32 or two-clock
+macro; these are estimates.
+
+Open items
+----------
+
+* The block is not signed off. The misses that stand are listed in the
+  sign-off pending list with their figures, among them the skew and insertion
+  of ``core_clk``, ``host_clk`` and ``scan_clk``, the spread of the
+  ``host_clk`` port registers, and hold after routing.
+* The hold repair on the routed database is not yet in the chain to GDS, so
+  the hold report of the current views shows the routed design before it.
+* The insertion, skew and core-to-control slack figures above are placeholders
+  until ``make handoff`` runs on the final routed database.
+* Capture with ``scan_en`` low in scan mode is not a constrained mode; only
+  shift is timed.
+* The abstract blocks every layer over the whole outline, so feedthroughs
+  over the block are not possible.
