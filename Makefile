@@ -27,6 +27,7 @@ include flow/Makefile
 include mk/sims.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/pictures.mk
 
 # Everything from the checkout to GDS, then the sign-off command and the
 # project's own checks. Each part runs even when an earlier one fails, and

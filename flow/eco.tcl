@@ -57,6 +57,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO $mode: [llength $locked] placed cells locked, [expr {[llength [$block getInsts]] - [dict size $masters]}] new"
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    dict incr added "[regsub {\d+$} [$inst getName] N] [[$inst getMaster] getName]"
+  }
+}
+puts "ECO $mode: new cells by name and master: $added"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
