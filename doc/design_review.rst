@@ -8,8 +8,8 @@ finding below gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. The first series (DR-1 to DR-12)
 came from the first review of the plan; the second series (SR-1 to SR-6) from
 a second review of the plan and the requirements; the IM rows from the
-bring-up of the RTL, the bench and the flow; the MC rows from the protocol
-model checks.
+bring-up of the RTL, the bench and the flow; the CR rows from a review of the
+first routed design; the MC rows from the protocol model checks.
 
 Bench runs are named by their ``+test`` argument (the run list of the
 testbench); the part of a run that covers a row is given in brackets.
@@ -229,6 +229,104 @@ both reviews.
        registers and the host side of the FIFOs.
      - floorplan check (``make check-floorplan``); sign-off clocks and
        electrical checks
+
+Closure findings
+----------------
+
+The first routed design and its sign-off run were read against the
+requirements with the kit's Liberty and RC tables, and the clock, scan and
+hold plan was revised. Figures of the revised design name the database that
+gave them, and the run record *Designed clock distribution* has the detail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - One tree-builder pass over the whole strip: routed, ``core_clk``
+       spreads by 196.5 ps and reaches 560.5 ps at SS, where the clock
+       stage estimated 112.8 ps; BUFx24 leaves and clock wires on M4 to M7.
+     - serious
+     - M6 spine with balanced taps at the centre, quarter and eighth points,
+       eight local trees, clock nets on M5 to M7 with wide wires on the
+       spine, estimated on M6 and M5.
+     - ``make check-clocks`` at the clock stage and on the routed design.
+       Not met: 426.4 ps insertion and 127.3 ps skew at SS at the clock
+       stage (pending rows)
+   * - CR-2
+     - The scan select at the roots: 314 um of M6 trunk, the select and the
+       tree give 400 to 430 ps in shift.
+     - serious
+     - Scan selects at the eight taps, the ``ctl_clk`` mux in the register
+       block and the ``host_clk`` root, fed by one repeated M6 line with the
+       spine's splits and delay buffers on the nearer selects.
+     - ``scan_clk`` figures in shift. Not met: 702.7 ps insertion and
+       171.7 ps skew at SS at the clock stage (pending rows)
+   * - CR-3
+     - Chains stitched by position step between leaves and trees at
+       random; the tree stage put in 12,038 shift hold buffers.
+     - serious
+     - Chains ordered after the trees by leaf, latest leaf first, with a
+       lockup latch at each of the two changes of tree.
+     - shift hold buffers at the clock stage (7,976); ``make scan-sim``
+       through every chain
+   * - CR-4
+     - 133 clock gates below a designed spine: gated branches unbalanced,
+       and an ICGx1 into 20 fF gives a 134-ps clock slew at TT.
+     - serious
+     - Every gated net named to the tree builder, so each gate drives a
+       buffer tree; gates moved up their tree to the free registers'
+       arrival; taps padded to one delay. Gates are not resized.
+     - skew within ``core_clk``; the sign-off's clock slew check at TT
+   * - CR-5
+     - Hold repaired only after detailed routing: 10,249 new cells against
+       the repair's 619, and the reroute did not converge.
+     - serious
+     - Hold repaired at the clock stage in both modes (15 ps margin) and on
+       global-route parasitics (10 ps), the routed ECO for what is left.
+       The clock stage's repair counts its cells from the database.
+     - hold at SS and FF in both modes on the routed design; hold-buffer
+       share (``make checks``)
+   * - CR-6
+     - About 850 host flops need 1,900 um2 of rows and the band under the
+       FIFO block holds 430 um2; ``spill_data`` misses output setup by
+       165 ps and host port registers spread 142 ps.
+     - serious
+     - The band extended under both op store pairs, with the spill and
+       refill pins over it.
+     - floorplan check; the sign-off's port skew and output setup on the
+       spill and refill ports
+   * - CR-7
+     - The macros need 50 ps of hold at every corner; hung beside the leaf
+       their clock leads by 1 to 2 ps and about 6,000 hold buffers follow.
+     - serious
+     - Each macro clock buffer hung one or more levels above the leaves for
+       a designed advance of 90 ps at SS and 45 ps at FF, added back in the
+       clock figures.
+     - hold at the macro inputs at FF; hold-buffer share
+   * - CR-8
+     - Detailed routing peaked at 47.6 GB on a 48-GB machine at 12 threads.
+     - serious
+     - Detailed routing and the ECO rounds pinned at 8 threads.
+     - peak memory of each stage in the flow log
+   * - CR-9
+     - Synthesis merges registers with equal inputs, so 1,463 RTL registers
+       have no partner in the netlist.
+     - minor
+     - Every register kept out of merging (64 more flops).
+     - the sign-off's rtl check: 8 of 8 items on the clock stage's
+       database (``signoff run --only equiv,rtl -D stage=cts_func``)
+   * - CR-10
+     - The committed pictures show only wires.
+     - minor
+     - Pictures of the cells by unit (``make unit-picture``) and of the
+       clock trees by level (``make clock-picture``).
+     - the pictures in runs/ and the README
 
 Protocol model findings
 -----------------------

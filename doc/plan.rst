@@ -424,81 +424,29 @@ Clocking
      - shift only
 
 Each functional clock reaches its tree through ``tsm_clock_mux``, which
-selects ``scan_clk`` when ``scan_mode`` is high. Settings pass from ``ctl_clk``
+selects ``scan_clk`` when ``scan_mode`` is high. In the layout the
+``core_clk`` mux has eight copies, one at each tap of the clock spine (see
+Clock tree, power and hold). Settings pass from ``ctl_clk``
 to ``core_clk`` registers, and statistics back, as ordinary timed paths,
 because the two clocks come from one source with aligned edges. The host clock
 crosses only through the Gray-coded FIFO pointers and the resets, each signal
 synchronized once by two flops.
 
-Timing budgets
-~~~~~~~~~~~~~~
-
-Setup uncertainty is 3% of each period and hold uncertainty 10 ps; timing
-carries a 5% on-chip variation derate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Budget
-     - Derivation
-   * - Core register to register
-     - about 1,030 ps
-     - 1,119.8 ps less 33.6 ps uncertainty, over 1.05
-   * - Event and release ports
-     - about 590 ps inside
-     - 1,119.8 ps less the neighbour's 500 ps and 33.6 ps uncertainty; the
-       port register sits at the edge
-   * - Spill and refill ports
-     - about 520 ps inside
-     - 1,000 ps less 450 ps and 30 ps
-   * - AXI4-Lite ports
-     - about 970 ps inside
-     - 2,239.6 ps less 1,200 ps and 67.2 ps
-   * - Macro read to register
-     - 218 ps clock to output
-     - the S1 register takes the macro output directly
-   * - Crossings to ``host_clk``
-     - 1,000 ps
-     - ``set_max_delay`` on each Gray pointer and reset input into its
-       synchronizer
-
-Resets
-------
-
-The resets ``core_rst_n``, ``ctl_rst_n`` and ``host_rst_n`` are asynchronous
-at the pins and synchronized into their own domains; every flop uses a
-synchronous reset, so that each can be an ASAP7 scan flop. A reset on either
-side of a host FIFO resets both of its sides: each domain's reset is
-synchronized once into the other domain, in the top level, and drives the
-FIFOs' other sides from there.
-
-Each reset must last at least 72 ns: 64 ``core_clk`` cycles, 32 ``ctl_clk``
-cycles or 72 ``host_clk`` cycles. The longest chain it must clear is a host
-reset passing its own synchronizer (2 cycles), the other side's synchronizer
-into the core (3 core cycles), and the FIFO pointers and output registers of
-both sides; 72 ns leaves several times that margin and also covers the list
-manager, whose in-flight state needs no more than the one cycle it is held.
-
-After a core reset the banks clear their 256 rows in both copies and the list
-manager restarts its free count, about 260 cycles; ``evt_ready`` and the refill
-FIFO read wait for both. What a reset of one domain alone does is given in
-*Mullite-TSM interface*, section Clocks and resets.
-
 Scan
 ----
 
 In ``shift`` mode ``scan_mode`` and ``scan_en`` are high and only ``scan_clk``
-runs, through the three clock muxes. Eight chains (``scan_in[7:0]`` to
-``scan_out[7:0]``) run through all three functional trees, stitched by
-placement. The flops are ordered by tree and then by position, so the eight
-chains together cover all three trees, and a chain changes tree only where
-the order passes from one tree to the next (two places at present). A lockup
-latch sits at every change of tree in a chain, and no chain ends on a
-synchronizer's first stage. ASAP7 has no scan flop with a reset
-pin, which the synchronous resets allow for; its SDFH flop has an inverted
-output only, so the chains invert at every flop. Clock gates take ``scan_en``
-as their test enable.
+runs, through the clock muxes. Eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``) run through all three functional trees. Placement stitches
+them by position, and the clock stage orders them again once the trees are
+built: each chain covers one eighth of the flops along the strip, takes the
+flops of a clock leaf together, and goes from the leaves that arrive latest
+to the earliest in 15-ps steps, so that a shift path mostly runs from a later
+clock to an earlier one. A chain changes tree at two places in all, each
+through a lockup latch, and no chain ends on a synchronizer's first stage.
+ASAP7 has no scan flop with a reset pin, which the synchronous resets allow
+for; its SDFH flop has an inverted output only, so the chains invert at every
+flop. Clock gates take ``scan_en`` as their test enable.
 
 Floorplan
 ---------
@@ -547,11 +495,13 @@ macros facing a channel, copy 0 on the south edge and copy 1 stacked above
 it, and its pipeline and victim entries north of them. The centre holds the
 op store in two facing pairs, the list manager and release sequencer between
 them towards the north, and the spill and refill engine with the FIFO macros
-stacked two high in two columns that face one channel. The FIFO block stands
-on a band of rows 16.2 um high above the south edge, under the spill and
-refill pins, which holds the port registers and the host side of the FIFOs,
-so that the ``host_clk`` tree reaches all of them without crossing a macro
-(*Mullite-TSM design review*, section Implementation findings, IM-4). The
+stacked two high in two columns that face one channel. The FIFO block and
+both op store pairs stand on a band of rows 16.2 um high above the south
+edge, under the spill and refill pins. This band is the host region: it holds
+the port registers and the host side of the FIFOs, about 850 flops or
+1,900 um2 of rows, so that the ``host_clk`` tree reaches all of them without
+crossing a macro (*Mullite-TSM design review*, IM-4 and CR-6). Under the FIFO
+block alone the band held about 430 um2. The
 event and release ports sit at the north centre and the spill and refill
 ports at the south centre. The two event lanes run east and west along the
 north band.
@@ -605,26 +555,52 @@ table.
 Clock tree, power and hold
 --------------------------
 
-Each clock tree is rooted at its mux near its port. The macros' clock pins
-hang on the register tree of their own bank. Targets are 80 ps of skew within
-each domain and between ``core_clk`` and ``ctl_clk``, and 350 ps of insertion
-(420 ps on ``ctl_clk``). In shift mode ``scan_clk`` runs from the west edge to
-the muxes at the centre: 90 ps of trunk on M7, 20 ps of mux and 230 ps of
-tree, so the functional trees are planned for 230 ps from their muxes.
+Targets are 80 ps of skew within each domain and between ``core_clk`` and
+``ctl_clk``, and 350 ps of insertion (420 ps on ``ctl_clk``), at SS on the
+routed design, with ``scan_clk`` held to the same figures in shift.
 
-The trees are built as follows. At SS a level of LVT clock buffers costs about
-40 ps, and the ``core_clk`` tree needs five to six levels to span the strip,
-so the clock path is SLVT from the muxes down: the three muxes, the 133 clock
-gates and every tree buffer (BUFx16f and BUFx24). The macro clock pins are
-taken off their nets before the tree is built, so that the tree builder does
-not give the SRAMs a tree of their own, and each is then joined to the
-nearest leaf of its own clock. A tree buffer left more than 40 um from the
-centre of its loads is moved most of the way to them. ``ctl_clk`` reaches
-only the register block at the west end, so its tree is shorter than
-``core_clk``'s, and delay buffers after its mux bring the middle of its
-arrival range to within 15 ps of ``core_clk``'s. The ``scan_clk`` trunk has a
-BUFx24 repeater about every 100 um from the west pin to the muxes; it is
-routed like any other clock net on M4 to M7, not on M7 alone.
+The distribution is built by the flow before the tree builder runs. In this
+kit M6 is the top horizontal layer, so every trunk along the strip runs on
+M6 on wires of twice the width and spacing.
+
+``core_clk`` leaves its pin at the north centre and splits in a balanced
+binary spine along the north band, just above the bank macros: a BUFx24 at the
+centre, BUFx16f at the quarter points and BUFx12f at the eighth points, all
+SLVT, each with equal wire to its two children (156, 78 and 39 um). The spine
+ends at eight taps at the centres of the eighths of the strip, each an AO22
+clock mux (the synthesized one and seven copies with the same selects)
+placed at the centre of its eighth's sinks. The tree builder then makes one
+local tree under each tap, with every clock gate's net named to it, in SLVT
+BUFx12f and BUFx16f with clusters of at most 20 sinks within 30 um. A clock
+gate whose registers arrive later than the free registers of its tap is
+moved up its tree by the levels that bring them closest, and each tap is
+padded with buffers under its mux until its registers arrive within 12 ps of
+the latest tap's mean.
+
+``ctl_clk`` runs from its north pin along M6 to the register block, where its
+mux stands, and delay buffers after the mux bring its arrival to within 15 ps
+of ``core_clk``'s. ``host_clk`` has one tree with its mux at the centre of the
+host flops, in the host region (see Floorplan).
+
+``scan_clk`` is selected where the long functional wires end: at the eight
+taps, at the ``ctl_clk`` mux and at the ``host_clk`` mux. One line of BUFx24
+repeaters from the west pin to the centre, then the same splits as the
+spine, feeds the taps with equal wire. The ``ctl_clk`` and ``host_clk`` muxes
+take the line nearer the pin and get delay buffers on their scan input in
+shift mode until their registers arrive with the core's.
+
+The macros' clock pins are taken off their nets before the trees are built.
+Each then gets a buffer of its own beside the pin, hung on the tree of its
+bank at the level that makes the macro clock lead the registers around it by
+about 90 ps at SS (45 ps at FF). The fakeram models need 50 ps of hold at every
+corner, and a channel register reaches a macro input about 42 ps after its
+clock at FF, so this designed advance covers the macros' hold. The clock
+figures (``make check-clocks``) add the advance back at each macro pin before
+they measure skew.
+
+Clock nets route on M5 to M7, and the clock stage estimates them on M6
+(horizontal) and M5 (vertical) in place of the platform's figure for thin
+layers.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
 block's supply pins. Signals route on M2 to M7. Static IR drop stays within 3%
@@ -633,17 +609,18 @@ power figures are estimates.
 
 Hold is expected from three places: core-to-control paths, the macros' 50-ps
 hold at every corner, and shift paths between trees. Balanced core and control
-trees, lockup latches and delay cells cover them. Hold buffers stay under 10%
-of standard-cell area, and SLVT cells under 25% of instances.
+trees, the macro clock advance, lockup latches, the chain order and delay
+cells cover them. Hold buffers stay under 10% of standard-cell area, and SLVT
+cells under 25% of instances.
 
 Timing is repaired in three places. After the trees, setup is repaired at SS
-and hold at SS and FF in the functional mode, then hold in shift, with
-placement parasitics; setup repair may swap cells to SLVT, and hold buffers
-are LVT. After global routing, setup is repaired again on the routed
-estimates. Hold is repaired last on the routed database with extracted
-parasitics, because at global route every hold buffer is routed again before
-the next timing update, which takes too long at this size. That repair runs
-in two rounds, the functional mode and then shift, each in a session of its
-own with the sign-off's constraints of that mode. In each round the cells
-already placed are locked while the new buffers are legalized, and only the
-nets of new cells are routed again.
+and hold at SS and FF with a 15-ps margin in the functional mode, then hold in
+shift after the chains are ordered, on placement parasitics; setup repair may
+swap cells to SLVT, and hold buffers are LVT. After global routing, setup is
+repaired again, and hold in both modes with a 10-ps margin, on global-route
+parasitics, so that detailed routing starts with hold met. An ECO on the
+routed database with extracted parasitics then takes the endpoints that are
+left, in a round for each mode, each in a session of its own with that mode's
+constraints. In each round the cells already placed are locked while the new
+buffers are legalized, only the nets of new cells are routed again, and a
+round that adds no cell leaves the wires as they are.

@@ -80,7 +80,7 @@ flow-cts: flow-cts-func
 ROUTE_COMMAND = $(OPENROAD) flow/route.tcl && $(OPENROAD) flow/route_shift.tcl
 
 flow-route: flow-cts
-	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl flow/route_shift.tcl flow/clock_config.tcl constraints/*.sdc $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/route_global.odb,$(ROUTE_COMMAND),openroad -version)
+	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl flow/route_shift.tcl flow/route_procs.tcl flow/clock_config.tcl constraints/*.sdc $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/route_global.odb,$(ROUTE_COMMAND),openroad -version)
 
 flow-detail-route: flow-route
 	$(call stage,detail_route,$(OPENROAD_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/route_global.odb,$(FLOW_BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl,openroad -version)

@@ -2,6 +2,7 @@
 set flow_corners {slow fast}
 source flow/open.tcl
 source flow/clock_config.tcl
+source flow/route_procs.tcl
 open_stage cts
 set block [ord::get_db_block]
 
@@ -49,15 +50,18 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
 
 # Hold at both corners, on global-route parasitics, for what the clock
-# stage left. The clock stage repaired hold with its margin, so only a few
-# endpoints are expected here; each buffer reroutes its nets, which made a
-# pass over 3,422 endpoints take more than ten minutes on an earlier tree.
+# stage left. The repair reads the global-route parasitics back from a SPEF,
+# so that its buffers are not routed again one by one: with the router's
+# own incremental update, a pass over 548 endpoints had not ended after 15
+# minutes. The new buffers' short nets are estimated from placement, and
+# the router takes them when the incremental route ends.
+read_global_route_parasitics func
 report_clock_timing_summary route_global_func-hold-before
 set before [llength [$block getInsts]]
 set route_hold_margin 10
+global_route -start_incremental
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2
 puts "ROUTE func hold repair on global-route parasitics added [expr {[llength [$block getInsts]] - $before}] cells"
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
 check_placement -verbose

@@ -3,6 +3,7 @@
 set flow_corners {slow fast}
 source flow/open.tcl
 source flow/clock_config.tcl
+source flow/route_procs.tcl
 open_stage route_global_func
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
@@ -19,13 +20,15 @@ set_wire_rc -clock -layers {M5 M6}
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
 
-estimate_parasitics -global_routing
+# Global-route parasitics held fixed for the repair, as in the functional
+# session
+read_global_route_parasitics shift
 report_clock_timing_summary route_global_shift-before
 set before [llength [$block getInsts]]
 set route_hold_margin 10
+global_route -start_incremental
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2
 puts "ROUTE shift hold repair on global-route parasitics added [expr {[llength [$block getInsts]] - $before}] cells"
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_shift.rpt
 check_placement -verbose

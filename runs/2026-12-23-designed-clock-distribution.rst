@@ -1,0 +1,120 @@
+Designed clock distribution
+===========================
+
+The first routed design spread ``core_clk`` by 196.5 ps and reached 560.5 ps
+at SS after one tree-builder pass over the whole strip, and shift mode took
+12,038 hold buffers. This run replaces that pass with a designed distribution
+(*Mullite-TSM specification*, section Clock tree, power and hold), orders the
+scan chains after the trees, and repairs hold before detailed routing. It
+also carries three changes below the clock stage, so the flow was rebuilt
+from synthesis:
+
+- every register kept out of merging in synthesis (review row CR-9): 22,914
+  registers, 64 more, and 128,238 instances;
+- the outline taken as frozen (624.078 x 125.280 um core), since the new
+  cell area would have widened the die past the locked 81,441 um2;
+- the op store pairs on the 16.2-um band beside the FIFO block, the host
+  region (CR-6).
+
+All figures are from build/flow at commits 344180a and 91adb95 (the flow
+scripts as run); the clock figures are ``make check-clocks`` runs on the
+database named.
+
+Placement
+---------
+
+Same figures as the frozen netlist's placement, within a few ps::
+
+    REPORT func core_clk   setup       -91.5      -4645.3      24699
+    REPORT func host_clk   setup       196.3          0.0       1114
+    REPORT shift scan_clk   hold         22.1          0.0      26179
+
+``make check-floorplan`` passes, with the op store on the band.
+
+Clock stage
+-----------
+
+The spine, the eight tap muxes, the scan line, the ``ctl_clk`` trunk and the
+host root are 34 cells, placed by the script and held FIRM once legal::
+
+    CLOCK spine at y 111.02 um, scan line at y 106.70 um
+    CLOCK core tap 0 at x 41.16 um: 1397 sinks
+    ...
+    CLOCK core tap 7 at x 587.23 um: 1054 sinks
+    CLOCK ctl_clk trunk to x 12.62 um: 186 sinks
+    CLOCK host_clk root at 316.15, 15.29 um: 824 sinks
+    CTS 104 clock gates moved up their trees by 113 levels in all
+    CTS 15 pad buffers under the taps
+    CTS 44 macro clock pins on buffers of their own, 90.0 ps ahead of their registers at the slow corner
+
+A first trial on the same placement, with the tap muxes on the spine,
+clusters of 30 sinks within 45 um and clock wires estimated on M5 alone, put
+the taps' registers at 399 to 412 ps before padding. The run of record places
+each mux at the centre of its eighth's sinks, takes clusters of 20 within
+30 um, and estimates clock wires on M6 and M5: 384 to 391 ps. In both, the
+spine and mux take about 230 ps and the local trees about 170 ps, where the
+plan allowed about 150 and 110.
+
+Arrivals along one tap at SS, placement estimate (first trial)::
+
+    clk_core_spine_0      BUFx24   in  11.6  out  39.4
+    clk_core_spine_1_0    BUFx16f  in 109.7  out 138.9
+    clk_core_spine_2_0    BUFx12f  in 153.0  out 177.9
+    u_core_clock_mux.u_mux AO22x2  in 182.6  out 239.0
+
+``make check-clocks`` on cts_func.odb (placement estimate)::
+
+    FIGURE core_clk_insertion_mean_slow_ps 396.84 350 FAIL
+    FIGURE core_clk_insertion_max_slow_ps 426.40 350 FAIL
+    FIGURE core_clk_skew_slow_ps 127.29 80 FAIL
+    FIGURE ctl_clk_insertion_max_slow_ps 365.00 420 PASS
+    FIGURE host_clk_skew_slow_ps 108.50 80 FAIL
+    FIGURE core_clk_skew_fast_ps 96.82 80 FAIL
+
+Repair at the clock stage, with the added cells counted from the database::
+
+    TIMING cts_func-before hold wns -52.2 ps tns -14425.7 ps
+    CTS func hold repair added 3592 cells: BUFx2_ASAP7_75t_L 3592
+    TIMING cts_func-after setup wns -3.0 ps tns -19.8 ps
+    TIMING cts_func-after hold wns 15.0 ps tns 0.0 ps
+
+The database count equals the repair's own message (RSZ-0032, 3,592).
+
+Shift mode
+----------
+
+The first shift run stopped because OpenSTA passes no edge through a clock
+gate whose SE is held at 1; the scan balance now holds SE on the scan flops
+alone, as the clock figures do. The ``ctl_clk`` and ``host_clk`` selects took
+12 and 6 delay buffers::
+
+    CTS shift: core_clk registers at 666.8 ps
+    CTS shift: ctl_clk registers at 530.5 ps after 12 delay buffers
+    CTS shift: host_clk registers at 658.6 ps after 6 delay buffers
+
+``ctl_clk`` reached the limit of 12 buffers 136 ps early. The scan line is
+slow: the port buffers that placement gave ``scan_clk`` cost 90 ps before the
+line starts, and each 80-um BUFx24 step about 37 ps, so the core taps see
+``scan_clk`` at about 440 ps and the registers at 667 ps.
+
+The chains were then ordered by leaf::
+
+    SCAN 8 chains of 22914 flops, 2 tree changes, 1499 leaves, 65302 um (by location: 2 tree changes, 15715 leaves, 66697 um)
+    SCAN leaf steps: 753 to earlier leaves, 712 to later ones, the latest 14.0 ps later; 13 synchronizers on two leaves
+    CTS shift hold repair added 7976 cells: BUFx2_ASAP7_75t_L 7976
+    TIMING cts_shift-after hold wns 13.4 ps tns 0.0 ps
+
+On the first tree the shift repair put in 12,038 buffers. Most of the 7,976
+left are steps inside one leaf with 0 to 15 ps of slack at FF, under the
+15-ps margin, which no order can remove (run record *Scan chains by clock
+leaf*).
+
+The rtl and equivalence checks on the clock stage's database, with its eight
+core muxes::
+
+    signoff run --only equiv,rtl -D stage=cts_func
+    FAIL  rtl          6 of 8 items passed, 177 s
+        fail pending/registers: nothing fails under the pending row mullite_tsm:rtl:registers: remove the row
+        fail pending/macros: nothing fails under the pending row mullite_tsm:rtl:macros: remove the row
+
+Both rows were removed: every register and macro input now matches.
