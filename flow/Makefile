@@ -93,8 +93,13 @@ flow-eco: flow-detail-route
 flow-eco-shift: flow-eco
 	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_MODE=shift $(OPENROAD) flow/eco.tcl,openroad -version)
 
-flow-final: flow-eco-shift
-	$(call stage,final,$(OPENROAD_COMMON) flow/final.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco.odb,$(FLOW_BUILD)/final.odb,$(OPENROAD) flow/final.tcl,openroad -version)
+# The final database comes from the ECO rounds' route_eco.odb; with
+# FLOW_FINAL_FROM=route it is taken straight from the detailed route
+FLOW_FINAL_FROM ?= route_eco
+FLOW_FINAL_AFTER := $(if $(filter route,$(FLOW_FINAL_FROM)),flow-detail-route,flow-eco-shift)
+
+flow-final: $(FLOW_FINAL_AFTER)
+	$(call stage,final,$(OPENROAD_COMMON) flow/final.tcl constraints/*.sdc $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb,$(FLOW_BUILD)/final.odb,FLOW_FINAL_FROM=$(FLOW_FINAL_FROM) $(OPENROAD) flow/final.tcl,openroad -version)
 
 flow-gds: flow-final
 	$(call stage,gds,$(FLOW_COMMON) flow/gds.tcl $(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.gds,tclsh flow/gds.tcl,klayout -v)

@@ -3,7 +3,8 @@
 # One round for each mode: the functional round reads route.odb and writes
 # route_eco_func.odb, the shift round reads that and writes route_eco.odb.
 # The sign-off's port budgets refuse a second mode's input delays in one
-# session, so each mode gets a session and a detailed route of its own.
+# session, so each mode gets a session of its own; one detailed route at
+# the end of the shift round serves both.
 set flow_corners {slow fast}
 source flow/open.tcl
 set mode $::env(FLOW_MODE)
@@ -107,26 +108,33 @@ puts "ECO $mode: $moved cells new or moved, [dict size $rewired] nets routed aga
 puts "ECO $mode: placed cells that moved, by status: $moved_status"
 puts "ECO $mode: placed cells that moved, by master: [lrange [lsort -stride 2 -index 1 -integer -decreasing $moved_masters] 0 19]"
 
-# Detailed route of those nets, with the router's own checks. A round that
-# changed no cell keeps the routed wires as they are: the router would
-# still take about half an hour over the whole block.
-file mkdir $build_dir/reports
-if {$moved > 0} {
-  detailed_route -output_drc $build_dir/reports/eco_${mode}_drc.rpt -verbose 1 -droute_end_iter 16
-  set violations [drt::detailed_route_num_drvs]
+# The functional round leaves its nets to the shift round's detailed route,
+# since the router takes about half an hour over the whole block however
+# few nets changed
+if {$mode eq "func"} {
+  global_connect
+  write_db $build_dir/$output.odb
+  puts "ECO $mode: nets of new and moved cells left to the shift round's detailed route"
 } else {
-  set violations "no new"
-  puts "ECO $mode: no cell added or moved, the routed wires stand"
-}
-set routed [design_is_routed -verbose]
-puts "ECO $mode: $violations violations after detailed route, [expr {$routed ? "every net routed" : "unrouted nets"}]"
-global_connect
-write_db $build_dir/$output.odb
-if {!$routed} {
-  error "the design has unrouted nets"
-}
+  # Detailed route of the nets that either round left without wires, with
+  # the router's own checks; a design with every net routed keeps its wires
+  file mkdir $build_dir/reports
+  if {![design_is_routed]} {
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16
+    puts "ECO $mode: [drt::detailed_route_num_drvs] violations after detailed route"
+  } else {
+    puts "ECO $mode: no net without wires, the routed wires stand"
+  }
+  set routed [design_is_routed -verbose]
+  puts "ECO $mode: [expr {$routed ? "every net routed" : "unrouted nets"}]"
+  global_connect
+  write_db $build_dir/$output.odb
+  if {!$routed} {
+    error "the design has unrouted nets"
+  }
 
-# Timing of the result, on fresh parasitics
-read_extracted $output
-report_clock_timing_summary eco_$mode-after
-report_check_types -max_slew -max_capacitance
+  # Timing of the result, on fresh parasitics
+  read_extracted $output
+  report_clock_timing_summary eco_$mode-after
+  report_check_types -max_slew -max_capacitance
+}

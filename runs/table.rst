@@ -155,3 +155,48 @@ slack over the functional clocks unless the row says shift.
      - 2,004,543 at 30% of the first pass
      - 
      - port band and hold repair
+   * - 19:33, registers kept out of merging, frozen outline, op store on the band
+     - placement
+     - -91.5 / -4,645
+     - 196.3
+     - 10.1
+     - not routed
+     - not routed
+     - 17,088 + 23,595 at synthesis
+     - designed clock distribution
+   * - 20:31, designed distribution, first trial (taps on the spine, M5 estimate)
+     - clock stage, functional mode
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - designed clock distribution
+   * - 20:54, designed distribution of record, functional mode
+     - clock stage
+     - -3.0 / -19.8 after repair
+     - 
+     - +15.0 after 3,592 buffers (-52.2 before)
+     - not routed
+     - not routed
+     - 
+     - designed clock distribution
+   * - 21:36, same, shift mode, chains by leaf
+     - clock stage
+     - 
+     - 
+     - shift +13.4 after 7,976 buffers
+     - not routed
+     - not routed
+     - 
+     - designed clock distribution
+   * - 22:25, same, global route and hold repair on its parasitics
+     - global route
+     - -27.4 / -142.3 after repair (-199.6 before)
+     - 
+     - -46.6 (TNS -782) after 1,932 cells; shift +10.6 after 99
+     - none
+     - not routed
+     - 
+     - designed clock distribution

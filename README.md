@@ -9,7 +9,7 @@ block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
 instances at synthesis (155,412 after the clock trees and hold repair).
 
-![Routed layout of commit 4f8dc61: macros hatched, M3 and M5 wires](runs/layout_route.png)
+![Placed cells of commit 91eeac1 by unit, macros outlined](runs/units_place.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and the review table in `doc/design_review.rst`.
@@ -18,27 +18,21 @@ The specification is in `doc/plan.rst`, the ports and registers in
 
 The design is **not signed off**. The RTL is frozen (see *Mullite-TSM
 specification*, section RTL freeze), and the flow runs from the RTL to a
-routed database and GDS (`make flow-gds`). The last full sign-off run
-(build/signoff/mullite_tsm, at commit 7bf273d; verdict SIGNOFF FAIL, 23
-checks passed) judged the first routed design. It passes routing,
-equivalence, structure, crossings, DRC, LVS, the power grid, power, the SDC
-checks, coverage, mutants and the bench. It fails on slack, clock and
-electrical checks, and on the figures record (`runs/signoff.csv`), which
-needs a full run with `--record` that has not been made.
+routed database and GDS. Since the first full pass the clock distribution is
+designed rather than left to one tree-builder pass (review rows CR-1 to
+CR-10): a `core_clk` spine on M6 with eight tap muxes that also select
+`scan_clk`, a `ctl_clk` trunk to the register block, a `host_clk` tree in a
+host region that now spans both op store pairs, macro clock pins hung for a
+designed advance, scan chains ordered by clock leaf, and hold repaired at
+the clock stage and on global-route parasitics before detailed routing.
+Every register is now kept out of merging in synthesis, which closes the
+`rtl` check (8 of 8 items on the clock stage's database).
 
-Since that run the FIFO block stands on a band of port rows above the south
-edge (review row IM-4), which took the host_clk leaves out from behind the
-FIFO macros. The routed design of commit 4f8dc61 has a setup WNS of -21.0 ps
-(TNS -113 ps) and a hold WNS of -131.4 ps with extracted parasitics, against
--164.9 and -213.5 ps before. The hold repair on the routed database
-(`flow/eco.tcl`, `make flow-eco`) met hold at SS and FF within its 15-ps
-margin, but with 10,249 new cells (the repair reports 619 hold buffers),
-and the detailed route of the 18,605 nets they touch did not converge, so
-the round was stopped and is not yet in the chain to GDS
-(runs/2026-12-23-port-band-and-hold-repair.rst). The shift round is written
-(`make flow-eco-shift`) but not run. No sign-off run has
-judged this design yet. Every miss stands in `signoff/pending` and in the
-table below.
+The distribution does not yet meet its targets: at the clock stage
+`core_clk` reaches 426 ps at SS with 127 ps of skew, and 508 ps with 213 ps
+of skew on global-route parasitics; in shift `scan_clk` reaches 703 ps. The
+causes and the attempts are in the run record *Designed clock
+distribution* and in `signoff/pending`.
 
 Figures come from the RTL and flow of the commits named: the bench, coverage
 and mutants from `make function` (build/signoff/function), the flow from
@@ -54,47 +48,22 @@ and mutants from `make function` (build/signoff/function), the flow from
 | Mutants, all modules | 26 of 30 | 27 of 30 | mutants | met |
 | Mutants, control logic | 14 of 20 | 14 of 20 | mutants | met |
 | Coverage, lines and branches | 90% | 96.9% lines, 95.5% branches | coverage | met |
-| Instances at synthesis | within 1.5 x 100,000 without buffers | 128,110 (117,343 without buffers) | build/flow synth | met |
-| Utilization at floorplan | 52% | 52.00% | build/flow floorplan | met |
-| Outline | 5:1, fixed at freeze | core 624.078 x 125.280 um, die 628.398 x 129.600 um | build/flow floorplan | frozen |
-| Scan chains | 8, within one flop | 8 of 2,856 to 2,857 flops, 2 lockup latches | check-floorplan, scan-sim on place.odb | met |
-| Scan shift simulation | every chain | all 8 pass (ideal scan clock, see below) | scan-sim | met |
-| Four-state reset simulation | no control output unknown | all known (epoch given a random start) | reset-sim on synth.v | met |
-| Setup after the tree, SS, func | positive | -0.7 ps (1 endpoint) | build/flow cts, placement parasitics | open |
-| Hold after the tree, SS and FF, func | positive | +13.4 ps | build/flow cts | met at this stage |
-| Hold after the tree, shift | positive | -79.9 ps (TNS -66.7 ns) | build/flow cts | open |
-| Setup and hold at global route, func | positive | -53.3 / -119.0 ps before repair | runs/2026-12-23-clock-tree-and-global-route.rst | open |
-| Skew within core_clk, SS (FF) | 80 ps | 112.8 ps (104.6) | check-clocks on cts.odb | open |
-| Insertion, core_clk, SS (FF) | 350 ps | 491 ps, mean 432 (358) | check-clocks on cts.odb | open |
-| Insertion, ctl_clk, SS (FF) | 420 ps | 440 ps (309) | check-clocks on cts.odb | open |
-| Skew core_clk to ctl_clk, SS (FF) | 80 ps | 112.8 ps (104.6) | check-clocks on cts.odb | open |
-| Insertion and skew, scan_clk in shift, SS | 350 ps, 80 ps | 786 ps, 324.8 ps | check-clocks on cts.odb | open |
-| Hold buffers | under 10% of cell area | 8.59% | check-area on cts.odb | met at this stage |
-| SLVT share | at most 25% of instances | 1.15% | check-area on cts.odb | met |
-| Equivalence, structure, crossings | pass | pass | `signoff run -D stage=cts --only logic` | met |
-| Final netlist against the RTL (`rtl`) | pass | 302 of 302 outputs equal; 1,463 registers unmatched by name, 24 next states differ | same run | open |
-| Detailed route | no violations | 0 after 13 passes, 96 min, 47.6 GB | runs/2026-12-23-first-routed-design.rst | met |
-| Setup, func, SS, extracted | positive | -20.4 ps (1 of 25,695 endpoints) | signoff slack | open |
-| Output setup, func, SS | positive | -164.9 ps (22 of 279, `spill_data`) | signoff slack | open |
-| Hold, func, SS / TT / FF | positive | -165.8 / -190.6 / -213.5 ps (644 / 1,180 / 2,205 endpoints) | signoff slack | open |
-| Hold, shift, SS / TT / FF | positive | -197.1 / -213.6 / -230.1 ps | signoff slack | open |
-| Output hold, shift, SS / TT / FF | positive | -44.1 / -61.8 / -75.6 ps (`spill_data`) | signoff slack | open |
-| Final netlist against the RTL (`rtl`), full run | pass | 1,487 of 22,866 next states differ, 2 FIFO macro inputs | signoff rtl | open |
-| Setup / hold, routed design of 4f8dc61, extracted, before hold repair | positive | -21.0 ps (TNS -113) / -131.4 ps (TNS -54,876) | eco_func stage log | open |
-| Hold after the functional hold round, SS and FF | positive | +15.0 ps at repair (10,249 new cells); its detailed route stopped, not converging | eco_func stage log | open |
-| Skew within core_clk, routed, SS (FF) | 80 ps | 196.5 ps (174.9) | check-clocks on route.odb of 4f8dc61, extracted | open |
-| Insertion, core_clk, routed, SS | 350 ps | 560.5 ps, mean 450.1 | same | open |
-| Insertion, ctl_clk, routed, SS | 420 ps | 371.6 ps | same | met |
-| Skew within host_clk, routed, SS (FF) | 80 ps | 159.9 ps (156.3) | same | open |
-| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 771.5 ps, 405.5 ps | same | open |
-| Clock slew and pin slew | at most 0.32 ns | 0.70 ns at SS on two host_clk leaf inputs, 145 pins over | signoff electrical | open |
-| Minimum pulse width, func | positive | -203 ps at SS on one spill FIFO register | signoff slack | open |
-| Clock-pin slew at TT | at most 60 ps | 717 ps on 32 pins of the FIFO-channel host_clk leaves | signoff clocks | open |
-| Port-register skew, host_clk | within 50 ps of the mean | 142 ps at SS, 240 of 259 registers over | signoff clocks | open |
-| SDC, exceptions, constraints | pass | pass | signoff sdc, exceptions, constrained | met |
-| DRC, LVS | no error | pass, pass | signoff drc, lvs | met |
-| Power grid, power, static IR drop (3% per rail) | pass | pass | signoff grid, power, ir | met |
-| Gate simulation | all runs | 20 of 20 | build/signoff/gatesim | met |
+| Instances at synthesis | within 1.5 x 100,000 without buffers | 128,238 (117,363 without buffers), 22,914 registers | build/flow synth, 91eeac1 | met |
+| Outline | 5:1, fixed at freeze | core 624.078 x 125.280 um, die 628.398 x 129.600 um (81,440 um2) | build/flow floorplan, 91eeac1 | frozen |
+| Utilization at floorplan | 52% | 52.03% | check-floorplan | met |
+| Scan chains | 8, within one flop | 8 of 2,864 to 2,865 flops, 2 lockup latches, ordered by leaf | cts stage log, 91adb95 | met |
+| Final netlist against the RTL (`rtl`), equivalence | pass | pass, 8 of 8 items | `signoff run --only equiv,rtl -D stage=cts_func` | met |
+| Setup after the trees, SS, func | positive | -3.0 ps (TNS -19.8 ps) | cts_func stage log | open |
+| Hold after the trees, SS and FF | positive | +15.0 ps func (3,592 buffers), +13.4 ps shift (7,976) | cts stage logs | met at this stage |
+| Insertion, core_clk, clock stage, SS (FF) | 350 ps | 426.4 ps, mean 396.8 (291.9) | check-clocks on cts_func.odb | open |
+| Skew within core_clk and to ctl_clk, clock stage, SS (FF) | 80 ps | 127.3 ps (96.8) | same | open |
+| Insertion, ctl_clk, clock stage, SS | 420 ps | 365.0 ps | same | met |
+| Skew within host_clk, clock stage, SS | 80 ps | 108.5 ps | same | open |
+| Insertion and skew, scan_clk in shift, clock stage, SS | 350 ps, 80 ps | 702.7 ps, 171.7 ps | check-clocks on cts.odb | open |
+| Insertion and skew, core_clk, global route, SS | 350 ps, 80 ps | 507.8 ps, 213.1 ps | check-clocks on route_global_unrepaired.odb | open |
+| Setup at global route, func, SS | positive | -27.4 ps (TNS -142 ps) after repair | route stage log | open |
+| Hold at global route, func / shift | positive | -46.6 ps (TNS -782 ps) after 1,932 cells / +10.6 ps after 99 | route stage log | open |
+| Detailed route peak memory | under 40 GB | 43.8 GB at 8 threads | detail_route stage log | open |
 
 ## Known weaknesses
 
@@ -111,36 +80,30 @@ and mutants from `make function` (build/signoff/function), the flow from
 - The scan shift simulation clocks every scan flop straight from `scan_clk`,
   because in zero-delay simulation data raced through flops behind later tree
   buffers; the trees are checked to pass `scan_clk`, and shift hold is left
-  to static timing. Only chains 0 and 7 change tree.
+  to static timing.
 - The reset simulation releases the three resets together at their minimum
   length; single-domain resets are covered by the bench.
-- The `scan_clk` trunk is buffered every 100 um but routed on M4 to M7 like
-  every clock, not on M7 alone.
-- The shift round of the hold repair on the routed database
-  (`make flow-eco-shift`) has not been run, and is not in the chain to GDS.
-- The functional hold round on the routed database adds 10,249 cells,
-  although the repair reports 619 hold buffers (RSZ-0032); no placed cell
-  moves (all 157,723 are locked). The 18,605 nets that those buffers touch
-  did not route again (two million violations in the detailed router's first
-  pass), so the routed design still has no hold repair. The repair has to
-  come before detailed routing, or the routed clock skew that calls for it
-  has to fall.
-- On the routed design of 4f8dc61 the clock buffer of the refill FIFO [0]
-  macro, `clkbuf_macro_32`, has an input slew of 461 ps at SS, over the
-  320-ps limit: its net runs up the FIFO channel from the host_clk branch
-  buffer in the band.
-- Synthesis merges registers with equal inputs (`hit_s3` into the kept
-  `history_s3_*` flops, and the reset-age, in-reset and write-pending flops
-  of the two FIFOs of a stream), which leaves the `rtl` check without name
-  pairs for 1,463 registers. Keeping every register out of merging proved
-  all 22,977 registers of a synthesized netlist against the RTL, for 64 more
-  flops; the change waits for the next full rebuild.
-- The synthesis script's line that keeps the Gray pointer registers out of
-  merging selects nothing (its pattern is passed as one word); the RTL has no
-  duplicate Gray bit, so nothing is merged today.
-- The routed clock trees spread more than their placement estimate:
-  core_clk skew 196.5 ps at SS against 112.8 ps at the tree stage, and
-  host_clk 159.9 ps, where the leaves above the FIFO stack arrive latest.
+- The designed clock distribution misses its insertion and skew targets.
+  The spine and tap mux take about 230 ps at SS and the local trees about
+  170 ps, against 150 and 110 ps in the plan. The tree builder's gated
+  subtrees go three buffer levels deep under the large clock gates of the
+  list manager and the victim selector, and on global-route parasitics one
+  of their level-2 nets costs 163 ps, so `core_clk` spreads by 213 ps there
+  against 127 ps at the clock stage. The clock gates are not resized, and a
+  gate moves only by whole tree levels.
+- The macro clock advance is set by whole tree levels, so the macros lead
+  their registers by 90 to 190 ps at SS instead of the designed 90 ps, and
+  the host FIFO macros' read clocks lead by about 170 ps.
+- The `scan_clk` line starts behind the port buffers that placement gave the
+  port (90 ps), its repeaters cost about 37 ps per 80 um, and the `ctl_clk`
+  select ran out of delay buffers 136 ps early (12 of 12).
+- About 8,000 of the shift hold buffers sit on steps inside one clock leaf
+  with 0 to 15 ps of slack at FF, under the 15-ps repair margin.
+- Detailed routing peaks at 43.8 GB at 8 threads (47.6 GB at 12), over the
+  40-GB aim, so a 48-GB machine has little room for anything else while it
+  runs.
+- The unit picture takes the unit of a logic cell from the nets it
+  touches, since flat synthesis names only the registers.
 
 ## Building and testing
 
@@ -155,16 +118,18 @@ needs `rumur` (Debian package `rumur`).
 | `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff`, the flow through placement, the floorplan and scan check (and its bad-input test), and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | Synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make flow-gds` | The flow on to clock trees, routing, fill, the final database and GDS |
+| `make flow-gds` | The flow on to the clock distribution and trees, routing, the hold ECO rounds, fill, the final database and GDS (`FLOW_FINAL_FROM=route` takes the final database straight from the detailed route) |
+| `make unit-picture`, `make clock-picture` | Pictures of the cells by unit and of the clock trees by level |
+| `make handoff` | The hand-off views of the final routed database into `build/handoff` |
 | `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, each with its bad-input test |
 | `make sims` | Four-state reset simulation and scan shift simulation, each with its bad-input test |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full and the project's own checks |
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone took 23 minutes on 15 cores at commit 510bdb2.
-Detailed routing needs more than 43 GB at this size, so a machine with
-48 GB needs swap for `make flow-gds`.
+`.ci/run` on a clean clone took 22 minutes on 15 cores at commit 444aa20.
+Detailed routing peaks at 43.8 GB at 8 threads, so a machine with 48 GB
+should have swap for `make flow-gds`.
 
 ## Layout of the repository
 
