@@ -118,3 +118,78 @@ core muxes::
         fail pending/macros: nothing fails under the pending row mullite_tsm:rtl:macros: remove the row
 
 Both rows were removed: every register and macro input now matches.
+The equivalence check passed in the same run.
+
+Global route and hold before detailed routing
+---------------------------------------------
+
+Global route had no overflow. On its parasitics the functional mode read
+-199.6 ps of setup and -110.0 ps of hold before repair. The ``core_clk``
+figures on global-route parasitics (``make check-clocks`` on
+route_global_unrepaired.odb) agree with the clock stage on the mean but not
+on the latest register::
+
+    FIGURE core_clk_insertion_mean_slow_ps 397.42 350 FAIL
+    FIGURE core_clk_insertion_max_slow_ps 507.78 350 FAIL
+    FIGURE core_clk_skew_slow_ps 213.11 80 FAIL
+
+The latest register, ``u_list_manager.hold[86]_reg``, sits under the list
+manager's operation clock gate, three buffer levels deep. One of those
+levels, a BUFx16f driving 17 leaf buffers 34 um away, costs 163 ps on its
+global route (298.5 to 461.5 ps) against about 40 ps at the clock stage. The
+clock stage and the routed design therefore do not yet agree within 15 ps.
+
+The first hold repair on global-route parasitics, with the router's own
+incremental update, had not finished a pass over 548 endpoints after 15
+minutes and was stopped. The repair now reads the global-route parasitics
+back from a SPEF inside the incremental route. Starting the incremental
+route after the repair crashed the legalizer's callback
+(``grt::GlobalRouter::addDirtyNet``), so it starts before::
+
+    TIMING route_global_func-hold-before hold wns -109.6 ps tns -19356.6 ps
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 17 hold buffers.
+    ROUTE func hold repair on global-route parasitics added 1932 cells
+    TIMING route_global-after setup wns -27.4 ps tns -142.3 ps
+    TIMING route_global-after hold wns -46.6 ps tns -782.2 ps
+    [INFO RSZ-0032] Inserted 99 hold buffers.
+    ROUTE shift hold repair on global-route parasitics added 99 cells
+    TIMING route_global_shift-after hold wns 10.6 ps tns 0.0 ps
+
+The functional round shows the gap between the repair's message and the
+database that the routed round of the earlier design showed (619 reported,
+10,249 new). A session that compared the instances of cts.odb and
+route_global_func.odb found 1,932 new ``hold<N>`` cells, all BUFx2, beside
+the setup repair's own cells (79 ``rebuffer<N>``, 33 ``wire<N>`` and
+``load_slew<N>``, one clone). The message, like the ``Buffers`` column of
+its table, counts only 17 of them. Where the repair met its margin (the
+clock stage, 3,592 and 7,976, and the shift round here, 99) the two counts
+agree. The flow therefore counts hold buffers from the database, by name
+and master, and the project's hold-buffer share reads the ``hold<N>``
+cells from the database too.
+
+Detailed route
+--------------
+
+Eight threads, pinned::
+
+    [INFO DRT-0199]   Number of violations = 45815.    (first pass)
+    [INFO DRT-0199]   Number of violations = 6749.
+    [INFO DRT-0199]   Number of violations = 4672.
+    [INFO DRT-0199]   Number of violations = 336.      (fifth pass)
+    [INFO DRT-0199]   Number of violations = 244.      (sixteenth pass)
+    ROUTE detailed route: 232 violations, 0 antenna violations, every net routed
+
+It took 9,154 s, and ``/usr/bin/time`` gave a peak of 45.8 GiB (47.6 GB at
+12 threads on the earlier design, which had 11,000 fewer cells), so eight
+threads did not bring the peak under 40 GB, and the threads' own share of
+it is not the larger part. What holds the memory was not found in this
+session. Of the 265 violations at the tenth pass, 261 were "Rect Only" on
+M5, all on nets of the distribution (the scan line, the spine and the scan
+port's buffer net), which carry the non-default rule of double width and
+spacing on M5 to M7. The next change is to keep the double width on M6 and
+M7 only; it is not in this run.
+
+The ECO rounds on the routed database were not run in this session for
+time; the final database was taken straight from the detailed route
+(``make flow-gds FLOW_FINAL_FROM=route``).
