@@ -7,7 +7,7 @@ operation when its counter reaches the operation's threshold, and spills the
 least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
-instances at synthesis (155,412 after the clock trees and hold repair).
+instances at synthesis (144,487 in the routed design, fill and taps aside).
 
 ![Placed cells of commit 91eeac1 by unit, macros outlined](runs/units_place.png)
 
@@ -63,7 +63,16 @@ and mutants from `make function` (build/signoff/function), the flow from
 | Insertion and skew, core_clk, global route, SS | 350 ps, 80 ps | 507.8 ps, 213.1 ps | check-clocks on route_global_unrepaired.odb | open |
 | Setup at global route, func, SS | positive | -27.4 ps (TNS -142 ps) after repair | route stage log | open |
 | Hold at global route, func / shift | positive | -46.6 ps (TNS -782 ps) after 1,932 cells / +10.6 ps after 99 | route stage log | open |
-| Detailed route peak memory | under 40 GB | 43.8 GB at 8 threads | detail_route stage log | open |
+| Detailed route | no violations | 232 after 16 passes, every net routed, 9,154 s | detail_route stage log | open |
+| Detailed route peak memory | under 40 GB | 45.8 GiB at 8 threads | detail_route stage usage | open |
+| Setup / hold, routed, extracted, func, SS and FF | positive | -43.1 ps (TNS -908) / -42.3 ps (TNS -661) | final stage log | open |
+| Insertion, core_clk, routed, SS (FF) | 350 ps | 489.7 ps, mean 382.8 (377.8) | check-clocks on final.odb, extracted | open |
+| Skew within core_clk and to ctl_clk, routed, SS (FF) | 80 ps | 205.3 ps (186.2) | same | open |
+| Insertion, ctl_clk, routed, SS | 420 ps | 317.5 ps | same | met |
+| Insertion and skew, host_clk, routed, SS (FF) | 350 ps, 80 ps | 238.4 ps, 107.4 ps (83.3) | same | skew open |
+| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 717.6 ps, 247.3 ps | same | open |
+| Hold buffers | under 10% of cell area | 4.82% (13,599 hold cells) | check-area on final.odb | met |
+| SLVT share | at most 25% of instances | 1.50% of 144,487 | check-area on final.odb | met |
 
 ## Known weaknesses
 
