@@ -28,6 +28,20 @@ the clock stage and on global-route parasitics before detailed routing.
 Every register is now kept out of merging in synthesis, which closes the
 `rtl` check (8 of 8 items on the clock stage's database).
 
+A full sign-off run of the routed design (build/signoff/mullite_tsm, on
+build/flow/final.odb of the flow at commit 56928d3, final database taken
+straight from the detailed route) passes lock, design, bench, coverage,
+mutants, gate simulation, size, structure, equivalence, rtl, placement,
+macros, grid, power, IR drop, LVS, parasitics, corners, SDC, constraints and
+exceptions. Hold now passes in shift at every corner and in the functional
+mode at SS, and the host port skew and the spill and refill output budgets
+pass. It fails on slack (functional hold at TT and FF, setup at SS), clocks
+(clock-pin slew at TT on 10 host FIFO pins), DRC (the double-width rule of
+the clock distribution's wires, which the deck forbids on M5 to M7) and
+crossings (a configuration entry for `scan_out` that no longer matches
+anything); every miss is in `signoff/pending`. The routed ECO rounds, which
+would take the 40 functional hold endpoints left, were not run.
+
 The distribution does not yet meet its targets: at the clock stage
 `core_clk` reaches 426 ps at SS with 127 ps of skew, and 508 ps with 213 ps
 of skew on global-route parasitics; in shift `scan_clk` reaches 703 ps. The
