@@ -193,3 +193,32 @@ M7 only; it is not in this run.
 The ECO rounds on the routed database were not run in this session for
 time; the final database was taken straight from the detailed route
 (``make flow-gds FLOW_FINAL_FROM=route``).
+
+Final database and sign-off
+---------------------------
+
+The final stage (fill, netlist, OpenRCX extraction) read the detailed
+route's database::
+
+    TIMING final-func setup wns -43.1 ps tns -908.0 ps
+    TIMING final-func hold wns -42.3 ps tns -660.6 ps
+
+``make checks`` on final.odb with its extracted parasitics: ``core_clk``
+489.7 ps insertion (mean 382.8) and 205.3 ps skew at SS, ``ctl_clk`` 317.5 ps,
+``host_clk`` skew 107.4 ps, ``scan_clk`` in shift 717.6 ps and 247.3 ps;
+hold buffers 4.82% of standard-cell area (13,599 cells) and SLVT 1.50% of
+144,487 instances.
+
+The full sign-off run with ``--record`` (build/signoff/mullite_tsm, 5,456 s
+at ``-j 10``) wrote runs/signoff.csv::
+
+    SIGNOFF FAIL mullite_tsm (not signed off): 22 passed; failed: crossings, routing, drc, slack, clocks; open: electrical
+
+Against the first full run (commit 7bf273d), rtl, functional hold at SS,
+hold and output hold in shift at every corner, output setup on the spill
+ports, minimum pulse width and the host port skew now pass. The new misses
+come from the distribution's double-width wires (DRC rules M5.W.3, M6.W.3,
+M7.W.3 and M5.AUX.3, and the router's Rect Only on M5) and from a
+configuration entry for ``scan_out`` that the reordered chains no longer
+match. Hold at TT (-7.1 ps, 10 endpoints) and FF (-42.3 ps, 30 endpoints)
+is what the routed ECO rounds would have taken; they were not run.

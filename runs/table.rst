@@ -200,3 +200,12 @@ slack over the functional clocks unless the row says shift.
      - not routed
      - 
      - designed clock distribution
+   * - 00:59, same, detailed route, final and full sign-off
+     - sign-off (SIGNOFF FAIL, 22 passed)
+     - -43.1 / -908 (extracted)
+     - 
+     - -42.3 at FF, -7.1 at TT (40 endpoints); shift met
+     - none
+     - 232 (router), 228 Rect Only M5 and 66 DRC markers (sign-off)
+     - 20,586 + 23,595
+     - designed clock distribution
