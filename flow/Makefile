@@ -67,7 +67,7 @@ flow-report: flow-placement
 
 # Clock distribution, trees and repair in the functional mode, then the scan
 # clock balance and hold repair in shift, each a stage of its own
-CTS_FUNC_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_spine.tcl flow/clock_procs.tcl flow/clock_balance.tcl constraints/*.sdc
+CTS_FUNC_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_spine.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/clock_repair.tcl constraints/*.sdc
 CTS_SHIFT_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_procs.tcl flow/clock_shift.tcl flow/restitch.tcl constraints/*.sdc
 
 flow-cts-func: flow-report
@@ -82,8 +82,17 @@ ROUTE_COMMAND = $(OPENROAD) flow/route.tcl && $(OPENROAD) flow/route_shift.tcl
 flow-route: flow-cts
 	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl flow/route_shift.tcl flow/route_procs.tcl flow/clock_config.tcl constraints/*.sdc $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/route_global.odb,$(ROUTE_COMMAND),openroad -version)
 
+# The detailed router's resident memory rose from 4.3 to 41.6 GiB during
+# its first pass and stayed there, far above what its routes hold (the
+# routed database is 0.25 GB). The suspected holder is glibc's per-thread
+# heaps: the worker threads free their large scratch arrays while the routes
+# that they made stay, which pins the freed pages. With a fixed mmap
+# threshold, blocks above 256 KiB are mapped on their own and given back
+# when freed; the run record of the route says what this measured.
+ROUTER_MALLOC := MALLOC_MMAP_THRESHOLD_=262144
+
 flow-detail-route: flow-route
-	$(call stage,detail_route,$(OPENROAD_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/route_global.odb,$(FLOW_BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl,openroad -version)
+	$(call stage,detail_route,$(OPENROAD_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/route_global.odb,$(FLOW_BUILD)/route.odb,$(ROUTER_MALLOC) $(OPENROAD) flow/detail_route.tcl,openroad -version)
 
 # Hold repair on the routed database, with extracted parasitics, in a round
 # for each mode, each with its own detailed route of the nets it changed
@@ -91,7 +100,7 @@ flow-eco: flow-detail-route
 	$(call stage,eco_func,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_eco_func.odb,FLOW_MODE=func $(OPENROAD) flow/eco.tcl,openroad -version)
 
 flow-eco-shift: flow-eco
-	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_MODE=shift $(OPENROAD) flow/eco.tcl,openroad -version)
+	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_MODE=shift $(ROUTER_MALLOC) $(OPENROAD) flow/eco.tcl,openroad -version)
 
 # The final database comes from the ECO rounds' route_eco.odb; with
 # FLOW_FINAL_FROM=route it is taken straight from the detailed route

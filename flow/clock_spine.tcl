@@ -207,7 +207,7 @@ set host_scan [clock_buffer scan_line_host [lindex $spine_buffers 2] $scan_trunk
 [$host_mux findITerm B1] connect $host_scan
 puts [format "CLOCK host_clk root at %.2f, %.2f um: %d sinks" $host_x $host_y [llength [loads_of $host_root]]]
 
-# Spine, scan line and trunks on wide, spaced wires
+# Spine, scan line and trunks on spaced wires
 set distribution_nets {}
 foreach net [$block getNets] {
   if {[regexp {^(clk_core_spine|scan_line|clk_ctl_trunk)} [$net getName]]} {
@@ -224,4 +224,4 @@ foreach inst [$block getInsts] {
     lappend distribution_cells $inst
   }
 }
-puts "CLOCK distribution: [llength $distribution_cells] cells, [llength $distribution_nets] nets on wide wires"
+puts "CLOCK distribution: [llength $distribution_cells] cells, [llength $distribution_nets] nets on spaced wires"

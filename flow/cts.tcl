@@ -48,7 +48,11 @@ if {$mode eq "func"} {
   foreach inst $distribution_cells {
     $inst setPlacementStatus FIRM
   }
-  create_ndr -name clock_wide -spacing {M5 0.048 M6 0.064 M7 0.064} -width {M5 0.048 M6 0.064 M7 0.064}
+  # Double spacing at the layers' own width: the deck allows only the widths
+  # of each layer's width table (M5 0.024, 0.120 um; M6 and M7 0.032,
+  # 0.160 um) and no bend in a wide M5 wire, so a double-width rule broke
+  # M5.W.3, M6.W.3, M7.W.3 and M5.AUX.3 and the router's rectangle rule
+  create_ndr -name clock_wide -spacing {M5 0.048 M6 0.064 M7 0.064}
   foreach net $distribution_nets {
     assign_ndr -ndr clock_wide -net [$net getName]
   }
@@ -108,6 +112,7 @@ if {$mode eq "func"} {
     }
   }
   puts "CTS $moved clock buffers moved towards their loads"
+  source flow/clock_repair.tcl
   detailed_placement
   write_db $build_dir/cts_trees.odb
 

@@ -1,4 +1,5 @@
-# Hold repair on the routed design in one mode, with extracted parasitics
+# Setup and hold repair on the routed design in one mode, with extracted
+# parasitics
 #
 # One round for each mode: the functional round reads route.odb and writes
 # route_eco_func.odb, the shift round reads that and writes route_eco.odb.
@@ -33,10 +34,19 @@ set_propagated_clock [all_clocks]
 report_clock_timing_summary eco_$mode-before
 report_check_types -max_slew -max_capacitance
 
-# Where every cell stands now, so that the wires of moved cells can go
-set locations {}
+# Where every cell stands, its master and the net on each of its pins, so
+# that the wires of every net whose pins change can go
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+}
+set states {}
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set states [$inst getName] [cell_state $inst]
 }
 
 # Hold buffers, then legal places for them. The cells that were there are
@@ -46,6 +56,19 @@ global_route -start_incremental
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# The functional round first repairs setup at the slow corner on the
+# extracted wires, with SLVT open to it alone, as at the clock stage. It
+# resizes and swaps pins only: new buffers would need trees from the global
+# routes, which the routed nets no longer have (RSZ-0074).
+if {$mode eq "func"} {
+  set setup_repair_cells {*_ASAP7_75t_SL}
+  unset_dont_use $setup_repair_cells
+  set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $setup_repair_cells]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  set_dont_use $setup_repair_cells
+  report_clock_timing_summary eco_$mode-setup
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set locked {}
@@ -74,28 +97,50 @@ report_checks -path_delay min -group_path_count 3 -format end
 
 # Wires of every net on a new or moved cell are removed, and the global
 # router gives those nets new guides
+# (a resized cell's pins stand elsewhere, and a swapped pin or a removed
+# buffer changes the nets of cells that stay), and the global router gives
+# those nets new guides
 set rewired {}
 set moved 0
 set moved_masters {}
 set moved_status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
-    continue
-  }
-  incr moved
-  if {[dict exists $locations $name]} {
+  set state [cell_state $inst]
+  if {[dict exists $states $name]} {
+    set before [dict get $states $name]
+    dict unset states $name
+    if {$before eq $state} {
+      continue
+    }
     dict incr moved_masters [[$inst getMaster] getName]
     dict incr moved_status [$inst getPlacementStatus]
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rewired [$net getName] $net
+    foreach net_name [lindex $before 2] {
+      dict set rewired $net_name 1
     }
   }
+  incr moved
+  foreach net_name [lindex $state 2] {
+    dict set rewired $net_name 1
+  }
 }
-dict for {name net} $rewired {
+# Cells that the repair removed
+dict for {name state} $states {
+  incr moved
+  foreach net_name [lindex $state 2] {
+    dict set rewired $net_name 1
+  }
+}
+set rewired_nets 0
+foreach net_name [dict keys $rewired] {
+  if {$net_name eq ""} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  incr rewired_nets
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -104,9 +149,9 @@ dict for {name net} $rewired {
 # them, and the global router leaves some overflow there; the detailed
 # router clears it, and its violations are counted below
 global_route -end_incremental -allow_congestion
-puts "ECO $mode: $moved cells new or moved, [dict size $rewired] nets routed again"
-puts "ECO $mode: placed cells that moved, by status: $moved_status"
-puts "ECO $mode: placed cells that moved, by master: [lrange [lsort -stride 2 -index 1 -integer -decreasing $moved_masters] 0 19]"
+puts "ECO $mode: $moved cells new, changed or removed, $rewired_nets nets routed again"
+puts "ECO $mode: placed cells moved, resized or on new nets, by status: $moved_status"
+puts "ECO $mode: placed cells moved, resized or on new nets, by master: [lrange [lsort -stride 2 -index 1 -integer -decreasing $moved_masters] 0 19]"
 
 # The functional round leaves its nets to the shift round's detailed route,
 # since the router takes about half an hour over the whole block however
