@@ -15,7 +15,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD
 export FLOW_RTL
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts-func flow-cts flow-route flow-detail-route flow-eco flow-eco-shift flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts-func flow-cts flow-route flow-detail-route flow-eco flow-eco-shift flow-eco-vt flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
 
 # stage name, input files, output file, command, tool
 define stage
@@ -84,11 +84,14 @@ flow-route: flow-cts
 
 # The detailed router's resident memory rose from 4.3 to 41.6 GiB during
 # its first pass and stayed there, far above what its routes hold (the
-# routed database is 0.25 GB). The suspected holder is glibc's per-thread
-# heaps: the worker threads free their large scratch arrays while the routes
-# that they made stay, which pins the freed pages. With a fixed mmap
-# threshold, blocks above 256 KiB are mapped on their own and given back
-# when freed; the run record of the route says what this measured.
+# routed database is 0.25 GB). Of 39 GB resident in that pass, 27.3 GB lay
+# in 417 of glibc's 64-MB per-thread heaps and 7.6 GB in the main heap. A
+# fixed mmap threshold (below) did not lower it: the run of f760f4a peaked
+# at 44,592 MiB. With jemalloc preloaded, a test of the first pass on the
+# earlier global route fell back to 5 to 9 GB between batches of workers and
+# peaked at 32.3 GiB in 24 minutes, where glibc held 39 GB; the run record
+# Clock net repair, spacing-only clock rule and the routed ECO has the
+# figures. The setting below is the one that the recorded run used.
 ROUTER_MALLOC := MALLOC_MMAP_THRESHOLD_=262144
 
 flow-detail-route: flow-route
@@ -102,10 +105,17 @@ flow-eco: flow-detail-route
 flow-eco-shift: flow-eco
 	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_MODE=shift $(ROUTER_MALLOC) $(OPENROAD) flow/eco.tcl,openroad -version)
 
-# The final database comes from the ECO rounds' route_eco.odb; with
-# FLOW_FINAL_FROM=route it is taken straight from the detailed route
-FLOW_FINAL_FROM ?= route_eco
-FLOW_FINAL_AFTER := $(if $(filter route,$(FLOW_FINAL_FROM)),flow-detail-route,flow-eco-shift)
+# Setup repair on the routed database by Vt swaps alone, which change no
+# wire (flow/eco_vt.tcl)
+flow-eco-vt: flow-detail-route
+	$(call stage,eco_vt,$(OPENROAD_COMMON) flow/eco_vt.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_vt.odb,$(OPENROAD) flow/eco_vt.tcl,openroad -version)
+
+# The final database comes from the Vt-swap ECO's route_vt.odb; with
+# FLOW_FINAL_FROM=route it is taken straight from the detailed route, and
+# with route_eco from the buffer ECO rounds, whose detailed route of the
+# whole block does not converge (see flow/eco_vt.tcl)
+FLOW_FINAL_FROM ?= route_vt
+FLOW_FINAL_AFTER := $(if $(filter route,$(FLOW_FINAL_FROM)),flow-detail-route,$(if $(filter route_vt,$(FLOW_FINAL_FROM)),flow-eco-vt,flow-eco-shift))
 
 flow-final: $(FLOW_FINAL_AFTER)
 	$(call stage,final,$(OPENROAD_COMMON) flow/final.tcl constraints/*.sdc $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb,$(FLOW_BUILD)/final.odb,FLOW_FINAL_FROM=$(FLOW_FINAL_FROM) $(OPENROAD) flow/final.tcl,openroad -version)

@@ -95,10 +95,3 @@ reason = "the host reset input, synchronized into host_clk"
 scheme = "reset"
 from = ["u_core_reset_sync.sync_second_reg", "u_host_reset_sync.sync_second_reg"]
 reason = "each domain's synchronized reset, taken once more into the other side of the host FIFOs"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out carries the last flop of each chain, whatever its clock, and is read only in shift mode; the functional constraints give it a false path"
