@@ -253,11 +253,14 @@ gave them, and the run record *Designed clock distribution* has the detail.
        stage estimated 112.8 ps; BUFx24 leaves and clock wires on M4 to M7.
      - serious
      - M6 spine with balanced taps at the centre, quarter and eighth points,
-       eight local trees, clock nets on M5 to M7 with wide wires on the
-       spine, estimated on M6 and M5.
+       eight local trees, clock nets on M5 to M7 with double spacing on the
+       distribution, estimated on M6 and M5; wide and heavy tree nets cut
+       at their loads (``flow/clock_repair.tcl``).
      - ``make check-clocks`` at the clock stage and on the routed design.
-       Not met: 426.4 ps insertion and 127.3 ps skew at SS at the clock
-       stage (pending rows)
+       Not met: on the routed design of commit f760f4a, 462.0 ps insertion
+       and 185.5 ps skew at SS (pending rows); the list manager's gated
+       subtree holds 327 of the latest 366 registers (run record *Clock net
+       repair, spacing-only clock rule and the routed ECO*)
    * - CR-2
      - The scan select at the roots: 314 um of M6 trunk, the select and the
        tree give 400 to 430 ps in shift.
@@ -265,33 +268,41 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - Scan selects at the eight taps, the ``ctl_clk`` mux in the register
        block and the ``host_clk`` root, fed by one repeated M6 line with the
        spine's splits and delay buffers on the nearer selects.
-     - ``scan_clk`` figures in shift. Not met: 702.7 ps insertion and
-       171.7 ps skew at SS at the clock stage (pending rows)
+     - ``scan_clk`` figures in shift. Not met: 702.9 ps insertion and
+       219.2 ps skew at SS on the routed design of f760f4a (pending rows)
    * - CR-3
      - Chains stitched by position step between leaves and trees at
        random; the tree stage put in 12,038 shift hold buffers.
      - serious
      - Chains ordered after the trees by leaf, latest leaf first, with a
        lockup latch at each of the two changes of tree.
-     - shift hold buffers at the clock stage (7,976); ``make scan-sim``
-       through every chain
+     - shift hold buffers at the clock stage (7,976; 7,767 in the run of
+       f760f4a); ``make sims`` shifts all 8 chains of the final netlist
    * - CR-4
      - 133 clock gates below a designed spine: gated branches unbalanced,
        and an ICGx1 into 20 fF gives a 134-ps clock slew at TT.
      - serious
      - Every gated net named to the tree builder, so each gate drives a
        buffer tree; gates moved up their tree to the free registers'
-       arrival; taps padded to one delay. Gates are not resized.
-     - skew within ``core_clk``; the sign-off's clock slew check at TT
+       arrival; taps padded to one delay; registers only on leaf nets and
+       wide nets cut at their loads. Gates are not resized.
+     - skew within ``core_clk``; the sign-off's clock slew check at TT and
+       its electrical slew check (full run of 88f7dd0: 90.0 ps on 6 pins,
+       pending)
    * - CR-5
      - Hold repaired only after detailed routing: 10,249 new cells against
        the repair's 619, and the reroute did not converge.
      - serious
      - Hold repaired at the clock stage in both modes (15 ps margin) and on
-       global-route parasitics (10 ps), the routed ECO for what is left.
-       The clock stage's repair counts its cells from the database.
-     - hold at SS and FF in both modes on the routed design; hold-buffer
-       share (``make checks``)
+       global-route parasitics (10 ps). The clock stage's repair counts its
+       cells from the database. The buffer ECO on the routed database
+       could not be routed (3.1 million violations in its router's first
+       pass), so the chain ends with a setup ECO by Vt swaps, which moves
+       no wire.
+     - the full sign-off run of the flow at 88f7dd0: functional hold met at
+       SS, TT and FF; shift hold met at SS, -1.1 ps at TT and -8.2 ps at FF
+       on one ``scan_in`` path (pending rows); hold buffers 4.39% of cell
+       area (``make checks``)
    * - CR-6
      - About 850 host flops need 1,900 um2 of rows and the band under the
        FIFO block holds 430 um2; ``spill_data`` misses output setup by
@@ -312,8 +323,13 @@ gave them, and the run record *Designed clock distribution* has the detail.
    * - CR-8
      - Detailed routing peaked at 47.6 GB on a 48-GB machine at 12 threads.
      - serious
-     - Detailed routing and the ECO rounds pinned at 8 threads.
-     - peak memory of each stage in the flow log
+     - Detailed routing and the ECO rounds pinned at 8 threads. Not met:
+       44,592 MiB at 8 threads (f760f4a). 27.3 GB of 39 GB resident lay in
+       glibc's per-thread heaps; with jemalloc the first pass fell back to
+       5 to 9 GB between worker batches and peaked at 32.3 GiB in its first
+       24 minutes.
+     - peak memory of each stage in the flow log; run record *Clock net
+       repair, spacing-only clock rule and the routed ECO*
    * - CR-9
      - Synthesis merges registers with equal inputs, so 1,463 RTL registers
        have no partner in the netlist.

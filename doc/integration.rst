@@ -134,8 +134,9 @@ Clocks
      - west
 
 Each clock has its own tree inside the block, rooted at a clock mux near its
-pin that selects ``scan_clk`` in scan mode. The table below is filled from the
-clock insertion table of ``make handoff``: the arrival of the late rising
+pin that selects ``scan_clk`` in scan mode. The table below is the clock
+insertion table of ``make handoff`` on the routed database of the flow at
+commit 88f7dd0 (build/flow/final.odb, extracted parasitics): the arrival of the late rising
 edge at the register clock pins, from the clock pin, with the mode's 5% OCV
 derates. Macro clock pins are left out, because they are fed deliberately
 early to cover the SRAMs' hold.
@@ -148,21 +149,21 @@ early to cover the SRAMs' hold.
      - TT
      - FF
    * - ``core_clk``
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
+     - 276.5 / 385.5 / 462.0
+     - 217.2 / 304.0 / 372.2
+     - 184.3 / 261.8 / 325.9
    * - ``ctl_clk``
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
+     - 316.6 / 318.9 / 322.3
+     - 246.7 / 249.0 / 252.2
+     - 209.8 / 212.2 / 215.4
    * - ``host_clk``
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
+     - 122.7 / 199.2 / 237.9
+     - 89.1 / 149.0 / 185.8
+     - 71.4 / 123.1 / 159.3
    * - ``scan_clk`` (shift)
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
+     - 483.7 / 631.0 / 702.9
+     - 372.7 / 508.1 / 573.7
+     - 312.2 / 443.5 / 506.1
 
 The targets of the specification are 350 ps of insertion (420 ps on
 ``ctl_clk``) and 80 ps of skew within each domain, at SS on the routed design.
@@ -193,29 +194,33 @@ in each direction, below the smaller of the two slacks that it eats.
      - FF
    * - ``core_clk`` to ``ctl_clk``
      - hold
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
+     - 102.5
+     - 67.6
+     - 47.2
    * - ``ctl_clk`` to ``core_clk``
      - setup
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
+     - 325.4
+     - 548.7
+     - 655.0
    * - ``ctl_clk`` to ``core_clk``
      - hold
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
+     - 50.2
+     - 28.0
+     - 9.8
    * - ``core_clk`` to ``ctl_clk``
      - setup
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
-     - not yet measured on the final routed database
+     - 346.9
+     - 544.4
+     - 641.0
 
-These figures are in the hold report of ``make handoff``. The first two rows
-bound a late ``ctl_clk``, the last two an early one. Until they are measured
-no skew allowance can be given, and the constraints carry none beyond their
-10-ps hold uncertainty.
+These figures are in the hold report of ``make handoff`` on the same
+database. The first two rows bound a late ``ctl_clk``, the last two an early
+one. The smallest, 9.8 ps of ``ctl_clk`` to ``core_clk`` hold at FF, bounds
+an early ``ctl_clk``, and 47.2 ps of ``core_clk`` to ``ctl_clk`` hold at FF
+bounds a late one; the chip's clock controller must hold the pin-to-pin skew
+between the two clocks under 9.8 ps with ``ctl_clk`` early and under
+47.2 ps with it late, on top of the constraints' 10-ps hold uncertainty,
+which these slacks already include.
 
 Port budgets
 ------------
@@ -379,10 +384,10 @@ Open items
   sign-off pending list with their figures, among them the skew and insertion
   of ``core_clk``, ``host_clk`` and ``scan_clk``, the spread of the
   ``host_clk`` port registers, and hold after routing.
-* The hold repair on the routed database is not yet in the chain to GDS, so
-  the hold report of the current views shows the routed design before it.
-* The insertion, skew and core-to-control slack figures above are placeholders
-  until ``make handoff`` runs on the final routed database.
+* The routed database's last repair is a setup ECO by Vt swaps; the buffer
+  hold ECO on the routed database is out of the chain (its detailed route
+  did not converge). Hold holds at every corner in both modes in the hold
+  report of these views without it.
 * Capture with ``scan_en`` low in scan mode is not a constrained mode; only
   shift is timed.
 * The abstract blocks every layer over the whole outline, so feedthroughs

@@ -108,7 +108,7 @@ flow-eco-shift: flow-eco
 # Setup repair on the routed database by Vt swaps alone, which change no
 # wire (flow/eco_vt.tcl)
 flow-eco-vt: flow-detail-route
-	$(call stage,eco_vt,$(OPENROAD_COMMON) flow/eco_vt.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_vt.odb,$(OPENROAD) flow/eco_vt.tcl,openroad -version)
+	$(call stage,eco_vt,$(OPENROAD_COMMON) flow/eco_vt.tcl flow/eco_vt_apply.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_vt.odb,$(OPENROAD) flow/eco_vt.tcl && $(OPENROAD) flow/eco_vt_apply.tcl,openroad -version)
 
 # The final database comes from the Vt-swap ECO's route_vt.odb; with
 # FLOW_FINAL_FROM=route it is taken straight from the detailed route, and

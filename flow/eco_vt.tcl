@@ -9,6 +9,13 @@
 # shift mode, whose port budgets OpenSTA will not take in the same session,
 # is left to the final stage and the sign-off.
 #
+# OpenRCX orders the wires of the database that it extracts and drops the
+# router's patch shapes (as the final stage notes), so this session writes
+# only the list of swaps, and flow/eco_vt_apply.tcl applies it to the routed
+# database in a session that does not extract. A first run that wrote the
+# database here lost every patch: the sign-off then read 38,394 M2
+# minimum-area and 41,130 V1 enclosure violations.
+#
 # The buffer ECO rounds of flow/eco.tcl are not in the chain: their detailed
 # route of the whole block read about three million violations in its first
 # pass and went past the machine's memory (run record Clock net repair,
@@ -52,7 +59,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         continue
       }
       $inst swapMaster $twin
-      dict set swaps [$inst getName] $master
+      dict set swaps [$inst getName] [list $master ${base}_ASAP7_75t_SL]
       incr changed
     }
   }
@@ -67,4 +74,8 @@ puts "ECO vt: [dict size $swaps] cells swapped from LVT to SLVT"
 report_clock_timing_summary eco_vt-after-func
 report_checks -path_delay max -group_path_count 1 -format end
 
-write_db $build_dir/route_vt.odb
+set list [open $build_dir/route_vt_swaps.txt w]
+dict for {name masters} $swaps {
+  puts $list [list $name {*}$masters]
+}
+close $list

@@ -209,3 +209,48 @@ slack over the functional clocks unless the row says shift.
      - 232 (router), 228 Rect Only M5 and 66 DRC markers (sign-off)
      - 20,586 + 23,595
      - designed clock distribution
+   * - 03:28 (24 Dec), tree nets cut at their loads, spacing-only clock rule, commit f760f4a
+     - clock stage
+     - +1.1 after repair (-104.0 before)
+     - 
+     - +14.8 after 3,226 buffers; shift +14.7 after 7,767
+     - not routed
+     - not routed
+     - 
+     - clock net repair, spacing-only clock rule and the routed ECO
+   * - 03:58, same, global route and hold repair on its parasitics
+     - global route
+     - +0.9 after repair (-106.0 before)
+     - 
+     - +10.6 after 1,296 cells; shift +7.8 after 119
+     - none
+     - not routed
+     - 
+     - clock net repair, spacing-only clock rule and the routed ECO
+   * - 06:28, same, detailed route
+     - detailed route
+     - -5.3 (extracted, in the ECO stage)
+     - 
+     - +4.1
+     - none
+     - 0 (router), 8,059 s, 44,592 MiB
+     - 
+     - clock net repair, spacing-only clock rule and the routed ECO
+   * - 07:00, buffer ECO rounds
+     - ECO, stopped in detailed route
+     - +10.6 after sizing (func round)
+     - 
+     - 293 hold buffers (func round)
+     - 
+     - 3.1 million at 60% of the first pass, stopped
+     - 
+     - clock net repair, spacing-only clock rule and the routed ECO
+   * - 07:34, Vt-swap ECO (88f7dd0), final and full sign-off
+     - sign-off (SIGNOFF FAIL, 21 passed)
+     - +12.7 (87 cells to SLVT)
+     - 
+     - func +4.1 at FF; shift -8.2 at FF on one scan_in path (sign-off)
+     - none
+     - patches lost by extraction in the ECO session: 38,394 M2 minimum-area (routing), 41,130 V1 enclosure (DRC)
+     - 20,598 + 23,595
+     - clock net repair, spacing-only clock rule and the routed ECO

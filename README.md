@@ -7,7 +7,7 @@ operation when its counter reaches the operation's threshold, and spills the
 least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
-instances at synthesis (144,487 in the routed design, fill and taps aside).
+instances at synthesis (143,674 in the routed design, fill and taps aside).
 
 ![Placed cells of commit 91eeac1 by unit, macros outlined](runs/units_place.png)
 
@@ -18,40 +18,47 @@ The specification is in `doc/plan.rst`, the ports and registers in
 
 The design is **not signed off**. The RTL is frozen (see *Mullite-TSM
 specification*, section RTL freeze), and the flow runs from the RTL to a
-routed database and GDS. Since the first full pass the clock distribution is
-designed rather than left to one tree-builder pass (review rows CR-1 to
-CR-10): a `core_clk` spine on M6 with eight tap muxes that also select
-`scan_clk`, a `ctl_clk` trunk to the register block, a `host_clk` tree in a
-host region that now spans both op store pairs, macro clock pins hung for a
-designed advance, scan chains ordered by clock leaf, and hold repaired at
-the clock stage and on global-route parasitics before detailed routing.
-Every register is now kept out of merging in synthesis, which closes the
-`rtl` check (8 of 8 items on the clock stage's database).
+routed database and GDS. The clock distribution is designed (review rows
+CR-1 to CR-10): a `core_clk` spine on M6 with eight tap muxes that also
+select `scan_clk`, a `ctl_clk` trunk, a `host_clk` tree in the host region,
+macro clock pins hung for a designed advance, tree nets cut at their loads,
+scan chains ordered by clock leaf, and hold repaired at the clock stage and
+on global-route parasitics. The detailed route now ends with 0 violations
+(the distribution's rule is double spacing at the layers' own width), and a
+setup ECO by Vt swaps, which moves no wire, ends the chain to GDS.
 
-A full sign-off run of the routed design (build/signoff/mullite_tsm, on
-build/flow/final.odb of the flow at commit 56928d3, final database taken
-straight from the detailed route) passes lock, design, bench, coverage,
-mutants, gate simulation, size, structure, equivalence, rtl, placement,
-macros, grid, power, IR drop, LVS, parasitics, corners, SDC, constraints and
-exceptions. Hold now passes in shift at every corner and in the functional
-mode at SS, and the host port skew and the spill and refill output budgets
-pass. It fails on slack (functional hold at TT and FF, setup at SS), clocks
-(clock-pin slew at TT on 10 host FIFO pins), DRC (the double-width rule of
-the clock distribution's wires, which the deck forbids on M5 to M7) and
-crossings (a configuration entry for `scan_out` that no longer matches
-anything); every miss is in `signoff/pending`. The routed ECO rounds, which
-would take the 40 functional hold endpoints left, were not run.
+The full sign-off run of record (build/signoff/mullite_tsm, `--record`, on
+build/flow/final.odb of the flow at commit 88f7dd0; runs/signoff.csv) gave
+SIGNOFF FAIL with 21 checks passed: lock, size, design, structure, bench,
+coverage, mutants, gate simulation, equivalence, rtl, placement, grid,
+power, IR drop, parasitics, corners, macros, SDC, constraints and
+exceptions. Functional setup and hold pass at SS, TT and FF (setup
++12.7 ps, hold +4.1 ps at FF). It fails on:
 
-The distribution does not yet meet its targets: at the clock stage
-`core_clk` reaches 426 ps at SS with 127 ps of skew, and 508 ps with 213 ps
-of skew on global-route parasitics; in shift `scan_clk` reaches 703 ps. The
-causes and the attempts are in the run record *Designed clock
-distribution* and in `signoff/pending`.
+- routing, DRC and LVS: the ECO session extracted parasitics before it
+  wrote its database, which drops the router's patch shapes (38,394 M2
+  minimum-area and 41,130 V1-enclosure violations, 13 wires missing from
+  the GDS). The fix, applying the swaps in a session that does not
+  extract, is in the flow after that run (flow/eco_vt_apply.tcl);
+- slack: shift hold at TT (-1.1 ps) and FF (-8.2 ps) on one `scan_in[2]`
+  input path;
+- electrical: slew at SS on 30 pins of one INVx1 net (0.374 ns against
+  0.32 ns);
+- clocks (open): clock-pin slew at TT of 90.0 ps on 6 host FIFO
+  synchronizer pins (60 ps allowed);
+- crossings: only its pending row, which nothing fails under any more.
+
+Every miss is in `signoff/pending`. The distribution misses its own
+targets: routed, `core_clk` reaches 462.0 ps at SS with 185.5 ps of skew,
+`host_clk` spreads 115.2 ps, and `scan_clk` in shift reaches 702.9 ps with
+219.2 ps of skew; the list manager's gated subtree holds 327 of the latest
+366 `core_clk` registers. The run record *Clock net repair, spacing-only
+clock rule and the routed ECO* has the detail.
 
 Figures come from the RTL and flow of the commits named: the bench, coverage
-and mutants from `make function` (build/signoff/function), the flow from
-`make flow-gds` (build/flow), the project's checks from `make checks` and
-`make sims` on the databases named, and sign-off from the full run.
+and mutants from the full sign-off run, the flow from `make flow-gds`
+(build/flow), the project's checks from `make checks` and `make sims` on
+build/flow/final.odb, and sign-off from the full run.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -67,26 +74,27 @@ and mutants from `make function` (build/signoff/function), the flow from
 | Utilization at floorplan | 52% | 52.03% | check-floorplan | met |
 | Scan chains | 8, within one flop | 8 of 2,864 to 2,865 flops, 2 lockup latches, ordered by leaf | cts stage log, 91adb95 | met |
 | Final netlist against the RTL (`rtl`), equivalence | pass | pass, 8 of 8 items | `signoff run --only equiv,rtl -D stage=cts_func` | met |
-| Setup after the trees, SS, func | positive | -3.0 ps (TNS -19.8 ps) | cts_func stage log | open |
-| Hold after the trees, SS and FF | positive | +15.0 ps func (3,592 buffers), +13.4 ps shift (7,976) | cts stage logs | met at this stage |
-| Insertion, core_clk, clock stage, SS (FF) | 350 ps | 426.4 ps, mean 396.8 (291.9) | check-clocks on cts_func.odb | open |
-| Skew within core_clk and to ctl_clk, clock stage, SS (FF) | 80 ps | 127.3 ps (96.8) | same | open |
-| Insertion, ctl_clk, clock stage, SS | 420 ps | 365.0 ps | same | met |
-| Skew within host_clk, clock stage, SS | 80 ps | 108.5 ps | same | open |
-| Insertion and skew, scan_clk in shift, clock stage, SS | 350 ps, 80 ps | 702.7 ps, 171.7 ps | check-clocks on cts.odb | open |
-| Insertion and skew, core_clk, global route, SS | 350 ps, 80 ps | 507.8 ps, 213.1 ps | check-clocks on route_global_unrepaired.odb | open |
-| Setup at global route, func, SS | positive | -27.4 ps (TNS -142 ps) after repair | route stage log | open |
-| Hold at global route, func / shift | positive | -46.6 ps (TNS -782 ps) after 1,932 cells / +10.6 ps after 99 | route stage log | open |
-| Detailed route | no violations | 232 after 16 passes, every net routed, 9,154 s | detail_route stage log | open |
-| Detailed route peak memory | under 40 GB | 45.8 GiB at 8 threads | detail_route stage usage | open |
-| Setup / hold, routed, extracted, func, SS and FF | positive | -43.1 ps (TNS -908) / -42.3 ps (TNS -661) | final stage log | open |
-| Insertion, core_clk, routed, SS (FF) | 350 ps | 489.7 ps, mean 382.8 (377.8) | check-clocks on final.odb, extracted | open |
-| Skew within core_clk and to ctl_clk, routed, SS (FF) | 80 ps | 205.3 ps (186.2) | same | open |
-| Insertion, ctl_clk, routed, SS | 420 ps | 317.5 ps | same | met |
-| Insertion and skew, host_clk, routed, SS (FF) | 350 ps, 80 ps | 238.4 ps, 107.4 ps (83.3) | same | skew open |
-| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 717.6 ps, 247.3 ps | same | open |
-| Hold buffers | under 10% of cell area | 4.82% (13,599 hold cells) | check-area on final.odb | met |
-| SLVT share | at most 25% of instances | 1.50% of 144,487 | check-area on final.odb | met |
+| Setup after the trees, SS, func | positive | +1.1 ps | cts_func stage log, f760f4a | met |
+| Hold after the trees, SS and FF | positive | +14.8 ps func (3,226 buffers), +14.7 ps shift (7,767) | cts stage logs, f760f4a | met at this stage |
+| Insertion, core_clk, clock stage, SS | 350 ps | 445.9 ps, mean 403.0 | check-clocks on cts_func.odb, f760f4a | open |
+| Skew within core_clk and to ctl_clk, clock stage, SS (FF) | 80 ps | 149.5 ps (99.9) | same | open |
+| Insertion, ctl_clk, clock stage, SS | 420 ps | 371.6 ps | same | met |
+| Skew within host_clk, clock stage, SS | 80 ps | 102.5 ps | same | open |
+| Insertion and skew, scan_clk in shift, global route, SS | 350 ps, 80 ps | 771.9 ps, 237.2 ps | check-clocks on route_global.odb, f760f4a | open |
+| Insertion and skew, core_clk, global route, SS | 350 ps, 80 ps | 501.4 ps, 201.4 ps | check-clocks on route_global.odb, f760f4a | open |
+| Setup at global route, func, SS | positive | +0.9 ps after repair | route stage log, f760f4a | met |
+| Hold at global route, func / shift | positive | +10.6 ps after 1,296 cells / +7.8 ps after 119 | route stage log, f760f4a | met |
+| Detailed route | no violations | 0 after 6 passes, every net routed, 8,059 s | detail_route stage log, f760f4a | met |
+| Detailed route peak memory | under 40 GB | 44,592 MiB at 8 threads | detail_route stage usage, f760f4a | open |
+| Setup / hold, func, SS, TT and FF | positive | +12.7 ps / +4.1 ps | full sign-off run, 88f7dd0 | met |
+| Hold, shift, SS, TT and FF | positive | -8.2 ps at FF, -1.1 ps at TT (one scan_in path) | full sign-off run, 88f7dd0 | open |
+| Insertion, core_clk, routed, SS (FF) | 350 ps | 462.0 ps, mean 385.5 (325.9) | check-clocks on final.odb, extracted, 88f7dd0 | open |
+| Skew within core_clk and to ctl_clk, routed, SS (FF) | 80 ps | 185.5 ps (141.6) | same | open |
+| Insertion, ctl_clk, routed, SS | 420 ps | 322.3 ps | same | met |
+| Insertion and skew, host_clk, routed, SS (FF) | 350 ps, 80 ps | 237.9 ps, 115.2 ps (87.9) | same | skew open |
+| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 702.9 ps, 219.2 ps | same | open |
+| Hold buffers | under 10% of cell area | 4.39% (12,408 hold cells) | check-area on final.odb, 88f7dd0 | met |
+| SLVT share | at most 25% of instances | 1.88% of 143,674 | check-area on final.odb, 88f7dd0 | met |
 
 ## Known weaknesses
 
@@ -108,23 +116,28 @@ and mutants from `make function` (build/signoff/function), the flow from
   length; single-domain resets are covered by the bench.
 - The designed clock distribution misses its insertion and skew targets.
   The spine and tap mux take about 230 ps at SS and the local trees about
-  170 ps, against 150 and 110 ps in the plan. The tree builder's gated
-  subtrees go three buffer levels deep under the large clock gates of the
-  list manager and the victim selector, and on global-route parasitics one
-  of their level-2 nets costs 163 ps, so `core_clk` spreads by 213 ps there
-  against 127 ps at the clock stage. The clock gates are not resized, and a
-  gate moves only by whole tree levels.
+  170 ps, against 150 and 110 ps in the plan. The list manager's gated
+  subtree is the latest part of `core_clk` (327 of the latest 366
+  registers); below 450 ps the registers span 72 ps. The clock gates are
+  not resized, and a gate moves only by whole tree levels.
 - The macro clock advance is set by whole tree levels, so the macros lead
   their registers by 90 to 190 ps at SS instead of the designed 90 ps, and
   the host FIFO macros' read clocks lead by about 170 ps.
 - The `scan_clk` line starts behind the port buffers that placement gave the
-  port (90 ps), its repeaters cost about 37 ps per 80 um, and the `ctl_clk`
-  select ran out of delay buffers 136 ps early (12 of 12).
+  port (about 90 ps), its repeaters cost about 37 ps per 80 um, and the
+  `ctl_clk` select ran out of delay buffers 135 ps early (12 of 12).
 - About 8,000 of the shift hold buffers sit on steps inside one clock leaf
   with 0 to 15 ps of slack at FF, under the 15-ps repair margin.
-- Detailed routing peaks at 43.8 GB at 8 threads (47.6 GB at 12), over the
-  40-GB aim, so a 48-GB machine has little room for anything else while it
-  runs.
+- Detailed routing peaks at 44,592 MiB at 8 threads, over the 40-GB aim;
+  glibc's per-thread heaps hold most of it, and jemalloc lowered the first
+  pass in a test but has not been run through a full route.
+- The buffer ECO rounds on the routed database (`make flow-eco`,
+  `make flow-eco-shift`) are out of the chain: their router read 3.1
+  million violations, likely because the functional round wrote its
+  database after extraction, which drops the router's patches.
+- The clock stage's figures and the routed design's differ by 16 ps of
+  `core_clk` insertion and 36 ps of skew, so the 15-ps agreement is not
+  shown.
 - The unit picture takes the unit of a logic cell from the nets it
   touches, since flat synthesis names only the registers.
 
@@ -141,7 +154,7 @@ needs `rumur` (Debian package `rumur`).
 | `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff`, the flow through placement, the floorplan and scan check (and its bad-input test), and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | Synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make flow-gds` | The flow on to the clock distribution and trees, routing, the hold ECO rounds, fill, the final database and GDS (`FLOW_FINAL_FROM=route` takes the final database straight from the detailed route) |
+| `make flow-gds` | The flow on to the clock distribution and trees, routing, the setup ECO by Vt swaps, fill, the final database and GDS (`FLOW_FINAL_FROM=route` takes the final database straight from the detailed route, `route_eco` from the buffer ECO rounds) |
 | `make unit-picture`, `make clock-picture` | Pictures of the cells by unit and of the clock trees by level |
 | `make handoff` | The hand-off views of the final routed database into `build/handoff` |
 | `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, each with its bad-input test |
@@ -151,7 +164,7 @@ needs `rumur` (Debian package `rumur`).
 
 `build/` is where every result goes; nothing in it is committed. A run of
 `.ci/run` on a clean clone took 22 minutes on 15 cores at commit 444aa20.
-Detailed routing peaks at 43.8 GB at 8 threads, so a machine with 48 GB
+Detailed routing peaks at 44,592 MiB at 8 threads, so a machine with 48 GB
 should have swap for `make flow-gds`.
 
 ## Layout of the repository
