@@ -91,8 +91,11 @@ flow-route: flow-cts
 # earlier global route fell back to 5 to 9 GB between batches of workers and
 # peaked at 32.3 GiB in 24 minutes, where glibc held 39 GB; the run record
 # Clock net repair, spacing-only clock rule and the routed ECO has the
-# figures. The setting below is the one that the recorded run used.
-ROUTER_MALLOC := MALLOC_MMAP_THRESHOLD_=262144
+# figures. The router therefore runs with jemalloc (Debian package
+# libjemalloc2), which returns freed memory between batches; the stage fails
+# if the library is missing rather than fall back to glibc's heaps.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER_MALLOC := test -f $(JEMALLOC) && LD_PRELOAD=$(JEMALLOC)
 
 flow-detail-route: flow-route
 	$(call stage,detail_route,$(OPENROAD_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/route_global.odb,$(FLOW_BUILD)/route.odb,$(ROUTER_MALLOC) $(OPENROAD) flow/detail_route.tcl,openroad -version)
@@ -100,15 +103,19 @@ flow-detail-route: flow-route
 # Hold repair on the routed database, with extracted parasitics, in a round
 # for each mode, each with its own detailed route of the nets it changed
 flow-eco: flow-detail-route
-	$(call stage,eco_func,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_eco_func.odb,FLOW_MODE=func $(OPENROAD) flow/eco.tcl,openroad -version)
+	$(call stage,eco_func,$(OPENROAD_COMMON) flow/extract.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_eco_func.odb,FLOW_EXTRACT=route $(OPENROAD) flow/extract.tcl && FLOW_MODE=func $(OPENROAD) flow/eco.tcl,openroad -version)
 
 flow-eco-shift: flow-eco
-	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_MODE=shift $(ROUTER_MALLOC) $(OPENROAD) flow/eco.tcl,openroad -version)
+	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/extract.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_EXTRACT=route_eco_func $(OPENROAD) flow/extract.tcl && $(ROUTER_MALLOC) FLOW_MODE=shift $(OPENROAD) flow/eco.tcl,openroad -version)
 
-# Setup repair on the routed database by Vt swaps alone, which change no
-# wire (flow/eco_vt.tcl)
+# Setup repair in the functional mode (flow/eco_vt.tcl) and shift hold on
+# scan-only cells (flow/eco_vt_hold.tcl) on the routed database by Vt swaps
+# alone, which change no wire; the swaps are applied in a session that does
+# not extract (flow/eco_vt_apply.tcl)
+ECO_VT_COMMAND = $(OPENROAD) flow/eco_vt.tcl && $(OPENROAD) flow/eco_vt_hold.tcl && $(OPENROAD) flow/eco_vt_apply.tcl
+
 flow-eco-vt: flow-detail-route
-	$(call stage,eco_vt,$(OPENROAD_COMMON) flow/eco_vt.tcl flow/eco_vt_apply.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_vt.odb,$(OPENROAD) flow/eco_vt.tcl && $(OPENROAD) flow/eco_vt_apply.tcl,openroad -version)
+	$(call stage,eco_vt,$(OPENROAD_COMMON) flow/eco_vt.tcl flow/eco_vt_hold.tcl flow/eco_vt_apply.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_vt.odb,$(ECO_VT_COMMAND),openroad -version)
 
 # The final database comes from the Vt-swap ECO's route_vt.odb; with
 # FLOW_FINAL_FROM=route it is taken straight from the detailed route, and

@@ -17,7 +17,12 @@ set block [ord::get_db_block]
 # 40 GB
 set_thread_count 8
 
-# Parasitics of the routed wires, at both corners
+# Parasitics of the routed wires, at both corners. The input's parasitics
+# come from flow/extract.tcl, run in a session of its own ahead of this one:
+# OpenRCX orders the wires of the database that it extracts and drops the
+# router's patch shapes, so a session that extracts must not write the
+# database. The timing of the result, at the end, is extracted here, after
+# the database is written.
 proc read_extracted {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/$name.spef
@@ -25,7 +30,13 @@ proc read_extracted {name} {
     read_spef -corner $corner $::build_dir/$name.spef
   }
 }
-read_extracted ${output}_before
+set input_spef $build_dir/${input}_extracted.spef
+if {![file exists $input_spef]} {
+  error "no SPEF of $input.odb: run flow/extract.tcl with FLOW_EXTRACT=$input first"
+}
+foreach corner $flow_corners {
+  read_spef -corner $corner $input_spef
+}
 
 # The sign-off's constraints of this mode, as they stand
 set ::clock_tree_built 1

@@ -7,7 +7,7 @@
 # twin, path by path, until setup meets with the flow's setup margin or no
 # cell is left to swap. Functional hold at both corners is reported after;
 # shift mode, whose port budgets OpenSTA will not take in the same session,
-# is left to the final stage and the sign-off.
+# gets its hold swaps in flow/eco_vt_hold.tcl.
 #
 # OpenRCX orders the wires of the database that it extracts and drops the
 # router's patch shapes (as the final stage notes), so this session writes
@@ -19,7 +19,10 @@
 # The buffer ECO rounds of flow/eco.tcl are not in the chain: their detailed
 # route of the whole block read about three million violations in its first
 # pass and went past the machine's memory (run record Clock net repair,
-# spacing-only clock rule and the routed ECO).
+# spacing-only clock rule and the routed ECO), most likely because their
+# functional round also wrote its database after extracting. Those rounds
+# now read parasitics that flow/extract.tcl writes in a session of its own;
+# they have not been run since.
 set flow_corners {slow fast}
 source flow/open.tcl
 open_stage route

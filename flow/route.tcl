@@ -40,7 +40,11 @@ report_clock_timing_summary route_global-before
 write_db $build_dir/route_global_unrepaired.odb
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/reports/route_global_setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build_dir/reports/route_global_hold_paths.txt
-repair_design
+# A slew margin of 10 ps: the sign-off's extraction read up to 54 ps more
+# slew at the slow corner than these estimates on nets that the repair had
+# passed (run record Clock net repair, spacing-only clock rule and the
+# routed ECO)
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
@@ -65,6 +69,22 @@ puts "ROUTE func hold repair on global-route parasitics added [expr {[llength [$
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
 check_placement -verbose
+
+# Electrical repair again after setup and hold repair, whose sizing can
+# leave a gate too weak for its net: the sign-off of the flow at commit
+# 23b7d55 read 30 slew misses at the slow corner, the worst an INVx1 that
+# drives seven AND2 gates about 73 um away (0.374 ns against 0.32)
+estimate_parasitics -global_routing
+puts "ROUTE electrical violations before the last repair:"
+report_check_types -max_slew -max_capacitance -violators
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design_final.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+puts "ROUTE electrical violations after the last repair:"
+report_check_types -max_slew -max_capacitance -violators
 
 # Antennas. The ASAP7 technology LEF states no antenna rules, so the check
 # is expected to find nothing; a violation is repaired with the kit's

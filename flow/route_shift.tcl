@@ -22,6 +22,14 @@ set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"
 
 # Global-route parasitics held fixed for the repair, as in the functional
 # session
+# The scan inputs get 15 ps more hold margin than the rest: in the sign-off
+# of the flow at commit 23b7d55 the path from scan_in[2] missed hold by
+# 8.2 ps at FF where the flow's own extraction read +2.2 ps, since the
+# ports' budget is referred to the mean clock arrival, which moves from
+# this stage to the routed design. The tighter minimum input delay holds in
+# this repair session only; the mode's constraints are unchanged.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -15.0 [get_ports {scan_in[*]}]
+
 read_global_route_parasitics shift
 report_clock_timing_summary route_global_shift-before
 set before [llength [$block getInsts]]
