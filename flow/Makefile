@@ -120,7 +120,8 @@ flow-eco-vt: flow-detail-route
 # The final database comes from the Vt-swap ECO's route_vt.odb; with
 # FLOW_FINAL_FROM=route it is taken straight from the detailed route, and
 # with route_eco from the buffer ECO rounds, whose detailed route of the
-# whole block does not converge (see flow/eco_vt.tcl)
+# whole block did not converge while their functional round wrote its
+# database after extracting (see flow/eco_vt.tcl; not run since the fix)
 FLOW_FINAL_FROM ?= route_vt
 FLOW_FINAL_AFTER := $(if $(filter route,$(FLOW_FINAL_FROM)),flow-detail-route,$(if $(filter route_vt,$(FLOW_FINAL_FROM)),flow-eco-vt,flow-eco-shift))
 
