@@ -257,8 +257,8 @@ gave them, and the run record *Designed clock distribution* has the detail.
        distribution, estimated on M6 and M5; wide and heavy tree nets cut
        at their loads (``flow/clock_repair.tcl``).
      - ``make check-clocks`` at the clock stage and on the routed design.
-       Not met: on the routed design of commit f760f4a, 462.0 ps insertion
-       and 185.5 ps skew at SS (pending rows); the list manager's gated
+       Not met: on the routed design of commit 63e0c72, 461.8 ps insertion
+       and 184.4 ps skew at SS (462.0 and 185.5 ps at f760f4a) (pending rows); the list manager's gated
        subtree holds 327 of the latest 366 registers (run record *Clock net
        repair, spacing-only clock rule and the routed ECO*)
    * - CR-2
@@ -268,8 +268,8 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - Scan selects at the eight taps, the ``ctl_clk`` mux in the register
        block and the ``host_clk`` root, fed by one repeated M6 line with the
        spine's splits and delay buffers on the nearer selects.
-     - ``scan_clk`` figures in shift. Not met: 702.9 ps insertion and
-       219.2 ps skew at SS on the routed design of f760f4a (pending rows)
+     - ``scan_clk`` figures in shift. Not met: 702.4 ps insertion and
+       217.1 ps skew at SS on the routed design of 63e0c72 (pending rows)
    * - CR-3
      - Chains stitched by position step between leaves and trees at
        random; the tree stage put in 12,038 shift hold buffers.
@@ -287,8 +287,8 @@ gave them, and the run record *Designed clock distribution* has the detail.
        arrival; taps padded to one delay; registers only on leaf nets and
        wide nets cut at their loads. Gates are not resized.
      - skew within ``core_clk``; the sign-off's clock slew check at TT and
-       its electrical slew check (full run of 88f7dd0: 90.0 ps on 6 pins,
-       pending)
+       its electrical slew check (full run of 63e0c72: 84.2 ps on 6
+       ``host_clk`` pins behind one leaf, pending; 90.0 ps at 88f7dd0)
    * - CR-5
      - Hold repaired only after detailed routing: 10,249 new cells against
        the repair's 619, and the reroute did not converge.
@@ -297,12 +297,15 @@ gave them, and the run record *Designed clock distribution* has the detail.
        global-route parasitics (10 ps). The clock stage's repair counts its
        cells from the database. The buffer ECO on the routed database
        could not be routed (3.1 million violations in its router's first
-       pass), so the chain ends with a setup ECO by Vt swaps, which moves
-       no wire.
-     - the full sign-off run of the flow at 88f7dd0: functional hold met at
-       SS, TT and FF; shift hold met at SS, -1.1 ps at TT and -8.2 ps at FF
-       on one ``scan_in`` path (pending rows); hold buffers 4.39% of cell
-       area (``make checks``)
+       pass), so the chain ends with an ECO by Vt swaps, which moves no
+       wire: setup in the functional mode, and shift hold on scan-only
+       cells to 12 ps at FF. The scan inputs get 15 ps more hold margin in
+       the shift repair on global-route parasitics.
+     - the full sign-off run of the flow at 63e0c72: hold met in both modes
+       at SS, TT and FF (worst +5.0 ps func and +5.4 ps shift, at FF;
+       -8.2 ps shift at FF at 88f7dd0); hold buffers 4.39% of cell area
+       (``make checks``); run record *Repairs after global route, shift
+       hold swaps and the jemalloc route*
    * - CR-6
      - About 850 host flops need 1,900 um2 of rows and the band under the
        FIFO block holds 430 um2; ``spill_data`` misses output setup by
@@ -323,13 +326,16 @@ gave them, and the run record *Designed clock distribution* has the detail.
    * - CR-8
      - Detailed routing peaked at 47.6 GB on a 48-GB machine at 12 threads.
      - serious
-     - Detailed routing and the ECO rounds pinned at 8 threads. Not met:
-       44,592 MiB at 8 threads (f760f4a). 27.3 GB of 39 GB resident lay in
-       glibc's per-thread heaps; with jemalloc the first pass fell back to
-       5 to 9 GB between worker batches and peaked at 32.3 GiB in its first
-       24 minutes.
-     - peak memory of each stage in the flow log; run record *Clock net
-       repair, spacing-only clock rule and the routed ECO*
+     - Detailed routing and the ECO rounds pinned at 8 threads, the router
+       with jemalloc preloaded. Not met: 41,394 MiB at 8 threads with
+       jemalloc (dc80cca), 44,592 MiB with glibc (f760f4a), where 27.3 GB
+       of 39 GB resident lay in glibc's per-thread heaps. With jemalloc the
+       router falls to 5 to 7 GB between passes; the peak lies inside the
+       first pass.
+     - peak memory of each stage in the flow log (``/usr/bin/time``); run
+       records *Clock net repair, spacing-only clock rule and the routed
+       ECO* and *Repairs after global route, shift hold swaps and the
+       jemalloc route*
    * - CR-9
      - Synthesis merges registers with equal inputs, so 1,463 RTL registers
        have no partner in the netlist.

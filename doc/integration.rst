@@ -136,7 +136,7 @@ Clocks
 Each clock has its own tree inside the block, rooted at a clock mux near its
 pin that selects ``scan_clk`` in scan mode. The table below is the clock
 insertion table of ``make handoff`` on the routed database of the flow at
-commit 88f7dd0 (build/flow/final.odb, extracted parasitics): the arrival of the late rising
+commit 63e0c72 (build/flow/final.odb, extracted parasitics): the arrival of the late rising
 edge at the register clock pins, from the clock pin, with the mode's 5% OCV
 derates. Macro clock pins are left out, because they are fed deliberately
 early to cover the SRAMs' hold.
@@ -149,21 +149,21 @@ early to cover the SRAMs' hold.
      - TT
      - FF
    * - ``core_clk``
-     - 276.5 / 385.5 / 462.0
-     - 217.2 / 304.0 / 372.2
-     - 184.3 / 261.8 / 325.9
+     - 277.4 / 386.0 / 461.8
+     - 218.0 / 304.6 / 371.9
+     - 184.5 / 262.3 / 325.5
    * - ``ctl_clk``
-     - 316.6 / 318.9 / 322.3
-     - 246.7 / 249.0 / 252.2
-     - 209.8 / 212.2 / 215.4
+     - 318.1 / 320.3 / 323.2
+     - 248.0 / 250.1 / 252.9
+     - 210.9 / 213.1 / 216.0
    * - ``host_clk``
-     - 122.7 / 199.2 / 237.9
-     - 89.1 / 149.0 / 185.8
-     - 71.4 / 123.1 / 159.3
+     - 122.9 / 199.5 / 236.6
+     - 89.2 / 149.2 / 184.4
+     - 71.4 / 123.2 / 157.6
    * - ``scan_clk`` (shift)
-     - 483.7 / 631.0 / 702.9
-     - 372.7 / 508.1 / 573.7
-     - 312.2 / 443.5 / 506.1
+     - 485.3 / 631.5 / 702.4
+     - 374.0 / 508.5 / 573.0
+     - 313.4 / 443.8 / 505.3
 
 The targets of the specification are 350 ps of insertion (420 ps on
 ``ctl_clk``) and 80 ps of skew within each domain, at SS on the routed design.
@@ -194,32 +194,32 @@ in each direction, below the smaller of the two slacks that it eats.
      - FF
    * - ``core_clk`` to ``ctl_clk``
      - hold
-     - 102.5
-     - 67.6
-     - 47.2
+     - 100.0
+     - 65.9
+     - 45.6
    * - ``ctl_clk`` to ``core_clk``
      - setup
-     - 325.4
-     - 548.7
-     - 655.0
+     - 374.1
+     - 576.8
+     - 680.7
    * - ``ctl_clk`` to ``core_clk``
      - hold
-     - 50.2
-     - 28.0
-     - 9.8
+     - 51.3
+     - 29.0
+     - 10.7
    * - ``core_clk`` to ``ctl_clk``
      - setup
-     - 346.9
-     - 544.4
-     - 641.0
+     - 342.5
+     - 541.3
+     - 647.5
 
 These figures are in the hold report of ``make handoff`` on the same
 database. The first two rows bound a late ``ctl_clk``, the last two an early
-one. The smallest, 9.8 ps of ``ctl_clk`` to ``core_clk`` hold at FF, bounds
-an early ``ctl_clk``, and 47.2 ps of ``core_clk`` to ``ctl_clk`` hold at FF
+one. The smallest, 10.7 ps of ``ctl_clk`` to ``core_clk`` hold at FF, bounds
+an early ``ctl_clk``, and 45.6 ps of ``core_clk`` to ``ctl_clk`` hold at FF
 bounds a late one; the chip's clock controller must hold the pin-to-pin skew
-between the two clocks under 9.8 ps with ``ctl_clk`` early and under
-47.2 ps with it late, on top of the constraints' 10-ps hold uncertainty,
+between the two clocks under 10.7 ps with ``ctl_clk`` early and under
+45.6 ps with it late, on top of the constraints' 10-ps hold uncertainty,
 which these slacks already include.
 
 Port budgets
@@ -370,8 +370,15 @@ Power and IR drop
 -----------------
 
 The block has one supply, ``VDD`` and ``VSS``, with M1 and M2 rails, M5 and
-M6 straps and the M7 straps that form its pins. Its power and static IR drop
-are not yet measured on the final routed database. The specification allows
+M6 straps and the M7 straps that form its pins. The full sign-off run of the
+routed database of the flow at commit 63e0c72 reads 214.3 mW at TT on the
+bench's workload: 176.1 mW in the macros (from the estimates below), 18.5 mW
+in the clock trees, 16.7 mW in the registers and 5.5 mW of leakage; the
+activity comes from a simulation without cell delays, so glitch power is
+left out. Its static IR drop, with ideal supplies at the 174 M7 pin shapes
+of each rail, is 1.40% on VDD (9.77 mV, at a clock buffer at 360.1,
+66.7 um) and 1.43% on VSS (9.99 mV, at a macro clock buffer at 310.8,
+50.2 um). The specification allows
 3% of static drop per rail inside the block, counted from the M7 pins, so the
 chip's own drop to those pins is budgeted apart from it. The IR analysis uses
 3 mW per 256x128 macro, 2 mW per 256x64, and 1 mW per 256x32 or two-clock
@@ -381,13 +388,15 @@ Open items
 ----------
 
 * The block is not signed off. The misses that stand are listed in the
-  sign-off pending list with their figures, among them the skew and insertion
-  of ``core_clk``, ``host_clk`` and ``scan_clk``, the spread of the
-  ``host_clk`` port registers, and hold after routing.
-* The routed database's last repair is a setup ECO by Vt swaps; the buffer
-  hold ECO on the routed database is out of the chain (its detailed route
-  did not converge). Hold holds at every corner in both modes in the hold
-  report of these views without it.
+  sign-off pending list with their figures: the skew and insertion of
+  ``core_clk``, ``host_clk`` and ``scan_clk`` (above), the clock-pin slew
+  of 84.2 ps at TT on six ``host_clk`` synchronizer pins (60 ps allowed),
+  and the slew of 0.3449 ns at SS on four pins of two long signal nets
+  (0.32 ns allowed).
+* The routed database's last repair is an ECO by Vt swaps (setup in the
+  functional mode, hold on scan-only cells in shift); the buffer ECO on the
+  routed database is out of the chain. Setup and hold hold at every corner
+  in both modes in the sign-off and in the hold report of these views.
 * Capture with ``scan_en`` low in scan mode is not a constrained mode; only
   shift is timed.
 * The abstract blocks every layer over the whole outline, so feedthroughs

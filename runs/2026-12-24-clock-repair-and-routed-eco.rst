@@ -299,5 +299,8 @@ route: its functional round also extracted and then wrote
 route_eco_func.odb, so the shift round's router would have found every
 patch of the block missing (3.1 million violations); this is not yet
 verified by a run. The swaps are now applied to route.odb in a session that does
-not extract (``flow/eco_vt_apply.tcl``); the run of that fix is recorded
-below if it finished in this session.
+not extract (``flow/eco_vt_apply.tcl``, commit 23b7d55). A partial
+sign-off of that fix was started but did not finish: the machine was
+replaced before its results were read, so none of its figures are used.
+The run record *Repairs after global route, shift hold swaps and the
+jemalloc route* has the next full run, from an empty build folder.

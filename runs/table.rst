@@ -254,3 +254,39 @@ slack over the functional clocks unless the row says shift.
      - patches lost by extraction in the ECO session: 38,394 M2 minimum-area (routing), 41,130 V1 enclosure (DRC)
      - 20,598 + 23,595
      - clock net repair, spacing-only clock rule and the routed ECO
+   * - 11:00 (24 Dec, new machine), flow from an empty build folder to the clock stage, commit 23b7d55
+     - clock stage
+     - +1.1 after repair (-104.0 before), as at f760f4a
+     - 
+     - +14.8; shift +14.7, as at f760f4a
+     - not routed
+     - not routed
+     - 
+     - repairs after global route, shift hold swaps and the jemalloc route
+   * - 11:36, repair after the timing repairs, scan-in hold margin (dc80cca), global route
+     - global route
+     - +0.9 after repair (-106.0 before)
+     - 
+     - +10.6 after 1,293 cells; shift +7.8 after 126
+     - none
+     - not routed
+     - 
+     - repairs after global route, shift hold swaps and the jemalloc route
+   * - 13:37, same, detailed route with jemalloc
+     - detailed route
+     - -2.6 (extracted, in the ECO stage)
+     - 
+     - +5.0
+     - none
+     - 0 (router), 7,221 s, 41,394 MiB
+     - 
+     - repairs after global route, shift hold swaps and the jemalloc route
+   * - 14:05, Vt-swap ECO with shift hold swaps, final and full sign-off (63e0c72)
+     - sign-off (SIGNOFF FAIL, 22 passed; routing, DRC, LVS and slack fail only on stale pending rows)
+     - +16.4 (124 cells to SLVT)
+     - 
+     - func +5.0 at FF; shift +5.4 at FF (sign-off)
+     - none
+     - 0 (routing and DRC checks)
+     - 20,605 + 23,595
+     - repairs after global route, shift hold swaps and the jemalloc route

@@ -7,7 +7,7 @@ operation when its counter reaches the operation's threshold, and spills the
 least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
-instances at synthesis (143,674 in the routed design, fill and taps aside).
+instances at synthesis (143,718 in the routed design, fill and taps aside).
 
 ![Placed cells of commit 91eeac1 by unit, macros outlined](runs/units_place.png)
 
@@ -28,32 +28,29 @@ on global-route parasitics. The detailed route now ends with 0 violations
 setup ECO by Vt swaps, which moves no wire, ends the chain to GDS.
 
 The full sign-off run of record (build/signoff/mullite_tsm, `--record`, on
-build/flow/final.odb of the flow at commit 88f7dd0; runs/signoff.csv) gave
-SIGNOFF FAIL with 21 checks passed: lock, size, design, structure, bench,
-coverage, mutants, gate simulation, equivalence, rtl, placement, grid,
-power, IR drop, parasitics, corners, macros, SDC, constraints and
-exceptions. Functional setup and hold pass at SS, TT and FF (setup
-+12.7 ps, hold +4.1 ps at FF). It fails on:
+build/flow/final.odb of the flow at commit 63e0c72, built from an empty
+build folder; runs/signoff.csv) gave SIGNOFF FAIL with 22 checks passed.
+Routing, DRC, LVS and slack failed only on pending rows that nothing fails
+under any more, and those rows are removed from `signoff/pending`: the
+routed design has no routing-rule or DRC violation, the GDS holds every
+wire, and setup and hold pass in both modes at SS, TT and FF (setup
++16.4 ps, hold +5.0 ps func and +5.4 ps shift, both at FF). Two checks
+stay open on pending misses:
 
-- routing, DRC and LVS: the ECO session extracted parasitics before it
-  wrote its database, which drops the router's patch shapes (38,394 M2
-  minimum-area and 41,130 V1-enclosure violations, 13 wires missing from
-  the GDS). The fix, applying the swaps in a session that does not
-  extract, is in the flow after that run (flow/eco_vt_apply.tcl);
-- slack: shift hold at TT (-1.1 ps) and FF (-8.2 ps) on one `scan_in[2]`
-  input path;
-- electrical: slew at SS on 30 pins of one INVx1 net (0.374 ns against
-  0.32 ns);
-- clocks (open): clock-pin slew at TT of 90.0 ps on 6 host FIFO
-  synchronizer pins (60 ps allowed);
-- crossings: only its pending row, which nothing fails under any more.
+- clocks: clock-pin slew at TT of 84.2 ps on 6 host FIFO synchronizer pins
+  (60 ps allowed), behind a leaf buffer that the clock stage placed about
+  22 um from them;
+- electrical: slew at SS on 4 pins of two long nets (worst 0.3449 ns
+  against 0.32 ns), which need a repeater or a larger driver.
 
 Every miss is in `signoff/pending`. The distribution misses its own
-targets: routed, `core_clk` reaches 462.0 ps at SS with 185.5 ps of skew,
-`host_clk` spreads 115.2 ps, and `scan_clk` in shift reaches 702.9 ps with
-219.2 ps of skew; the list manager's gated subtree holds 327 of the latest
-366 `core_clk` registers. The run record *Clock net repair, spacing-only
-clock rule and the routed ECO* has the detail.
+targets: routed, `core_clk` reaches 461.8 ps at SS with 184.4 ps of skew,
+`host_clk` spreads 113.7 ps, and `scan_clk` in shift reaches 702.4 ps with
+217.1 ps of skew; the list manager's gated subtree holds 327 of the latest
+366 `core_clk` registers. The detailed route, now with jemalloc, peaks at
+41,394 MiB, over the 40-GB aim. The run records *Clock net repair,
+spacing-only clock rule and the routed ECO* and *Repairs after global
+route, shift hold swaps and the jemalloc route* have the detail.
 
 Figures come from the RTL and flow of the commits named: the bench, coverage
 and mutants from the full sign-off run, the flow from `make flow-gds`
@@ -82,19 +79,23 @@ build/flow/final.odb, and sign-off from the full run.
 | Skew within host_clk, clock stage, SS | 80 ps | 102.5 ps | same | open |
 | Insertion and skew, scan_clk in shift, global route, SS | 350 ps, 80 ps | 771.9 ps, 237.2 ps | check-clocks on route_global.odb, f760f4a | open |
 | Insertion and skew, core_clk, global route, SS | 350 ps, 80 ps | 501.4 ps, 201.4 ps | check-clocks on route_global.odb, f760f4a | open |
-| Setup at global route, func, SS | positive | +0.9 ps after repair | route stage log, f760f4a | met |
-| Hold at global route, func / shift | positive | +10.6 ps after 1,296 cells / +7.8 ps after 119 | route stage log, f760f4a | met |
-| Detailed route | no violations | 0 after 6 passes, every net routed, 8,059 s | detail_route stage log, f760f4a | met |
-| Detailed route peak memory | under 40 GB | 44,592 MiB at 8 threads | detail_route stage usage, f760f4a | open |
-| Setup / hold, func, SS, TT and FF | positive | +12.7 ps / +4.1 ps | full sign-off run, 88f7dd0 | met |
-| Hold, shift, SS, TT and FF | positive | -8.2 ps at FF, -1.1 ps at TT (one scan_in path) | full sign-off run, 88f7dd0 | open |
-| Insertion, core_clk, routed, SS (FF) | 350 ps | 462.0 ps, mean 385.5 (325.9) | check-clocks on final.odb, extracted, 88f7dd0 | open |
-| Skew within core_clk and to ctl_clk, routed, SS (FF) | 80 ps | 185.5 ps (141.6) | same | open |
-| Insertion, ctl_clk, routed, SS | 420 ps | 322.3 ps | same | met |
-| Insertion and skew, host_clk, routed, SS (FF) | 350 ps, 80 ps | 237.9 ps, 115.2 ps (87.9) | same | skew open |
-| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 702.9 ps, 219.2 ps | same | open |
-| Hold buffers | under 10% of cell area | 4.39% (12,408 hold cells) | check-area on final.odb, 88f7dd0 | met |
-| SLVT share | at most 25% of instances | 1.88% of 143,674 | check-area on final.odb, 88f7dd0 | met |
+| Setup at global route, func, SS | positive | +0.9 ps after repair | route stage log, dc80cca | met |
+| Hold at global route, func / shift | positive | +10.6 ps after 1,293 cells / +7.8 ps after 126 | route stage log, dc80cca | met |
+| Detailed route | no violations | 0 after 8 passes, every net routed, 7,221 s | detail_route stage log, dc80cca | met |
+| Detailed route peak memory | under 40 GB | 41,394 MiB at 8 threads with jemalloc (44,592 with glibc, f760f4a) | detail_route stage usage, dc80cca | open |
+| Setup / hold, func, SS, TT and FF | positive | +16.4 ps / +5.0 ps | full sign-off run, 63e0c72 | met |
+| Hold, shift, SS, TT and FF | positive | +5.4 ps at FF, +16.5 at TT, +28.4 at SS | full sign-off run, 63e0c72 | met |
+| Insertion, core_clk, routed, SS (FF) | 350 ps | 461.8 ps, mean 386.0 (325.5) | check-clocks on final.odb, extracted, 63e0c72 | open |
+| Skew within core_clk and to ctl_clk, routed, SS (FF) | 80 ps | 184.4 ps (141.1) | same | open |
+| Insertion, ctl_clk, routed, SS | 420 ps | 323.2 ps | same | met |
+| Insertion and skew, host_clk, routed, SS (FF) | 350 ps, 80 ps | 236.6 ps, 113.7 ps (86.2) | same | skew open |
+| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 702.4 ps, 217.1 ps | same | open |
+| Hold buffers | under 10% of cell area | 4.39% (12,412 hold cells) | check-area on final.odb, 63e0c72 | met |
+| SLVT share | at most 25% of instances | 1.91% of 143,718 | check-area on final.odb, 63e0c72 | met |
+| Routing rules, DRC, LVS | clean | clean (only stale pending rows failed) | full sign-off run, 63e0c72 | met |
+| Clock-pin slew, TT | at most 60 ps | 84.2 ps on 6 host FIFO pins | full sign-off run, 63e0c72 | open |
+| Signal slew, SS | at most 320 ps | 344.9 ps, 4 pins of two long nets | full sign-off run, 63e0c72 | open |
+| Power, TT, workload / static IR drop | record / at most 3% | 214.3 mW (macros 176.1 mW, estimates) / 1.43% | full sign-off run, 63e0c72 | met |
 
 ## Known weaknesses
 
@@ -128,13 +129,27 @@ build/flow/final.odb, and sign-off from the full run.
   `ctl_clk` select ran out of delay buffers 135 ps early (12 of 12).
 - About 8,000 of the shift hold buffers sit on steps inside one clock leaf
   with 0 to 15 ps of slack at FF, under the 15-ps repair margin.
-- Detailed routing peaks at 44,592 MiB at 8 threads, over the 40-GB aim;
-  glibc's per-thread heaps hold most of it, and jemalloc lowered the first
-  pass in a test but has not been run through a full route.
+- Detailed routing peaks at 41,394 MiB at 8 threads with jemalloc, over
+  the 40-GB aim; the peak lies inside the first pass (44,592 MiB with
+  glibc).
 - The buffer ECO rounds on the routed database (`make flow-eco`,
   `make flow-eco-shift`) are out of the chain: their router read 3.1
   million violations, likely because the functional round wrote its
-  database after extraction, which drops the router's patches.
+  database after extraction, which drops the router's patches. They now
+  read parasitics from a session of their own (`flow/extract.tcl`) but
+  have not been run since, so the last electrical misses, which need
+  repeaters, have no repair on the routed design.
+- The repair on global-route parasitics passes two long nets whose slew
+  the sign-off reads up to 25 ps over the limit (179.3 and 116.5 um of
+  wire behind a BUFx2 and an AO32x1); an SLVT driver does not bring them
+  under it.
+- The clock stage's cut of a tree net places each new leaf buffer at the
+  centre of its group, however far that is from its feed; one `host_clk`
+  leaf then misses the 60-ps clock-pin slew at TT on 6 pins.
+- The shift hold margin on the scan inputs (15 ps more in the repair
+  session) and the 12-ps target of the shift hold swaps are set from one
+  measured gap between the flow's and the sign-off's timing (10.4 ps on
+  one `scan_in` path), not from a study of that gap.
 - The clock stage's figures and the routed design's differ by 16 ps of
   `core_clk` insertion and 36 ps of skew, so the 15-ps agreement is not
   shown.
@@ -147,14 +162,16 @@ Tools needed, all on the build machine's PATH: `signoff` (the project's
 sign-off command), Yosys with `read_slang`, OpenROAD, KLayout, Verilator,
 Icarus Verilog, GNU make, Python 3, and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also
-needs `rumur` (Debian package `rumur`).
+needs `rumur` (Debian package `rumur`), and `make flow-gds` needs
+jemalloc for the detailed router (Debian package `libjemalloc2`, at
+/usr/lib/x86_64-linux-gnu/libjemalloc.so.2); that stage fails without it.
 
 | Command | What it does |
 | --- | --- |
 | `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff`, the flow through placement, the floorplan and scan check (and its bad-input test), and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | Synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make flow-gds` | The flow on to the clock distribution and trees, routing, the setup ECO by Vt swaps, fill, the final database and GDS (`FLOW_FINAL_FROM=route` takes the final database straight from the detailed route, `route_eco` from the buffer ECO rounds) |
+| `make flow-gds` | The flow on to the clock distribution and trees, routing, the ECO by Vt swaps (setup in func, hold on scan-only cells in shift), fill, the final database and GDS (`FLOW_FINAL_FROM=route` takes the final database straight from the detailed route, `route_eco` from the buffer ECO rounds) |
 | `make unit-picture`, `make clock-picture` | Pictures of the cells by unit and of the clock trees by level |
 | `make handoff` | The hand-off views of the final routed database into `build/handoff` |
 | `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, each with its bad-input test |
@@ -163,9 +180,10 @@ needs `rumur` (Debian package `rumur`).
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone took 22 minutes on 15 cores at commit 444aa20.
-Detailed routing peaks at 44,592 MiB at 8 threads, so a machine with 48 GB
-should have swap for `make flow-gds`.
+`.ci/run` on a clean clone took 20.5 minutes (1,229 s) on 15 cores at commit 23b7d55.
+Detailed routing peaks at 41,394 MiB at 8 threads, so a machine with 48 GB
+should have swap for `make flow-gds`. A full `signoff run` on the routed
+design took 4,025 s at `-j 10` and peaked at 20.1 GiB.
 
 ## Layout of the repository
 
