@@ -160,7 +160,17 @@ open checks are the pending misses:
 - electrical: slew at SS on 4 pins of two long nets, worst 0.3449 ns at
   ``_215222_/B2`` (30 pins and 0.374 ns before; 0.32 ns allowed).
 
-Worst paths of each mode and corner, from the sign-off's timing reports
+The same command run again on the same final.odb with the pending list
+of commit 8915c49, which drops those 26 rows (build/signoff/mullite_tsm,
+4,313 s, 19.8 GiB peak, while a CI trial and the trial below ran beside
+it), wrote the same 15 figures to runs/signoff.csv and gave::
+
+    SIGNOFF OPEN mullite_tsm (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This second run is the run of record. Its open checks are the two pending
+slew items, with the same figures.
+
+Worst paths of each mode and corner, from the first run's timing reports
 (slack in ps)::
 
     func SS setup   +555.7  u_core_reset_sync.sync_second_reg -> u_core_reset_to_host.sync_first_reg
@@ -208,3 +218,26 @@ AO32x1 (``_144935_``) drives 116.5 um to
 repeater or a larger driver, which the repair on global-route parasitics
 gives only with a maximum wire length or a wider slew margin, or the buffer
 ECO on the routed design.
+
+A second trial, of the repair on global-route parasitics with a 40-ps slew
+margin in place of 10 (``flow/route.tcl`` with that one change, on the
+clock stage's cts.odb, build/flow_trial, not committed), took about 25
+minutes for its first ``repair_design`` and then buffered both nets::
+
+    [INFO RSZ-0034] Found 1351 slew violations.
+    [INFO RSZ-0039] Resized 358 instances.
+    [INFO RSZ-0038] Inserted 2080 buffers in 1010 nets.
+    ROUTE func hold repair on global-route parasitics added 1290 cells
+    [INFO RSZ-0034] Found 8 slew violations.
+    [INFO RSZ-0038] Inserted 15 buffers in 8 nets.
+    TIMING route_global-after setup wns 0.9 ps tns 0.0 ps
+    TIMING route_global-after hold wns 10.3 ps tns 0.0 ps
+    TRIAL pins over 280 ps on global-route parasitics:
+    _215222_/B2 ^ 27.54:36.25 v 27.36:34.37
+    u_list_manager.request_taken[4]_reg/D ^ 89.68:158.41 v 82.85:128.35
+
+The report of pins over 280 ps listed none. The change costs 0.8% of cell
+area and no slack at global route. It has not been
+taken through detailed routing and sign-off, so the flow of record keeps
+the 10-ps margin.
+

@@ -290,3 +290,12 @@ slack over the functional clocks unless the row says shift.
      - 0 (routing and DRC checks)
      - 20,605 + 23,595
      - repairs after global route, shift hold swaps and the jemalloc route
+   * - 15:18, full sign-off again on the same final.odb, stale pending rows removed (8915c49)
+     - sign-off (SIGNOFF OPEN, 26 passed; open: clocks and electrical, both pending)
+     - +16.4
+     - 
+     - func +5.0 at FF; shift +5.4 at FF
+     - none
+     - 0 (routing and DRC checks)
+     - 20,605 + 23,595
+     - repairs after global route, shift hold swaps and the jemalloc route

@@ -24,24 +24,29 @@ select `scan_clk`, a `ctl_clk` trunk, a `host_clk` tree in the host region,
 macro clock pins hung for a designed advance, tree nets cut at their loads,
 scan chains ordered by clock leaf, and hold repaired at the clock stage and
 on global-route parasitics. The detailed route now ends with 0 violations
-(the distribution's rule is double spacing at the layers' own width), and a
-setup ECO by Vt swaps, which moves no wire, ends the chain to GDS.
+(the distribution's rule is double spacing at the layers' own width), and an
+ECO by Vt swaps, which moves no wire, ends the chain to GDS (setup in the
+functional mode, hold on scan-only cells in shift).
 
 The full sign-off run of record (build/signoff/mullite_tsm, `--record`, on
 build/flow/final.odb of the flow at commit 63e0c72, built from an empty
-build folder; runs/signoff.csv) gave SIGNOFF FAIL with 22 checks passed.
-Routing, DRC, LVS and slack failed only on pending rows that nothing fails
-under any more, and those rows are removed from `signoff/pending`: the
-routed design has no routing-rule or DRC violation, the GDS holds every
-wire, and setup and hold pass in both modes at SS, TT and FF (setup
-+16.4 ps, hold +5.0 ps func and +5.4 ps shift, both at FF). Two checks
+build folder, with the pending list of commit 8915c49; runs/signoff.csv)
+gave SIGNOFF OPEN with 26 checks passed and none failed. The routed design
+has no routing-rule or DRC violation, LVS passes, and setup and hold pass
+in both modes at SS, TT and FF (setup +16.4 ps, hold +5.0 ps func and
++5.4 ps shift, both at FF). A first run on the same database failed
+routing, DRC, LVS and slack only on 26 pending rows that nothing failed
+under any more, which that commit removes. Two checks
 stay open on pending misses:
 
 - clocks: clock-pin slew at TT of 84.2 ps on 6 host FIFO synchronizer pins
   (60 ps allowed), behind a leaf buffer that the clock stage placed about
   22 um from them;
 - electrical: slew at SS on 4 pins of two long nets (worst 0.3449 ns
-  against 0.32 ns), which need a repeater or a larger driver.
+  against 0.32 ns), which need a repeater or a larger driver. A trial of
+  the global-route repair with a 40-ps slew margin buffered both (1,010
+  nets, +0.8% area, no slack lost at global route); it has not been taken
+  through detailed routing, so the flow of record keeps 10 ps.
 
 Every miss is in `signoff/pending`. The distribution misses its own
 targets: routed, `core_clk` reaches 461.8 ps at SS with 184.4 ps of skew,
@@ -92,7 +97,7 @@ build/flow/final.odb, and sign-off from the full run.
 | Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 702.4 ps, 217.1 ps | same | open |
 | Hold buffers | under 10% of cell area | 4.39% (12,412 hold cells) | check-area on final.odb, 63e0c72 | met |
 | SLVT share | at most 25% of instances | 1.91% of 143,718 | check-area on final.odb, 63e0c72 | met |
-| Routing rules, DRC, LVS | clean | clean (only stale pending rows failed) | full sign-off run, 63e0c72 | met |
+| Routing rules, DRC, LVS | clean | clean | full sign-off run, 63e0c72 | met |
 | Clock-pin slew, TT | at most 60 ps | 84.2 ps on 6 host FIFO pins | full sign-off run, 63e0c72 | open |
 | Signal slew, SS | at most 320 ps | 344.9 ps, 4 pins of two long nets | full sign-off run, 63e0c72 | open |
 | Power, TT, workload / static IR drop | record / at most 3% | 214.3 mW (macros 176.1 mW, estimates) / 1.43% | full sign-off run, 63e0c72 | met |
