@@ -29,6 +29,31 @@ Synthesis, floorplan, placement and the clock stage are unchanged, and
 their stages repeated the figures of commit f760f4a exactly (clock stage:
 setup +1.1 ps, hold +14.8 ps func and +14.7 ps shift).
 
+Stage times
+-----------
+
+``make flow-gds`` from an empty build folder at 8 threads, each stage's
+elapsed time and peak resident memory from ``/usr/bin/time``
+(build/flow/logs/STAGE.usage); ``eco_vt`` is the run with the shift hold
+swaps::
+
+    synth            65 s     951 MiB
+    floorplan         8 s     735 MiB
+    pdn               8 s     626 MiB
+    scan              6 s     660 MiB
+    place           249 s   1,552 MiB
+    report          145 s   3,480 MiB
+    cts_func        677 s   3,037 MiB
+    cts             702 s   3,425 MiB
+    route         1,124 s   5,391 MiB
+    detail_route  7,221 s  41,394 MiB
+    eco_vt          331 s   3,896 MiB
+    final           196 s   5,589 MiB
+    gds              22 s   1,687 MiB
+
+In all 10,754 s (about 3 hours) to GDS, two thirds of it in detailed
+routing.
+
 Global route
 ------------
 
