@@ -185,7 +185,7 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone took 20.5 minutes (1,229 s) on 15 cores at commit 23b7d55.
+`.ci/run` on a clean clone took 17.9 minutes (1,073 s) on 15 cores at commit 5610c6b.
 Detailed routing peaks at 41,394 MiB at 8 threads, so a machine with 48 GB
 should have swap for `make flow-gds`. A full `signoff run` on the routed
 design took 4,025 s at `-j 10` and peaked at 20.1 GiB.
