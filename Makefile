@@ -39,8 +39,11 @@ signoff:
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS passes options to the sign-off command, such as
+# '--release --record' for the release run
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run $(CONFIG) -j $(JOBS)
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 project-checks: check-floorplan check-floorplan-fault checks sims
 

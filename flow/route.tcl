@@ -40,11 +40,15 @@ report_clock_timing_summary route_global-before
 write_db $build_dir/route_global_unrepaired.odb
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/reports/route_global_setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $build_dir/reports/route_global_hold_paths.txt
-# A slew margin of 10 ps: the sign-off's extraction read up to 54 ps more
+# A slew margin of 40 ps. The sign-off's extraction read up to 54 ps more
 # slew at the slow corner than these estimates on nets that the repair had
 # passed (run record Clock net repair, spacing-only clock rule and the
-# routed ECO)
-repair_design -slew_margin 10 -cap_margin 10
+# routed ECO); with a margin of 10 ps two long nets still missed the limit
+# at sign-off (0.3449 ns against 0.32, run record Route repairs, shift hold
+# and jemalloc), and a trial with 40 ps buffered both of them (1,010 nets,
+# +0.8% cell area) at no loss of setup or hold at global route.
+set route_slew_margin 40
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
@@ -78,7 +82,7 @@ estimate_parasitics -global_routing
 puts "ROUTE electrical violations before the last repair:"
 report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design_final.rpt
 check_placement -verbose
