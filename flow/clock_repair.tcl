@@ -106,6 +106,94 @@ foreach net [builder_nets] {
 }
 puts "CTS $moved_registers registers on $mixed_nets upper tree nets moved to their nearest leaf nets"
 
+# 1b. Registers to a nearer sibling leaf. The builder's clusters can join
+# two groups of registers far apart behind one leaf buffer at the centre of
+# the larger group: the sign-off of the flow at commit 63e0c72 read 84 ps
+# of clock slew at TT (limit 60) on six spill FIFO registers 22 um from
+# their leaf buffer and 10 um from a sibling leaf of the same parent net,
+# while the rest of the leaf read at most 37 ps. A register more than
+# clock_rehome_distance from its leaf buffer moves to the leaf of a sibling
+# buffer (same parent net, so the same level) that is at least
+# clock_rehome_gain nearer.
+set clock_rehome_distance 15.0
+set clock_rehome_gain 8.0
+
+proc clock_inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set rehomed_registers 0
+set rehome_parents 0
+foreach net [builder_nets] {
+  # Sibling leaf buffers: loads of this net whose own nets drive registers
+  # and no buffer
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_clock_buffer [$iterm getInst]]} {
+      continue
+    }
+    set child [[[$iterm getInst] findITerm Y] getNet]
+    if {$child eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    foreach load [$child getITerms] {
+      # The builder's dummy loads drive nothing and do not count
+      if {[$load isInputSignal] && [is_clock_buffer [$load getInst]] &&
+          [[[$load getInst] findITerm Y] getNet] ne "NULL"} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves [list [$iterm getInst] $child]
+    }
+  }
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  set moved_here 0
+  foreach own $leaves {
+    lassign $own own_buffer own_net
+    lassign [clock_inst_centre $own_buffer] ox oy
+    foreach iterm [$own_net getITerms] {
+      if {![$iterm isInputSignal] || ![is_register_load $iterm]} {
+        continue
+      }
+      lassign [clock_load_centre $iterm] x y
+      set own_distance [microns [expr {abs($ox - $x) + abs($oy - $y)}]]
+      if {$own_distance <= $clock_rehome_distance} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach other $leaves {
+        lassign $other buffer other_net
+        if {$buffer eq $own_buffer} {
+          continue
+        }
+        lassign [clock_inst_centre $buffer] bx by
+        set distance [microns [expr {abs($bx - $x) + abs($by - $y)}]]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best ne "" && $best_distance + $clock_rehome_gain <= $own_distance} {
+        $iterm disconnect
+        $iterm connect $best
+        incr rehomed_registers
+        incr moved_here
+      }
+    }
+  }
+  if {$moved_here} {
+    incr rehome_parents
+  }
+}
+puts "CTS $rehomed_registers registers under $rehome_parents parent nets moved to a nearer sibling leaf"
+
 # 2. Wide and heavy nets cut into groups
 set split_nets 0
 set split_buffers 0
