@@ -114,9 +114,11 @@ puts "CTS $moved_registers registers on $mixed_nets upper tree nets moved to the
 # while the rest of the leaf read at most 37 ps. A register more than
 # clock_rehome_distance from its leaf buffer moves to the leaf of a sibling
 # buffer (same parent net, so the same level) that is at least
-# clock_rehome_gain nearer.
+# clock_rehome_gain nearer. Read before the repair, the six registers lay
+# 20.6 to 22.6 um from their leaf buffer and 13.5 to 14.8 um from the
+# sibling.
 set clock_rehome_distance 15.0
-set clock_rehome_gain 8.0
+set clock_rehome_gain 4.0
 
 proc clock_inst_centre {inst} {
   set box [$inst getBBox]
