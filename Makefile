@@ -36,11 +36,12 @@ signoff:
 	@status=0; \
 	$(MAKE) flow-gds || status=1; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) project-checks || status=1; \
+	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
-# SIGNOFF_FLAGS passes options to the sign-off command, such as
-# '--release --record' for the release run
+# SIGNOFF_FLAGS passes options to the sign-off command: '--record' writes
+# runs/signoff.csv, and '--release' applies the release bars, which compare
+# the figures with that record, so the two go in runs of their own
 SIGNOFF_FLAGS ?=
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)

@@ -254,13 +254,16 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - serious
      - M6 spine with balanced taps at the centre, quarter and eighth points,
        eight local trees, clock nets on M5 to M7 with double spacing on the
-       distribution, estimated on M6 and M5; wide and heavy tree nets cut
-       at their loads (``flow/clock_repair.tcl``).
+       distribution, estimated on M6 and M5; registers far from their leaf
+       moved to a nearer sibling leaf, and wide and heavy tree nets cut at
+       their loads (``flow/clock_repair.tcl``).
      - ``make check-clocks`` at the clock stage and on the routed design.
-       Not met: on the routed design of commit 63e0c72, 461.8 ps insertion
-       and 184.4 ps skew at SS (462.0 and 185.5 ps at f760f4a) (pending rows); the list manager's gated
-       subtree holds 327 of the latest 366 registers (run record *Clock net
-       repair, spacing-only clock rule and the routed ECO*)
+       Not met: on the routed design of release 1.0 (flow of commit
+       15e0449), 428.5 ps insertion and 147.7 ps skew at SS (461.8 and
+       184.4 ps at 63e0c72) (pending rows); at 63e0c72 the list manager's
+       gated subtree held 327 of the latest 366 registers (run records
+       *Clock net repair, spacing-only clock rule and the routed ECO* and
+       *Release 1.0 build: sibling clock leaves and a 40-ps slew margin*)
    * - CR-2
      - The scan select at the roots: 314 um of M6 trunk, the select and the
        tree give 400 to 430 ps in shift.
@@ -268,8 +271,9 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - Scan selects at the eight taps, the ``ctl_clk`` mux in the register
        block and the ``host_clk`` root, fed by one repeated M6 line with the
        spine's splits and delay buffers on the nearer selects.
-     - ``scan_clk`` figures in shift. Not met: 702.4 ps insertion and
-       217.1 ps skew at SS on the routed design of 63e0c72 (pending rows)
+     - ``scan_clk`` figures in shift. Not met: 671.8 ps insertion and
+       194.2 ps skew at SS on the routed design of release 1.0 (702.4 and
+       217.1 ps at 63e0c72) (pending rows)
    * - CR-3
      - Chains stitched by position step between leaves and trees at
        random; the tree stage put in 12,038 shift hold buffers.
@@ -277,7 +281,8 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - Chains ordered after the trees by leaf, latest leaf first, with a
        lockup latch at each of the two changes of tree.
      - shift hold buffers at the clock stage (7,976; 7,767 in the run of
-       f760f4a); ``make sims`` shifts all 8 chains of the final netlist
+       f760f4a, 7,827 in the release build); ``make sims`` shifts all 8
+       chains of the final netlist
    * - CR-4
      - 133 clock gates below a designed spine: gated branches unbalanced,
        and an ICGx1 into 20 fF gives a 134-ps clock slew at TT.
@@ -327,8 +332,9 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - Detailed routing peaked at 47.6 GB on a 48-GB machine at 12 threads.
      - serious
      - Detailed routing and the ECO rounds pinned at 8 threads, the router
-       with jemalloc preloaded. Not met: 41,394 MiB at 8 threads with
-       jemalloc (dc80cca), 44,592 MiB with glibc (f760f4a), where 27.3 GB
+       with jemalloc preloaded. Not met: 41,462 MiB at 8 threads with
+       jemalloc in the release build (15e0449; 41,394 MiB at dc80cca),
+       44,592 MiB with glibc (f760f4a), where 27.3 GB
        of 39 GB resident lay in glibc's per-thread heaps. With jemalloc the
        router falls to 5 to 7 GB between passes; the peak lies inside the
        first pass.

@@ -135,8 +135,9 @@ Clocks
 
 Each clock has its own tree inside the block, rooted at a clock mux near its
 pin that selects ``scan_clk`` in scan mode. The table below is the clock
-insertion table of ``make handoff`` on the routed database of the flow at
-commit 63e0c72 (build/flow/final.odb, extracted parasitics): the arrival of the late rising
+insertion table of ``make handoff`` on the routed database of release 1.0
+(the flow of commit 15e0449, build/flow/final.odb, extracted parasitics;
+``handoff/manifest.txt`` names the database): the arrival of the late rising
 edge at the register clock pins, from the clock pin, with the mode's 5% OCV
 derates. Macro clock pins are left out, because they are fed deliberately
 early to cover the SRAMs' hold.
@@ -149,21 +150,21 @@ early to cover the SRAMs' hold.
      - TT
      - FF
    * - ``core_clk``
-     - 277.4 / 386.0 / 461.8
-     - 218.0 / 304.6 / 371.9
-     - 184.5 / 262.3 / 325.5
+     - 280.8 / 383.9 / 428.5
+     - 217.9 / 302.2 / 343.1
+     - 184.4 / 259.8 / 298.8
    * - ``ctl_clk``
-     - 318.1 / 320.3 / 323.2
-     - 248.0 / 250.1 / 252.9
-     - 210.9 / 213.1 / 216.0
+     - 311.9 / 313.8 / 317.1
+     - 243.7 / 245.6 / 248.7
+     - 207.6 / 209.7 / 212.8
    * - ``host_clk``
-     - 122.9 / 199.5 / 236.6
-     - 89.2 / 149.2 / 184.4
-     - 71.4 / 123.2 / 157.6
+     - 124.0 / 199.7 / 220.3
+     - 89.9 / 149.3 / 166.4
+     - 72.0 / 123.1 / 138.3
    * - ``scan_clk`` (shift)
-     - 485.3 / 631.5 / 702.4
-     - 374.0 / 508.5 / 573.0
-     - 313.4 / 443.8 / 505.3
+     - 477.7 / 624.5 / 665.0
+     - 368.1 / 503.4 / 538.5
+     - 308.7 / 440.0 / 474.3
 
 The targets of the specification are 350 ps of insertion (420 ps on
 ``ctl_clk``) and 80 ps of skew within each domain, at SS on the routed design.
@@ -194,32 +195,32 @@ in each direction, below the smaller of the two slacks that it eats.
      - FF
    * - ``core_clk`` to ``ctl_clk``
      - hold
-     - 100.0
-     - 65.9
-     - 45.6
+     - 106.8
+     - 69.8
+     - 48.4
    * - ``ctl_clk`` to ``core_clk``
      - setup
-     - 374.1
-     - 576.8
-     - 680.7
+     - 399.0
+     - 595.0
+     - 707.1
    * - ``ctl_clk`` to ``core_clk``
      - hold
-     - 51.3
-     - 29.0
-     - 10.7
+     - 42.9
+     - 25.1
+     - 8.8
    * - ``core_clk`` to ``ctl_clk``
      - setup
-     - 342.5
-     - 541.3
-     - 647.5
+     - 315.9
+     - 516.2
+     - 622.4
 
 These figures are in the hold report of ``make handoff`` on the same
 database. The first two rows bound a late ``ctl_clk``, the last two an early
-one. The smallest, 10.7 ps of ``ctl_clk`` to ``core_clk`` hold at FF, bounds
-an early ``ctl_clk``, and 45.6 ps of ``core_clk`` to ``ctl_clk`` hold at FF
+one. The smallest, 8.8 ps of ``ctl_clk`` to ``core_clk`` hold at FF, bounds
+an early ``ctl_clk``, and 48.4 ps of ``core_clk`` to ``ctl_clk`` hold at FF
 bounds a late one; the chip's clock controller must hold the pin-to-pin skew
-between the two clocks under 10.7 ps with ``ctl_clk`` early and under
-45.6 ps with it late, on top of the constraints' 10-ps hold uncertainty,
+between the two clocks under 8.8 ps with ``ctl_clk`` early and under
+48.4 ps with it late, on top of the constraints' 10-ps hold uncertainty,
 which these slacks already include.
 
 Port budgets

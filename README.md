@@ -121,11 +121,14 @@ build/flow/final.odb, and sign-off from the full run.
 - The reset simulation releases the three resets together at their minimum
   length; single-domain resets are covered by the bench.
 - The designed clock distribution misses its insertion and skew targets.
-  The spine and tap mux take about 230 ps at SS and the local trees about
-  170 ps, against 150 and 110 ps in the plan. The list manager's gated
-  subtree is the latest part of `core_clk` (327 of the latest 366
-  registers); below 450 ps the registers span 72 ps. The clock gates are
-  not resized, and a gate moves only by whole tree levels.
+  In the release build, `core_clk` reaches 428.5 ps at SS with 147.7 ps of
+  skew, `host_clk` spreads 96.3 ps at SS, and `scan_clk` in shift reaches
+  671.8 ps with 194.2 ps of skew (targets 350 and 80 ps). Read on the flow
+  of commit 63e0c72, the spine and tap mux took about 230 ps at SS and the
+  local trees about 170 ps, against 150 and 110 ps in the plan, and the
+  list manager's gated subtree was the latest part of `core_clk` (327 of
+  the latest 366 registers). The clock gates are not resized, and a gate
+  moves only by whole tree levels.
 - The macro clock advance is set by whole tree levels, so the macros lead
   their registers by 90 to 190 ps at SS instead of the designed 90 ps, and
   the host FIFO macros' read clocks lead by about 170 ps.
@@ -134,7 +137,7 @@ build/flow/final.odb, and sign-off from the full run.
   `ctl_clk` select ran out of delay buffers 135 ps early (12 of 12).
 - About 8,000 of the shift hold buffers sit on steps inside one clock leaf
   with 0 to 15 ps of slack at FF, under the 15-ps repair margin.
-- Detailed routing peaks at 41,394 MiB at 8 threads with jemalloc, over
+- Detailed routing peaks at 41,462 MiB at 8 threads with jemalloc, over
   the 40-GB aim; the peak lies inside the first pass (44,592 MiB with
   glibc).
 - The buffer ECO rounds on the routed database (`make flow-eco`,
@@ -142,22 +145,25 @@ build/flow/final.odb, and sign-off from the full run.
   million violations, likely because the functional round wrote its
   database after extraction, which drops the router's patches. They now
   read parasitics from a session of their own (`flow/extract.tcl`) but
-  have not been run since, so the last electrical misses, which need
-  repeaters, have no repair on the routed design.
-- The repair on global-route parasitics passes two long nets whose slew
-  the sign-off reads up to 25 ps over the limit (179.3 and 116.5 um of
-  wire behind a BUFx2 and an AO32x1); an SLVT driver does not bring them
-  under it.
-- The clock stage's cut of a tree net places each new leaf buffer at the
-  centre of its group, however far that is from its feed; one `host_clk`
-  leaf then misses the 60-ps clock-pin slew at TT on 6 pins.
+  have not been run since, so a miss on the routed design that needs a
+  buffer has no repair there; the Vt swaps are the only routed ECO.
 - The shift hold margin on the scan inputs (15 ps more in the repair
   session) and the 12-ps target of the shift hold swaps are set from one
   measured gap between the flow's and the sign-off's timing (10.4 ps on
   one `scan_in` path), not from a study of that gap.
-- The clock stage's figures and the routed design's differ by 16 ps of
-  `core_clk` insertion and 36 ps of skew, so the 15-ps agreement is not
-  shown.
+- The clock stage's `core_clk` figures and the routed design's differ by
+  14.0 ps of insertion and 4.3 ps of skew at SS, but by 18.3 ps of skew at
+  FF (96.0 against 114.3 ps), so the 15-ps agreement holds at SS only
+  (release build, `make check-clocks` on cts_func.odb and final.odb).
+- Setup is not met at global route: the repair there stopped 22.7 ps short
+  on six list manager endpoints, and the routed design read -42.5 ps before
+  the Vt swaps (116 cells) brought it to +13.4 ps. The flow thus leans on
+  the swaps after the route, which have room left (1.82% SLVT against the
+  25% limit) but cannot add a buffer.
+- The sibling-leaf move of the clock stage (a register more than 15 um from
+  its leaf buffer, a sibling at least 4 um nearer) is set from one leaf,
+  the `host_clk` leaf that missed the clock slew; its effect on the other
+  653 registers it moved was read only through the clock figures.
 - The unit picture takes the unit of a logic cell from the nets it
   touches, since flat synthesis names only the registers.
 
