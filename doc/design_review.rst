@@ -290,10 +290,12 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - Every gated net named to the tree builder, so each gate drives a
        buffer tree; gates moved up their tree to the free registers'
        arrival; taps padded to one delay; registers only on leaf nets and
-       wide nets cut at their loads. Gates are not resized.
+       wide nets cut at their loads, after registers far from their leaf
+       move to a nearer sibling leaf. Gates are not resized.
      - skew within ``core_clk``; the sign-off's clock slew check at TT and
-       its electrical slew check (full run of 63e0c72: 84.2 ps on 6
-       ``host_clk`` pins behind one leaf, pending; 90.0 ps at 88f7dd0)
+       its electrical slew check: both met in the release build (15e0449);
+       84.2 ps on 6 ``host_clk`` pins behind one leaf at 63e0c72, 90.0 ps
+       at 88f7dd0
    * - CR-5
      - Hold repaired only after detailed routing: 10,249 new cells against
        the repair's 619, and the reroute did not converge.
@@ -306,11 +308,13 @@ gave them, and the run record *Designed clock distribution* has the detail.
        wire: setup in the functional mode, and shift hold on scan-only
        cells to 12 ps at FF. The scan inputs get 15 ps more hold margin in
        the shift repair on global-route parasitics.
-     - the full sign-off run of the flow at 63e0c72: hold met in both modes
-       at SS, TT and FF (worst +5.0 ps func and +5.4 ps shift, at FF;
-       -8.2 ps shift at FF at 88f7dd0); hold buffers 4.39% of cell area
-       (``make checks``); run record *Repairs after global route, shift
-       hold swaps and the jemalloc route*
+     - the full sign-off runs of the release build (15e0449): hold met in
+       both modes at SS, TT and FF (worst +4.5 ps func and +9.2 ps shift
+       at FF in the hand-off's hold report; +5.0 and +5.4 ps at 63e0c72,
+       -8.2 ps shift at FF at 88f7dd0); hold buffers 4.05% of cell area
+       (``make checks``); run records *Repairs after global route, shift
+       hold swaps and the jemalloc route* and *Release 1.0 build: sibling
+       clock leaves and a 40-ps slew margin*
    * - CR-6
      - About 850 host flops need 1,900 um2 of rows and the band under the
        FIFO block holds 430 um2; ``spill_data`` misses output setup by

@@ -10,7 +10,8 @@ controller. The behaviour at the ports and registers is specified in
 *Mullite-TSM interface*, and the reasons for the sizes in *Mullite-TSM
 specification*.
 
-The block is not yet signed off (see Open items). Every view below is built by
+Release 1.0 is signed off (SIGNOFF PASS with the release bars); the open
+items of the block's own clock targets are listed at the end. Every view below is built by
 ``make handoff`` from the final routed database, and the files kept in the
 repository under ``handoff/`` name the database and commit that they came
 from in their manifest.
@@ -371,15 +372,15 @@ Power and IR drop
 -----------------
 
 The block has one supply, ``VDD`` and ``VSS``, with M1 and M2 rails, M5 and
-M6 straps and the M7 straps that form its pins. The full sign-off run of the
-routed database of the flow at commit 63e0c72 reads 214.3 mW at TT on the
-bench's workload: 176.1 mW in the macros (from the estimates below), 18.5 mW
-in the clock trees, 16.7 mW in the registers and 5.5 mW of leakage; the
-activity comes from a simulation without cell delays, so glitch power is
-left out. Its static IR drop, with ideal supplies at the 174 M7 pin shapes
-of each rail, is 1.40% on VDD (9.77 mV, at a clock buffer at 360.1,
-66.7 um) and 1.43% on VSS (9.99 mV, at a macro clock buffer at 310.8,
-50.2 um). The specification allows
+M6 straps and the M7 straps that form its pins. The release sign-off run of
+the routed database of release 1.0 (flow of commit 15e0449) reads 214.1 mW
+at TT on the bench's workload: 176.1 mW in the macros (from the estimates
+below), 18.2 mW in the clock trees, 16.7 mW in the registers and 5.5 mW of
+leakage; the activity comes from a simulation without cell delays, so
+glitch power is left out. Its static IR drop, with ideal supplies at the
+174 M7 pin shapes of each rail, is 1.15% on VDD (8.07 mV, at the spill FIFO
+macro at 305.0, 70.0 um) and 1.39% on VSS (9.76 mV, at a macro clock buffer
+at 310.8, 50.2 um). The specification allows
 3% of static drop per rail inside the block, counted from the M7 pins, so the
 chip's own drop to those pins is budgeted apart from it. The IR analysis uses
 3 mW per 256x128 macro, 2 mW per 256x64, and 1 mW per 256x32 or two-clock
@@ -388,16 +389,16 @@ macro; these are estimates.
 Open items
 ----------
 
-* The block is not signed off. The misses that stand are listed in the
-  sign-off pending list with their figures: the skew and insertion of
-  ``core_clk``, ``host_clk`` and ``scan_clk`` (above), the clock-pin slew
-  of 84.2 ps at TT on six ``host_clk`` synchronizer pins (60 ps allowed),
-  and the slew of 0.3449 ns at SS on four pins of two long signal nets
-  (0.32 ns allowed).
+* The clock distribution misses its own targets of the specification,
+  which the project's ``make checks`` measures: ``core_clk`` reaches
+  428.5 ps at SS with 147.7 ps of skew (also its skew to ``ctl_clk``),
+  ``host_clk`` spreads 96.3 ps at SS, and ``scan_clk`` in shift reaches
+  671.8 ps with 194.2 ps of skew, against 350 and 80 ps. Each stands in the
+  pending list with its figure. The chip's timing of paths into the block
+  takes the insertion table above as built.
 * The routed database's last repair is an ECO by Vt swaps (setup in the
   functional mode, hold on scan-only cells in shift); the buffer ECO on the
-  routed database is out of the chain. Setup and hold hold at every corner
-  in both modes in the sign-off and in the hold report of these views.
+  routed database is out of the chain.
 * Capture with ``scan_en`` low in scan mode is not a constrained mode; only
   shift is timed.
 * The abstract blocks every layer over the whole outline, so feedthroughs

@@ -299,3 +299,57 @@ slack over the functional clocks unless the row says shift.
      - 0 (routing and DRC checks)
      - 20,605 + 23,595
      - repairs after global route, shift hold swaps and the jemalloc route
+   * - 17:33, clock stage trial with registers moved to sibling leaves (7001be8's first version)
+     - clock stage (func)
+     - +2.3
+     - 
+     - +14.6 (3,232 cells)
+     - not routed
+     - not routed
+     - 
+     - release 1.0 build: sibling clock leaves and a 40-ps slew margin
+   * - 18:01, release build from a clean clone (15e0449), clock stage
+     - clock stage (func, shift)
+     - +2.9
+     - 
+     - +15.0 (3,123 cells); shift +14.3 (7,827)
+     - not routed
+     - not routed
+     - 
+     - release 1.0 build: sibling clock leaves and a 40-ps slew margin
+   * - 19:02, same, global route with a 40-ps slew margin
+     - global route
+     - -22.7 / -52.3
+     - 
+     - +7.6 after 562 cells; shift +10.1 after 64
+     - none
+     - not routed
+     - 
+     - release 1.0 build: sibling clock leaves and a 40-ps slew margin
+   * - 20:52, same, detailed route, Vt-swap ECO, final
+     - GDS
+     - -42.5 extracted, +13.4 after 116 cells to SLVT
+     - 
+     - +4.5; shift +9.2 at FF
+     - none
+     - 0 (router), 6,156 s, 41,462 MiB
+     - 20,853 + 23,595
+     - release 1.0 build: sibling clock leaves and a 40-ps slew margin
+   * - 22:30, full sign-off with --record on that final.odb (15e0449)
+     - sign-off (SIGNOFF FAIL, 25 passed; clocks and electrical fail only on their stale pending rows, removed in a2b0a9d)
+     - +13.4
+     - 
+     - func +4.5 at FF
+     - none
+     - 0 (routing and DRC checks)
+     - 20,853 + 23,595
+     - release 1.0 build: sibling clock leaves and a 40-ps slew margin
+   * - 23:54, release run (--release) on the same final.odb at a2b0a9d
+     - sign-off (SIGNOFF PASS, 29 passed)
+     - +13.4
+     - 
+     - func +4.5 at FF; shift +6.5 at FF
+     - none
+     - 0 (routing and DRC checks)
+     - 20,853 + 23,595
+     - release 1.0 build: sibling clock leaves and a 40-ps slew margin

@@ -1,0 +1,156 @@
+Mullite-TSM release 1.0
+=======================
+
+Release 1.0 is the first hand-off of the Mullite-TSM block, ``mullite_tsm``:
+the triggered-operation spill manager of the 800 GbE NIC, one flat block on
+ASAP7 with ``core_clk`` at 893 MHz. It is the commit that adds this note, with
+the flow of commit 15e0449. Every figure below comes from the release build
+of 2026-12-24 unless the line names another run: a clean clone of commit
+15e0449 built with ``make signoff`` (flow to GDS and ``make checks``), then
+``make sims``, and the sign-off command in full through
+``make signoff-run``, once with ``--record`` and once with ``--release``, on
+that build's final database. The run record *Release 1.0 build: sibling
+clock leaves and a 40-ps slew margin* has the stage logs.
+
+State
+-----
+
+The release run (``signoff run signoff/mullite_tsm.toml --release``, at
+commit a2b0a9d, which records the build's figures, on the build's final
+database) gave **SIGNOFF PASS**: 29 checks passed and none is open; frozen,
+antenna, rebuilt, levels and faults had nothing to judge. The routed design
+has no routing-rule, DRC or LVS violation (1,298,634 um of wire, 1.62
+million vias); setup is +13.4, +183.2 and +274.9 ps at SS, TT and FF in
+the functional mode; hold is +36.8, +20.3 and +4.5 ps in func and +27.1,
++16.6 and +6.5 ps in shift; the worst clock-pin slew is 47.8 ps at TT
+(limit 60) and the worst signal slew 0.2558 ns at SS (limit 0.32). Power
+is 214.1 mW at TT on the bench's workload (176.1 mW of it in the macros,
+from estimates) and static IR drop 1.15% on VDD and 1.39% on VSS (limit
+3%). The bench passes 16 of 16 items at 2.0 events per cycle, mutants
+27 of 30 (control logic 14 of 20), coverage 96.9% of lines and 95.5% of
+branches; equivalence and the RTL check pass.
+
+The project's own checks on the same database: hold buffers 4.05% of
+standard-cell area, SLVT 1.82% of 144,778 instances, both met; all 8 scan
+chains shift in the scan simulation and the four-state reset simulation
+passes. The clock distribution's own targets are not met (below).
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - Specification, interface, design review, integration notes
+     - ``doc/`` (*Mullite-TSM specification*, *Mullite-TSM interface*,
+       *Mullite-TSM design review*, *Mullite-TSM integration notes*)
+   * - SystemVerilog RTL, 40 SRAM macros in four types
+     - ``rtl/``, with the macros' simulation models in ``models/``
+   * - Testbench with its reference model and ten runs
+     - ``tb/``, ``tests/cases/``
+   * - Protocol models (Murphi)
+     - ``model/``
+   * - Constraints of the ``func`` and ``shift`` modes
+     - ``constraints/``
+   * - Yosys and OpenROAD flow, one script a stage
+     - ``flow/``
+   * - The project's own checks (clock skew and insertion, hold-buffer and
+       SLVT shares, floorplan and scan rules, reset and scan simulations)
+     - ``scripts/``, ``mk/``
+   * - Sign-off configuration, locked limits, pending list
+     - ``signoff/``
+   * - Hand-off views kept in the repository
+     - ``handoff/``
+   * - Run records, run table, layout pictures, sign-off figures
+     - ``runs/``
+
+Hand-off views
+--------------
+
+``make handoff`` builds them from the final routed database
+(build/flow/final.odb) into build/handoff and stops if any is missing or
+empty; *Mullite-TSM integration notes*, section Views, describes each one.
+
+- GDS with its SHA-256 (build/handoff/gds; rebuilt, not committed);
+- the final netlist in Verilog, in full and without physical-only cells
+  (build/handoff/netlist; rebuilt, not committed);
+- the flattened constraints of ``func`` and ``shift`` and the insertion
+  table of every routed tree at SS, TT and FF (``handoff/constraints``);
+- the abstract LEF with the pin map (``handoff/abstract``);
+- Liberty timing models at SS, TT and FF, each from a session with that
+  corner alone, and SPEF at each corner (build/handoff; rebuilt, not
+  committed);
+- the hold report: hold slack of each mode at each corner, the ten worst
+  paths, and the hold-buffer share (``handoff/hold``);
+- the manifest of every file with its size and SHA-256, the commit and the
+  database (``handoff/manifest.txt``).
+
+The views kept in ``handoff/`` come from that database (commit 15e0449,
+clean tree, database SHA-256 1f4cc965...). Hold slack there: func +36.8,
++20.3 and +4.5 ps at SS, TT and FF; shift +28.4, +16.8 and +9.2 ps; hold
+buffers 4.05% of standard-cell area (11,576 cells). The chip's clock
+controller must hold the pin-to-pin skew between ``core_clk`` and
+``ctl_clk`` under 8.8 ps with ``ctl_clk`` early and under 48.4 ps with it
+late (*Mullite-TSM integration notes*, section Skew between core_clk and
+ctl_clk).
+
+Known limits and weaknesses
+---------------------------
+
+Measured and unmet, each in the project's pending list (the sign-off
+command does not measure them; ``make checks`` does):
+
+- ``core_clk`` insertion 428.5 ps at SS (limit 350) and skew 147.7 ps at
+  SS and 114.3 ps at FF (limit 80), which is also the skew to ``ctl_clk``;
+- ``host_clk`` skew 96.3 ps at SS (66.2 ps at FF);
+- ``scan_clk`` in shift: insertion 671.8 ps and skew 194.2 ps at SS;
+- detailed routing peaks at 41,462 MiB at 8 threads, over the 40-GB aim.
+
+Limits and weaknesses of the design and its checks:
+
+- Setup at global route ends 22.7 ps short; the routed design reads
+  -42.5 ps before the Vt-swap ECO and +13.4 ps after it. The buffer ECO
+  rounds on the routed database are out of the chain and were not run.
+- The smallest hold margin is 4.5 ps (func, FF) and 8.8 ps for an early
+  ``ctl_clk`` at the chip's clock controller. Flat timing of the chip with
+  the block inside was not run.
+- The SRAM and register-file views are typical only, so every timing figure
+  through a macro is an estimate, and the kit has one RC rules file, so the
+  three corners' parasitics carry the same wires. The macro powers in the
+  IR analysis are estimates.
+- Capture with ``scan_en`` low in scan mode is not a timed mode; only
+  shift is timed. The abstract blocks every layer over the block.
+- Operations behind the marker entry of a spilled part are never spilled;
+  three mutants of the main draw survive (listed in the README); the scan
+  and reset simulations have the limits the README lists.
+- The clock stage's sibling-leaf move is set from one leaf, and its effect
+  on the other registers that it moved is read only through the clock
+  figures.
+
+The README's section Known weaknesses has the full list.
+
+Rebuilding
+----------
+
+From a clean checkout on a machine with the tools named in the README
+(``signoff``, Yosys with ``read_slang``, OpenROAD, KLayout, Verilator,
+Icarus Verilog, Python 3, the ASAP7 platform at ``$FLOW_HOME``, and the
+Debian package ``libjemalloc2`` for the detailed router)::
+
+    make signoff JOBS=10 SIGNOFF_FLAGS='--release --record'
+    make handoff
+
+then, after a change that moves the figures,
+``make signoff-run SIGNOFF_FLAGS=--record`` and a commit of
+runs/signoff.csv before ``make signoff-run SIGNOFF_FLAGS=--release``; the
+sign-off command refuses both options in one run.
+
+The release build took 10,557 s from an empty build folder to GDS at 8
+threads (detailed routing 6,156 s at 41,462 MiB: the machine needs swap
+beside 48 GB of memory), the sign-off run with ``--record`` 5,765 s at
+``-j 10`` (19.7 GiB), ``make handoff`` 542 s and ``make sims`` 555 s.
+The flow runs at a pinned thread count of 8; earlier builds of the same
+inputs repeated the figures of synthesis, placement and the clock stage
+exactly.

@@ -7,100 +7,92 @@ operation when its counter reaches the operation's threshold, and spills the
 least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
-instances at synthesis (143,718 in the routed design, fill and taps aside).
+instances at synthesis (144,778 in the routed design, fill and taps aside).
+Release 1.0 is signed off (SIGNOFF PASS with the release bars).
 
 ![Placed cells of commit 91eeac1 by unit, macros outlined](runs/units_place.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and the review table in `doc/design_review.rst`.
 
-## Status
+## State at release 1.0
 
-The design is **not signed off**. The RTL is frozen (see *Mullite-TSM
-specification*, section RTL freeze), and the flow runs from the RTL to a
-routed database and GDS. The clock distribution is designed (review rows
-CR-1 to CR-10): a `core_clk` spine on M6 with eight tap muxes that also
-select `scan_clk`, a `ctl_clk` trunk, a `host_clk` tree in the host region,
-macro clock pins hung for a designed advance, tree nets cut at their loads,
-scan chains ordered by clock leaf, and hold repaired at the clock stage and
-on global-route parasitics. The detailed route now ends with 0 violations
-(the distribution's rule is double spacing at the layers' own width), and an
-ECO by Vt swaps, which moves no wire, ends the chain to GDS (setup in the
-functional mode, hold on scan-only cells in shift).
+Release 1.0 is the commit that adds the release note *Mullite-TSM release
+1.0*, with the flow of
+commit 15e0449. Its build ran from a clean clone with `make signoff`,
+which built the flow from synthesis to GDS (10,557 s at 8 threads) and ran
+`make checks`. Two parts of that target had to be run again by hand: its
+sign-off step was given `--release --record`, which the command refuses in
+one run (SIGNOFF ERROR), and make stopped before the simulations once the
+clock checks had failed (the target now goes on with `-k`). So `make sims`
+ran on its own, and the sign-off command ran in full through
+`make signoff-run`, first with `--record` (runs/signoff.csv) and then with
+the release bars (`--release`), both on the build's final database.
+The release run, at commit a2b0a9d (which records those figures) on the
+clone's build folder, with the locked limits compared, gave
+**SIGNOFF PASS**: 29 checks passed and none is open (not applicable:
+frozen, antenna, rebuilt, levels, faults); it took 4,717 s at `-j 14`
+and peaked at 20.1 GiB. Release 1.0 is signed off by the sign-off command.
 
-The full sign-off run of record (build/signoff/mullite_tsm, `--record`, on
-build/flow/final.odb of the flow at commit 63e0c72, built from an empty
-build folder, with the pending list of commit 8915c49; runs/signoff.csv)
-gave SIGNOFF OPEN with 26 checks passed and none failed. The routed design
-has no routing-rule or DRC violation, LVS passes, and setup and hold pass
-in both modes at SS, TT and FF (setup +16.4 ps, hold +5.0 ps func and
-+5.4 ps shift, both at FF). A first run on the same database failed
-routing, DRC, LVS and slack only on 26 pending rows that nothing failed
-under any more, which that commit removes. Two checks
-stay open on pending misses:
+The RTL is frozen (see *Mullite-TSM specification*, section RTL freeze).
+The routed design has no routing-rule, DRC or LVS violation; setup and hold
+pass in both modes at SS, TT and FF (setup +13.4 ps, hold +4.5 ps func and
++6.5 ps shift, both at FF); clock-pin slew and signal slew are within their
+limits, which the run of commit 63e0c72 had missed on 6 clock pins and 4
+signal pins. The fixes: registers far from their clock leaf move to a
+nearer sibling leaf at the clock stage, and the electrical repair on
+global-route parasitics takes a 40-ps slew margin.
 
-- clocks: clock-pin slew at TT of 84.2 ps on 6 host FIFO synchronizer pins
-  (60 ps allowed), behind a leaf buffer that the clock stage placed about
-  22 um from them;
-- electrical: slew at SS on 4 pins of two long nets (worst 0.3449 ns
-  against 0.32 ns), which need a repeater or a larger driver. A trial of
-  the global-route repair with a 40-ps slew margin buffered both (1,010
-  nets, +0.8% area, no slack lost at global route); it has not been taken
-  through detailed routing, so the flow of record keeps 10 ps.
+Still open, each in `signoff/pending` with its figure (the sign-off command
+does not measure them; the project's `make checks` does):
 
-Every miss is in `signoff/pending`. The distribution misses its own
-targets: routed, `core_clk` reaches 461.8 ps at SS with 184.4 ps of skew,
-`host_clk` spreads 113.7 ps, and `scan_clk` in shift reaches 702.4 ps with
-217.1 ps of skew; the list manager's gated subtree holds 327 of the latest
-366 `core_clk` registers. The detailed route, now with jemalloc, peaks at
-41,394 MiB, over the 40-GB aim. The run records *Clock net repair,
-spacing-only clock rule and the routed ECO* and *Repairs after global
-route, shift hold swaps and the jemalloc route* have the detail.
+- the clock distribution's own targets: `core_clk` reaches 428.5 ps at SS
+  with 147.7 ps of skew (targets 350 and 80 ps), `host_clk` spreads
+  96.3 ps at SS, and `scan_clk` in shift reaches 671.8 ps with 194.2 ps of
+  skew;
+- detailed routing peaks at 41,462 MiB, over the 40-GB aim.
 
-Figures come from the RTL and flow of the commits named: the bench, coverage
-and mutants from the full sign-off run, the flow from `make flow-gds`
-(build/flow), the project's checks from `make checks` and `make sims` on
-build/flow/final.odb, and sign-off from the full run.
+The run record *Release 1.0 build: sibling clock leaves and a 40-ps slew
+margin* has the detail, and the release note *Mullite-TSM release 1.0*
+(in doc/) the contents, hand-off views, limits and rebuild.
+
+Figures come from the release build unless the row names another run: the
+bench, coverage and mutants from the full sign-off run, the flow from its
+stage logs (build/flow), the project's checks from `make checks` and
+`make sims` on build/flow/final.odb, and sign-off from the full run.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Events per cycle, uniform distinct-bank pairs (`bench_events_per_cycle`) | at least 2.0 | 2.0000 | bench `test=workload` | met |
-| Events per cycle, two fixed banks | 2.0 (plan) | 2.0000 | bench `test=two_banks` | met |
+| Events per cycle, uniform distinct-bank pairs (`bench_events_per_cycle`) | at least 2.0 | 2.0000 | bench `test=workload`, release run | met |
+| Events per cycle, two fixed banks | 2.0 (plan) | 2.0000 | bench `test=two_banks`, release run | met |
 | Event to release, resident list | at most 10 core cycles | 10 | bench `test=pipeline` | met |
-| Bench runs | all pass | 10 of 10 | bench | met |
-| Mutants, all modules | 26 of 30 | 27 of 30 | mutants | met |
-| Mutants, control logic | 14 of 20 | 14 of 20 | mutants | met |
-| Coverage, lines and branches | 90% | 96.9% lines, 95.5% branches | coverage | met |
-| Instances at synthesis | within 1.5 x 100,000 without buffers | 128,238 (117,363 without buffers), 22,914 registers | build/flow synth, 91eeac1 | met |
-| Outline | 5:1, fixed at freeze | core 624.078 x 125.280 um, die 628.398 x 129.600 um (81,440 um2) | build/flow floorplan, 91eeac1 | frozen |
-| Utilization at floorplan | 52% | 52.03% | check-floorplan | met |
-| Scan chains | 8, within one flop | 8 of 2,864 to 2,865 flops, 2 lockup latches, ordered by leaf | cts stage log, 91adb95 | met |
-| Final netlist against the RTL (`rtl`), equivalence | pass | pass, 8 of 8 items | `signoff run --only equiv,rtl -D stage=cts_func` | met |
-| Setup after the trees, SS, func | positive | +1.1 ps | cts_func stage log, f760f4a | met |
-| Hold after the trees, SS and FF | positive | +14.8 ps func (3,226 buffers), +14.7 ps shift (7,767) | cts stage logs, f760f4a | met at this stage |
-| Insertion, core_clk, clock stage, SS | 350 ps | 445.9 ps, mean 403.0 | check-clocks on cts_func.odb, f760f4a | open |
-| Skew within core_clk and to ctl_clk, clock stage, SS (FF) | 80 ps | 149.5 ps (99.9) | same | open |
-| Insertion, ctl_clk, clock stage, SS | 420 ps | 371.6 ps | same | met |
-| Skew within host_clk, clock stage, SS | 80 ps | 102.5 ps | same | open |
-| Insertion and skew, scan_clk in shift, global route, SS | 350 ps, 80 ps | 771.9 ps, 237.2 ps | check-clocks on route_global.odb, f760f4a | open |
-| Insertion and skew, core_clk, global route, SS | 350 ps, 80 ps | 501.4 ps, 201.4 ps | check-clocks on route_global.odb, f760f4a | open |
-| Setup at global route, func, SS | positive | +0.9 ps after repair | route stage log, dc80cca | met |
-| Hold at global route, func / shift | positive | +10.6 ps after 1,293 cells / +7.8 ps after 126 | route stage log, dc80cca | met |
-| Detailed route | no violations | 0 after 8 passes, every net routed, 7,221 s | detail_route stage log, dc80cca | met |
-| Detailed route peak memory | under 40 GB | 41,394 MiB at 8 threads with jemalloc (44,592 with glibc, f760f4a) | detail_route stage usage, dc80cca | open |
-| Setup / hold, func, SS, TT and FF | positive | +16.4 ps / +5.0 ps | full sign-off run, 63e0c72 | met |
-| Hold, shift, SS, TT and FF | positive | +5.4 ps at FF, +16.5 at TT, +28.4 at SS | full sign-off run, 63e0c72 | met |
-| Insertion, core_clk, routed, SS (FF) | 350 ps | 461.8 ps, mean 386.0 (325.5) | check-clocks on final.odb, extracted, 63e0c72 | open |
-| Skew within core_clk and to ctl_clk, routed, SS (FF) | 80 ps | 184.4 ps (141.1) | same | open |
-| Insertion, ctl_clk, routed, SS | 420 ps | 323.2 ps | same | met |
-| Insertion and skew, host_clk, routed, SS (FF) | 350 ps, 80 ps | 236.6 ps, 113.7 ps (86.2) | same | skew open |
-| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 702.4 ps, 217.1 ps | same | open |
-| Hold buffers | under 10% of cell area | 4.39% (12,412 hold cells) | check-area on final.odb, 63e0c72 | met |
-| SLVT share | at most 25% of instances | 1.91% of 143,718 | check-area on final.odb, 63e0c72 | met |
-| Routing rules, DRC, LVS | clean | clean | full sign-off run, 63e0c72 | met |
-| Clock-pin slew, TT | at most 60 ps | 84.2 ps on 6 host FIFO pins | full sign-off run, 63e0c72 | open |
-| Signal slew, SS | at most 320 ps | 344.9 ps, 4 pins of two long nets | full sign-off run, 63e0c72 | open |
-| Power, TT, workload / static IR drop | record / at most 3% | 214.3 mW (macros 176.1 mW, estimates) / 1.43% | full sign-off run, 63e0c72 | met |
+| Bench runs | all pass | 10 of 10 (bench: 16 of 16 items) | release run | met |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 (90%) / 14 of 20 (70%) | release run | met |
+| Coverage, lines and branches | 90% | 96.9% lines, 95.5% branches | release run | met |
+| Instances at synthesis | within 1.5 x 100,000 without buffers | 128,238 (117,363 without buffers), 22,914 registers | synth stage log, release build | met |
+| Outline | 5:1, fixed at freeze | core 624.078 x 125.280 um, die 628.398 x 129.600 um (81,440 um2) | floorplan stage log, release build | frozen |
+| Utilization at floorplan / after placement / routed | 52% | 52.03% / 54.91% / 56.85% | check-floorplan and check-area, release build | met |
+| Scan chains | 8, within one flop | 8 of 2,864 to 2,865 flops, 2 lockup latches, ordered by leaf; all 8 shift in `make sims` | cts stage log and scan-sim, release build | met |
+| Final netlist against the RTL, equivalence (`rtl`, `equiv`) | pass | pass, `equiv` 6 of 6 and `rtl` 6 of 6 items | release run | met |
+| Setup / hold after the trees, SS and FF | positive | +2.9 ps / +15.0 ps func (3,123 hold cells), +14.3 ps shift (7,827) | cts_func and cts stage logs, release build | met at this stage |
+| Insertion and skew, core_clk, clock stage, SS (FF) | 350 ps, 80 ps | 442.5 ps (291.1), 143.4 ps (96.0) | check-clocks on cts_func.odb, release build | open |
+| Setup at global route, func, SS | positive | -22.7 ps after repair (6 endpoints) | route stage log, release build | met only after the Vt swaps |
+| Hold at global route, func / shift | positive | +7.6 ps after 562 cells / +10.1 ps after 64 | route stage log, release build | met |
+| Detailed route | no violations | 0 after 7 passes, every net routed, 6,156 s | detail_route stage log, release build | met |
+| Detailed route peak memory | under 40 GB | 41,462 MiB at 8 threads with jemalloc (44,592 with glibc, f760f4a) | detail_route stage usage, release build | open |
+| Setup, SS, TT and FF, func | positive | +13.4 / +183.2 / +274.9 ps | release run | met |
+| Hold, SS, TT and FF, func / shift | positive | +36.8 / +20.3 / +4.5 ps func; +27.1 / +16.6 / +6.5 ps shift | release run | met |
+| Insertion, core_clk, routed, SS (FF) | 350 ps | 428.5 ps, mean 383.9 (298.8) | check-clocks on final.odb, extracted, release build | open at SS |
+| Skew within core_clk and to ctl_clk, routed, SS (FF) | 80 ps | 147.7 ps (114.3) | same | open |
+| Insertion and skew, ctl_clk, routed, SS | 420 ps, 80 ps | 317.1 ps, 5.2 ps | same | met |
+| Insertion and skew, host_clk, routed, SS (FF) | 350 ps, 80 ps | 220.3 ps, 96.3 ps (66.2) | same | skew open at SS |
+| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 671.8 ps, 194.2 ps | same | open |
+| Hold buffers | under 10% of cell area | 4.05% (11,576 hold cells) | check-area on final.odb, release build | met |
+| SLVT share | at most 25% of instances | 1.82% of 144,778 | check-area on final.odb, release build | met |
+| Routing rules, DRC, LVS | clean | clean (0 router and 0 DRC violations, LVS 7 of 7 items) | release run | met |
+| Clock-pin slew, TT | at most 60 ps | 47.8 ps worst, 0 of 22,916 pins over (84.2 ps at 63e0c72) | release run | met |
+| Signal slew, SS | at most 320 ps | 255.8 ps worst, 0 pins over (344.9 ps at 63e0c72) | release run | met |
+| Power, TT, workload / static IR drop | record / at most 3% | 214.1 mW (macros 176.1 mW, estimates) / 1.15% VDD, 1.39% VSS | release run | met |
 
 ## Known weaknesses
 
@@ -187,14 +179,27 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make handoff` | The hand-off views of the final routed database into `build/handoff` |
 | `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, each with its bad-input test |
 | `make sims` | Four-state reset simulation and scan shift simulation, each with its bad-input test |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full and the project's own checks |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full (options in `SIGNOFF_FLAGS`) and the project's own checks; each part runs even when an earlier one fails |
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone took 17.9 minutes (1,073 s) on 15 cores at commit 5610c6b.
-Detailed routing peaks at 41,394 MiB at 8 threads, so a machine with 48 GB
-should have swap for `make flow-gds`. A full `signoff run` on the routed
-design took 4,025 s at `-j 10` and peaked at 20.1 GiB.
+`.ci/run` on a clean clone with an empty HOME took 20.6 minutes (1,233 s)
+on 15 cores at commit 14a0dd7, beside the release build; later commits
+change only the flow after placement, the sign-off record and documents.
+The release build's `make flow-gds` took 10,557 s at 8 threads from an
+empty build folder, and its detailed routing peaked at 41,462 MiB, so a
+machine with 48 GB should have swap. The full `signoff run` with
+`--record` took 5,765 s at `-j 10` beside the hand-off and the project's
+simulations, and peaked at 19.7 GiB.
+
+To rebuild release 1.0 from a clean checkout:
+
+    make signoff                                  # flow to GDS, full sign-off, project checks
+    make signoff-run SIGNOFF_FLAGS=--record       # only after a change that moves the figures
+    make signoff-run SIGNOFF_FLAGS=--release      # the release bars, against runs/signoff.csv
+    make handoff                                  # hand-off views into build/handoff
+
+The sign-off command refuses `--record` and `--release` in one run.
 
 ## Layout of the repository
 
@@ -210,5 +215,6 @@ design took 4,025 s at `-j 10` and peaked at 20.1 GiB.
 | `scripts/` | The project's own checks |
 | `mk/` | Make rules of the project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `runs/` | Run table and records |
-| `doc/` | Specification, interface and design review |
+| `handoff/` | Hand-off views of release 1.0 kept in the repository (generated by `make handoff`) |
+| `runs/` | Run table, records, sign-off figures (runs/signoff.csv) and layout pictures |
+| `doc/` | Specification, interface, design review, integration notes and the release note |
