@@ -183,9 +183,9 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone with an empty HOME took 20.6 minutes (1,233 s)
-on 15 cores at commit 14a0dd7, beside the release build; later commits
-change only the flow after placement, the sign-off record and documents.
+`.ci/run` on a clean clone with an empty HOME took 18.6 minutes (1,114 s)
+on 15 cores at commit ae519e8 (1,233 s at 14a0dd7, beside the release
+build).
 The release build's `make flow-gds` took 10,557 s at 8 threads from an
 empty build folder, and its detailed routing peaked at 41,462 MiB, so a
 machine with 48 GB should have swap. The full `signoff run` with
