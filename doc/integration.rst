@@ -10,11 +10,19 @@ controller. The behaviour at the ports and registers is specified in
 *Mullite-TSM interface*, and the reasons for the sizes in *Mullite-TSM
 specification*.
 
-Release 1.0 is signed off (SIGNOFF PASS with the release bars); the open
-items of the block's own clock targets are listed at the end. Every view below is built by
-``make handoff`` from the final routed database, and the files kept in the
-repository under ``handoff/`` name the database and commit that they came
-from in their manifest.
+Release 1.0 passes the sign-off command (SIGNOFF PASS with the release bars)
+but is not signed off against the specification, because the project's clock
+checks fail on its routed design (``make check-clocks`` on the release build
+of commit 15e0449). At SS, ``core_clk`` has 428.5 ps of insertion and
+147.7 ps of skew (114.3 ps at FF), and the skew between ``core_clk`` and
+``ctl_clk`` is the same 147.7 ps. ``host_clk`` has 96.3 ps of skew, and
+``scan_clk`` in shift has 671.8 ps of insertion and 194.2 ps of skew. The
+specification allows 350 ps of insertion (420 ps on ``ctl_clk``) and 80 ps
+of skew. These misses are also listed under Open items.
+
+Every view below is built by ``make handoff`` from the final routed database,
+and the files kept in the repository under ``handoff/`` name the database and
+commit that they came from in their manifest.
 
 Views
 -----

@@ -3,14 +3,25 @@ Mullite-TSM release 1.0
 
 Release 1.0 is the first hand-off of the Mullite-TSM block, ``mullite_tsm``:
 the triggered-operation spill manager of the 800 GbE NIC, one flat block on
-ASAP7 with ``core_clk`` at 893 MHz. It is the commit that adds this note, with
-the flow of commit 15e0449. Every figure below comes from the release build
-of 2026-12-24 unless the line names another run: a clean clone of commit
-15e0449 built with ``make signoff`` (flow to GDS and ``make checks``), then
-``make sims``, and the sign-off command in full through
-``make signoff-run``, once with ``--record`` and once with ``--release``, on
-that build's final database. The run record *Release 1.0 build: sibling
-clock leaves and a 40-ps slew margin* has the stage logs.
+ASAP7 with ``core_clk`` at 893 MHz.
+
+Release 1.0 passes the sign-off command but is not signed off against the
+specification, because the project's clock checks fail on its routed design
+(``make check-clocks`` on the release build of commit 15e0449). At SS,
+``core_clk`` has 428.5 ps of insertion and 147.7 ps of skew (114.3 ps at FF),
+and the skew between ``core_clk`` and ``ctl_clk`` is the same 147.7 ps.
+``host_clk`` has 96.3 ps of skew, and ``scan_clk`` in shift has 671.8 ps of
+insertion and 194.2 ps of skew. The specification allows 350 ps of insertion
+(420 ps on ``ctl_clk``) and 80 ps of skew.
+
+The release is the commit that adds this note, with the flow of commit
+15e0449. Every figure below comes from the release build of 2026-12-24
+unless the line names another run: a clean clone of commit 15e0449 built
+with ``make signoff`` (flow to GDS and ``make checks``), then ``make sims``,
+and the sign-off command in full through ``make signoff-run``, once with
+``--record`` and once with ``--release``, on that build's final database.
+The run record *Release 1.0 build: sibling clock leaves and a 40-ps slew
+margin* has the stage logs.
 
 State
 -----

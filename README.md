@@ -8,9 +8,18 @@ least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
 instances at synthesis (144,778 in the routed design, fill and taps aside).
-Release 1.0 is signed off (SIGNOFF PASS with the release bars).
 
-![Placed cells of commit 91eeac1 by unit, macros outlined](runs/units_place.png)
+Release 1.0 passes the sign-off command (SIGNOFF PASS with the release bars,
+29 checks passed) but is not signed off against the specification, because
+the project's clock checks fail on its routed design (`make check-clocks` on
+the release build of commit 15e0449). At SS, `core_clk` has 428.5 ps of
+insertion and 147.7 ps of skew (114.3 ps at FF), and the skew between
+`core_clk` and `ctl_clk` is the same 147.7 ps. `host_clk` has 96.3 ps of
+skew, and `scan_clk` in shift has 671.8 ps of insertion and 194.2 ps of
+skew. The specification allows 350 ps of insertion (420 ps on `ctl_clk`)
+and 80 ps of skew.
+
+![Routed layout of release 1.0 (release build of commit 15e0449), M2 to M7 with the M7 supply straps](runs/layout_route.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and the review table in `doc/design_review.rst`.
@@ -32,7 +41,8 @@ The release run, at commit a2b0a9d (which records those figures) on the
 clone's build folder, with the locked limits compared, gave
 **SIGNOFF PASS**: 29 checks passed and none is open (not applicable:
 frozen, antenna, rebuilt, levels, faults); it took 4,717 s at `-j 14`
-and peaked at 20.1 GiB. Release 1.0 is signed off by the sign-off command.
+and peaked at 20.1 GiB. Release 1.0 therefore passes the sign-off command,
+and the clock misses below are what keep it from being signed off.
 
 The RTL is frozen (see *Mullite-TSM specification*, section RTL freeze).
 The routed design has no routing-rule, DRC or LVS violation; setup and hold
@@ -47,10 +57,12 @@ Still open, each in `signoff/pending` with its figure (the sign-off command
 does not measure them; the project's `make checks` does):
 
 - the clock distribution's own targets: `core_clk` reaches 428.5 ps at SS
-  with 147.7 ps of skew (targets 350 and 80 ps), `host_clk` spreads
-  96.3 ps at SS, and `scan_clk` in shift reaches 671.8 ps with 194.2 ps of
-  skew;
+  with 147.7 ps of skew, also to `ctl_clk` (targets 350 and 80 ps),
+  `host_clk` spreads 96.3 ps at SS, and `scan_clk` in shift reaches
+  671.8 ps with 194.2 ps of skew;
 - detailed routing peaks at 41,462 MiB, over the 40-GB aim.
+
+A second design of the clock distribution is under way for release 1.1.
 
 The run record *Release 1.0 build: sibling clock leaves and a 40-ps slew
 margin* has the detail, and the release note *Mullite-TSM release 1.0*
