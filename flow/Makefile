@@ -67,7 +67,7 @@ flow-report: flow-placement
 
 # Clock distribution, trees and repair in the functional mode, then the scan
 # clock balance and hold repair in shift, each a stage of its own
-CTS_FUNC_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_spine.tcl flow/clock_procs.tcl flow/clock_balance.tcl flow/clock_repair.tcl constraints/*.sdc
+CTS_FUNC_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_spine.tcl flow/clock_procs.tcl flow/clock_local.tcl flow/clock_cells.tcl flow/clock_balance.tcl constraints/*.sdc
 CTS_SHIFT_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_procs.tcl flow/clock_shift.tcl flow/restitch.tcl constraints/*.sdc
 
 flow-cts-func: flow-report
@@ -80,7 +80,7 @@ flow-cts: flow-cts-func
 ROUTE_COMMAND = $(OPENROAD) flow/route.tcl && $(OPENROAD) flow/route_shift.tcl
 
 flow-route: flow-cts
-	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl flow/route_shift.tcl flow/route_procs.tcl flow/clock_config.tcl constraints/*.sdc $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/route_global.odb,$(ROUTE_COMMAND),openroad -version)
+	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl flow/route_shift.tcl flow/route_procs.tcl flow/clock_config.tcl flow/clock_procs.tcl constraints/*.sdc $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/route_global.odb,$(ROUTE_COMMAND),openroad -version)
 
 # The detailed router's resident memory rose from 4.3 to 41.6 GiB during
 # its first pass and stayed there, far above what its routes hold (the

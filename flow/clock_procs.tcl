@@ -64,41 +64,156 @@ proc mean_arrival {pins} {
   return [mean [lmap pin $pins {arrival $pin}]]
 }
 
-# Input pins up the tree from a clock pin, through buffers, to the root:
-# the pin itself first, then the input of each buffer above it
-proc pins_above {iterm root} {
-  set pins [list $iterm]
-  set net [$iterm getNet]
-  while {$net ne $root} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
-      break
+# Latest rising arrival at a pin in one scene, in ps. The path tag names its
+# scene; call sta::find_timing after any change before reading.
+proc scene_arrival {iterm scene} {
+  set latest ""
+  foreach vertex [[sta_pin $iterm] vertices] {
+    if {$vertex eq "NULL"} {
+      continue
     }
-    set iterm [[$driver getInst] findITerm A]
-    lappend pins $iterm
-    set net [$iterm getNet]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $scene} {
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+    }
+    $paths finish
   }
-  return $pins
+  if {$latest eq ""} {
+    error "no $scene arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $latest
 }
 
-# Moves a clock pin up its tree to the level whose arrival brings the
-# registers it feeds nearest to the target; returns the levels moved
-proc hang_towards {iterm root late target} {
-  set here [arrival $iterm]
-  set best 0
-  set best_error [expr {abs($late - $target)}]
-  set pins [pins_above $iterm $root]
-  for {set level 1} {$level < [llength $pins]} {incr level} {
-    set predicted [expr {$late - ($here - [arrival [lindex $pins $level]])}]
-    if {abs($predicted - $target) < $best_error} {
-      set best $level
-      set best_error [expr {abs($predicted - $target)}]
+# Cells from a clock pin up to the port, through buffers, gates and selects
+proc cells_above {iterm {select_input A1}} {
+  set cells {}
+  set net [$iterm getNet]
+  for {set step 0} {$step < 32} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
     }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      set input CLK
+    } elseif {[string match AO22* $name]} {
+      set input $select_input
+    } else {
+      set input A
+    }
+    set cells [linsert $cells 0 $inst]
+    set net [[$inst findITerm $input] getNet]
   }
-  if {$best > 0} {
-    set net [[lindex $pins $best] getNet]
-    $iterm disconnect
-    $iterm connect $net
+  return $cells
+}
+
+# New clock cells and nets
+proc clock_cell {name master x y {status PLACED}} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "could not create $name"
   }
-  return $best
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus $status
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Buffer from a net to a new net, placed at x, y
+proc clock_buffer {name master input x y} {
+  set inst [clock_cell $name $master $x $y]
+  set net [clock_net ${name}_net]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Delay buffers after the select of the earlier clock until the mean of its
+# registers at SS is within balance_tolerance of the later clock's
+proc balance_clock_latency {early_select late_selects} {
+  set late_registers {}
+  foreach select $late_selects {
+    lappend late_registers {*}[registers_below [[$select findITerm Y] getNet]]
+  }
+  set output [$early_select findITerm Y]
+  set early_registers [registers_below [$output getNet]]
+  lassign [$early_select getLocation] x y
+  for {set count 0} {$count < $::balance_buffers_max} {incr count} {
+    sta::find_timing
+    set late_mean [mean [lmap pin $late_registers {scene_arrival $pin slow}]]
+    set gap [expr {$late_mean - [mean [lmap pin $early_registers {scene_arrival $pin slow}]]}]
+    puts [format "CTS %s registers %.1f ps before the mean of the later clock" [$early_select getName] $gap]
+    if {$gap < $::balance_tolerance} {
+      break
+    }
+    insert_buffer -buffer_cell $::balance_buffer -net [[$output getNet] getName] \
+      -location [list [microns $x] [microns $y]] -buffer_name ctl_clk_balance_$count -net_name ctl_clk_balance_${count}_net
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Hold repair margin in shift by kind of chain step. Each capturing clock
+# pin gets the mode's hold uncertainty plus the margin of its step, since a
+# shift step has one launching flop: almost none inside one leaf, where both
+# ends share every clock wire, and the measured disagreement between the
+# clock stage and the routed design between leaves or trees.
+proc set_shift_hold_margins {uncertainty same_leaf other_leaf other_tree} {
+  set block [ord::get_db_block]
+  set counts {same_leaf 0 other_leaf 0 other_tree 0}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set input SI
+    } elseif {[string match DLL* $master]} {
+      set input D
+    } else {
+      continue
+    }
+    # Launching cell behind the scan input, through buffers
+    set net [[$inst findITerm $input] getNet]
+    set launch ""
+    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set source [$driver getInst]
+      if {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+        set net [[$source findITerm A] getNet]
+        continue
+      }
+      set launch $source
+      break
+    }
+    if {$launch eq "" || ![regexp {^(SDFH|DLL)} [[$launch getMaster] getName]]} {
+      continue
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set launch_leaf [[[$launch findITerm CLK] getNet] getFirstOutput]
+    if {[string match DLL* $master] || [string match DLL* [[$launch getMaster] getName]]} {
+      set kind other_tree
+    } elseif {$leaf ne "NULL" && $leaf eq $launch_leaf} {
+      set kind same_leaf
+    } else {
+      set kind other_leaf
+    }
+    dict incr counts $kind
+    set_clock_uncertainty -hold [expr {$uncertainty + [set $kind]}] [sta::find_pin "[$inst getName]/CLK"]
+  }
+  puts "CLOCK shift hold margins by step: $counts"
+  return $counts
 }

@@ -1,5 +1,5 @@
-# Clock distribution ahead of the tree builder, sourced by the clock stage
-# in the functional mode: the core_clk spine with its eight tap muxes, the
+# Clock distribution ahead of the local trees, sourced by the clock stage in
+# the functional mode: the core_clk spine with its eight tap selects, the
 # scan line that feeds their scan inputs, the ctl_clk trunk to the register
 # block, and the host_clk root in the host region
 set block [ord::get_db_block]
@@ -9,56 +9,33 @@ set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
+set core_top [expr {$core_bottom + $core_height}]
 set centre_x [expr {$core_left + $core_width / 2.0}]
+set eighth [expr {$core_width / 8.0}]
+source flow/clock_procs.tcl
 
-proc clock_cell {name master x y {status PLACED}} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    error "could not create $name"
-  }
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus $status
-  return $inst
-}
-
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-# Buffer from a net to a new net, placed at x, y
-proc clock_buffer {name master input x y} {
-  set inst [clock_cell $name $master $x $y]
-  set net [clock_net ${name}_net]
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  return $net
-}
-
-# Repeaters from a net along a straight line, one every step um; returns
-# the last net
-proc clock_line {prefix master input from_x from_y to_x to_y step} {
-  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set steps [expr {max(1, int(ceil($length / $step)))}]
-  set net $input
-  for {set index 1} {$index <= $steps} {incr index} {
-    set x [expr {$from_x + ($to_x - $from_x) * $index / double($steps)}]
-    set y [expr {$from_y + ($to_y - $from_y) * $index / double($steps)}]
-    set net [clock_buffer ${prefix}_$index $master $net $x $y]
-  }
-  return $net
-}
-
-# Past the port buffer that placement gave an input
-proc past_port_buffer {net} {
+# Buffers that placement put on a clock input come out, so that the root
+# buffer stands at the pin: the loads of each go back on the port's net
+proc remove_port_buffers {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set removed 0
   while {[llength [$net getITerms]] == 1} {
     set inst [[lindex [$net getITerms] 0] getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} {
       break
     }
-    set net [[$inst findITerm Y] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
   }
+  puts "CLOCK $removed placement buffers taken off $port"
   return $net
 }
 
@@ -84,28 +61,28 @@ proc loads_of {net} {
   return $loads
 }
 
+# Pin centre in um, held a row inside the core edge that the pin is on
+proc pin_point {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {min(max($x, $::core_left + 0.5), $::core_left + $::core_width - 2.0)}]
+  set y [expr {min(max($y, $::core_bottom + 0.3), $::core_top - 1.4)}]
+  return [list $x $y]
+}
+
 # Muxes and their nets as synthesis left them
 set core_mux [find_instance u_core_clock_mux.u_mux]
 set ctl_mux [find_instance u_ctl_clock_mux.u_mux]
 set host_mux [find_instance u_host_clock_mux.u_mux]
 set select_n [[$core_mux findITerm A2] getNet]
 set select [[$core_mux findITerm B2] getNet]
-set scan_source [past_port_buffer [[$block findBTerm scan_clk] getNet]]
+set scan_source [remove_port_buffers scan_clk]
 set core_source [[$core_mux findITerm A1] getNet]
 set ctl_source [[$ctl_mux findITerm A1] getNet]
 set host_source [[$host_mux findITerm A1] getNet]
 foreach mux [list $core_mux $ctl_mux $host_mux] {
   [$mux findITerm B1] disconnect
-}
-
-# Core sinks by eighth of the strip
-set eighth [expr {$core_width / 8.0}]
-set core_root [[$core_mux findITerm Y] getNet]
-set region_sinks [lrepeat 8 {}]
-foreach iterm [loads_of $core_root] {
-  lassign [[$iterm getInst] getLocation] x y
-  set region [expr {min(7, max(0, int(([microns $x] - $core_left) / $eighth)))}]
-  lset region_sinks $region [concat [lindex $region_sinks $region] [list $iterm]]
 }
 
 # The spine runs on M6 along the north band, just above the bank macros,
@@ -118,11 +95,14 @@ foreach inst [$block getInsts] {
 }
 set spine_y [expr {$macro_top + $spine_height}]
 set scan_line_y [expr {$spine_y - $spine_scan_offset}]
-puts [format "CLOCK spine at y %.2f um, scan line at y %.2f um" $spine_y $scan_line_y]
+set trunk_y [expr {$spine_y + $spine_scan_offset}]
+puts [format "CLOCK spine at y %.2f um, scan line at y %.2f um, ctl_clk trunk at y %.2f um" $spine_y $scan_line_y $trunk_y]
 
-# Core spine: centre, quarter and eighth points, then the taps at the
-# centres of the eighths, each level with equal wire to both children
-set spine_0 [clock_buffer clk_core_spine_0 [lindex $spine_buffers 0] $core_source $centre_x $spine_y]
+# Core spine. The root buffer stands at the north pin and drives the two
+# 156-um runs to the quarter points; each level then drives its two children
+# over equal wire, down to the tap selects at the centres of the eighths.
+lassign [pin_point core_clk] root_x root_y
+set spine_0 [clock_buffer clk_core_spine_0 [lindex $spine_buffers 0] $core_source $root_x $root_y]
 set spine_1 {}
 foreach side {0 1} {
   set x [expr {$core_left + (2 * $side + 1) * $core_width / 4.0}]
@@ -134,33 +114,23 @@ foreach point {0 1 2 3} {
   lappend spine_2 [clock_buffer clk_core_spine_2_$point [lindex $spine_buffers 2] [lindex $spine_1 [expr {$point / 2}]] $x $spine_y]
 }
 
-# Scan line: from the west pin along M6 to the centre, then the same
-# balanced splits as the spine, so that every tap gets the same wire
-set pin_box [[$block findBTerm scan_clk] getBBox]
-set scan_pin_x [microns [$pin_box xMax]]
-set scan_pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-set scan_west [clock_buffer scan_line_west [lindex $spine_buffers 0] $scan_source [expr {$core_left + 1.0}] $scan_line_y]
-set scan_trunk [clock_line scan_line_trunk [lindex $spine_buffers 0] $scan_west \
-  [expr {$core_left + 1.0}] $scan_line_y $centre_x $scan_line_y $scan_line_step]
-set scan_1 {}
-foreach side {0 1} {
-  set x [expr {$core_left + (2 * $side + 1) * $core_width / 4.0}]
-  lappend scan_1 [clock_buffer scan_line_1_$side [lindex $spine_buffers 1] $scan_trunk $x $scan_line_y]
-}
-set scan_2 {}
-foreach point {0 1 2 3} {
-  set x [expr {$core_left + (2 * $point + 1) * $eighth}]
-  lappend scan_2 [clock_buffer scan_line_2_$point [lindex $spine_buffers 2] [lindex $scan_1 [expr {$point / 2}]] $x $scan_line_y]
-}
-
-# Tap muxes. The synthesized mux serves the westmost eighth; the other seven
-# are copies with the same select nets.
+# Tap selects at the centres of the eighths' sinks, so that the tap
+# buffer beside each reaches its branches over at most half the strip's
+# height; the drop from the spine is the light net of the last spine level.
+# The synthesized mux serves the westmost eighth; the other seven are copies
+# with the same select nets.
 set mux_master [$core_mux getMaster]
+set core_root [[$core_mux findITerm Y] getNet]
+set region_sinks [lrepeat 8 {}]
+foreach iterm [loads_of $core_root] {
+  lassign [[$iterm getInst] getLocation] x y
+  set region [expr {min(7, max(0, int(([microns $x] - $core_left) / $eighth)))}]
+  lset region_sinks $region [concat [lindex $region_sinks $region] [list $iterm]]
+}
+set tap_muxes {}
 set tap_nets {}
+set tap_points {}
 for {set region 0} {$region < 8} {incr region} {
-  # Each mux stands at the centre of its eighth's sinks, so that the local
-  # tree starts beside it; the drop from the spine is driven by the spine's
-  # last level and differs by tap, which the pads under the taps absorb
   set x [expr {$core_left + (2 * $region + 1) * $core_width / 16.0}]
   lassign [sink_centroid [lindex $region_sinks $region]] - y
   if {$region == 0} {
@@ -173,55 +143,97 @@ for {set region 0} {$region < 8} {incr region} {
     [$mux findITerm B2] connect $select
     set net [clock_net clk_core_tap_$region]
     [$mux findITerm Y] connect $net
-    foreach iterm [lindex $region_sinks $region] {
-      $iterm disconnect
-      $iterm connect $net
-    }
   }
   [$mux findITerm A1] disconnect
   [$mux findITerm A1] connect [lindex $spine_2 [expr {$region / 2}]]
-  [$mux findITerm B1] connect [lindex $scan_2 [expr {$region / 2}]]
+  lappend tap_muxes $mux
   lappend tap_nets $net
-  puts [format "CLOCK core tap %d at x %.2f um: %d sinks" $region $x [llength [lindex $region_sinks $region]]]
+  lappend tap_points [list $x $y]
 }
 
-# ctl_clk trunk: from the north pin along M6 to the register block, where
-# its mux takes the scan line's west end
+# Scan line: the root buffer at the west pin, then repeaters at equal steps
+# straight east along M6 to the far tap's select. A select takes the line
+# where it passes; the shift stage delays the nearer ones with spurs of the
+# same buffers and wire.
+lassign [pin_point scan_clk] scan_pin_x scan_pin_y
+set scan_far_x [lindex $tap_points end 0]
+set scan_line_length [expr {$scan_far_x - $core_left}]
+set scan_line_count [expr {max(1, int(ceil($scan_line_length / $scan_line_step)))}]
+set scan_line_nets {}
+set scan_line_starts {}
+set net [clock_buffer scan_line_0 $scan_line_buffer $scan_source $scan_pin_x $scan_pin_y]
+lappend scan_line_nets $net
+lappend scan_line_starts $core_left
+for {set index 1} {$index < $scan_line_count} {incr index} {
+  set x [expr {$core_left + $scan_line_length * $index / double($scan_line_count)}]
+  set net [clock_buffer scan_line_$index $scan_line_buffer $net $x $scan_line_y]
+  lappend scan_line_nets $net
+  lappend scan_line_starts $x
+}
+
+# Line segment that passes a point
+proc scan_line_at {x} {
+  set found [lindex $::scan_line_nets 0]
+  foreach net $::scan_line_nets start $::scan_line_starts {
+    if {$x >= $start} {
+      set found $net
+    }
+  }
+  return $found
+}
+foreach mux $tap_muxes point $tap_points {
+  [$mux findITerm B1] connect [scan_line_at [lindex $point 0]]
+}
+puts [format "CLOCK scan line: %d buffers over %.1f um, %.1f um apart" $scan_line_count $scan_line_length \
+  [expr {$scan_line_length / $scan_line_count}]]
+
+# ctl_clk trunk: from the root buffer at the north pin along M6 to the
+# register block, where its select takes the scan line's first segment
 set ctl_root [[$ctl_mux findITerm Y] getNet]
 lassign [sink_centroid [loads_of $ctl_root]] ctl_x ctl_y
-set ctl_trunk [clock_line clk_ctl_trunk [lindex $spine_buffers 0] $ctl_source \
-  $centre_x [expr {$spine_y + $spine_scan_offset}] $ctl_x [expr {$spine_y + $spine_scan_offset}] $trunk_step]
+lassign [pin_point ctl_clk] ctl_pin_x ctl_pin_y
+set ctl_trunk [clock_buffer clk_ctl_root $clock_root_buffer $ctl_source $ctl_pin_x $ctl_pin_y]
+set trunk_length [expr {abs($ctl_pin_x - $ctl_x)}]
+set trunk_count [expr {max(1, int(ceil($trunk_length / $trunk_step)))}]
+for {set index 1} {$index <= $trunk_count} {incr index} {
+  set x [expr {$ctl_pin_x + ($ctl_x - $ctl_pin_x) * $index / double($trunk_count)}]
+  set ctl_trunk [clock_buffer clk_ctl_trunk_$index [lindex $spine_buffers 1] $ctl_trunk $x $trunk_y]
+}
 [$ctl_mux findITerm A1] disconnect
 [$ctl_mux findITerm A1] connect $ctl_trunk
-set ctl_scan [clock_buffer scan_line_ctl [lindex $spine_buffers 2] $scan_west [expr {$core_left + 2.0}] $scan_line_y]
-[$ctl_mux findITerm B1] connect $ctl_scan
-$ctl_mux setLocation [dbu $ctl_x] [dbu [expr {$spine_y + $spine_scan_offset}]]
-puts [format "CLOCK ctl_clk trunk to x %.2f um: %d sinks" $ctl_x [llength [loads_of $ctl_root]]]
+[$ctl_mux findITerm B1] connect [scan_line_at $ctl_x]
+$ctl_mux setLocation [dbu $ctl_x] [dbu [expr {$trunk_y - 1.08}]]
+puts [format "CLOCK ctl_clk trunk to x %.2f um in %d steps: %d sinks" $ctl_x $trunk_count [llength [loads_of $ctl_root]]]
 
-# host_clk root at the centre of the host flops, its scan input from the
-# centre of the scan line
+# host_clk: root buffer at the south pin, select at the centre of the host
+# flops, its scan input dropped from the line above
 set host_root [[$host_mux findITerm Y] getNet]
 lassign [sink_centroid [loads_of $host_root]] host_x host_y
+lassign [pin_point host_clk] host_pin_x host_pin_y
+set host_trunk [clock_buffer clk_host_root $clock_root_buffer $host_source $host_pin_x $host_pin_y]
+[$host_mux findITerm A1] disconnect
+[$host_mux findITerm A1] connect $host_trunk
 $host_mux setLocation [dbu $host_x] [dbu $host_y]
-set host_scan [clock_buffer scan_line_host [lindex $spine_buffers 2] $scan_trunk $host_x $host_y]
-[$host_mux findITerm B1] connect $host_scan
-puts [format "CLOCK host_clk root at %.2f, %.2f um: %d sinks" $host_x $host_y [llength [loads_of $host_root]]]
+[$host_mux findITerm B1] connect [scan_line_at $host_x]
+puts [format "CLOCK host_clk select at %.2f, %.2f um: %d sinks" $host_x $host_y [llength [loads_of $host_root]]]
 
-# Spine, scan line and trunks on spaced wires
-set distribution_nets {}
+# Wide wire on the 156-um spine runs and the scan line, spaced minimum-width
+# wire on the rest of the distribution
+set wide_nets [concat [list $spine_0] $scan_line_nets]
+set spaced_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^(clk_core_spine|scan_line|clk_ctl_trunk)} [$net getName]]} {
-    lappend distribution_nets $net
+  if {[regexp {^(clk_core_spine_[12]|clk_ctl_root|clk_ctl_trunk|clk_host_root)} [$net getName]]} {
+    lappend spaced_nets $net
   }
 }
-lappend distribution_nets $core_source $ctl_source $scan_source
-foreach net [concat [list $host_source] $tap_nets [list $ctl_root $host_root]] {
+lappend spaced_nets $core_source $ctl_source $host_source $scan_source
+foreach net [concat $tap_nets [list $ctl_root $host_root]] {
   $net setSigType CLOCK
 }
 set distribution_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clk_core_spine|scan_line|clk_ctl_trunk|u_core_clock_mux\.u_mux|u_ctl_clock_mux\.u_mux|u_host_clock_mux\.u_mux)} [$inst getName]]} {
+  if {[regexp {^(clk_core_spine|scan_line|clk_ctl_root|clk_ctl_trunk|clk_host_root|u_core_clock_mux\.u_mux|u_ctl_clock_mux\.u_mux|u_host_clock_mux\.u_mux)} [$inst getName]]} {
     lappend distribution_cells $inst
   }
 }
-puts "CLOCK distribution: [llength $distribution_cells] cells, [llength $distribution_nets] nets on spaced wires"
+puts "CLOCK distribution: [llength $distribution_cells] cells, [llength $wide_nets] wide and [llength $spaced_nets] spaced nets"

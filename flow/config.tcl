@@ -63,6 +63,10 @@ set fifo_channel 10.0
 # crossing a macro
 set fifo_port_band 16.2
 set register_block_width 10.0
+# Clock spine and scan line heights over the top of the macro band; the
+# scan_clk pin enters the west edge at the scan line's height
+set spine_height 8.64
+set spine_scan_offset 4.32
 set tap_distance 25
 
 # Pin edges by interface
@@ -87,7 +91,11 @@ set clock_muxes {u_core_clock_mux u_ctl_clock_mux u_host_clock_mux}
 # Placement and routing
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M5
+# Clock nets route on M6 and M7 alone, horizontally on M6 and vertically on
+# M7 (12 ohm/um against 19 on M5), and the placement estimate of a clock
+# wire takes the mean of the two layers
+set min_clock_layer M6
+set clock_wire_layers {M6 M7}
 set place_density 0.62
 set max_fanout 24
 

@@ -11,9 +11,8 @@ if {$mode eq "func"} {
 set block [ord::get_db_block]
 read_sdc constraints/$mode.sdc
 
-# The platform's clock wire estimate (51 ohm/um) is for thin layers; clock
-# nets route on M5 to M7, horizontally on M6 and vertically on M5
-set_wire_rc -clock -layers {M5 M6}
+# The platform's clock wire estimate (51 ohm/um) is for thin layers
+set_wire_rc -clock -layers $clock_wire_layers
 
 if {$mode eq "func"} {
   # Macro clock pins off their nets, so that the tree builder does not give
@@ -31,99 +30,41 @@ if {$mode eq "func"} {
     }
   }
 
-  # Clock muxes and clock gates in SLVT, like the tree below them
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $clock_path_swaps $master]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $clock_path_swaps $master]]
-      incr swapped
-    }
-  }
-  puts "CTS $swapped clock muxes and gates moved to SLVT"
-
-  # Distribution ahead of the tree builder, legalized and then held
+  # Distribution and local trees, legalized, with the distribution then held
   source flow/clock_spine.tcl
+  source flow/clock_local.tcl
   detailed_placement
   foreach inst $distribution_cells {
     $inst setPlacementStatus FIRM
   }
-  # Double spacing at the layers' own width: the deck allows only the widths
-  # of each layer's width table (M5 0.024, 0.120 um; M6 and M7 0.032,
-  # 0.160 um) and no bend in a wide M5 wire, so a double-width rule broke
-  # M5.W.3, M6.W.3, M7.W.3 and M5.AUX.3 and the router's rectangle rule
-  create_ndr -name clock_wide -spacing {M5 0.048 M6 0.064 M7 0.064}
-  foreach net $distribution_nets {
+
+  # Wire rules. M6 takes only the widths of its width table (0.032, 0.160,
+  # 0.288 um and up), and a wire wider than the minimum needs 0.072 um of
+  # spacing: the 156-um spine runs and the scan line are 0.160 um wide, and
+  # the rest of the distribution keeps a free track on each side.
+  create_ndr -name clock_wide -width {M6 0.160} -spacing {M5 0.048 M6 0.072 M7 0.064}
+  create_ndr -name clock_spaced -spacing {M5 0.048 M6 0.064 M7 0.064}
+  foreach net $wide_nets {
     assign_ndr -ndr clock_wide -net [$net getName]
   }
-
-  # Local trees under the taps, the ctl_clk and host_clk roots, and every
-  # clock gate's own net. SLVT buffers up to BUFx16f: BUFx24 costs 24 ps
-  # even unloaded and serves only the spine's long wires.
-  set gated_nets {}
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gated_nets [[$inst findITerm GCLK] getNet]
-    }
+  foreach net $spaced_nets {
+    assign_ndr -ndr clock_spaced -net [$net getName]
   }
-  set local_roots [concat $tap_nets [list $ctl_root $host_root]]
-  set tree_nets [lmap net [concat $local_roots $gated_nets] {$net getName}]
-  unset_dont_use $clock_buffers
-  unset_dont_use $clock_root_buffer
-  clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
-  puts "CTS local trees on [llength $local_roots] roots and [llength $gated_nets] gated nets"
-
-  # The builder leaves some buffers at their branch point, up to 100 um from
-  # the leaves they drive, and that wire made the latest arrivals. Such a
-  # buffer is moved most of the way to its loads, where its input wire then
-  # carries a single pin.
-  set clock_buffer_reach 40.0
-  set clock_buffer_pull 0.8
-  set moved 0
-  foreach pass {1 2} {
-    foreach inst [$block getInsts] {
-      if {![string match clkbuf_* [$inst getName]]} {
-        continue
-      }
-      set sum_x 0
-      set sum_y 0
-      set loads 0
-      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set box [[$iterm getInst] getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr loads
-      }
-      if {$loads == 0} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set offset_x [expr {$sum_x / $loads - $x}]
-      set offset_y [expr {$sum_y / $loads - $y}]
-      if {abs($offset_x) + abs($offset_y) > [dbu $clock_buffer_reach]} {
-        $inst setLocation [expr {round($x + $offset_x * $clock_buffer_pull)}] [expr {round($y + $offset_y * $clock_buffer_pull)}]
-        incr moved
-      }
-    }
-  }
-  puts "CTS $moved clock buffers moved towards their loads"
-  source flow/clock_repair.tcl
-  detailed_placement
   write_db $build_dir/cts_trees.odb
 
-  # Gates, taps and macro clock pins balanced on propagated clocks
+  # Taps balanced and macro leads reported on propagated clocks
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   source flow/clock_balance.tcl
-  set_dont_use $clock_buffers
-  set_dont_use $clock_root_buffer
+
+  # ctl_clk reaches only the register block, so its tree is shorter than
+  # core_clk's. Delay it after its select until the two agree, since they
+  # are timed against each other both ways. This runs before the scan
+  # inputs are freed below, which would let data arrivals through the
+  # selects into the clock pins.
+  balance_clock_latency $ctl_mux $tap_muxes
 }
 
 if {$mode eq "shift"} {
@@ -144,12 +85,6 @@ if {$mode eq "func"} {
 }
 estimate_parasitics -placement
 
-# ctl_clk reaches only the register block, so its tree is shorter than
-# core_clk's. Delay its root until the two agree, since they are timed
-# against each other both ways.
-if {$mode eq "func"} {
-  balance_clock_latency ctl_clk u_ctl_clock_mux core_clk
-}
 report_clock_timing_summary cts_$mode-before
 
 # Repair: setup at the slow corner, hold at both
@@ -169,7 +104,21 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+# A single call can stop with endpoints left (RSZ-0064) that a second one
+# repairs, so the repair runs until hold is met or a round adds nothing.
+if {$mode eq "shift"} {
+  set_shift_hold_margins $shift_hold_uncertainty {*}[dict values $shift_hold_margins]
+  set margin 0
+} else {
+  set margin $hold_margin
+}
+for {set round 0} {$round < 3} {incr round} {
+  set cells [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0 || [llength [$block getInsts]] == $cells} {
+    break
+  }
+}
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {

@@ -170,7 +170,19 @@ set_io_pin_constraint -pin_names $north_lane_1 \
   -region top:[expr {$centre + $release_band}]-[expr {$centre + $edge_band}]
 set_io_pin_constraint -pin_names [port_names {spill_* refill_* host_rst_n}] \
   -region bottom:[expr {$centre - $edge_band}]-[expr {$centre + $edge_band}]
-set_io_pin_constraint -pin_names [port_names {s_axil_* ctl_rst_n scan_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {s_axil_* ctl_rst_n scan_in* scan_out* scan_en scan_mode}] -region left:*
+
+# scan_clk enters the west edge level with the scan line, which the clock
+# stage runs along M6 above the macro band, so that its root buffer drives
+# no wire up to the line
+set macro_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_top [expr {max($macro_top, [microns [[$inst getBBox] yMax]])}]
+  }
+}
+place_pin -pin_name scan_clk -layer M4 -location [list 0 [expr {$macro_top + $spine_height - $spine_scan_offset}]] \
+  -pin_size {0.24 0.024} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5
 
 # Taps, with rows cut back around the macros

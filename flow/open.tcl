@@ -109,33 +109,3 @@ proc report_clock_timing_summary {label} {
     puts [format "TIMING %s %s wns %.1f ps tns %.1f ps" $label [expr {$check eq "max" ? "setup" : "hold"}] $slack $tns]
   }
 }
-
-# Midpoint of a clock's earliest and latest register arrival at the slow corner
-proc clock_latency_midpoint {clock} {
-  utl::teeStringBegin
-  report_clock_latency -clocks $clock -scenes slow
-  set report [utl::teeStringEnd]
-  if {![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $report -> early late]} {
-    error "no latency for $clock"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-# Delay buffers after the clock mux of the earlier clock until its midpoint
-# is within balance_tolerance of the later one's
-proc balance_clock_latency {early mux late} {
-  set output [[find_instance $mux.u_mux] findITerm Y]
-  lassign [[$output getInst] getLocation] x y
-  for {set count 0} {$count < $::balance_buffers_max} {incr count} {
-    set gap [expr {[clock_latency_midpoint $late] - [clock_latency_midpoint $early]}]
-    puts [format "CTS %s midpoint %.1f ps before %s" $early $gap $late]
-    if {$gap < $::balance_tolerance} {
-      break
-    }
-    insert_buffer -buffer_cell $::balance_buffer -net [[$output getNet] getName] \
-      -location [list [microns $x] [microns $y]] -buffer_name ${early}_balance_$count -net_name ${early}_balance_net
-    estimate_parasitics -placement
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}

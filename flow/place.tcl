@@ -19,9 +19,14 @@ unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
 set_max_fanout $max_fanout [current_design]
 repair_tie_fanout [get_lib_pins */$tie_low_cell/L]
 repair_tie_fanout [get_lib_pins */$tie_high_cell/H]
+
+# scan_clk is no clock in this mode, so the repairs would buffer it like a
+# signal. The clock stage puts its root buffer at the pin instead.
+set_dont_touch [get_nets scan_clk]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+unset_dont_touch [get_nets scan_clk]
 
 # Legal placement
 detailed_placement

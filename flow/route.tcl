@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
 
 # Clock wires as in the clock tree stage, for nets not yet routed
-set_wire_rc -clock -layers {M5 M6}
+set_wire_rc -clock -layers $clock_wire_layers
 
 # Capacity by layer. Over the macros M2 to M4 lie under their obstructions,
 # so a net that crosses the macro band runs on M6 horizontally and on M5 or

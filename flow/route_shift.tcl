@@ -13,7 +13,7 @@ if {![grt::have_routes]} {
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layers {M5 M6}
+set_wire_rc -clock -layers $clock_wire_layers
 
 # As at the clock stage: scan_en free, the scan flops held in shift, so that
 # the clock gates pass scan_clk
@@ -33,9 +33,10 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min -15.0 [get_ports {scan_in[*]}
 read_global_route_parasitics shift
 report_clock_timing_summary route_global_shift-before
 set before [llength [$block getInsts]]
-set route_hold_margin 10
+source flow/clock_procs.tcl
+set_shift_hold_margins $shift_hold_uncertainty {*}[dict values $shift_hold_margins]
 global_route -start_incremental
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin 0 -max_buffer_percent 2
 puts "ROUTE shift hold repair on global-route parasitics added [expr {[llength [$block getInsts]] - $before}] cells"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_shift.rpt

@@ -41,9 +41,9 @@ read_db $database
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Clock wires on M6 and M5, as the tree and routing stages estimate them, in
-# place of the platform's figure for thin layers
-set_wire_rc -clock -layers {M5 M6}
+# Clock wires on their own layers, as the tree and routing stages estimate
+# them, in place of the platform's figure for thin layers
+set_wire_rc -clock -layers $clock_wire_layers
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -74,7 +74,7 @@ if {$spef ne ""} {
 note "database $database, mode $mode, corner $corner, $parasitics, propagated clocks"
 note "arrival: OpenSTA pin property arrival_max_rise (late rising edge, with the mode's derates) at each sink, from the clock port"
 note "sinks: clock pins of edge-triggered registers and of macros; lockup latches and the clock gates' own CLK pins are not sinks"
-note "macro clock pins are measured with the designed advance added: [dict get $macro_advance $corner] ps at this corner"
+note "macro clock pins lead by a designed offset: they are left out of insertion and skew, and each one's lead over the mean register of its clock is listed and held to [join [dict get $macro_lead_window $corner] { to }] ps at this corner"
 
 # Macro clock pins: every macro pin that carries a clock
 set macro_cells {}
@@ -82,10 +82,19 @@ foreach master $macro_masters {
   lappend macro_cells {*}[get_cells -quiet -filter "ref_name == $master" *]
 }
 set macro_clock_pins [get_pins -quiet -of_objects $macro_cells -filter "is_clock"]
+set macro_pin_names {}
+foreach pin $macro_clock_pins {
+  dict set macro_pin_names [get_full_name $pin] 1
+}
 
 set arrivals {}
 foreach clock [dict get $clocks_of_mode $mode] {
-  set registers [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  set registers {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![dict exists $macro_pin_names [get_full_name $pin]]} {
+      lappend registers $pin
+    }
+  }
   set macro_sinks {}
   foreach pin $macro_clock_pins {
     if {$clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
@@ -120,23 +129,15 @@ foreach clock [dict get $clocks_of_mode $mode] {
     continue
   }
 
-  # A macro clock pin is designed to lead by the macro advance, so it is
-  # measured with that offset added back
-  set advance [dict get $macro_advance $corner]
+  # Registers for insertion and skew; each macro clock pin by its lead
   set times {}
-  set register_times {}
   set earliest_pin ""
   set latest_pin ""
-  set index 0
-  foreach pin $sinks {
-    incr index
+  foreach pin $registers {
     set time [get_property $pin arrival_max_rise]
     if {![string is double -strict $time] || abs($time) > 1e6} {
       unmeasured "$clock: no arrival at [get_full_name $pin]"
       continue
-    }
-    if {$index > [llength $registers]} {
-      set time [expr {$time + $advance}]
     }
     if {$earliest_pin eq "" || $time < $earliest} {
       set earliest $time
@@ -147,17 +148,32 @@ foreach clock [dict get $clocks_of_mode $mode] {
       set latest_pin [get_full_name $pin]
     }
     lappend times $time
-    if {$index <= [llength $registers]} {
-      lappend register_times $time
+  }
+  if {[llength $times] && [llength $macro_sinks]} {
+    set register_mean [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+    set leads {}
+    foreach pin $macro_sinks {
+      set time [get_property $pin arrival_max_rise]
+      if {![string is double -strict $time] || abs($time) > 1e6} {
+        unmeasured "$clock: no arrival at [get_full_name $pin]"
+        continue
+      }
+      set lead [expr {$register_mean - $time}]
+      lappend leads $lead
+      note [format "%s macro clock pin %s at %.1f ps, lead %.1f ps" $clock [get_full_name $pin] $time $lead]
+    }
+    if {[llength $leads]} {
+      lassign [dict get $macro_lead_window $corner] lead_min lead_max
+      figure_at_least ${clock}_macro_lead_min_${corner}_ps [tcl::mathfunc::min {*}$leads] $lead_min
+      figure ${clock}_macro_lead_max_${corner}_ps [tcl::mathfunc::max {*}$leads] $lead_max
     }
   }
   if {![llength $times]} {
     continue
   }
   dict set arrivals $clock $times
-  set register_spread [expr {[llength $register_times] ? [tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times] : 0.0}]
-  note [format "%s: %d sinks, %d of them macro clock pins, at most %d on one net, earliest %s, latest %s, registers alone spread over %.1f ps" \
-    $clock [llength $times] [llength $macro_sinks] $widest $earliest_pin $latest_pin $register_spread]
+  note [format "%s: %d register clock pins and %d macro clock pins, at most %d sinks on one net, earliest register %s, latest %s" \
+    $clock [llength $times] [llength $macro_sinks] $widest $earliest_pin $latest_pin]
 }
 
 # Insertion and skew within each domain

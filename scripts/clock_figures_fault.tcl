@@ -12,7 +12,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 set database [database_to_measure]
 read_db $database
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers {M5 M6}
+set_wire_rc -clock -layers $clock_wire_layers
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -16,7 +16,7 @@ foreach lib [concat [set ${corner}_libs] $macro_libs] {
 read_db $database
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_wire_rc -clock -layers {M5 M6}
+set_wire_rc -clock -layers $clock_wire_layers
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPREAD_SPEF)]} {

@@ -24,6 +24,17 @@ proc figure {name value limit {below 0}} {
   puts $line
 }
 
+# A figure that must be at least its limit
+proc figure_at_least {name value limit} {
+  set pass [expr {$value >= $limit}]
+  if {!$pass} {
+    incr ::failures
+  }
+  set line [format "FIGURE %s %.2f %g %s" $name $value $limit [expr {$pass ? "PASS" : "FAIL"}]]
+  lappend ::report_lines $line
+  puts $line
+}
+
 proc unmeasured {text} {
   lappend ::report_lines "FAIL $text"
   puts "FAIL $text"
