@@ -254,9 +254,9 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - serious
      - M6 spine with balanced taps at the centre, quarter and eighth points,
        eight local trees, clock nets on M5 to M7 with double spacing on the
-       distribution, estimated on M6 and M5; registers far from their leaf
-       moved to a nearer sibling leaf, and wide and heavy tree nets cut at
-       their loads (``flow/clock_repair.tcl``).
+       distribution, estimated on M6 and M5. Since release 1.1 the flow
+       builds the local trees itself, with clock nets on M6 and M7 (CR-11
+       to CR-15).
      - ``make check-clocks`` at the clock stage and on the routed design.
        Not met: on the routed design of release 1.0 (flow of commit
        15e0449), 428.5 ps insertion and 147.7 ps skew at SS (461.8 and
@@ -359,6 +359,63 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - Pictures of the cells by unit (``make unit-picture``) and of the
        clock trees by level (``make clock-picture``).
      - the pictures in runs/ and the README
+   * - CR-11
+     - The scan line cannot bring the far tap to 350 ps: the best
+       minimum-width M6 line costs 0.36 ps/um at SS, and through the spine's
+       splits the far registers arrive at about 398 ps.
+     - serious
+     - A straight line east from the west pin (pin level with the line, root
+       buffer at the pin, placement buffers removed) on 0.160-um M6 with
+       BUFx12f every 146 um; every nearer select on a spur of two BUFx12f
+       and M6 wire out and back, its length set by halving at the clock
+       stage. Not met: the kit's extraction gives the wide wire the minimum
+       width's resistance, so the line costs about 0.30 ps/um bare; see the
+       row ``clock_scan_clk_shift`` in signoff/pending.
+     - ``make check-clocks`` in shift at the clock stage and on the routed
+       design; run record *Second clock design at the clock stage*
+   * - CR-12
+     - Clock gate clones sized like buffers arrive late and slew: an ICGx1
+       into 20 fF takes 98.7 ps at SS with 134.6 ps of slew at TT.
+     - serious
+     - Every gate cloned into leaf clusters of at most 10 registers, each
+       clone chosen from the Liberty table at its own load to the delay of
+       the reference leaf (BUFx6f at 20 fF) at SS and FF, with at most
+       55 ps of slew at TT; no DC types (``flow/clock_local.tcl``).
+     - gated and ungated arrivals by tap at the clock stage (run record
+       *Second clock design at the clock stage*); the sign-off's clock-pin
+       slew at TT
+   * - CR-13
+     - A macro driver one stage above the leaves leads by 10 to 17 ps at FF,
+       too little for the macros' 50-ps hold.
+     - serious
+     - Each macro clock pin on a driver of its own fed from the tap buffer,
+       beside the branch buffers: 38 to 65 ps of lead at SS and 22 to 45 ps
+       at FF on the core tree at the clock stage, listed for every pin by
+       the clock stage and ``make check-clocks``.
+     - hold at the macro inputs at FF and SS in the sign-off; the lead
+       figures of ``make check-clocks``
+   * - CR-14
+     - Double-width M6 is not a legal width, and at minimum width the
+       spine's four stages take about 128 ps at SS.
+     - serious
+     - 0.160-um M6 at 0.072-um spacing on the two 156-um runs and the scan
+       line (rule ``clock_wide``), minimum width with a free track each
+       side on the rest; the wide wire's RC taken from one extracted trunk
+       (``scripts/wide_wire_rc.tcl``: 11.95 ohm/um and 0.155 fF/um, the
+       same resistance as the minimum width, because the kit's extraction
+       rules hold one width).
+     - the sign-off's routing and DRC checks; the stage delays of the
+       spine in the run record *Second clock design at the clock stage*
+   * - CR-15
+     - The host tree rule named the wrong FIFO clock pins, which left the
+       refill FIFOs' write ports without a lead.
+     - minor
+     - The host tree drives the spill FIFOs' read clocks and the refill
+       FIFOs' write clocks, the core tree over the FIFO channel the other
+       four, each on a driver of its own. Not met at the clock stage: the
+       host tree is short, so its four pins lead by only 12 to 16 ps at SS
+       and 3 to 7 ps at FF, and their inputs rest on hold buffers.
+     - hold at every FIFO macro input at FF in both modes in the sign-off
 
 Protocol model findings
 -----------------------

@@ -552,75 +552,172 @@ table.
      - 628.398 x 129.600
      - 81,440
 
+Changes after the freeze
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``tsm_clock_mux`` instantiates ``AO22x2_ASAP7_75t_SL`` in place of
+       ``AO22x2_ASAP7_75t_R``, and the layout loads each select with its tap
+       buffer alone
+     - In release 1.0 the RVT select drove its whole local tree and took
+       56 ps at SS on the path to the latest registers (*Mullite-TSM design
+       review*, CR-11 to CR-15). The function is unchanged.
+
 Clock tree, power and hold
 --------------------------
 
 Targets are 80 ps of skew within each domain and between ``core_clk`` and
-``ctl_clk``, and 350 ps of insertion (420 ps on ``ctl_clk``), at SS on the
-routed design, with ``scan_clk`` held to the same figures in shift.
+``ctl_clk``, and 350 ps of insertion (420 ps on ``ctl_clk``), at SS and FF
+on the routed design, with ``scan_clk`` held to the same figures in shift.
+The flow builds every clock tree itself, from placed cells and nets, so that
+each register sees the same stages: no tree builder runs. The first design
+(release 1.0) left the local trees to the tree builder under a designed
+spine and missed the targets by its own stages, an RVT select driving a
+whole local tree and up to twelve levels under a clock gate (*Mullite-TSM
+design review*, CR-11 to CR-15). The scripts are ``flow/clock_spine.tcl``
+(distribution), ``flow/clock_local.tcl`` (local trees), ``flow/clock_balance.tcl``
+(pads and reports) and ``flow/clock_shift.tcl`` (scan clock), with their
+settings in ``flow/clock_config.tcl``.
 
-The distribution is built by the flow before the tree builder runs. In this
-kit M6 is the top horizontal layer, so every trunk along the strip runs on
-M6 on wires of twice the width and spacing.
+Distribution
+~~~~~~~~~~~~
 
-``core_clk`` leaves its pin at the north centre and splits in a balanced
-binary spine along the north band, just above the bank macros: a BUFx24 at the
-centre, BUFx16f at the quarter points and BUFx12f at the eighth points, all
-SLVT, each with equal wire to its two children (156, 78 and 39 um). The spine
-ends at eight taps at the centres of the eighths of the strip, each an AO22
-clock mux (the synthesized one and seven copies with the same selects)
-placed at the centre of its eighth's sinks. The tree builder then makes one
-local tree under each tap, with every clock gate's net named to it, in SLVT
-BUFx12f and BUFx16f with clusters of at most 20 sinks within 30 um. A clock
-gate whose registers arrive later than the free registers of its tap is
-moved up its tree by the levels that bring them closest, and each tap is
-padded with buffers under its mux until its registers arrive within 12 ps of
-the latest tap's mean.
+``core_clk`` enters at the north centre, and its root buffer (BUFx24, SLVT
+like every cell of the trees) stands at the pin. It drives two 156-um M6 runs
+to BUFx16f at the quarter points, which drive 78-um runs to BUFx12f at the
+eighth points, which drive 39-um runs to the eight tap selects. The spine
+runs along the north band, 8.64 um above the macro band. Each select (the
+synthesized ``tsm_clock_mux`` at the west tap and seven copies with the same
+select nets) stands at the centre of its eighth's sinks, and drives only the
+tap buffers beside it.
 
-``ctl_clk`` runs from its north pin along M6 to the register block, where its
-mux stands, and delay buffers after the mux bring its arrival to within 15 ps
-of ``core_clk``'s. ``host_clk`` has one tree with its mux at the centre of the
-host flops, in the host region (see Floorplan).
+M6 takes only the widths of its width table in the technology LEF (0.032,
+0.160, 0.288 um and up), and a wider wire needs 0.072 um of spacing. The two
+156-um runs and the scan line are 0.160 um wide at that spacing (rule
+``clock_wide``), and the rest of the distribution is minimum width with a
+free track on each side (``clock_spaced``). The kit's extraction rules hold
+one M6 width, so the wide wire extracts with the minimum width's resistance
+(11.95 ohm/um) and only its spacing shows, in the capacitance (0.155 fF/um in
+a dense context); the sign-off extracts it the same way, and so the budget
+below gives it no other credit. Clock nets route on M6 and M7 alone
+(12 ohm/um, where M5 has 19), and the clock stage estimates every clock wire
+at the mean of the two layers.
 
-``scan_clk`` is selected where the long functional wires end: at the eight
-taps, at the ``ctl_clk`` mux and at the ``host_clk`` mux. One line of BUFx24
-repeaters from the west pin to the centre, then the same splits as the
-spine, feeds the taps with equal wire. The ``ctl_clk`` and ``host_clk`` muxes
-take the line nearer the pin and get delay buffers on their scan input in
-shift mode until their registers arrive with the core's.
+``ctl_clk`` has its root buffer at its north pin and a trunk of BUFx16f about
+every 100 um west along M6 to the register block, where its select stands.
+Delay buffers after the select bring the mean of its registers to within
+10 ps of ``core_clk``'s at SS. ``host_clk`` has its root buffer at the south
+pin and its select at the centre of the host flops, in the host region.
 
-The macros' clock pins are taken off their nets before the trees are built.
-Each then gets a buffer of its own beside the pin, hung on the tree of its
-bank at the level that makes the macro clock lead the registers around it by
-about 90 ps at SS (45 ps at FF). The fakeram models need 50 ps of hold at every
-corner, and a channel register reaches a macro input about 42 ps after its
-clock at FF, so this designed advance covers the macros' hold. The clock
-figures (``make check-clocks``) add the advance back at each macro pin before
-they measure skew.
+Local trees
+~~~~~~~~~~~
 
-Clock nets route on M5 to M7, and the clock stage estimates them on M6
-(horizontal) and M5 (vertical) in place of the platform's figure for thin
-layers.
+Below each select the tree has a fixed depth of three cells: a tap buffer,
+a branch buffer and a leaf driver. The registers of an eighth (and those of
+the register block and the host region) are cut along the longer side at the
+median into leaf clusters of at most 20 clock pins within 20 um (half
+perimeter), 10 pins behind a clock gate, except that a group of fewer than
+12 pins is not cut for its span alone. Registers behind a clock gate are clustered apart from free
+registers, gate by gate, and by the eighth in which each register stands,
+not the gate. A free cluster gets a buffer; a gated cluster gets a copy of
+its clock gate with the gate's enable and test enable. The first cluster of
+a gate keeps the synthesized instance, so each RTL gate keeps its name.
 
-The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
-block's supply pins. Signals route on M2 to M7. Static IR drop stays within 3%
-per rail, with 3, 2 and 1 mW for the 256x128, 256x64 and smaller macros; these
-power figures are estimates.
+Leaf drivers are chosen from the kit's Liberty (``flow/clock_cells.tcl``,
+generated by ``scripts/clock_cells.py``) at the cluster's own load, pins and
+an estimate of its wire: the buffer or clock gate whose delay at SS and at FF
+is nearest that of a BUFx6f at 20 fF (32.9 and 18.9 ps), with clock-pin slew
+at TT of at most 55 ps. A gate is never sized like the buffer it replaces:
+an ICGx1 into 20 fF takes 98.7 ps at SS, an ICGx5 40.8 ps, so gated clusters
+are kept to half the load of free ones. The DC gate types
+are not used. The leaves of each tree are then cut into eight parts of equal
+count (four for ``ctl_clk``), each with a branch buffer at its centre,
+chosen as the smallest that drives its load within 25 ps at SS and 45 ps of
+slew at TT. A tree of eight branches has two tap buffers beside its select,
+each driving the four branches of one half; a single BUFx24 across a whole
+eighth took 67 ps with its net (run record *Second clock design at the
+clock stage*). Equal depth balances the eight local trees; a pad
+buffer between a select and its tap buffer takes only a residue of more than
+30 ps at the clock stage.
+
+The clones' enables are timed as data, like every enable of a clock gate.
+The sign-off's ``equiv`` and ``rtl`` checks prove clock gates as enables of
+the registers behind them, so a clone is seen as the enable of its own
+cluster's registers, the same signal as the RTL gate's.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+Each macro clock pin has its own driver beside the pin, fed from the nearer
+tap buffer of its eighth beside the branch buffers, so that it leads the
+registers of its eighth by about a branch stage. The host tree drives the
+read clocks of the spill FIFOs and the write clocks of the refill FIFOs; the
+core tree over the FIFO channel drives their other four pins. The host tree
+is short (its registers arrive about 160 ps after the pin at SS), so a
+driver on its tap buffer led by only 3 to 7 ps at FF; its four drivers hang
+on the host select beside the tap buffer instead. The lead needed at FF is the
+macros' 50-ps hold and the 10-ps uncertainty, less the launching flop's
+clock-to-Q and the wire. The clock stage lists the lead of every macro pin
+at SS and FF, and ``make check-clocks`` holds every one to 20 to 100 ps at
+SS and 10 to 60 ps at FF while it measures skew and insertion over the
+registers alone.
+
+Scan clock
+~~~~~~~~~~
+
+``scan_clk`` enters the west edge level with the scan line, 4.32 um below the
+spine. Its root buffer stands at the pin, and BUFx12f repeaters follow at
+equal steps of about 146 um straight east along 0.160-um M6 to the far tap's
+select; each select takes the line by a drop. The nearer selects (the other
+taps, ``ctl_clk``'s and ``host_clk``'s) are delayed with the line's own kind
+of delay, a spur of two BUFx12f and M6 wire out and back, whose length the
+clock stage sets by halving until each select's registers arrive with the
+latest tree's. A delay cell's delay falls to about 0.57 of its SS figure at
+FF and a repeated line's to about 0.71, so only a spur of the line's kind
+tracks the far tap across corners. The spurs take their drops off the line,
+so the selects left on it arrive earlier once the spurs are in, and a second
+round aims every spur at the latest of those. A select that is early by
+less than about two buffers (45 ps) gets one buffer at its drop.
+
+Clock budget
+~~~~~~~~~~~~
+
+CLOCK-BUDGET
+
+Hold and repair
+~~~~~~~~~~~~~~~
 
 Hold is expected from three places: core-to-control paths, the macros' 50-ps
-hold at every corner, and shift paths between trees. Balanced core and control
-trees, the macro clock advance, lockup latches, the chain order and delay
+hold at every corner, and shift paths between trees. Balanced core and
+control trees, the macro clock lead, lockup latches, the chain order and delay
 cells cover them. Hold buffers stay under 10% of standard-cell area, and SLVT
 cells under 25% of instances.
 
+The scan chains are ordered after the trees, by leaf (see Scan). The hold
+repair margin follows the kind of step, from the agreement between the clock
+stage and the routed design. In shift, every chain step has one launching
+flop, so each capturing clock pin gets the mode's 10-ps hold uncertainty plus
+a margin for its step: 2 ps inside one leaf, where both ends share every
+clock wire, 10 ps between leaves and 15 ps between trees. In the functional
+mode the margin is 15 ps at the clock stage and 10 ps at global route.
+
 Timing is repaired in three places. After the trees, setup is repaired at SS
-and hold at SS and FF with a 15-ps margin in the functional mode, then hold in
-shift after the chains are ordered, on placement parasitics; setup repair may
-swap cells to SLVT, and hold buffers are LVT. After global routing, setup is
-repaired again, and hold in both modes with a 10-ps margin, on global-route
-parasitics, so that detailed routing starts with hold met. An ECO on the
-routed database with extracted parasitics then takes the endpoints that are
-left, in a round for each mode, each in a session of its own with that mode's
-constraints. In each round the cells already placed are locked while the new
-buffers are legalized, only the nets of new cells are routed again, and a
-round that adds no cell leaves the wires as they are.
+and hold at SS and FF in the functional mode, then hold in shift after the
+chains are ordered, on placement parasitics; setup repair may swap cells to
+SLVT, and hold buffers are LVT. A hold repair is repeated while it leaves
+misses and still adds cells. After global routing, setup is repaired again,
+and hold in both modes, on global-route parasitics, so that detailed routing
+starts with hold met. The Vt-swap ECO on the routed database then takes the
+setup endpoints that are left.
+
+Power
+~~~~~
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
+block's supply pins. Signals route on M2 to M7, clock nets on M5 to M7. Static
+IR drop stays within 3% per rail, with 3, 2 and 1 mW for the 256x128, 256x64
+and smaller macros; these power figures are estimates.
