@@ -686,7 +686,113 @@ less than about two buffers (45 ps) gets one buffer at its drop.
 Clock budget
 ~~~~~~~~~~~~
 
-CLOCK-BUDGET
+The budget follows ``core_clk`` and ``scan_clk`` from their pins to the
+latest register of the far tap (``u_core_clock_mux.u_mux_tap_7``, 584 um
+from the west pin), at SS and FF. ``scripts/clock_budget_geometry.tcl``
+reads the cells and positions of the built trees from the clock stage's
+tree database, and ``scripts/clock_budget.py`` derives each stage from
+them: a cell's delay is its rising arc in the kit's NLDM Liberty at the
+stage's load and input slew, a wire's is the Elmore delay of its RC tree,
+and the same nets are also timed in OpenSTA from a SPEF that the script
+writes. Horizontal wire uses the extracted M6 figures below and vertical
+wire the kit's M5 (19.30 ohm/um, 0.172 fF/um). Every figure of the
+derivation is an estimate: no net is routed, and via resistance, detours
+and OCV are left out. The derivation was made on the trees of an
+intermediate build of the second design (leaf reference BUFx4f, one tap
+buffer a tap); the column beside it is the clock stage's own figure on the
+build of commit eb9ddd1 (leaf reference BUFx6f, clock wire estimated on
+M6 and M7).
+
+.. list-table:: M6 trunks extracted with the kit's rules (``scripts/wide_wire_rc.tcl``)
+   :header-rows: 1
+
+   * - Trunk
+     - Width (um)
+     - Spacing (um)
+     - R (ohm/um)
+     - C, dense (fF/um)
+   * - Spine runs and scan line (``clock_wide``)
+     - 0.160
+     - 0.072
+     - 11.95
+     - 0.155
+   * - Other distribution (``clock_spaced``)
+     - 0.032
+     - 0.096
+     - 11.93
+     - 0.152
+   * - Minimum width and spacing
+     - 0.032
+     - 0.032
+     - 11.93
+     - 0.252
+
+.. list-table:: ``core_clk`` to the far tap's latest register at SS (ps)
+   :header-rows: 1
+
+   * - Part
+     - Plan
+     - Derived, Elmore
+     - Derived, OpenSTA
+     - Clock stage, eb9ddd1
+   * - Pin, root and spine, to the select's input
+     - 160
+     - 157.0
+     - 136.1
+     - 152.4
+   * - Select and its drop
+     - 25
+     - 29.1
+     - 29.2
+     - 30.3
+   * - Local tree: tap buffer, branch buffer, leaf
+     - 130
+     - 153.9
+     - 140.9
+     - 155.5
+   * - Total
+     - 315
+     - 340.0
+     - 306.2
+     - 338.2
+
+At FF the same path derives to 247.0 ps (Elmore) and 212.5 ps (OpenSTA)
+against 235.9 ps at the clock stage. The local tree is where the budget
+breaks: one tap buffer beside its select reaches branch buffers spread over
+the whole eighth through about 180 um of net. The third design splits that
+net between two tap buffers (run record *Tap buffer pairs and host macro
+drivers at the clock stage*).
+
+For ``scan_clk`` the far registers derive to 404 ps at SS in OpenSTA
+(478 ps Elmore) and 293 ps at FF, against 350. A bare line of the same
+buffers costs the figures below; the built line costs 0.43 ps/um at SS in
+OpenSTA, because each segment carried the drops of the selects that it
+passes, which the spurs of the shift stage later take off it. A bare line
+with this select and local tree below it brings the far registers to about
+352 ps, so the line alone cannot close the far tap.
+
+.. list-table:: BUFx12f_SL line on extracted 0.160-um M6 (ps/um)
+   :header-rows: 1
+
+   * - Spacing (um)
+     - SS, Elmore
+     - SS, OpenSTA
+     - FF, Elmore
+     - FF, OpenSTA
+   * - 120
+     - 0.363
+     - 0.309
+     - 0.282
+     - 0.229
+   * - 146 (as built)
+     - 0.367
+     - 0.303
+     - 0.292
+     - 0.230
+
+At FF the line falls to about 0.76 of its SS delay per um. The plan's 0.26
+to 0.30 ps/um for the wide wire needs a width-scaled resistance, which the
+extraction does not give.
 
 Hold and repair
 ~~~~~~~~~~~~~~~

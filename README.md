@@ -106,6 +106,37 @@ stage logs (build/flow), the project's checks from `make checks` and
 | Signal slew, SS | at most 320 ps | 255.8 ps worst, 0 pins over (344.9 ps at 63e0c72) | release run | met |
 | Power, TT, workload / static IR drop | record / at most 3% | 214.1 mW (macros 176.1 mW, estimates) / 1.15% VDD, 1.39% VSS | release run | met |
 
+## Toward release 1.1
+
+The flow now builds every clock tree itself (specification, section
+*Clock tree, power and hold*): root buffers at the pins, the M6 spine,
+SLVT selects that drive only their tap buffers, three cells under every
+select, the 133 clock gates cloned into leaf clusters and sized from the
+Liberty, a driver of its own for every macro clock pin, and a straight
+scan line with spurs of its own kind. Figures in ps from `make
+check-clocks`; the clock stage's are placement estimates.
+
+| Figure, SS (FF) | Limit | Release 1.0, routed | Second design, clock stage (eb9ddd1) | Second design, global route (eb9ddd1) | Third design, clock stage (f7c8790) |
+| --- | --- | --- | --- | --- | --- |
+| `core_clk` insertion | 350 | 428.5 (298.8) | 365.4 (257.5) | 390.9 (291.7) | 350.6 (245.4) |
+| `core_clk` skew, and to `ctl_clk` | 80 | 147.7 (114.3) | 57.9 (47.1) | 96.6 (89.5) | 55.8 (45.0) |
+| `host_clk` skew | 80 | 96.3 (66.2) | 33.9 (27.3) | 43.8 (37.4) | 29.0 (21.5) |
+| `scan_clk` insertion in shift | 350 | 671.8 (474.3) | 433.3 (318.9) | 422.4 (303.0) | 417.5 (306.9) |
+| `scan_clk` skew in shift | 80 | 194.2 (165.7) | 50.0 (49.8) | 112.3 (97.0) | 51.5 (63.7) |
+| Hold cells after the clock stage, func / shift | | 3,123 / 7,827 | 1,966 / 1,229 | | 1,644 / 1,222 |
+
+On the global-route parasitics of the second design's build, `core_clk`
+reaches 390.9 ps at SS, 25.5 ps more than at the clock stage, and its skew
+grows from 57.9 to 96.6 ps. On one database the two estimates differ at a
+list manager register under tap 3 by 55 ps (335.6 ps from placement,
+390.9 ps from global routing), 21 ps of it already at the input of its
+branch buffer, with the same wire capacitance on those nets, so the
+difference lies in the resistance that the router's layers and vias give
+the clock nets (M6 and M7 only). Whether the extracted routed design
+follows the clock stage or the global route decides the next design; its
+detailed route was running when this was written. The clock rows of
+`signoff/pending` carry these figures.
+
 ## Known weaknesses
 
 - Operations behind the marker entry of a spilled part are never spilled
@@ -124,23 +155,23 @@ stage logs (build/flow), the project's checks from `make checks` and
   to static timing.
 - The reset simulation releases the three resets together at their minimum
   length; single-domain resets are covered by the bench.
-- The designed clock distribution misses its insertion and skew targets.
-  In the release build, `core_clk` reaches 428.5 ps at SS with 147.7 ps of
-  skew, `host_clk` spreads 96.3 ps at SS, and `scan_clk` in shift reaches
-  671.8 ps with 194.2 ps of skew (targets 350 and 80 ps). Read on the flow
-  of commit 63e0c72, the spine and tap mux took about 230 ps at SS and the
-  local trees about 170 ps, against 150 and 110 ps in the plan, and the
-  list manager's gated subtree was the latest part of `core_clk` (327 of
-  the latest 366 registers). The clock gates are not resized, and a gate
-  moves only by whole tree levels.
-- The macro clock advance is set by whole tree levels, so the macros lead
-  their registers by 90 to 190 ps at SS instead of the designed 90 ps, and
-  the host FIFO macros' read clocks lead by about 170 ps.
-- The `scan_clk` line starts behind the port buffers that placement gave the
-  port (about 90 ps), its repeaters cost about 37 ps per 80 um, and the
-  `ctl_clk` select ran out of delay buffers 135 ps early (12 of 12).
-- About 8,000 of the shift hold buffers sit on steps inside one clock leaf
-  with 0 to 15 ps of slack at FF, under the 15-ps repair margin.
+- The flow on main builds the clock trees itself (third clock design, run
+  records *Second clock design at the clock stage* and *Tap buffer pairs
+  and host macro drivers at the clock stage*). At the clock stage
+  `core_clk` reaches 350.6 ps at SS, 0.6 ps over the limit and 36 ps over
+  the stage's own aim of about 315 ps, because the local tree takes about
+  140 ps where 130 were planned; skew is 55.8 ps. The third design has not
+  been routed yet.
+- `scan_clk` in shift reaches 417.5 ps at SS at the clock stage (skew
+  51.5 ps), against 350 ps. Three designs have missed it (release 1.0's
+  line through the spine's splits, 671.8 ps routed; the straight line with
+  spurs, 433.3 ps; the tap buffer pairs, 417.5 ps). The line costs about
+  0.30 ps/um once bare, the kit's extraction gives the 0.160-um wire the
+  resistance of the minimum width, and the select and local tree add about
+  170 ps; the specification's section *Clock budget* has the derivation.
+- The clock stage estimates every clock wire at the mean RC of M6 and M7;
+  the agreement with the routed design is measured only on the second
+  design's build (see the state section).
 - Detailed routing peaks at 41,462 MiB at 8 threads with jemalloc, over
   the 40-GB aim; the peak lies inside the first pass (44,592 MiB with
   glibc).
@@ -155,19 +186,12 @@ stage logs (build/flow), the project's checks from `make checks` and
   session) and the 12-ps target of the shift hold swaps are set from one
   measured gap between the flow's and the sign-off's timing (10.4 ps on
   one `scan_in` path), not from a study of that gap.
-- The clock stage's `core_clk` figures and the routed design's differ by
-  14.0 ps of insertion and 4.3 ps of skew at SS, but by 18.3 ps of skew at
-  FF (96.0 against 114.3 ps), so the 15-ps agreement holds at SS only
-  (release build, `make check-clocks` on cts_func.odb and final.odb).
-- Setup is not met at global route: the repair there stopped 22.7 ps short
-  on six list manager endpoints, and the routed design read -42.5 ps before
-  the Vt swaps (116 cells) brought it to +13.4 ps. The flow thus leans on
+- Setup is not met at global route: in the release build the repair there
+  stopped 22.7 ps short on six list manager endpoints, and the routed design
+  read -42.5 ps before the Vt swaps (116 cells) brought it to +13.4 ps; in
+  the second clock design's build it stopped 40.9 ps short. The flow thus leans on
   the swaps after the route, which have room left (1.82% SLVT against the
   25% limit) but cannot add a buffer.
-- The sibling-leaf move of the clock stage (a register more than 15 um from
-  its leaf buffer, a sibling at least 4 um nearer) is set from one leaf,
-  the `host_clk` leaf that missed the clock slew; its effect on the other
-  653 registers it moved was read only through the clock figures.
 - The unit picture takes the unit of a logic cell from the nets it
   touches, since flat synthesis names only the registers.
 
