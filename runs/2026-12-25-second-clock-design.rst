@@ -199,5 +199,36 @@ on to routing all the same, to measure the agreement between the clock
 stage and the routed design that the next design and the repair margins
 need.
 
+Global route
+------------
+
+The route stage of this build took 2,662 s at 8 threads (5,332 MiB) and
+left no overflow. Setup read -106.7 ps before its repair and -40.9 ps after
+it (TNS -1,024 ps), hold +9.4 ps in the functional mode after 569 cells and
+-0.1 ps in shift after 334. ``make check-clocks`` on ``route_global.odb``
+(global-route parasitics), in ps, SS (FF):
+
+- ``core_clk``: 390.9 (291.7) insertion, 96.6 (89.5) skew, against 365.4
+  and 57.9 at the clock stage;
+- ``host_clk``: 43.8 (37.4) skew; ``ctl_clk`` 7.4 (3.9);
+- ``scan_clk`` in shift: 422.4 (303.0) insertion, 112.3 (97.0) skew.
+
+The two estimates differ at one list manager register under tap 3 by 55 ps
+(335.6 ps from placement, 390.9 ps from the global route, on the same
+database), 21 ps of it at the input of its branch buffer, with the same wire
+capacitance on those nets. The router's guides show why: 27 of the 76 branch
+nets of ``core_clk`` run mostly on M4 and M5 (for example
+``clkbranch_core_3_31_net``: 68 guides on M4 and 30 on M5 against 37 on
+M3), where the clock stage estimates M6 and M7, and 26 of them did so
+before any repair. The global router keeps its clock layers for clock nets
+that drive no clocked pin (``grt::GlobalRouter::isNonLeafClock``); a branch
+net drives clock gate clones, whose CLK pins are clocked, so it is routed
+like a signal net on M2 to M7, and on M4 and M5 its resistance is about
+1.6 times that of M6 and M7. The clock stage therefore judges the trees on
+wire that the router does not give them. The next design takes its
+estimate from a global route at the clock stage, as the specification's
+section *Clock tree, power and hold* intends, or keeps the branch nets off
+clocked pins.
+
 The tree picture is ``runs/clocks_cts.png`` (``make clock-picture`` on this
 build's ``cts.odb``).
