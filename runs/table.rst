@@ -353,3 +353,30 @@ slack over the functional clocks unless the row says shift.
      - 0 (routing and DRC checks)
      - 20,853 + 23,595
      - release 1.0 build: sibling clock leaves and a 40-ps slew margin
+   * - 2026-12-25 05:28, second clock design (eb9ddd1), clock stage
+     - clock trees
+     - +8.4 / 0 after repair (-556.3 before)
+     - 
+     - +14.7 after 1,966 cells; shift 0.0 after 1,229
+     - not routed
+     - not routed
+     - 
+     - second clock design at the clock stage
+   * - 06:13, same, global route
+     - global route
+     - -40.9 / -1,024 after repair (-106.7 before)
+     - 
+     - +9.4 after 569 cells; shift -0.1 after 334
+     - none
+     - not routed
+     - 
+     - second clock design at the clock stage
+   * - 05:57, third clock design (f7c8790), clock stage, own build folder
+     - clock trees
+     - +9.3 / 0 after repair (-546.5 before)
+     - 
+     - +15.0 after 1,644 cells; shift -0.9 after 1,222
+     - not routed
+     - not routed
+     - 
+     - tap buffer pairs and host macro drivers at the clock stage
