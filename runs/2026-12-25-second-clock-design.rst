@@ -220,13 +220,16 @@ capacitance on those nets. The router's guides show why: 27 of the 76 branch
 nets of ``core_clk`` run mostly on M4 and M5 (for example
 ``clkbranch_core_3_31_net``: 68 guides on M4 and 30 on M5 against 37 on
 M3), where the clock stage estimates M6 and M7, and 26 of them did so
-before any repair. The global router treats non-leaf clock nets apart (its
-binary has ``grt::GlobalRouter::isNonLeafClock``), and a branch net that
-drives clock gate clones, whose CLK pins are clocked, would count as a leaf
-net and be routed like a signal net on M2 to M7. That reading rests on the
-symbol name and the guides, not on the router's source, and it does not
-explain why 49 branch nets with clones still run on M6 and M7. On M4 and
-M5 a wire's resistance is about 1.6 times that on M6 and M7. The clock stage therefore judges the trees on
+before any repair. The leaf nets show it plainly: the 1,128 nets of the leaf
+buffers hold 20,970 guides on M2 and 10,546 on M3, against 79 on M6 and
+none on M7. The global router treats non-leaf clock nets apart (its binary
+has ``grt::GlobalRouter::isNonLeafClock``), and every net that drives a
+clocked pin (a register's, or a clock gate clone's CLK) is routed like a
+signal net on M2 to M7; the tap nets, the spine and the branch nets of
+``ctl_clk`` and ``host_clk``, which drive no clocked pin, keep M6 and M7.
+That reading rests on the symbol name and the guides, not on the router's
+source. On M2 and M3 a wire's resistance is three to four times that on M6
+and M7 (46 and 36 ohm/um against 12), on M4 and M5 about 1.6 times. The clock stage therefore judges the trees on
 wire that the router does not give them. The next design takes its
 estimate from a global route at the clock stage, as the specification's
 section *Clock tree, power and hold* intends, or keeps the branch nets off

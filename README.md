@@ -130,11 +130,12 @@ reaches 390.9 ps at SS, 25.5 ps more than at the clock stage, and its skew
 grows from 57.9 to 96.6 ps. On one database the two estimates differ at a
 list manager register under tap 3 by 55 ps (335.6 ps from placement,
 390.9 ps from global routing), 21 ps of it already at the input of its
-branch buffer, with the same wire capacitance on those nets: 27 of the 76
-branch nets run mostly on M4 and M5 in the global route, where the clock
-stage estimated M6 and M7, most likely because the router keeps its clock
-layers only for clock nets that drive no clocked pin and these drive clock
-gate clones (run record *Second clock design at the clock stage*). Whether the extracted routed design
+branch buffer, with the same wire capacitance on those nets. The global
+router keeps its clock layers (M6 and M7) only for clock nets that drive no
+clocked pin, by its guides: the leaf nets run on M2 and M3, and 27 of the
+76 branch nets, which drive clock gate clones, on M4 and M5, where the
+clock stage estimated M6 and M7 (run record *Second clock design at the
+clock stage*). Whether the extracted routed design
 follows the clock stage or the global route decides the next design; its
 detailed route was running when this was written. The clock rows of
 `signoff/pending` carry these figures.
