@@ -336,7 +336,8 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - Detailed routing peaked at 47.6 GB on a 48-GB machine at 12 threads.
      - serious
      - Detailed routing and the ECO rounds pinned at 8 threads, the router
-       with jemalloc preloaded. Not met: 41,462 MiB at 8 threads with
+       with jemalloc preloaded. Met on the build of the second clock design
+       (commit eb9ddd1): 20,632 MiB in 3,120 s. Before it: 41,462 MiB at 8 threads with
        jemalloc in the release build (15e0449; 41,394 MiB at dc80cca),
        44,592 MiB with glibc (f760f4a), where 27.3 GB
        of 39 GB resident lay in glibc's per-thread heaps. With jemalloc the
@@ -412,9 +413,10 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - minor
      - The host tree drives the spill FIFOs' read clocks and the refill
        FIFOs' write clocks, the core tree over the FIFO channel the other
-       four, each on a driver of its own. Not met at the clock stage: the
-       host tree is short, so its four pins lead by only 12 to 16 ps at SS
-       and 3 to 7 ps at FF, and their inputs rest on hold buffers.
+       four, each on a driver of its own. In the second design the host
+       tree is short, so its four pins led by only 12 to 16 ps at SS and 3
+       to 7 ps at FF; the third design feeds their drivers from the host
+       select, 20.2 to 24.7 ps at FF at the clock stage (not routed).
      - hold at every FIFO macro input at FF in both modes in the sign-off
 
 Protocol model findings

@@ -235,5 +235,77 @@ estimate from a global route at the clock stage, as the specification's
 section *Clock tree, power and hold* intends, or keeps the branch nets off
 clocked pins.
 
+Routed design
+-------------
+
+The detailed route took 3,120 s at 8 threads and peaked at 20,632 MiB
+(41,462 MiB in the release 1.0 build), with 0 violations after its passes
+and every net routed. The Vt-swap ECO read setup -23.2 ps on the flow's
+extraction and brought it to +13.2 ps with 500 swaps to SLVT, after which
+functional hold read -7.3 ps at FF (12 endpoints under 0, most in banks 0
+and 1 and the victim selector); 56 swaps on scan-only cells left shift hold
+at -12.4 ps (4 endpoints). ``make check-clocks`` on ``final.odb`` with its
+extracted parasitics, and ``make check-area``, in ps, SS (FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock stage
+     - Global route
+     - Routed
+     - Limit
+   * - ``core_clk`` insertion
+     - 365.4 (257.5)
+     - 390.9 (291.7)
+     - 383.1 (288.6)
+     - 350
+   * - ``core_clk`` skew, and to ``ctl_clk``
+     - 57.9 (47.1)
+     - 96.6 (89.5)
+     - 101.2 (91.2)
+     - 80
+   * - ``ctl_clk`` insertion and skew
+     - 330.8, 5.9
+     - 323.0, 7.4
+     - 301.3, 8.0
+     - 420, 80
+   * - ``host_clk`` insertion and skew
+     - 187.0, 33.9
+     - 189.8, 43.8
+     - 188.5, 46.0 (38.8)
+     - 350, 80
+   * - ``scan_clk`` insertion and skew in shift
+     - 433.3, 50.0
+     - 422.4, 112.3
+     - 462.8, 112.1 (358.4, 100.7)
+     - 350, 80
+   * - Macro lead, core tree, FF
+     - 26.9 to 48.7
+     - 6.3 to 63.5
+     - 8.0 to 63.9
+     - 10 to 60
+   * - Hold buffers, share of cell area
+     -
+     -
+     - 1.49%
+     - 10%
+   * - SLVT, share of instances
+     -
+     -
+     - 2.29% of 137,354
+     - 25%
+
+The routed design follows the global route, within 8 ps of insertion and
+5 ps of skew at SS, and not the clock stage, which it misses by 17.7 ps and
+43.3 ps. So the clock stage's estimate does not hold the 15-ps agreement
+that the specification asks for; the cause is the layers that the router
+gives the nets that drive clocked pins (above). The latest ``core_clk``
+register is in the list manager (``u_list_manager.new_head_threshold[10]``),
+and the earliest in bank 0. ``host_clk`` now meets its skew, the hold
+buffers take 1.49% of the cell area (4.05% in release 1.0), and the
+detailed route stays under the 40-GB aim. The sign-off command was not run
+on this build.
+
 The tree picture is ``runs/clocks_cts.png`` (``make clock-picture`` on this
 build's ``cts.odb``).

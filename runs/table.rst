@@ -380,3 +380,12 @@ slack over the functional clocks unless the row says shift.
      - not routed
      - 
      - tap buffer pairs and host macro drivers at the clock stage
+   * - 07:17, second clock design (eb9ddd1), detailed route, Vt-swap ECO, final
+     - GDS
+     - -23.2 extracted, +13.2 after 500 cells to SLVT
+     - 
+     - -7.3 at FF; shift -12.4 at FF after 56 swaps
+     - none
+     - 0 (router), 3,120 s, 20,632 MiB
+     - 
+     - second clock design at the clock stage

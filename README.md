@@ -116,14 +116,17 @@ Liberty, a driver of its own for every macro clock pin, and a straight
 scan line with spurs of its own kind. Figures in ps from `make
 check-clocks`; the clock stage's are placement estimates.
 
-| Figure, SS (FF) | Limit | Release 1.0, routed | Second design, clock stage (eb9ddd1) | Second design, global route (eb9ddd1) | Third design, clock stage (f7c8790) |
-| --- | --- | --- | --- | --- | --- |
-| `core_clk` insertion | 350 | 428.5 (298.8) | 365.4 (257.5) | 390.9 (291.7) | 350.6 (245.4) |
-| `core_clk` skew, and to `ctl_clk` | 80 | 147.7 (114.3) | 57.9 (47.1) | 96.6 (89.5) | 55.8 (45.0) |
-| `host_clk` skew | 80 | 96.3 (66.2) | 33.9 (27.3) | 43.8 (37.4) | 29.0 (21.5) |
-| `scan_clk` insertion in shift | 350 | 671.8 (474.3) | 433.3 (318.9) | 422.4 (303.0) | 417.5 (306.9) |
-| `scan_clk` skew in shift | 80 | 194.2 (165.7) | 50.0 (49.8) | 112.3 (97.0) | 51.5 (63.7) |
-| Hold cells after the clock stage, func / shift | | 3,123 / 7,827 | 1,966 / 1,229 | | 1,644 / 1,222 |
+| Figure, SS (FF) | Limit | Release 1.0, routed | Second design, clock stage (eb9ddd1) | Second design, global route | Second design, routed | Third design, clock stage (f7c8790) |
+| --- | --- | --- | --- | --- | --- | --- |
+| `core_clk` insertion | 350 | 428.5 (298.8) | 365.4 (257.5) | 390.9 (291.7) | 383.1 (288.6) | 350.6 (245.4) |
+| `core_clk` skew, and to `ctl_clk` | 80 | 147.7 (114.3) | 57.9 (47.1) | 96.6 (89.5) | 101.2 (91.2) | 55.8 (45.0) |
+| `host_clk` skew | 80 | 96.3 (66.2) | 33.9 (27.3) | 43.8 (37.4) | 46.0 (38.8) | 29.0 (21.5) |
+| `scan_clk` insertion in shift | 350 | 671.8 (474.3) | 433.3 (318.9) | 422.4 (303.0) | 462.8 (358.4) | 417.5 (306.9) |
+| `scan_clk` skew in shift | 80 | 194.2 (165.7) | 50.0 (49.8) | 112.3 (97.0) | 112.1 (100.7) | 51.5 (63.7) |
+| Hold cells after the clock stage, func / shift | | 3,123 / 7,827 | 1,966 / 1,229 | | | 1,644 / 1,222 |
+| Hold buffers, share of cell area | 10% | 4.05% | | | 1.49% | |
+| Detailed route peak memory (MiB) | 40 GB | 41,462 | | | 20,632 | |
+| Hold at FF, func / shift, flow extraction | positive | +4.5 / +9.2 | | +9.4 / -0.1 | -7.3 / -12.4 | |
 
 On the global-route parasitics of the second design's build, `core_clk`
 reaches 390.9 ps at SS, 25.5 ps more than at the clock stage, and its skew
@@ -135,7 +138,14 @@ router keeps its clock layers (M6 and M7) only for clock nets that drive no
 clocked pin, by its guides: the leaf nets run on M2 and M3, and 27 of the
 76 branch nets, which drive clock gate clones, on M4 and M5, where the
 clock stage estimated M6 and M7 (run record *Second clock design at the
-clock stage*). Whether the extracted routed design
+clock stage*). The routed and extracted design of the same build (detailed
+route 3,120 s, 0 violations, 20,632 MiB; Vt swaps: 500 for setup, 56 for
+shift hold) follows the global route, not the clock stage: 383.1 ps and
+101.2 ps at SS, with setup +13.2 ps and hold missing by 7.3 ps (func) and
+12.4 ps (shift) at FF in the flow's own extraction. The next design must
+take its estimate from a global route at the clock stage. The clock rows
+of `signoff/pending` carry these figures; the sign-off command has not yet
+been run on any design of the new flow. Whether the extracted routed design
 follows the clock stage or the global route decides the next design; its
 detailed route was running when this was written. The clock rows of
 `signoff/pending` carry these figures.
@@ -172,12 +182,11 @@ detailed route was running when this was written. The clock rows of
   0.30 ps/um once bare, the kit's extraction gives the 0.160-um wire the
   resistance of the minimum width, and the select and local tree add about
   170 ps; the specification's section *Clock budget* has the derivation.
-- The clock stage estimates every clock wire at the mean RC of M6 and M7;
-  the agreement with the routed design is measured only on the second
-  design's build (see the state section).
-- Detailed routing peaks at 41,462 MiB at 8 threads with jemalloc, over
-  the 40-GB aim; the peak lies inside the first pass (44,592 MiB with
-  glibc).
+- The clock stage estimates every clock wire at the mean RC of M6 and M7,
+  but the router gives the nets that drive clocked pins the signal layers
+  (M2 to M5), so on the second design's build the routed design read
+  17.7 ps more insertion and 43.3 ps more skew for `core_clk` at SS than the
+  clock stage (see the section toward release 1.1).
 - The buffer ECO rounds on the routed database (`make flow-eco`,
   `make flow-eco-shift`) are out of the chain: their router read 3.1
   million violations, likely because the functional round wrote its
