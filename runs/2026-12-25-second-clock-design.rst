@@ -304,8 +304,11 @@ gives the nets that drive clocked pins (above). The latest ``core_clk``
 register is in the list manager (``u_list_manager.new_head_threshold[10]``),
 and the earliest in bank 0. ``host_clk`` now meets its skew, the hold
 buffers take 1.49% of the cell area (4.05% in release 1.0), and the
-detailed route stays under the 40-GB aim. The sign-off command was not run
-on this build.
+detailed route stays under the 40-GB aim. ``make sims`` on this final
+database passed: the scan shift simulation shifted all 8 chains (2,864 to
+2,865 flops, ordered by leaf on the new trees), the reset simulation left
+no control output unknown, and both bad-input tests failed as they must.
+The sign-off command was not run on this build.
 
 The tree picture is ``runs/clocks_cts.png`` (``make clock-picture`` on this
 build's ``cts.odb``).

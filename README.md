@@ -143,8 +143,11 @@ route 3,120 s, 0 violations, 20,632 MiB; Vt swaps: 500 for setup, 56 for
 shift hold) follows the global route, not the clock stage: 383.1 ps and
 101.2 ps at SS, with setup +13.2 ps and hold missing by 7.3 ps (func) and
 12.4 ps (shift) at FF in the flow's own extraction. The next design must
-take its estimate from a global route at the clock stage. The clock rows
-of `signoff/pending` carry these figures; the sign-off command has not yet
+take its estimate from a global route at the clock stage. On that final
+database `make sims` passes (all 8 chains, reordered by leaf on the new
+trees, shift through; the reset simulation leaves no control output
+unknown) and both bad-input tests fail as they must. The clock rows of
+`signoff/pending` carry these figures; the sign-off command has not yet
 been run on any design of the new flow. Whether the extracted routed design
 follows the clock stage or the global route decides the next design; its
 detailed route was running when this was written. The clock rows of
@@ -231,9 +234,9 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone with an empty HOME took 18.6 minutes (1,114 s)
-on 15 cores at commit ae519e8 (1,233 s at 14a0dd7, beside the release
-build).
+`.ci/run` on a clean clone with an empty HOME took 24.4 minutes (1,463 s)
+on 15 cores at commit ae6ad2d, beside a detailed route (1,114 s at
+ae519e8).
 The release build's `make flow-gds` took 10,557 s at 8 threads from an
 empty build folder, and its detailed routing peaked at 41,462 MiB, so a
 machine with 48 GB should have swap. The full `signoff run` with
