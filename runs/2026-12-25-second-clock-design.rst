@@ -296,6 +296,26 @@ extracted parasitics, and ``make check-area``, in ps, SS (FF):
      - 2.29% of 137,354
      - 25%
 
+Stage by stage, at the latest routed register (``u_list_manager.new_head_threshold[10]``,
+tap 4), routed and extracted against the clock stage's estimate of the
+same path, in ps at SS::
+
+    output of                   clock stage   routed
+    tap select                     180.4       180.6
+    tap buffer                     226.5       213.6
+    branch buffer input            242.3       262.3
+    branch buffer                  293.0       318.2
+    clone input                    304.8       339.9
+    clone (ICGx1)                  346.6       382.3
+
+The spine and select agree to 0.2 ps; the difference lies in the local
+nets, 33 ps more on the tap net from its buffer to this branch (48.7 ps
+against 15.8) and 10 ps more on the branch net. A global route of the third
+design with ``-resistance_aware``, which lifted the leaf nets from M2 and
+M3 onto M4 to M7, left ``core_clk`` where it was (383.4 ps and 92.4 ps at
+SS against 383.8 and 93.2), so the layers of the leaf nets are not the main
+cause; the route of the tap nets is the next thing to read.
+
 The routed design follows the global route, within 8 ps of insertion and
 5 ps of skew at SS, and not the clock stage, which it misses by 17.7 ps and
 43.3 ps. So the clock stage's estimate does not hold the 15-ps agreement
