@@ -138,7 +138,11 @@ router keeps its clock layers (M6 and M7) only for clock nets that drive no
 clocked pin, by its guides: the leaf nets run on M2 and M3, and 27 of the
 76 branch nets, which drive clock gate clones, on M4 and M5, where the
 clock stage estimated M6 and M7 (run record *Second clock design at the
-clock stage*). The routed and extracted design of the same build (detailed
+clock stage*). Those layers are not the main cause, though: a
+resistance-aware global route that lifts the leaf nets onto M4 to M7 leaves
+the figures where they were, and on the routed path the difference lies on
+the tap net (48.7 ps from the tap buffer to the far branch, against 15.8 ps
+estimated). The routed and extracted design of the same build (detailed
 route 3,120 s, 0 violations, 20,632 MiB; Vt swaps: 500 for setup, 56 for
 shift hold) follows the global route, not the clock stage: 383.1 ps and
 101.2 ps at SS, with setup +13.2 ps and hold missing by 7.3 ps (func) and
@@ -185,11 +189,10 @@ detailed route was running when this was written. The clock rows of
   0.30 ps/um once bare, the kit's extraction gives the 0.160-um wire the
   resistance of the minimum width, and the select and local tree add about
   170 ps; the specification's section *Clock budget* has the derivation.
-- The clock stage estimates every clock wire at the mean RC of M6 and M7,
-  but the router gives the nets that drive clocked pins the signal layers
-  (M2 to M5), so on the second design's build the routed design read
-  17.7 ps more insertion and 43.3 ps more skew for `core_clk` at SS than the
-  clock stage (see the section toward release 1.1).
+- The clock stage's placement estimate of the local clock nets is too
+  optimistic: on the second design's build the routed design read 17.7 ps
+  more insertion and 43.3 ps more skew for `core_clk` at SS than the clock
+  stage, most of it on the tap nets (see the section toward release 1.1).
 - The buffer ECO rounds on the routed database (`make flow-eco`,
   `make flow-eco-shift`) are out of the chain: their router read 3.1
   million violations, likely because the functional round wrote its
