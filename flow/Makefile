@@ -100,10 +100,11 @@ ROUTER_MALLOC := test -f $(JEMALLOC) && LD_PRELOAD=$(JEMALLOC)
 flow-detail-route: flow-route
 	$(call stage,detail_route,$(OPENROAD_COMMON) flow/detail_route.tcl $(FLOW_BUILD)/route_global.odb,$(FLOW_BUILD)/route.odb,$(ROUTER_MALLOC) $(OPENROAD) flow/detail_route.tcl,openroad -version)
 
-# Hold repair on the routed database, with extracted parasitics, in a round
-# for each mode, each with its own detailed route of the nets it changed
-flow-eco: flow-detail-route
-	$(call stage,eco_func,$(OPENROAD_COMMON) flow/extract.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_eco_func.odb,FLOW_EXTRACT=route $(OPENROAD) flow/extract.tcl && FLOW_MODE=func $(OPENROAD) flow/eco.tcl,openroad -version)
+# Hold repair by buffers on the routed database after the Vt swaps, with
+# extracted parasitics, in a round for each mode; the shift round routes
+# the nets of both rounds' buffers
+flow-eco: flow-eco-vt
+	$(call stage,eco_func,$(OPENROAD_COMMON) flow/extract.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_vt.odb,$(FLOW_BUILD)/route_eco_func.odb,FLOW_EXTRACT=route_vt $(OPENROAD) flow/extract.tcl && FLOW_MODE=func $(OPENROAD) flow/eco.tcl,openroad -version)
 
 flow-eco-shift: flow-eco
 	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/extract.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_EXTRACT=route_eco_func $(OPENROAD) flow/extract.tcl && $(ROUTER_MALLOC) FLOW_MODE=shift $(OPENROAD) flow/eco.tcl,openroad -version)
@@ -117,12 +118,10 @@ ECO_VT_COMMAND = $(OPENROAD) flow/eco_vt.tcl && $(OPENROAD) flow/eco_vt_hold.tcl
 flow-eco-vt: flow-detail-route
 	$(call stage,eco_vt,$(OPENROAD_COMMON) flow/eco_vt.tcl flow/eco_vt_hold.tcl flow/eco_vt_apply.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_vt.odb,$(ECO_VT_COMMAND),openroad -version)
 
-# The final database comes from the Vt-swap ECO's route_vt.odb; with
-# FLOW_FINAL_FROM=route it is taken straight from the detailed route, and
-# with route_eco from the buffer ECO rounds, whose detailed route of the
-# whole block did not converge while their functional round wrote its
-# database after extracting (see flow/eco_vt.tcl; not run since the fix)
-FLOW_FINAL_FROM ?= route_vt
+# The final database comes from the hold ECO's route_eco.odb; with
+# FLOW_FINAL_FROM=route_vt it is taken from the Vt-swap ECO, and with
+# FLOW_FINAL_FROM=route straight from the detailed route
+FLOW_FINAL_FROM ?= route_eco
 FLOW_FINAL_AFTER := $(if $(filter route,$(FLOW_FINAL_FROM)),flow-detail-route,$(if $(filter route_vt,$(FLOW_FINAL_FROM)),flow-eco-vt,flow-eco-shift))
 
 flow-final: $(FLOW_FINAL_AFTER)

@@ -1,15 +1,25 @@
-# Setup and hold repair on the routed design in one mode, with extracted
-# parasitics
+# Hold repair on the routed design in one mode, with extracted parasitics
 #
-# One round for each mode: the functional round reads route.odb and writes
-# route_eco_func.odb, the shift round reads that and writes route_eco.odb.
-# The sign-off's port budgets refuse a second mode's input delays in one
-# session, so each mode gets a session of its own; one detailed route at
-# the end of the shift round serves both.
+# Runs after the Vt-swap ECO (flow/eco_vt.tcl), which closes setup and
+# shift hold on scan-only cells without touching a wire, for what those
+# swaps cannot reach: a functional path whose only cells also carry setup
+# paths, or a scan step from one flop's output straight to the next one's
+# scan input. The routed database of the second clock design (build of
+# commit eb9ddd1) kept 12 functional endpoints under 0 ps at FF (worst
+# -7.3 ps, on steps between leaves whose branch net's far end arrives about
+# 50 ps after its near end) and 4 in shift (worst -12.4 ps, between taps).
+#
+# One round for each mode: the functional round reads route_vt.odb and
+# writes route_eco_func.odb, the shift round reads that and writes
+# route_eco.odb. The sign-off's port budgets refuse a second mode's input
+# delays in one session, so each mode gets a session of its own; one
+# detailed route at the end of the shift round serves both. Only new hold
+# buffers move: every other cell is locked while they are legalized, and
+# only the nets on their pins lose their wires.
 set flow_corners {slow fast}
 source flow/open.tcl
 set mode $::env(FLOW_MODE)
-set rounds {func {route route_eco_func} shift {route_eco_func route_eco}}
+set rounds {func {route_vt route_eco_func} shift {route_eco_func route_eco}}
 lassign [dict get $rounds $mode] input output
 open_stage $input
 set block [ord::get_db_block]
@@ -68,20 +78,17 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# The functional round first repairs setup at the slow corner on the
-# extracted wires, with SLVT open to it alone, as at the clock stage. It
-# resizes and swaps pins only: new buffers would need trees from the global
-# routes, which the routed nets no longer have (RSZ-0074).
-if {$mode eq "func"} {
-  set setup_repair_cells {*_ASAP7_75t_SL}
-  unset_dont_use $setup_repair_cells
-  set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $setup_repair_cells]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  set_dont_use $setup_repair_cells
-  report_clock_timing_summary eco_$mode-setup
+# Shift: the scan inputs' minimum input delay is tightened by 15 ps in
+# this session only, as in the shift round at global route (flow/route_shift.tcl)
+if {$mode eq "shift"} {
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -15.0 [get_ports {scan_in[*]}]
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# The margin over the mode's own uncertainty: the sign-off reads the same
+# extraction rules, so a few picoseconds cover the difference in its
+# parasitics; the buffer count is capped at 1% of the cells
+set eco_hold_margin 5
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -slack_max $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

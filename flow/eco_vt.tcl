@@ -16,13 +16,9 @@
 # database here lost every patch: the sign-off then read 38,394 M2
 # minimum-area and 41,130 V1 enclosure violations.
 #
-# The buffer ECO rounds of flow/eco.tcl are not in the chain: their detailed
-# route of the whole block read about three million violations in its first
-# pass and went past the machine's memory (run record Clock net repair,
-# spacing-only clock rule and the routed ECO), most likely because their
-# functional round also wrote its database after extracting. Those rounds
-# now read parasitics that flow/extract.tcl writes in a session of its own;
-# they have not been run since.
+# The hold misses that swaps cannot mend go to the buffer ECO rounds of
+# flow/eco.tcl, which follow this stage and read parasitics that
+# flow/extract.tcl writes in a session of its own.
 set flow_corners {slow fast}
 source flow/open.tcl
 open_stage route

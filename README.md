@@ -228,7 +228,7 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff`, the flow through placement, the floorplan and scan check (and its bad-input test), and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | Synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make flow-gds` | The flow on to the clock distribution and trees, routing, the ECO by Vt swaps (setup in func, hold on scan-only cells in shift), fill, the final database and GDS (`FLOW_FINAL_FROM=route` takes the final database straight from the detailed route, `route_eco` from the buffer ECO rounds) |
+| `make flow-gds` | The flow on to the clock distribution and trees, routing, the ECO by Vt swaps (setup in func, hold on scan-only cells in shift), the hold ECO by buffers in each mode with a detailed route of their nets, fill, the final database and GDS (`FLOW_FINAL_FROM=route_vt` takes the final database from the Vt swaps, `route` straight from the detailed route) |
 | `make unit-picture`, `make clock-picture` | Pictures of the cells by unit and of the clock trees by level |
 | `make handoff` | The hand-off views of the final routed database into `build/handoff` |
 | `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, each with its bad-input test |
