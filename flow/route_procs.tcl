@@ -24,3 +24,53 @@ proc read_global_route_parasitics {name} {
     puts "ROUTE global-route parasitics of corner $corner from $file"
   }
 }
+
+# Overflow of the first global route, from the total line of the router's
+# final congestion report in its captured output: more than
+# route_overflow_units stops the stage, and output without that line fails
+set route_overflow_units 1000
+proc check_first_overflow {log} {
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set final [string first "Final congestion report" $text]
+  if {$final < 0 || ![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} \
+      [string range $text $final end] -> max_h max_v units]} {
+    error "no total line of the final congestion report in $log"
+  }
+  puts "ROUTE global route overflow: $units units (largest $max_h horizontal, $max_v vertical in one gcell edge)"
+  if {$units > $::route_overflow_units} {
+    error "global route overflow of $units units, over the limit of $::route_overflow_units"
+  }
+}
+
+# Congested gcells in a global route's congestion report, which the router
+# writes only when overflow remains: the count goes to the log, and more
+# than route_overflow_limit of them stops the stage; a line that is not
+# understood fails. With no report the log says so.
+set route_overflow_limit 20
+proc check_overflow {report} {
+  set path $::build_dir/reports/$report
+  if {![file exists $path]} {
+    puts "ROUTE overflow in $report: no report written, so no congested gcell"
+    return
+  }
+  set gcells 0
+  set overflow 0
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type: } $line]} {
+      incr gcells
+    } elseif {[regexp {comment: capacity:\d+ usage:\d+ overflow:(\d+)} $line -> units]} {
+      incr overflow $units
+    } elseif {![regexp {^\s*(srcs:.*|bbox = .*|)$} $line]} {
+      close $file
+      error "line not understood in $path: $line"
+    }
+  }
+  close $file
+  puts "ROUTE overflow in $report: $gcells congested gcells, $overflow units in 2D"
+  if {$gcells > $::route_overflow_limit} {
+    error "$gcells congested gcells in $report, over the limit of $::route_overflow_limit"
+  }
+}
