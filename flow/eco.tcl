@@ -78,6 +78,76 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Functional round: every clock net that flow/eco_slew.tcl found with a
+# register clock pin over its slew target at TT is split. A buffer at the
+# centre of the late pins takes them and every other load of the net within
+# clock_split_radius of that centre, so that neither part keeps the long
+# wire. The buffer delays its registers' clock by about its own delay; the
+# hold repair below runs on the new arrivals, and setup is reported after.
+set clock_split_buffer BUFx6f_ASAP7_75t_SL
+set clock_split_radius 10.0
+if {$mode eq "func"} {
+  set slew_list $build_dir/${input}_clock_slew.txt
+  if {![file exists $slew_list]} {
+    error "no clock-pin slew list $slew_list: run flow/eco_slew.tcl with FLOW_EXTRACT=$input first"
+  }
+  set late {}
+  set file [open $slew_list]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 3 || ![regexp {^(.*)/([^/]+)$} [lindex $line 0] -> inst_name pin_name]} {
+      close $file
+      error "line not understood in $slew_list: $line"
+    }
+    dict lappend late [lindex $line 2] [list $inst_name $pin_name]
+  }
+  close $file
+  set split 0
+  set moved_loads 0
+  dict for {net_name pins} $late {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "no net $net_name in $input.odb"
+    }
+    set x 0.0
+    set y 0.0
+    foreach entry $pins {
+      set inst [$block findInst [lindex $entry 0]]
+      if {$inst eq "NULL"} {
+        error "no cell [lindex $entry 0] in $input.odb"
+      }
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix / 1000.0}]
+      set y [expr {$y + $iy / 1000.0}]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] ix iy
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set is_late [expr {[lsearch -exact $pins [list [$inst getName] [[$iterm getMTerm] getName]]] >= 0}]
+      if {$is_late || abs($ix / 1000.0 - $x) + abs($iy / 1000.0 - $y) <= $clock_split_radius} {
+        lappend loads [sta::find_pin $name]
+      }
+    }
+    insert_buffer -buffer_cell $clock_split_buffer -net $net_name -load_pins $loads \
+      -location [list $x $y] -buffer_name clkslew_$split -net_name clkslew_${split}_net
+    puts [format "ECO func: clock net %s split at (%.1f, %.1f) um, %d of its loads on clkslew_%d" \
+      $net_name $x $y [llength $loads] $split]
+    incr split
+    incr moved_loads [llength $loads]
+  }
+  puts "ECO func: $split clock nets split for slew, $moved_loads loads moved"
+  report_clock_timing_summary eco_$mode-after-split
+}
+
 # Shift: the scan inputs' minimum input delay is tightened by 15 ps in
 # this session only, as in the shift round at global route (flow/route_shift.tcl)
 if {$mode eq "shift"} {
