@@ -29,22 +29,10 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Global route. Overflow left after the rip-up iterations is read from the
-# router's final congestion report (its output is captured for that) and
-# left to the detailed router up to a bound; past it the stage stops. The third clock design (commit
-# f7c8790) left 285 units of overflow on M6 and M7 after 50 iterations, in
-# two gcells at x = 292.4 um on the north edge, where the clock root and
-# scan spur nets with their spaced rules meet the evt_data port pins; the
-# second design, with half as many tap nets, cleared the same spot in two.
+# Global route; it stops with an error if overflow remains
 file mkdir $build_dir/reports
-proc first_global_route {} {
-  global_route -congestion_iterations 50 -critical_nets_percentage 10 -allow_congestion \
-    -congestion_report_file $::build_dir/reports/congestion.rpt -verbose
-}
-file delete $build_dir/reports/congestion.rpt $build_dir/reports/global_route.log
-tee -file $build_dir/reports/global_route.log first_global_route
-check_first_overflow $build_dir/reports/global_route.log
-check_overflow congestion.rpt
+global_route -congestion_iterations 50 -critical_nets_percentage 10 \
+  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # Electrical repair on routed parasitics
 estimate_parasitics -global_routing
@@ -63,9 +51,7 @@ set route_slew_margin 40
 repair_design -slew_margin $route_slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement
-file delete $build_dir/reports/congestion_repair_design.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
-check_overflow congestion_repair_design.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
 # Setup repair at the slow corner
 estimate_parasitics -global_routing
@@ -85,9 +71,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2
 puts "ROUTE func hold repair on global-route parasitics added [expr {[llength [$block getInsts]] - $before}] cells"
 detailed_placement
-file delete $build_dir/reports/congestion_repair_timing.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
-check_overflow congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
 check_placement -verbose
 
 # Electrical repair again after setup and hold repair, whose sizing can
@@ -100,9 +84,7 @@ report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin 10
 detailed_placement
-file delete $build_dir/reports/congestion_repair_design_final.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair_design_final.rpt
-check_overflow congestion_repair_design_final.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design_final.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 puts "ROUTE electrical violations after the last repair:"

@@ -39,9 +39,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 0 -max_buffer_percent 2
 puts "ROUTE shift hold repair on global-route parasitics added [expr {[llength [$block getInsts]] - $before}] cells"
 detailed_placement
-file delete $build_dir/reports/congestion_repair_shift.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_repair_shift.rpt
-check_overflow congestion_repair_shift.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_shift.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_timing_summary route_global_shift-after
