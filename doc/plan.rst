@@ -603,9 +603,12 @@ free track on each side (``clock_spaced``). The kit's extraction rules hold
 one M6 width, so the wide wire extracts with the minimum width's resistance
 (11.95 ohm/um) and only its spacing shows, in the capacitance (0.155 fF/um in
 a dense context); the sign-off extracts it the same way, and so the budget
-below gives it no other credit. Clock nets route on M6 and M7 alone
-(12 ohm/um, where M5 has 19), and the clock stage estimates every clock wire
-at the mean of the two layers.
+below gives it no other credit. The global router keeps clock nets on M6
+and M7 (12 ohm/um, where M5 has 19) only where they drive no clocked pin;
+the nets that drive registers or clock gate clones get the signal layers,
+M2 to M7. The clock stage estimates every clock wire at the mean of M6 and
+M7, which is why the routed design reads more insertion and skew than the
+clock stage.
 
 ``ctl_clk`` has its root buffer at its north pin and a trunk of BUFx16f about
 every 100 um west along M6 to the register block, where its select stands.
@@ -637,10 +640,16 @@ are kept to half the load of free ones. The DC gate types
 are not used. The leaves of each tree are then cut into eight parts of equal
 count (four for ``ctl_clk``), each with a branch buffer at its centre,
 chosen as the smallest that drives its load within 25 ps at SS and 45 ps of
-slew at TT. A tree of eight branches has two tap buffers beside its select,
-each driving the four branches of one half; a single BUFx24 across a whole
-eighth took 67 ps with its net (run record *Second clock design at the
-clock stage*). Equal depth balances the eight local trees; a pad
+slew at TT. Each select drives one tap buffer (BUFx24), which drives the
+eight branch buffers of its eighth; with its net that stage took 67 ps to
+the far branch at the clock stage (run record *Second clock design at the
+clock stage*). A third design gave each tree two tap buffers, each driving
+the four branches of one half, and reached 350.6 ps at the clock stage
+against 365.4 ps, but its global route kept 285 units of overflow at the
+north port row and its repair on global-route parasitics did not finish,
+so it was not routed (run records *Tap buffer pairs and host macro drivers
+at the clock stage* and *Release 1.1 build*). Equal depth balances the
+eight local trees; a pad
 buffer between a select and its tap buffer takes only a residue of more than
 30 ps at the clock stage.
 
@@ -652,14 +661,15 @@ cluster's registers, the same signal as the RTL gate's.
 Macro clock pins
 ~~~~~~~~~~~~~~~~
 
-Each macro clock pin has its own driver beside the pin, fed from the nearer
-tap buffer of its eighth beside the branch buffers, so that it leads the
+Each macro clock pin has its own driver beside the pin, fed from the tap
+buffer of its eighth beside the branch buffers, so that it leads the
 registers of its eighth by about a branch stage. The host tree drives the
 read clocks of the spill FIFOs and the write clocks of the refill FIFOs; the
 core tree over the FIFO channel drives their other four pins. The host tree
-is short (its registers arrive about 160 ps after the pin at SS), so a
-driver on its tap buffer led by only 3 to 7 ps at FF; its four drivers hang
-on the host select beside the tap buffer instead. The lead needed at FF is the
+is short (its registers arrive about 160 ps after the pin at SS), so its
+four drivers on its tap buffer lead by only 3 to 7 ps at FF on the routed
+design; the third design hung them on the host select (20 to 25 ps at FF
+at the clock stage), but was not routed. The lead needed at FF is the
 macros' 50-ps hold and the 10-ps uncertainty, less the launching flop's
 clock-to-Q and the wire. The clock stage lists the lead of every macro pin
 at SS and FF, and ``make check-clocks`` holds every one to 20 to 100 ps at
@@ -759,9 +769,12 @@ M6 and M7).
 At FF the same path derives to 247.0 ps (Elmore) and 212.5 ps (OpenSTA)
 against 235.9 ps at the clock stage. The local tree is where the budget
 breaks: one tap buffer beside its select reaches branch buffers spread over
-the whole eighth through about 180 um of net. The third design splits that
+the whole eighth through about 180 um of net. The third design split that
 net between two tap buffers (run record *Tap buffer pairs and host macro
-drivers at the clock stage*).
+drivers at the clock stage*) and was not routed. On the routed design the
+branch nets that drive clock gate clones count as leaf nets for the global
+router, which gives them the signal layers, and their far clone inputs
+see 148 to 172 ps of slew at TT (run record *Release 1.1 build*).
 
 For ``scan_clk`` the far registers derive to 404 ps at SS in OpenSTA
 (478 ps Elmore) and 293 ps at FF, against 350. A bare line of the same
@@ -817,13 +830,18 @@ chains are ordered, on placement parasitics; setup repair may swap cells to
 SLVT, and hold buffers are LVT. A hold repair is repeated while it leaves
 misses and still adds cells. After global routing, setup is repaired again,
 and hold in both modes, on global-route parasitics, so that detailed routing
-starts with hold met. The Vt-swap ECO on the routed database then takes the
-setup endpoints that are left.
+starts with hold met. On the routed database with extracted parasitics, the
+Vt-swap ECO then takes the setup endpoints that are left and the shift hold
+on scan-only cells; a last round splits every clock net with a register
+clock pin over 55 ps of slew at TT (the limit is 60) and adds hold buffers
+with a 5-ps margin in each mode, and only the nets of those cells are routed
+again.
 
 Power
 ~~~~~
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
-block's supply pins. Signals route on M2 to M7, clock nets on M5 to M7. Static
-IR drop stays within 3% per rail, with 3, 2 and 1 mW for the 256x128, 256x64
-and smaller macros; these power figures are estimates.
+block's supply pins. Signals route on M2 to M7, and clock nets that drive
+no clocked pin on M6 and M7. Static IR drop stays within 3% per rail, with
+3, 2 and 1 mW for the 256x128, 256x64 and smaller macros; these power
+figures are estimates.
