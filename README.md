@@ -175,41 +175,44 @@ detailed route was running when this was written. The clock rows of
   to static timing.
 - The reset simulation releases the three resets together at their minimum
   length; single-domain resets are covered by the bench.
-- The flow on main builds the clock trees itself (third clock design, run
-  records *Second clock design at the clock stage* and *Tap buffer pairs
-  and host macro drivers at the clock stage*). At the clock stage
-  `core_clk` reaches 350.6 ps at SS, 0.6 ps over the limit and 36 ps over
-  the stage's own aim of about 315 ps, because the local tree takes about
-  140 ps where 130 were planned; skew is 55.8 ps. The third design has not
-  been routed yet.
-- `scan_clk` in shift reaches 417.5 ps at SS at the clock stage (skew
-  51.5 ps), against 350 ps. Three designs have missed it (release 1.0's
-  line through the spine's splits, 671.8 ps routed; the straight line with
-  spurs, 433.3 ps; the tap buffer pairs, 417.5 ps). The line costs about
-  0.30 ps/um once bare, the kit's extraction gives the 0.160-um wire the
-  resistance of the minimum width, and the select and local tree add about
-  170 ps; the specification's section *Clock budget* has the derivation.
+- Release 1.1 is the second clock design (run record *Second clock design
+  at the clock stage*). The third design (two tap buffers a select, host
+  macro drivers on the host select) reached 350.6 ps at SS at the clock
+  stage against 365.4 ps, but its global route kept 285 units of overflow
+  in two gcells below the north edge's `evt_data` pins, and with that
+  overflow the repair on global-route parasitics re-ran the congested
+  rip-up for every repeater and did not finish; it was not routed (run
+  record *Release 1.1 build*).
+- `scan_clk` in shift reaches 462.8 ps at SS on the routed design (417.5 ps
+  for the third design at its clock stage), against 350 ps. Three designs
+  have missed it (release 1.0's line through the spine's splits, 671.8 ps
+  routed; the straight line with spurs; the tap buffer pairs). The line
+  costs about 0.30 ps/um once bare, the kit's extraction gives the
+  0.160-um wire the resistance of the minimum width, and the select and
+  local tree add about 170 ps; the specification's section *Clock budget*
+  has the derivation.
 - The clock stage's placement estimate of the local clock nets is too
-  optimistic: on the second design's build the routed design read 17.7 ps
-  more insertion and 43.3 ps more skew for `core_clk` at SS than the clock
-  stage, most of it on the tap nets (see the section toward release 1.1).
-- The buffer ECO rounds on the routed database (`make flow-eco`,
-  `make flow-eco-shift`) are out of the chain: their router read 3.1
-  million violations, likely because the functional round wrote its
-  database after extraction, which drops the router's patches. They now
-  read parasitics from a session of their own (`flow/extract.tcl`) but
-  have not been run since, so a miss on the routed design that needs a
-  buffer has no repair there; the Vt swaps are the only routed ECO.
+  optimistic: the routed design reads 17.7 ps more insertion and 43.3 ps
+  more skew for `core_clk` at SS than the clock stage, where the
+  specification asks for about 15 ps. The branch nets that drive clock gate
+  clones count as leaf nets for the global router, which routes them on the
+  signal layers, and each tap net spans its eighth from one BUFx24: at TT
+  the clones' and leaf buffers' inputs read up to 172 ps of slew (run
+  record *Release 1.1 build*). The clock stage estimates every clock wire
+  on M6 and M7.
+- The routed ECO's clock-slew split moves the late registers of a clock net
+  behind a new buffer, so their clock arrives later by about its delay; its
+  hold repair runs on the new arrivals, and setup after it is read only in
+  the final stage's summary and the sign-off.
 - The shift hold margin on the scan inputs (15 ps more in the repair
   session) and the 12-ps target of the shift hold swaps are set from one
   measured gap between the flow's and the sign-off's timing (10.4 ps on
   one `scan_in` path), not from a study of that gap.
-- Setup is not met at global route: in the release build the repair there
-  stopped 22.7 ps short on six list manager endpoints, and the routed design
-  read -42.5 ps before the Vt swaps (116 cells) brought it to +13.4 ps; in
-  the second clock design's build it stopped 40.9 ps short. The flow thus leans on
-  the swaps after the route, which have room left (1.82% SLVT against the
-  25% limit) but cannot add a buffer.
+- Setup is not met at global route: the repair there stops 40.9 ps short
+  (release 1.0: 22.7 ps), and the routed design reads -23.2 ps before the
+  Vt swaps (500 cells) bring it to +13.2 ps. The flow thus leans on the
+  swaps after the route, which have room left (2.29% SLVT against the 25%
+  limit); the routed ECO adds buffers for hold and clock slew, not setup.
 - The unit picture takes the unit of a logic cell from the nets it
   touches, since flat synthesis names only the registers.
 
