@@ -103,13 +103,14 @@ flow-detail-route: flow-route
 # Hold repair by buffers on the routed database after the Vt swaps, with
 # extracted parasitics, in a round for each mode; the functional round
 # first splits the clock nets whose register clock pins exceed the slew
-# target at TT (flow/eco_slew.tcl), and the shift round routes the nets of
-# both rounds' buffers and measures that slew again on the result
+# target at TT (flow/eco_slew.tcl); a route session after the shift round
+# routes the nets of both rounds' buffers, and the slew is measured again
+# on the result
 flow-eco: flow-eco-vt
 	$(call stage,eco_func,$(OPENROAD_COMMON) flow/extract.tcl flow/eco_slew.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_vt.odb,$(FLOW_BUILD)/route_eco_func.odb,FLOW_EXTRACT=route_vt $(OPENROAD) flow/extract.tcl && FLOW_EXTRACT=route_vt $(OPENROAD) flow/eco_slew.tcl && FLOW_MODE=func $(OPENROAD) flow/eco.tcl,openroad -version)
 
 flow-eco-shift: flow-eco
-	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/extract.tcl flow/eco_slew.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_EXTRACT=route_eco_func $(OPENROAD) flow/extract.tcl && $(ROUTER_MALLOC) FLOW_MODE=shift $(OPENROAD) flow/eco.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/extract.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/eco_slew.tcl,openroad -version)
+	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/extract.tcl flow/eco_slew.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_EXTRACT=route_eco_func $(OPENROAD) flow/extract.tcl && FLOW_MODE=shift $(OPENROAD) flow/eco.tcl && $(ROUTER_MALLOC) FLOW_MODE=route $(OPENROAD) flow/eco.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/extract.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/eco_slew.tcl,openroad -version)
 
 # Setup repair in the functional mode (flow/eco_vt.tcl) and shift hold on
 # scan-only cells (flow/eco_vt_hold.tcl) on the routed database by Vt swaps

@@ -11,15 +11,19 @@
 #
 # One round for each mode: the functional round reads route_vt.odb and
 # writes route_eco_func.odb, the shift round reads that and writes
-# route_eco.odb. The sign-off's port budgets refuse a second mode's input
-# delays in one session, so each mode gets a session of its own; one
-# detailed route at the end of the shift round serves both. Only new hold
-# buffers move: every other cell is locked while they are legalized, and
-# only the nets on their pins lose their wires.
+# route_eco_shift.odb. The sign-off's port budgets refuse a second mode's
+# input delays in one session, so each mode gets a session of its own.
+# Only new hold buffers move: every other cell is locked while they are
+# legalized, and only the nets on their pins lose their wires. A third
+# session (FLOW_MODE=route) routes the nets that both rounds left without
+# wires and writes route_eco.odb: the detailed router, run in the shift
+# round's own session after its repair, stopped on a segmentation fault
+# while reading the design, twice, and read the same database without
+# fault once it was written and opened again.
 set flow_corners {slow fast}
 source flow/open.tcl
 set mode $::env(FLOW_MODE)
-set rounds {func {route_vt route_eco_func} shift {route_eco_func route_eco}}
+set rounds {func {route_vt route_eco_func} shift {route_eco_func route_eco_shift} route {route_eco_shift route_eco}}
 lassign [dict get $rounds $mode] input output
 open_stage $input
 set block [ord::get_db_block]
@@ -27,19 +31,44 @@ set block [ord::get_db_block]
 # 40 GB
 set_thread_count 8
 
+# Detailed route of the nets that the two rounds left without wires, with
+# the router's own checks; a design with every net routed keeps its wires.
+# The shift mode's timing of the result follows, on fresh parasitics.
+if {$mode eq "route"} {
+  file mkdir $build_dir/reports
+  if {![design_is_routed]} {
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16
+    puts "ECO $mode: [drt::detailed_route_num_drvs] violations after detailed route"
+  } else {
+    puts "ECO $mode: no net without wires, the routed wires stand"
+  }
+  set routed [design_is_routed -verbose]
+  puts "ECO $mode: [expr {$routed ? "every net routed" : "unrouted nets"}]"
+  global_connect
+  write_db $build_dir/$output.odb
+  if {!$routed} {
+    error "the design has unrouted nets"
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$output.spef
+  foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/$output.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+  report_clock_timing_summary eco_$mode-after-shift
+  report_check_types -max_slew -max_capacitance
+  return
+}
+
 # Parasitics of the routed wires, at both corners. The input's parasitics
 # come from flow/extract.tcl, run in a session of its own ahead of this one:
 # OpenRCX orders the wires of the database that it extracts and drops the
 # router's patch shapes, so a session that extracts must not write the
-# database. The timing of the result, at the end, is extracted here, after
-# the database is written.
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $::build_dir/$name.spef
-  }
-}
+# database; the route session extracts only after it has written its own.
 set input_spef $build_dir/${input}_extracted.spef
 if {![file exists $input_spef]} {
   error "no SPEF of $input.odb: run flow/extract.tcl with FLOW_EXTRACT=$input first"
@@ -251,33 +280,9 @@ puts "ECO $mode: $moved cells new, changed or removed, $rewired_nets nets routed
 puts "ECO $mode: placed cells moved, resized or on new nets, by status: $moved_status"
 puts "ECO $mode: placed cells moved, resized or on new nets, by master: [lrange [lsort -stride 2 -index 1 -integer -decreasing $moved_masters] 0 19]"
 
-# The functional round leaves its nets to the shift round's detailed route,
-# since the router takes about half an hour over the whole block however
-# few nets changed
-if {$mode eq "func"} {
-  global_connect
-  write_db $build_dir/$output.odb
-  puts "ECO $mode: nets of new and moved cells left to the shift round's detailed route"
-} else {
-  # Detailed route of the nets that either round left without wires, with
-  # the router's own checks; a design with every net routed keeps its wires
-  file mkdir $build_dir/reports
-  if {![design_is_routed]} {
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16
-    puts "ECO $mode: [drt::detailed_route_num_drvs] violations after detailed route"
-  } else {
-    puts "ECO $mode: no net without wires, the routed wires stand"
-  }
-  set routed [design_is_routed -verbose]
-  puts "ECO $mode: [expr {$routed ? "every net routed" : "unrouted nets"}]"
-  global_connect
-  write_db $build_dir/$output.odb
-  if {!$routed} {
-    error "the design has unrouted nets"
-  }
-
-  # Timing of the result, on fresh parasitics
-  read_extracted $output
-  report_clock_timing_summary eco_$mode-after
-  report_check_types -max_slew -max_capacitance
-}
+# Both rounds leave the nets of their new and moved cells to the route
+# session, since the router takes about half an hour over the whole block
+# however few nets changed
+global_connect
+write_db $build_dir/$output.odb
+puts "ECO $mode: nets of new and moved cells left to the route session"
