@@ -61,7 +61,9 @@ if {$mode eq "route"} {
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
   report_clock_timing_summary eco_$mode-after-shift
   report_check_types -max_slew -max_capacitance
-  return
+  # The route session ends here; the rest of the script is the repair
+  # rounds (a top-level return is refused in a script that OpenROAD runs)
+  exit 0
 }
 
 # Parasitics of the routed wires, at both corners. The input's parasitics
