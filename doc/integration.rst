@@ -10,15 +10,17 @@ controller. The behaviour at the ports and registers is specified in
 *Mullite-TSM interface*, and the reasons for the sizes in *Mullite-TSM
 specification*.
 
-Release 1.0 passes the sign-off command (SIGNOFF PASS with the release bars)
-but is not signed off against the specification, because the project's clock
-checks fail on its routed design (``make check-clocks`` on the release build
-of commit 15e0449). At SS, ``core_clk`` has 428.5 ps of insertion and
-147.7 ps of skew (114.3 ps at FF), and the skew between ``core_clk`` and
-``ctl_clk`` is the same 147.7 ps. ``host_clk`` has 96.3 ps of skew, and
-``scan_clk`` in shift has 671.8 ps of insertion and 194.2 ps of skew. The
-specification allows 350 ps of insertion (420 ps on ``ctl_clk``) and 80 ps
-of skew. These misses are also listed under Open items.
+Release 1.1 (the second clock design, flow of commit 3e2dbe1) is the
+current hand-off. Like release 1.0 it is not signed off against the
+specification, because the project's clock checks fail on its routed
+design (``make check-clocks`` on the release build): at SS ``core_clk`` has
+383.1 ps of insertion and 101.2 ps of skew (91.2 ps at FF), the skew
+between ``core_clk`` and ``ctl_clk`` is the same 101.2 ps, ``scan_clk`` in
+shift has 462.8 ps and 112.1 ps, and the macro clock pins' leads miss their
+windows; ``ctl_clk`` (301.3 ps, 8.0 ps) and ``host_clk`` (188.5 ps,
+46.0 ps) meet theirs. The specification allows 350 ps of insertion
+(420 ps on ``ctl_clk``) and 80 ps of skew. Release 1.0 had 428.5 ps and
+147.7 ps on ``core_clk``. These misses are also listed under Open items.
 
 Every view below is built by ``make handoff`` from the final routed database,
 and the files kept in the repository under ``handoff/`` name the database and
@@ -53,7 +55,11 @@ Views
        and the hold-buffer share of standard-cell area
 
 The kit has one RC rules file, so the three SPEF files carry the same wires;
-they differ only in name. The SRAM and register-file views are typical only,
+they differ only in name. The hold report times shift with the mode's
+constraints as they stand, which leave the registers behind clock gates
+untimed in OpenSTA (``scan_en`` held at 1 stops the clock edge at a gate's
+test enable); the sign-off times them, and its shift hold at FF is the
+figure to use (release note, section State). The SRAM and register-file views are typical only,
 so every timing figure that passes through a macro is an estimate.
 
 Outline and pins
@@ -144,8 +150,8 @@ Clocks
 
 Each clock has its own tree inside the block, rooted at a clock mux near its
 pin that selects ``scan_clk`` in scan mode. The table below is the clock
-insertion table of ``make handoff`` on the routed database of release 1.0
-(the flow of commit 15e0449, build/flow/final.odb, extracted parasitics;
+insertion table of ``make handoff`` on the routed database of release 1.1
+(the flow of commit 3e2dbe1, build/flow/final.odb, extracted parasitics;
 ``handoff/manifest.txt`` names the database): the arrival of the late rising
 edge at the register clock pins, from the clock pin, with the mode's 5% OCV
 derates. Macro clock pins are left out, because they are fed deliberately
@@ -159,21 +165,21 @@ early to cover the SRAMs' hold.
      - TT
      - FF
    * - ``core_clk``
-     - 280.8 / 383.9 / 428.5
-     - 217.9 / 302.2 / 343.1
-     - 184.4 / 259.8 / 298.8
+     - 244.6 / 326.5 / 383.1
+     - 197.1 / 266.4 / 319.4
+     - 172.4 / 236.2 / 288.6
    * - ``ctl_clk``
-     - 311.9 / 313.8 / 317.1
-     - 243.7 / 245.6 / 248.7
-     - 207.6 / 209.7 / 212.8
+     - 293.3 / 295.7 / 301.3
+     - 232.0 / 233.8 / 237.7
+     - 199.6 / 201.2 / 204.1
    * - ``host_clk``
-     - 124.0 / 199.7 / 220.3
-     - 89.9 / 149.3 / 166.4
-     - 72.0 / 123.1 / 138.3
+     - 134.5 / 150.3 / 188.5
+     - 105.8 / 115.8 / 150.2
+     - 91.1 / 97.7 / 130.5
    * - ``scan_clk`` (shift)
-     - 477.7 / 624.5 / 665.0
-     - 368.1 / 503.4 / 538.5
-     - 308.7 / 440.0 / 474.3
+     - 324.1 / 409.0 / 462.8
+     - 274.4 / 342.0 / 389.5
+     - 247.0 / 308.8 / 358.4
 
 The targets of the specification are 350 ps of insertion (420 ps on
 ``ctl_clk``) and 80 ps of skew within each domain, at SS on the routed design.
@@ -204,33 +210,33 @@ in each direction, below the smaller of the two slacks that it eats.
      - FF
    * - ``core_clk`` to ``ctl_clk``
      - hold
-     - 106.8
-     - 69.8
-     - 48.4
+     - 56.6
+     - 35.3
+     - 22.8
    * - ``ctl_clk`` to ``core_clk``
      - setup
-     - 399.0
-     - 595.0
-     - 707.1
+     - 340.9
+     - 554.5
+     - 673.6
    * - ``ctl_clk`` to ``core_clk``
      - hold
-     - 42.9
-     - 25.1
-     - 8.8
+     - 53.0
+     - 27.3
+     - 7.3
    * - ``core_clk`` to ``ctl_clk``
      - setup
-     - 315.9
-     - 516.2
-     - 622.4
+     - 364.5
+     - 550.3
+     - 645.0
 
 These figures are in the hold report of ``make handoff`` on the same
 database. The first two rows bound a late ``ctl_clk``, the last two an early
-one. The smallest, 8.8 ps of ``ctl_clk`` to ``core_clk`` hold at FF, bounds
-an early ``ctl_clk``, and 48.4 ps of ``core_clk`` to ``ctl_clk`` hold at FF
+one. The smallest, 7.3 ps of ``ctl_clk`` to ``core_clk`` hold at FF, bounds
+an early ``ctl_clk``, and 22.8 ps of ``core_clk`` to ``ctl_clk`` hold at FF
 bounds a late one; the chip's clock controller must hold the pin-to-pin skew
-between the two clocks under 8.8 ps with ``ctl_clk`` early and under
-48.4 ps with it late, on top of the constraints' 10-ps hold uncertainty,
-which these slacks already include.
+between the two clocks under 7.3 ps with ``ctl_clk`` early and under
+22.8 ps with it late, on top of the constraints' 10-ps hold uncertainty,
+which these slacks already include. Release 1.0 allowed 8.8 and 48.4 ps.
 
 Port budgets
 ------------
@@ -399,14 +405,17 @@ Open items
 
 * The clock distribution misses its own targets of the specification,
   which the project's ``make checks`` measures: ``core_clk`` reaches
-  428.5 ps at SS with 147.7 ps of skew (also its skew to ``ctl_clk``),
-  ``host_clk`` spreads 96.3 ps at SS, and ``scan_clk`` in shift reaches
-  671.8 ps with 194.2 ps of skew, against 350 and 80 ps. Each stands in the
-  pending list with its figure. The chip's timing of paths into the block
-  takes the insertion table above as built.
-* The routed database's last repair is an ECO by Vt swaps (setup in the
-  functional mode, hold on scan-only cells in shift); the buffer ECO on the
-  routed database is out of the chain.
+  383.1 ps at SS with 101.2 ps of skew (also its skew to ``ctl_clk``),
+  ``scan_clk`` in shift reaches 462.8 ps with 112.1 ps of skew, against 350
+  and 80 ps, and the macro clock pins lead their registers by 8.0 to
+  63.9 ps (``core_clk``) and 2.9 to 6.8 ps (``host_clk``) at FF against a
+  designed 10 to 60 ps. Hold at every macro input passes nonetheless. Each
+  stands in the pending list with its figure; three designs of the tree
+  have missed the ``core_clk`` and ``scan_clk`` targets. The chip's timing
+  of paths into the block takes the insertion table above as built.
+* The routed database's last repairs are an ECO by Vt swaps (setup in the
+  functional mode, hold on scan-only cells in shift) and a buffer ECO that
+  splits four clock nets for slew at TT and adds 83 and 29 hold buffers.
 * Capture with ``scan_en`` low in scan mode is not a constrained mode; only
   shift is timed.
 * The abstract blocks every layer over the whole outline, so feedthroughs

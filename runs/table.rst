@@ -389,3 +389,30 @@ slack over the functional clocks unless the row says shift.
      - 0 (router), 3,120 s, 20,632 MiB
      - 
      - second clock design at the clock stage
+   * - 2026-12-25 09:42, third clock design (6a7014c), clean clone, global route
+     - global route, stopped
+     - -243.0 / -40,955 before repair
+     - 
+     - -40.9 before repair
+     - 285 units on M6 and M7 in two gcells at the north port row
+     - not routed
+     - 
+     - release 1.1 build
+   * - 09:53, second clock design's routed database (eb9ddd1), full sign-off
+     - sign-off, FAIL (26 passed)
+     - +13.2 (sign-off, SS)
+     - 
+     - -7.3 at FF; shift -12.4 at FF; clock-pin slew 67.3 ps at TT
+     - none
+     - 0 (routing and DRC checks)
+     - 20,073 + 23,595
+     - release 1.1 build
+   * - 11:08, first release 1.1 build (flow of cdcdd10): routed ECO for clock slew and hold, final, sign-off with --record
+     - sign-off, FAIL (26 passed)
+     - +13.2 (sign-off, SS)
+     - 
+     - +3.6 at FF after 4 clock splits and 83 buffers; shift -4.6 at FF in the sign-off after 9 (+4.7 in the flow, gated registers untimed)
+     - none
+     - 0 (routing and DRC checks); ECO route 1,754 s, 24,782 MiB
+     - 20,081 + 23,595
+     - release 1.1 build
