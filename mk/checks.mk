@@ -54,6 +54,9 @@ check-area:
 # leaf buffer is made very weak, on the skew of core_clk, and that skew must
 # exceed the one measured on the tree as it is
 CLOCK_FAULT_RUN = CHECK_MODE=func CHECK_CORNER=slow CHECK_THREADS=2 $(CHECKS_OPENROAD) -threads 2 scripts/clock_figures.tcl
+# The faulty copy is timed on the parasitics that the tree as it is reads:
+# the final SPEF when the final database is measured
+CLOCK_FAULT_SPEF = $(if $(and $(wildcard $(FLOW_BUILD)/final.odb),$(wildcard $(FLOW_BUILD)/final.spef),$(if $(CHECK_DB),,yes)),CHECK_SPEF=$(FLOW_BUILD)/final.spef,)
 
 check-clocks-fault:
 	@mkdir -p $(CHECKS_BUILD)/logs
@@ -64,7 +67,7 @@ check-clocks-fault:
 	grep '^FAULT' $$log; \
 	CHECK_REPORT=clock_figures_fault_base $(CLOCK_FAULT_RUN) > $$log.base 2>&1 & \
 	base=$$!; \
-	CHECK_DB=$(CHECKS_BUILD)/fault/clock_weak_buffer.odb CHECK_REPORT=clock_figures_fault $(CLOCK_FAULT_RUN) >> $$log 2>&1; \
+	CHECK_DB=$(CHECKS_BUILD)/fault/clock_weak_buffer.odb $(CLOCK_FAULT_SPEF) CHECK_REPORT=clock_figures_fault $(CLOCK_FAULT_RUN) >> $$log 2>&1; \
 	caught=$$?; \
 	wait $$base; \
 	before=$$(awk '$$2 == "core_clk_skew_slow_ps" {print $$3}' $(CHECKS_BUILD)/clock_figures_fault_base.txt); \

@@ -15,20 +15,35 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers $clock_wire_layers
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The parasitics that the measurement of the tree as it is reads: the final
+# database's extracted SPEF, else placement estimates. The faulty copy is
+# measured on the same SPEF (mk/checks.mk), so that only the weak buffer
+# differs between the two.
+if {$database eq "$build_dir/final.odb" && [file exists $build_dir/final.spef]} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
+# Build the timing graph before pins are queried
+sta::find_timing
 set block [ord::get_db_block]
 
 # Leaf buffers of the core tree: buffers that drive register clock pins,
-# found by walking down from the clock mux through buffers and clock gates
-set mux [$block findInst "[lindex $clock_muxes 0].u_mux"]
-if {$mux eq "NULL"} {
-  error "no clock mux [lindex $clock_muxes 0]"
-}
+# found by walking down from every core_clk select (the west one and the
+# seven tap selects) through buffers and clock gates
 set nets {}
-foreach iterm [$mux getITerms] {
-  if {[$iterm isOutputSignal]} {
-    lappend nets [$iterm getNet]
+foreach mux [$block getInsts] {
+  if {![string match "[lindex $clock_muxes 0].u_mux*" [$mux getName]]} {
+    continue
   }
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+}
+if {![llength $nets]} {
+  error "no core_clk select [lindex $clock_muxes 0].u_mux*"
 }
 set leaves {}
 while {[llength $nets]} {
