@@ -373,7 +373,9 @@ gave them, and the run record *Designed clock distribution* has the detail.
        width's resistance, so the line costs about 0.30 ps/um bare; see the
        row ``clock_scan_clk_shift`` in signoff/pending.
      - ``make check-clocks`` in shift at the clock stage and on the routed
-       design; run record *Second clock design at the clock stage*
+       design; run record *Second clock design at the clock stage*. Release
+       1.1 build (flow of 3e2dbe1), routed: 462.8 ps and 112.1 ps at SS,
+       missed by three designs (run record *Release 1.1 build*)
    * - CR-12
      - Clock gate clones sized like buffers arrive late and slew: an ICGx1
        into 20 fF takes 98.7 ps at SS with 134.6 ps of slew at TT.
@@ -384,7 +386,10 @@ gave them, and the run record *Designed clock distribution* has the detail.
        55 ps of slew at TT; no DC types (``flow/clock_local.tcl``).
      - gated and ungated arrivals by tap at the clock stage (run record
        *Second clock design at the clock stage*); the sign-off's clock-pin
-       slew at TT
+       slew at TT. On the routed second design three register pins behind
+       two clones and one leaf read up to 67.3 ps at TT in the sign-off;
+       the release 1.1 build splits those nets in its routed ECO (4 nets,
+       55.2 ps worst after; run record *Release 1.1 build*)
    * - CR-13
      - A macro driver one stage above the leaves leads by 10 to 17 ps at FF,
        too little for the macros' 50-ps hold.
@@ -394,7 +399,10 @@ gave them, and the run record *Designed clock distribution* has the detail.
        at FF on the core tree at the clock stage, listed for every pin by
        the clock stage and ``make check-clocks``.
      - hold at the macro inputs at FF and SS in the sign-off; the lead
-       figures of ``make check-clocks``
+       figures of ``make check-clocks``. Release 1.1 build: core leads 25.3
+       to 82.1 ps at SS and 8.0 to 63.9 ps at FF, outside the window at FF
+       (pending row ``clock_macro_lead``), with hold at every macro input
+       met in both modes at every corner
    * - CR-14
      - Double-width M6 is not a legal width, and at minimum width the
        spine's four stages take about 128 ps at SS.
@@ -406,7 +414,8 @@ gave them, and the run record *Designed clock distribution* has the detail.
        same resistance as the minimum width, because the kit's extraction
        rules hold one width).
      - the sign-off's routing and DRC checks; the stage delays of the
-       spine in the run record *Second clock design at the clock stage*
+       spine in the run record *Second clock design at the clock stage*.
+       Release 1.1 sign-off run: routing 0 violations, DRC clean
    * - CR-15
      - The host tree rule named the wrong FIFO clock pins, which left the
        refill FIFOs' write ports without a lead.
@@ -417,7 +426,9 @@ gave them, and the run record *Designed clock distribution* has the detail.
        tree is short, so its four pins led by only 12 to 16 ps at SS and 3
        to 7 ps at FF; the third design feeds their drivers from the host
        select, 20.2 to 24.7 ps at FF at the clock stage (not routed).
-     - hold at every FIFO macro input at FF in both modes in the sign-off
+     - hold at every FIFO macro input at FF in both modes in the sign-off:
+       met in the release 1.1 sign-off run; the host leads of 2.9 to
+       6.8 ps at FF stay in the pending row ``clock_macro_lead``
 
 Protocol model findings
 -----------------------

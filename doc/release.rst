@@ -1,50 +1,105 @@
-Mullite-TSM release 1.0
+Mullite-TSM release 1.1
 =======================
 
-Release 1.0 is the first hand-off of the Mullite-TSM block, ``mullite_tsm``:
+Release 1.1 is the second hand-off of the Mullite-TSM block, ``mullite_tsm``:
 the triggered-operation spill manager of the 800 GbE NIC, one flat block on
-ASAP7 with ``core_clk`` at 893 MHz.
+ASAP7 with ``core_clk`` at 893 MHz. It replaces release 1.0 with the second
+design of the clock distribution and a last ECO on the routed database.
 
-Release 1.0 passes the sign-off command but is not signed off against the
-specification, because the project's clock checks fail on its routed design
-(``make check-clocks`` on the release build of commit 15e0449). At SS,
-``core_clk`` has 428.5 ps of insertion and 147.7 ps of skew (114.3 ps at FF),
-and the skew between ``core_clk`` and ``ctl_clk`` is the same 147.7 ps.
-``host_clk`` has 96.3 ps of skew, and ``scan_clk`` in shift has 671.8 ps of
-insertion and 194.2 ps of skew. The specification allows 350 ps of insertion
-(420 ps on ``ctl_clk``) and 80 ps of skew.
+Release 1.1 passes the sign-off command (SIGNOFF PASS with the release
+bars, 29 checks passed) and the project's
+simulations and area checks, but it is not signed off against the
+specification, because the project's clock checks still fail on its
+routed design (``make check-clocks`` on the release build): at SS
+``core_clk`` has 383.1 ps of insertion and 101.2 ps of skew (91.2 ps at
+FF), the same 101.2 ps between ``core_clk`` and ``ctl_clk``, and
+``scan_clk`` in shift has 462.8 ps and 112.1 ps; the macro clock pins lead
+their registers by 8.0 to 63.9 ps (``core_clk``) and 2.9 to 6.8 ps
+(``host_clk``) at FF, against a designed 10 to 60 ps. The specification
+allows 350 ps of insertion (420 ps on ``ctl_clk``) and 80 ps of skew.
+``ctl_clk`` (301.3 ps, 8.0 ps) and ``host_clk`` (188.5 ps, 46.0 ps) meet
+theirs. Three designs of the distribution have missed the ``core_clk`` and
+``scan_clk`` targets; each miss stands in ``signoff/pending`` with its best
+figure and what limits it.
 
 The release is the commit that adds this note, with the flow of commit
-15e0449. Every figure below comes from the release build of 2026-12-24
-unless the line names another run: a clean clone of commit 15e0449 built
-with ``make signoff`` (flow to GDS and ``make checks``), then ``make sims``,
-and the sign-off command in full through ``make signoff-run``, once with
-``--record`` and once with ``--release``, on that build's final database.
-The run record *Release 1.0 build: sibling clock leaves and a 40-ps slew
-margin* has the stage logs.
+3e2dbe1. Every figure below comes from the release build of 2026-12-25
+unless the line names another run: a clean clone whose build folder began
+as a copy of the second design's routed build (flow of commit eb9ddd1,
+whose stage inputs through the detailed route are the same at 3e2dbe1, so
+their stamps held), which built the routed ECO, fill and GDS with ``make
+flow-gds`` and then ran ``make signoff SIGNOFF_FLAGS=--record`` (the
+sign-off command with ``--record``, then ``make checks``, ``make sims`` and
+the floorplan checks), and the sign-off command with ``--release`` on the
+same final database. The run record *Release 1.1 build* has the stage
+logs.
+
+Changes from release 1.0
+------------------------
+
+- Clock distribution (specification, section Clock tree, power and hold):
+  the flow builds every tree itself, with no tree builder. Root buffers at
+  the pins, with the placement buffers taken off ``scan_clk``; an M6 spine
+  of 0.160-um runs to eight SLVT tap selects, each driving only its tap
+  buffer; a fixed depth of three cells below each select; the 133 clock
+  gates cloned into 1,094 leaf clusters sized from the Liberty; a driver of
+  its own for each of the 44 macro clock pins; ``ctl_clk`` balanced to
+  ``core_clk``'s mean with two buffers; a straight ``scan_clk`` line with
+  spurs of its own kind. The clock mux wrapper names an SLVT AO22x2, a
+  change after RTL freeze recorded in the specification.
+- Routed ECO (``flow/eco_slew.tcl``, ``flow/eco.tcl``): every register
+  clock pin over 55 ps of slew at TT has its net split by a buffer at the
+  late pins (4 nets in this build), then hold buffers are added with a
+  5-ps margin in each mode (83 in func, 29 in shift) and only their nets
+  are routed again, in a session of their own (0 violations).
+- Figures against release 1.0, routed, at SS: ``core_clk`` insertion
+  428.5 to 383.1 ps and skew 147.7 to 101.2 ps; ``host_clk`` skew 96.3 to
+  46.0 ps (met); ``scan_clk`` 671.8 to 462.8 ps and 194.2 to 112.1 ps; hold
+  buffers 4.05% to 1.53% of cell area (11,576 to 4,210 cells); detailed
+  route peak 41,462 to 20,632 MiB, and no stage of the flow over 20,632
+  MiB (the ECO's route session 20,432 MiB).
+- The core-to-control skew allowance for the chip's clock controller is
+  now 7.3 ps with ``ctl_clk`` early and 22.8 ps with it late (8.8 and
+  48.4 ps in release 1.0).
 
 State
 -----
 
-The release run (``signoff run signoff/mullite_tsm.toml --release``, at
-commit a2b0a9d, which records the build's figures, on the build's final
-database) gave **SIGNOFF PASS**: 29 checks passed and none is open; frozen,
-antenna, rebuilt, levels and faults had nothing to judge. The routed design
-has no routing-rule, DRC or LVS violation (1,298,634 um of wire, 1.62
-million vias); setup is +13.4, +183.2 and +274.9 ps at SS, TT and FF in
-the functional mode; hold is +36.8, +20.3 and +4.5 ps in func and +27.1,
-+16.6 and +6.5 ps in shift; the worst clock-pin slew is 47.8 ps at TT
-(limit 60) and the worst signal slew 0.2558 ns at SS (limit 0.32). Power
-is 214.1 mW at TT on the bench's workload (176.1 mW of it in the macros,
-from estimates) and static IR drop 1.15% on VDD and 1.39% on VSS (limit
-3%). The bench passes 16 of 16 items at 2.0 events per cycle, mutants
-27 of 30 (control logic 14 of 20), coverage 96.9% of lines and 95.5% of
-branches; equivalence and the RTL check pass.
+The release run (``signoff run signoff/mullite_tsm.toml --release``, from
+the repository at commit 6913039, on the release build's final database)
+gave **SIGNOFF PASS**: 29 checks passed and none is open; frozen, antenna,
+rebuilt, levels and faults had nothing to judge. It ran beside the record
+run of the same database (``--record``, in the clone; SIGNOFF PASS, 27
+checks), so its record bars compared the figures with runs/signoff.csv as
+the first release build's record run had written it (the two databases
+differ by the 29 shift hold buffers and their wires; hold -4.6 ps there
+and +3.5 ps here, within the bar of 2% of the period), and the record of
+this database is the runs/signoff.csv committed with this note.
 
-The project's own checks on the same database: hold buffers 4.05% of
-standard-cell area, SLVT 1.82% of 144,778 instances, both met; all 8 scan
-chains shift in the scan simulation and the four-state reset simulation
-passes. The clock distribution's own targets are not met (below).
+The routed design has no routing-rule, DRC or LVS violation (1,301,496 um
+of wire, 1.61 million vias); setup is +13.2, +192.1 and +288.3 ps at SS, TT and FF in the
+functional mode; hold is +27.4, +14.5 and +3.5 ps in func and +21.9, +13.9
+and +4.5 ps in shift, every macro input and the paths between ``core_clk``
+and ``ctl_clk`` included; the worst clock-pin slew is 55.1 ps at TT (limit
+60) and the worst signal slew 0.2522 ns at SS (limit 0.32). Power is
+210.6 mW at TT on the bench's workload (176.1 mW of it in the macros, from
+estimates) and static IR drop 1.41% on VDD and 1.20% on VSS (limit 3%).
+The bench passes 16 of 16 items at 2.0 events per cycle, mutants 27 of 30
+(control logic 14 of 20), coverage 96.9% of lines and 95.5% of branches;
+equivalence and the RTL check pass with the 1,094 clock gate clones.
+
+The project's own checks on the same database: hold buffers 1.53% of
+standard-cell area (4,210 cells: 1,966 and 1,229 at the clock stage, 569
+and 334 at global route, 83 and 29 in the routed ECO, func and shift) and
+SLVT 2.29% of 137,470 instances, both met; ``make sims`` passes (all 8
+chains shift through, and the four-state reset simulation leaves none of
+the 14 watched outputs unknown), and both of its bad-input tests fail as
+they must. ``make checks`` fails on the clock figures listed below; its
+area checks pass, and both bad-input tests fail as they must (the clock
+figures' test as mended in commit 38cd270 and run on the same database:
+101.19 ps of ``core_clk`` skew as built, 177.23 ps with the latest leaf
+buffer made weak). The clock
+distribution's own targets are not met (above and below).
 
 Contents
 --------
@@ -83,6 +138,166 @@ Hand-off views
 ``make handoff`` builds them from the final routed database
 (build/flow/final.odb) into build/handoff and stops if any is missing or
 empty; *Mullite-TSM integration notes*, section Views, describes each one.
+The views kept in ``handoff/`` come from the release build's database
+(``handoff/manifest.txt`` names it). Hold slack there, from the hold report: func +27.4, +14.5 and +3.5 ps at SS, TT and FF; shift
++24.3, +13.9 and +4.5 ps, which leaves the registers behind clock gates
+untimed (*Mullite-TSM integration notes*, section Views; the sign-off's
+shift figures above time them); hold buffers 1.53% of standard-cell area.
+The chip's clock controller must hold the pin-to-pin skew between
+``core_clk`` and ``ctl_clk`` under 7.3 ps with ``ctl_clk`` early and under
+22.8 ps with it late (*Mullite-TSM integration notes*, section Skew between
+core_clk and ctl_clk).
+
+Known limits and weaknesses
+---------------------------
+
+Measured and unmet, each in the project's pending list (the sign-off
+command does not measure them; ``make checks`` does):
+
+- ``core_clk`` insertion 383.1 ps at SS (limit 350) and skew 101.2 ps at
+  SS and 91.2 ps at FF (limit 80), which is also the skew to ``ctl_clk``;
+  the routed local tree's tap and branch nets set it (run record *Release
+  1.1 build*);
+- ``scan_clk`` in shift: insertion 462.8 ps and skew 112.1 ps at SS;
+- the macro clock pins' leads at FF: 8.0 to 63.9 ps on ``core_clk`` and
+  2.9 to 6.8 ps on ``host_clk``, against 10 to 60 ps; hold at every macro
+  input is met;
+- the clock stage reads 17.7 ps less insertion and 43.3 ps less skew than
+  the routed design, against the specification's 15 ps.
+
+Limits and weaknesses of the design and its checks:
+
+- Setup at global route ends 40.9 ps short; the routed design reads
+  -23.2 ps before the Vt-swap ECO and +13.2 ps after it.
+- The routed ECO's hold repair and clock-slew split run on the flow's own
+  extraction, which read the sign-off's figures to the picosecond on the
+  paths compared; the Vt-swap stage's shift swaps still time only the
+  registers outside clock gates.
+- The SRAM and register-file views are typical only, so every timing figure
+  through a macro is an estimate, and the kit has one RC rules file, so the
+  three corners' parasitics carry the same wires. The macro powers in the
+  IR analysis are estimates.
+- Capture with ``scan_en`` low in scan mode is not a timed mode; only
+  shift is timed. The abstract blocks every layer over the block.
+- Operations behind the marker entry of a spilled part are never spilled;
+  three mutants of the main draw survive (listed in the README); the scan
+  and reset simulations have the limits the README lists.
+- The third clock design (two tap buffers a select) was not routed: its
+  global route kept overflow at the north port row.
+
+The README's section Known weaknesses has the full list.
+
+Rebuilding
+----------
+
+From a clean checkout on a machine with the tools named in the README
+(``signoff``, Yosys with ``read_slang``, OpenROAD, KLayout, Verilator,
+Icarus Verilog, Python 3, the ASAP7 platform at ``$FLOW_HOME``, and the
+Debian package ``libjemalloc2`` for the detailed router)::
+
+    make signoff SIGNOFF_FLAGS=--record
+    make signoff-run SIGNOFF_FLAGS=--release
+    make handoff
+
+The sign-off command refuses ``--record`` and ``--release`` in one run, and
+the release bars compare the figures with runs/signoff.csv, so a change
+that moves them needs the record run and a commit of that file first.
+The release build's stages took 9,956 s at 8 threads in all (7,455 s to
+the detailed route in the second design's build, whose stamps it reused;
+the ECO and the final stages 2,500 s), no stage over 20,632 MiB; the
+release run 5,528 s at ``-j 8`` (19.5 GiB) beside the record run, and
+``make handoff`` 516 s. The flow runs at a pinned thread count of 8, and
+the ECO rounds of the first and the final release build repeated each
+other's functional round exactly.
+
+Release 1.0
+-----------
+
+The note of release 1.0 follows as it was released; its figures are
+release 1.0's.
+
+Release 1.0 is the first hand-off of the Mullite-TSM block, ``mullite_tsm``:
+the triggered-operation spill manager of the 800 GbE NIC, one flat block on
+ASAP7 with ``core_clk`` at 893 MHz.
+
+Release 1.0 passes the sign-off command but is not signed off against the
+specification, because the project's clock checks fail on its routed design
+(``make check-clocks`` on the release build of commit 15e0449). At SS,
+``core_clk`` has 428.5 ps of insertion and 147.7 ps of skew (114.3 ps at FF),
+and the skew between ``core_clk`` and ``ctl_clk`` is the same 147.7 ps.
+``host_clk`` has 96.3 ps of skew, and ``scan_clk`` in shift has 671.8 ps of
+insertion and 194.2 ps of skew. The specification allows 350 ps of insertion
+(420 ps on ``ctl_clk``) and 80 ps of skew.
+
+The release is the commit that adds this note, with the flow of commit
+15e0449. Every figure below comes from the release build of 2026-12-24
+unless the line names another run: a clean clone of commit 15e0449 built
+with ``make signoff`` (flow to GDS and ``make checks``), then ``make sims``,
+and the sign-off command in full through ``make signoff-run``, once with
+``--record`` and once with ``--release``, on that build's final database.
+The run record *Release 1.0 build: sibling clock leaves and a 40-ps slew
+margin* has the stage logs.
+
+State
+~~~~~
+
+The release run (``signoff run signoff/mullite_tsm.toml --release``, at
+commit a2b0a9d, which records the build's figures, on the build's final
+database) gave **SIGNOFF PASS**: 29 checks passed and none is open; frozen,
+antenna, rebuilt, levels and faults had nothing to judge. The routed design
+has no routing-rule, DRC or LVS violation (1,298,634 um of wire, 1.62
+million vias); setup is +13.4, +183.2 and +274.9 ps at SS, TT and FF in
+the functional mode; hold is +36.8, +20.3 and +4.5 ps in func and +27.1,
++16.6 and +6.5 ps in shift; the worst clock-pin slew is 47.8 ps at TT
+(limit 60) and the worst signal slew 0.2558 ns at SS (limit 0.32). Power
+is 214.1 mW at TT on the bench's workload (176.1 mW of it in the macros,
+from estimates) and static IR drop 1.15% on VDD and 1.39% on VSS (limit
+3%). The bench passes 16 of 16 items at 2.0 events per cycle, mutants
+27 of 30 (control logic 14 of 20), coverage 96.9% of lines and 95.5% of
+branches; equivalence and the RTL check pass.
+
+The project's own checks on the same database: hold buffers 4.05% of
+standard-cell area, SLVT 1.82% of 144,778 instances, both met; all 8 scan
+chains shift in the scan simulation and the four-state reset simulation
+passes. The clock distribution's own targets are not met (below).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - Specification, interface, design review, integration notes
+     - ``doc/`` (*Mullite-TSM specification*, *Mullite-TSM interface*,
+       *Mullite-TSM design review*, *Mullite-TSM integration notes*)
+   * - SystemVerilog RTL, 40 SRAM macros in four types
+     - ``rtl/``, with the macros' simulation models in ``models/``
+   * - Testbench with its reference model and ten runs
+     - ``tb/``, ``tests/cases/``
+   * - Protocol models (Murphi)
+     - ``model/``
+   * - Constraints of the ``func`` and ``shift`` modes
+     - ``constraints/``
+   * - Yosys and OpenROAD flow, one script a stage
+     - ``flow/``
+   * - The project's own checks (clock skew and insertion, hold-buffer and
+       SLVT shares, floorplan and scan rules, reset and scan simulations)
+     - ``scripts/``, ``mk/``
+   * - Sign-off configuration, locked limits, pending list
+     - ``signoff/``
+   * - Hand-off views kept in the repository
+     - ``handoff/``
+   * - Run records, run table, layout pictures, sign-off figures
+     - ``runs/``
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds them from the final routed database
+(build/flow/final.odb) into build/handoff and stops if any is missing or
+empty; *Mullite-TSM integration notes*, section Views, describes each one.
 
 - GDS with its SHA-256 (build/handoff/gds; rebuilt, not committed);
 - the final netlist in Verilog, in full and without physical-only cells
@@ -108,7 +323,7 @@ late (*Mullite-TSM integration notes*, section Skew between core_clk and
 ctl_clk).
 
 Known limits and weaknesses
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Measured and unmet, each in the project's pending list (the sign-off
 command does not measure them; ``make checks`` does):
@@ -143,7 +358,7 @@ Limits and weaknesses of the design and its checks:
 The README's section Known weaknesses has the full list.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout on a machine with the tools named in the README
 (``signoff``, Yosys with ``read_slang``, OpenROAD, KLayout, Verilator,

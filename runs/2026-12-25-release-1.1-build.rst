@@ -174,4 +174,77 @@ insertion 383.1 (288.6), mean 326.6 (236.2), skew 101.2 (91.2), also to
 ``make check-area``: hold buffers 1.53% of standard-cell area (4,210
 cells), SLVT 2.29% of 137,470 instances, utilization 55.86%.
 
-The sign-off runs of this build (with ``--record`` in the clean clone, and with ``--release`` on the same final database) were running when this was written.
+Hold cells by origin, counted from the database: 1,966 (func) and 1,229
+(shift) at the clock stage, 569 and 334 at global route, 83 and 29 in the
+routed ECO, 4,210 in all, which is the count of ``make check-area``.
+
+The routed layout is runs/layout_route_1.1.png.
+
+Sign-off
+~~~~~~~~
+
+Two full runs of the sign-off command on this final database ran side by
+side at ``-j 8`` each:
+
+- ``make signoff SIGNOFF_FLAGS=--record`` in the clean clone: SIGNOFF PASS,
+  27 checks passed (lock and record have nothing to judge in a clone); it
+  wrote runs/signoff.csv, committed with the release note.
+- ``make signoff-run SIGNOFF_FLAGS='--release --out build/signoff/release'``
+  from the repository at commit 6913039 (build folder linked to the
+  release build's): **SIGNOFF PASS**, 29 checks passed, none open; not
+  applicable: frozen, antenna, rebuilt, levels, faults. 5,528 s, peak
+  19.5 GiB. Its record bars compared with runs/signoff.csv as committed at
+  6913039, the first release build's record (hold -4.616 ps there, +3.475
+  ps here; cell area 20,080.7 and 20,082.2 um2), all 17 within their bars.
+
+The two runs were side by side, not one after the other as the release
+procedure has them, because the session had no time left for two runs in
+a row after the shift-round fix; the record of this database is the file
+now committed, and a later release run compares with it.
+
+.. list-table:: Release run, slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +13.2
+     - +192.1
+     - +288.3
+   * - Hold, func
+     - +27.4
+     - +14.5
+     - +3.5
+   * - Hold, shift
+     - +21.9
+     - +13.9
+     - +4.5
+
+Clock-pin slew at TT 55.094 ps at worst (0 of 22,916 pins over 60), signal
+slew 0.2522 ns at SS (limit 0.32), routing 0 violations, DRC and LVS
+clean, power 210.6 mW at TT, static IR drop 1.41% (VDD) and 1.20% (VSS).
+
+Project checks
+~~~~~~~~~~~~~~
+
+``make signoff`` in the clone went on to the project's checks on the same
+database (the whole target took 6,115 s and exited with an error, as
+``make checks`` fails on the clock targets):
+
+- the floorplan and scan check passes, and fails on the flipped macro as
+  it must;
+- ``make sims``: the reset simulation passes (none of the 14 watched
+  outputs unknown) and fails on the flop without reset; the scan shift
+  simulation passes on all 8 chains (277 s) and fails on the broken chain;
+- ``make checks``: the clock figures miss as listed above, the area
+  figures pass, and the area check fails on the SLVT copy as it must. The
+  clock figures' bad-input test did not pass there: it weakened the latest
+  leaf buffer of the west tap only, and timed the faulty copy on placement
+  estimates against an extracted base, so it read 99.84 ps of skew against
+  101.19 ps as built, not a wider one. Commit 38cd270 weakens the latest
+  leaf of the whole tree and times the copy on the same SPEF; ``make
+  checks`` at that commit on the same database gives 101.19 ps as built and
+  177.23 ps with the weak buffer, and the check fails on it as it must.
+

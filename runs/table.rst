@@ -416,3 +416,21 @@ slack over the functional clocks unless the row says shift.
      - 0 (routing and DRC checks); ECO route 1,754 s, 24,782 MiB
      - 20,081 + 23,595
      - release 1.1 build
+   * - 13:39, release 1.1 build (flow of 3e2dbe1): routed ECO with the gated registers timed in shift, final
+     - GDS
+     - +13.2 / 0 extracted
+     - 
+     - +3.5 at FF after 83 buffers; shift +4.5 at FF after 29
+     - none
+     - 0 (router); ECO route 1,569 s with the shift round, 20,432 MiB
+     - 20,082 + 23,595
+     - release 1.1 build
+   * - 15:14, release 1.1 sign-off: --record in the clone and --release from the repository, side by side
+     - sign-off, SIGNOFF PASS (29 passed with the release bars)
+     - +13.2 (SS)
+     - 
+     - func +3.5, shift +4.5, both at FF
+     - none
+     - 0 (routing and DRC checks), LVS clean
+     - 20,082 + 23,595
+     - release 1.1 build
