@@ -222,8 +222,9 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone with an empty HOME took 21.2 minutes (1,270 s)
-on 15 cores at commit 6b3d6a1, beside a sign-off run.
+`.ci/run` on a clean clone with an empty HOME took 20.2 minutes (1,214 s)
+on 15 cores at commit e52b867 (release 1.1), and 1,270 s at 6b3d6a1 beside
+a sign-off run.
 The flow of release 1.1 takes about 9,960 s from an empty build folder to
 GDS at 8 threads (the stage times in the run record *Release 1.1 build*:
 7,455 s to the detailed route, then 2,500 s of ECO, fill and GDS); its
