@@ -15,7 +15,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD
 export FLOW_RTL
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts-func flow-cts flow-route flow-detail-route flow-eco flow-eco-shift flow-eco-vt flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts-func flow-cts flow-clock-route flow-route flow-detail-route flow-eco flow-eco-shift flow-eco-vt flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
 
 # stage name, input files, output file, command, tool
 define stage
@@ -67,7 +67,7 @@ flow-report: flow-placement
 
 # Clock distribution, trees and repair in the functional mode, then the scan
 # clock balance and hold repair in shift, each a stage of its own
-CTS_FUNC_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_spine.tcl flow/clock_procs.tcl flow/clock_local.tcl flow/clock_cells.tcl flow/clock_balance.tcl constraints/*.sdc
+CTS_FUNC_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_trunks.tcl flow/clock_procs.tcl flow/clock_local.tcl flow/clock_cells.tcl flow/clock_balance.tcl constraints/*.sdc
 CTS_SHIFT_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_procs.tcl flow/clock_shift.tcl flow/restitch.tcl constraints/*.sdc
 
 flow-cts-func: flow-report
@@ -76,11 +76,16 @@ flow-cts-func: flow-report
 flow-cts: flow-cts-func
 	$(call stage,cts,$(CTS_SHIFT_INPUTS) $(FLOW_BUILD)/cts_func.odb,$(FLOW_BUILD)/cts.odb,FLOW_MODE=shift $(OPENROAD) flow/cts.tcl,openroad -version)
 
+# Clock distribution routed on its own layers ahead of the signal nets, and
+# extracted for the stages up to the detailed route
+flow-clock-route: flow-cts
+	$(call stage,clock_route,$(OPENROAD_COMMON) flow/clock_route.tcl flow/clock_nets.tcl flow/extract.tcl $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/clock_route.odb,$(ROUTER_MALLOC) $(OPENROAD) flow/clock_route.tcl && FLOW_EXTRACT=clock_route $(OPENROAD) flow/extract.tcl,openroad -version)
+
 # Global route and repair in the functional mode, then hold in shift
 ROUTE_COMMAND = $(OPENROAD) flow/route.tcl && $(OPENROAD) flow/route_shift.tcl
 
-flow-route: flow-cts
-	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl flow/route_shift.tcl flow/route_procs.tcl flow/clock_config.tcl flow/clock_procs.tcl constraints/*.sdc $(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/route_global.odb,$(ROUTE_COMMAND),openroad -version)
+flow-route: flow-clock-route
+	$(call stage,route,$(OPENROAD_COMMON) flow/route.tcl flow/route_shift.tcl flow/route_procs.tcl flow/clock_config.tcl flow/clock_procs.tcl constraints/*.sdc $(FLOW_BUILD)/clock_route.odb,$(FLOW_BUILD)/route_global.odb,$(ROUTE_COMMAND),openroad -version)
 
 # The detailed router's resident memory rose from 4.3 to 41.6 GiB during
 # its first pass and stayed there, far above what its routes hold (the

@@ -1,9 +1,21 @@
 # Balance and report of the local trees, sourced by the clock stage in the
-# functional mode with propagated clocks: each core tap padded to the
-# latest tap within a tolerance, then the arrivals by tree, the stages to the
-# far tap and the lead of every macro clock pin, at SS and FF
+# functional mode with propagated clocks: the nearer core selects brought to
+# the latest tap by trunk spurs, any residue padded, then the arrivals by
+# tree, the stages to the far tap and the lead of every macro clock pin, at
+# SS and FF
 
 source flow/clock_procs.tcl
+
+# Nearer selects to the latest tap by spurs of the trunk's own kind, on the
+# nearer selects' line
+set near_selects [lrange $tap_muxes 1 6]
+set trunk_spur_nets [balance_by_spurs $tap_muxes $near_selects A1 [expr {$spine_y - $trunk_line_offset}] \
+  $trunk_buffer clk_core $trunk_tolerance $trunk_spur_least $trunk_spur_passes]
+foreach net $trunk_spur_nets {
+  assign_ndr -ndr clock_wide -net [$net getName]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Taps. Equal depth balances the eight local trees; a pad between a select
 # and its tap buffer takes only the residue.
@@ -74,6 +86,14 @@ foreach inst [cells_above $far_latest] {
 }
 puts [format "CTS far tap stage %-40s %-24s %7.1f %7.1f" [[$far_latest getInst] getName] clock_pin \
   [scene_arrival $far_latest slow] [scene_arrival $far_latest fast]]
+
+# Pin to each far select's input, the figure that decides trunks against a
+# split spine
+foreach mux [list [lindex $tap_muxes 0] [lindex $tap_muxes end]] {
+  set input [$mux findITerm A1]
+  puts [format "CTS far select %s input: %.1f ps at SS, %.1f ps at FF" [$mux getName] \
+    [scene_arrival $input slow] [scene_arrival $input fast]]
+}
 
 # Macro leads over the mean register of their tree
 set tree_means {}

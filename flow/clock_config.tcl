@@ -3,9 +3,16 @@
 
 # Clock trees, in SLVT from the selects down: at SS each LVT level of the
 # tree costs about 40 ps, which the 350-ps insertion target cannot carry.
-# The spine's levels drive 156, 78 and 39 um of wire to their two children.
-set spine_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set trunk_step 100.0
+# The trunks are lines of repeaters on 0.160-um M6, spaced as the scan line
+# that measured 0.30 ps/um at SS (BUFx12f every 120 to 146 um). The nearer
+# selects' line runs a few rows below the far selects' line.
+set trunk_root_buffer BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_step 140.0
+set trunk_line_offset 2.16
+set trunk_tolerance 8.0
+set trunk_spur_least 45.0
+set trunk_spur_passes 8
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set scan_line_buffer BUFx12f_ASAP7_75t_SL
 set scan_line_step 150.0

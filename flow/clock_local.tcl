@@ -306,7 +306,9 @@ dict for {tree fields} $trees {
 puts "CLOCK $leaf_count leaf drivers, $clone_count of them clock gate clones of [dict size $gate_used] gates"
 
 # Branches: each tree's leaves in four to eight parts of equal count, a
-# branch buffer at the centre of each
+# branch buffer at the centre of each. A tree of eight branches has two tap
+# buffers beside its select, each driving the four branches of one half:
+# one BUFx24 across the whole eighth took 67 ps with its net.
 set branch_count 0
 set tap_buffers {}
 dict for {tree leaves} $tree_leaves {
@@ -314,9 +316,13 @@ dict for {tree leaves} $tree_leaves {
   set parts [expr {min($branches_max, max($branches_min, int(ceil([llength $leaves] / double($leaves_per_branch)))))}]
   # Powers of two from halving
   set parts [expr {$parts > 4 ? 8 : 4}]
-  set branch_inputs {}
-  set branch_points {}
+  set halves [expr {$parts == 8 ? 2 : 1}]
+  set branch_inputs [lrepeat $halves {}]
+  set branch_points [lrepeat $halves {}]
+  set index 0
   foreach part [equal_parts $leaves $parts] {
+    set half [expr {$index * $halves / $parts}]
+    incr index
     if {![llength $part]} {
       continue
     }
@@ -328,31 +334,36 @@ dict for {tree leaves} $tree_leaves {
     set net [clock_net clkbranch_${tree}_${branch_count}_net]
     [$inst findITerm Y] connect $net
     move_loads $pins $net
-    lappend branch_inputs [$inst findITerm A]
-    lappend branch_points [list $inst $x $y]
+    lset branch_inputs $half [concat [lindex $branch_inputs $half] [list [$inst findITerm A]]]
+    lset branch_points $half [concat [lindex $branch_points $half] [list [list $inst $x $y]]]
     incr branch_count
   }
 
-  # Tap buffer beside the select, driving the branches
+  # Tap buffers beside the select, driving the branches
   lassign [$select getLocation] select_x select_y
-  set x [expr {[microns $select_x] + 1.0}]
   set y [microns $select_y]
-  set load [cluster_load [concat $branch_points [list [list $select $x $y]]] \
-    [lmap pin $branch_inputs {input_cap [[[$pin getInst] getMaster] getName]}]]
-  set master [choose_driver $tap_buffers_allowed $load $tap_delay_limit $branch_slew_limit]
-  set inst [clock_cell clktap_$tree $master $x $y]
-  [$inst findITerm A] connect [[$select findITerm Y] getNet]
-  set net [clock_net clktap_${tree}_net]
-  [$inst findITerm Y] connect $net
-  move_loads $branch_inputs $net
-  dict set tap_buffers $tree $inst
-  puts [format "CLOCK tree %s: %d leaves under %d branches, tap buffer %s at %.1f fF" \
-    $tree [llength $leaves] [llength $branch_inputs] $master $load]
+  set taps {}
+  for {set half 0} {$half < $halves} {incr half} {
+    set x [expr {[microns $select_x] + 1.0 + $half}]
+    set inputs [lindex $branch_inputs $half]
+    set load [cluster_load [concat [lindex $branch_points $half] [list [list $select $x $y]]] \
+      [lmap pin $inputs {input_cap [[[$pin getInst] getMaster] getName]}]]
+    set master [choose_driver $tap_buffers_allowed $load $tap_delay_limit $branch_slew_limit]
+    set inst [clock_cell clktap_${tree}_$half $master $x $y]
+    [$inst findITerm A] connect [[$select findITerm Y] getNet]
+    set net [clock_net clktap_${tree}_${half}_net]
+    [$inst findITerm Y] connect $net
+    move_loads $inputs $net
+    lappend taps [list $inst {*}[point_centre [lindex $branch_points $half]]]
+    puts [format "CLOCK tree %s: %d branches on tap buffer %s at %.1f fF" $tree [llength $inputs] $master $load]
+  }
+  dict set tap_buffers $tree $taps
+  puts [format "CLOCK tree %s: %d leaves under %d branches" $tree [llength $leaves] [llength [concat {*}$branch_inputs]]]
 }
 puts "CLOCK $branch_count branch buffers"
 
-# Macro clock pins: a driver beside each pin on the tap buffer's net of the
-# eighth that holds the pin, or of the host tree
+# Macro clock pins: a driver beside each pin, fed from the tap buffers of
+# the eighth that holds the pin
 set macro_count 0
 foreach {iterm net} $macro_clocks {
   set box [$iterm getBBox]
@@ -371,7 +382,23 @@ foreach {iterm net} $macro_clocks {
   set driver_net [clock_net clkmacro_${macro_count}_net]
   [$inst findITerm Y] connect $driver_net
   $iterm connect $driver_net
-  [$inst findITerm A] connect [[[dict get $tap_buffers $tree] findITerm Y] getNet]
+  # The tap buffer whose branches lie nearest, or, on the host tree, whose
+  # levels under the select are too short for a lead from the tap buffer,
+  # the select itself
+  if {$tree eq "host"} {
+    set source [[[dict get $trees host select] findITerm Y] getNet]
+  } else {
+    set source ""
+    foreach tap [dict get $tap_buffers $tree] {
+      lassign $tap tap_inst tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$source eq "" || $distance < $nearest} {
+        set source [[$tap_inst findITerm Y] getNet]
+        set nearest $distance
+      }
+    }
+  }
+  [$inst findITerm A] connect $source
   incr macro_count
 }
 puts "CLOCK $macro_count macro clock pins on drivers of their own"

@@ -217,3 +217,160 @@ proc set_shift_hold_margins {uncertainty same_leaf other_leaf other_tree} {
   puts "CLOCK shift hold margins by step: $counts"
   return $counts
 }
+
+proc select_mean {select} {
+  return [mean_arrival [registers_below [[$select findITerm Y] getNet]]]
+}
+
+# The turn buffer at half the length from the drop, the buffers after it
+# spread along the way back
+proc place_spur {buffers x direction length} {
+  set turn [expr {$x + $direction * $length / 2.0}]
+  set after [expr {[llength $buffers] > 1 ? [llength $buffers] - 2 : 0}]
+  set index 0
+  foreach inst $buffers {
+    lassign [$inst getLocation] - y
+    if {[llength $buffers] > 1 && $index == 0} {
+      set position $x
+    } elseif {([llength $buffers] == 1 && $index == 0) || ([llength $buffers] > 1 && $index == 1)} {
+      set position $turn
+    } else {
+      set step [expr {$index - 1}]
+      set position [expr {$turn - $direction * ($length / 2.0) * $step / double($after + 1)}]
+    }
+    $inst setLocation [dbu $position] $y
+    incr index
+  }
+  # A move alone leaves the nets' parasitics as they were, so each pin is
+  # connected again to have them estimated afresh
+  foreach inst $buffers {
+    foreach pin {A Y} {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
+# Selects balanced on a line by spurs of the line's own buffers and wide
+# wire, out and back. Each candidate that arrives early by more than two
+# buffers takes the line through a buffer at its drop, which keeps the
+# drop's wire off the line, and a second buffer at the turn, so that the
+# wire goes out and back on M6. Its own delay to its registers is taken
+# before the spur goes in, and the spur's length is then found by halving
+# the interval until the select's input arrives where that delay needs it.
+# A candidate early by less gets the drop buffer alone, and one within the
+# tolerance stays on the line. A delay cell would fall to about 0.57 of its
+# SS delay at FF, a repeated line to about 0.71, so only the line's own kind
+# tracks the latest select. Returns the spur buffers' output nets.
+proc balance_by_spurs {selects candidates input line_y buffer prefix tolerance spur_least passes} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_left [microns [$core xMin]]
+  set core_right [microns [$core xMax]]
+  set centre_x [expr {($core_left + $core_right) / 2.0}]
+  set means [lmap select $selects {select_mean $select}]
+  set target [tcl::mathfunc::max {*}$means]
+  puts [format "CTS %s: latest select %s at %.1f ps" $prefix [[lindex $selects [lsearch -exact $means $target]] getName] $target]
+
+  set spurs {}
+  foreach select $selects mean $means {
+    if {$select ni $candidates || $target - $mean < $tolerance} {
+      continue
+    }
+    set pin [$select findITerm $input]
+    set wanted [expr {[arrival $pin] + $target - $mean}]
+    set count [expr {$target - $mean < $spur_least ? 1 : 2}]
+    lassign [$select getLocation] x
+    set x [microns $x]
+    set direction [expr {$x < $centre_x ? 1 : -1}]
+    set longest [expr {$direction > 0 ? 2.0 * ($core_right - 2.0 - $x) : 2.0 * ($x - $core_left - 2.0)}]
+    set name [string map {. _} [$select getName]]
+    set buffers {}
+    set net [$pin getNet]
+    $pin disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [clock_cell ${prefix}_spur_${name}_$index $buffer $x $line_y]
+      [$inst findITerm A] connect $net
+      set net [clock_net ${prefix}_spur_${name}_${index}_net]
+      [$inst findITerm Y] connect $net
+      lappend buffers $inst
+    }
+    $pin connect $net
+    if {$count > 1} {
+      dict set spurs $select [dict create buffers $buffers x $x direction $direction wanted $wanted \
+        low 2.0 high $longest longest $longest best 2.0 best_error 1e9]
+    }
+  }
+
+  # Two rounds: the spurs take their drops off the line, so the selects
+  # left on it arrive earlier after the first, and each aim moves to the
+  # latest of those
+  for {set round 0} {$round < 2} {incr round} {
+    if {$round > 0} {
+      dict for {select spur} $spurs {
+        dict with spur {
+          place_spur $buffers $x $direction $best
+        }
+      }
+      estimate_parasitics -placement
+      set target [tcl::mathfunc::max {*}[lmap select $selects {expr {[dict exists $spurs $select] ? [continue] : [select_mean $select]}}]]
+      dict for {select spur} $spurs {
+        dict with spur {
+          set wanted [expr {$wanted + $target - [select_mean $select]}]
+          set low 2.0
+          set high $longest
+          set best_error 1e9
+        }
+        dict set spurs $select $spur
+      }
+      puts [format "CTS %s: latest select at %.1f ps after the first round" $prefix $target]
+    }
+    for {set pass 0} {$pass < $passes} {incr pass} {
+      dict for {select spur} $spurs {
+        dict with spur {
+          place_spur $buffers $x $direction [expr {($low + $high) / 2.0}]
+        }
+      }
+      estimate_parasitics -placement
+      dict for {select spur} $spurs {
+        dict with spur {
+          set length [expr {($low + $high) / 2.0}]
+          set error [expr {[arrival [$select findITerm $input]] - $wanted}]
+          if {abs($error) < $best_error} {
+            set best $length
+            set best_error [expr {abs($error)}]
+          }
+          if {$error < 0} {
+            set low $length
+          } else {
+            set high $length
+          }
+        }
+        dict set spurs $select $spur
+      }
+    }
+  }
+
+  set spur_nets {}
+  dict for {select spur} $spurs {
+    dict with spur {
+      place_spur $buffers $x $direction $best
+      puts [format "CTS %s: %s spur of %d buffers and %.1f um, %.1f ps from its aim" \
+        $prefix [$select getName] [llength $buffers] $best $best_error]
+      foreach inst $buffers {
+        lappend spur_nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_spur_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ni $spur_nets} {
+        lappend spur_nets $output
+      }
+    }
+  }
+  return $spur_nets
+}

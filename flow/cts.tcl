@@ -31,7 +31,7 @@ if {$mode eq "func"} {
   }
 
   # Distribution and local trees, legalized, with the distribution then held
-  source flow/clock_spine.tcl
+  source flow/clock_trunks.tcl
   source flow/clock_local.tcl
   detailed_placement
   foreach inst $distribution_cells {
@@ -79,9 +79,6 @@ set_propagated_clock [all_clocks]
 # As in placement, the scan inputs stay free so that their paths are repaired
 if {$mode eq "func"} {
   unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
-} else {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
 }
 estimate_parasitics -placement
 

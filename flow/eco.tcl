@@ -57,8 +57,6 @@ if {$mode eq "route"} {
   set ::clock_tree_built 1
   read_sdc constraints/shift.sdc
   set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
   report_clock_timing_summary eco_$mode-after-shift
   report_check_types -max_slew -max_capacitance
   # The route session ends here; the rest of the script is the repair
@@ -83,16 +81,6 @@ foreach corner $flow_corners {
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-# Shift: as at global route (flow/route_shift.tcl), scan_en free and the
-# scan flops held in shift. With scan_en held at 1 by the mode's
-# constraints, OpenSTA passes no clock edge through a clock gate whose test
-# enable is held at 1, so the registers behind the gates would go untimed
-# here while the sign-off times them: the first release build's shift
-# round read +4.7 ps where the sign-off read -4.6 ps on such a register.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
-}
 report_clock_timing_summary eco_$mode-before
 report_check_types -max_slew -max_capacitance
 

@@ -15,14 +15,6 @@ if {$unmatched} {
   lappend failures "$unmatched constraint names match nothing"
 }
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would leave every gated register untimed in shift. Hold SE high on the
-# scan flops alone, so that the clock gates pass scan_clk.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
-}
-
 estimate_parasitics -placement
 
 # Unconstrained endpoints

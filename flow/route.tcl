@@ -3,7 +3,7 @@ set flow_corners {slow fast}
 source flow/open.tcl
 source flow/clock_config.tcl
 source flow/route_procs.tcl
-open_stage cts
+open_stage clock_route
 set block [ord::get_db_block]
 
 # Constraints with the built trees, as at the end of the clock tree stage
@@ -36,6 +36,7 @@ global_route -congestion_iterations 50 -critical_nets_percentage 10 \
 
 # Electrical repair on routed parasitics
 estimate_parasitics -global_routing
+read_clock_route_parasitics
 report_clock_timing_summary route_global-before
 write_db $build_dir/route_global_unrepaired.odb
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/reports/route_global_setup_paths.txt
@@ -55,6 +56,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 
 # Setup repair at the slow corner
 estimate_parasitics -global_routing
+read_clock_route_parasitics
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
 
 # Hold at both corners, on global-route parasitics, for what the clock
@@ -79,6 +81,7 @@ check_placement -verbose
 # 23b7d55 read 30 slew misses at the slow corner, the worst an INVx1 that
 # drives seven AND2 gates about 73 um away (0.374 ns against 0.32)
 estimate_parasitics -global_routing
+read_clock_route_parasitics
 puts "ROUTE electrical violations before the last repair:"
 report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
@@ -87,6 +90,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design_final.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+read_clock_route_parasitics
 puts "ROUTE electrical violations after the last repair:"
 report_check_types -max_slew -max_capacitance -violators
 
@@ -114,6 +118,7 @@ if {$antenna_violations > 0} {
 }
 
 estimate_parasitics -global_routing
+read_clock_route_parasitics
 report_clock_timing_summary route_global-after
 global_connect
 

@@ -23,4 +23,13 @@ proc read_global_route_parasitics {name} {
     read_spef -corner $corner $file
     puts "ROUTE global-route parasitics of corner $corner from $file"
   }
+  read_clock_route_parasitics
+}
+
+# The clock distribution was routed and extracted before the global route,
+# which leaves it out: its parasitics come from that extraction
+proc read_clock_route_parasitics {} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::build_dir/clock_route_extracted.spef
+  }
 }

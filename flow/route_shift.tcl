@@ -15,11 +15,6 @@ read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers $clock_wire_layers
 
-# As at the clock stage: scan_en free, the scan flops held in shift, so that
-# the clock gates pass scan_clk
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
-
 # Global-route parasitics held fixed for the repair, as in the functional
 # session
 # The scan inputs get 15 ps more hold margin than the rest: in the sign-off
@@ -42,6 +37,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_shift.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+read_clock_route_parasitics
 report_clock_timing_summary route_global_shift-after
 global_connect
 

@@ -8,12 +8,12 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_BUILD
 export CHECKS_BUILD
 
-.PHONY: checks check-clocks check-area check-clocks-fault check-area-fault
+.PHONY: checks check-clocks check-area check-clock-wires check-clocks-fault check-area-fault check-clock-wires-fault
 
 # Every target runs even when an earlier one misses
 checks:
 	@status=0; \
-	for target in check-clocks check-area check-clocks-fault check-area-fault; do \
+	for target in check-clocks check-area check-clock-wires check-clocks-fault check-area-fault check-clock-wires-fault; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -48,6 +48,15 @@ check-area:
 	@$(CHECKS_OPENROAD) -threads 1 scripts/area_figures.tcl > $(CHECKS_BUILD)/logs/area_figures.log 2>&1; \
 	status=$$?; \
 	grep -h -e '^NOTE' -e '^FIGURE' -e '^FAIL' -e '^Error' $(CHECKS_BUILD)/logs/area_figures.log; \
+	exit $$status
+
+# Routed clock wire by layer for each class of clock net; the distribution
+# above the leaf drivers must lie on M5 to M7 apart from pin access
+check-clock-wires:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@$(CHECKS_OPENROAD) -threads 1 scripts/clock_wires.tcl > $(CHECKS_BUILD)/logs/clock_wires.log 2>&1; \
+	status=$$?; \
+	grep -h -e '^NOTE' -e '^TABLE' -e '^FIGURE' -e '^FAIL' -e '^Error' $(CHECKS_BUILD)/logs/clock_wires.log; \
 	exit $$status
 
 # The clock figures must fail on a copy of the tree whose latest core_clk
@@ -98,3 +107,21 @@ check-area-fault:
 	  grep -e '^FAIL' -e '^Error' $$log; echo "check-area-fault: the check failed, but not on the SLVT share"; exit 1; \
 	fi; \
 	echo "check-area-fault: the check failed on the SLVT cells, as it must"
+
+# The clock wire check must fail on a copy with 80 um of M3 added to the
+# longest branch net, on the distribution's wire below M5
+check-clock-wires-fault:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@log=$(CHECKS_BUILD)/logs/clock_wires_fault.log; \
+	if ! $(CHECKS_OPENROAD) -threads 1 scripts/clock_wires_fault.tcl > $$log 2>&1; then \
+	  tail -n 5 $$log; echo "check-clock-wires-fault: no faulty copy could be made"; exit 1; \
+	fi; \
+	grep '^FAULT' $$log; \
+	if CHECK_DB=$(CHECKS_BUILD)/fault/clock_wires_m3.odb CHECK_REPORT=clock_wires_fault \
+	    $(CHECKS_OPENROAD) -threads 1 scripts/clock_wires.tcl >> $$log 2>&1; then \
+	  echo "check-clock-wires-fault: the M3 run was not caught"; exit 1; \
+	fi; \
+	if ! grep '^FIGURE clock_distribution_below_m5_um_per_pin .* FAIL$$' $(CHECKS_BUILD)/clock_wires_fault.txt; then \
+	  grep -e '^FAIL' -e '^Error' $$log; echo "check-clock-wires-fault: the check failed, but not on the wire below M5"; exit 1; \
+	fi; \
+	echo "check-clock-wires-fault: the check failed on the M3 run, as it must"

@@ -47,21 +47,19 @@ set_wire_rc -clock -layers $clock_wire_layers
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would drop every gated register from scan_clk. Hold SE high on the scan
-# flops alone, so that the clock gates pass scan_clk.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
-}
-
 # Parasitics: extracted if given or beside the final database, else from
 # global routing, else from placement
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$spef eq "" && $database eq "$build_dir/final.odb" && [file exists $build_dir/final.spef]} {
   set spef $build_dir/final.spef
 }
-if {$spef ne ""} {
+if {$spef ne "" && [info exists ::env(CHECK_SPEF_PARTIAL)]} {
+  # A SPEF of the routed clock distribution alone, over placement
+  # estimates for every other net
+  estimate_parasitics -placement
+  read_spef $spef
+  set parasitics "extracted for the nets of $spef, placement estimate for the rest"
+} elseif {$spef ne ""} {
   read_spef $spef
   set parasitics "extracted ($spef)"
 } elseif {[grt::have_routes]} {

@@ -66,7 +66,7 @@ if {[file exists $logic] && [count $logic {^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]
 }
 set report $handoff_dir/hold/hold_report.txt
 if {[file exists $report]} {
-  set rows [count $report {^(func|shift) +(SS|TT|FF) +-?[0-9.]+ +-?[0-9.]+ +[0-9]+$}]
+  set rows [count $report {^(func|shift) +(SS|TT|FF) +-?[0-9.]+ +-?[0-9.]+ +[0-9]+ +[0-9]+$}]
   if {$rows != [llength $modes] * [llength $corners]} {
     lappend failures "hold/hold_report.txt: $rows of [expr {[llength $modes] * [llength $corners]}] mode and corner rows"
   }

@@ -30,14 +30,14 @@ foreach corner $corners {
 
 # Hold slack of each mode and corner
 set cross {}
-set summary [list [format "%-6s %-6s %12s %14s %10s" mode corner worst_ps tns_ps violating]]
+set summary [list [format "%-6s %-6s %12s %14s %10s %10s" mode corner worst_ps tns_ps violating endpoints]]
 set paths {}
 foreach mode $modes {
   foreach corner $corners {
     set found 0
     foreach line [read_lines $handoff_dir/work/hold_${mode}_$corner.txt] {
-      if {[regexp {^HOLD (\S+) (\S+) worst (\S+) ps tns (\S+) ps violating (\d+)$} $line -> - - worst total violating]} {
-        lappend summary [format "%-6s %-6s %12.1f %14.1f %10d" $mode [string toupper $corner] $worst $total $violating]
+      if {[regexp {^HOLD (\S+) (\S+) worst (\S+) ps tns (\S+) ps violating (\d+) endpoints (\d+)$} $line -> - - worst total violating timed]} {
+        lappend summary [format "%-6s %-6s %12.1f %14.1f %10d %10d" $mode [string toupper $corner] $worst $total $violating $timed]
         incr found
       } elseif {[regexp {^PATH (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> - - slack launch capture start end]} {
         lappend paths [format "%-6s %-6s %10.1f %-9s %-9s %s -> %s" $mode [string toupper $corner] $slack $launch $capture $start $end]
@@ -79,7 +79,8 @@ if {![info exists hold_share] || [llength $area] != 2} {
 }
 
 set report [list "# $header" \
-  "# Hold slack on the parasitics of each corner, each mode and corner in a session of its own" \
+  "# Hold slack on the parasitics of each corner, each mode and corner in a session of its own," \
+  "# and the hold endpoints timed, counted as the sign-off counts them" \
   "# Parasitics:" {*}$parasitics \
   "" {*}$summary \
   "" "# Worst slack of core_clk and ctl_clk paths in the functional mode, in ps" {*}$crossing \

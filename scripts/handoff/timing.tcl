@@ -8,12 +8,14 @@ set worst_count 10
 open_timing $corner
 read_mode_constraints $handoff_dir/constraints/$mode.sdc
 
-# Hold summary
+# Hold summary. Endpoints are counted as the sign-off counts them, one path
+# to each endpoint in each path group.
 set lines {}
 set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set violating [sta::endpoint_violation_count min]
-lappend lines [format "HOLD %s %s worst %.1f ps tns %.1f ps violating %d" $mode $corner $worst $total $violating]
+set timed [llength [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1]]
+lappend lines [format "HOLD %s %s worst %.1f ps tns %.1f ps violating %d endpoints %d" $mode $corner $worst $total $violating $timed]
 
 # Ten worst hold paths, one per endpoint
 set ends [find_timing_paths -path_delay min -group_path_count $worst_count -endpoint_path_count 1 -sort_by_slack]
@@ -53,15 +55,6 @@ puts $file "Hold paths, mode $mode, corner $corner, [database_line]"
 close $file
 foreach endpoint $endpoints {
   report_checks -path_delay min -to $endpoint -group_path_count 1 -format full_clock_expanded -digits 1 >> $paths
-}
-
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would take every gated register off scan_clk. For the insertion figures SE
-# is held high on the scan flops alone, after the hold figures are taken
-# with the constraints as they stand.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
 }
 
 # Register clock-pin arrival, late rising edge with the mode's derates

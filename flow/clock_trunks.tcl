@@ -1,5 +1,5 @@
 # Clock distribution ahead of the local trees, sourced by the clock stage in
-# the functional mode: the core_clk spine with its eight tap selects, the
+# the functional mode: the core_clk trunks with the eight tap selects, the
 # scan line that feeds their scan inputs, the ctl_clk trunk to the register
 # block, and the host_clk root in the host region
 set block [ord::get_db_block]
@@ -85,8 +85,8 @@ foreach mux [list $core_mux $ctl_mux $host_mux] {
   [$mux findITerm B1] disconnect
 }
 
-# The spine runs on M6 along the north band, just above the bank macros,
-# where every level's buffers find rows
+# The trunks run on M6 along the north band, just above the bank macros,
+# where their repeaters find rows
 set macro_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -96,27 +96,57 @@ foreach inst [$block getInsts] {
 set spine_y [expr {$macro_top + $spine_height}]
 set scan_line_y [expr {$spine_y - $spine_scan_offset}]
 set trunk_y [expr {$spine_y + $spine_scan_offset}]
-puts [format "CLOCK spine at y %.2f um, scan line at y %.2f um, ctl_clk trunk at y %.2f um" $spine_y $scan_line_y $trunk_y]
+puts [format "CLOCK core_clk trunks at y %.2f um, scan line at y %.2f um, ctl_clk trunk at y %.2f um" $spine_y $scan_line_y $trunk_y]
 
-# Core spine. The root buffer stands at the north pin and drives the two
-# 156-um runs to the quarter points; each level then drives its two children
-# over equal wire, down to the tap selects at the centres of the eighths.
+# Root buffers at the north pins, in the top rows just below the pin row's
+# gcells, so that each pin net is one straight drop
 lassign [pin_point core_clk] root_x root_y
-set spine_0 [clock_buffer clk_core_spine_0 [lindex $spine_buffers 0] $core_source $root_x $root_y]
-set spine_1 {}
-foreach side {0 1} {
-  set x [expr {$core_left + (2 * $side + 1) * $core_width / 4.0}]
-  lappend spine_1 [clock_buffer clk_core_spine_1_$side [lindex $spine_buffers 1] $spine_0 $x $spine_y]
+
+# Core trunks. On each side the far select has a line of its own from a
+# root buffer at the pin; the nearer selects share a second line from a
+# second root buffer and take it through spurs that the balance step tunes.
+# A select on a shared line costs that line about a third more delay per um.
+set far_lines {}
+set near_lines {}
+foreach side {west east} direction {-1 1} {
+  set far_x [expr {$direction < 0 ? $core_left + $core_width / 16.0 : $core_left + 15.0 * $core_width / 16.0}]
+  set near_x [expr {$direction < 0 ? $core_left + 3.0 * $core_width / 16.0 : $core_left + 13.0 * $core_width / 16.0}]
+  foreach kind {far near} end_x [list $far_x $near_x] line_y [list $spine_y [expr {$spine_y - $trunk_line_offset}]] {
+    set length [expr {abs($end_x - $root_x)}]
+    set count [expr {max(1, int(ceil($length / $trunk_step)))}]
+    set net [clock_buffer clk_core_${kind}_${side}_0 $trunk_root_buffer $core_source $root_x \
+      [expr {$root_y - ($kind eq "far" ? 0.0 : 0.54)}]]
+    set nets [list $net]
+    set starts [list $root_x]
+    for {set index 1} {$index < $count} {incr index} {
+      set x [expr {$root_x + ($end_x - $root_x) * $index / double($count)}]
+      set net [clock_buffer clk_core_${kind}_${side}_$index $trunk_buffer $net $x $line_y]
+      lappend nets $net
+      lappend starts $x
+    }
+    lappend ${kind}_lines [list $nets $starts]
+    puts [format "CLOCK core_clk %s line %s: %d buffers over %.1f um, %.1f um apart" $kind $side $count $length \
+      [expr {$length / $count}]]
+  }
 }
-set spine_2 {}
-foreach point {0 1 2 3} {
-  set x [expr {$core_left + (2 * $point + 1) * $eighth}]
-  lappend spine_2 [clock_buffer clk_core_spine_2_$point [lindex $spine_buffers 2] [lindex $spine_1 [expr {$point / 2}]] $x $spine_y]
+
+# Segment of a line that passes x, the line given as its nets and the x at
+# which each starts, in order from the pin
+proc line_at {line x} {
+  lassign $line nets starts
+  set origin [lindex $starts 0]
+  set found [lindex $nets 0]
+  foreach net $nets start $starts {
+    if {abs($start - $origin) <= abs($x - $origin)} {
+      set found $net
+    }
+  }
+  return $found
 }
 
 # Tap selects at the centres of the eighths' sinks, so that the tap
 # buffer beside each reaches its branches over at most half the strip's
-# height; the drop from the spine is the light net of the last spine level.
+# height; the drop from the trunk is the light end of its line.
 # The synthesized mux serves the westmost eighth; the other seven are copies
 # with the same select nets.
 set mux_master [$core_mux getMaster]
@@ -145,7 +175,12 @@ for {set region 0} {$region < 8} {incr region} {
     [$mux findITerm Y] connect $net
   }
   [$mux findITerm A1] disconnect
-  [$mux findITerm A1] connect [lindex $spine_2 [expr {$region / 2}]]
+  set side [expr {$region < 4 ? 0 : 1}]
+  if {$region == 0 || $region == 7} {
+    [$mux findITerm A1] connect [lindex [lindex $far_lines $side 0] end]
+  } else {
+    [$mux findITerm A1] connect [line_at [lindex $near_lines $side] $x]
+  }
   lappend tap_muxes $mux
   lappend tap_nets $net
   lappend tap_points [list $x $y]
@@ -197,7 +232,7 @@ set trunk_length [expr {abs($ctl_pin_x - $ctl_x)}]
 set trunk_count [expr {max(1, int(ceil($trunk_length / $trunk_step)))}]
 for {set index 1} {$index <= $trunk_count} {incr index} {
   set x [expr {$ctl_pin_x + ($ctl_x - $ctl_pin_x) * $index / double($trunk_count)}]
-  set ctl_trunk [clock_buffer clk_ctl_trunk_$index [lindex $spine_buffers 1] $ctl_trunk $x $trunk_y]
+  set ctl_trunk [clock_buffer clk_ctl_trunk_$index $trunk_buffer $ctl_trunk $x $trunk_y]
 }
 [$ctl_mux findITerm A1] disconnect
 [$ctl_mux findITerm A1] connect $ctl_trunk
@@ -217,12 +252,15 @@ $host_mux setLocation [dbu $host_x] [dbu $host_y]
 [$host_mux findITerm B1] connect [scan_line_at $host_x]
 puts [format "CLOCK host_clk select at %.2f, %.2f um: %d sinks" $host_x $host_y [llength [loads_of $host_root]]]
 
-# Wide wire on the 156-um spine runs and the scan line, spaced minimum-width
-# wire on the rest of the distribution
-set wide_nets [concat [list $spine_0] $scan_line_nets]
+# Wide wire on the trunks and the scan line, spaced minimum-width wire on
+# the rest of the distribution
+set wide_nets $scan_line_nets
+foreach line [concat $far_lines $near_lines] {
+  lappend wide_nets {*}[lindex $line 0]
+}
 set spaced_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^(clk_core_spine_[12]|clk_ctl_root|clk_ctl_trunk|clk_host_root)} [$net getName]]} {
+  if {[regexp {^(clk_ctl_root|clk_ctl_trunk|clk_host_root)} [$net getName]]} {
     lappend spaced_nets $net
   }
 }
@@ -232,7 +270,7 @@ foreach net [concat $tap_nets [list $ctl_root $host_root]] {
 }
 set distribution_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clk_core_spine|scan_line|clk_ctl_root|clk_ctl_trunk|clk_host_root|u_core_clock_mux\.u_mux|u_ctl_clock_mux\.u_mux|u_host_clock_mux\.u_mux)} [$inst getName]]} {
+  if {[regexp {^(clk_core_(far|near)_|scan_line|clk_ctl_root|clk_ctl_trunk|clk_host_root|u_core_clock_mux\.u_mux|u_ctl_clock_mux\.u_mux|u_host_clock_mux\.u_mux)} [$inst getName]]} {
     lappend distribution_cells $inst
   }
 }

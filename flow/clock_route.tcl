@@ -1,0 +1,53 @@
+# Clock distribution routed on M5 to M7 ahead of the signal nets
+source flow/open.tcl
+source flow/clock_nets.tcl
+open_stage cts
+set block [ord::get_db_block]
+
+# Every clock net above the leaf drivers' outputs. The global router keeps
+# its clock layers only for clock nets that drive no register clock pin, and
+# a clock gate clone's CLK counts as one, so the branch nets would take the
+# signal layers in the full route; they are routed here, alone.
+set distribution {}
+set distribution_nets {}
+set counts {}
+dict for {net class} [clock_net_classes $block] {
+  dict incr counts $class
+  if {$class eq "other"} {
+    error "clock net [$net getName] belongs to no known class"
+  }
+  if {$class ne "leaf"} {
+    lappend distribution [$net getName]
+    lappend distribution_nets [get_nets [$net getName]]
+  }
+}
+puts "CLOCK distribution nets by class: $counts"
+
+# Pin access only below M5: M2 to M4 keep no capacity for these nets, so
+# that only the via stacks at the pins land there. A signal range of M5 to
+# M7 stops the global router on pins below it (GRT-0228).
+set_routing_layers -signal M2-M7 -clock M2-M7
+foreach layer {M2 M3 M4} {
+  set_global_routing_layer_adjustment $layer 1.0
+}
+# Timing objects, not names: a name list loses the escapes of bracketed
+# names (STA-0361)
+set_nets_to_route $distribution_nets
+file mkdir $build_dir/reports
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion_clock.rpt -verbose
+
+# The detailed router completes these nets alone, on their guides
+detailed_route -output_drc $build_dir/reports/clock_route_drc.rpt -verbose 1 -droute_end_iter 16
+set violations [drt::detailed_route_num_drvs]
+set unrouted {}
+foreach name $distribution {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+puts "CLOCK distribution route: [llength $distribution] nets, $violations violations, [llength $unrouted] without wire"
+if {[llength $unrouted]} {
+  error "distribution nets left unrouted: [lrange $unrouted 0 9]"
+}
+write_db $build_dir/clock_route.odb
+
