@@ -23,6 +23,51 @@ dict for {net class} [clock_net_classes $block] {
 }
 puts "CLOCK distribution nets by class: $counts"
 
+# Placement estimate of the distribution for the stages up to the detailed
+# route. Their global routes leave these nets out, and an estimate from the
+# global route then gives them no wire at all. The estimate is kept rather
+# than this stage's extraction, which sees no neighbouring wires yet: on the
+# trial of the fourth design the far trunk line read 27 ps less extracted
+# here than estimated, where the routed spine of release 1.1 agreed with its
+# estimate to 0.2 ps. No mode is loaded here, so signal and clock wire alike
+# take the clock stage's clock layers, and the SPEF of every net is then cut
+# down to the distribution nets.
+set_wire_rc -clock -layers $clock_wire_layers
+set_wire_rc -signal -layers $clock_wire_layers
+set full_spef $build_dir/clock_route_all.spef
+estimate_parasitics -placement -spef_file $full_spef
+set wanted {}
+foreach name $distribution {
+  dict set wanted [string map {\\ {}} $name] 1
+}
+set input [open $full_spef]
+set output [open $build_dir/clock_route_estimate.spef w]
+set names {}
+set kept 0
+set keep 1
+while {[gets $input line] >= 0} {
+  if {[regexp {^\*([0-9]+) (\S+)$} $line - id name] && !$kept} {
+    dict set names *$id [string map {\\ {}} $name]
+  } elseif {[regexp {^\*D_NET (\S+) } $line - net]} {
+    set name [expr {[dict exists $names $net] ? [dict get $names $net] : [string map {\\ {}} $net]}]
+    set keep [dict exists $wanted $name]
+    incr kept $keep
+  }
+  if {$keep} {
+    puts $output $line
+  }
+  if {$line eq "*END"} {
+    set keep 0
+  }
+}
+close $input
+close $output
+file delete $full_spef
+puts "CLOCK placement estimate of $kept distribution nets in $build_dir/clock_route_estimate.spef"
+if {$kept != [llength $distribution]} {
+  error "the estimate holds $kept of [llength $distribution] distribution nets"
+}
+
 # Pin access only below M5: M2 to M4 keep no capacity for these nets, so
 # that only the via stacks at the pins land there. A signal range of M5 to
 # M7 stops the global router on pins below it (GRT-0228).

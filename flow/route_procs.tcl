@@ -26,10 +26,11 @@ proc read_global_route_parasitics {name} {
   read_clock_route_parasitics
 }
 
-# The clock distribution was routed and extracted before the global route,
-# which leaves it out: its parasitics come from that extraction
+# The clock distribution was routed before the global route, which leaves
+# it out: its parasitics are the clock stage's estimate, written by the
+# distribution route
 proc read_clock_route_parasitics {} {
   foreach corner $::flow_corners {
-    read_spef -corner $corner $::build_dir/clock_route_extracted.spef
+    read_spef -corner $corner $::build_dir/clock_route_estimate.spef
   }
 }

@@ -4,8 +4,9 @@
 # register. A diagnostic for the run records; it measures no target.
 #
 # SPREAD_DB names the database (default build/flow/route_global.odb),
-# SPREAD_SPEF an extracted SPEF (else global-route or placement estimate),
-# SPREAD_CORNER slow or fast.
+# SPREAD_SPEF an extracted SPEF (else global-route or placement estimate;
+# with SPREAD_SPEF_PARTIAL set, the SPEF holds some nets and placement
+# estimates the rest), SPREAD_CORNER slow or fast.
 source flow/config.tcl
 source flow/clock_config.tcl
 set database [expr {[info exists ::env(SPREAD_DB)] ? $::env(SPREAD_DB) : "build/flow/route_global.odb"}]
@@ -19,7 +20,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layers $clock_wire_layers
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPREAD_SPEF)]} {
+if {[info exists ::env(SPREAD_SPEF)] && [info exists ::env(SPREAD_SPEF_PARTIAL)]} {
+  estimate_parasitics -placement
+  read_spef $::env(SPREAD_SPEF)
+  set parasitics "extracted for the nets of the SPEF, placement estimate for the rest"
+} elseif {[info exists ::env(SPREAD_SPEF)]} {
   read_spef $::env(SPREAD_SPEF)
   set parasitics "extracted"
 } elseif {[grt::have_routes]} {
@@ -102,6 +107,14 @@ foreach key [lsort [dict keys $groups]] {
   puts [format "SPREAD %-28s %-6s %6d %8.1f %8.1f %8.1f %5d-%d" [lindex $key 0] [lindex $key 1] [llength $times] \
     [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times] \
     [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+}
+# Inputs and outputs of the core selects
+foreach inst [$block getInsts] {
+  if {[string match u_core_clock_mux.u_mux* [$inst getName]]} {
+    set input [get_property [sta::find_pin "[$inst getName]/A1"] arrival_max_rise]
+    set output [get_property [sta::find_pin "[$inst getName]/Y"] arrival_max_rise]
+    puts [format "SPREAD select %-28s input %7.1f output %7.1f" [$inst getName] $input $output]
+  }
 }
 set all [lsort -real -index 0 $all]
 puts "SPREAD earliest ten: time, cells from the tap, gates, register"
