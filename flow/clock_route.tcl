@@ -68,6 +68,19 @@ if {$kept != [llength $distribution]} {
   error "the estimate holds $kept of [llength $distribution] distribution nets"
 }
 
+# Minimum width with a free track each side on every distribution net. The
+# detailed router took nets of the clock stage's 0.160-um rule off their M6
+# guides onto M4 for 60 to 208 um (trunk spurs, scan line and scan spurs),
+# and kept them on M6 with this rule; the kit's extraction gives the wide
+# wire the minimum width's resistance, so it gained nothing there.
+set spaced_rule [$block findNonDefaultRule clock_spaced]
+if {$spaced_rule eq "NULL"} {
+  error "no wire rule clock_spaced in the clock stage's database"
+}
+foreach name $distribution {
+  [$block findNet $name] setNonDefaultRule $spaced_rule
+}
+
 # Pin access only below M5: M2 to M4 keep no capacity for these nets, so
 # that only the via stacks at the pins land there. A signal range of M5 to
 # M7 stops the global router on pins below it (GRT-0228).
@@ -94,5 +107,22 @@ puts "CLOCK distribution route: [llength $distribution] nets, $violations violat
 if {[llength $unrouted]} {
   error "distribution nets left unrouted: [lrange $unrouted 0 9]"
 }
+# The later stages must leave these nets as routed: a cell that moves in an
+# incremental global route has its nets' wires destroyed and routed again
+# as signal nets, so every cell on them is held in place, and the nets are
+# kept from the repairs
+set held 0
+foreach name $distribution {
+  set net [$block findNet $name]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+}
+puts "CLOCK $held more cells on the distribution held in place"
 write_db $build_dir/clock_route.odb
 
