@@ -64,16 +64,28 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
 # so that its buffers are not routed again one by one: with the router's
 # own incremental update, a pass over 548 endpoints had not ended after 15
 # minutes. The new buffers' short nets are estimated from placement, and
-# the router takes them when the incremental route ends.
-read_global_route_parasitics func
-report_clock_timing_summary route_global_func-hold-before
-set before [llength [$block getInsts]]
+# the router takes them when the incremental route ends. Those estimates
+# can hide a miss: on the fourth clock design one round read +25.8 ps at
+# its worst endpoint and -26.4 ps once the incremental route had ended, so
+# the repair runs again on fresh parasitics while misses remain.
 set route_hold_margin 10
-global_route -start_incremental
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2
-puts "ROUTE func hold repair on global-route parasitics added [expr {[llength [$block getInsts]] - $before}] cells"
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
+set before [llength [$block getInsts]]
+for {set round 0} {$round < 3} {incr round} {
+  read_global_route_parasitics func
+  report_clock_timing_summary route_global_func-hold-round$round
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
+    break
+  }
+  set cells [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
+  if {[llength [$block getInsts]] == $cells} {
+    break
+  }
+}
+puts "ROUTE func hold repair on global-route parasitics added [expr {[llength [$block getInsts]] - $before}] cells in $round rounds"
 check_placement -verbose
 
 # Electrical repair again after setup and hold repair, whose sizing can
