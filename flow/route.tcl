@@ -35,8 +35,7 @@ global_route -congestion_iterations 50 -critical_nets_percentage 10 \
   -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # Electrical repair on routed parasitics
-estimate_parasitics -global_routing
-read_clock_route_parasitics
+read_global_route_parasitics func
 report_clock_timing_summary route_global-before
 write_db $build_dir/route_global_unrepaired.odb
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/reports/route_global_setup_paths.txt
@@ -55,8 +54,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
 # Setup repair at the slow corner
-estimate_parasitics -global_routing
-read_clock_route_parasitics
+read_global_route_parasitics func
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
 
 # Hold at both corners, on global-route parasitics, for what the clock
@@ -92,8 +90,7 @@ check_placement -verbose
 # leave a gate too weak for its net: the sign-off of the flow at commit
 # 23b7d55 read 30 slew misses at the slow corner, the worst an INVx1 that
 # drives seven AND2 gates about 73 um away (0.374 ns against 0.32)
-estimate_parasitics -global_routing
-read_clock_route_parasitics
+read_global_route_parasitics func
 puts "ROUTE electrical violations before the last repair:"
 report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
@@ -101,8 +98,7 @@ repair_design -slew_margin $route_slew_margin -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design_final.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
-read_clock_route_parasitics
+read_global_route_parasitics func
 puts "ROUTE electrical violations after the last repair:"
 report_check_types -max_slew -max_capacitance -violators
 
@@ -129,8 +125,7 @@ if {$antenna_violations > 0} {
   puts "ROUTE antenna violations after repair: $antenna_violations"
 }
 
-estimate_parasitics -global_routing
-read_clock_route_parasitics
+read_global_route_parasitics func
 report_clock_timing_summary route_global-after
 global_connect
 

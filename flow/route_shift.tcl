@@ -45,8 +45,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "ROUTE shift hold repair on global-route parasitics added [expr {[llength [$block getInsts]] - $before}] cells in $round rounds"
 check_placement -verbose
-estimate_parasitics -global_routing
-read_clock_route_parasitics
+read_global_route_parasitics shift
 report_clock_timing_summary route_global_shift-after
 global_connect
 
