@@ -81,11 +81,16 @@ foreach name $distribution {
   [$block findNet $name] setNonDefaultRule $spaced_rule
 }
 
-# Pin access only below M5: M2 to M4 keep no capacity for these nets, so
-# that only the via stacks at the pins land there. A signal range of M5 to
-# M7 stops the global router on pins below it (GRT-0228).
+# Pin access only below M6: M2 to M5 keep no capacity for these nets, so
+# that only the via stacks at the pins land there, and the distribution runs
+# on M6 and M7, the layers that the clock stage estimates. Left free, the
+# global router put every vertical run on M5 (19.3 ohm/um against 12.5 on
+# M7): a branch net of 41 pins over 81 um then took 84 ps from its buffer's
+# output to a far leaf's output, extracted, where the estimate gave about
+# 40. A signal range of M5 to M7 stops the global router on pins below it
+# (GRT-0228).
 set_routing_layers -signal M2-M7 -clock M2-M7
-foreach layer {M2 M3 M4} {
+foreach layer {M2 M3 M4 M5} {
   set_global_routing_layer_adjustment $layer 1.0
 }
 # Timing objects, not names: a name list loses the escapes of bracketed

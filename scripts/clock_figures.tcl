@@ -54,11 +54,11 @@ if {$spef eq "" && $database eq "$build_dir/final.odb" && [file exists $build_di
   set spef $build_dir/final.spef
 }
 if {$spef ne "" && [info exists ::env(CHECK_SPEF_PARTIAL)]} {
-  # A SPEF of the routed clock distribution alone, over placement
+  # A SPEF of the routed clock distribution alone, merged with placement
   # estimates for every other net
-  estimate_parasitics -placement
-  read_spef $spef
-  set parasitics "extracted for the nets of $spef, placement estimate for the rest"
+  source scripts/partial_spef.tcl
+  set count [read_partial_spef $spef $checks_dir/$report_name]
+  set parasitics "extracted for the $count nets of $spef, placement estimate for the rest"
 } elseif {$spef ne ""} {
   read_spef $spef
   set parasitics "extracted ($spef)"

@@ -21,9 +21,9 @@ set_wire_rc -clock -layers $clock_wire_layers
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPREAD_SPEF)] && [info exists ::env(SPREAD_SPEF_PARTIAL)]} {
-  estimate_parasitics -placement
-  read_spef $::env(SPREAD_SPEF)
-  set parasitics "extracted for the nets of the SPEF, placement estimate for the rest"
+  source scripts/partial_spef.tcl
+  set count [read_partial_spef $::env(SPREAD_SPEF) build/spread]
+  set parasitics "extracted for the $count nets of the SPEF, placement estimate for the rest"
 } elseif {[info exists ::env(SPREAD_SPEF)]} {
   read_spef $::env(SPREAD_SPEF)
   set parasitics "extracted"
