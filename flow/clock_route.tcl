@@ -97,7 +97,11 @@ foreach layer {M2 M3 M4 M5} {
 # names (STA-0361)
 set_nets_to_route $distribution_nets
 file mkdir $build_dir/reports
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion_clock.rpt -verbose
+# The pin nets of the north clock ports need a short vertical run where M5
+# has no capacity left for them (1 unit of overflow, GRT-0116); the detailed
+# router takes it, and the clock wire check holds every net's wire below M6
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion_clock.rpt -verbose \
+  -allow_congestion
 
 # The detailed router completes these nets alone, on their guides
 detailed_route -output_drc $build_dir/reports/clock_route_drc.rpt -verbose 1 -droute_end_iter 16
