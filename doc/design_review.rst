@@ -9,7 +9,8 @@ none, and the test or run that covers it. The first series (DR-1 to DR-12)
 came from the first review of the plan; the second series (SR-1 to SR-6) from
 a second review of the plan and the requirements; the IM rows from the
 bring-up of the RTL, the bench and the flow; the CR rows from a review of the
-first routed design; the MC rows from the protocol model checks.
+first routed design and of the later releases; the MC rows from the protocol
+model checks.
 
 Bench runs are named by their ``+test`` argument (the run list of the
 testbench); the part of a run that covers a row is given in brackets.
@@ -237,6 +238,10 @@ The first routed design and its sign-off run were read against the
 requirements with the kit's Liberty and RC tables, and the clock, scan and
 hold plan was revised. Figures of the revised design name the database that
 gave them, and the run record *Designed clock distribution* has the detail.
+Rows CR-11 to CR-15 come from a reading of the second clock design against
+the kit, and CR-16 to CR-23 from a reading of release 1.1's run records and
+of the fourth clock design against the measured stages, the kit and the
+router's commands.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +434,85 @@ gave them, and the run record *Designed clock distribution* has the detail.
      - hold at every FIFO macro input at FF in both modes in the sign-off:
        met in the release 1.1 sign-off run; the host leads of 2.9 to
        6.8 ps at FF stay in the pending row ``clock_macro_lead``
+   * - CR-16
+     - The distribution nets were routed as signal nets: the global router
+       keeps its clock layers only for clock nets that drive no register
+       clock pin, and a clone's CLK counts as one, so 27 of 76 branch nets
+       ran mostly on M4 and M5 and the clone and leaf inputs read up to
+       172 ps of slew at TT.
+     - serious
+     - Every clock net above the leaf drivers' outputs routed on M5 to M7
+       in a stage of its own after the clock stage (``set_nets_to_route``,
+       M2 to M4 given no capacity apart from pin access, the detailed
+       router completing them); the later global routes skip nets with
+       wires, and the route stage times them on the clock stage's estimate.
+     - ``make check-clock-wires`` on the final database (wire by layer for
+       each class); the clock figures at the clock stage, after the
+       distribution route and on the final database (run record *Release
+       1.2 build*)
+   * - CR-17
+     - The split spine takes 152.4 ps from the pin to the far select, and a
+       trunk that carries the selects' spurs about 0.40 ps/um, no better.
+     - serious
+     - Two lines a side from root buffers at the pin, the far select alone
+       on one, the nearer selects on the other by spurs of the trunk's own
+       kind; budget restated from release 1.1's stages (about 330 ps and
+       60 ps at the clock stage).
+     - far select input 123.2 and 122.0 ps at SS at the clock stage, tap
+       means within 12.8 ps (24.2 ps with the spine); ``core_clk`` 305.9 ps
+       and 48.2 ps at the clock stage (run record *Fourth clock design*)
+   * - CR-18
+     - The scan line cannot bring the far tap within 350 ps from the west
+       pin: about 175 ps of bare line and 198 ps below the select.
+     - serious
+     - None beyond the least-delay line; the target stays in the pending
+       list with this derivation and its best figure.
+     - ``scan_clk`` in shift at SS and FF on the final database (pending
+       row ``clock_scan_clk_shift``); 417.5 ps and 51.5 ps at the clock
+       stage
+   * - CR-19
+     - The ``core_clk`` and ``ctl_clk`` pins lie inside the ``evt_data``
+       pin row, so a rule that keeps every distribution net out of its
+       gcells would cut both roots off.
+     - serious
+     - The root buffers stand in the top rows right below the pins, each
+       pin net one short drop; no other distribution net is placed there.
+     - global route with no overflow and the congestion report around the
+       north pins (run record *Release 1.2 build*)
+   * - CR-20
+     - The host macro pins led by 2.9 to 6.8 ps at FF from the host tap
+       buffer, short of the 10 ps needed.
+     - serious
+     - The host macro drivers on the host select.
+     - host macro leads 20.2 to 24.7 ps at FF at the clock stage;
+       ``make check-clocks`` on the final database and hold at every FIFO
+       input in the sign-off
+   * - CR-21
+     - The shift constraints held ``scan_en`` at 1, which reaches the
+       clones' test enables, so OpenSTA timed no register behind a clock
+       gate in shift; the hand-off read +4.7 ps where the sign-off read
+       -4.6 ps.
+     - serious
+     - The shift constraints hold the scan flops' SE pins instead; every
+       stage, ECO and report uses them as they are.
+     - the hand-off hold report's shift endpoint count against the
+       sign-off's: 28,367 and 28,367 on the release 1.1 database, against
+       17,742 with the old constraints; crossings check unchanged
+   * - CR-22
+     - Setup read -40.9 ps at global route, and 500 Vt swaps after the
+       route closed it; the worst paths were not named.
+     - minor
+     - Setup at global route reported with its worst paths; the faster
+       trees lower the clock paths' OCV.
+     - the route stage's setup report and the Vt-swap count (run record
+       *Release 1.2 build*)
+   * - CR-23
+     - Release 1.1 took its stages up to the detailed route from an earlier
+       build's folder.
+     - minor
+     - The build of record of release 1.2 starts from an empty build
+       folder.
+     - the stage logs of that build (run record *Release 1.2 build*)
 
 Protocol model findings
 -----------------------

@@ -425,7 +425,7 @@ Clocking
 
 Each functional clock reaches its tree through ``tsm_clock_mux``, which
 selects ``scan_clk`` when ``scan_mode`` is high. In the layout the
-``core_clk`` mux has eight copies, one at each tap of the clock spine (see
+``core_clk`` mux has eight copies, one at each tap of the clock trunks (see
 Clock tree, power and hold). Settings pass from ``ctl_clk``
 to ``core_clk`` registers, and statistics back, as ordinary timed paths,
 because the two clocks come from one source with aligned edges. The host clock
@@ -446,7 +446,11 @@ clock to an earlier one. A chain changes tree at two places in all, each
 through a lockup latch, and no chain ends on a synchronizer's first stage.
 ASAP7 has no scan flop with a reset pin, which the synchronous resets allow
 for; its SDFH flop has an inverted output only, so the chains invert at every
-flop. Clock gates take ``scan_en`` as their test enable.
+flop. Clock gates take ``scan_en`` as their test enable. The shift
+constraints hold the scan flops' SE pins at 1 rather than the ``scan_en``
+port: OpenSTA passes no clock edge through a clock gate whose test enable is
+held at 1, so a port held at 1 would leave every register behind a gate
+untimed in every stage and report that times the mode.
 
 Floorplan
 ---------
@@ -574,47 +578,103 @@ Targets are 80 ps of skew within each domain and between ``core_clk`` and
 ``ctl_clk``, and 350 ps of insertion (420 ps on ``ctl_clk``), at SS and FF
 on the routed design, with ``scan_clk`` held to the same figures in shift.
 The flow builds every clock tree itself, from placed cells and nets, so that
-each register sees the same stages: no tree builder runs. The first design
-(release 1.0) left the local trees to the tree builder under a designed
-spine and missed the targets by its own stages, an RVT select driving a
-whole local tree and up to twelve levels under a clock gate (*Mullite-TSM
-design review*, CR-11 to CR-15). The scripts are ``flow/clock_spine.tcl``
-(distribution), ``flow/clock_local.tcl`` (local trees), ``flow/clock_balance.tcl``
-(pads and reports) and ``flow/clock_shift.tcl`` (scan clock), with their
-settings in ``flow/clock_config.tcl``.
+each register sees the same stages: no tree builder runs. This is the fourth
+clock design. Release 1.0 left the local trees to the tree builder under a
+split spine; release 1.1 built every tree but kept the spine, one tap buffer
+a select, and routed its branch nets as signal nets, and lost 43 ps of skew
+between the clock stage and the routed design (*Mullite-TSM design review*,
+CR-11 to CR-23). The scripts are ``flow/clock_trunks.tcl`` (distribution),
+``flow/clock_local.tcl`` (local trees), ``flow/clock_balance.tcl`` (trunk
+spurs, pads and reports), ``flow/clock_shift.tcl`` (scan clock) and
+``flow/clock_route.tcl`` (the distribution's own route), with their settings
+in ``flow/clock_config.tcl``.
 
 Distribution
 ~~~~~~~~~~~~
 
-``core_clk`` enters at the north centre, and its root buffer (BUFx24, SLVT
-like every cell of the trees) stands at the pin. It drives two 156-um M6 runs
-to BUFx16f at the quarter points, which drive 78-um runs to BUFx12f at the
-eighth points, which drive 39-um runs to the eight tap selects. The spine
-runs along the north band, 8.64 um above the macro band. Each select (the
-synthesized ``tsm_clock_mux`` at the west tap and seven copies with the same
-select nets) stands at the centre of its eighth's sinks, and drives only the
-tap buffers beside it.
+``core_clk`` enters at the north centre (x = 313.26 um). Four root buffers
+(BUFx16f, SLVT like every cell of the trees) stand in the top rows just
+below the pin, so that the pin net is one short drop. On each side two lines
+of BUFx12f repeaters, about 136 um apart, run along M6 at 8.64 um above the
+macro band: the far line carries only the far select (tap 0 in the west, tap
+7 in the east, about 273 um from the pin), and the near line carries the
+three nearer selects. A select on a line costs that line about a third more
+delay per um (the scan line read 0.43 ps/um with its drops against 0.30
+bare), which is why the far select has a line of its own. The near line
+runs 2.16 um below the far line.
+
+The nearer selects arrive early, so each takes its line through a spur of
+the trunk's own kind: a BUFx12f at its drop, which keeps the drop's wire off
+the line, and a second at a turn, with M6 wire out and back. The clock stage
+sets each spur's length by halving until the select's registers arrive with
+the latest tap's (``balance_by_spurs`` in ``flow/clock_procs.tcl``). A select
+early by less than about two buffers (45 ps) gets the drop buffer alone. A
+delay cell's delay falls to about 0.57 of its SS figure at FF and a repeated
+line's to about 0.71, so only a spur of the line's kind tracks the far tap
+across corners. Each select (the synthesized ``tsm_clock_mux`` at tap 0 and
+seven copies with the same select nets) stands at the centre of its eighth's
+sinks and drives only the two tap buffers beside it.
+
+The far line was compared with the split spine of release 1.1 at the clock
+stage, on the same placement: the far select's input arrives at 123.2 ps
+(west) and 122.0 ps (east) at SS, against 152.4 ps through the spine, and
+the eight taps' register means lie within 12.8 ps of each other at SS,
+against 24.2 ps with the spine (run record *Fourth clock design*).
 
 M6 takes only the widths of its width table in the technology LEF (0.032,
-0.160, 0.288 um and up), and a wider wire needs 0.072 um of spacing. The two
-156-um runs and the scan line are 0.160 um wide at that spacing (rule
-``clock_wide``), and the rest of the distribution is minimum width with a
-free track on each side (``clock_spaced``). The kit's extraction rules hold
-one M6 width, so the wide wire extracts with the minimum width's resistance
-(11.95 ohm/um) and only its spacing shows, in the capacitance (0.155 fF/um in
-a dense context); the sign-off extracts it the same way, and so the budget
-below gives it no other credit. The global router keeps clock nets on M6
-and M7 (12 ohm/um, where M5 has 19) only where they drive no clocked pin;
-the nets that drive registers or clock gate clones get the signal layers,
-M2 to M7. The clock stage estimates every clock wire at the mean of M6 and
-M7, which is why the routed design reads more insertion and skew than the
-clock stage.
+0.160, 0.288 um and up), and a wider wire needs 0.072 um of spacing. The
+kit's extraction rules hold one M6 width, so a 0.160-um wire extracts with
+the minimum width's resistance (11.95 ohm/um) and only its spacing shows,
+in the capacitance (0.155 fF/um in a dense context, against 0.152 fF/um for
+minimum width with a free track on each side); the sign-off extracts it the
+same way. The clock stage still marks the trunk lines, their spurs and the
+scan line for 0.160-um wire (rule ``clock_wide``), but the distribution
+route gives every distribution net minimum width with a free track on each
+side (``clock_spaced``): with the wide rule the detailed router took the
+spurs and a scan line segment off their M6 guides onto M4 for 60 to 208 um,
+and with the spaced rule it kept them on M5 and M6 (run record *Fourth
+clock design*).
 
-``ctl_clk`` has its root buffer at its north pin and a trunk of BUFx16f about
-every 100 um west along M6 to the register block, where its select stands.
-Delay buffers after the select bring the mean of its registers to within
-10 ps of ``core_clk``'s at SS. ``host_clk`` has its root buffer at the south
-pin and its select at the centre of the host flops, in the host region.
+``ctl_clk`` has its root buffer at its north pin (x = 315.18 um), beside the
+``core_clk`` roots, and a line of BUFx12f about every 100 um west along M6 to
+the register block, where its select stands. Delay buffers after the select
+bring the mean of its registers to within 10 ps of ``core_clk``'s at SS.
+``host_clk`` has its root buffer at the south pin and its select at the
+centre of the host flops, in the host region.
+
+Distribution route
+~~~~~~~~~~~~~~~~~~
+
+Every clock net above the leaf drivers' outputs is routed on M6 and M7
+before any signal net: the pin nets, trunk lines, spurs and drops, select outputs,
+tap and branch nets, the macro drivers' inputs, the scan line and its spurs,
+and the ``ctl_clk`` and ``host_clk`` distribution (``flow/clock_nets.tcl``
+finds them by walking from the clock ports). The global router cannot do
+this by its clock layer range, because it keeps the clock layers only for
+clock nets that drive no register clock pin, and a clock gate clone's CLK
+counts as one; in release 1.1 the branch nets that drive clones took M2 to
+M5. So the distribution is routed in a stage of its own after the clock
+stage (``make flow-clock-route``): only these nets go to the global router
+(``set_nets_to_route``), with M2 to M5 given no capacity so that only the via
+stacks of pin access land there and the nets run on M6 and M7, the layers
+that the clock stage estimates, and the detailed router completes them.
+Left free, the global router put every vertical run on M5, whose 19.3
+ohm/um against M7's 12.5 slowed the long branch nets by up to 40 ps. The
+later global routes skip every net that already has wires (GRT-0241) and
+give it no parasitics, so the route stage takes the distribution's
+parasitics from the clock stage's estimate, which this stage writes, in
+the same SPEF as the global route's own (a SPEF that is read replaces
+every net's parasitics of its corner). The cells on the distribution are
+held in place and its nets kept from the repairs, since a cell that moves
+in an incremental global route has its nets' wires destroyed and routed
+again as signal nets. The later detailed routes and ECOs keep those wires. Only the leaf nets, from a leaf
+driver or clone to its registers within about 20 um, take the signal layers.
+``make check-clock-wires`` counts the routed wire of each class of clock net
+by layer.
+
+The ``core_clk`` and ``ctl_clk`` pins enter inside the ``evt_data`` pin row,
+and their root buffers stand just below the pin row's gcells, so that each
+pin net is one straight drop; no other distribution net runs there.
 
 Local trees
 ~~~~~~~~~~~
@@ -624,11 +684,12 @@ a branch buffer and a leaf driver. The registers of an eighth (and those of
 the register block and the host region) are cut along the longer side at the
 median into leaf clusters of at most 20 clock pins within 20 um (half
 perimeter), 10 pins behind a clock gate, except that a group of fewer than
-12 pins is not cut for its span alone. Registers behind a clock gate are clustered apart from free
-registers, gate by gate, and by the eighth in which each register stands,
-not the gate. A free cluster gets a buffer; a gated cluster gets a copy of
-its clock gate with the gate's enable and test enable. The first cluster of
-a gate keeps the synthesized instance, so each RTL gate keeps its name.
+12 pins is not cut for its span alone. Registers behind a clock gate are
+clustered apart from free registers, gate by gate, and by the eighth in
+which each register stands, not the gate. A free cluster gets a buffer; a
+gated cluster gets a copy of its clock gate with the gate's enable and test
+enable. The first cluster of a gate keeps the synthesized instance, so each
+RTL gate keeps its name.
 
 Leaf drivers are chosen from the kit's Liberty (``flow/clock_cells.tcl``,
 generated by ``scripts/clock_cells.py``) at the cluster's own load, pins and
@@ -636,22 +697,16 @@ an estimate of its wire: the buffer or clock gate whose delay at SS and at FF
 is nearest that of a BUFx6f at 20 fF (32.9 and 18.9 ps), with clock-pin slew
 at TT of at most 55 ps. A gate is never sized like the buffer it replaces:
 an ICGx1 into 20 fF takes 98.7 ps at SS, an ICGx5 40.8 ps, so gated clusters
-are kept to half the load of free ones. The DC gate types
-are not used. The leaves of each tree are then cut into eight parts of equal
-count (four for ``ctl_clk``), each with a branch buffer at its centre,
-chosen as the smallest that drives its load within 25 ps at SS and 45 ps of
-slew at TT. Each select drives one tap buffer (BUFx24), which drives the
-eight branch buffers of its eighth; with its net that stage took 67 ps to
-the far branch at the clock stage (run record *Second clock design at the
-clock stage*). A third design gave each tree two tap buffers, each driving
-the four branches of one half, and reached 350.6 ps at the clock stage
-against 365.4 ps, but its global route kept 285 units of overflow at the
-north port row and its repair on global-route parasitics did not finish,
-so it was not routed (run records *Tap buffer pairs and host macro drivers
-at the clock stage* and *Release 1.1 build*). Equal depth balances the
-eight local trees; a pad
-buffer between a select and its tap buffer takes only a residue of more than
-30 ps at the clock stage.
+are kept to half the load of free ones. The DC gate types are not used. The
+leaves of each tree are then cut into eight parts of equal count (four for
+``ctl_clk``), each with a branch buffer at its centre, chosen as the
+smallest that drives its load within 25 ps at SS and 45 ps of slew at TT.
+Each select drives two tap buffers side by side, each driving the four
+branch buffers of one half of its eighth (the first cut of the halving).
+One tap buffer across the whole eighth took 67 ps to the far branch with its
+net in release 1.1. Equal depth balances the eight local trees; a pad
+buffer between a select and its tap buffers takes only a residue of more
+than 30 ps at the clock stage.
 
 The clones' enables are timed as data, like every enable of a clock gate.
 The sign-off's ``equiv`` and ``rtl`` checks prove clock gates as enables of
@@ -661,40 +716,84 @@ cluster's registers, the same signal as the RTL gate's.
 Macro clock pins
 ~~~~~~~~~~~~~~~~
 
-Each macro clock pin has its own driver beside the pin, fed from the tap
-buffer of its eighth beside the branch buffers, so that it leads the
-registers of its eighth by about a branch stage. The host tree drives the
-read clocks of the spill FIFOs and the write clocks of the refill FIFOs; the
-core tree over the FIFO channel drives their other four pins. The host tree
-is short (its registers arrive about 160 ps after the pin at SS), so its
-four drivers on its tap buffer lead by only 3 to 7 ps at FF on the routed
-design; the third design hung them on the host select (20 to 25 ps at FF
-at the clock stage), but was not routed. The lead needed at FF is the
-macros' 50-ps hold and the 10-ps uncertainty, less the launching flop's
-clock-to-Q and the wire. The clock stage lists the lead of every macro pin
-at SS and FF, and ``make check-clocks`` holds every one to 20 to 100 ps at
-SS and 10 to 60 ps at FF while it measures skew and insertion over the
-registers alone.
+Each macro clock pin has its own driver beside the pin, fed from the nearer
+of the two tap buffers of its eighth, beside the branch buffers, so that it
+leads the registers of its eighth by about a branch stage. The host tree
+drives the read clocks of the spill FIFOs and the write clocks of the refill
+FIFOs; the core tree over the FIFO channel drives their other four pins. The
+host tree is short (its registers arrive about 160 ps after the pin at SS),
+and from its tap buffer its four drivers led by only 3 to 7 ps at FF in
+release 1.1, so they hang on the host select, one stage earlier. The lead
+needed at FF is the macros' 50-ps hold and the 10-ps uncertainty, less the
+launching flop's clock-to-Q and the wire. The clock stage lists the lead of
+every macro pin at SS and FF, and ``make check-clocks`` holds every one to
+20 to 100 ps at SS and 10 to 60 ps at FF while it measures skew and
+insertion over the registers alone.
 
 Scan clock
 ~~~~~~~~~~
 
 ``scan_clk`` enters the west edge level with the scan line, 4.32 um below the
-spine. Its root buffer stands at the pin, and BUFx12f repeaters follow at
-equal steps of about 146 um straight east along 0.160-um M6 to the far tap's
-select; each select takes the line by a drop. The nearer selects (the other
-taps, ``ctl_clk``'s and ``host_clk``'s) are delayed with the line's own kind
-of delay, a spur of two BUFx12f and M6 wire out and back, whose length the
-clock stage sets by halving until each select's registers arrive with the
-latest tree's. A delay cell's delay falls to about 0.57 of its SS figure at
-FF and a repeated line's to about 0.71, so only a spur of the line's kind
-tracks the far tap across corners. The spurs take their drops off the line,
-so the selects left on it arrive earlier once the spurs are in, and a second
-round aims every spur at the latest of those. A select that is early by
-less than about two buffers (45 ps) gets one buffer at its drop.
+far trunk line. Its root buffer stands at the pin, and BUFx12f repeaters
+follow at equal steps of about 146 um straight east along 0.160-um M6 to the
+far tap's select; each select takes the line by a drop. The nearer selects
+(the other taps, ``ctl_clk``'s and ``host_clk``'s) take the line through
+spurs of its own kind, set by halving as for the ``core_clk`` trunks. The
+spurs take their drops off the line, so the selects left on it arrive
+earlier once the spurs are in, and a second round aims every spur at the
+latest of those.
 
 Clock budget
 ~~~~~~~~~~~~
+
+The budget of the fourth design is taken from the stages that release 1.1
+measured at SS to the latest register: about 34 ps to the root buffer at
+the pin, 95 ps of bare trunk and drop at 0.30 ps/um over the 273 um to the
+far select, 36 ps of select and tap buffer, 136 ps of local tree and 26 ps
+of spread between the far tap's path and the latest register, about 327 ps
+at the clock stage. That leaves about 20 ps for the difference between the
+clock stage and the routed design, so a design passes at the clock stage
+with at most about 330 ps of insertion and 60 ps of skew at SS. The table
+sets the clock stage's own figures beside it, on the path from the pin to
+the latest register of the far tap (``u_core_clock_mux.u_mux_tap_7``), on
+the release 1.1 placement (run record *Fourth clock design*).
+
+.. list-table:: ``core_clk`` to the far tap's latest register, fourth design (ps)
+   :header-rows: 1
+
+   * - Part
+     - Budget, SS
+     - Clock stage, SS
+     - Clock stage, FF
+   * - Pin and root buffer (BUFx16f)
+     - 34
+     - 44.3
+     - 25.6
+   * - Trunk line and drop, to the select's input
+     - 95
+     - 77.7
+     - 64.5
+   * - Select and tap buffer (AO22x2, BUFx12f)
+     - 36
+     - 70.9
+     - 40.6
+   * - Branch buffer and leaf (clone), to the clock pin
+     - 136
+     - 104.9
+     - 74.1
+   * - Spread to the latest register of the tree
+     - 26
+     - 8.1
+     - 4.3
+   * - Total
+     - 327
+     - 305.9
+     - 209.1
+
+The trunk came in under its budget, and the select and tap buffer over it:
+the AO22x2 select takes about 40 ps at SS with the slew of the trunk's end
+at its input. The derivation below belongs to the second design and is kept
+for its line and wire figures.
 
 The budget follows ``core_clk`` and ``scan_clk`` from their pins to the
 latest register of the far tap (``u_core_clock_mux.u_mux_tap_7``, 584 um
@@ -830,7 +929,12 @@ chains are ordered, on placement parasitics; setup repair may swap cells to
 SLVT, and hold buffers are LVT. A hold repair is repeated while it leaves
 misses and still adds cells. After global routing, setup is repaired again,
 and hold in both modes, on global-route parasitics, so that detailed routing
-starts with hold met. On the routed database with extracted parasitics, the
+starts with hold met. The global route leaves the routed distribution out,
+so its parasitics there are the clock stage's estimate, read from a SPEF
+that the distribution route writes. Each hold round reads the global-route
+parasitics back from a SPEF and estimates its new buffers' nets from
+placement; those estimates can hide a miss until the incremental route
+ends, so up to three rounds run, each on fresh parasitics. On the routed database with extracted parasitics, the
 Vt-swap ECO then takes the setup endpoints that are left and the shift hold
 on scan-only cells; a last round splits every clock net with a register
 clock pin over 55 ps of slew at TT (the limit is 60) and adds hold buffers
