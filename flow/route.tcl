@@ -53,9 +53,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
-# Setup repair at the slow corner
+# Setup repair at the slow corner, legalized and routed here: the hold
+# repair below may have nothing to do, and its legalization used to place
+# these cells too
 read_global_route_parasitics func
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 6
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_setup.rpt
 
 # Hold at both corners, on global-route parasitics, for what the clock
 # stage left. The repair reads the global-route parasitics back from a SPEF,
