@@ -47,9 +47,13 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > 
 # at sign-off (0.3449 ns against 0.32, run record Route repairs, shift hold
 # and jemalloc), and a trial with 40 ps buffered both of them (1,010 nets,
 # +0.8% cell area) at no loss of setup or hold at global route.
+# The incremental route starts ahead of the repair, so that it routes the
+# nets that the repair makes: with the repair on placement estimates (the
+# global-route SPEF read back), 791 of them were left without guides and
+# the next session found no global route (EST-0005).
 set route_slew_margin 40
-repair_design -slew_margin $route_slew_margin -cap_margin 10
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
 
