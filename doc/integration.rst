@@ -55,12 +55,12 @@ Views
        and the hold-buffer share of standard-cell area
 
 The kit has one RC rules file, so the three SPEF files carry the same wires;
-they differ only in name. The hold report times shift with the mode's
-constraints as they stand, which leave the registers behind clock gates
-untimed in OpenSTA (``scan_en`` held at 1 stops the clock edge at a gate's
-test enable); the sign-off times them, and its shift hold at FF is the
-figure to use (release note, section State). The SRAM and register-file views are typical only,
-so every timing figure that passes through a macro is an estimate.
+they differ only in name. The shift constraints hold the scan flops' SE
+pins at 1 rather than the ``scan_en`` port, so OpenSTA passes ``scan_clk``
+through the clock gates and times every register in shift; the hold report
+lists the number of endpoints that it timed in each mode and corner, the
+count that the sign-off gives. The SRAM and register-file views are typical
+only, so every timing figure that passes through a macro is an estimate.
 
 Outline and pins
 ----------------

@@ -106,24 +106,42 @@ release run.
 | Hold buffers | under 10% of cell area | 1.53% (4,210 hold cells) | check-area on final.odb | met |
 | SLVT share | at most 25% of instances | 2.29% of 137,470 | check-area on final.odb | met |
 
+## Toward release 1.2
+
+Release 1.2 is the fourth clock design (run record *Fourth clock design*
+and the specification's section *Clock tree, power and hold*): two M6
+trunk lines a side from root buffers at the `core_clk` pin, the far select
+alone on one and the nearer selects on the other through spurs of the
+trunk's own kind; two tap buffers a select; the host macro drivers on the
+host select; the whole distribution routed alone on M6 and M7 before the
+signal nets (`make flow-clock-route`) and held through the later routes;
+and shift constraints that hold the scan flops' SE pins, so that OpenSTA
+times every register in shift. Its build of record runs from an empty
+build folder in a clean clone; it is not signed off yet, and release 1.1
+stays the hand-off until it is.
+
 ## Clock designs
 
 Figures in ps from `make check-clocks`, SS (FF); the clock stage's are
 placement estimates. Release 1.1 is the second design, routed.
 
-| Figure, SS (FF) | Limit | Release 1.0, routed | Second design, clock stage (eb9ddd1) | Second design, global route | Release 1.1 (second design), routed | Third design, clock stage (f7c8790) |
-| --- | --- | --- | --- | --- | --- | --- |
-| `core_clk` insertion | 350 | 428.5 (298.8) | 365.4 (257.5) | 390.9 (291.7) | 383.1 (288.6) | 350.6 (245.4) |
-| `core_clk` skew, and to `ctl_clk` | 80 | 147.7 (114.3) | 57.9 (47.1) | 96.6 (89.5) | 101.2 (91.2) | 55.8 (45.0) |
-| `host_clk` skew | 80 | 96.3 (66.2) | 33.9 (27.3) | 43.8 (37.4) | 46.0 (38.8) | 29.0 (21.5) |
-| `scan_clk` insertion in shift | 350 | 671.8 (474.3) | 433.3 (318.9) | 422.4 (303.0) | 462.8 (358.4) | 417.5 (306.9) |
-| `scan_clk` skew in shift | 80 | 194.2 (165.7) | 50.0 (49.8) | 112.3 (97.0) | 112.1 (100.7) | 51.5 (63.7) |
-| Hold cells after the clock stage, func / shift | | 3,123 / 7,827 | 1,966 / 1,229 | | | 1,644 / 1,222 |
-| Hold buffers, share of cell area | 10% | 4.05% | | | 1.53% | |
+| Figure, SS (FF) | Limit | Release 1.0, routed | Second design, clock stage (eb9ddd1) | Second design, global route | Release 1.1 (second design), routed | Third design, clock stage (f7c8790) | Fourth design, clock stage (f32307e) | Fourth design, distribution extracted (2103e23) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| `core_clk` insertion | 350 | 428.5 (298.8) | 365.4 (257.5) | 390.9 (291.7) | 383.1 (288.6) | 350.6 (245.4) | 305.9 (209.1) | 284.5 (199.5) |
+| `core_clk` skew, and to `ctl_clk` | 80 | 147.7 (114.3) | 57.9 (47.1) | 96.6 (89.5) | 101.2 (91.2) | 55.8 (45.0) | 48.2 (41.3) | 55.1 (50.0) |
+| `host_clk` skew | 80 | 96.3 (66.2) | 33.9 (27.3) | 43.8 (37.4) | 46.0 (38.8) | 29.0 (21.5) | 29.0 (21.5) | 24.0 (18.4) |
+| `scan_clk` insertion in shift | 350 | 671.8 (474.3) | 433.3 (318.9) | 422.4 (303.0) | 462.8 (358.4) | 417.5 (306.9) | 417.5 (306.9) | 373.7 (281.5) |
+| `scan_clk` skew in shift | 80 | 194.2 (165.7) | 50.0 (49.8) | 112.3 (97.0) | 112.1 (100.7) | 51.5 (63.7) | 51.5 (63.7) | 64.1 (66.3) |
+| Hold cells after the clock stage, func / shift | | 3,123 / 7,827 | 1,966 / 1,229 | | | 1,644 / 1,222 | 1,627 / 1,222 | |
+| Hold buffers, share of cell area | 10% | 4.05% | | | 1.53% | | | |
 
-The routed design follows the global route, not the clock stage. The third
-design was not routed: its global route kept 285 units of overflow at the
-north port row (run record *Release 1.1 build*).
+The routed design of release 1.1 follows the global route, not the clock
+stage. The third design was not routed: its global route kept 285 units of
+overflow at the north port row (run record *Release 1.1 build*). The
+fourth design's distribution-extracted column reads the distribution
+routed and extracted alone, with placement estimates for every other net;
+its trunk lines have no neighbouring wire yet, which is why insertion reads
+about 21 ps less than the clock stage.
 
 ## Known weaknesses
 
@@ -172,16 +190,6 @@ north port row (run record *Release 1.1 build*).
   behind a new buffer, so their clock arrives later by about its delay; its
   hold repair runs on the new arrivals, and setup after it is read only in
   the final stage's summary and the sign-off.
-- The Vt-swap stage's shift hold swaps (`flow/eco_vt_hold.tcl`) and the
-  hand-off's hold report (`scripts/handoff/timing.tcl`) time shift with the
-  mode's constraints as they stand, where `scan_en` is held at 1 and
-  OpenSTA passes no clock edge through a clock gate whose test enable is
-  held at 1, so the registers behind the 1,227 clock gate clones are
-  untimed there. On the first release build both read +4.7 ps at FF where
-  the sign-off read -4.6 ps. The global route's shift repair and the
-  routed ECO's shift round free `scan_en` and hold the scan flops' SE pins
-  instead, and the sign-off times every register; the hold report's shift
-  figures are therefore not a sign-off figure.
 - The detailed router, run in the ECO's shift round after its hold repair,
   stopped on a segmentation fault while reading the design, and read the
   same database without fault in a new session; the route therefore runs
