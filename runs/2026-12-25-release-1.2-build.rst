@@ -67,3 +67,69 @@ The worst setup path before the repair ran from
 slot update (266 ps), from a register of tap 3 to one of tap 4. The repair
 at global route closed it, so the Vt swaps after the route start from a
 design with setup met.
+
+Detailed route
+--------------
+
+The detailed route took 4,225 s and 20,529 MiB (3,120 s in release 1.1):
+50,233 violations after the first pass, then 5,208, 3,091, 83, 12, 12, 3
+and 0; every net routed, no antenna violation. It kept the distribution's
+wires: ``make check-clock-wires`` on ``route.odb`` reads the same wire by
+class as on the distribution route within 2 um a class, the worst
+distribution net below M5 at 0.86 um a pin, and the 2,399 leaf nets on the
+signal layers (11,068 / 22,850 / 7,349 um on M2 / M3 / M4).
+
+``make check-clocks`` on ``route.odb`` with its extraction
+(``route_vt_before.spef``, written by the Vt-swap stage), before the ECO,
+against the clock stage and the distribution extracted alone:
+
+.. list-table:: ps, SS (FF)
+   :header-rows: 1
+
+   * - Figure
+     - Clock stage
+     - Distribution extracted
+     - Detailed route, extracted
+     - Limit
+   * - ``core_clk`` insertion, latest register
+     - 305.9 (209.1)
+     - 284.5 (199.5)
+     - 298.0 (212.7)
+     - 350
+   * - ``core_clk`` skew, and to ``ctl_clk``
+     - 48.2 (41.3)
+     - 55.1 (50.0)
+     - 58.3 (53.4)
+     - 80
+   * - ``ctl_clk`` insertion, skew
+     - 288.3, 5.9 (191.7, 2.7)
+     - 258.4, 6.6 (170.6, 3.7)
+     - 255.2, 7.7 (174.9, 4.4)
+     - 420, 80
+   * - ``host_clk`` insertion, skew
+     - 218.2, 29.0 (131.0, 21.5)
+     - 198.2, 24.0 (120.4, 18.4)
+     - 211.4, 28.5 (128.2, 22.3)
+     - 350, 80
+   * - ``scan_clk`` insertion, skew, in shift
+     - 417.5, 51.5 (306.9, 63.7)
+     - 373.7, 64.1 (281.5, 66.3)
+     - 410.7, 56.4 (312.1, 71.9)
+     - 350, 80
+   * - macro leads, ``core_clk``
+     - 34.4 to 68.7 (16.6 to 46.6)
+     - 42.2 to 64.9 (25.4 to 45.3)
+     - 37.2 to 68.9 (17.6 to 49.7)
+     - 20 to 100 (10 to 60)
+   * - macro leads, ``host_clk``
+     - 40.3 to 44.6 (20.2 to 24.7)
+     - 37.5 to 41.3 (19.2 to 23.3)
+     - 37.7 to 42.1 (19.0 to 23.4)
+     - same
+
+The routed design agrees with the clock stage within 12.1 ps on every
+insertion and skew figure of ``core_clk`` and ``scan_clk`` at SS and FF
+(release 1.1: 17.7 ps of insertion and 43.3 ps of skew at SS), and every
+target but ``scan_clk``'s insertion is met on it. ``scan_clk`` stays about
+60 ps over 350 ps, as the specification's derivation for a west-edge pin
+gives (CR-18).
