@@ -446,10 +446,12 @@ router's commands.
        M2 to M4 given no capacity apart from pin access, the detailed
        router completing them); the later global routes skip nets with
        wires, and the route stage times them on the clock stage's estimate.
-     - ``make check-clock-wires`` on the final database (wire by layer for
-       each class); the clock figures at the clock stage, after the
-       distribution route and on the final database (run record *Release
-       1.2 build*)
+     - ``make check-clock-wires`` on the final database of the release 1.2
+       build of record (flow of 3060e51): trunks 99.5%, taps 98.7% and
+       branches 90.5% of their wire on M5 to M7, at worst 0.86 um a pin
+       below M5; routed ``core_clk`` 298.0 ps and 58.3 ps at SS, within
+       12.1 ps of the clock stage (run records *Fourth clock design* and
+       *Release 1.2 build*)
    * - CR-17
      - The split spine takes 152.4 ps from the pin to the far select, and a
        trunk that carries the selects' spurs about 0.40 ps/um, no better.
@@ -460,7 +462,8 @@ router's commands.
        60 ps at the clock stage).
      - far select input 123.2 and 122.0 ps at SS at the clock stage, tap
        means within 12.8 ps (24.2 ps with the spine); ``core_clk`` 305.9 ps
-       and 48.2 ps at the clock stage (run record *Fourth clock design*)
+       and 48.2 ps at the clock stage, 298.0 ps and 58.3 ps routed (run
+       records *Fourth clock design* and *Release 1.2 build*)
    * - CR-18
      - The scan line cannot bring the far tap within 350 ps from the west
        pin: about 175 ps of bare line and 198 ps below the select.
@@ -468,8 +471,8 @@ router's commands.
      - None beyond the least-delay line; the target stays in the pending
        list with this derivation and its best figure.
      - ``scan_clk`` in shift at SS and FF on the final database (pending
-       row ``clock_scan_clk_shift``); 417.5 ps and 51.5 ps at the clock
-       stage
+       row ``clock_scan_clk_shift``): 410.7 ps and 56.4 ps at SS routed,
+       417.5 ps and 51.5 ps at the clock stage
    * - CR-19
      - The ``core_clk`` and ``ctl_clk`` pins lie inside the ``evt_data``
        pin row, so a rule that keeps every distribution net out of its
@@ -477,16 +480,19 @@ router's commands.
      - serious
      - The root buffers stand in the top rows right below the pins, each
        pin net one short drop; no other distribution net is placed there.
-     - global route with no overflow and the congestion report around the
-       north pins (run record *Release 1.2 build*)
+     - the full global route of the release 1.2 build of record with no
+       overflow on any layer; the distribution's own route leaves 1 unit on
+       M5 on a branch net at x = 189 um, away from the pins (run record
+       *Release 1.2 build*)
    * - CR-20
      - The host macro pins led by 2.9 to 6.8 ps at FF from the host tap
        buffer, short of the 10 ps needed.
      - serious
      - The host macro drivers on the host select.
-     - host macro leads 20.2 to 24.7 ps at FF at the clock stage;
-       ``make check-clocks`` on the final database and hold at every FIFO
-       input in the sign-off
+     - host macro leads 20.2 to 24.7 ps at FF at the clock stage and 19.0
+       to 23.4 ps routed (``make check-clocks`` on the final database);
+       hold at every FIFO input in the sign-off, not yet run on that
+       database
    * - CR-21
      - The shift constraints held ``scan_en`` at 1, which reaches the
        clones' test enables, so OpenSTA timed no register behind a clock
@@ -504,15 +510,17 @@ router's commands.
      - minor
      - Setup at global route reported with its worst paths; the faster
        trees lower the clock paths' OCV.
-     - the route stage's setup report and the Vt-swap count (run record
-       *Release 1.2 build*)
+     - the route stage's setup report: -33.0 ps before and +1.9 ps after
+       the repair at global route, worst path named; 380 Vt swaps after the
+       route for -5.4 ps (run record *Release 1.2 build*)
    * - CR-23
      - Release 1.1 took its stages up to the detailed route from an earlier
        build's folder.
      - minor
      - The build of record of release 1.2 starts from an empty build
        folder.
-     - the stage logs of that build (run record *Release 1.2 build*)
+     - the stage logs of that build, from synthesis in an empty folder
+       to GDS (run record *Release 1.2 build*)
 
 Protocol model findings
 -----------------------

@@ -11,16 +11,16 @@ controller. The behaviour at the ports and registers is specified in
 specification*.
 
 Release 1.1 (the second clock design, flow of commit 3e2dbe1) is the
-current hand-off. Like release 1.0 it is not signed off against the
-specification, because the project's clock checks fail on its routed
-design (``make check-clocks`` on the release build): at SS ``core_clk`` has
-383.1 ps of insertion and 101.2 ps of skew (91.2 ps at FF), the skew
-between ``core_clk`` and ``ctl_clk`` is the same 101.2 ps, ``scan_clk`` in
-shift has 462.8 ps and 112.1 ps, and the macro clock pins' leads miss their
-windows; ``ctl_clk`` (301.3 ps, 8.0 ps) and ``host_clk`` (188.5 ps,
-46.0 ps) meet theirs. The specification allows 350 ps of insertion
-(420 ps on ``ctl_clk``) and 80 ps of skew. Release 1.0 had 428.5 ps and
-147.7 ps on ``core_clk``. These misses are also listed under Open items.
+current release. It is not signed off against the specification, because
+the project's clock checks fail on its routed design: at SS ``core_clk``
+has 383.1 ps of insertion and 101.2 ps of skew, and ``scan_clk`` in shift
+462.8 ps and 112.1 ps, against 350 ps (420 ps on ``ctl_clk``) and 80 ps.
+The views kept under ``handoff/`` and the figures below come from the build
+of record of release 1.2 (the fourth clock design, flow of commit 3060e51),
+on which the sign-off command has not yet run: there ``core_clk`` has
+298.0 ps and 58.3 ps, every clock but ``scan_clk`` meets its targets, and
+``scan_clk`` in shift has 410.7 ps of insertion and 56.4 ps of skew. The
+``scan_clk`` insertion is listed under Open items.
 
 Every view below is built by ``make handoff`` from the final routed database,
 and the files kept in the repository under ``handoff/`` name the database and
@@ -150,12 +150,12 @@ Clocks
 
 Each clock has its own tree inside the block, rooted at a clock mux near its
 pin that selects ``scan_clk`` in scan mode. The table below is the clock
-insertion table of ``make handoff`` on the routed database of release 1.1
-(the flow of commit 3e2dbe1, build/flow/final.odb, extracted parasitics;
-``handoff/manifest.txt`` names the database): the arrival of the late rising
-edge at the register clock pins, from the clock pin, with the mode's 5% OCV
-derates. Macro clock pins are left out, because they are fed deliberately
-early to cover the SRAMs' hold.
+insertion table of ``make handoff`` on the routed database of the release
+1.2 build of record (the flow of commit 3060e51, build/flow/final.odb,
+extracted parasitics; ``handoff/manifest.txt`` names the database): the
+arrival of the late rising edge at the register clock pins, from the clock
+pin, with the mode's 5% OCV derates. Macro clock pins are left out, because
+they are fed deliberately early to cover the SRAMs' hold.
 
 .. list-table:: Insertion delay, min / mean / max (ps)
    :header-rows: 1
@@ -165,21 +165,26 @@ early to cover the SRAMs' hold.
      - TT
      - FF
    * - ``core_clk``
-     - 244.6 / 326.5 / 383.1
-     - 197.1 / 266.4 / 319.4
-     - 172.4 / 236.2 / 288.6
+     - 202.6 / 271.3 / 298.0
+     - 159.5 / 214.3 / 238.3
+     - 135.7 / 185.3 / 212.8
    * - ``ctl_clk``
-     - 293.3 / 295.7 / 301.3
-     - 232.0 / 233.8 / 237.7
-     - 199.6 / 201.2 / 204.1
+     - 247.5 / 250.3 / 255.2
+     - 197.1 / 199.3 / 202.6
+     - 170.5 / 172.4 / 174.9
    * - ``host_clk``
-     - 134.5 / 150.3 / 188.5
-     - 105.8 / 115.8 / 150.2
-     - 91.1 / 97.7 / 130.5
+     - 147.6 / 189.6 / 211.4
+     - 108.5 / 138.3 / 156.6
+     - 87.9 / 111.2 / 128.2
    * - ``scan_clk`` (shift)
-     - 324.1 / 409.0 / 462.8
-     - 274.4 / 342.0 / 389.5
-     - 247.0 / 308.8 / 358.4
+     - 313.6 / 380.5 / 410.7
+     - 255.7 / 314.1 / 343.2
+     - 222.3 / 280.6 / 312.1
+
+The two reports count different sets of clock pins: ``make check-clocks``,
+which leaves out lockup latches and the clock gates' own clock pins, reads
+239.7 ps for the earliest ``core_clk`` register at SS, against 202.6 ps
+here; the pins behind the difference were not listed.
 
 The targets of the specification are 350 ps of insertion (420 ps on
 ``ctl_clk``) and 80 ps of skew within each domain, at SS on the routed design.
@@ -210,33 +215,34 @@ in each direction, below the smaller of the two slacks that it eats.
      - FF
    * - ``core_clk`` to ``ctl_clk``
      - hold
-     - 56.6
-     - 35.3
-     - 22.8
+     - 69.0
+     - 43.0
+     - 28.6
    * - ``ctl_clk`` to ``core_clk``
      - setup
-     - 340.9
-     - 554.5
-     - 673.6
+     - 351.4
+     - 556.0
+     - 673.1
    * - ``ctl_clk`` to ``core_clk``
      - hold
-     - 53.0
-     - 27.3
-     - 7.3
+     - 47.1
+     - 25.6
+     - 8.7
    * - ``core_clk`` to ``ctl_clk``
      - setup
-     - 364.5
-     - 550.3
-     - 645.0
+     - 390.4
+     - 588.6
+     - 690.9
 
 These figures are in the hold report of ``make handoff`` on the same
 database. The first two rows bound a late ``ctl_clk``, the last two an early
-one. The smallest, 7.3 ps of ``ctl_clk`` to ``core_clk`` hold at FF, bounds
-an early ``ctl_clk``, and 22.8 ps of ``core_clk`` to ``ctl_clk`` hold at FF
+one. The smallest, 8.7 ps of ``ctl_clk`` to ``core_clk`` hold at FF, bounds
+an early ``ctl_clk``, and 28.6 ps of ``core_clk`` to ``ctl_clk`` hold at FF
 bounds a late one; the chip's clock controller must hold the pin-to-pin skew
-between the two clocks under 7.3 ps with ``ctl_clk`` early and under
-22.8 ps with it late, on top of the constraints' 10-ps hold uncertainty,
-which these slacks already include. Release 1.0 allowed 8.8 and 48.4 ps.
+between the two clocks under 8.7 ps with ``ctl_clk`` early and under
+28.6 ps with it late, on top of the constraints' 10-ps hold uncertainty,
+which these slacks already include. Release 1.1 allowed 7.3 and 22.8 ps,
+release 1.0 8.8 and 48.4 ps.
 
 Port budgets
 ------------
@@ -403,19 +409,20 @@ macro; these are estimates.
 Open items
 ----------
 
-* The clock distribution misses its own targets of the specification,
-  which the project's ``make checks`` measures: ``core_clk`` reaches
-  383.1 ps at SS with 101.2 ps of skew (also its skew to ``ctl_clk``),
-  ``scan_clk`` in shift reaches 462.8 ps with 112.1 ps of skew, against 350
-  and 80 ps, and the macro clock pins lead their registers by 8.0 to
-  63.9 ps (``core_clk``) and 2.9 to 6.8 ps (``host_clk``) at FF against a
-  designed 10 to 60 ps. Hold at every macro input passes nonetheless. Each
-  stands in the pending list with its figure; three designs of the tree
-  have missed the ``core_clk`` and ``scan_clk`` targets. The chip's timing
-  of paths into the block takes the insertion table above as built.
-* The routed database's last repairs are an ECO by Vt swaps (setup in the
-  functional mode, hold on scan-only cells in shift) and a buffer ECO that
-  splits four clock nets for slew at TT and adds 83 and 29 hold buffers.
+* ``scan_clk`` in shift reaches 410.7 ps of insertion at SS on the release
+  1.2 build of record, against the specification's 350 ps; its skew,
+  56.4 ps, meets 80 ps. Four designs of the tree have missed the insertion
+  from the west-edge scan pin, 585 um from the far tap, and it stands in
+  the pending list with its figure. On release 1.1 ``core_clk`` also
+  missed (383.1 ps, 101.2 ps of skew) and the macro clock leads left their
+  windows at FF; on the release 1.2 build both are met.
+* The sign-off command has not yet run on the release 1.2 build of record;
+  the views under ``handoff/`` are that build's, and the figures above are
+  the flow's and the project's checks', not the sign-off's.
+* The routed database's last repairs are an ECO by Vt swaps (380 cells for
+  setup in the functional mode, 129 for hold on scan-only cells in shift)
+  and a buffer ECO that adds 33 and 41 hold buffers; no clock net needed a
+  split for slew at TT (53.4 ps at worst).
 * Capture with ``scan_en`` low in scan mode is not a constrained mode; only
   shift is timed.
 * The abstract blocks every layer over the whole outline, so feedthroughs

@@ -97,9 +97,10 @@ foreach layer {M2 M3 M4 M5} {
 # names (STA-0361)
 set_nets_to_route $distribution_nets
 file mkdir $build_dir/reports
-# The pin nets of the north clock ports need a short vertical run where M5
-# has no capacity left for them (1 unit of overflow, GRT-0116); the detailed
-# router takes it, and the clock wire check bounds every net's wire below M5
+# One branch net needs a short vertical run in a gcell where M6 and M7
+# leave it no room and M5 has no capacity (1 unit of overflow, GRT-0116);
+# the detailed router takes it, and the clock wire check bounds every net's
+# wire below M5
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion_clock.rpt -verbose \
   -allow_congestion
 

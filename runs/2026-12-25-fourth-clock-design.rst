@@ -300,8 +300,9 @@ pins over 81 um (``clkbranch_core_2_17``) took 84 ps from its buffer's
 output to a far leaf's output, about twice the estimate, and ``core_clk``
 read 323.6 ps and 92.5 ps of skew at SS. The distribution's global route
 now gives M5 no capacity either, so the nets run on M6 and M7, the layers
-that the clock stage estimates (commit 988153b; the north pin nets leave 1
-unit of overflow on M5 to the detailed router). The build of record's
+that the clock stage estimates (commit 988153b; one branch net,
+``clkbranch_core_2_21``, leaves 1 unit of overflow on M5 to the detailed
+router). The build of record's
 distribution route then took 1,232 s and 12.9 GB, 149 nets, 0 violations,
 and ``make check-clock-wires`` on it reads:
 

@@ -5,7 +5,11 @@ The build of record of release 1.2 runs in a clean clone of the repository
 with a build folder that began empty (``make flow-scan`` at commit a276a93,
 then ``make flow-cts`` and ``make flow-gds`` as the flow's commits landed,
 each stage kept only where its inputs' content was unchanged). It is the
-fourth clock design (run record *Fourth clock design*) at 8 threads.
+fourth clock design (run record *Fourth clock design*) at 8 threads. The
+flow of the build is that of commit 3060e51; the commit that adds this
+record changes only a comment in ``flow/clock_route.tcl`` (where the one
+unit of overflow of the distribution's route lies), so its stamps would run
+that stage again from identical inputs otherwise.
 
 Route stage
 -----------
@@ -133,3 +137,107 @@ insertion and skew figure of ``core_clk`` and ``scan_clk`` at SS and FF
 target but ``scan_clk``'s insertion is met on it. ``scan_clk`` stays about
 60 ps over 350 ps, as the specification's derivation for a west-edge pin
 gives (CR-18).
+
+ECO and final database
+----------------------
+
+The routed database read -5.4 ps of setup and -13.8 ps of functional hold
+at its first extraction, against -23.2 ps and -7.3 ps in release 1.1. The
+Vt-swap stage swapped 380 cells to SLVT for setup (+10.0 ps after it) and
+129 scan-only cells to a slower Vt for shift hold (-16.5 to -14.3 ps at
+FF). The buffer ECO found no register clock pin over 55 ps of slew at TT
+(53.4 ps at worst, 67.3 ps in release 1.1), so it split no clock net, and
+added 33 hold buffers in the functional round and 41 in shift; their nets
+routed with 0 violations. The final stage read +9.9 ps of setup and +4.3 ps
+of hold on the flow's own extraction.
+
+.. list-table:: Stages of the build of record, 8 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak (MiB)
+   * - synthesis, floorplan, grid, scan, placement, report
+     - 718
+     - 3,401
+   * - clock stage, functional and shift
+     - 586 and 577
+     - 3,167
+   * - distribution route and its extraction
+     - 1,232
+     - 12,892
+   * - global route and repairs, both modes
+     - 1,043
+     - 6,162
+   * - detailed route
+     - 4,225
+     - 20,529
+   * - Vt swaps, buffer ECO in func and in shift with its route
+     - 320, 251 and 1,732
+     - 20,213
+   * - final database and GDS
+     - 172 and 21
+     - 5,462
+   * - total
+     - 10,876
+     - 20,529
+
+Project checks on the final database
+------------------------------------
+
+``make checks`` and ``make sims`` on ``build/flow/final.odb`` with its
+extracted parasitics (``final.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``core_clk`` insertion and skew, SS (FF)
+     - 298.0 ps and 58.3 ps (212.8 and 53.4), met
+   * - ``core_clk`` to ``ctl_clk`` skew
+     - 58.3 ps (53.4), met
+   * - ``ctl_clk``, ``host_clk``
+     - 255.2 / 7.7 ps and 211.4 / 28.5 ps at SS, met
+   * - ``scan_clk`` in shift
+     - 410.7 ps of insertion (missed, 350), 56.4 ps of skew (met); 312.1 and
+       71.9 ps at FF
+   * - macro leads at SS (FF)
+     - ``core_clk`` 37.2 to 68.9 (17.6 to 49.7), ``host_clk`` 37.7 to 42.1
+       (19.0 to 23.4), ``scan_clk`` 40.0 to 67.0 (19.6 to 58.4), all in
+       their windows
+   * - distribution wire below M5
+     - 0.86 um a pin at worst, against 2.0
+   * - hold buffers, SLVT, utilization
+     - 1.08% of cell area (2,934 cells), 2.21% of 135,604 instances, 55.61%
+   * - bad-input tests
+     - the weak clock buffer (skew 58.3 to 113.1 ps), the SLVT cells, the
+       80 um of M3 on a branch net (8.24 um a pin) and the broken scan
+       chain and flop without reset are all caught
+   * - scan shift, reset
+     - all 8 chains shift through the final netlist; no control output is
+       unknown after reset
+
+The hand-off views (``make handoff``, 26 files) read hold +30.3 / +18.3 /
++4.3 ps in the functional mode and +20.9 / +13.8 / +4.4 ps in shift at SS
+/ TT / FF, on 27,063 and 28,367 endpoints. On release 1.1's database the
+hold report timed 17,742 shift endpoints with the old constraints and
+28,367 with the new ones, and the sign-off, run there with the new
+constraints (``--only slack``), counted the same 28,367 (27,140 in its
+release run with the old ones; the difference is the clock gates' SE
+checks that the free ``scan_en`` adds). ``ctl_clk`` to ``core_clk`` hold is
+8.7 ps and ``core_clk`` to ``ctl_clk`` hold 28.6 ps at FF.
+
+The pictures of this build are ``runs/layout_route_1.2_build.png`` (M2 to
+M7 with the supply straps) and ``runs/clocks_final_1.2_build.png`` (the
+trees of the final database by level).
+
+Not run yet
+-----------
+
+The sign-off command with ``--record`` was started on this database after
+the project checks; the run with ``--release`` has not been made. Until both have passed, release 1.2 is not signed off. The shift hold
+margins by kind of chain step were not set again from the measured
+agreement. The incremental global routes left six congestion reports with
+unreadable file names in the checkout's root, each the 1 unit of overflow
+on ``clkbranch_core_2_21``; they were removed by hand.

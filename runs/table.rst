@@ -434,3 +434,30 @@ slack over the functional clocks unless the row says shift.
      - 0 (routing and DRC checks), LVS clean
      - 20,082 + 23,595
      - release 1.1 build
+   * - 17:20, fourth clock design, clock stage of the build of record (f32307e)
+     - clock stage
+     - +9.3 / 0 (placement estimates)
+     - 
+     - +14.7 func (1,627 cells), -0.8 shift (1,222)
+     - not routed
+     - not routed
+     - 
+     - fourth clock design
+   * - 20:53, release 1.2 build of record, route stage (3060e51)
+     - global route
+     - +1.9 / 0 after repair (-33.0 before)
+     - 
+     - +11.6 func (no cells), 0.0 shift (11)
+     - none
+     - not routed
+     - 
+     - release 1.2 build
+   * - 22:50, release 1.2 build of record (3060e51): detailed route, Vt swaps, buffer ECO, final, GDS
+     - GDS
+     - +9.9 / 0 (flow's extraction)
+     - 
+     - +4.3 func at FF after 33 buffers, +4.4 shift after 41
+     - none
+     - 0 (router), 4,225 s, 20,529 MiB
+     - 19,881 + 23,595
+     - release 1.2 build

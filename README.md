@@ -11,21 +11,21 @@ instances at synthesis (137,470 in the routed design, fill and taps aside).
 
 Release 1.1 passes the sign-off command (SIGNOFF PASS with the release bars,
 29 checks passed), and the project's simulations, area and floorplan checks
-pass, but it is not signed off
-against the specification, because the project's clock checks still fail
-on its routed design (`make check-clocks` on the release build of the flow
-of commit 3e2dbe1). At SS, `core_clk` has 383.1 ps of insertion and
-101.2 ps of skew (91.2 ps at FF), the skew between `core_clk` and `ctl_clk`
-is the same 101.2 ps, and `scan_clk` in shift has 462.8 ps of insertion and
-112.1 ps of skew; the macro clock pins lead their registers by 8.0 to
-63.9 ps (`core_clk`) and 2.9 to 6.8 ps (`host_clk`) at FF against a
-designed 10 to 60 ps. The specification allows 350 ps of insertion (420 ps
-on `ctl_clk`) and 80 ps of skew; `ctl_clk` (301.3 ps, 8.0 ps) and
-`host_clk` (188.5 ps, 46.0 ps) meet them. Three designs of the clock
-distribution have missed the `core_clk` and `scan_clk` targets, and each
-miss stands in `signoff/pending` with its best figure and what limits it.
-Release 1.0 (flow of commit 15e0449) passed the sign-off command too, with
-428.5 ps and 147.7 ps on `core_clk`.
+pass, but it is not signed off against the specification, because the
+project's clock checks fail on its routed design (`make check-clocks` on
+the release build of the flow of commit 3e2dbe1): at SS `core_clk` has
+383.1 ps of insertion and 101.2 ps of skew, and `scan_clk` in shift
+462.8 ps and 112.1 ps, against the specification's 350 ps and 80 ps.
+
+The fourth clock design, toward release 1.2, meets every clock target but
+one on its routed build of record (flow of commit 3060e51): `core_clk`
+298.0 ps and 58.3 ps at SS, the same 58.3 ps to `ctl_clk`, every macro
+clock lead in its window, and the routed trees within 12.1 ps of the clock
+stage. `scan_clk` in shift stays at 410.7 ps of insertion (skew 56.4 ps),
+the one miss left in `signoff/pending`; four designs have missed it from a
+west-edge pin 585 um from the far tap. The sign-off command has not yet run
+on that build, so release 1.2 is not signed off (section Toward release
+1.2).
 
 ![Routed layout of release 1.1 (release build of the flow of commit 3e2dbe1), M2 to M7 with the M7 supply straps](runs/layout_route_1.1.png)
 
@@ -116,24 +116,49 @@ trunk's own kind; two tap buffers a select; the host macro drivers on the
 host select; the whole distribution routed alone on M6 and M7 before the
 signal nets (`make flow-clock-route`) and held through the later routes;
 and shift constraints that hold the scan flops' SE pins, so that OpenSTA
-times every register in shift. Its build of record runs from an empty
-build folder in a clean clone; it is not signed off yet, and release 1.1
-stays the hand-off until it is.
+times every register in shift. It is not signed off yet: its build of
+record has reached GDS, and the sign-off command has not yet run on it
+with `--record` or `--release`. Release 1.1 stays the hand-off until it
+has.
+
+The build of record ran in a clean clone from an empty build folder, the
+stages kept by their content stamps as the flow's commits landed, and
+reached GDS with the flow of commit 3060e51 (10,876 s of stage time at 8
+threads, no stage over 20,529 MiB; run record *Release 1.2 build*). On its
+final database, with its extracted parasitics:
+
+| Target | Limit | Measured, SS (FF) | Run | State |
+| --- | --- | --- | --- | --- |
+| Insertion, `core_clk` | 350 ps | 298.0 (212.8) | check-clocks on final.odb | met |
+| Skew within `core_clk`, and to `ctl_clk` | 80 ps | 58.3 (53.4) | same | met |
+| Insertion and skew, `ctl_clk` | 420 ps, 80 ps | 255.2, 7.7 (174.9, 4.4) | same | met |
+| Insertion and skew, `host_clk` | 350 ps, 80 ps | 211.4, 28.5 (128.2, 22.3) | same | met |
+| Insertion and skew, `scan_clk` in shift | 350 ps, 80 ps | 410.7, 56.4 (312.1, 71.9) | same | insertion open (pending) |
+| Macro clock lead | 20 to 100 ps (10 to 60 ps) | `core_clk` 37.2 to 68.9 (17.6 to 49.7), `host_clk` 37.7 to 42.1 (19.0 to 23.4), `scan_clk` 40.0 to 67.0 (19.6 to 58.4) | same | met |
+| Clock stage against routed, `core_clk` and `scan_clk` | within about 15 ps | within 12.1 ps on every insertion and skew figure | check-clocks on cts.odb and final.odb | met |
+| Distribution wire below M5 | pin access only | 0.86 um a pin at worst; trunks 99.5%, taps 98.7%, branches 90.5% of wire on M5 to M7 | check-clock-wires on final.odb | met |
+| Setup at global route, func | positive | +1.9 ps after repair (-33.0 before) | route stage log | met |
+| Hold at global route, func / shift | positive | +11.6 ps (no cells) / 0.0 ps (11 cells) | route stage log | met |
+| Detailed route | no violations | 0, every net routed, 4,225 s, 20,529 MiB | detail_route stage log | met |
+| Setup and hold, flow's own extraction, func | positive | +9.9 ps / +4.3 ps | final stage log | met in the flow; sign-off not run |
+| Hold buffers | under 10% of cell area | 1.08% (2,934 cells) | check-area on final.odb | met |
+| SLVT share | at most 25% of instances | 2.21% of 135,604 | same | met |
+| Scan shift and reset simulation | pass | all 8 chains shift; see the run record | make sims | see the run record |
 
 ## Clock designs
 
 Figures in ps from `make check-clocks`, SS (FF); the clock stage's are
 placement estimates. Release 1.1 is the second design, routed.
 
-| Figure, SS (FF) | Limit | Release 1.0, routed | Second design, clock stage (eb9ddd1) | Second design, global route | Release 1.1 (second design), routed | Third design, clock stage (f7c8790) | Fourth design, clock stage (f32307e) | Fourth design, distribution extracted (2103e23) |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| `core_clk` insertion | 350 | 428.5 (298.8) | 365.4 (257.5) | 390.9 (291.7) | 383.1 (288.6) | 350.6 (245.4) | 305.9 (209.1) | 284.5 (199.5) |
-| `core_clk` skew, and to `ctl_clk` | 80 | 147.7 (114.3) | 57.9 (47.1) | 96.6 (89.5) | 101.2 (91.2) | 55.8 (45.0) | 48.2 (41.3) | 55.1 (50.0) |
-| `host_clk` skew | 80 | 96.3 (66.2) | 33.9 (27.3) | 43.8 (37.4) | 46.0 (38.8) | 29.0 (21.5) | 29.0 (21.5) | 24.0 (18.4) |
-| `scan_clk` insertion in shift | 350 | 671.8 (474.3) | 433.3 (318.9) | 422.4 (303.0) | 462.8 (358.4) | 417.5 (306.9) | 417.5 (306.9) | 373.7 (281.5) |
-| `scan_clk` skew in shift | 80 | 194.2 (165.7) | 50.0 (49.8) | 112.3 (97.0) | 112.1 (100.7) | 51.5 (63.7) | 51.5 (63.7) | 64.1 (66.3) |
-| Hold cells after the clock stage, func / shift | | 3,123 / 7,827 | 1,966 / 1,229 | | | 1,644 / 1,222 | 1,627 / 1,222 | |
-| Hold buffers, share of cell area | 10% | 4.05% | | | 1.53% | | | |
+| Figure, SS (FF) | Limit | Release 1.0, routed | Second design, clock stage (eb9ddd1) | Second design, global route | Release 1.1 (second design), routed | Third design, clock stage (f7c8790) | Fourth design, clock stage (f32307e) | Fourth design, distribution extracted (2103e23) | Fourth design, routed (3060e51) |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| `core_clk` insertion | 350 | 428.5 (298.8) | 365.4 (257.5) | 390.9 (291.7) | 383.1 (288.6) | 350.6 (245.4) | 305.9 (209.1) | 284.5 (199.5) | 298.0 (212.8) |
+| `core_clk` skew, and to `ctl_clk` | 80 | 147.7 (114.3) | 57.9 (47.1) | 96.6 (89.5) | 101.2 (91.2) | 55.8 (45.0) | 48.2 (41.3) | 55.1 (50.0) | 58.3 (53.4) |
+| `host_clk` skew | 80 | 96.3 (66.2) | 33.9 (27.3) | 43.8 (37.4) | 46.0 (38.8) | 29.0 (21.5) | 29.0 (21.5) | 24.0 (18.4) | 28.5 (22.3) |
+| `scan_clk` insertion in shift | 350 | 671.8 (474.3) | 433.3 (318.9) | 422.4 (303.0) | 462.8 (358.4) | 417.5 (306.9) | 417.5 (306.9) | 373.7 (281.5) | 410.7 (312.1) |
+| `scan_clk` skew in shift | 80 | 194.2 (165.7) | 50.0 (49.8) | 112.3 (97.0) | 112.1 (100.7) | 51.5 (63.7) | 51.5 (63.7) | 64.1 (66.3) | 56.4 (71.9) |
+| Hold cells after the clock stage, func / shift | | 3,123 / 7,827 | 1,966 / 1,229 | | | 1,644 / 1,222 | 1,627 / 1,222 | | |
+| Hold buffers, share of cell area | 10% | 4.05% | | | 1.53% | | | | 1.08% |
 
 The routed design of release 1.1 follows the global route, not the clock
 stage. The third design was not routed: its global route kept 285 units of
@@ -161,31 +186,13 @@ about 21 ps less than the clock stage.
   to static timing.
 - The reset simulation releases the three resets together at their minimum
   length; single-domain resets are covered by the bench.
-- Release 1.1 is the second clock design (run record *Second clock design
-  at the clock stage*). The third design (two tap buffers a select, host
-  macro drivers on the host select) reached 350.6 ps at SS at the clock
-  stage against 365.4 ps, but its global route kept 285 units of overflow
-  in two gcells below the north edge's `evt_data` pins, and with that
-  overflow the repair on global-route parasitics re-ran the congested
-  rip-up for every repeater and did not finish; it was not routed (run
-  record *Release 1.1 build*).
-- `scan_clk` in shift reaches 462.8 ps at SS on the routed design (417.5 ps
-  for the third design at its clock stage), against 350 ps. Three designs
-  have missed it (release 1.0's line through the spine's splits, 671.8 ps
-  routed; the straight line with spurs; the tap buffer pairs). The line
-  costs about 0.30 ps/um once bare, the kit's extraction gives the
-  0.160-um wire the resistance of the minimum width, and the select and
-  local tree add about 170 ps; the specification's section *Clock budget*
-  has the derivation.
-- The clock stage's placement estimate of the local clock nets is too
-  optimistic: the routed design reads 17.7 ps more insertion and 43.3 ps
-  more skew for `core_clk` at SS than the clock stage, where the
-  specification asks for about 15 ps. The branch nets that drive clock gate
-  clones count as leaf nets for the global router, which routes them on the
-  signal layers, and each tap net spans its eighth from one BUFx24: at TT
-  the clones' and leaf buffers' inputs read up to 172 ps of slew (run
-  record *Release 1.1 build*). The clock stage estimates every clock wire
-  on M6 and M7.
+- `scan_clk` in shift reaches 410.7 ps at SS on the routed fourth design,
+  against 350 ps; four designs have missed it (release 1.0's line through
+  the spine's splits, 671.8 ps routed; release 1.1, 462.8 ps; the third
+  design, 417.5 ps at its clock stage; the fourth). The line costs about
+  0.30 ps/um once bare, the kit's extraction gives the 0.160-um wire the
+  resistance of the minimum width, and the select and local tree add about
+  200 ps; the specification's section *Clock budget* has the derivation.
 - The routed ECO's clock-slew split moves the late registers of a clock net
   behind a new buffer, so their clock arrives later by about its delay; its
   hold repair runs on the new arrivals, and setup after it is read only in
@@ -198,11 +205,23 @@ about 21 ps less than the clock stage.
   session) and the 12-ps target of the shift hold swaps are set from one
   measured gap between the flow's and the sign-off's timing (10.4 ps on
   one `scan_in` path), not from a study of that gap.
-- Setup is not met at global route: the repair there stops 40.9 ps short
-  (release 1.0: 22.7 ps), and the routed design reads -23.2 ps before the
-  Vt swaps (500 cells) bring it to +13.2 ps. The flow thus leans on the
-  swaps after the route, which have room left (2.29% SLVT against the 25%
-  limit); the routed ECO adds buffers for hold and clock slew, not setup.
+- The route stage times the routed clock distribution on the clock stage's
+  placement estimate, because the global route gives nets that already
+  have wires no parasitics; the distribution extracted alone, with no
+  signal wire beside it, reads about 21 ps less insertion. The routed
+  design agrees with the clock stage within 12.1 ps.
+- The distribution's global route gives M2 to M5 no capacity and ends with
+  1 unit of overflow on M5, on one branch net (`clkbranch_core_2_21` at
+  x = 189 um, y = 99 um), which it leaves to the detailed router
+  (`-allow_congestion`); the clock wire check then bounds
+  each distribution net's wire below M5. The detailed router does not hold
+  to the guides' layers: with a 0.160-um wire rule it took spurs and a scan
+  line segment onto M4, so every distribution net takes the spaced
+  minimum-width rule.
+- The shift hold repair margins by kind of chain step (2, 10 and 15 ps over
+  the mode's uncertainty) were not set again from the fourth design's
+  measured agreement; the build of record needed 1,222 shift hold cells at
+  the clock stage and 11 at global route.
 - The unit picture takes the unit of a logic cell from the nets it
   touches, since flat synthesis names only the registers.
 
@@ -221,26 +240,26 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff`, the flow through placement, the floorplan and scan check (and its bad-input test), and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | Synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make flow-gds` | The flow on to the clock distribution and trees, routing, the ECO by Vt swaps (setup in func, hold on scan-only cells in shift), the hold ECO by buffers in each mode with a detailed route of their nets, fill, the final database and GDS (`FLOW_FINAL_FROM=route_vt` takes the final database from the Vt swaps, `route` straight from the detailed route) |
+| `make flow-gds` | The flow on to the clock distribution and trees, the distribution's own route on M6 and M7, routing, the ECO by Vt swaps (setup in func, hold on scan-only cells in shift), the hold ECO by buffers in each mode with a detailed route of their nets, fill, the final database and GDS (`FLOW_FINAL_FROM=route_vt` takes the final database from the Vt swaps, `route` straight from the detailed route) |
 | `make unit-picture`, `make clock-picture` | Pictures of the cells by unit and of the clock trees by level |
 | `make handoff` | The hand-off views of the final routed database into `build/handoff` |
-| `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, each with its bad-input test |
+| `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, routed clock wire by layer for each class of clock net, each with its bad-input test |
 | `make sims` | Four-state reset simulation and scan shift simulation, each with its bad-input test |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full (options in `SIGNOFF_FLAGS`) and the project's own checks; each part runs even when an earlier one fails |
 | `make model` | The two Murphi protocol models |
 
 `build/` is where every result goes; nothing in it is committed. A run of
-`.ci/run` on a clean clone with an empty HOME took 20.2 minutes (1,214 s)
-on 15 cores at commit e52b867 (release 1.1), and 1,270 s at 6b3d6a1 beside
-a sign-off run.
-The flow of release 1.1 takes about 9,960 s from an empty build folder to
-GDS at 8 threads (the stage times in the run record *Release 1.1 build*:
-7,455 s to the detailed route, then 2,500 s of ECO, fill and GDS); its
-largest stage peaks at 20,632 MiB. The full `signoff run` with `--record`
-of the first release build took 4,616 s at `-j 8` and peaked at about
-20 GiB.
+`.ci/run` on a clean clone with an empty HOME took 22.0 minutes (1,322 s)
+at commit b4f8c8f with `JOBS=4`, beside the release 1.2 build's ECO on the
+same 15 cores, and 20.2 minutes (1,214 s) at commit e52b867 (release 1.1).
+The flow of the release 1.2 build takes 10,876 s from an empty build
+folder to GDS at 8 threads, no stage over 20,529 MiB (run record *Release
+1.2 build*); the flow of release 1.1 took about 9,960 s. The full
+`signoff run` with `--record` of the first release 1.1 build took 4,616 s
+at `-j 8` and peaked at about 20 GiB.
 
-To rebuild release 1.1 from a clean checkout:
+To rebuild and sign off from a clean checkout (release 1.1 at its release
+commit; the release 1.2 build at this one):
 
     make signoff SIGNOFF_FLAGS=--record           # flow to GDS, full sign-off with the record, project checks
     make signoff-run SIGNOFF_FLAGS=--release      # the release bars, against runs/signoff.csv
