@@ -8,8 +8,9 @@ each stage kept only where its inputs' content was unchanged). It is the
 fourth clock design (run record *Fourth clock design*) at 8 threads. The
 flow of the build is that of commit 3060e51; the commit that adds this
 record changes only a comment in ``flow/clock_route.tcl`` (where the one
-unit of overflow of the distribution's route lies), so its stamps would run
-that stage again from identical inputs otherwise.
+unit of overflow of the distribution's route lies); since the stamps hash
+the scripts' text, a build of that commit runs the distribution route and
+every stage after it again.
 
 Route stage
 -----------

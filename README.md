@@ -143,7 +143,7 @@ final database, with its extracted parasitics:
 | Setup and hold, flow's own extraction, func | positive | +9.9 ps / +4.3 ps | final stage log | met in the flow; sign-off not run |
 | Hold buffers | under 10% of cell area | 1.08% (2,934 cells) | check-area on final.odb | met |
 | SLVT share | at most 25% of instances | 2.21% of 135,604 | same | met |
-| Scan shift and reset simulation | pass | all 8 chains shift; see the run record | make sims | see the run record |
+| Scan shift and reset simulation | pass | all 8 chains shift through the final netlist; no control output unknown after reset | make sims | met |
 
 ## Clock designs
 
