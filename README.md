@@ -222,6 +222,11 @@ about 21 ps less than the clock stage.
   the mode's uncertainty) were not set again from the fourth design's
   measured agreement; the build of record needed 1,222 shift hold cells at
   the clock stage and 11 at global route.
+- In the route stage's incremental global routes the router wrote its
+  congestion report (the one unit of overflow on `clkbranch_core_2_21`) to
+  files with unreadable names in the working folder, six in the release 1.2
+  build; they are not build outputs and were removed by hand. The cause in
+  the tool was not looked into.
 - The unit picture takes the unit of a logic cell from the nets it
   touches, since flat synthesis names only the registers.
 
