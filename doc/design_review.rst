@@ -491,8 +491,8 @@ router's commands.
      - The host macro drivers on the host select.
      - host macro leads 20.2 to 24.7 ps at FF at the clock stage and 19.0
        to 23.4 ps routed (``make check-clocks`` on the final database);
-       hold at every FIFO input in the sign-off, not yet run on that
-       database
+       hold at every FIFO input met in the sign-off with ``--record`` on
+       that database (+4.3 ps func and +4.4 ps shift at FF overall)
    * - CR-21
      - The shift constraints held ``scan_en`` at 1, which reaches the
        clones' test enables, so OpenSTA timed no register behind a clock

@@ -17,7 +17,8 @@ has 383.1 ps of insertion and 101.2 ps of skew, and ``scan_clk`` in shift
 462.8 ps and 112.1 ps, against 350 ps (420 ps on ``ctl_clk``) and 80 ps.
 The views kept under ``handoff/`` and the figures below come from the build
 of record of release 1.2 (the fourth clock design, flow of commit 3060e51),
-on which the sign-off command has not yet run: there ``core_clk`` has
+which passes the sign-off command with ``--record`` but has not yet been
+run with the release bars: there ``core_clk`` has
 298.0 ps and 58.3 ps, every clock but ``scan_clk`` meets its targets, and
 ``scan_clk`` in shift has 410.7 ps of insertion and 56.4 ps of skew. The
 ``scan_clk`` insertion is listed under Open items.
@@ -416,9 +417,9 @@ Open items
   the pending list with its figure. On release 1.1 ``core_clk`` also
   missed (383.1 ps, 101.2 ps of skew) and the macro clock leads left their
   windows at FF; on the release 1.2 build both are met.
-* The sign-off command has not yet run on the release 1.2 build of record;
-  the views under ``handoff/`` are that build's, and the figures above are
-  the flow's and the project's checks', not the sign-off's.
+* The sign-off command with the release bars has not yet run on the release
+  1.2 build of record; the views under ``handoff/`` are that build's, which
+  passes the command with ``--record`` (27 checks).
 * The routed database's last repairs are an ECO by Vt swaps (380 cells for
   setup in the functional mode, 129 for hold on scan-only cells in shift)
   and a buffer ECO that adds 33 and 41 hold buffers; no clock net needed a

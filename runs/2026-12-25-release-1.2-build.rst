@@ -233,12 +233,45 @@ The pictures of this build are ``runs/layout_route_1.2_build.png`` (M2 to
 M7 with the supply straps) and ``runs/clocks_final_1.2_build.png`` (the
 trees of the final database by level).
 
+Sign-off with the record
+------------------------
+
+``make signoff-run SIGNOFF_FLAGS=--record`` in the clone on this database
+gave SIGNOFF PASS: 27 checks passed, and lock, frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge; 4,321 s at ``-j 8``, peak
+18.3 GiB. Its runs/signoff.csv is committed. From its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 release run
+     - Release 1.2 build, record run
+   * - Setup, SS / TT / FF (ps)
+     - +13.2 / +192.1 / +288.3
+     - +9.9 / +190.9 / +281.9
+   * - Hold, func, SS / TT / FF (ps)
+     - +27.4 / +14.5 / +3.5
+     - +30.3 / +18.3 / +4.3
+   * - Hold, shift, SS / TT / FF (ps)
+     - +21.9 / +13.9 / +4.5
+     - +20.9 / +13.8 / +4.4
+   * - Clock-pin slew, TT (ps)
+     - 55.1
+     - 53.4
+   * - Signal slew, SS (ps)
+     - 252.2
+     - 280.3
+   * - Power, TT (mW) / IR drop VDD, VSS
+     - 210.6 / 1.41%, 1.20%
+     - 210.1 / 1.32%, 1.12%
+
 Not run yet
 -----------
 
-The sign-off command with ``--record`` was started on this database after
-the project checks; the run with ``--release`` has not been made. Until both have passed, release 1.2 is not signed off. The shift hold
-margins by kind of chain step were not set again from the measured
-agreement. The incremental global routes left six congestion reports with
-unreadable file names in the checkout's root, each the 1 unit of overflow
-on ``clkbranch_core_2_21``; they were removed by hand.
+The sign-off command with ``--release`` has not been run on this database,
+so release 1.2 is not signed off; the release note follows that run. The
+shift hold margins by kind of chain step were not set again from the
+measured agreement. The incremental global routes left six congestion
+reports with unreadable file names in the checkout's root, each the 1 unit
+of overflow on ``clkbranch_core_2_21``; they were removed by hand.

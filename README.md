@@ -23,9 +23,10 @@ one on its routed build of record (flow of commit 3060e51): `core_clk`
 clock lead in its window, and the routed trees within 12.1 ps of the clock
 stage. `scan_clk` in shift stays at 410.7 ps of insertion (skew 56.4 ps),
 the one miss left in `signoff/pending`; four designs have missed it from a
-west-edge pin 585 um from the far tap. The sign-off command has not yet run
-on that build, so release 1.2 is not signed off (section Toward release
-1.2).
+west-edge pin 585 um from the far tap. The sign-off command with
+`--record` gives SIGNOFF PASS on that build (27 checks passed); the run
+with the release bars has not been made, so release 1.2 is not signed off
+(section Toward release 1.2).
 
 ![Routed layout of release 1.1 (release build of the flow of commit 3e2dbe1), M2 to M7 with the M7 supply straps](runs/layout_route_1.1.png)
 
@@ -117,9 +118,12 @@ host select; the whole distribution routed alone on M6 and M7 before the
 signal nets (`make flow-clock-route`) and held through the later routes;
 and shift constraints that hold the scan flops' SE pins, so that OpenSTA
 times every register in shift. It is not signed off yet: its build of
-record has reached GDS, and the sign-off command has not yet run on it
-with `--record` or `--release`. Release 1.1 stays the hand-off until it
-has.
+record has reached GDS and passes the sign-off command with `--record`
+(`make signoff-run SIGNOFF_FLAGS=--record` in the clone: SIGNOFF PASS, 27
+checks passed, not applicable lock, frozen, antenna, rebuilt, levels,
+faults and record; 4,321 s at `-j 8`, 18.3 GiB; its runs/signoff.csv is
+committed), but the run with `--release` has not been made. Release 1.1
+stays the release until it has.
 
 The build of record ran in a clean clone from an empty build folder, the
 stages kept by their content stamps as the flow's commits landed, and
@@ -140,7 +144,12 @@ final database, with its extracted parasitics:
 | Setup at global route, func | positive | +1.9 ps after repair (-33.0 before) | route stage log | met |
 | Hold at global route, func / shift | positive | +11.6 ps (no cells) / 0.0 ps (11 cells) | route stage log | met |
 | Detailed route | no violations | 0, every net routed, 4,225 s, 20,529 MiB | detail_route stage log | met |
-| Setup and hold, flow's own extraction, func | positive | +9.9 ps / +4.3 ps | final stage log | met in the flow; sign-off not run |
+| Setup, SS, TT and FF, func | positive | +9.9 / +190.9 / +281.9 ps | sign-off with `--record` | met |
+| Hold, SS, TT and FF, func / shift | positive | +30.3 / +18.3 / +4.3 ps func; +20.9 / +13.8 / +4.4 ps shift | same | met |
+| Clock-pin slew, TT / signal slew, SS | 60 ps / 320 ps | 53.4 ps, 0 of 22,916 pins over / 280.3 ps | same | met |
+| Routing, DRC, LVS | clean | 0 violations, 0 of 138,212 nets open; DRC pass; LVS 0 of 138,214 nets open | same | met |
+| Power, TT, workload / static IR drop | record / at most 3% | 210.1 mW / 1.32% VDD, 1.12% VSS | same | met |
+| Sign-off command with the release bars | SIGNOFF PASS | not run yet | | open |
 | Hold buffers | under 10% of cell area | 1.08% (2,934 cells) | check-area on final.odb | met |
 | SLVT share | at most 25% of instances | 2.21% of 135,604 | same | met |
 | Scan shift and reset simulation | pass | all 8 chains shift through the final netlist; no control output unknown after reset | make sims | met |
