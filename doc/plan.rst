@@ -923,6 +923,49 @@ a margin for its step: 2 ps inside one leaf, where both ends share every
 clock wire, 10 ps between leaves and 15 ps between trees. In the functional
 mode the margin is 15 ps at the clock stage and 10 ps at global route.
 
+These shift margins were measured against the routed trees of the release
+1.2 build (``make shift-hold-agreement``). For each of the 22,908 chain
+steps we take the hold skew that its check sees (capture clock arrival
+minus launch clock arrival, less the reconvergence credit) on the clock
+stage's estimate and on the final database's extraction, and the move
+between the two:
+
+.. list-table:: Move of the hold skew, clock stage to routed, FF (SS) in ps
+   :header-rows: 1
+
+   * - Step
+     - Steps
+     - 99th percentile
+     - Largest
+     - Over the margin
+   * - Inside one leaf (2 ps)
+     - 20,502
+     - 1.0 (1.0)
+     - 5.0 (5.4)
+     - 21 (21)
+   * - Between leaves (10 ps)
+     - 2,402
+     - 11.4 (9.8)
+     - 35.1 (32.7)
+     - 39 (23)
+   * - Into and out of a lockup latch (15 ps)
+     - 4
+     - 0.3 (0.4)
+     - 0.3 (0.4)
+     - 0 (0)
+
+So 2 ps holds inside a leaf, and between leaves the 99th percentile at FF
+needs 12 ps. The two latch inputs moved by less than half a picosecond,
+and the two steps after the latches launch on the falling edge with about
+5 ns of slack, so 15 ps buys nothing there. The tail between leaves, up to
+35 ps, is beyond any flat margin, and 6 of the 7 steps that moved more
+than 20 ps lie in bank 6. It comes from the routed clock nets; the route
+stage's repair times the distribution on the clock stage's estimate, and a
+repair on the distribution's own extraction was not tried. The flow of
+release 1.2 keeps 2, 10 and 15 ps. Every step whose skew moved past its
+margin still met hold in the routed design, the tightest by 4.4 ps at FF,
+which is also the block's worst shift hold slack.
+
 Timing is repaired in three places. After the trees, setup is repaired at SS
 and hold at SS and FF in the functional mode, then hold in shift after the
 chains are ordered, on placement parasitics; setup repair may swap cells to

@@ -8,7 +8,7 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_BUILD
 export CHECKS_BUILD
 
-.PHONY: checks check-clocks check-area check-clock-wires check-clocks-fault check-area-fault check-clock-wires-fault
+.PHONY: checks check-clocks check-area check-clock-wires check-clocks-fault check-area-fault check-clock-wires-fault shift-hold-agreement
 
 # Every target runs even when an earlier one misses
 checks:
@@ -125,3 +125,20 @@ check-clock-wires-fault:
 	  grep -e '^FAIL' -e '^Error' $$log; echo "check-clock-wires-fault: the check failed, but not on the wire below M5"; exit 1; \
 	fi; \
 	echo "check-clock-wires-fault: the check failed on the M3 run, as it must"
+
+# Hold skew of each scan chain step in shift and its move from the clock
+# stage to the final database, by kind of step, against the shift hold
+# repair's margins. A measurement for setting those margins, not a pass
+# or fail of the specification, so it stays out of make checks.
+shift-hold-agreement:
+	@mkdir -p $(CHECKS_BUILD)/logs
+	@for corner in slow fast; do \
+	  CHECK_DB=$(FLOW_BUILD)/cts.odb CHECK_CORNER=$$corner $(CHECKS_OPENROAD) -threads 1 scripts/shift_hold_agreement.tcl \
+	    > $(CHECKS_BUILD)/logs/shift_hold_agreement_cts_$$corner.log 2>&1 || \
+	    { grep -h '^FAIL' $(CHECKS_BUILD)/logs/shift_hold_agreement_cts_$$corner.log; echo "shift-hold-agreement: cts.odb at $$corner not measured"; exit 1; }; \
+	  CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_CORNER=$$corner \
+	    CHECK_REFERENCE=$(CHECKS_BUILD)/shift_hold_agreement_cts_$$corner.steps $(CHECKS_OPENROAD) -threads 1 scripts/shift_hold_agreement.tcl \
+	    > $(CHECKS_BUILD)/logs/shift_hold_agreement_final_$$corner.log 2>&1 || \
+	    { grep -h '^FAIL' $(CHECKS_BUILD)/logs/shift_hold_agreement_final_$$corner.log; echo "shift-hold-agreement: final.odb at $$corner not measured"; exit 1; }; \
+	  grep -h -e '^NOTE' -e '^TABLE' $(CHECKS_BUILD)/logs/shift_hold_agreement_final_$$corner.log; \
+	done
