@@ -268,7 +268,9 @@ router's commands.
        184.4 ps at 63e0c72) (pending rows); at 63e0c72 the list manager's
        gated subtree held 327 of the latest 366 registers (run records
        *Clock net repair, spacing-only clock rule and the routed ECO* and
-       *Release 1.0 build: sibling clock leaves and a 40-ps slew margin*)
+       *Release 1.0 build: sibling clock leaves and a 40-ps slew margin*).
+       Met on release 1.2 (flow of 3060e51): 298.0 ps and 58.3 ps at SS
+       on the routed design (CR-16, CR-17)
    * - CR-2
      - The scan select at the roots: 314 um of M6 trunk, the select and the
        tree give 400 to 430 ps in shift.
@@ -278,7 +280,8 @@ router's commands.
        spine's splits and delay buffers on the nearer selects.
      - ``scan_clk`` figures in shift. Not met: 671.8 ps insertion and
        194.2 ps skew at SS on the routed design of release 1.0 (702.4 and
-       217.1 ps at 63e0c72) (pending rows)
+       217.1 ps at 63e0c72) (pending rows). Release 1.2, routed:
+       410.7 ps and 56.4 ps at SS, skew met (CR-18)
    * - CR-3
      - Chains stitched by position step between leaves and trees at
        random; the tree stage put in 12,038 shift hold buffers.
@@ -300,7 +303,8 @@ router's commands.
      - skew within ``core_clk``; the sign-off's clock slew check at TT and
        its electrical slew check: both met in the release build (15e0449);
        84.2 ps on 6 ``host_clk`` pins behind one leaf at 63e0c72, 90.0 ps
-       at 88f7dd0
+       at 88f7dd0. Release 1.2 release run: clock-pin slew 53.4 ps at
+       TT, ``core_clk`` skew 58.3 ps at SS
    * - CR-5
      - Hold repaired only after detailed routing: 10,249 new cells against
        the repair's 619, and the reroute did not converge.
@@ -319,7 +323,11 @@ router's commands.
        -8.2 ps shift at FF at 88f7dd0); hold buffers 4.05% of cell area
        (``make checks``); run records *Repairs after global route, shift
        hold swaps and the jemalloc route* and *Release 1.0 build: sibling
-       clock leaves and a 40-ps slew margin*
+       clock leaves and a 40-ps slew margin*. Release 1.2 release run: hold
+       +4.3 ps func and +4.4 ps shift at FF; hold buffers 1.08%; the shift
+       margins by kind of step measured against its routed trees
+       (``make shift-hold-agreement``, specification section Hold and
+       repair)
    * - CR-6
      - About 850 host flops need 1,900 um2 of rows and the band under the
        FIFO block holds 430 um2; ``spill_data`` misses output setup by
@@ -380,7 +388,8 @@ router's commands.
      - ``make check-clocks`` in shift at the clock stage and on the routed
        design; run record *Second clock design at the clock stage*. Release
        1.1 build (flow of 3e2dbe1), routed: 462.8 ps and 112.1 ps at SS,
-       missed by three designs (run record *Release 1.1 build*)
+       missed by three designs (run record *Release 1.1 build*). Release
+       1.2 build, routed: 410.7 ps and 56.4 ps at SS (CR-18)
    * - CR-12
      - Clock gate clones sized like buffers arrive late and slew: an ICGx1
        into 20 fF takes 98.7 ps at SS with 134.6 ps of slew at TT.
@@ -394,7 +403,8 @@ router's commands.
        slew at TT. On the routed second design three register pins behind
        two clones and one leaf read up to 67.3 ps at TT in the sign-off;
        the release 1.1 build splits those nets in its routed ECO (4 nets,
-       55.2 ps worst after; run record *Release 1.1 build*)
+       55.2 ps worst after; run record *Release 1.1 build*). Release 1.2
+       release run: 53.4 ps at TT with no net split
    * - CR-13
      - A macro driver one stage above the leaves leads by 10 to 17 ps at FF,
        too little for the macros' 50-ps hold.
@@ -407,7 +417,8 @@ router's commands.
        figures of ``make check-clocks``. Release 1.1 build: core leads 25.3
        to 82.1 ps at SS and 8.0 to 63.9 ps at FF, outside the window at FF
        (pending row ``clock_macro_lead``), with hold at every macro input
-       met in both modes at every corner
+       met in both modes at every corner. Release 1.2 build: core leads
+       17.6 to 49.7 ps at FF, in the window (CR-20)
    * - CR-14
      - Double-width M6 is not a legal width, and at minimum width the
        spine's four stages take about 128 ps at SS.
@@ -420,7 +431,9 @@ router's commands.
        rules hold one width).
      - the sign-off's routing and DRC checks; the stage delays of the
        spine in the run record *Second clock design at the clock stage*.
-       Release 1.1 sign-off run: routing 0 violations, DRC clean
+       Release 1.1 sign-off run: routing 0 violations, DRC clean. Release
+       1.2 takes the spaced minimum-width rule on every distribution net
+       (CR-16); its release run is clean too
    * - CR-15
      - The host tree rule named the wrong FIFO clock pins, which left the
        refill FIFOs' write ports without a lead.
@@ -491,8 +504,8 @@ router's commands.
      - The host macro drivers on the host select.
      - host macro leads 20.2 to 24.7 ps at FF at the clock stage and 19.0
        to 23.4 ps routed (``make check-clocks`` on the final database);
-       hold at every FIFO input met in the sign-off with ``--record`` on
-       that database (+4.3 ps func and +4.4 ps shift at FF overall)
+       hold at every FIFO input met in the sign-off with ``--record`` and
+       with ``--release`` on that database (+4.3 ps func and +4.4 ps shift at FF overall)
    * - CR-21
      - The shift constraints held ``scan_en`` at 1, which reaches the
        clones' test enables, so OpenSTA timed no register behind a clock
@@ -520,7 +533,8 @@ router's commands.
      - The build of record of release 1.2 starts from an empty build
        folder.
      - the stage logs of that build, from synthesis in an empty folder
-       to GDS (run record *Release 1.2 build*)
+       to GDS, and the sign-off with ``--release`` on its final database:
+       SIGNOFF PASS, 29 checks (run record *Release 1.2 build*)
 
 Protocol model findings
 -----------------------

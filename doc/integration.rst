@@ -10,18 +10,15 @@ controller. The behaviour at the ports and registers is specified in
 *Mullite-TSM interface*, and the reasons for the sizes in *Mullite-TSM
 specification*.
 
-Release 1.1 (the second clock design, flow of commit 3e2dbe1) is the
-current release. It is not signed off against the specification, because
-the project's clock checks fail on its routed design: at SS ``core_clk``
-has 383.1 ps of insertion and 101.2 ps of skew, and ``scan_clk`` in shift
-462.8 ps and 112.1 ps, against 350 ps (420 ps on ``ctl_clk``) and 80 ps.
-The views kept under ``handoff/`` and the figures below come from the build
-of record of release 1.2 (the fourth clock design, flow of commit 3060e51),
-which passes the sign-off command with ``--record`` but has not yet been
-run with the release bars: there ``core_clk`` has
-298.0 ps and 58.3 ps, every clock but ``scan_clk`` meets its targets, and
-``scan_clk`` in shift has 410.7 ps of insertion and 56.4 ps of skew. The
-``scan_clk`` insertion is listed under Open items.
+Release 1.2 (the fourth clock design, flow of commit 3060e51) is the
+current release. It passes the sign-off command with the release bars, and
+on its routed design every clock meets its targets but one: ``core_clk``
+has 298.0 ps of insertion and 58.3 ps of skew at SS, the same 58.3 ps to
+``ctl_clk``, while ``scan_clk`` in shift has 410.7 ps of insertion against
+the specification's 350 ps (56.4 ps of skew, within 80 ps). The
+``scan_clk`` insertion is listed under Open items. The views kept under
+``handoff/`` and the figures below come from the release's build of
+record.
 
 Every view below is built by ``make handoff`` from the final routed database,
 and the files kept in the repository under ``handoff/`` name the database and
@@ -417,9 +414,6 @@ Open items
   the pending list with its figure. On release 1.1 ``core_clk`` also
   missed (383.1 ps, 101.2 ps of skew) and the macro clock leads left their
   windows at FF; on the release 1.2 build both are met.
-* The sign-off command with the release bars has not yet run on the release
-  1.2 build of record; the views under ``handoff/`` are that build's, which
-  passes the command with ``--record`` (27 checks).
 * The routed database's last repairs are an ECO by Vt swaps (380 cells for
   setup in the functional mode, 129 for hold on scan-only cells in shift)
   and a buffer ECO that adds 33 and 41 hold buffers; no clock net needed a

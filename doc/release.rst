@@ -1,5 +1,280 @@
-Mullite-TSM release 1.1
+Mullite-TSM release 1.2
 =======================
+
+Release 1.2 is the third hand-off of the Mullite-TSM block, ``mullite_tsm``:
+the triggered-operation spill manager of the 800 GbE NIC, one flat block on
+ASAP7 with ``core_clk`` at 893 MHz. It replaces release 1.1 with the fourth
+design of the clock distribution, routed on its own layers before the
+signal nets, and with shift constraints that time every register.
+
+Release 1.2 passes the sign-off command with the release bars (SIGNOFF
+PASS, 29 checks passed) and the project's simulations, area, clock
+wire and floorplan checks. Every clock target of the specification is met
+on the routed design but one: ``scan_clk`` in shift has 410.7 ps of
+insertion at SS against 350 ps (its skew, 56.4 ps, meets 80 ps). Four
+designs have missed that figure from the west-edge scan pin, 585 um from
+the far tap, and it stands in ``signoff/pending`` with its derivation
+(specification, section Clock budget). ``core_clk`` has 298.0 ps of
+insertion and 58.3 ps of skew at SS (212.8 and 53.4 ps at FF), which is
+also the skew to ``ctl_clk``, and every macro clock pin leads its
+registers by 17.6 to 58.4 ps at FF.
+
+The release is the commit that adds this note, with the flow of commit
+3060e51. Every figure below comes from the build of record of 2026-12-25
+unless the line names another run: a clean clone whose build folder began
+empty, whose stages were kept by their content stamps as the flow's commits
+landed, and which reached GDS with ``make flow-gds`` at commit 3060e51;
+then ``make checks``, ``make sims`` and the sign-off command with
+``--record`` in that clone, and the sign-off command with ``--release``
+from the repository at commit 58342da on the same final database. The run
+records *Fourth clock design* and *Release 1.2 build* have the stage logs.
+
+Changes from release 1.1
+------------------------
+
+- ``core_clk`` trunks (specification, section Clock tree, power and hold).
+  On each side a far line of BUFx12f repeaters from a root buffer at the
+  pin carries only the far select, and a near line from a second root
+  buffer carries the three nearer selects through spurs of the trunk's own
+  buffers and wire. At the clock stage this takes the far select's input
+  from 152.4 ps to 123.2 ps at SS and brings the tap means within 12.8 ps
+  of each other (24.2 ps with the split spine).
+- Two tap buffers a select, each driving the branches of one half of its
+  eighth, and the host macro drivers on the host select.
+- The clock distribution (root, trunks, spurs, selects, taps, branches,
+  macro drivers, the scan line and the ``ctl_clk`` and ``host_clk``
+  distribution, 149 nets) is routed alone after the clock stage, on M6 and
+  M7 apart from pin access (``make flow-clock-route``), its cells held
+  firm and its nets kept by every later route and ECO. The router's clock
+  layer range could not do this, since it leaves out every net that drives
+  a register clock pin, a clock gate clone's included. ``make
+  check-clock-wires`` is new and bounds each distribution net's wire below
+  M5.
+- The shift constraints hold the scan flops' SE pins instead of the
+  ``scan_en`` port, so OpenSTA passes ``scan_clk`` through the clock gate
+  clones and times every register in shift, in every stage, ECO and
+  hand-off report (28,367 shift endpoints in the hold report, the sign-off's
+  count, against 17,742 in release 1.1).
+- The route stage merges the distribution's estimate into the global
+  route's parasitics, and its first electrical repair and its setup repair
+  each run inside an incremental global route. Setup at global route is
+  met (+1.9 ps after repair, -40.9 ps in release 1.1), and the Vt swaps
+  after the route fell from 500 to 380.
+- The build of record began from an empty build folder (release 1.1 took
+  its stages up to the detailed route from an earlier build).
+- Figures against release 1.1, routed, at SS: ``core_clk`` insertion 383.1
+  to 298.0 ps and skew 101.2 to 58.3 ps (also to ``ctl_clk``); ``scan_clk``
+  in shift 462.8 to 410.7 ps and 112.1 to 56.4 ps; macro clock leads at FF
+  8.0 to 63.9 ps to 17.6 to 58.4 ps; the routed trees now agree with the
+  clock stage within 12.1 ps (17.7 ps of insertion and 43.3 ps of skew in
+  release 1.1); hold buffers 1.53% to 1.08% of cell area (4,210 to 2,934
+  cells).
+- The core-to-control skew allowance for the chip's clock controller is
+  now 8.7 ps with ``ctl_clk`` early and 28.6 ps with it late (7.3 and
+  22.8 ps in release 1.1).
+
+State
+-----
+
+The release run (``signoff run signoff/mullite_tsm.toml --release``, from
+the repository at commit 58342da, on the build of record's final database)
+gave **SIGNOFF PASS**: 29 checks passed and none is open; frozen, antenna,
+rebuilt, levels and faults had nothing to judge. It took about 4,980 s at
+``-j 8``; its peak memory was not recorded. Its record bars compared the
+figures with runs/signoff.csv as the record run of the same database wrote
+it.
+
+The routed design has no routing-rule, DRC or LVS violation (1,274,342 um
+of wire, 1.59 million vias); setup is +9.9, +190.9 and +281.9 ps at SS, TT
+and FF in the functional mode; hold is +30.3, +18.3 and +4.3 ps in func and
++20.9, +13.8 and +4.4 ps in shift, every macro input and the paths between
+``core_clk`` and ``ctl_clk`` included; the worst clock-pin slew is 53.4 ps
+at TT (limit 60) and the worst signal slew 280.3 ps at SS (limit 320).
+Power is 210.1 mW at TT on the bench's workload (the macros' share from
+estimates) and static IR drop 1.32% on VDD and 1.12% on VSS (limit 3%). The
+bench passes 16 of 16 items at 2.0 events per cycle, mutants 27 of 30
+(control logic 14 of 20), coverage 96.9% of lines and 95.5% of branches;
+equivalence and the RTL check pass.
+
+The project's own checks on the same database (``make checks`` and ``make
+sims`` with its extracted parasitics):
+
+.. list-table:: SS (FF)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - State
+   * - ``core_clk`` insertion
+     - 350 ps
+     - 298.0 (212.8)
+     - met
+   * - Skew within ``core_clk``, and to ``ctl_clk``
+     - 80 ps
+     - 58.3 (53.4)
+     - met
+   * - ``ctl_clk`` insertion, skew
+     - 420 ps, 80 ps
+     - 255.2, 7.7 (174.9, 4.4)
+     - met
+   * - ``host_clk`` insertion, skew
+     - 350 ps, 80 ps
+     - 211.4, 28.5 (128.2, 22.3)
+     - met
+   * - ``scan_clk`` insertion, skew, in shift
+     - 350 ps, 80 ps
+     - 410.7, 56.4 (312.1, 71.9)
+     - insertion open (pending)
+   * - Macro clock leads
+     - 20 to 100 ps (10 to 60 ps)
+     - ``core_clk`` 37.2 to 68.9 (17.6 to 49.7), ``host_clk`` 37.7 to 42.1
+       (19.0 to 23.4), ``scan_clk`` 40.0 to 67.0 (19.6 to 58.4)
+     - met
+   * - Clock stage against routed, ``core_clk`` and ``scan_clk``
+     - about 15 ps
+     - within 12.1 ps on every insertion and skew figure
+     - met
+   * - Distribution wire below M5
+     - pin access
+     - at worst 0.86 um a pin; trunks 99.5%, taps 98.7%, branches 90.5%
+       of their wire on M5 to M7
+     - met
+   * - Hold buffers, SLVT share
+     - 10% of cell area, 25% of instances
+     - 1.08% (2,934 cells), 2.21% of 135,604
+     - met
+   * - Scan shift and reset simulation
+     - pass
+     - all 8 chains of 2,864 to 2,865 flops shift through the final
+       netlist; no watched output unknown after reset
+     - met
+
+Every bad-input test of these checks fails as it must (a weak clock
+buffer, SLVT cells, 80 um of M3 on a branch net, a broken chain, a flop
+without reset).
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - Specification, interface, design review, integration notes
+     - ``doc/`` (*Mullite-TSM specification*, *Mullite-TSM interface*,
+       *Mullite-TSM design review*, *Mullite-TSM integration notes*)
+   * - SystemVerilog RTL, 40 SRAM macros in four types
+     - ``rtl/``, with the macros' simulation models in ``models/``
+   * - Testbench with its reference model and ten runs
+     - ``tb/``, ``tests/cases/``
+   * - Protocol models (Murphi)
+     - ``model/``
+   * - Constraints of the ``func`` and ``shift`` modes
+     - ``constraints/``
+   * - Yosys and OpenROAD flow, one script a stage
+     - ``flow/``
+   * - The project's own checks (clock skew and insertion, clock wire by
+       layer, hold-buffer and SLVT shares, floorplan and scan rules, reset
+       and scan simulations)
+     - ``scripts/``, ``mk/``
+   * - Sign-off configuration, locked limits, pending list
+     - ``signoff/``
+   * - Hand-off views kept in the repository
+     - ``handoff/``
+   * - Run records, run table, layout and clock tree pictures, sign-off
+       figures
+     - ``runs/``
+
+Hand-off views
+--------------
+
+``make handoff`` builds them from the final routed database
+(build/flow/final.odb) into build/handoff and stops if any is missing or
+empty; *Mullite-TSM integration notes*, section Views, describes each one.
+The views kept in ``handoff/`` come from the build of record's database
+(``handoff/manifest.txt`` names it, commit 3060e51, clean tree). Each
+Liberty model is written in a session with its corner alone and from
+constraints without ``set_driving_cell``, so the FF model carries the FF
+delays (``refill_ready`` clock-to-output 176.7 ps at FF against 323.5 ps at
+SS at the smallest load). Hold slack in the hold report: func +30.3, +18.3
+and +4.3 ps at SS, TT and FF on 27,063 endpoints; shift +20.9, +13.8 and
++4.4 ps on 28,367. The chip's clock controller must hold the pin-to-pin
+skew between ``core_clk`` and ``ctl_clk`` under 8.7 ps with ``ctl_clk``
+early and under 28.6 ps with it late (*Mullite-TSM integration notes*,
+section Skew between core_clk and ctl_clk).
+
+Known limits and weaknesses
+---------------------------
+
+Measured and unmet, in the project's pending list (the sign-off command
+does not measure it; ``make checks`` does):
+
+- ``scan_clk`` insertion in shift, 410.7 ps at SS (312.1 ps at FF) against
+  350 ps. The far tap lies 585 um from the west pin, the line costs about
+  0.30 ps/um at SS, and the select and local tree add about 200 ps (design
+  review, CR-18).
+
+Limits and weaknesses of the design and its checks:
+
+- The shift hold repair margins by kind of chain step stay at 2, 10 and
+  15 ps over the mode's uncertainty. Measured against the routed trees,
+  39 of the 2,402 steps between leaves moved past their 10-ps margin at FF
+  (by up to 35.1 ps) and still meet hold, the tightest by 4.4 ps; the
+  data supports 12 ps there (specification, section Hold and repair).
+- The distribution's own global route ends with 1 unit of overflow on M5
+  on one branch net, which the detailed router resolves; the route stage
+  times the distribution on the clock stage's estimate, because the global
+  route gives nets that already have wires no parasitics.
+- The incremental global routes write the router's congestion report to
+  files with unreadable names in the working folder; they are not build
+  outputs.
+- The SRAM and register-file views are typical only, so every timing figure
+  through a macro is an estimate, and the kit has one RC rules file, so the
+  three corners' parasitics carry the same wires. The macro powers in the
+  IR analysis are estimates.
+- The smallest hold slack is 4.3 ps (func, FF) and 4.4 ps (shift, FF),
+  and 8.7 ps is left for an early ``ctl_clk``. Flat timing of the chip with
+  the block inside was not run, and it can read hold a few picoseconds
+  worse than the block alone.
+- Capture with ``scan_en`` low in scan mode is not a timed mode; only
+  shift is timed. The abstract blocks every layer over the block.
+- Operations behind the marker entry of a spilled part are never spilled;
+  three mutants of the main draw survive (listed in the README); the scan
+  and reset simulations have the limits the README lists.
+
+The README's section Known weaknesses has the full list.
+
+Rebuilding
+----------
+
+From a clean checkout on a machine with the tools named in the README
+(``signoff``, Yosys with ``read_slang``, OpenROAD, KLayout, Verilator,
+Icarus Verilog, Python 3, the ASAP7 platform at ``$FLOW_HOME``, and the
+Debian package ``libjemalloc2`` for the detailed router)::
+
+    make signoff SIGNOFF_FLAGS=--record
+    make signoff-run SIGNOFF_FLAGS=--release
+    make handoff
+
+The sign-off command refuses ``--record`` and ``--release`` in one run, and
+the release bars compare the figures with runs/signoff.csv, so a change
+that moves them needs the record run and a commit of that file first. The
+build of record's stages took 10,876 s at 8 threads from an empty build
+folder to GDS, no stage over 20,529 MiB (detailed route 4,225 s); the
+record run 4,321 s at ``-j 8`` (18.3 GiB), the release run about 4,980 s
+and ``make handoff`` about 330 s. The release commit differs from the flow
+of 3060e51 by documents, hand-off files and one comment in
+``flow/clock_route.tcl``; because the stamps hash each script's text, a
+rebuild at the release commit runs the distribution route and every stage
+after it again.
+
+Release 1.1
+-----------
+
+The note of release 1.1 follows as it was released; its figures are
+release 1.1's.
 
 Release 1.1 is the second hand-off of the Mullite-TSM block, ``mullite_tsm``:
 the triggered-operation spill manager of the 800 GbE NIC, one flat block on
@@ -35,7 +310,7 @@ same final database. The run record *Release 1.1 build* has the stage
 logs.
 
 Changes from release 1.0
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Clock distribution (specification, section Clock tree, power and hold):
   the flow builds every tree itself, with no tree builder. Root buffers at
@@ -63,7 +338,7 @@ Changes from release 1.0
   48.4 ps in release 1.0).
 
 State
------
+~~~~~
 
 The release run (``signoff run signoff/mullite_tsm.toml --release``, from
 the repository at commit 6913039, on the release build's final database)
@@ -102,7 +377,7 @@ buffer made weak). The clock
 distribution's own targets are not met (above and below).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +408,7 @@ Contents
      - ``runs/``
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds them from the final routed database
 (build/flow/final.odb) into build/handoff and stops if any is missing or
@@ -149,7 +424,7 @@ The chip's clock controller must hold the pin-to-pin skew between
 core_clk and ctl_clk).
 
 Known limits and weaknesses
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Measured and unmet, each in the project's pending list (the sign-off
 command does not measure them; ``make checks`` does):
@@ -188,7 +463,7 @@ Limits and weaknesses of the design and its checks:
 The README's section Known weaknesses has the full list.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout on a machine with the tools named in the README
 (``signoff``, Yosys with ``read_slang``, OpenROAD, KLayout, Verilator,

@@ -266,12 +266,89 @@ levels, faults and record had nothing to judge; 4,321 s at ``-j 8``, peak
      - 210.6 / 1.41%, 1.20%
      - 210.1 / 1.32%, 1.12%
 
-Not run yet
+Release run
 -----------
 
-The sign-off command with ``--release`` has not been run on this database,
-so release 1.2 is not signed off; the release note follows that run. The
-shift hold margins by kind of chain step were not set again from the
-measured agreement. The incremental global routes left six congestion
-reports with unreadable file names in the checkout's root, each the 1 unit
-of overflow on ``clkbranch_core_2_21``; they were removed by hand.
+``make signoff-run SIGNOFF_FLAGS='--release --out build/signoff/release'``
+ran from the repository on the same final database on 2026-12-26, started
+at commit 58342da; the two commits made while it ran (468bd8f and 714d195)
+change only the hand-off manifest, a new measurement script, its make rule
+and the specification, none of which the command reads. It gave SIGNOFF
+PASS with 29 checks passed (the 27 of the record run, lock and record) and
+none open; frozen, antenna, rebuilt, levels and faults had nothing to
+judge. It took about 4,980 s at ``-j 8`` beside a CI run and the
+measurement below; its peak memory was not recorded. The record check
+passed its 17 items: each of the 15 figures that it compares with the
+committed runs/signoff.csv equals its recorded value.
+
+::
+
+    PASS  slack        36 of 36 items passed, 2948 s
+    PASS  clocks       16 of 16 items passed, 4594 s
+    PASS  ir           2 of 2 items passed, 4910 s
+    PASS  routing      6 of 6 items passed, 4957 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mullite_tsm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the record run's: setup +9.9 / +190.9 / +281.9 ps, hold
+func +30.3 / +18.3 / +4.3 ps and shift +20.9 / +13.8 / +4.4 ps at SS / TT
+/ FF, clock-pin slew 53.4 ps at TT, signal slew 280.3 ps at SS, 210.1 mW,
+IR drop 1.32% and 1.12%. The worst shift hold path at FF runs from
+``g_bank[6].u_bank.g_fire_row[1].row_data[3]_reg`` to
+``g_bank[6].u_bank.request[0]_reg/SI``.
+
+Shift hold margins against the routed trees
+-------------------------------------------
+
+The shift hold repair gives each chain step a margin by kind (2 ps inside
+a leaf, 10 ps between leaves, 15 ps at a tree change) on top of the
+mode's 10-ps uncertainty. ``make shift-hold-agreement`` (new,
+``scripts/shift_hold_agreement.tcl``) measured how far each step's hold
+skew moved from the clock stage (``cts.odb``, placement estimate) to the
+final database (``final.spef``), one corner per session. The skew is the
+one the hold check sees: late capture clock arrival minus early launch
+clock arrival, less the reconvergence credit; a lockup latch launches on
+the falling edge. Every step is traced and classed as the repair does, and
+the script stops if a hold path starts anywhere but the traced launch cell
+or if its source latency disagrees with the launch pin's arrival; all
+22,908 steps passed both tests at both corners. It took about 6.5 minutes
+for both corners and 4.3 GB. Given a SPEF path that does not exist, or
+the routed database with no SPEF, it stops with an error and writes no
+figure.
+
+::
+
+    kind        steps  move_min move_mean  move_p99 move_p999  move_max  margin  over_margin
+    FF
+    same_leaf   20502     -3.51      0.11      1.00      2.02      5.03     2.0           21
+    other_leaf   2402    -25.70      0.73     11.43     32.83     35.12    10.0           39
+    other_tree      4    -15.54     -4.49      0.34      0.34      0.34    15.0            0
+    SS
+    same_leaf   20502     -3.89      0.12      0.96      2.03      5.44     2.0           21
+    other_leaf   2402    -27.24      0.32      9.79     29.03     32.68    10.0           23
+    other_tree      4    -28.40     -9.07      0.38      0.38      0.38    15.0            0
+
+The margin inside a leaf holds. Between leaves the 99th percentile at FF
+is 11.4 ps, so 12 ps would match it, and the tail reaches 35.1 ps: of the
+7 steps that moved more than 20 ps, 6 lie in bank 6. The worst of them,
+``g_bank[6].u_bank.g_fire_row[1].row_data[3]_reg`` to
+``g_bank[6].u_bank.request[0]_reg/SI``, moved 32.8 ps and kept +4.38 ps of
+hold at FF (+17.5 ps at the clock stage); it is the path that the
+sign-off names as its worst shift hold at FF (+4.4 ps). The two lockup latch inputs moved by under
+0.4 ps and the two steps after the latches have about 5 ns of slack, so
+the 15-ps margin there buys nothing. Every step that moved past its margin
+still meets hold. The flow keeps 2, 10 and 15 ps for this release; the
+measurement supports 2, 12 and 2 ps. A flat margin large enough for the
+tail would add cells on all 2,402 steps between leaves; timing the route
+stage's repair on the distribution as routed might find those few steps,
+and was not tried.
+
+Not done
+--------
+
+The shift hold margins were measured but not changed, and no build has run
+with 12 ps between leaves. The incremental global routes left six
+congestion reports with unreadable file names in the checkout's root, each
+the 1 unit of overflow on ``clkbranch_core_2_21``; they were removed by
+hand, and the hand-off manifest was written again with the tree clean
+(its views' hashes unchanged).

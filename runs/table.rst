@@ -461,3 +461,12 @@ slack over the functional clocks unless the row says shift.
      - 0 (router), 4,225 s, 20,529 MiB
      - 19,881 + 23,595
      - release 1.2 build
+   * - release 1.2 sign-off: --record in the clone (2026-12-25, 27 passed), then --release from the repository (2026-12-26 00:29, 58342da) on the same final.odb
+     - sign-off, SIGNOFF PASS (29 passed with the release bars)
+     - +9.9 (SS)
+     - 
+     - func +4.3, shift +4.4, both at FF
+     - none
+     - 0 (routing and DRC checks), LVS clean
+     - 19,881 + 23,595
+     - release 1.2 build

@@ -7,157 +7,106 @@ operation when its counter reaches the operation's threshold, and spills the
 least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
-instances at synthesis (137,470 in the routed design, fill and taps aside).
+instances at synthesis (135,604 in the routed design, fill and taps aside).
 
-Release 1.1 passes the sign-off command (SIGNOFF PASS with the release bars,
-29 checks passed), and the project's simulations, area and floorplan checks
-pass, but it is not signed off against the specification, because the
-project's clock checks fail on its routed design (`make check-clocks` on
-the release build of the flow of commit 3e2dbe1): at SS `core_clk` has
-383.1 ps of insertion and 101.2 ps of skew, and `scan_clk` in shift
-462.8 ps and 112.1 ps, against the specification's 350 ps and 80 ps.
+Release 1.2 passes the sign-off command with the release bars (SIGNOFF
+PASS, 29 checks passed, none open) on its build of record (flow of
+commit 3060e51, built from an empty build folder), and the project's
+simulations, area, clock wire and floorplan checks pass on the same
+database. Every clock target of the specification is met on the routed
+design but one: `scan_clk` in shift reaches 410.7 ps of insertion at SS
+against 350 ps (skew 56.4 ps, met), the one row in `signoff/pending`; four
+designs have missed it from a west-edge pin 585 um from the far tap.
+`core_clk` has 298.0 ps of insertion and 58.3 ps of skew at SS, the same
+58.3 ps to `ctl_clk`, and the routed trees agree with the clock stage
+within 12.1 ps.
 
-The fourth clock design, toward release 1.2, meets every clock target but
-one on its routed build of record (flow of commit 3060e51): `core_clk`
-298.0 ps and 58.3 ps at SS, the same 58.3 ps to `ctl_clk`, every macro
-clock lead in its window, and the routed trees within 12.1 ps of the clock
-stage. `scan_clk` in shift stays at 410.7 ps of insertion (skew 56.4 ps),
-the one miss left in `signoff/pending`; four designs have missed it from a
-west-edge pin 585 um from the far tap. The sign-off command with
-`--record` gives SIGNOFF PASS on that build (27 checks passed); the run
-with the release bars has not been made, so release 1.2 is not signed off
-(section Toward release 1.2).
-
-![Routed layout of release 1.1 (release build of the flow of commit 3e2dbe1), M2 to M7 with the M7 supply straps](runs/layout_route_1.1.png)
+![Routed layout of release 1.2 (build of record, flow of commit 3060e51), M2 to M7 with the M7 supply straps](runs/layout_route_1.2_build.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, and the
-release note *Mullite-TSM release 1.1* in `doc/release.rst`.
+release note *Mullite-TSM release 1.2* in `doc/release.rst`.
 
-## State at release 1.1
+## State at release 1.2
 
-Release 1.1 is the commit that adds the release note *Mullite-TSM release
-1.1*, with the flow of commit 3e2dbe1: the second clock design (run record
-*Second clock design at the clock stage*) and a last routed ECO for
-clock-pin slew and hold. Its build ran in a clean clone whose build folder
-began as a copy of the second design's routed build (flow of commit
-eb9ddd1): the stages from synthesis to the detailed route have the same
-inputs at 3e2dbe1, so their stamps held, and the clone built the Vt-swap
-ECO, the ECO rounds, fill and GDS with `make flow-gds`, then ran `make
-signoff SIGNOFF_FLAGS=--record` (the flow's stamps, the sign-off command
-with `--record`, `make checks`, `make sims` and the floorplan checks).
-The sign-off command with the release bars (`make signoff-run
-SIGNOFF_FLAGS='--release --out build/signoff/release'`, from the repository
-at commit 6913039 on the same final database, the locked limits compared)
-ran beside the record run and gave **SIGNOFF PASS**: 29 checks passed and
-none is open (not applicable: frozen, antenna, rebuilt, levels, faults); it
-took 5,528 s at `-j 8` and peaked at 19.5 GiB. Its record bars compared the
-figures with runs/signoff.csv as committed then, which the first release
-build's record run had written (hold -4.6 ps there, +3.5 ps here, within
-the bar of 2% of the period); the record run of this build, also SIGNOFF
-PASS (27 checks; lock and record have nothing to judge in a clone), wrote
-the runs/signoff.csv that is now committed. A first build of the flow of
-commit cdcdd10 failed the sign-off on shift hold (-4.6 ps at FF behind
-clock gates), which commits 4dae011 to 3e2dbe1 mend. The run record
-*Release 1.1 build* has the detail, and the release note the contents,
-hand-off views, limits and rebuild.
-
-Figures come from the release build unless the row names another run: the
-bench, coverage and mutants from the sign-off run with `--record`, the flow
-from its stage logs (build/flow; the stages up to the detailed route from
-the second design's build, which they repeat), the project's checks from
-`make checks` and `make sims` on build/flow/final.odb, and sign-off from the
-release run.
-
-| Target | Limit | Measured | Run | State |
-| --- | --- | --- | --- | --- |
-| Events per cycle, uniform distinct-bank pairs (`bench_events_per_cycle`) | at least 2.0 | 2.0000 | bench `test=workload`, record run | met |
-| Events per cycle, two fixed banks | 2.0 (plan) | 2.0000 | bench `test=two_banks`, record run | met |
-| Event to release, resident list | at most 10 core cycles | 10 | bench `test=pipeline` | met |
-| Bench runs | all pass | 10 of 10 (bench: 16 of 16 items) | record run | met |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 (90%) / 14 of 20 (70%) | record run | met |
-| Coverage, lines and branches | 90% | 96.9% lines, 95.5% branches | record run | met |
-| Instances at synthesis | within 1.5 x 100,000 without buffers | 128,198 (117,321 without buffers), 22,914 registers | record run (size) | met |
-| Outline | 5:1, fixed at freeze | core 624.078 x 125.280 um, die 628.398 x 129.600 um (81,440 um2) | floorplan stage log | frozen |
-| Utilization, floorplan / routed | 52% | 52.03% / 55.86% | floorplan stage log; check-area | met |
-| Scan chains | 8, within one flop | 8 of 2,864 to 2,865 flops, 2 lockup latches, ordered by leaf (2 tree changes); all 8 shift in `make sims` | cts stage log; scan-sim | met |
-| Final netlist against the RTL, equivalence (`rtl`, `equiv`) | pass | pass, `equiv` 6 of 6 and `rtl` 6 of 6 items | record run | met |
-| Setup / hold after the trees, SS and FF | positive | +8.4 ps / +14.7 ps func (1,966 hold cells), 0.0 ps shift (1,229) | cts_func and cts stage logs | met at this stage |
-| Insertion and skew, core_clk, clock stage, SS (FF) | about 315 ps, 60 ps | 365.4 ps (257.5), 57.9 ps (47.1) | check-clocks on cts.odb (second design's build) | insertion open |
-| Setup at global route, func, SS | positive | -40.9 ps after repair (-106.7 before) | route stage log | met only after the Vt swaps |
-| Hold at global route, func / shift | positive | +9.4 ps after 569 cells / -0.1 ps after 334 | route stage log | met after the routed ECO |
-| Global route overflow | none | none | route stage log | met |
-| Detailed route | no violations | 0, every net routed, 3,120 s | detail_route stage log | met |
-| Routed ECO | | Vt swaps: 500 cells for setup, 56 for shift hold; 4 clock nets split for slew; 83 hold buffers in func and 29 in shift, their nets routed with 0 violations in a session of their own | eco_vt, eco_func and eco_shift stage logs | |
-| Peak memory of a stage | under 40 GB | 20,632 MiB (detailed route); 20,432 MiB (ECO shift round and route) | stage usage files | met |
-| Setup, SS, TT and FF, func | positive | +13.2 / +192.1 / +288.3 ps | release run | met |
-| Hold, SS, TT and FF, func / shift | positive | +27.4 / +14.5 / +3.5 ps func; +21.9 / +13.9 / +4.5 ps shift | release run | met |
-| Clock-pin slew, TT | at most 60 ps | 55.1 ps worst, 0 of 22,916 pins over | release run | met |
-| Signal slew, SS | at most 320 ps | 252.2 ps worst, 0 pins over | release run | met |
-| Routing rules, DRC, LVS | clean | routing 0 violations, DRC pass (3 items), LVS pass (7 items) | release run | met |
-| Power, TT, workload / static IR drop | record / at most 3% | 210.6 mW (macros 176.1 mW, estimates) / 1.41% VDD, 1.20% VSS | release run | met |
-| Sign-off command with the release bars | SIGNOFF PASS | PASS, 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults) | release run | met |
-| Insertion, core_clk, routed, SS (FF) | 350 ps | 383.1 ps, mean 326.5 (288.6) | check-clocks on final.odb, extracted | open |
-| Skew within core_clk and to ctl_clk, routed, SS (FF) | 80 ps | 101.2 ps (91.2) | same | open |
-| Insertion and skew, ctl_clk, routed, SS | 420 ps, 80 ps | 301.3 ps, 8.0 ps | same | met |
-| Insertion and skew, host_clk, routed, SS (FF) | 350 ps, 80 ps | 188.5 ps, 46.0 ps (38.8) | same | met |
-| Insertion and skew, scan_clk in shift, routed, SS | 350 ps, 80 ps | 462.8 ps, 112.1 ps | same | open |
-| Macro clock lead, FF | 10 to 60 ps | core_clk 8.0 to 63.9 ps, host_clk 2.9 to 6.8 ps | same | open |
-| Clock stage against routed, core_clk, SS | within about 15 ps | insertion +17.7 ps, skew +43.3 ps | check-clocks on cts.odb and final.odb | open |
-| Hold buffers | under 10% of cell area | 1.53% (4,210 hold cells) | check-area on final.odb | met |
-| SLVT share | at most 25% of instances | 2.29% of 137,470 | check-area on final.odb | met |
-
-## Toward release 1.2
-
-Release 1.2 is the fourth clock design (run record *Fourth clock design*
-and the specification's section *Clock tree, power and hold*): two M6
-trunk lines a side from root buffers at the `core_clk` pin, the far select
-alone on one and the nearer selects on the other through spurs of the
-trunk's own kind; two tap buffers a select; the host macro drivers on the
-host select; the whole distribution routed alone on M6 and M7 before the
-signal nets (`make flow-clock-route`) and held through the later routes;
-and shift constraints that hold the scan flops' SE pins, so that OpenSTA
-times every register in shift. It is not signed off yet: its build of
-record has reached GDS and passes the sign-off command with `--record`
-(`make signoff-run SIGNOFF_FLAGS=--record` in the clone: SIGNOFF PASS, 27
-checks passed, not applicable lock, frozen, antenna, rebuilt, levels,
-faults and record; 4,321 s at `-j 8`, 18.3 GiB; its runs/signoff.csv is
-committed), but the run with `--release` has not been made. Release 1.1
-stays the release until it has.
+Release 1.2 is the commit that adds the release note *Mullite-TSM release
+1.2*, with the flow of commit 3060e51: the fourth clock design (run record
+*Fourth clock design* and the specification's section *Clock tree, power
+and hold*). Two M6 trunk lines a side run from root buffers at the
+`core_clk` pin, the far select alone on one and the nearer selects on the
+other through spurs of the trunk's own kind; each select drives two tap
+buffers; the host macro drivers hang on the host select; the whole
+distribution is routed alone on M6 and M7 before the signal nets (`make
+flow-clock-route`) and held through the later routes; and the shift
+constraints hold the scan flops' SE pins, so that OpenSTA times every
+register in shift.
 
 The build of record ran in a clean clone from an empty build folder, the
 stages kept by their content stamps as the flow's commits landed, and
 reached GDS with the flow of commit 3060e51 (10,876 s of stage time at 8
-threads, no stage over 20,529 MiB; run record *Release 1.2 build*). On its
-final database, with its extracted parasitics:
+threads, no stage over 20,529 MiB; run record *Release 1.2 build*). The
+clone then ran `make checks`, `make sims` and the sign-off command with
+`--record` (SIGNOFF PASS, 27 checks; lock and record have nothing to judge
+in a clone; 4,321 s at `-j 8`, 18.3 GiB), whose runs/signoff.csv is
+committed. The sign-off command with the release bars (`make signoff-run
+SIGNOFF_FLAGS='--release --out build/signoff/release'`, from the repository
+at commit 58342da on the same final database, the locked limits compared)
+gave **SIGNOFF PASS**: 29 checks passed and none is open (not applicable:
+frozen, antenna, rebuilt, levels, faults); it took about 4,980 s at `-j 8`
+beside the shift hold measurement and a CI run (its peak memory was not
+recorded; the record run of the same database peaked at 18.3 GiB).
 
-| Target | Limit | Measured, SS (FF) | Run | State |
+Figures come from the build of record unless the row names another run:
+the bench, coverage, mutants and sign-off from the release run, the flow
+from its stage logs (build/flow), and the project's checks from `make
+checks` and `make sims` on build/flow/final.odb with its extracted
+parasitics.
+
+| Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Insertion, `core_clk` | 350 ps | 298.0 (212.8) | check-clocks on final.odb | met |
-| Skew within `core_clk`, and to `ctl_clk` | 80 ps | 58.3 (53.4) | same | met |
-| Insertion and skew, `ctl_clk` | 420 ps, 80 ps | 255.2, 7.7 (174.9, 4.4) | same | met |
-| Insertion and skew, `host_clk` | 350 ps, 80 ps | 211.4, 28.5 (128.2, 22.3) | same | met |
-| Insertion and skew, `scan_clk` in shift | 350 ps, 80 ps | 410.7, 56.4 (312.1, 71.9) | same | insertion open (pending) |
-| Macro clock lead | 20 to 100 ps (10 to 60 ps) | `core_clk` 37.2 to 68.9 (17.6 to 49.7), `host_clk` 37.7 to 42.1 (19.0 to 23.4), `scan_clk` 40.0 to 67.0 (19.6 to 58.4) | same | met |
-| Clock stage against routed, `core_clk` and `scan_clk` | within about 15 ps | within 12.1 ps on every insertion and skew figure | check-clocks on cts.odb and final.odb | met |
-| Distribution wire below M5 | pin access only | 0.86 um a pin at worst; trunks 99.5%, taps 98.7%, branches 90.5% of wire on M5 to M7 | check-clock-wires on final.odb | met |
-| Setup at global route, func | positive | +1.9 ps after repair (-33.0 before) | route stage log | met |
+| Events per cycle, uniform distinct-bank pairs (`bench_events_per_cycle`) | at least 2.0 | 2.0 | bench `test=workload`, release run | met |
+| Events per cycle, two fixed banks | 2.0 (plan) | 2.0 | bench `test=two_banks`, release run | met |
+| Event to release, resident list | at most 10 core cycles | 10 | bench `test=pipeline` | met |
+| Bench runs | all pass | 10 of 10 (bench: 16 of 16 items) | release run | met |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 27 of 30 (90%) / 14 of 20 (70%) | release run | met |
+| Coverage, lines and branches | 90% | 96.9% lines, 95.5% branches | release run | met |
+| Instances at synthesis | within 1.5 x 100,000 without buffers | 128,198 (117,321 without buffers), 22,914 registers | release run (size) | met |
+| Outline | 5:1, fixed at freeze | core 624.078 x 125.280 um, die 628.398 x 129.600 um (81,440 um2) | floorplan stage log | frozen |
+| Utilization, floorplan / routed | 52% | 52.03% / 55.61% | floorplan stage log; check-area | met |
+| Scan chains | 8, within one flop | 8 of 2,864 to 2,865 flops, 2 lockup latches, ordered by leaf (2 tree changes); all 8 shift in `make sims` | cts stage log; scan-sim | met |
+| Final netlist against the RTL, equivalence (`rtl`, `equiv`) | pass | pass | release run | met |
+| Insertion and skew, `core_clk`, clock stage, SS (FF) | about 330 ps, 60 ps | 305.9 ps (209.1), 48.2 ps (41.3) | check-clocks on cts.odb | met |
+| Setup / hold after the trees, func | positive | +9.3 ps / +14.7 ps (1,627 hold cells); shift -0.8 ps (1,222 cells) | cts_func and cts stage logs | shift met at global route |
+| Setup at global route, func, SS | positive | +1.9 ps after repair (-33.0 before) | route stage log | met |
 | Hold at global route, func / shift | positive | +11.6 ps (no cells) / 0.0 ps (11 cells) | route stage log | met |
-| Detailed route | no violations | 0, every net routed, 4,225 s, 20,529 MiB | detail_route stage log | met |
-| Setup, SS, TT and FF, func | positive | +9.9 / +190.9 / +281.9 ps | sign-off with `--record` | met |
-| Hold, SS, TT and FF, func / shift | positive | +30.3 / +18.3 / +4.3 ps func; +20.9 / +13.8 / +4.4 ps shift | same | met |
-| Clock-pin slew, TT / signal slew, SS | 60 ps / 320 ps | 53.4 ps, 0 of 22,916 pins over / 280.3 ps | same | met |
-| Routing, DRC, LVS | clean | 0 violations, 0 of 138,212 nets open; DRC pass; LVS 0 of 138,214 nets open | same | met |
-| Power, TT, workload / static IR drop | record / at most 3% | 210.1 mW / 1.32% VDD, 1.12% VSS | same | met |
-| Sign-off command with the release bars | SIGNOFF PASS | not run yet | | open |
-| Hold buffers | under 10% of cell area | 1.08% (2,934 cells) | check-area on final.odb | met |
-| SLVT share | at most 25% of instances | 2.21% of 135,604 | same | met |
+| Global route overflow | none | none | route stage log | met |
+| Detailed route | no violations | 0, every net routed, 4,225 s | detail_route stage log | met |
+| Routed ECO | | Vt swaps: 380 cells for setup, 129 for shift hold; no clock net split for slew; 33 hold buffers in func and 41 in shift, their nets routed with 0 violations | eco_vt, eco_func and eco_shift stage logs | |
+| Peak memory of a stage | under 40 GB | 20,529 MiB (detailed route) | stage usage files | met |
+| Setup, SS, TT and FF, func | positive | +9.9 / +190.9 / +281.9 ps | release run | met |
+| Hold, SS, TT and FF, func / shift | positive | +30.3 / +18.3 / +4.3 ps func; +20.9 / +13.8 / +4.4 ps shift | release run | met |
+| Clock-pin slew, TT | at most 60 ps | 53.4 ps worst, 0 of 22,916 pins over | release run | met |
+| Signal slew, SS | at most 320 ps | 280.3 ps worst, 0 pins over | release run | met |
+| Routing rules, DRC, LVS | clean | routing 0 violations, 0 of 138,212 nets open; DRC pass (3 items); LVS pass (7 items, 0 of 138,214 nets open) | release run | met |
+| Power, TT, workload / static IR drop | record / at most 3% | 210.1 mW (macros 176.1 mW, estimates) / 1.32% VDD, 1.12% VSS | release run | met |
+| Sign-off command with the release bars | SIGNOFF PASS | PASS, 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults) | release run | met |
+| Insertion, `core_clk`, routed, SS (FF) | 350 ps | 298.0 ps (212.8) | check-clocks on final.odb, extracted | met |
+| Skew within `core_clk` and to `ctl_clk`, routed, SS (FF) | 80 ps | 58.3 ps (53.4) | same | met |
+| Insertion and skew, `ctl_clk`, routed, SS (FF) | 420 ps, 80 ps | 255.2 ps, 7.7 ps (174.9, 4.4) | same | met |
+| Insertion and skew, `host_clk`, routed, SS (FF) | 350 ps, 80 ps | 211.4 ps, 28.5 ps (128.2, 22.3) | same | met |
+| Insertion and skew, `scan_clk` in shift, routed, SS (FF) | 350 ps, 80 ps | 410.7 ps, 56.4 ps (312.1, 71.9) | same | insertion open (pending) |
+| Macro clock lead, SS (FF) | 20 to 100 ps (10 to 60 ps) | `core_clk` 37.2 to 68.9 (17.6 to 49.7), `host_clk` 37.7 to 42.1 (19.0 to 23.4), `scan_clk` 40.0 to 67.0 (19.6 to 58.4) | same | met |
+| Clock stage against routed, `core_clk` and `scan_clk`, SS and FF | within about 15 ps | within 12.1 ps on every insertion and skew figure | check-clocks on cts.odb and final.odb | met |
+| Distribution wire below M5 | pin access only | 0.86 um a pin at worst; trunks 99.5%, taps 98.7%, branches 90.5% of wire on M5 to M7 | check-clock-wires on final.odb | met |
+| Hold buffers | under 10% of cell area | 1.08% (2,934 hold cells) | check-area on final.odb | met |
+| SLVT share | at most 25% of instances | 2.21% of 135,604 | check-area on final.odb | met |
 | Scan shift and reset simulation | pass | all 8 chains shift through the final netlist; no control output unknown after reset | make sims | met |
 
 ## Clock designs
 
 Figures in ps from `make check-clocks`, SS (FF); the clock stage's are
-placement estimates. Release 1.1 is the second design, routed.
+placement estimates. Release 1.1 is the second design, routed, and release
+1.2 the fourth, routed.
 
 | Figure, SS (FF) | Limit | Release 1.0, routed | Second design, clock stage (eb9ddd1) | Second design, global route | Release 1.1 (second design), routed | Third design, clock stage (f7c8790) | Fourth design, clock stage (f32307e) | Fourth design, distribution extracted (2103e23) | Fourth design, routed (3060e51) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -227,10 +176,16 @@ about 21 ps less than the clock stage.
   to the guides' layers: with a 0.160-um wire rule it took spurs and a scan
   line segment onto M4, so every distribution net takes the spaced
   minimum-width rule.
-- The shift hold repair margins by kind of chain step (2, 10 and 15 ps over
-  the mode's uncertainty) were not set again from the fourth design's
-  measured agreement; the build of record needed 1,222 shift hold cells at
-  the clock stage and 11 at global route.
+- The shift hold repair margins by kind of chain step (2, 10 and 15 ps
+  over the mode's uncertainty) stay as they were. Measured on the release
+  build (`make shift-hold-agreement`, specification section *Hold and
+  repair*), the hold skew of steps between leaves moved by up to 11.4 ps
+  at the 99th percentile and 35.1 ps at worst at FF from the clock stage to
+  the routed design, so 39 of 2,402 such steps moved past their 10-ps
+  margin (6 of the 7 that moved over 20 ps lie in bank 6); every one
+  still meets hold, the tightest by 4.4 ps. The data supports 12 ps
+  between leaves and no more than 2 ps at the lockup latches; the flow has
+  not been run with them.
 - In the route stage's incremental global routes the router wrote its
   congestion report (the one unit of overflow on `clkbranch_core_2_21`) to
   files with unreadable names in the working folder, six in the release 1.2
@@ -258,6 +213,7 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make unit-picture`, `make clock-picture` | Pictures of the cells by unit and of the clock trees by level |
 | `make handoff` | The hand-off views of the final routed database into `build/handoff` |
 | `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, routed clock wire by layer for each class of clock net, each with its bad-input test |
+| `make shift-hold-agreement` | Hold skew of every scan chain step in shift at SS and FF, and its move from the clock stage to the final database by kind of step, beside the shift hold repair's margins (a measurement, not part of `make checks`) |
 | `make sims` | Four-state reset simulation and scan shift simulation, each with its bad-input test |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full (options in `SIGNOFF_FLAGS`) and the project's own checks; each part runs even when an earlier one fails |
 | `make model` | The two Murphi protocol models |
@@ -268,12 +224,16 @@ at commit b4f8c8f with `JOBS=4`, beside the release 1.2 build's ECO on the
 same 15 cores, and 20.2 minutes (1,214 s) at commit e52b867 (release 1.1).
 The flow of the release 1.2 build takes 10,876 s from an empty build
 folder to GDS at 8 threads, no stage over 20,529 MiB (run record *Release
-1.2 build*); the flow of release 1.1 took about 9,960 s. The full
-`signoff run` with `--record` of the first release 1.1 build took 4,616 s
-at `-j 8` and peaked at about 20 GiB.
+1.2 build*); the flow of release 1.1 took about 9,960 s. On that build the
+full `signoff run` took 4,321 s with `--record` (18.3 GiB) and about 4,980 s
+with `--release`, each at `-j 8`. The release commit differs from the
+flow of commit 3060e51 by documents, hand-off files and one comment in
+`flow/clock_route.tcl`, and the stamps hash each script's text, so a
+rebuild at the release commit runs the distribution route and every stage
+after it again.
 
-To rebuild and sign off from a clean checkout (release 1.1 at its release
-commit; the release 1.2 build at this one):
+To rebuild and sign off from a clean checkout (release 1.2 at its release
+commit):
 
     make signoff SIGNOFF_FLAGS=--record           # flow to GDS, full sign-off with the record, project checks
     make signoff-run SIGNOFF_FLAGS=--release      # the release bars, against runs/signoff.csv
@@ -295,6 +255,6 @@ The sign-off command refuses `--record` and `--release` in one run.
 | `scripts/` | The project's own checks |
 | `mk/` | Make rules of the project's own checks |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `handoff/` | Hand-off views of release 1.1 kept in the repository (generated by `make handoff`) |
+| `handoff/` | Hand-off views of release 1.2 kept in the repository (generated by `make handoff`) |
 | `runs/` | Run table, records, sign-off figures (runs/signoff.csv) and layout pictures |
 | `doc/` | Specification, interface, design review, integration notes and the release note |
