@@ -218,6 +218,12 @@ extracted parasitics (``final.spef``):
    * - scan shift, reset
      - all 8 chains shift through the final netlist; no control output is
        unknown after reset
+   * - floorplan and scan rules (``make check-floorplan`` and its
+       bad-input test on ``place.odb``, run in the clone on 2026-12-26
+       with every stage kept by its stamp)
+     - all 10 rules pass (utilization 52.03% at the floorplan, 40 macros
+       in facing pairs, clock pins at their edge centres, 8 chains of 2,864
+       to 2,865 flops, M2 to M7); the flipped macro is caught
 
 The hand-off views (``make handoff``, 26 files) read hold +30.3 / +18.3 /
 +4.3 ps in the functional mode and +20.9 / +13.8 / +4.4 ps in shift at SS
