@@ -962,7 +962,10 @@ and the two steps after the latches launch on the falling edge with about
 than 20 ps lie in bank 6. It comes from the routed clock nets; the route
 stage's repair times the distribution on the clock stage's estimate, and a
 repair on the distribution's own extraction was not tried. The flow of
-release 1.2 keeps 2, 10 and 15 ps. Every step whose skew moved past its
+release 1.2 keeps 2, 10 and 15 ps; a trial of 2, 12 and 2 ps through
+global route added 250 shift hold cells (1,466 at the clock stage against
+1,222, 17 at global route against 11) and changed nothing in the
+functional mode. Every step whose skew moved past its
 margin still met hold in the routed design, the tightest by 4.4 ps at FF,
 which is also the block's worst shift hold slack.
 

@@ -349,6 +349,35 @@ tail would add cells on all 2,402 steps between leaves; timing the route
 stage's repair on the distribution as routed might find those few steps,
 and was not tried.
 
+A trial took the measured margins (2, 12 and 2 ps) through the clock stage
+and the route stage, in a clean clone of commit 25225f6 with only
+``shift_hold_margins`` changed and the stages up to placement copied from
+the build of record (their stamps held). It was not routed further and is
+not part of the release:
+
+.. list-table:: Shift hold repair, margins 2 / 10 / 15 against 2 / 12 / 2 ps
+   :header-rows: 1
+
+   * - Figure
+     - Build of record
+     - Trial
+   * - Shift hold before and after repair, clock stage
+     - -39.2, -0.8 ps
+     - -39.2, 0.0 ps
+   * - Shift hold cells, clock stage
+     - 1,222
+     - 1,466
+   * - Shift hold before repair and cells, global route
+     - -13.3 ps, 11 cells
+     - -15.4 ps, 17 cells
+   * - Functional hold and setup after repair, global route
+     - +11.6 ps, +1.9 ps
+     - +11.5 ps, +2.1 ps
+
+The margins cost 250 more shift hold cells (about 0.1% of the cell area)
+and leave the functional mode as it was; whether they lift the routed
+design's worst shift hold step, which moved 32.8 ps, was not measured.
+
 Not done
 --------
 
