@@ -352,8 +352,7 @@ and was not tried.
 A trial took the measured margins (2, 12 and 2 ps) through the clock stage
 and the route stage, in a clean clone of commit 25225f6 with only
 ``shift_hold_margins`` changed and the stages up to placement copied from
-the build of record (their stamps held). It was not routed further and is
-not part of the release:
+the build of record (their stamps held). It is not part of the release:
 
 .. list-table:: Shift hold repair, margins 2 / 10 / 15 against 2 / 12 / 2 ps
    :header-rows: 1
@@ -375,8 +374,11 @@ not part of the release:
      - +11.5 ps, +2.1 ps
 
 The margins cost 250 more shift hold cells (about 0.1% of the cell area)
-and leave the functional mode as it was; whether they lift the routed
-design's worst shift hold step, which moved 32.8 ps, was not measured.
+and leave the functional mode as it was. The trial's detailed route was
+stopped for time after 11 iterations and about 85 minutes, still at 171
+violations (79 of them shorts on M6), where the build of record reached 0
+after 9; whether these margins lift the routed design's worst shift hold
+step, which moved 32.8 ps, was therefore not measured.
 
 Not done
 --------
