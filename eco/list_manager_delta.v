@@ -1,0 +1,179 @@
+// Release 1.3 change of the list manager, as logic between the release 1.2
+// registers' next state and their D pins
+//
+// Ports ending in _qn read a register's QN output, ports ending in _d read
+// the net on a register's D pin in release 1.2, and each _d_new output
+// drives that D pin instead. The port table beside this file names every
+// register. The three changes match the patched RTL exactly, for every
+// register state and with the reset either way, since the equivalence check
+// compares the next state of each register with the resynthesized RTL.
+module tsm_list_manager_delta (
+  // Core reset, synchronized (QN of its second stage)
+  input wire core_reset_qn,
+
+  // List manager registers
+  input wire [5:0] state_qn,
+  input wire [4:0] return_state_qn,
+  input wire link_lost_pending_qn,
+  input wire fire_waiting_qn,
+  input wire tx_up_qn,
+  input wire handed_back_qn,
+  input wire available_two_qn,
+  input wire [7:0] refill_pick_qn,
+  input wire [7:0] request_seen_qn,
+  input wire [3:0] slot_valid_qn,
+  input wire [11:0] slot_state_qn,
+  input wire [3:0] slot_sent_qn,
+  input wire [43:0] slot_counter_qn,
+  input wire [3:0] confirm_ack_match_qn,
+  input wire [3:0] rx_type_qn,
+  input wire [10:0] op_counter_qn,
+  input wire [31:0] op_value_qn,
+
+  // Received beat waiting (link layer) and the banks' request ports
+  input wire rx_valid_qn,
+  input wire [7:0] request_valid_qn,
+  input wire [7:0] request_kind_qn,
+
+  // Release 1.2 next state
+  input wire [5:0] state_d,
+  input wire [4:0] return_state_d,
+  input wire [2:0] command_bank_d,
+  input wire [1:0] op_slot_d,
+  input wire [10:0] op_counter_d,
+  input wire [31:0] op_value_d,
+  input wire [75:1] command_q_d,
+  input wire [7:0] command_valid_d,
+  input wire [11:0] slot_state_d,
+  input wire drop_valid_d,
+  input wire [10:0] drop_counter_d,
+
+  // Release 1.3 next state
+  output wire [5:0] state_d_new,
+  output wire [4:0] return_state_d_new,
+  output wire [2:0] command_bank_d_new,
+  output wire [1:0] op_slot_d_new,
+  output wire [10:0] op_counter_d_new,
+  output wire [31:0] op_value_d_new,
+  output wire [75:1] command_q_d_new,
+  output wire [7:0] command_valid_d_new,
+  output wire [11:0] slot_state_d_new,
+  output wire drop_valid_d_new,
+  output wire [10:0] drop_counter_d_new
+);
+
+  // States and codes of the release
+  localparam [5:0] STATE_IDLE = 6'd0;
+  localparam [5:0] STATE_COMMAND = 6'd1;
+  localparam [5:0] STATE_RX = 6'd6;
+  localparam [4:0] STATE_CONFIRM_DONE = 5'd9;
+  localparam [4:0] STATE_POST_START = 5'd13;
+  localparam [4:0] STATE_SPILL_START = 5'd19;
+  localparam [4:0] STATE_MERGE_START = 5'd27;
+  localparam [2:0] SLOT_SPILL_HELD = 3'd0;
+  localparam [2:0] SLOT_REFILL_WAITING = 3'd1;
+  localparam [2:0] SLOT_REFILL_REQUESTED = 3'd2;
+  localparam [2:0] SLOT_REFILL_DISCARD = 3'd4;
+  localparam [2:0] SLOT_REFILL_CONFIRMING = 3'd6;
+  localparam [2:0] SLOT_REFILL_CONFIRMED = 3'd7;
+  localparam [3:0] BEAT_CONFIRM_ACK = 4'hC;
+
+  wire running = ~core_reset_qn;
+  wire [5:0] state = ~state_qn;
+  wire [4:0] return_state = ~return_state_qn;
+  wire [3:0] slot_valid = ~slot_valid_qn;
+  wire [11:0] slot_state = ~slot_state_qn;
+  wire [3:0] slot_sent = ~slot_sent_qn;
+  wire [43:0] slot_counter = ~slot_counter_qn;
+  wire [3:0] confirm_ack_match = ~confirm_ack_match_qn;
+
+  // Table decode
+  wire [3:0] slot_free;
+  wire [3:0] slot_refill;
+  wire [3:0] slot_discard;
+  wire [3:0] slot_unsent_spill;
+  wire [3:0] slot_unsent_single;
+  wire [3:0] slot_waiting;
+  wire [3:0] slot_confirmed;
+
+  genvar i;
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_slot
+      wire [2:0] code = slot_state[3*i+2:3*i];
+      assign slot_free[i] = ~slot_valid[i];
+      assign slot_refill[i] = slot_valid[i] & (code != SLOT_SPILL_HELD);
+      assign slot_discard[i] = slot_valid[i] & (code == SLOT_REFILL_DISCARD);
+      assign slot_unsent_spill[i] = slot_valid[i] & (code == SLOT_SPILL_HELD) & ~slot_sent[i];
+      assign slot_unsent_single[i] = slot_valid[i] & ~slot_sent[i]
+                                     & ((code == SLOT_REFILL_REQUESTED) | (code == SLOT_REFILL_CONFIRMING));
+      assign slot_waiting[i] = slot_valid[i] & (code == SLOT_REFILL_WAITING);
+      assign slot_confirmed[i] = slot_valid[i] & (code == SLOT_REFILL_CONFIRMED);
+    end
+  endgenerate
+
+  wire [2:0] refill_slots_used = slot_refill[0] + slot_refill[1] + slot_refill[2] + slot_refill[3];
+  wire refill_room = (|slot_free) & (refill_slots_used < 3'd3);
+  wire refill_offered = |(~refill_pick_qn & request_seen_qn);
+  wire reserve_possible = (|slot_waiting) & ~available_two_qn;
+
+  // A fire request at any bank's head: valid, not taken last cycle, kind fire
+  wire fire_any = |(~request_valid_qn & request_seen_qn & request_kind_qn);
+
+  // Idle with every branch above the confirm idle
+  wire idle_reaches_confirm = (state == STATE_IDLE) & link_lost_pending_qn & rx_valid_qn
+                              & ~(|slot_discard) & fire_waiting_qn
+                              & ~(~tx_up_qn & (|slot_unsent_spill))
+                              & ~(~tx_up_qn & (|slot_unsent_single))
+                              & ~(refill_offered & refill_room)
+                              & ~(refill_offered & handed_back_qn)
+                              & ~reserve_possible;
+
+  // Change 1: the confirm of a slot whose bank had no room issues from idle
+  wire confirm = idle_reaches_confirm & (|slot_confirmed) & ~fire_any;
+  wire confirm_running = confirm & running;
+  wire [1:0] confirmed_slot = slot_confirmed[0] ? 2'd0
+                            : slot_confirmed[1] ? 2'd1
+                            : slot_confirmed[2] ? 2'd2
+                            : 2'd3;
+  wire [10:0] confirmed_counter = slot_counter[11*confirmed_slot +: 11];
+  wire [2:0] confirmed_bank = confirmed_counter[2:0] ^ confirmed_counter[5:3] ^ confirmed_counter[8:6];
+
+  // Change 2: an opening command that its bank refuses is withdrawn
+  wire opening = (return_state == STATE_POST_START) | (return_state == STATE_MERGE_START)
+                 | (return_state == STATE_SPILL_START) | (return_state == STATE_CONFIRM_DONE);
+  wire withdraw = running & (state == STATE_COMMAND) & (state_d == STATE_COMMAND) & opening;
+
+  // Change 3: a CONFIRM_ACK marks its slot
+  wire mark = (state == STATE_RX) & (~rx_type_qn == BEAT_CONFIRM_ACK) & (|confirm_ack_match);
+  wire [3:0] mark_slot;
+  assign mark_slot[0] = mark & confirm_ack_match[0];
+  assign mark_slot[1] = mark & ~confirm_ack_match[0] & confirm_ack_match[1];
+  assign mark_slot[2] = mark & ~confirm_ack_match[0] & ~confirm_ack_match[1] & confirm_ack_match[2];
+  assign mark_slot[3] = mark & ~confirm_ack_match[0] & ~confirm_ack_match[1] & ~confirm_ack_match[2]
+                        & confirm_ack_match[3];
+
+  // Next state
+  assign state_d_new = confirm_running ? STATE_COMMAND : (withdraw ? STATE_IDLE : state_d);
+  assign return_state_d_new = confirm_running ? STATE_CONFIRM_DONE : return_state_d;
+  assign command_bank_d_new = confirm_running ? confirmed_bank : command_bank_d;
+  assign op_slot_d_new = confirm_running ? confirmed_slot : op_slot_d;
+  assign op_counter_d_new = confirm_running ? ~op_counter_qn : op_counter_d;
+  assign op_value_d_new = confirm ? ~op_value_qn : op_value_d;
+  assign command_q_d_new[75:68] = confirm ? confirmed_counter[10:3] : command_q_d[75:68];
+  assign command_q_d_new[67:2] = confirm ? 66'd0 : command_q_d[67:2];
+  assign command_q_d_new[1] = confirm | command_q_d[1];
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_bank
+      assign command_valid_d_new[i] = confirm_running ? (confirmed_bank == i)
+                                    : (~withdraw & command_valid_d[i]);
+    end
+    for (i = 0; i < 4; i = i + 1) begin : g_mark
+      assign slot_state_d_new[3*i+2:3*i] = mark_slot[i] ? SLOT_REFILL_CONFIRMED : slot_state_d[3*i+2:3*i];
+    end
+  endgenerate
+
+  assign drop_valid_d_new = ~confirm & drop_valid_d;
+  assign drop_counter_d_new = confirm ? ~op_counter_qn : drop_counter_d;
+
+endmodule

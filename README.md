@@ -21,6 +21,19 @@ designs have missed it from a west-edge pin 585 um from the far tap.
 58.3 ps to `ctl_clk`, and the routed trees agree with the clock stage
 within 12.1 ps.
 
+**Known fault of release 1.2 (and 1.0 and 1.1): the list manager can hang
+on a full fire queue** (design review CR-24). A release walk's closing
+re-arm can take the last free slot of its bank's fire queue; a bank command
+that follows before the list manager serves that bank's fires then waits for
+`command_ready` for good. Two ways in are known: a CONFIRM_ACK for a counter
+of that bank, taken at idle ahead of the waiting fires, and, after a refill
+request is handed back for want of an in-flight table slot, the lock command
+of a post, merge or spill for that bank while another refill request sits at
+its head. `rel_valid` then stays low and `evt_ready` falls for that bank
+until a core reset. The bench case `full_fire_queue` of the ECO's patched
+bench (`eco/tb.patch`) shows both hangs on the released RTL. The fix is a
+functional ECO on the release 1.2 layout (`eco/`), to be release 1.3.
+
 ![Routed layout of release 1.2 (build of record, flow of commit 3060e51), M2 to M7 with the M7 supply straps](runs/layout_route_1.2_build.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
