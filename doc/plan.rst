@@ -170,9 +170,28 @@ Fire queue and admission
 
 Each bank has an 8-entry fire queue. An event is admitted into S0 only when
 the queue has a free slot for every op already in S0 to S3 and one more for a
-command. A firing op therefore never waits in S3, and the list manager's
-closing re-arm always finds room, so the bank and the list manager cannot wait
-for each other. A 4-entry event queue in front of S0 absorbs the cycles lost to
+command. A firing op therefore never waits in S3. A bank command is taken
+only while the queue has a slot for it beyond the ops in flight, since the
+command can queue one request too (the re-arm of a closing command, or the
+refill request raised again when refilling is cleared).
+
+That spare slot is enough for one command, not for two in a row. A command
+that takes it leaves the queue full, and only the list manager frees it, by
+taking the bank's requests from idle. The commands that close an operation
+always find room: a walk's close follows the walk's own take from that
+queue, and the close of a post, merge or spill follows its lock, which
+needed the slot and queued nothing (a locked row raises nothing), while
+events cannot take the spare slot in between. A refill hand-back takes its
+request before it clears refilling. The commands that open an operation are
+another matter. In release 1.2 and earlier a CONFIRM_ACK, taken at idle
+ahead of the waiting fires, and a post, merge or spill starting in the idle
+cycle after a refill hand-back could send their command to a bank whose
+queue a close had just filled, and the list manager then waited for
+``command_ready`` with no way out (*Mullite-TSM design review*, CR-24).
+Since release 1.3 an opening command that its bank does not take at once
+is withdrawn: the list manager returns to idle, where the bank's requests
+are served first, and starts the operation again later (section List
+engine). A 4-entry event queue in front of S0 absorbs the cycles lost to
 commands and admission, so the lanes keep running.
 
 The list lock
@@ -226,12 +245,58 @@ their answer, confirms waiting for CONFIRM_ACK) sits in the list manager, the
 only unit that reads and writes it; ``tsm_spill_refill`` is the link layer
 around it (markers, credits, the post queue, beat parsing and send order).
 Fire requests are served first, then spills and merges that store pressure
-calls for, then posts. A refill request that finds no slot in the table is
+calls for, then posts. A CONFIRM_ACK marks its slot confirmed and the engine
+sends its bank command (clear refilling) at once; the slot is freed when the
+bank replies. If the bank's fire queue has no room, the command is withdrawn
+and the slot stays confirmed. A confirmed slot's command is then sent from
+idle after the fires, the sends, the refill requests and the reservations,
+ahead of spills, merges and posts, but only once its bank has room and while
+no fire request waits at any bank's head. A merge is started only for a
+complete slot whose bank can take its lock in that cycle, the lowest such
+slot first. While complete slots wait and none of their banks has room, the
+engine starts no merge and no post in that idle cycle. A full bank therefore
+holds back only its own confirms and merges, and the merges for other banks,
+which free table slots and so let the full bank's refill requests be taken,
+go ahead. The lock of a post, merge or spill that its bank refuses is
+withdrawn in the same way. Nothing has changed yet, so the post stays at the
+head of its queue and the merge's slot stays complete. A withdrawn spill's
+victim is dropped by the selector as for any started spill, and the selector
+offers that counter again only after its row is next written (see Known
+limits of release 1.3 below). A refill request that finds no slot in the table is
 handed back to its bank (refilling is cleared and the bank raises it again),
 and that hand-back alternates with taking new refills, so a request at the
 head of a bank's queue never holds the fire requests behind it. The store keeps a free count and hands out entries
 from a never-used range first and then from the free list, so no rebuild is
 needed after a reset.
+
+Known limits of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three cases of the same kind remain in release 1.3. Each is in releases 1.0
+to 1.2 as well, and each needs a new register to close, which the ECO of
+release 1.3 does not add.
+
+- A bank whose fire queue holds only refill requests, while the table has
+  no refill room and every slot that could free one waits on that same bank
+  (a confirmed slot, or a complete slot whose merge needs the lock). A
+  hand-back takes the head request and the bank raises it again into the
+  slot just freed, so the queue stays full, and the engine turns the bank's
+  requests round without end. Release 1.2 waits in the command state
+  instead. Only a core reset recovers the block. It needs the host to hold
+  the answers or acknowledgements of the refills in the table while more
+  counters of that bank ask for refills than its fire queue holds. A fix
+  parks one refill request in the
+  list manager, or keeps one queue slot that refill requests never take.
+- The refill offer takes the lowest bank with a refill request at its head.
+  While the table has no refill room, the lowest such bank is handed back
+  and offered again in turn, so the refill request at the head of a higher
+  bank, and the fire requests queued behind it, wait for as long as the
+  host holds its answers. A round-robin mask like the fires' (eight flops)
+  would bound the wait.
+- A spill that its bank refuses drops its victim in the selector as a
+  started spill does, so that counter is offered again only after its row
+  is written. The next victim is spilled meanwhile, so the store still
+  gains room.
 
 Posts and credits
 ~~~~~~~~~~~~~~~~~

@@ -4,9 +4,11 @@
 // Ports ending in _qn read a register's QN output, ports ending in _d read
 // the net on a register's D pin in release 1.2, and each _d_new output
 // drives that D pin instead. The port table beside this file names every
-// register. The three changes match the patched RTL exactly, for every
-// register state and with the reset either way, since the equivalence check
-// compares the next state of each register with the resynthesized RTL.
+// register. The changes match the patched RTL exactly, for every register
+// state and with the reset either way, since the equivalence check compares
+// the next state of each register with the resynthesized RTL. The banks'
+// command_ready and the spill branch's condition are rebuilt here from their
+// registers, because no net of the release carries them alone.
 module tsm_list_manager_delta (
   // Core reset, synchronized (QN of its second stage)
   input wire core_reset_qn,
@@ -25,6 +27,7 @@ module tsm_list_manager_delta (
   input wire [11:0] slot_state_qn,
   input wire [3:0] slot_sent_qn,
   input wire [43:0] slot_counter_qn,
+  input wire [3:0] slot_blocked_qn,
   input wire [3:0] confirm_ack_match_qn,
   input wire [3:0] rx_type_qn,
   input wire [10:0] op_counter_qn,
@@ -34,6 +37,26 @@ module tsm_list_manager_delta (
   input wire rx_valid_qn,
   input wire [7:0] request_valid_qn,
   input wire [7:0] request_kind_qn,
+
+  // Bank registers behind command_ready
+  input wire [7:0] bank_clearing_qn,
+  input wire [7:0] bank_in_flight_qn,
+  input wire [31:0] bank_row_count_qn,
+  input wire [7:0] bank_s3_push_qn,
+  input wire [7:0] bank_s0_valid_qn,
+  input wire [7:0] bank_s1_valid_qn,
+  input wire [7:0] bank_s2_valid_qn,
+
+  // Spill branch: store level, its wait, the skip flag and the victim selector's output
+  input wire level_low_qn,
+  input wire [7:0] near_wait_qn,
+  input wire spill_skip_qn,
+  input wire best_valid_qn,
+  input wire [10:0] best_counter_qn,
+  input wire drop_valid_qn,
+  input wire [10:0] drop_counter_qn,
+  input wire [3:0] dropped_hold_qn,
+  input wire [10:0] dropped_counter_qn,
 
   // Release 1.2 next state
   input wire [5:0] state_d,
@@ -74,6 +97,7 @@ module tsm_list_manager_delta (
   localparam [2:0] SLOT_REFILL_WAITING = 3'd1;
   localparam [2:0] SLOT_REFILL_REQUESTED = 3'd2;
   localparam [2:0] SLOT_REFILL_DISCARD = 3'd4;
+  localparam [2:0] SLOT_REFILL_COMPLETE = 3'd5;
   localparam [2:0] SLOT_REFILL_CONFIRMING = 3'd6;
   localparam [2:0] SLOT_REFILL_CONFIRMED = 3'd7;
   localparam [3:0] BEAT_CONFIRM_ACK = 4'hC;
@@ -86,6 +110,23 @@ module tsm_list_manager_delta (
   wire [3:0] slot_sent = ~slot_sent_qn;
   wire [43:0] slot_counter = ~slot_counter_qn;
   wire [3:0] confirm_ack_match = ~confirm_ack_match_qn;
+  wire [3:0] slot_blocked = ~slot_blocked_qn;
+
+  // Bank command_ready, as each bank forms it
+  wire [7:0] bank_ready;
+
+  genvar i;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_ready
+      wire [3:0] fire_used = ~bank_row_count_qn[4*i+3:4*i] + {3'd0, ~bank_s3_push_qn[i]}
+                             + {3'd0, ~request_valid_qn[i]};
+      wire [3:0] fire_free = 4'd8 - fire_used;
+      wire [3:0] ops_in_flight = {3'd0, ~bank_s0_valid_qn[i]} + {3'd0, ~bank_s1_valid_qn[i]}
+                                 + {3'd0, ~bank_s2_valid_qn[i]};
+      assign bank_ready[i] = bank_clearing_qn[i] & bank_in_flight_qn[i]
+                             & (fire_free >= ops_in_flight + 4'd1);
+    end
+  endgenerate
 
   // Table decode
   wire [3:0] slot_free;
@@ -95,8 +136,9 @@ module tsm_list_manager_delta (
   wire [3:0] slot_unsent_single;
   wire [3:0] slot_waiting;
   wire [3:0] slot_confirmed;
+  wire [3:0] slot_mergeable;
+  wire [3:0] slot_bank_ready;
 
-  genvar i;
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_slot
       wire [2:0] code = slot_state[3*i+2:3*i];
@@ -108,6 +150,9 @@ module tsm_list_manager_delta (
                                      & ((code == SLOT_REFILL_REQUESTED) | (code == SLOT_REFILL_CONFIRMING));
       assign slot_waiting[i] = slot_valid[i] & (code == SLOT_REFILL_WAITING);
       assign slot_confirmed[i] = slot_valid[i] & (code == SLOT_REFILL_CONFIRMED);
+      assign slot_mergeable[i] = slot_valid[i] & (code == SLOT_REFILL_COMPLETE) & ~slot_blocked[i];
+      wire [10:0] counter = slot_counter[11*i+10:11*i];
+      assign slot_bank_ready[i] = bank_ready[counter[2:0] ^ counter[5:3] ^ counter[8:6]];
     end
   endgenerate
 
@@ -128,15 +173,38 @@ module tsm_list_manager_delta (
                               & ~(refill_offered & handed_back_qn)
                               & ~reserve_possible;
 
-  // Change 1: the confirm of a slot whose bank had no room issues from idle
-  wire confirm = idle_reaches_confirm & (|slot_confirmed) & ~fire_any;
+  // Change 1: the confirm of a slot whose bank had no room issues from idle once the bank has room
+  wire [3:0] confirm_ready = slot_confirmed & slot_bank_ready;
+  wire confirm = idle_reaches_confirm & (|confirm_ready) & ~fire_any;
   wire confirm_running = confirm & running;
-  wire [1:0] confirmed_slot = slot_confirmed[0] ? 2'd0
-                            : slot_confirmed[1] ? 2'd1
-                            : slot_confirmed[2] ? 2'd2
+  wire [1:0] confirmed_slot = confirm_ready[0] ? 2'd0
+                            : confirm_ready[1] ? 2'd1
+                            : confirm_ready[2] ? 2'd2
                             : 2'd3;
   wire [10:0] confirmed_counter = slot_counter[11*confirmed_slot +: 11];
   wire [2:0] confirmed_bank = confirmed_counter[2:0] ^ confirmed_counter[5:3] ^ confirmed_counter[8:6];
+
+  // Spill branch below the confirm
+  wire [10:0] best_counter = ~best_counter_qn;
+  wire victim_valid = ~best_valid_qn
+                      & ~(~drop_valid_qn & (~drop_counter_qn == best_counter))
+                      & ~((dropped_hold_qn != 4'hF) & (~dropped_counter_qn == best_counter));
+  wire spill_wanted = (~level_low_qn & (near_wait_qn == 8'hFF)) | ((|slot_waiting) & available_two_qn);
+  wire spill = spill_wanted & victim_valid & (|slot_free) & spill_skip_qn;
+
+  // Change 4: a merge goes to the lowest complete slot whose bank has room; with none, no merge
+  // starts and the idle cycle is spent
+  wire merge = idle_reaches_confirm & ~confirm & ~spill & (|slot_mergeable);
+  wire merge_running = merge & running;
+  wire [3:0] merge_ready = slot_mergeable & slot_bank_ready;
+  wire merge_go = |merge_ready;
+  wire [3:0] merge_pick = merge_go ? merge_ready : slot_mergeable;
+  wire [1:0] merge_slot = merge_pick[0] ? 2'd0
+                        : merge_pick[1] ? 2'd1
+                        : merge_pick[2] ? 2'd2
+                        : 2'd3;
+  wire [10:0] merge_counter = slot_counter[11*merge_slot +: 11];
+  wire [2:0] merge_bank = merge_counter[2:0] ^ merge_counter[5:3] ^ merge_counter[8:6];
 
   // Change 2: an opening command that its bank refuses is withdrawn
   wire opening = (return_state == STATE_POST_START) | (return_state == STATE_MERGE_START)
@@ -153,19 +221,27 @@ module tsm_list_manager_delta (
                         & confirm_ack_match[3];
 
   // Next state
-  assign state_d_new = confirm_running ? STATE_COMMAND : (withdraw ? STATE_IDLE : state_d);
-  assign return_state_d_new = confirm_running ? STATE_CONFIRM_DONE : return_state_d;
-  assign command_bank_d_new = confirm_running ? confirmed_bank : command_bank_d;
-  assign op_slot_d_new = confirm_running ? confirmed_slot : op_slot_d;
-  assign op_counter_d_new = confirm_running ? ~op_counter_qn : op_counter_d;
+  assign state_d_new = confirm_running ? STATE_COMMAND
+                     : merge_running ? (merge_go ? STATE_COMMAND : STATE_IDLE)
+                     : withdraw ? STATE_IDLE : state_d;
+  assign return_state_d_new = confirm_running ? STATE_CONFIRM_DONE
+                            : (merge_running & ~merge_go) ? return_state : return_state_d;
+  assign command_bank_d_new = confirm_running ? confirmed_bank
+                            : merge_running ? merge_bank : command_bank_d;
+  assign op_slot_d_new = confirm_running ? confirmed_slot
+                       : merge_running ? merge_slot : op_slot_d;
+  assign op_counter_d_new = confirm_running ? ~op_counter_qn
+                          : merge_running ? merge_counter : op_counter_d;
   assign op_value_d_new = confirm ? ~op_value_qn : op_value_d;
-  assign command_q_d_new[75:68] = confirm ? confirmed_counter[10:3] : command_q_d[75:68];
+  assign command_q_d_new[75:68] = confirm ? confirmed_counter[10:3]
+                                : merge ? merge_counter[10:3] : command_q_d[75:68];
   assign command_q_d_new[67:2] = confirm ? 66'd0 : command_q_d[67:2];
   assign command_q_d_new[1] = confirm | command_q_d[1];
 
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_bank
       assign command_valid_d_new[i] = confirm_running ? (confirmed_bank == i)
+                                    : merge_running ? (merge_go & (merge_bank == i))
                                     : (~withdraw & command_valid_d[i]);
     end
     for (i = 0; i < 4; i = i + 1) begin : g_mark
