@@ -1,7 +1,8 @@
 # Mullite-TSM build
 #
 #   make test       what CI runs: lock, design, bench and mutants; the flow
-#                   through placement; the floorplan check; signoff --early
+#                   through placement; the floorplan check; signoff --early;
+#                   the patched bench of release 1.3
 #   make model      protocol model checks (rumur, outside CI)
 #   make signoff    everything from a clean checkout to GDS, then signoff
 
@@ -9,9 +10,9 @@ SHELL := /bin/bash
 CONFIG := signoff/mullite_tsm.toml
 JOBS ?= 8
 
-.PHONY: test function bench model signoff signoff-run project-checks clean
+.PHONY: test function bench eco-bench eco-function model signoff signoff-run project-checks clean
 
-test: function flow-place check-floorplan check-floorplan-fault early
+test: function flow-place check-floorplan check-floorplan-fault early eco-bench
 
 # Function checks on the sources
 function:
@@ -19,6 +20,15 @@ function:
 
 bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+# Release 1.3: the patched bench on the patched RTL, and its mutants and coverage
+ECO_CONFIG := signoff/mullite_tsm_eco.toml
+
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/eco_bench
+
+eco-function: eco-src
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function
 
 model:
 	$(MAKE) -C model
@@ -28,6 +38,8 @@ include mk/sims.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/pictures.mk
+include mk/eco.mk
+include mk/probes.mk
 
 # Everything from the checkout to GDS, then the sign-off command and the
 # project's own checks. Each part runs even when an earlier one fails, and

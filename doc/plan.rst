@@ -254,10 +254,10 @@ ahead of spills, merges and posts, but only once its bank has room and while
 no fire request waits at any bank's head. A merge is started only for a
 complete slot whose bank can take its lock in that cycle, the lowest such
 slot first. While complete slots wait and none of their banks has room, the
-engine starts no merge and no post in that idle cycle. A full bank therefore
-holds back only its own confirms and merges, and the merges for other banks,
-which free table slots and so let the full bank's refill requests be taken,
-go ahead. The lock of a post, merge or spill that its bank refuses is
+engine starts no merge and no post in that idle cycle. A full bank
+therefore holds back its own confirms and merges, and posts only while one
+of its merges waits, and the merges for other banks, which free table slots
+and so let the full bank's refill requests be taken, go ahead. The lock of a post, merge or spill that its bank refuses is
 withdrawn in the same way. Nothing has changed yet, so the post stays at the
 head of its queue and the merge's slot stays complete. A withdrawn spill's
 victim is dropped by the selector as for any started spill, and the selector
@@ -265,34 +265,42 @@ offers that counter again only after its row is next written (see Known
 limits of release 1.3 below). A refill request that finds no slot in the table is
 handed back to its bank (refilling is cleared and the bank raises it again),
 and that hand-back alternates with taking new refills, so a request at the
-head of a bank's queue never holds the fire requests behind it. The store keeps a free count and hands out entries
-from a never-used range first and then from the free list, so no rebuild is
-needed after a reset.
+head of a bank's queue does not hold the fire requests behind it for long
+(but see the second of the known limits below). The store keeps a free
+count and hands out entries from a never-used range first and then from
+the free list, so no rebuild is needed after a reset.
 
 Known limits of release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Three cases of the same kind remain in release 1.3. Each is in releases 1.0
-to 1.2 as well, and each needs a new register to close, which the ECO of
-release 1.3 does not add.
+Four cases remain open in release 1.3, each found by a reading of the RTL
+against this section and reached by a directed probe (``make eco-probes``).
+The first is a hang in releases 1.0 to 1.2 as well, and closing it needs a
+new register, which the ECO of release 1.3 does not add.
 
-- A bank whose fire queue holds only refill requests, while the table has
-  no refill room and every slot that could free one waits on that same bank
-  (a confirmed slot, or a complete slot whose merge needs the lock). A
-  hand-back takes the head request and the bank raises it again into the
-  slot just freed, so the queue stays full, and the engine turns the bank's
-  requests round without end. Release 1.2 waits in the command state
-  instead. Only a core reset recovers the block. It needs the host to hold
-  the answers or acknowledgements of the refills in the table while more
-  counters of that bank ask for refills than its fire queue holds. A fix
-  parks one refill request in the
-  list manager, or keeps one queue slot that refill requests never take.
+- Fire queues that hold only refill requests, while the table has no
+  refill room and every slot that could free one waits on such a bank (a
+  confirmed slot, or a complete slot whose merge needs the lock). The slots
+  may wait on one bank or on several. A hand-back takes the head request
+  and the bank raises it again into the slot just freed, so the queue stays
+  full, and the engine turns the bank's requests round without end while
+  each waiting merge spends an idle cycle. Release 1.2 waits in the command
+  state instead. Fires of other banks are still served, but the operations
+  owed on these counters are not, and only a core reset recovers them. It
+  needs the host to hold the answers or acknowledgements of the refills in
+  the table while more counters of the bank ask for refills than its fire
+  queue holds. A fix parks one refill request in the list manager (about
+  twelve flops), or keeps one queue slot that refill requests never take.
 - The refill offer takes the lowest bank with a refill request at its head.
-  While the table has no refill room, the lowest such bank is handed back
-  and offered again in turn, so the refill request at the head of a higher
-  bank, and the fire requests queued behind it, wait for as long as the
-  host holds its answers. A round-robin mask like the fires' (eight flops)
-  would bound the wait.
+  While the table has no refill room, that bank is handed back and offered
+  again in turn, so the refill request at the head of a higher bank, and
+  the fire requests queued behind it, wait for as long as the host holds
+  its answers (6,427 cycles in the probe, with answers held for 5,000). A
+  rotating offer would bound the wait.
+- A confirm that its bank refused waits for an idle cycle with no fire
+  request at any bank's head, so a steady stream of fires on other banks
+  holds it off, with its table slot and refilling flag (8,059 cycles in the
+  probe, while 588 operations of the other banks were released).
 - A spill that its bank refuses drops its victim in the selector as a
   started spill does, so that counter is offered again only after its row
   is written. The next victim is spilled meanwhile, so the store still
