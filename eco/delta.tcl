@@ -31,7 +31,9 @@ foreach lib $libs {
 
 read_verilog -sv $delta_source
 hierarchy -check -top $delta_top
-synth -flatten -top $delta_top -noabc
+# Each module of the delta is mapped on its own and flattened after, so that
+# the late inputs (the banks' registers) stay near the end of its paths
+synth -top $delta_top -noabc
 opt
 setundef -zero
 
@@ -42,6 +44,8 @@ puts $constraints "set_driving_cell $buffer_cell"
 puts $constraints "set_load 3.9"
 close $constraints
 abc -D $synthesis_target_ps -constr $build_dir/delta_abc.constr {*}$lib_args {*}$dont_use_args
+flatten
+opt_clean -purge
 
 # Every output bit gets a driver of its own: a tie cell for a constant and a
 # buffer where it would otherwise be an input or another output
