@@ -194,6 +194,35 @@ are served first, and starts the operation again later (section List
 engine). A 4-entry event queue in front of S0 absorbs the cycles lost to
 commands and admission, so the lanes keep running.
 
+The engine model (*Protocol models*, section Engine model) finds the hang of
+release 1.2 with one bank, a fire queue of two, two table slots and two
+counters, A and B of the same bank:
+
+#. A's refill has been merged and its REFILL_CONFIRM is on its way to the
+   host. A's head is an operation not yet due, the fire queue is empty and
+   nothing is in flight.
+#. A post locks B. Before the post's closing re-arm is offered, an event
+   for A is admitted, as the admission rule allows with the queue empty.
+#. The closing re-arm gives B a head that is already due. The bank takes
+   it, since one slot is still free beyond the event in flight.
+#. The event reaches A's threshold and queues A's fire request, and the
+   re-arm then queues B's. The fire queue is full.
+#. The list manager returns to idle with A's fire request waiting. In the
+   same cycle the CONFIRM_ACK for A arrives, and a received beat is served
+   ahead of a waiting fire.
+#. The CONFIRM_ACK offers A's bank command (clear refilling). The bank
+   refuses it, since the queue is full and nothing is in flight.
+#. Only the list manager at idle takes requests from the queue, and it
+   waits in its command state. The bank admits no more events and no
+   operation is released.
+
+In release 1.3 the refused command is withdrawn at step 6 and the slot is
+marked confirmed. The list manager serves the fires of A and B from idle and
+sends the confirm once the bank has room and no fire request waits. The
+model finds no deadlock in release 1.3 and none of the ordering faults that
+it checks. Its liveness check finds the first known limit of release 1.3
+(section List engine).
+
 The list lock
 ~~~~~~~~~~~~~
 

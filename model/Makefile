@@ -10,17 +10,37 @@ CFLAGS := -O2 -mcx16
 # Entry names in a messages trace are stable only with SCHEDULES=on, which costs about a third more time
 SCHEDULES ?= off
 
-.PHONY: all messages pipeline clean
+.PHONY: all messages pipeline engine engine_1_2 engine_liveness clean
 .SECONDARY:
 
-all: messages pipeline
+all: messages pipeline engine engine_1_2 engine_liveness
 
 messages: $(BUILD)/messages.log
 pipeline: $(BUILD)/pipeline.log
+engine: $(BUILD)/engine.log
+engine_1_2: $(BUILD)/engine_1_2.trace
+
+# Release 1.3 fails its liveness property on the first known limit of the specification
+# (counterexample 21 of the model notes), so the target passes only while that trace is found.
+# Its final pass runs on one thread, about six minutes.
+engine_liveness: $(BUILD)/engine_liveness.trace
 
 $(BUILD)/messages.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
 
 $(BUILD)/%.c: %.m | $(BUILD)
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+# Variants of the engine model, set by one constant each
+$(BUILD)/engine_1_2.m: engine.m | $(BUILD)
+	sed 's/^  RELEASE_1_3: true;/  RELEASE_1_3: false;/' $< > $@
+	grep -q '^  RELEASE_1_3: false;' $@
+
+$(BUILD)/engine_liveness.m: engine.m | $(BUILD)
+	sed 's/^  CHECK_LIVENESS: false;/  CHECK_LIVENESS: true;/' $< > $@
+	grep -q '^  CHECK_LIVENESS: true;' $@
+
+$(BUILD)/engine_1_2.c $(BUILD)/engine_liveness.c: $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
@@ -38,8 +58,41 @@ $(BUILD)/%.log: $(BUILD)/%.verifier
 	  exit 1; \
 	fi
 
+# Release 1.2 must stop on its bank command that never gets room. A run that finds no error,
+# or another one, fails the target.
+STUCK := invariant "a waiting bank command always gets room" failed
+
+$(BUILD)/engine_1_2.trace: $(BUILD)/engine_1_2.verifier
+	@if $< > $@.partial 2>&1; then \
+	  echo "engine_1_2: FAILED, no error found where release 1.2 must hang, log in $@.partial"; \
+	  exit 1; \
+	elif grep -q '$(STUCK)' $@.partial && grep -q '^End of the error trace' $@.partial; then \
+	  mv $@.partial $@; \
+	  echo "engine_1_2: hangs as expected, $$(grep -m1 'states,' $@ | sed 's/^[[:space:]]*//; s/\.$$//'), trace in $@"; \
+	else \
+	  grep -m1 -A2 -E 'error trace|violated|not hit' $@.partial; \
+	  echo "engine_1_2: FAILED, not the expected error, log in $@.partial"; \
+	  exit 1; \
+	fi
+
+LIMIT := liveness property "a refill slot waiting on its bank gets its command" violated
+
+$(BUILD)/engine_liveness.trace: $(BUILD)/engine_liveness.verifier
+	@if $< > $@.partial 2>&1; then \
+	  echo "engine_liveness: FAILED, no error found where the first known limit must show, log in $@.partial"; \
+	  exit 1; \
+	elif grep -q '$(LIMIT)' $@.partial; then \
+	  mv $@.partial $@; \
+	  echo "engine_liveness: the first known limit shows as expected, trace in $@"; \
+	else \
+	  grep -m1 -A2 -E 'error trace|violated|failed|not hit' $@.partial; \
+	  echo "engine_liveness: FAILED, not the expected error, log in $@.partial"; \
+	  exit 1; \
+	fi
+
 $(BUILD):
 	mkdir -p $@
 
 clean:
-	rm -f $(BUILD)/messages.* $(BUILD)/pipeline.*
+	rm -f $(BUILD)/messages.* $(BUILD)/pipeline.* $(BUILD)/engine.* $(BUILD)/engine_1_2.* \
+	  $(BUILD)/engine_liveness.*

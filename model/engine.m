@@ -1,0 +1,982 @@
+-- Mullite-TSM bank fire queue and list engine, one rule per core_clk cycle
+--
+-- One bank with its fire queue and admission rule, and the list engine with its idle
+-- priorities, bank commands and in-flight table. The bank pipeline is reduced to the ops in
+-- flight, and row data to what decides fires and refills.
+
+const
+  FIRE_QUEUE_DEPTH: 2;
+  IN_FLIGHT_SLOTS: 2;
+  -- Release 1.3 marks an acknowledged confirm, withdraws an opening command that its bank
+  -- refuses, sends a confirmed slot's command from idle and locks a merge only when its bank is
+  -- ready. false gives release 1.2.
+  RELEASE_1_3: true;
+  -- The liveness property is checked only when true, since its final pass runs on one thread
+  -- and takes longer than the rest of the run
+  CHECK_LIVENESS: false;
+  CHOICES: 6;
+
+type
+  Counter: scalarset(3);
+  Slot: 0..IN_FLIGHT_SLOTS - 1;
+  QueueIndex: 0..FIRE_QUEUE_DEPTH - 1;
+  QueueCount: 0..FIRE_QUEUE_DEPTH;
+  Choice: 0..CHOICES - 1;
+
+  Head: enum { HEAD_NONE, HEAD_OPERATION, HEAD_MARKER };
+
+  -- low: the distance is zero under an operation head, or within the refill watermark under
+  -- a marker head. It is undefined without a head.
+  RowRecord: record
+    head: Head;
+    low: boolean;
+    fire_pending: boolean;
+    refilling: boolean;
+  end;
+
+  RequestKind: enum { REQUEST_FIRE, REQUEST_REFILL };
+
+  Request: record
+    valid: boolean;
+    kind: RequestKind;
+    counter: Counter;
+  end;
+
+  -- REARM writes the head and clears fire_pending, UNLOCK only clears fire_pending
+  CommandKind: enum { COMMAND_LOCK, COMMAND_REARM, COMMAND_UNLOCK, COMMAND_CLEAR_REFILLING };
+
+  Command: record
+    kind: CommandKind;
+    counter: Counter;
+    head: Head;
+    low: boolean;
+  end;
+
+  -- An event picks its counter in S2, the only stage that acts on it here
+  Op: record
+    valid: boolean;
+    command: boolean;
+  end;
+
+  EventEffect: record
+    counter: Counter;
+    reaches: boolean;
+  end;
+
+  SlotState: enum {
+    SLOT_SPILL_HELD,
+    SLOT_REFILL_WAITING,
+    SLOT_REFILL_REQUESTED,
+    SLOT_REFILL_COMPLETE,
+    SLOT_REFILL_CONFIRMING,
+    SLOT_REFILL_CONFIRMED
+  };
+
+  TableSlot: record
+    valid: boolean;
+    state: SlotState;
+    sent: boolean;
+    blocked: boolean;
+    counter: Counter;
+  end;
+
+  BeatKind: enum { BEAT_REFILL_HEADER, BEAT_SPILL_ACK, BEAT_CONFIRM_ACK };
+
+  Beat: record
+    valid: boolean;
+    kind: BeatKind;
+    slot: Slot;
+  end;
+
+  CounterHolder: record
+    valid: boolean;
+    counter: Counter;
+  end;
+
+  State: enum {
+    STATE_IDLE,
+    STATE_COMMAND,
+    STATE_REPLY,
+    STATE_RX_MATCH,
+    STATE_RX,
+    STATE_SEND,
+    STATE_WALK,
+    STATE_POST_START,
+    STATE_SPILL_CHECK,
+    STATE_SPILL_START,
+    STATE_MERGE_START,
+    STATE_CONFIRM_DONE
+  };
+
+var
+  -- Bank: rows as S2 sees them, pipeline, command hold, fire queue
+  rows: array [Counter] of RowRecord;
+  s0: Op;
+  s1: Op;
+  s2: Op;
+  s3_valid: boolean;
+  s3_command: boolean;
+  reply: RowRecord;
+  command_issue: boolean;
+  command_in_flight: boolean;
+  s3_push: Request;
+  queue: array [QueueIndex] of Request;
+  queue_count: QueueCount;
+  port: Request;
+
+  -- List manager
+  state: State;
+  return_state: State;
+  command: Command;
+  op_counter: Counter;
+  op_slot: Slot;
+  received: Beat;
+  table: array [Slot] of TableSlot;
+  request_taken: boolean;
+  fire_waiting: boolean;
+  refill_pick: boolean;
+  handed_back: boolean;
+  spill_skip: boolean;
+  post_blocked: boolean;
+
+  -- Other units and the host: the refill stream head, the post queue head, the victim that
+  -- the selector offers while the store calls for a spill, and the answers that the host owes
+  rx: Beat;
+  post: CounterHolder;
+  victim: CounterHolder;
+  owed: array [Slot] of boolean;
+
+  -- Checker state
+  active: array [Counter] of boolean;
+  handed: array [Counter] of boolean;
+  acknowledged: array [Slot] of boolean;
+  cleared: array [Slot] of boolean;
+
+-- Table decode
+
+function slot_of(c: Counter): boolean;
+begin
+  return exists s: Slot do table[s].valid & table[s].counter = c end;
+end;
+
+function refill_slot(s: Slot): boolean;
+begin
+  return table[s].valid & table[s].state != SLOT_SPILL_HELD;
+end;
+
+function refill_slot_of(c: Counter): boolean;
+begin
+  return exists s: Slot do refill_slot(s) & table[s].counter = c end;
+end;
+
+-- A refill slot whose counter still has refilling set on its account
+function refilling_slot_of(c: Counter): boolean;
+begin
+  return exists s: Slot do refill_slot(s) & table[s].counter = c & !cleared[s] end;
+end;
+
+function has_free_slot(): boolean;
+begin
+  return exists s: Slot do !table[s].valid end;
+end;
+
+function free_slot(): Slot;
+begin
+  for s: Slot do
+    if !table[s].valid then return s; end;
+  end;
+  error "no free slot";
+end;
+
+function in_state(s: Slot; wanted: SlotState): boolean;
+begin
+  return table[s].valid & table[s].state = wanted;
+end;
+
+function any_in(wanted: SlotState): boolean;
+begin
+  return exists s: Slot do in_state(s, wanted) end;
+end;
+
+function first_in(wanted: SlotState): Slot;
+begin
+  for s: Slot do
+    if in_state(s, wanted) then return s; end;
+  end;
+  error "no slot in the wanted state";
+end;
+
+function unsent(s: Slot; spill: boolean): boolean;
+begin
+  if !table[s].valid then return false; end;
+  if table[s].sent then return false; end;
+  if spill then return table[s].state = SLOT_SPILL_HELD; end;
+  return table[s].state = SLOT_REFILL_REQUESTED | table[s].state = SLOT_REFILL_CONFIRMING;
+end;
+
+function any_unsent(spill: boolean): boolean;
+begin
+  return exists s: Slot do unsent(s, spill) end;
+end;
+
+function first_unsent(spill: boolean): Slot;
+begin
+  for s: Slot do
+    if unsent(s, spill) then return s; end;
+  end;
+  error "no unsent slot";
+end;
+
+function mergeable(s: Slot): boolean;
+begin
+  return in_state(s, SLOT_REFILL_COMPLETE) & !table[s].blocked;
+end;
+
+function any_mergeable(): boolean;
+begin
+  return exists s: Slot do mergeable(s) end;
+end;
+
+function first_mergeable(): Slot;
+begin
+  for s: Slot do
+    if mergeable(s) then return s; end;
+  end;
+  error "no mergeable slot";
+end;
+
+-- Refills keep one slot free for spills
+function refill_room(): boolean;
+var used: 0..IN_FLIGHT_SLOTS;
+begin
+  used := 0;
+  for s: Slot do
+    if refill_slot(s) then used := used + 1; end;
+  end;
+  return has_free_slot() & used < IN_FLIGHT_SLOTS - 1;
+end;
+
+-- The first command of a post, merge, spill or confirm, which release 1.3 withdraws when its
+-- bank refuses it
+function opening(): boolean;
+begin
+  return return_state = STATE_POST_START | return_state = STATE_MERGE_START
+       | return_state = STATE_SPILL_START | return_state = STATE_CONFIRM_DONE;
+end;
+
+-- Bank occupancy
+
+function ops_in_flight(): 0..3;
+begin
+  return (s0.valid ? 1 : 0) + (s1.valid ? 1 : 0) + (s2.valid ? 1 : 0);
+end;
+
+function fire_used(): 0..FIRE_QUEUE_DEPTH + 2;
+begin
+  return queue_count + (s3_push.valid ? 1 : 0) + (port.valid ? 1 : 0);
+end;
+
+function command_room(): boolean;
+begin
+  return fire_used() + ops_in_flight() + 1 <= FIRE_QUEUE_DEPTH;
+end;
+
+function command_ready(): boolean;
+begin
+  return !command_in_flight & command_room();
+end;
+
+function event_admit(): boolean;
+begin
+  return fire_used() + ops_in_flight() + 2 <= FIRE_QUEUE_DEPTH;
+end;
+
+function event_possible(): boolean;
+begin
+  return state != STATE_COMMAND & !command_issue & event_admit();
+end;
+
+function event_in_s2(): boolean;
+begin
+  return s2.valid & !s2.command;
+end;
+
+function requests_of(c: Counter; kind: RequestKind): 0..FIRE_QUEUE_DEPTH + 2;
+var count: 0..FIRE_QUEUE_DEPTH + 2;
+begin
+  count := 0;
+  if port.valid then
+    if port.counter = c & port.kind = kind then count := count + 1; end;
+  end;
+  if s3_push.valid then
+    if s3_push.counter = c & s3_push.kind = kind then count := count + 1; end;
+  end;
+  for i: QueueIndex do
+    if i < queue_count then
+      if queue[i].counter = c & queue[i].kind = kind then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+function request_for(c: Counter; kind: RequestKind): boolean;
+begin
+  return requests_of(c, kind) > 0;
+end;
+
+function fire_queued(): boolean;
+begin
+  return exists c: Counter do request_for(c, REQUEST_FIRE) end;
+end;
+
+function fire_at_head(): boolean;
+begin
+  if !port.valid | request_taken then return false; end;
+  return port.kind = REQUEST_FIRE;
+end;
+
+-- Number of choices the engine has in its current state. At idle a waiting refill may find
+-- fewer than two entries available, and then lets the lower priorities go.
+function choices(): 1..CHOICES;
+begin
+  switch state
+  case STATE_IDLE:
+    return any_in(SLOT_REFILL_WAITING) ? 2 : 1;
+  case STATE_WALK:
+    return 6;
+  case STATE_MERGE_START:
+    return 5;
+  case STATE_POST_START, STATE_SPILL_START:
+    return 3;
+  else
+    return 1;
+  end;
+end;
+
+-- Closing re-arm picked by a choice: no head, or an operation or marker head, low or not
+procedure rearm(c: Counter; choice: 0..4);
+begin
+  undefine command;
+  command.kind := COMMAND_REARM;
+  command.counter := c;
+  switch choice
+  case 0:
+    command.head := HEAD_NONE;
+  case 1, 2:
+    command.head := HEAD_OPERATION;
+    command.low := choice = 2;
+  else
+    command.head := HEAD_MARKER;
+    command.low := choice = 4;
+  end;
+end;
+
+procedure unlock(c: Counter);
+begin
+  undefine command;
+  command.kind := COMMAND_UNLOCK;
+  command.counter := c;
+end;
+
+procedure offer(kind: CommandKind; c: Counter; next: State);
+begin
+  undefine command;
+  command.kind := kind;
+  command.counter := c;
+  return_state := next;
+  state := STATE_COMMAND;
+end;
+
+-- The closing command of a list operation, already in the command register
+procedure finish();
+begin
+  return_state := STATE_IDLE;
+  state := STATE_COMMAND;
+  undefine reply;
+end;
+
+procedure go_idle();
+begin
+  state := STATE_IDLE;
+  undefine return_state;
+  undefine command;
+  undefine op_counter;
+  undefine op_slot;
+  undefine reply;
+  undefine received;
+end;
+
+procedure clear_slot(s: Slot);
+begin
+  undefine table[s];
+  table[s].valid := false;
+  acknowledged[s] := false;
+  cleared[s] := false;
+end;
+
+-- Start of a list operation, for the overlap check. A walk starts from its own fire request.
+procedure begin_operation(c: Counter; walk: boolean);
+begin
+  if active[c] then error "two list operations on one counter overlap"; end;
+  if walk then
+    if !rows[c].fire_pending | rows[c].head != HEAD_OPERATION then
+      error "a walk starts on a counter whose fired head has changed";
+    end;
+  elsif request_for(c, REQUEST_FIRE) then
+    error "a list operation passes its lock while a fire request of its counter is queued";
+  end;
+  active[c] := true;
+end;
+
+-- Op in S2: the row update, fire and refill detection, and the command checks
+procedure update(op: Op; effect: EventEffect; var request: Request);
+var row: RowRecord;
+var c: Counter;
+var s: Slot;
+begin
+  if op.command then
+    c := command.counter;
+  else
+    c := effect.counter;
+  end;
+  row := rows[c];
+  undefine request;
+  request.valid := false;
+
+  if op.command then
+    if command.kind = COMMAND_LOCK then reply := row; end;
+    switch command.kind
+    case COMMAND_LOCK:
+      row.fire_pending := true;
+    case COMMAND_REARM:
+      if !active[c] then error "closing command on a counter without an operation"; end;
+      active[c] := false;
+      row.head := command.head;
+      if command.head = HEAD_NONE then
+        undefine row.low;
+      else
+        row.low := command.low;
+      end;
+      row.fire_pending := false;
+    case COMMAND_UNLOCK:
+      if !active[c] then error "closing command on a counter without an operation"; end;
+      active[c] := false;
+      row.fire_pending := false;
+    case COMMAND_CLEAR_REFILLING:
+      if refill_slot_of(c) then
+        for t: Slot do
+          if refill_slot(t) & table[t].counter = c then s := t; end;
+        end;
+        if !acknowledged[s] then
+          error "refilling cleared before the counter's CONFIRM_ACK";
+        end;
+        cleared[s] := true;
+      elsif !handed[c] then
+        error "refilling cleared by something other than a confirm or a hand-back";
+      end;
+      handed[c] := false;
+      row.refilling := false;
+    end;
+  elsif effect.reaches & row.head != HEAD_NONE then
+    row.low := true;
+  end;
+
+  if row.head = HEAD_OPERATION then
+    if row.low & !row.fire_pending then
+      if active[c] then error "fire requested for a counter under a list operation"; end;
+      row.fire_pending := true;
+      request.valid := true;
+      request.kind := REQUEST_FIRE;
+      request.counter := c;
+    end;
+  elsif row.head = HEAD_MARKER then
+    if row.low & !row.refilling & !row.fire_pending then
+      row.refilling := true;
+      request.valid := true;
+      request.kind := REQUEST_REFILL;
+      request.counter := c;
+    end;
+  end;
+  rows[c] := row;
+end;
+
+-- One core_clk edge. The bank may issue an event from its event queue, and an event in S2
+-- acts on the counter and with the effect given.
+procedure clock(event_wanted: boolean; effect: EventEffect; choice: Choice);
+var ready: boolean;
+var command_accept: boolean;
+var event_issue: boolean;
+var fire_any: boolean;
+var refill_head: boolean;
+var refill_offered: boolean;
+var idle_free: boolean;
+var main_start: boolean;
+var fire_launch: boolean;
+var take: boolean;
+var handed_back_next: boolean;
+var spill_skip_next: boolean;
+var s: Slot;
+var s2_request: Request;
+var port_free: boolean;
+var from_s3: boolean;
+var from_s2: boolean;
+var next_port: Request;
+begin
+  -- Bank outputs in this cycle
+  ready := command_ready();
+  command_accept := state = STATE_COMMAND & ready;
+  event_issue := event_wanted & event_possible();
+  fire_any := fire_at_head();
+  refill_head := false;
+  if port.valid & !request_taken then
+    refill_head := port.kind = REQUEST_REFILL;
+  end;
+  refill_offered := refill_pick & !request_taken;
+  if refill_offered & !refill_head then error "refill offered from a stale pick"; end;
+
+  -- List manager
+  idle_free := state = STATE_IDLE & !rx.valid;
+  main_start := false;
+  fire_launch := false;
+  take := false;
+  handed_back_next := handed_back;
+  spill_skip_next := spill_skip;
+
+  switch state
+  case STATE_IDLE:
+    handed_back_next := false;
+    spill_skip_next := false;
+    if rx.valid then
+      received := rx;
+      undefine rx;
+      rx.valid := false;
+      state := STATE_RX_MATCH;
+    elsif fire_waiting then
+      -- a fire request seen in an earlier cycle launches below
+    elsif any_unsent(true) then
+      main_start := true;
+      op_slot := first_unsent(true);
+      state := STATE_SEND;
+    elsif any_unsent(false) then
+      main_start := true;
+      op_slot := first_unsent(false);
+      state := STATE_SEND;
+    elsif refill_offered & refill_room() then
+      take := true;
+      s := free_slot();
+      table[s].valid := true;
+      table[s].state := SLOT_REFILL_WAITING;
+      table[s].sent := false;
+      table[s].blocked := false;
+      table[s].counter := port.counter;
+    elsif refill_offered & !handed_back then
+      -- No table room: the request goes back to its bank, which raises it again
+      main_start := true;
+      handed_back_next := true;
+      take := true;
+      handed[port.counter] := true;
+      offer(COMMAND_CLEAR_REFILLING, port.counter, STATE_IDLE);
+    elsif any_in(SLOT_REFILL_WAITING) & choice = 0 then
+      s := first_in(SLOT_REFILL_WAITING);
+      table[s].state := SLOT_REFILL_REQUESTED;
+      table[s].sent := false;
+    elsif RELEASE_1_3 & any_in(SLOT_REFILL_CONFIRMED) & ready & !fire_any then
+      main_start := true;
+      if fire_waiting then error "confirm command sent ahead of a waiting fire request"; end;
+      cover "confirm command sent from idle" true;
+      s := first_in(SLOT_REFILL_CONFIRMED);
+      op_slot := s;
+      offer(COMMAND_CLEAR_REFILLING, table[s].counter, STATE_CONFIRM_DONE);
+    elsif victim.valid & has_free_slot() & !spill_skip then
+      main_start := true;
+      if fire_waiting then error "spill started ahead of a waiting fire request"; end;
+      cover "a spill goes after a hand-back" handed_back;
+      op_counter := victim.counter;
+      op_slot := free_slot();
+      undefine victim;
+      victim.valid := false;
+      state := STATE_SPILL_CHECK;
+    elsif any_mergeable() then
+      main_start := true;
+      if fire_waiting then error "merge started ahead of a waiting fire request"; end;
+      if !RELEASE_1_3 | ready then
+        cover "a merge goes after a hand-back" handed_back;
+        s := first_mergeable();
+        op_slot := s;
+        op_counter := table[s].counter;
+        offer(COMMAND_LOCK, table[s].counter, STATE_MERGE_START);
+      else
+        cover "a merge waits for its bank" true;
+      end;
+    elsif post.valid & !post_blocked then
+      main_start := true;
+      if fire_waiting then error "post started ahead of a waiting fire request"; end;
+      cover "a post goes after a hand-back" handed_back;
+      op_counter := post.counter;
+      offer(COMMAND_LOCK, post.counter, STATE_POST_START);
+    end;
+
+    -- Release walk: the fire request carries the counter and its head
+    fire_launch := idle_free & fire_any & !main_start;
+    if fire_launch then
+      take := true;
+      op_counter := port.counter;
+      begin_operation(port.counter, true);
+      state := STATE_WALK;
+    end;
+
+  case STATE_COMMAND:
+    if ready then
+      state := STATE_REPLY;
+    elsif RELEASE_1_3 & opening() then
+      -- Withdrawn: nothing has changed, and idle chooses the operation again
+      cover "opening command withdrawn" true;
+      cover "confirm command withdrawn" return_state = STATE_CONFIRM_DONE;
+      go_idle();
+    end;
+
+  case STATE_REPLY:
+    if s3_valid & s3_command then
+      state := return_state;
+      undefine return_state;
+      undefine command;
+      if state = STATE_IDLE then go_idle(); end;
+    end;
+
+  -- Refill stream beat, taken at idle and matched against the table
+  case STATE_RX_MATCH:
+    state := STATE_RX;
+
+  case STATE_RX:
+    s := received.slot;
+    switch received.kind
+    case BEAT_REFILL_HEADER:
+      table[s].state := SLOT_REFILL_COMPLETE;
+      table[s].blocked := false;
+      go_idle();
+    case BEAT_SPILL_ACK:
+      clear_slot(s);
+      go_idle();
+    case BEAT_CONFIRM_ACK:
+      cover "CONFIRM_ACK meets a full fire queue" fire_used() = FIRE_QUEUE_DEPTH;
+      acknowledged[s] := true;
+      op_slot := s;
+      if RELEASE_1_3 then
+        table[s].state := SLOT_REFILL_CONFIRMED;
+      end;
+      offer(COMMAND_CLEAR_REFILLING, table[s].counter, STATE_CONFIRM_DONE);
+      undefine received;
+    end;
+
+  case STATE_CONFIRM_DONE:
+    clear_slot(op_slot);
+    go_idle();
+
+  case STATE_SEND:
+    table[op_slot].sent := true;
+    owed[op_slot] := true;
+    go_idle();
+
+  -- The release queue may hold the walk for any number of cycles
+  case STATE_WALK:
+    if choice > 0 then
+      post_blocked := false;
+      for t: Slot do
+        if table[t].valid then table[t].blocked := false; end;
+      end;
+      rearm(op_counter, choice - 1);
+      finish();
+    end;
+
+  -- Post: find, allocate, write and link are folded into the cycle after the reply
+  case STATE_POST_START:
+    if reply.fire_pending then
+      post_blocked := true;
+      go_idle();
+    else
+      begin_operation(op_counter, false);
+      undefine post;
+      post.valid := false;
+      if choice = 0 & reply.head != HEAD_NONE then
+        -- a post behind the head leaves the head as it is
+        unlock(op_counter);
+      else
+        rearm(op_counter, choice = 2 ? 2 : 1);
+      end;
+      finish();
+    end;
+
+  case STATE_SPILL_CHECK:
+    if slot_of(op_counter) then
+      spill_skip_next := true;
+      go_idle();
+    else
+      offer(COMMAND_LOCK, op_counter, STATE_SPILL_START);
+    end;
+
+  -- Choice 2 is a victim near its watermark, or no entry for a new marker
+  case STATE_SPILL_START:
+    if reply.fire_pending then
+      spill_skip_next := true;
+      go_idle();
+    else
+      begin_operation(op_counter, false);
+      if reply.head != HEAD_OPERATION | reply.refilling | choice = 2 then
+        spill_skip_next := true;
+        unlock(op_counter);
+      else
+        s := op_slot;
+        table[s].valid := true;
+        table[s].state := SLOT_SPILL_HELD;
+        table[s].sent := false;
+        table[s].blocked := false;
+        table[s].counter := op_counter;
+        rearm(op_counter, choice + 3);
+      end;
+      finish();
+    end;
+
+  case STATE_MERGE_START:
+    if reply.fire_pending then
+      table[op_slot].blocked := true;
+      go_idle();
+    else
+      begin_operation(op_counter, false);
+      table[op_slot].state := SLOT_REFILL_CONFIRMING;
+      table[op_slot].sent := false;
+      rearm(op_counter, choice);
+      finish();
+    end;
+  end;
+
+  -- S2
+  undefine s2_request;
+  s2_request.valid := false;
+  if s2.valid then
+    update(s2, effect, s2_request);
+  end;
+
+  -- Fire queue: the port register loads the oldest row, else S3's request, else S2's
+  port_free := !port.valid | request_taken;
+  from_s3 := false;
+  from_s2 := false;
+  if port_free then
+    undefine next_port;
+    next_port.valid := false;
+    if queue_count > 0 then
+      next_port := queue[0];
+      for i: QueueIndex do
+        if i < FIRE_QUEUE_DEPTH - 1 then queue[i] := queue[i + 1]; end;
+      end;
+      undefine queue[FIRE_QUEUE_DEPTH - 1];
+      queue_count := queue_count - 1;
+    elsif s3_push.valid then
+      next_port := s3_push;
+      from_s3 := true;
+    elsif s2_request.valid then
+      next_port := s2_request;
+      from_s2 := true;
+    end;
+    port := next_port;
+  end;
+  if s3_push.valid & !from_s3 then
+    if queue_count = FIRE_QUEUE_DEPTH then error "fire queue overflow"; end;
+    queue[queue_count] := s3_push;
+    queue_count := queue_count + 1;
+  end;
+  undefine s3_push;
+  s3_push.valid := false;
+  if s2_request.valid & !from_s2 then
+    s3_push := s2_request;
+  end;
+
+  -- Pipeline: a command leaves the hold register a cycle after it is taken
+  if s3_valid & s3_command then command_in_flight := false; end;
+  s3_valid := s2.valid;
+  s3_command := s2.valid & s2.command;
+  s2 := s1;
+  s1 := s0;
+  s0.valid := command_issue | event_issue;
+  s0.command := command_issue;
+  if !s0.valid then undefine s0.command; end;
+  command_issue := command_accept;
+  if command_accept then command_in_flight := true; end;
+
+  -- Registered engine signals
+  request_taken := take;
+  fire_waiting := fire_any & !fire_launch;
+  refill_pick := refill_head;
+  handed_back := handed_back_next;
+  spill_skip := spill_skip_next;
+end;
+
+startstate
+begin
+  for c: Counter do
+    rows[c].head := HEAD_NONE;
+    undefine rows[c].low;
+    rows[c].fire_pending := false;
+    rows[c].refilling := false;
+    active[c] := false;
+    handed[c] := false;
+  end;
+  undefine s0;
+  s0.valid := false;
+  undefine s1;
+  s1.valid := false;
+  undefine s2;
+  s2.valid := false;
+  s3_valid := false;
+  s3_command := false;
+  undefine reply;
+  command_issue := false;
+  command_in_flight := false;
+  undefine s3_push;
+  s3_push.valid := false;
+  undefine queue;
+  queue_count := 0;
+  undefine port;
+  port.valid := false;
+
+  state := STATE_IDLE;
+  undefine return_state;
+  undefine command;
+  undefine op_counter;
+  undefine op_slot;
+  undefine received;
+  for s: Slot do
+    undefine table[s];
+    table[s].valid := false;
+    owed[s] := false;
+    acknowledged[s] := false;
+    cleared[s] := false;
+  end;
+  request_taken := false;
+  fire_waiting := false;
+  refill_pick := false;
+  handed_back := false;
+  spill_skip := false;
+  post_blocked := false;
+
+  undefine rx;
+  rx.valid := false;
+  undefine post;
+  post.valid := false;
+  undefine victim;
+  victim.valid := false;
+end;
+
+-- Cycles
+
+ruleset event_wanted: boolean; choice: Choice do
+  rule "cycle"
+    !event_in_s2() & choice < choices() & (event_wanted -> event_possible())
+  ==>
+  var effect: EventEffect;
+  begin
+    undefine effect;
+    clock(event_wanted, effect, choice);
+  end;
+end;
+
+ruleset event_wanted: boolean; c: Counter; reaches: boolean; choice: Choice do
+  rule "cycle with an event in S2"
+    event_in_s2() & choice < choices() & (event_wanted -> event_possible())
+  ==>
+  var effect: EventEffect;
+  begin
+    effect.counter := c;
+    effect.reaches := reaches;
+    clock(event_wanted, effect, choice);
+  end;
+end;
+
+-- Other units and the host, which change their outputs between edges
+
+ruleset s: Slot do
+  rule "host answers"
+    owed[s] & !rx.valid
+  ==>
+  begin
+    owed[s] := false;
+    rx.valid := true;
+    rx.slot := s;
+    switch table[s].state
+    case SLOT_SPILL_HELD:
+      rx.kind := BEAT_SPILL_ACK;
+    case SLOT_REFILL_REQUESTED:
+      rx.kind := BEAT_REFILL_HEADER;
+    case SLOT_REFILL_CONFIRMING:
+      rx.kind := BEAT_CONFIRM_ACK;
+    else
+      error "host answer owed for a slot that asked nothing";
+    end;
+  end;
+end;
+
+ruleset c: Counter do
+  rule "post reaches the head of the post queue"
+    !post.valid
+  ==>
+  begin
+    post.valid := true;
+    post.counter := c;
+  end;
+
+  rule "victim selector offers a counter"
+    !victim.valid
+  ==>
+  begin
+    victim.valid := true;
+    victim.counter := c;
+  end;
+end;
+
+
+-- Properties
+
+-- The engine waits for a bank whose fire queue is full and whose pipeline is empty. Only the
+-- engine at idle takes requests from the queue, so nothing can ever make room.
+invariant "a waiting bank command always gets room"
+  (state = STATE_COMMAND & !(RELEASE_1_3 & opening()))
+  -> !(fire_used() = FIRE_QUEUE_DEPTH & ops_in_flight() = 0 & !request_taken);
+
+invariant "a closing command finds room at once"
+  (state = STATE_COMMAND & return_state = STATE_IDLE & command.kind != COMMAND_CLEAR_REFILLING)
+  -> command_ready();
+
+invariant "the fire queue keeps a slot for every op in flight"
+  fire_used() + ops_in_flight() + (command_issue ? 1 : 0) <= FIRE_QUEUE_DEPTH;
+
+invariant "a queued request matches its row's flag"
+  forall c: Counter do
+    (request_for(c, REQUEST_FIRE) -> rows[c].fire_pending)
+    & (request_for(c, REQUEST_REFILL) -> rows[c].refilling)
+    & requests_of(c, REQUEST_FIRE) <= 1 & requests_of(c, REQUEST_REFILL) <= 1
+  end;
+
+invariant "refilling is set exactly while a request, a slot or a hand-back holds it"
+  forall c: Counter do
+    rows[c].refilling = (request_for(c, REQUEST_REFILL) | refilling_slot_of(c) | handed[c])
+  end;
+
+-- A refill slot whose command waits for its bank (a merge's lock, or a confirm) can always
+-- get it. The engine handing back refill requests and withdrawing commands forever fails this.
+liveness "a refill slot waiting on its bank gets its command"
+  !CHECK_LIVENESS | !(any_in(SLOT_REFILL_CONFIRMED) | any_mergeable());
+
+-- Reached cases
+
+cover "a bank command finds the fire queue full"
+  state = STATE_COMMAND & !command_room();
+cover "a closing re-arm takes the last slot"
+  s3_valid & s3_command & state = STATE_REPLY & return_state = STATE_IDLE
+  & command.kind = COMMAND_REARM & fire_used() = FIRE_QUEUE_DEPTH;
+cover "refill request handed back"
+  state = STATE_COMMAND & command.kind = COMMAND_CLEAR_REFILLING & handed[command.counter];
+cover "lock finds fire_pending set"
+  (state = STATE_POST_START | state = STATE_SPILL_START | state = STATE_MERGE_START)
+  & reply.fire_pending;
+cover "fire queue full of refill requests while a refill slot waits on the bank"
+  fire_used() = FIRE_QUEUE_DEPTH & !fire_queued()
+  & (any_in(SLOT_REFILL_CONFIRMED) | any_mergeable());
