@@ -10,7 +10,7 @@ SHELL := /bin/bash
 CONFIG := signoff/mullite_tsm.toml
 JOBS ?= 8
 
-.PHONY: test function bench eco-bench eco-function model signoff signoff-run project-checks clean
+.PHONY: test function bench eco-bench eco-function eco-checks eco-sims model signoff signoff-run project-checks clean
 
 test: function flow-place check-floorplan check-floorplan-fault early eco-bench
 
@@ -29,6 +29,18 @@ eco-bench: eco-src
 
 eco-function: eco-src
 	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function
+
+# The project's checks and simulations on the ECO's database. The reset
+# simulation takes the patched synthesis; the scan simulation and the flow
+# targets that it names stay on build/flow, whose placement it needs.
+eco-checks:
+	$(MAKE) checks FLOW_BUILD=build/eco/flow CHECKS_BUILD=build/eco/checks CHECK_PLACE_DB=build/flow/place.odb
+
+eco-sims:
+	@status=0; \
+	$(MAKE) -k reset-sim reset-sim-fault FLOW_BUILD=build/eco/flow FLOW_RTL="$(ECO_RTL)" SIMS_BUILD=build/eco/sims || status=1; \
+	$(MAKE) -k scan-sim scan-sim-fault SCAN_SIM_DB=build/eco/flow/final.odb SIMS_BUILD=build/eco/sims || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -C model

@@ -535,6 +535,46 @@ router's commands.
      - the stage logs of that build, from synthesis in an empty folder
        to GDS, and the sign-off with ``--release`` on its final database:
        SIGNOFF PASS, 29 checks (run record *Release 1.2 build*)
+   * - CR-24
+     - A bank command can wait for good on a fire queue that a closing
+       re-arm has just filled, since only the list manager at idle frees
+       it: a CONFIRM_ACK taken at idle ahead of the waiting fires, or the
+       lock of a post, merge or spill in the idle cycle after a refill
+       hand-back. ``rel_valid`` stays low and ``evt_ready`` falls until a
+       core reset (releases 1.0 to 1.2).
+     - serious
+     - Release 1.3, an ECO on release 1.2's layout: an opening command that
+       its bank refuses is withdrawn, a confirm waits in its slot and is
+       sent from idle once its bank has room and no fire waits, and merges
+       go only to a bank with room. No register is added.
+     - bench ``full_fire_queue`` (both ways in; hangs on release 1.2's
+       RTL); engine model (*Protocol models*, counterexample 19: release 1.2
+       hangs in 346,446 states; release 1.3 passes every invariant in
+       12,653,221 states); the sign-off equiv check of the gates inserted
+       into the placed release database. The ECO itself is not built yet
+       (run record *Release 1.3 ECO*), so its own sign-off has not run.
+   * - CR-25
+     - The first form of the fix offered a waiting confirm or merge to its
+       full bank, withdrew it and offered it again, in turn with refill
+       hand-backs, so merges for other banks, which free the table slots
+       that the full bank's refill requests need, never ran.
+     - serious
+     - The idle confirm and the merge choice read the bank's
+       ``command_ready``: a full bank holds back only its own confirms and
+       merges, and posts while one of its merges waits.
+     - bench ``merge_beside_full_bank`` (hangs on release 1.2's RTL and on
+       the first form)
+   * - CR-26
+     - Four cases that release 1.3 leaves open: fire queues holding only
+       refill requests while every table slot waits on them (a hang, also
+       in releases 1.0 to 1.2), the refill offer's fixed bank order, a
+       refused confirm held off by other banks' fires, and a refused
+       spill's dropped victim.
+     - serious (first), moderate, minor, minor
+     - Open. The first needs a new register (a parked refill request, or a
+       queue slot that refill requests never take); specification, section
+       Known limits of release 1.3.
+     - ``make eco-probes``: the first two probes hang as listed, and the others pass with their waits (specification, section Known limits of release 1.3)
 
 Protocol model findings
 -----------------------

@@ -404,6 +404,55 @@ chip's own drop to those pins is budgeted apart from it. The IR analysis uses
 3 mW per 256x128 macro, 2 mW per 256x64, and 1 mW per 256x32 or two-clock
 macro; these are estimates.
 
+The list manager's wait on a full fire queue (releases 1.0 to 1.2)
+-----------------------------------------------------------------
+
+Releases 1.0, 1.1 and 1.2 can hang with operations owed. Each bank's
+8-slot fire queue keeps one slot spare for a bank command beyond the ops in
+flight. A release walk's closing re-arm can take that slot, and a bank
+command offered before the list manager serves the bank's fires then waits
+for ``command_ready`` for good, because only the list manager at idle frees
+the queue. Two commands reach that state (*Mullite-TSM design review*,
+CR-24):
+
+- the command of a CONFIRM_ACK for a counter of that bank, taken at idle
+  ahead of the fires already queued;
+- after a refill request is handed back for want of an in-flight table
+  slot, the lock of a post, merge or spill for that bank while another
+  refill request sits at the head of its queue.
+
+What it takes is a bank whose fire queue fills while the list manager is
+busy, most often because ``rel_ready`` is held low during a walk, and a
+refill, confirm or post for a counter of the same bank at that moment.
+When it happens ``rel_valid`` stays low although releases are owed, and
+``evt_ready`` falls at the next event for that bank and stays low. Nothing
+but ``core_rst_n`` recovers the block, and a core reset discards every
+counter and operation, so the host must post them again.
+
+A system on those releases can make the hang rarer and can recover from
+it, but cannot rule it out. Keeping ``rel_ready`` high, and answering
+refill requests and confirms promptly, keeps the fire queues short. A
+watchdog that sees ``evt_ready`` low for a bank's events, or ``rel_valid``
+low while the system's own count of owed releases is above zero, for
+longer than the longest walk that its lists allow, can then assert
+``core_rst_n`` and post the operations again.
+
+Release 1.3 is to fix it as a functional ECO of the list manager on
+release 1.2's layout: an opening command that its bank refuses is
+withdrawn, a confirm that finds its bank full waits in its table slot and
+is sent from idle once the bank has room and no fire waits, and a merge
+goes only to a bank that can take its lock. The ports, pins, outline,
+timing budgets and every other view are to stay those of release 1.2.
+Release 1.3 is not built yet, since the ECO's detailed route does not
+finish, so no hand-off view of it exists. Four cases remain open
+(specification, section Known limits of release 1.3). One of them is a
+hang that the earlier releases share: fire queues holding only refill
+requests while every in-flight table slot waits on those banks. The probe
+that reaches it holds the host's answers while more counters of one bank
+ask for refills than its fire queue holds. A host that answers refill
+requests and confirms promptly makes it unlikely but does not rule it out,
+and the watchdog above recovers from it.
+
 Open items
 ----------
 

@@ -315,10 +315,9 @@ new register, which the ECO of release 1.3 does not add.
   full, and the engine turns the bank's requests round without end while
   each waiting merge spends an idle cycle. Release 1.2 waits in the command
   state instead. Fires of other banks are still served, but the operations
-  owed on these counters are not, and only a core reset recovers them. It
-  needs the host to hold the answers or acknowledgements of the refills in
-  the table while more counters of the bank ask for refills than its fire
-  queue holds. A fix parks one refill request in the list manager (about
+  owed on these counters are not, and only a core reset recovers them. The
+  probe reaches it by holding the host's answers while more counters of
+  one bank ask for refills than its fire queue holds. A fix parks one refill request in the list manager (about
   twelve flops), or keeps one queue slot that refill requests never take.
 - The refill offer takes the lowest bank with a refill request at its head.
   While the table has no refill room, that bank is handed back and offered
@@ -672,6 +671,16 @@ Changes after the freeze
      - In release 1.0 the RVT select drove its whole local tree and took
        56 ps at SS on the path to the latest registers (*Mullite-TSM design
        review*, CR-11 to CR-15). The function is unchanged.
+   * - Release 1.3 (``eco/rtl.patch``, applied to a copy): the list
+       manager withdraws an opening command that its bank refuses, marks a
+       slot confirmed at its CONFIRM_ACK and sends a refused confirm from
+       idle once its bank has room and no fire waits, and merges only into a
+       bank with room. No register is added; the change is made as an ECO on
+       release 1.2's layout.
+     - A bank command could wait for good on a fire queue that a closing
+       re-arm had filled, since only the list manager at idle frees it
+       (*Mullite-TSM design review*, CR-24 and CR-25; sections Fire queue
+       and admission and List engine).
 
 Clock tree, power and hold
 --------------------------

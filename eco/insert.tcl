@@ -1,6 +1,4 @@
-# Inserts the mapped delta into the open block, sourced by eco/logic.tcl and
-# eco/route.tcl. Reads eco_port_table and eco_delta_cells, and leaves the
-# touched nets in eco_touched and the moved pins in eco_moves.
+# The mapped delta into the open block, for eco/logic.tcl and eco/route.tcl
 set eco_prefix eco13_
 set block [ord::get_db_block]
 
@@ -152,7 +150,8 @@ dict for {port iterm} $drives {
     [expr {$old eq "NULL" ? "" : [$old getName]}] [$new getName]]
 }
 
-# Every net on a new cell's pin, and every net that a moved pin left
+# Every net on a new cell's pin, and every net that a moved pin left, for
+# the caller in eco_touched
 set eco_touched {}
 dict for {id inst} $eco_insts {
   foreach iterm [$inst getITerms] {

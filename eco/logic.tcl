@@ -1,6 +1,4 @@
-# Release 1.3 logic in a release 1.2 database, its new cells unplaced.
-# ECO_START names the database and ECO_OUT the result; the touched nets and
-# the moved pins go beside the result.
+# Release 1.3 logic in the database that ECO_START names, new cells unplaced
 source flow/config.tcl
 set start $::env(ECO_START)
 set output $::env(ECO_OUT)

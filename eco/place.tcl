@@ -1,5 +1,4 @@
-# Places the delta's cells in free sites beside the pins that they serve,
-# with every cell of the release locked where it stands
+# New cells into free sites beside the pins that they serve
 source flow/open.tcl
 set_thread_count $::env(ECO_THREADS)
 open_stage logic
@@ -137,7 +136,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO place: [llength $locked] placed cells of the release locked"
+# Four sites of padding on each side of a new cell: without it the cells
+# filled every free site of the 5-um bins beside the list manager (96% of
+# their area, 102 new cells in one bin), and the detailed route of the
+# release's route.odb left 9,396 markers after its first iteration
 file mkdir $build_dir/reports
+set_placement_padding -instances [get_cells $eco_prefix*] -left 4 -right 4
 detailed_placement -report_file_name $build_dir/reports/place_eco.json
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -5,7 +5,7 @@
 ECO_BUILD := build/eco/flow
 ECO_SOURCES := build/eco/src
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_THREADS ?= 8
+ECO_THREADS ?= 12
 export ECO_THREADS
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 

@@ -470,3 +470,21 @@ slack over the functional clocks unless the row says shift.
      - 0 (routing and DRC checks), LVS clean
      - 19,881 + 23,595
      - release 1.2 build
+   * - 2026-12-26, release 1.2 rebuilt from an empty build folder (flow of 3060e51, at 1098418)
+     - GDS
+     - +9.9 / 0 (flow's extraction)
+     - 
+     - +4.3 func at FF after 33 buffers, +4.4 shift after 41
+     - none
+     - 0 (router), 4,463 s, 20,545 MiB
+     - 
+     - release 1.3 ECO
+   * - 2026-12-26, release 1.3 ECO on the rebuilt database (``make eco``, 12 threads)
+     - detailed route of the 1,638 touched nets, not finished
+     - 
+     - 
+     - 
+     - 
+     - 1,874 after 6 iterations at the targets; DRT-1231 in iteration 2 with padding
+     - 
+     - release 1.3 ECO

@@ -24,6 +24,12 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The mapped delta has 1,174 cells (build/eco/flow/reports/delta_stat.txt);
+# the repair sizes and swaps cells in place and adds none
+[[goal]]
+figure = "cells_added"
+max = 1174
+
 # Modes
 
 [[mode]]

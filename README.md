@@ -30,9 +30,19 @@ of that bank, taken at idle ahead of the waiting fires, and, after a refill
 request is handed back for want of an in-flight table slot, the lock command
 of a post, merge or spill for that bank while another refill request sits at
 its head. `rel_valid` then stays low and `evt_ready` falls for that bank
-until a core reset. The bench case `full_fire_queue` of the ECO's patched
-bench (`eco/tb.patch`) shows both hangs on the released RTL. The fix is a
-functional ECO on the release 1.2 layout (`eco/`), to be release 1.3.
+until a core reset. The patched bench (`eco/tb.patch`) shows both hangs on
+the released RTL (cases `full_fire_queue` and `merge_beside_full_bank`),
+and the engine model finds the hang of release 1.2 (*Protocol models*,
+counterexample 19). The fix is written as the functional ECO of release 1.3
+(`eco/`): `eco/rtl.patch` passes the patched bench, its mutants and
+coverage, the engine model finds no deadlock in it, and its gates
+(`eco/list_manager_delta.v`) inserted into the release's placed database
+equal the patched RTL's synthesis (sign-off `equiv`). Release 1.3 is not
+built yet: on the rebuilt release 1.2 database the ECO's detailed route of
+the touched nets did not finish (run record *Release 1.3 ECO*), so there is
+no ECO database to sign off. Four cases stay open even with the fix
+(specification, section *Known limits of release 1.3*), and *Mullite-TSM
+integration notes* say what a system on releases 1.0 to 1.2 can do.
 
 ![Routed layout of release 1.2 (build of record, flow of commit 3060e51), M2 to M7 with the M7 supply straps](runs/layout_route_1.2_build.png)
 
@@ -206,6 +216,25 @@ about 21 ps less than the clock stage.
   the tool was not looked into.
 - The unit picture takes the unit of a logic cell from the nets it
   touches, since flat synthesis names only the registers.
+- Release 1.3's ECO route does not finish on the rebuilt release 1.2
+  database. With the new cells at their targets the detailed route of the
+  1,638 touched nets stalled at about 1,900 violations after six
+  iterations (9,446 after the first); with four sites of padding beside
+  each new cell it left 1,588 in its third iteration and stopped with
+  DRT-1231 (the SI pin of a release scan flop in bank 3 had no access
+  point). Run record *Release 1.3 ECO*.
+- The sign-off command's `rtl` check failed on the rebuilt release 1.2
+  database in a full run beside the ECO's 12-thread detailed route (861
+  registers unmatched, behind four flops that synthesis leaves unnamed in
+  the refill FIFOs' read path), and passed 6 of 6 items when run alone on
+  the same database. Full sign-off runs should not share the machine with
+  a detailed route.
+- Four cases stay open in release 1.3's design (specification, section
+  *Known limits of release 1.3*): fire queues holding only refill requests
+  while every table slot waits on them (a hang that releases 1.0 to 1.2
+  share; closing it needs a register), the refill offer's fixed bank order,
+  a refused confirm held off by other banks' fires, and a refused spill's
+  dropped victim. `make eco-probes` reaches each of them.
 
 ## Building and testing
 
@@ -229,7 +258,11 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make shift-hold-agreement` | Hold skew of every scan chain step in shift at SS and FF, and its move from the clock stage to the final database by kind of step, beside the shift hold repair's margins (a measurement, not part of `make checks`) |
 | `make sims` | Four-state reset simulation and scan shift simulation, each with its bad-input test |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full (options in `SIGNOFF_FLAGS`) and the project's own checks; each part runs even when an earlier one fails |
-| `make model` | The two Murphi protocol models |
+| `make eco` | Release 1.3, not yet complete: `make flow-gds` (release 1.2, kept by its stamps where built), the patches of `eco/` applied to copies of the RTL and the bench in build/eco/src, the patched RTL through the release's synthesis, and the ECO stages on the routed database into build/eco/flow (the change's cells and connections, their places, the incremental route of the touched nets, the timing repair, fill, the final database and GDS, the records and the layout picture); its route stage fails today |
+| `make eco-bench`, `make eco-function` | The patched bench on the patched RTL, and with it mutants and coverage (`signoff/mullite_tsm_eco.toml`); `make test` runs `eco-bench` |
+| `make eco-checks`, `make eco-sims` | `make checks` on the ECO's database, and `make sims` with the reset simulation on the patched synthesis and the scan simulation on the ECO's database |
+| `make eco-probes` | The directed probes of release 1.3's known limits (two must hang, three must pass), outside CI |
+| `make model` | The three Murphi models: messages, pipeline, and the fire queue with the list engine (release 1.2 must hang, and release 1.3's liveness check must find its first known limit) |
 
 `build/` is where every result goes; nothing in it is committed. A run of
 `.ci/run` on a clean clone with an empty HOME took 21.5 minutes (1,292 s)
@@ -247,12 +280,20 @@ flow of commit 3060e51 by documents, hand-off files and one comment in
 rebuild at the release commit runs the distribution route and every stage
 after it again.
 
-To rebuild and sign off from a clean checkout (release 1.2 at its release
-commit):
+To rebuild and sign off release 1.2 from a clean checkout:
 
     make signoff SIGNOFF_FLAGS=--record           # flow to GDS, full sign-off with the record, project checks
     make signoff-run SIGNOFF_FLAGS=--release      # the release bars, against runs/signoff.csv
     make handoff                                  # hand-off views into build/handoff
+
+Release 1.3 is to be built on top, from the same checkout, once its route
+stage finishes:
+
+    make eco                                                         # release 1.2 to GDS, then the ECO
+    signoff run signoff/mullite_tsm_eco.toml --record --out build/signoff/eco_record
+    signoff run signoff/mullite_tsm_eco.toml --release --out build/signoff/eco_release
+    make eco-checks eco-sims                                         # make checks and make sims on the ECO's database
+    make handoff HANDOFF_DB=build/eco/flow/final.odb HANDOFF_PLACE_DB=build/flow/place.odb HANDOFF_BUILD=build/eco/handoff
 
 The sign-off command refuses `--record` and `--release` in one run.
 
@@ -263,6 +304,7 @@ The sign-off command refuses `--record` and `--release` in one run.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | Simulation models of the four SRAM macros |
 | `tb/` | Self-checking testbench and reference model |
+| `eco/` | Release 1.3: the patches to copies of the RTL and the bench, the change as gates with its port table, the ECO stages and the known-limit probes |
 | `tests/cases/` | Inputs of the testbench |
 | `model/` | Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
