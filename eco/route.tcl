@@ -73,15 +73,48 @@ foreach name $eco_touched {
 puts "ECO route: wires of $destroyed of [llength $eco_touched] touched nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_route.rpt
 
-# Detailed route: nets with wires keep them, and the router routes the rest
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 16
+# Detailed route: nets with wires keep them, and the router routes the rest.
+# It can stop with DRT-1231 on a pin of a net that the change did not touch
+# (on the release's final.odb, g_bank[3]...row_data[43]_reg/SI in the third
+# iteration). The wires of that pin's net then go too and the route runs
+# again, up to three times.
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $build_dir/reports/route_detailed_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 16} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set file [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 3} {
+    error "detailed route: $message"
+  }
+  foreach {line pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "detailed route stopped on $pin, which is not a connected pin of the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set cleared [$net getName] 1
+    puts "ECO route: no access point on $pin, wires of [$net getName] removed, routing again"
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $build_dir/reports/route_antenna.rpt]
 set routed [design_is_routed -verbose]
 puts "ECO route: $violations violations, $antenna_violations antenna violations, [expr {$routed ? "every net routed" : "unrouted nets"}]"
 
 set file [open $build_dir/route_nets.txt w]
-puts $file [join $eco_touched \n]
+puts $file [join [lsort -unique [concat $eco_touched [dict keys $cleared]]] \n]
 close $file
 write_db $build_dir/route.odb
 if {$violations || $antenna_violations || !$routed} {
