@@ -217,7 +217,15 @@ their targets (5-um bins at 96% and 94% cell area, with about a hundred new
 cells each), and the first iteration leaves most of its violations there,
 end-of-line keep-outs and shorts on M2 to M4. The padding takes those bins
 to about 72%, but the router then fails on a pin that the ECO does not
-touch. The repair, fill, final database, GDS, records and
+touch. A second route at the targets, in a folder of its own, went on to
+1,798, 1,770 and 1,644 violations after iterations 6 to 8, about 7% less an
+iteration, and was stopped there, since at that rate sixteen iterations
+would leave several hundred. The sign-off command's notes on closing give
+the cure for DRT-1231 on ASAP7 ECOs (remove the wires of the net of the pin
+named and route again), which ``eco/route.tcl`` now does, at most three
+times; those notes also say that ``[frozen]`` placement counts a removed
+cell, so the filler cells that the place stage removes will need an
+``except`` entry with its reason. The repair, fill, final database, GDS, records and
 picture stages have run only on trial databases (the global route
 database in place of the final one), so this record has no ECO database,
 no layout picture of it and no changed-cell counts from it.

@@ -14,7 +14,8 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional fix on the signed-off release 1.2 layout: ports, pins and outline are what chip integration holds, every placed cell keeps its place, and the fix adds no register, so the clock tree is that of release 1.2"
+reason = "a functional fix on the signed-off release 1.2 layout: ports, pins and outline are what chip integration holds, every placed cell keeps its place, and the fix adds no register, so the clock tree is that of release 1.2; the filler cells are taken out for the new cells and placed again by the final stage, so they are not kept"
+except = ["FILLER_*"]
 
 [[goal]]
 figure = "cells_moved"
