@@ -222,7 +222,9 @@ about 21 ps less than the clock stage.
   iterations (9,446 after the first); with four sites of padding beside
   each new cell it left 1,588 in its third iteration and stopped with
   DRT-1231 (the SI pin of a release scan flop in bank 3 had no access
-  point). Run record *Release 1.3 ECO*.
+  point). A second route at the targets reached 1,644 after nine
+  iterations. The route stage now removes the wires of such a pin's net and
+  routes again. Run record *Release 1.3 ECO*.
 - The sign-off command's `rtl` check failed on the rebuilt release 1.2
   database in a full run beside the ECO's 12-thread detailed route (861
   registers unmatched, behind four flops that synthesis leaves unnamed in
