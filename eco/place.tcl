@@ -136,12 +136,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO place: [llength $locked] placed cells of the release locked"
-# Four sites of padding on each side of a new cell: without it the cells
-# filled every free site of the 5-um bins beside the list manager (96% of
-# their area, 102 new cells in one bin), and the detailed route of the
-# release's route.odb left 9,396 markers after its first iteration
+
+# Two sites of padding on each side of a new cell. Without padding the new
+# cells filled every free site of the 5-um bins beside the list manager (96%
+# of their area, 102 new cells in one bin), and the detailed route on the
+# release's final.odb still had 1,644 markers in its 9th iteration. With two
+# sites it had 30 after its 16th, with four 1,596.
 file mkdir $build_dir/reports
-set_placement_padding -instances [get_cells $eco_prefix*] -left 4 -right 4
+set_placement_padding -instances [get_cells $eco_prefix*] -left 2 -right 2
 detailed_placement -report_file_name $build_dir/reports/place_eco.json
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -77,12 +77,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 # It can stop with DRT-1231 on a pin of a net that the change did not touch
 # (on the release's final.odb, g_bank[3]...row_data[43]_reg/SI in the third
 # iteration). The wires of that pin's net then go too and the route runs
-# again, up to three times.
+# again, up to three times. The router may take up to 64 iterations: with
+# 16 the last run still had 30 markers, falling.
 set cleared {}
 for {set attempt 1} {1} {incr attempt} {
   set route_log $build_dir/reports/route_detailed_$attempt.log
   utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 16} message]
+  set failed [catch {detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 64} message]
   utl::teeFileEnd
   if {!$failed} {
     break

@@ -237,20 +237,20 @@ Two more routes ran at the end of the session, on 15 cores together:
    * - two sites of padding (2.05 um from the targets on average), 5
        threads, in a folder of its own
      - 8,676, 2,265, 1,883, 1,088, 852, 573, 482, 417, 348, 308, 196, 149,
-       121 and 109 after iterations 0 to 13
+       121, 109, 87, 37 and 30 after iterations 0 to 15, where the router
+       stopped at its limit of sixteen
    * - ``make eco`` with four sites of padding and the retry, 10 threads
      - 8,459 and 1,802, DRT-1231 on the same pin in iteration 2, the wires
        of its net (``_019018_``) removed, then a second detailed route from
        the start: 10,052, 3,425, 3,077, 2,335, 1,984, 1,865, 1,764, 1,735,
        1,668, 1,648 and 1,620 after its iterations 0 to 10
 
-Neither had finished when this record was written, so the figures above
-are where each stood then (14:09). The route with two sites of padding is
-the only one that kept falling by about a fifth an iteration, but with two
-iterations left of its sixteen it would still end with violations, and the
-stage fails on any. The next step is that padding with more iterations, or
-fewer touched nets: the 464 release nets that the delta reads lose their
-wires and are routed again whole. The repair, fill, final database, GDS, records and
+The route with two sites of padding ended with 30 violations at its
+limit of sixteen iterations, still falling; the other stood at about 1,600
+when last read. The place stage now pads each new cell by two sites and the
+route stage allows 64 iterations (the router stops once it reaches 0); that
+pair has not run yet. Fewer touched nets would also help: the 464 release
+nets that the delta reads lose their wires and are routed again whole. The repair, fill, final database, GDS, records and
 picture stages have run only on trial databases (the global route
 database in place of the final one), so this record has no ECO database,
 no layout picture of it and no changed-cell counts from it.

@@ -224,9 +224,11 @@ about 21 ps less than the clock stage.
   DRT-1231 (the SI pin of a release scan flop in bank 3 had no access
   point). A second route at the targets reached 1,644 after nine
   iterations. The route stage now removes the wires of such a pin's net and
-  routes again; its second route stood at 1,620 after eleven iterations, and
-  a route with two sites of padding at 109 after fourteen, both still
-  running when last read. Run record *Release 1.3 ECO*.
+  routes again; its second route stood at about 1,600 when last read. A
+  route with two sites of padding ended with 30 violations at its limit of
+  sixteen iterations, still falling, so the place stage now pads by two
+  sites and the route stage allows 64 iterations; that pair has not run
+  yet. Run record *Release 1.3 ECO*.
 - The sign-off command's `rtl` check failed on the rebuilt release 1.2
   database in a full run beside the ECO's 12-thread detailed route (861
   registers unmatched, behind four flops that synthesis leaves unnamed in
