@@ -348,17 +348,20 @@ answers in the order of the requests.
 What the block does
 ~~~~~~~~~~~~~~~~~~~
 
-* The block grants one credit for each free slot of its 8-slot post queue, and
-  only while the op store has an entry to back it outside the refill pool.
-  A POST is therefore always taken at once. The operation gets the counter's
-  next tag and joins its list behind every operation with a lower or equal
-  threshold.
-* When fewer free entries remain than ``SPILL_LEVEL``, or a refill cannot
-  reserve its chunk, the block chooses the counter whose list is least urgent
-  (largest distance to its next threshold) and that has an operation ahead of
-  its spilled part, and spills that prefix. A counter with a refill in
-  flight, from its REFILL_REQUEST up to its CONFIRM_ACK, or with a fire
-  pending, is not chosen. A counter whose distance is at or
+* The block grants one credit for each free slot of its 8-slot post queue, but
+  credits never take the available count below 64. The available count is
+  ``FREE_ENTRIES`` less the chunks reserved for refills and the entries held
+  for granted credits and queued posts. A POST is therefore always taken at
+  once. The operation gets the counter's next tag and joins its list behind
+  every operation with a lower or equal threshold.
+* When the available count falls below ``SPILL_LEVEL``, or a refill cannot
+  reserve its chunk, the block chooses the least urgent (largest distance to
+  its next threshold) of the lists that the victim selector holds
+  (``VICTIM_ENTRIES`` / 8 a bank, each learned when its row is written) and
+  that have an operation ahead of their spilled part, and spills that prefix,
+  so spills for the level can stop until rows are next written. A counter
+  with a refill in flight, from its REFILL_REQUEST up to its CONFIRM_ACK, or
+  with a fire pending, is not chosen. A counter whose distance is at or
   below ``REFILL_WATERMARK`` would be fetched back at once, so it is spilled
   only to make room for a refill that cannot reserve its chunk; when the spill
   level alone calls for a spill and the least urgent list is that near, spills
@@ -454,7 +457,9 @@ write can be outstanding at a time. Address bits 1:0 are ignored. A read of
      - ``SPILL_LEVEL``
      - RW
      - 96
-     - Bits 10:0. Spill when fewer entries are free.
+     - Bits 10:0. Spill when ``FREE_ENTRIES``, less the chunks reserved for
+       refills and the entries held for granted credits and queued posts, is
+       below this value.
    * - 0x014
      - ``REFILL_WATERMARK``
      - RW

@@ -339,9 +339,9 @@ Posts and credits
 
 The host posts operations over the refill stream, only against credits. The
 block grants one credit for each free slot of its 8-slot post queue, and only
-while an entry outside the refill pool backs it: the *available* count, free
-entries less the refill reservations and less the granted credits and filled
-post slots, must stay above 64. Every POST is therefore taken
+while an entry outside the refill pool backs it: credits never take the
+*available* count, free entries less the refill reservations and less the
+granted credits and filled post slots, below 64. Every POST is therefore taken
 at once. The list manager then locks the counter, allocates the reserved
 entry, gives it the counter's next tag, inserts it and re-arms the counter.
 
@@ -388,11 +388,13 @@ more than a cycle at the slow corner. The testbench measures this figure.
 Spill
 ~~~~~
 
-A spill starts when the free entries, less those reserved for credits and the
-refill pool, fall below ``SPILL_LEVEL``, or when a refill cannot reserve its
-chunk. The victim selector names the resident list with the largest distance
-among counters whose head is an operation, which are neither locked nor
-refilling. A list within ``REFILL_WATERMARK`` of its threshold would be
+A spill starts when the free entries, less the chunks reserved for refills
+and the entries held for granted credits and queued posts, fall below
+``SPILL_LEVEL``, or when a refill cannot reserve its chunk. The victim
+selector names the resident list with the largest distance among the lists
+that it holds (section Victim selector) whose head is an operation and which
+are neither locked nor refilling, so spills for the level can stop until rows
+are next written. A list within ``REFILL_WATERMARK`` of its threshold would be
 fetched straight back, and spilling it again and again would stop the store
 from draining, so the bank marks such a row in the list macro's last bit
 (near watermark), and the list manager spills it only to make room for a
