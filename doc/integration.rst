@@ -345,10 +345,10 @@ section Host streams. The rules that are easiest to get wrong are these:
   answers MARKER_ECHO with the same epoch. The block drops every refill beat
   until that echo. A kind-1 marker (core reset) means every spilled region is
   lost, the newest spill sequence is forgotten and the post count restarts at
-  zero. A kind-0 marker (host reset) carries the number of POST beats taken,
-  modulo 65,536, and the host sends again, first and in order, every post
-  after that number. For example, with 40 posts sent and a marker that says
-  37, posts 38 to 40 are sent again.
+  zero. A kind-0 marker (host reset) carries the number of POST beats taken
+  against a credit, modulo 65,536, and the host sends again, first and in
+  order, every post after that number. For example, with 40 posts sent and a
+  marker that says 37, posts 38 to 40 are sent again.
 * Spill sequences. A spill is new when its sequence is 1 to 32,767 ahead of
   the newest one applied (modulo 65,536), or when none has been applied since
   the last kind-1 marker; its descriptors go in front of the counter's region.

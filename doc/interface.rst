@@ -226,14 +226,16 @@ Host streams
      - 1, 1, 128
      - Host to block: posts, refill answers, acknowledgements, marker echoes.
 
-Both are valid/ready streams on ``host_clk``. The spill stream gives at most
-one beat every second ``host_clk`` cycle, because its port register loads only
-while empty, so that ``spill_ready`` reaches one flop alone. Every beat carries its type in
-bits 127:124. A message that is longer than one beat is sent as consecutive
-beats of one stream, except that on the refill stream the host may put posts,
-acknowledgements and echoes between the beats of a refill answer. Refill
-answers are not interleaved with each other. The block takes every refill beat
-without waiting for a later one, so the host can always make progress.
+Both are valid/ready streams on ``host_clk``. Once raised, ``spill_valid``
+stays high and ``spill_data`` stays stable until the transfer, as on the
+release port. The spill stream gives at most one beat every second
+``host_clk`` cycle, because its port register loads only while empty, so that
+``spill_ready`` reaches one flop alone. Every beat carries its type in bits
+127:124. A message that is longer than one beat is sent as consecutive beats
+of one stream, except that on the refill stream the host may put posts and
+acknowledgements between the beats of a refill answer. Refill answers are not
+interleaved with each other. The block takes every refill beat without waiting
+for a later one, so the host can always make progress.
 
 Spill stream beats
 ~~~~~~~~~~~~~~~~~~
@@ -280,8 +282,9 @@ Refill stream beats
      - threshold 31:0, handle 79:32, counter 106:96 (tag bits ignored)
    * - 0x9
      - REFILL_HEADER
-     - counter 10:0, count 21:16 (0 to 32), position 47:32, remaining 63:48,
-       next threshold 95:64
+     - counter 10:0, count 21:16 (0 to 32), position 47:32, remaining 63:48
+       (65,535 when more remain), next threshold 95:64 (any value when none
+       remains)
    * - 0xA
      - REFILL_DESC
      - operation descriptor in bits 106:0
@@ -338,8 +341,8 @@ answers in the order of the requests.
 * MARKER: the host sets its credits to zero. For kind 1 it clears every
   region, forgets the newest sequence and sets its post count to zero. For
   kind 0 the posts-taken field says how many of its POST beats the block has
-  taken since the core reset (modulo 65,536; it is 0 in a kind-1 marker), so
-  the beats sent after that many were lost in the
+  taken against a credit since the core reset (modulo 65,536; it is 0 in a
+  kind-1 marker), so the beats sent after that many were lost in the
   host FIFOs. The host sends those posts again, in their first order and
   ahead of new posts, as credits arrive, and sets its post count back to the
   posts-taken field. It answers MARKER_ECHO with the same epoch after all its
@@ -374,14 +377,15 @@ What the block does
   the next chunk of that counter only after CONFIRM_ACK.
 * A chunk may be smaller than ``REFILL_CHUNK`` when the store is nearly
   full; the block always keeps one entry for the marker of a spill.
-* After every core or host reset, the block first sends MARKER with a new
-  epoch (the epoch counts on across core resets and has no defined start
-  value, so an echo owed from before a reset never matches; kind 1 is
-  repeated until a kind-1 marker has been echoed), drops refill beats until MARKER_ECHO
-  with that epoch, then grants credits for its free post slots, and replays in
-  this order: spills not acknowledged (same sequence), refill requests whose
-  answer had not fully arrived (their staged entries are freed first), and
-  confirms not acknowledged.
+* After every core or host reset, the block first sends MARKER with an epoch
+  one more than the last marker's (the epoch counts on across core resets and
+  has no defined start value, so an echo owed from before a reset never
+  matches; kind 1 is repeated until a kind-1 marker has been echoed), drops
+  refill beats until MARKER_ECHO with that epoch, then grants credits for its
+  free post slots, and replays the spills not acknowledged (same sequence),
+  oldest sequence first, then the refill requests whose answer had not fully
+  arrived (their staged entries are freed first) and the confirms not
+  acknowledged, whose order between them is free.
 
 Outcomes where requests meet
 ----------------------------
@@ -484,7 +488,7 @@ write can be outstanding at a time. Address bits 1:0 are ignored. A read of
      - ``STAT_POSTS``
      - RO
      - 0
-     - POST beats taken.
+     - POST beats taken against a credit.
    * - 0x02C
      - ``STAT_RELEASES``
      - RO

@@ -456,25 +456,27 @@ Markers, epochs and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset of either side of the host FIFOs empties them in both directions. When
-the reset ends, the block sends MARKER with a new 16-bit epoch before any other
-beat (the epoch register has no reset, so the count goes on across core resets
-and an echo that the host still owed from before a core reset cannot match), and drops every refill beat until MARKER_ECHO with that epoch. The host
-answers in order, so every answer to a request from before the reset is ahead
-of the echo and is dropped. At the marker the host zeroes its credits, and
-after the echo the block grants credits for its free post slots again, so no
-credit is lost or counted twice. The block then replays, in order, the spills
-not acknowledged (same sequence, which the host applies once), the refill
-requests whose answer was not complete (the staged entries are freed first)
-and the confirms not acknowledged. A core reset sends the marker with kind 1,
-at which the host drops every region.
+the reset ends, the block sends MARKER with a 16-bit epoch one more than the
+last marker's before any other beat (the epoch register has no reset, so the
+count goes on across core resets and an echo that the host still owed from
+before a core reset cannot match), and drops every refill beat until
+MARKER_ECHO with that epoch. The host answers in order, so every answer to a
+request from before the reset is ahead of the echo and is dropped. At the
+marker the host zeroes its credits, and after the echo the block grants
+credits for its free post slots again, so no credit is lost or counted twice.
+The block then replays the spills not acknowledged (same sequence, which the
+host applies once), oldest sequence first, then the refill requests whose
+answer was not complete (the staged entries are freed first) and the confirms
+not acknowledged, whose order between them is free. A core reset sends the
+marker with kind 1, at which the host drops every region.
 
 The marker also carries the number of POST beats that the block has taken
-since the core reset, counted modulo 65,536. A host reset can empty the refill
-FIFOs while posts sent on credits are still in them, and nothing else would
-tell the host that they were lost. The host compares the count with the number
-it has sent and sends the missing posts again, first, on the new credits. For
-example, if the host has sent 40 posts and the marker says 37, posts 38 to 40
-are sent again, in that order.
+against a credit since the core reset, counted modulo 65,536. A host reset can
+empty the refill FIFOs while posts sent on credits are still in them, and
+nothing else would tell the host that they were lost. The host compares the
+count with the number it has sent and sends the missing posts again, first, on
+the new credits. For example, if the host has sent 40 posts and the marker
+says 37, posts 38 to 40 are sent again, in that order.
 
 Spill sequences are block-wide and a replay keeps its number, so the host
 applies a spill only when its sequence is ahead of the newest one it has
