@@ -312,9 +312,10 @@ the other side's synchronizer of the host FIFOs, and both sides of the FIFOs.
      - 72 ns
      - All counters and operations, the host FIFOs in both directions; the
        settings are kept
-     - ``evt_ready`` low until the banks have cleared their rows, about 260
-       ``core_clk`` cycles after release (``STATUS`` bit 0); the refill stream
-       is not read until then
+     - ``evt_ready`` low until the banks have cleared their rows, 261
+       ``core_clk`` cycles after ``core_rst_n`` rises (``STATUS`` bit 0, one
+       more cycle when its synchronizer resolves late); until then
+       ``refill_ready`` may be high and beats wait in the refill FIFO
    * - ``ctl_rst_n``
      - 72 ns
      - The settings and any AXI4-Lite transfer in progress
@@ -325,9 +326,10 @@ the other side's synchronizer of the host FIFOs, and both sides of the FIFOs.
      - The host FIFOs in both directions; the core keeps its state
      - ``spill_valid`` and ``refill_ready`` low during the reset
 
-A reset takes effect two to three cycles of its clock after the pin falls (six
-``host_clk`` cycles for a core reset seen at the refill port), and a refill
-beat taken in that window is dropped. After a core or host reset the block
+A reset takes effect two to three cycles of its clock after the pin falls (two
+to three ``core_clk`` cycles and then four to five ``host_clk`` cycles for a
+core reset seen at the refill port), and a refill beat taken in that window is
+dropped. After a core or host reset the block
 starts the link again with a marker, as below.
 
 Host rules

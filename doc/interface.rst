@@ -54,9 +54,10 @@ resets may be asserted and released in any order and at any time.
    * - ``core_rst_n``
      - Every counter and operation on chip is lost: values, lists, the post
        queue, spills and refills in flight. The host FIFOs of both directions
-       are cleared. ``evt_ready`` stays low and the refill stream is not read
-       until the banks have cleared their 256 rows (about 260 ``core_clk``
-       cycles after the reset is released).
+       are cleared. ``evt_ready`` stays low until the banks have cleared
+       their 256 rows (261 ``core_clk`` cycles after ``core_rst_n`` rises,
+       one more when its synchronizer resolves late), and until then
+       ``refill_ready`` may be high and beats wait in the refill FIFO.
        The block then sends a core marker (kind 1) on the spill stream. The
        registers keep their settings.
    * - ``ctl_rst_n``
@@ -72,9 +73,12 @@ resets may be asserted and released in any order and at any time.
        not answered.
 
 A reset takes effect once it has passed its synchronizer, two to three cycles
-of the clock concerned (six ``host_clk`` cycles for a core reset seen at the
-refill port). A beat taken by the refill port in that window is dropped, and
-the marker that follows the reset covers it. No port accepts a transfer while
+of the clock concerned (two to three ``core_clk`` cycles and then four to five
+``host_clk`` cycles for a core reset seen at the refill port). A beat taken by
+the refill port in that window is dropped, and the marker that follows the
+reset covers it. Spill beats can still leave in the window of a core reset,
+ahead of the kind-1 MARKER, and the host drops them with everything else at
+that marker. No port accepts a transfer while
 the logic behind it is in reset:
 ``evt_ready`` is low while the core is in reset or clearing, ``refill_ready``
 is low while either the host side or the core side of the refill FIFOs is in
