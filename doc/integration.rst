@@ -407,7 +407,7 @@ chip's own drop to those pins is budgeted apart from it. The IR analysis uses
 macro; these are estimates.
 
 The list manager's wait on a full fire queue (releases 1.0 to 1.2)
------------------------------------------------------------------
+------------------------------------------------------------------
 
 Releases 1.0, 1.1 and 1.2 can hang with operations owed. Each bank's
 8-slot fire queue keeps one slot spare for a bank command beyond the ops in
