@@ -206,8 +206,10 @@ Release rules:
   has already reached is released at once after it is linked.
 * Every operation is released exactly once unless a core reset discards it.
 * With a resident list and no contention (``rel_ready`` high, no list
-  operation running), the operation leaves at most 10 ``core_clk`` cycles
-  after the event that reaches its threshold is taken.
+  operation running and no event of the other lane for the same bank ahead
+  of it), the first operation that the event reaches leaves at most 10
+  ``core_clk`` cycles after the event is taken, and each further operation of
+  the same walk leaves three cycles after the one before.
 * The tag is the counter's arrival count, starting at 0 after a core reset and
   wrapping at 2^16. Order never depends on comparing tags.
 

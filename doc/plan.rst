@@ -353,9 +353,9 @@ threshold is at or below the value is pushed to the release queue and freed.
 The walk stops at the first operation above the value or at a marker, and the
 closing command re-arms the counter with the new head and clears the lock.
 
-Event to release for a resident list, with ``rel_ready`` high and the list
-manager idle, counted in ``core_clk`` cycles from the edge that takes the event
-at the port:
+Event to release for a resident list, with ``rel_ready`` high, the list
+manager idle and no event of the other lane for the same bank ahead of it,
+counted in ``core_clk`` cycles from the edge that takes the event at the port:
 
 .. list-table::
    :header-rows: 1
