@@ -380,7 +380,9 @@ What the block does
   (the distance is at or below the setting), the block reserves a chunk of up
   to ``REFILL_CHUNK`` entries and sends REFILL_REQUEST. It merges the answer
   only when all its beats have arrived, then sends REFILL_CONFIRM, and asks for
-  the next chunk of that counter only after CONFIRM_ACK.
+  the next chunk of that counter only after CONFIRM_ACK. A changed
+  ``REFILL_WATERMARK`` applies to a counter from its next event or list
+  operation.
 * A chunk may be smaller than ``REFILL_CHUNK`` when the store is nearly
   full; the block always keeps one entry for the marker of a spill.
 * After every core or host reset, the block first sends MARKER with an epoch
@@ -426,17 +428,21 @@ Outcomes where requests meet
        read address. Counts are exact (no event lost between reads).
    * - Statistics clear while counting
      - Counts taken in the cycle of the clear are lost; later ones count.
+   * - A statistics read and a ``STAT_CLEAR`` in the same cycle
+     - The read may return the count before or after the clear.
 
 Registers
 ---------
 
 The AXI4-Lite slave has 32-bit data and a 12-bit byte address, on
 ``ctl_clk``. Accesses are word-wide; ``s_axil_wstrb`` must be all ones for a
-write to take effect (a partial write is ignored and answered OKAY).
-Unmapped addresses read as zero and answer SLVERR (``2'b10``); writes to
-read-only or unmapped addresses are ignored and answer SLVERR. One read and one
-write can be outstanding at a time. Address bits 1:0 are ignored. A read of
-``STAT_CLEAR`` returns zero and answers OKAY.
+write to take effect (a partial write to a writable register is ignored and
+answered OKAY). Unmapped addresses read as zero and answer SLVERR (``2'b10``);
+writes to read-only or unmapped addresses are ignored and answer SLVERR. A
+partial write to a read-only or unmapped address answers SLVERR. Bits that a
+register's row does not name read as zero and are ignored when written. One
+read and one write can be outstanding at a time. Address bits 1:0 are ignored.
+A read of ``STAT_CLEAR`` returns zero and answers OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -474,12 +480,13 @@ write can be outstanding at a time. Address bits 1:0 are ignored. A read of
      - ``REFILL_WATERMARK``
      - RW
      - 256
-     - Distance at or below which a spilled part is fetched back.
+     - Bits 31:0. Distance at or below which a spilled part is fetched back.
    * - 0x018
      - ``REFILL_CHUNK``
      - RW
      - 32
-     - Bits 5:0, 1 to 32; 0 and values above 32 are taken as 32.
+     - Bits 5:0, 1 to 32; 0 and values above 32 are taken as 32, and the
+       field reads back as written.
    * - 0x020
      - ``STAT_EVENTS``
      - RO
@@ -527,8 +534,11 @@ write can be outstanding at a time. Address bits 1:0 are ignored. A read of
      - Writing bit 0 as 1 clears every statistic.
 
 Statistics are 32 bits, wrap at 2^32, count in the core domain and are reset by
-``core_rst_n`` as well as by ``STAT_CLEAR``. A statistic shows a count about
-two ``core_clk`` cycles after the transfer that it counts.
+``core_rst_n`` as well as by ``STAT_CLEAR``. Events, failures and releases show
+in their statistic within four ``core_clk`` cycles of their transfer at the
+port. Posts show when the core takes the beat from the refill FIFO, spills
+and markers when the block makes them, before the beat reaches the port, and
+refills when the chunk is merged.
 
 Scan
 ----
