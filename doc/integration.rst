@@ -312,9 +312,10 @@ the other side's synchronizer of the host FIFOs, and both sides of the FIFOs.
      - 72 ns
      - All counters and operations, the host FIFOs in both directions; the
        settings are kept
-     - ``evt_ready`` low until the banks have cleared their rows, about 260
-       ``core_clk`` cycles after release (``STATUS`` bit 0); the refill stream
-       is not read until then
+     - ``evt_ready`` low until the banks have cleared their rows, 261
+       ``core_clk`` cycles after ``core_rst_n`` rises (``STATUS`` bit 0, one
+       more cycle when its synchronizer resolves late); until then
+       ``refill_ready`` may be high and beats wait in the refill FIFO
    * - ``ctl_rst_n``
      - 72 ns
      - The settings and any AXI4-Lite transfer in progress
@@ -325,9 +326,10 @@ the other side's synchronizer of the host FIFOs, and both sides of the FIFOs.
      - The host FIFOs in both directions; the core keeps its state
      - ``spill_valid`` and ``refill_ready`` low during the reset
 
-A reset takes effect two to three cycles of its clock after the pin falls (six
-``host_clk`` cycles for a core reset seen at the refill port), and a refill
-beat taken in that window is dropped. After a core or host reset the block
+A reset takes effect two to three cycles of its clock after the pin falls (two
+to three ``core_clk`` cycles and then four to five ``host_clk`` cycles for a
+core reset seen at the refill port), and a refill beat taken in that window is
+dropped. After a core or host reset the block
 starts the link again with a marker, as below.
 
 Host rules
@@ -345,10 +347,10 @@ section Host streams. The rules that are easiest to get wrong are these:
   answers MARKER_ECHO with the same epoch. The block drops every refill beat
   until that echo. A kind-1 marker (core reset) means every spilled region is
   lost, the newest spill sequence is forgotten and the post count restarts at
-  zero. A kind-0 marker (host reset) carries the number of POST beats taken,
-  modulo 65,536, and the host sends again, first and in order, every post
-  after that number. For example, with 40 posts sent and a marker that says
-  37, posts 38 to 40 are sent again.
+  zero. A kind-0 marker (host reset) carries the number of POST beats taken
+  against a credit, modulo 65,536, and the host sends again, first and in
+  order, every post after that number. For example, with 40 posts sent and a
+  marker that says 37, posts 38 to 40 are sent again.
 * Spill sequences. A spill is new when its sequence is 1 to 32,767 ahead of
   the newest one applied (modulo 65,536), or when none has been applied since
   the last kind-1 marker; its descriptors go in front of the counter's region.
@@ -405,7 +407,7 @@ chip's own drop to those pins is budgeted apart from it. The IR analysis uses
 macro; these are estimates.
 
 The list manager's wait on a full fire queue (releases 1.0 to 1.2)
------------------------------------------------------------------
+------------------------------------------------------------------
 
 Releases 1.0, 1.1 and 1.2 can hang with operations owed. Each bank's
 8-slot fire queue keeps one slot spare for a bank command beyond the ops in

@@ -54,9 +54,10 @@ resets may be asserted and released in any order and at any time.
    * - ``core_rst_n``
      - Every counter and operation on chip is lost: values, lists, the post
        queue, spills and refills in flight. The host FIFOs of both directions
-       are cleared. ``evt_ready`` stays low and the refill stream is not read
-       until the banks have cleared their 256 rows (about 260 ``core_clk``
-       cycles after the reset is released).
+       are cleared. ``evt_ready`` stays low until the banks have cleared
+       their 256 rows (261 ``core_clk`` cycles after ``core_rst_n`` rises,
+       one more when its synchronizer resolves late), and until then
+       ``refill_ready`` may be high and beats wait in the refill FIFO.
        The block then sends a core marker (kind 1) on the spill stream. The
        registers keep their settings.
    * - ``ctl_rst_n``
@@ -72,9 +73,12 @@ resets may be asserted and released in any order and at any time.
        not answered.
 
 A reset takes effect once it has passed its synchronizer, two to three cycles
-of the clock concerned (six ``host_clk`` cycles for a core reset seen at the
-refill port). A beat taken by the refill port in that window is dropped, and
-the marker that follows the reset covers it. No port accepts a transfer while
+of the clock concerned (two to three ``core_clk`` cycles and then four to five
+``host_clk`` cycles for a core reset seen at the refill port). A beat taken by
+the refill port in that window is dropped, and the marker that follows the
+reset covers it. Spill beats can still leave in the window of a core reset,
+ahead of the kind-1 MARKER, and the host drops them with everything else at
+that marker. No port accepts a transfer while
 the logic behind it is in reset:
 ``evt_ready`` is low while the core is in reset or clearing, ``refill_ready``
 is low while either the host side or the core side of the refill FIFOs is in
@@ -202,8 +206,10 @@ Release rules:
   has already reached is released at once after it is linked.
 * Every operation is released exactly once unless a core reset discards it.
 * With a resident list and no contention (``rel_ready`` high, no list
-  operation running), the operation leaves at most 10 ``core_clk`` cycles
-  after the event that reaches its threshold is taken.
+  operation running and no event of the other lane for the same bank ahead
+  of it), the first operation that the event reaches leaves at most 10
+  ``core_clk`` cycles after the event is taken, and each further operation of
+  the same walk leaves three cycles after the one before.
 * The tag is the counter's arrival count, starting at 0 after a core reset and
   wrapping at 2^16. Order never depends on comparing tags.
 
@@ -226,14 +232,16 @@ Host streams
      - 1, 1, 128
      - Host to block: posts, refill answers, acknowledgements, marker echoes.
 
-Both are valid/ready streams on ``host_clk``. The spill stream gives at most
-one beat every second ``host_clk`` cycle, because its port register loads only
-while empty, so that ``spill_ready`` reaches one flop alone. Every beat carries its type in
-bits 127:124. A message that is longer than one beat is sent as consecutive
-beats of one stream, except that on the refill stream the host may put posts,
-acknowledgements and echoes between the beats of a refill answer. Refill
-answers are not interleaved with each other. The block takes every refill beat
-without waiting for a later one, so the host can always make progress.
+Both are valid/ready streams on ``host_clk``. Once raised, ``spill_valid``
+stays high and ``spill_data`` stays stable until the transfer, as on the
+release port. The spill stream gives at most one beat every second
+``host_clk`` cycle, because its port register loads only while empty, so that
+``spill_ready`` reaches one flop alone. Every beat carries its type in bits
+127:124. A message that is longer than one beat is sent as consecutive beats
+of one stream, except that on the refill stream the host may put posts and
+acknowledgements between the beats of a refill answer. Refill answers are not
+interleaved with each other. The block takes every refill beat without waiting
+for a later one, so the host can always make progress.
 
 Spill stream beats
 ~~~~~~~~~~~~~~~~~~
@@ -280,8 +288,9 @@ Refill stream beats
      - threshold 31:0, handle 79:32, counter 106:96 (tag bits ignored)
    * - 0x9
      - REFILL_HEADER
-     - counter 10:0, count 21:16 (0 to 32), position 47:32, remaining 63:48,
-       next threshold 95:64
+     - counter 10:0, count 21:16 (0 to 32), position 47:32, remaining 63:48
+       (65,535 when more remain), next threshold 95:64 (any value when none
+       remains)
    * - 0xA
      - REFILL_DESC
      - operation descriptor in bits 106:0
@@ -338,8 +347,8 @@ answers in the order of the requests.
 * MARKER: the host sets its credits to zero. For kind 1 it clears every
   region, forgets the newest sequence and sets its post count to zero. For
   kind 0 the posts-taken field says how many of its POST beats the block has
-  taken since the core reset (modulo 65,536; it is 0 in a kind-1 marker), so
-  the beats sent after that many were lost in the
+  taken against a credit since the core reset (modulo 65,536; it is 0 in a
+  kind-1 marker), so the beats sent after that many were lost in the
   host FIFOs. The host sends those posts again, in their first order and
   ahead of new posts, as credits arrive, and sets its post count back to the
   posts-taken field. It answers MARKER_ECHO with the same epoch after all its
@@ -348,17 +357,20 @@ answers in the order of the requests.
 What the block does
 ~~~~~~~~~~~~~~~~~~~
 
-* The block grants one credit for each free slot of its 8-slot post queue, and
-  only while the op store has an entry to back it outside the refill pool.
-  A POST is therefore always taken at once. The operation gets the counter's
-  next tag and joins its list behind every operation with a lower or equal
-  threshold.
-* When fewer free entries remain than ``SPILL_LEVEL``, or a refill cannot
-  reserve its chunk, the block chooses the counter whose list is least urgent
-  (largest distance to its next threshold) and that has an operation ahead of
-  its spilled part, and spills that prefix. A counter with a refill in
-  flight, from its REFILL_REQUEST up to its CONFIRM_ACK, or with a fire
-  pending, is not chosen. A counter whose distance is at or
+* The block grants one credit for each free slot of its 8-slot post queue, but
+  credits never take the available count below 64. The available count is
+  ``FREE_ENTRIES`` less the chunks reserved for refills and the entries held
+  for granted credits and queued posts. A POST is therefore always taken at
+  once. The operation gets the counter's next tag and joins its list behind
+  every operation with a lower or equal threshold.
+* When the available count falls below ``SPILL_LEVEL``, or a refill cannot
+  reserve its chunk, the block chooses the least urgent (largest distance to
+  its next threshold) of the lists that the victim selector holds
+  (``VICTIM_ENTRIES`` / 8 a bank, each learned when its row is written) and
+  that have an operation ahead of their spilled part, and spills that prefix,
+  so spills for the level can stop until rows are next written. A counter
+  with a refill in flight, from its REFILL_REQUEST up to its CONFIRM_ACK, or
+  with a fire pending, is not chosen. A counter whose distance is at or
   below ``REFILL_WATERMARK`` would be fetched back at once, so it is spilled
   only to make room for a refill that cannot reserve its chunk; when the spill
   level alone calls for a spill and the least urgent list is that near, spills
@@ -368,17 +380,20 @@ What the block does
   (the distance is at or below the setting), the block reserves a chunk of up
   to ``REFILL_CHUNK`` entries and sends REFILL_REQUEST. It merges the answer
   only when all its beats have arrived, then sends REFILL_CONFIRM, and asks for
-  the next chunk of that counter only after CONFIRM_ACK.
+  the next chunk of that counter only after CONFIRM_ACK. A changed
+  ``REFILL_WATERMARK`` applies to a counter from its next event or list
+  operation.
 * A chunk may be smaller than ``REFILL_CHUNK`` when the store is nearly
   full; the block always keeps one entry for the marker of a spill.
-* After every core or host reset, the block first sends MARKER with a new
-  epoch (the epoch counts on across core resets and has no defined start
-  value, so an echo owed from before a reset never matches; kind 1 is
-  repeated until a kind-1 marker has been echoed), drops refill beats until MARKER_ECHO
-  with that epoch, then grants credits for its free post slots, and replays in
-  this order: spills not acknowledged (same sequence), refill requests whose
-  answer had not fully arrived (their staged entries are freed first), and
-  confirms not acknowledged.
+* After every core or host reset, the block first sends MARKER with an epoch
+  one more than the last marker's (the epoch counts on across core resets and
+  has no defined start value, so an echo owed from before a reset never
+  matches; kind 1 is repeated until a kind-1 marker has been echoed), drops
+  refill beats until MARKER_ECHO with that epoch, then grants credits for its
+  free post slots, and replays the spills not acknowledged (same sequence),
+  oldest sequence first, then the refill requests whose answer had not fully
+  arrived (their staged entries are freed first) and the confirms not
+  acknowledged, whose order between them is free.
 
 Outcomes where requests meet
 ----------------------------
@@ -413,17 +428,21 @@ Outcomes where requests meet
        read address. Counts are exact (no event lost between reads).
    * - Statistics clear while counting
      - Counts taken in the cycle of the clear are lost; later ones count.
+   * - A statistics read and a ``STAT_CLEAR`` in the same cycle
+     - The read may return the count before or after the clear.
 
 Registers
 ---------
 
 The AXI4-Lite slave has 32-bit data and a 12-bit byte address, on
 ``ctl_clk``. Accesses are word-wide; ``s_axil_wstrb`` must be all ones for a
-write to take effect (a partial write is ignored and answered OKAY).
-Unmapped addresses read as zero and answer SLVERR (``2'b10``); writes to
-read-only or unmapped addresses are ignored and answer SLVERR. One read and one
-write can be outstanding at a time. Address bits 1:0 are ignored. A read of
-``STAT_CLEAR`` returns zero and answers OKAY.
+write to take effect (a partial write to a writable register is ignored and
+answered OKAY). Unmapped addresses read as zero and answer SLVERR (``2'b10``);
+writes to read-only or unmapped addresses are ignored and answer SLVERR. A
+partial write to a read-only or unmapped address answers SLVERR. Bits that a
+register's row does not name read as zero and are ignored when written. One
+read and one write can be outstanding at a time. Address bits 1:0 are ignored.
+A read of ``STAT_CLEAR`` returns zero and answers OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -454,17 +473,20 @@ write can be outstanding at a time. Address bits 1:0 are ignored. A read of
      - ``SPILL_LEVEL``
      - RW
      - 96
-     - Bits 10:0. Spill when fewer entries are free.
+     - Bits 10:0. Spill when ``FREE_ENTRIES``, less the chunks reserved for
+       refills and the entries held for granted credits and queued posts, is
+       below this value.
    * - 0x014
      - ``REFILL_WATERMARK``
      - RW
      - 256
-     - Distance at or below which a spilled part is fetched back.
+     - Bits 31:0. Distance at or below which a spilled part is fetched back.
    * - 0x018
      - ``REFILL_CHUNK``
      - RW
      - 32
-     - Bits 5:0, 1 to 32; 0 and values above 32 are taken as 32.
+     - Bits 5:0, 1 to 32; 0 and values above 32 are taken as 32, and the
+       field reads back as written.
    * - 0x020
      - ``STAT_EVENTS``
      - RO
@@ -479,7 +501,7 @@ write can be outstanding at a time. Address bits 1:0 are ignored. A read of
      - ``STAT_POSTS``
      - RO
      - 0
-     - POST beats taken.
+     - POST beats taken against a credit.
    * - 0x02C
      - ``STAT_RELEASES``
      - RO
@@ -512,8 +534,11 @@ write can be outstanding at a time. Address bits 1:0 are ignored. A read of
      - Writing bit 0 as 1 clears every statistic.
 
 Statistics are 32 bits, wrap at 2^32, count in the core domain and are reset by
-``core_rst_n`` as well as by ``STAT_CLEAR``. A statistic shows a count about
-two ``core_clk`` cycles after the transfer that it counts.
+``core_rst_n`` as well as by ``STAT_CLEAR``. Events, failures and releases show
+in their statistic within four ``core_clk`` cycles of their transfer at the
+port. Posts show when the core takes the beat from the refill FIFO, spills
+and markers when the block makes them, before the beat reaches the port, and
+refills when the chunk is merged.
 
 Scan
 ----

@@ -339,9 +339,9 @@ Posts and credits
 
 The host posts operations over the refill stream, only against credits. The
 block grants one credit for each free slot of its 8-slot post queue, and only
-while an entry outside the refill pool backs it: the *available* count, free
-entries less the refill reservations and less the granted credits and filled
-post slots, must stay above 64. Every POST is therefore taken
+while an entry outside the refill pool backs it: credits never take the
+*available* count, free entries less the refill reservations and less the
+granted credits and filled post slots, below 64. Every POST is therefore taken
 at once. The list manager then locks the counter, allocates the reserved
 entry, gives it the counter's next tag, inserts it and re-arms the counter.
 
@@ -353,9 +353,9 @@ threshold is at or below the value is pushed to the release queue and freed.
 The walk stops at the first operation above the value or at a marker, and the
 closing command re-arms the counter with the new head and clears the lock.
 
-Event to release for a resident list, with ``rel_ready`` high and the list
-manager idle, counted in ``core_clk`` cycles from the edge that takes the event
-at the port:
+Event to release for a resident list, with ``rel_ready`` high, the list
+manager idle and no event of the other lane for the same bank ahead of it,
+counted in ``core_clk`` cycles from the edge that takes the event at the port:
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +388,13 @@ more than a cycle at the slow corner. The testbench measures this figure.
 Spill
 ~~~~~
 
-A spill starts when the free entries, less those reserved for credits and the
-refill pool, fall below ``SPILL_LEVEL``, or when a refill cannot reserve its
-chunk. The victim selector names the resident list with the largest distance
-among counters whose head is an operation, which are neither locked nor
-refilling. A list within ``REFILL_WATERMARK`` of its threshold would be
+A spill starts when the free entries, less the chunks reserved for refills
+and the entries held for granted credits and queued posts, fall below
+``SPILL_LEVEL``, or when a refill cannot reserve its chunk. The victim
+selector names the resident list with the largest distance among the lists
+that it holds (section Victim selector) whose head is an operation and which
+are neither locked nor refilling, so spills for the level can stop until rows
+are next written. A list within ``REFILL_WATERMARK`` of its threshold would be
 fetched straight back, and spilling it again and again would stop the store
 from draining, so the bank marks such a row in the list macro's last bit
 (near watermark), and the list manager spills it only to make room for a
@@ -454,25 +456,27 @@ Markers, epochs and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset of either side of the host FIFOs empties them in both directions. When
-the reset ends, the block sends MARKER with a new 16-bit epoch before any other
-beat (the epoch register has no reset, so the count goes on across core resets
-and an echo that the host still owed from before a core reset cannot match), and drops every refill beat until MARKER_ECHO with that epoch. The host
-answers in order, so every answer to a request from before the reset is ahead
-of the echo and is dropped. At the marker the host zeroes its credits, and
-after the echo the block grants credits for its free post slots again, so no
-credit is lost or counted twice. The block then replays, in order, the spills
-not acknowledged (same sequence, which the host applies once), the refill
-requests whose answer was not complete (the staged entries are freed first)
-and the confirms not acknowledged. A core reset sends the marker with kind 1,
-at which the host drops every region.
+the reset ends, the block sends MARKER with a 16-bit epoch one more than the
+last marker's before any other beat (the epoch register has no reset, so the
+count goes on across core resets and an echo that the host still owed from
+before a core reset cannot match), and drops every refill beat until
+MARKER_ECHO with that epoch. The host answers in order, so every answer to a
+request from before the reset is ahead of the echo and is dropped. At the
+marker the host zeroes its credits, and after the echo the block grants
+credits for its free post slots again, so no credit is lost or counted twice.
+The block then replays the spills not acknowledged (same sequence, which the
+host applies once), oldest sequence first, then the refill requests whose
+answer was not complete (the staged entries are freed first) and the confirms
+not acknowledged, whose order between them is free. A core reset sends the
+marker with kind 1, at which the host drops every region.
 
 The marker also carries the number of POST beats that the block has taken
-since the core reset, counted modulo 65,536. A host reset can empty the refill
-FIFOs while posts sent on credits are still in them, and nothing else would
-tell the host that they were lost. The host compares the count with the number
-it has sent and sends the missing posts again, first, on the new credits. For
-example, if the host has sent 40 posts and the marker says 37, posts 38 to 40
-are sent again, in that order.
+against a credit since the core reset, counted modulo 65,536. A host reset can
+empty the refill FIFOs while posts sent on credits are still in them, and
+nothing else would tell the host that they were lost. The host compares the
+count with the number it has sent and sends the missing posts again, first, on
+the new credits. For example, if the host has sent 40 posts and the marker
+says 37, posts 38 to 40 are sent again, in that order.
 
 Spill sequences are block-wide and a replay keeps its number, so the host
 applies a spill only when its sequence is ahead of the newest one it has
