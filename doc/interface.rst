@@ -536,9 +536,10 @@ A read of ``STAT_CLEAR`` returns zero and answers OKAY.
 Statistics are 32 bits, wrap at 2^32, count in the core domain and are reset by
 ``core_rst_n`` as well as by ``STAT_CLEAR``. Events, failures and releases show
 in their statistic within four ``core_clk`` cycles of their transfer at the
-port. Posts show when the core takes the beat from the refill FIFO, spills
-and markers when the block makes them, before the beat reaches the port, and
-refills when the chunk is merged.
+port. Posts show when the core takes the beat from the refill FIFO, and
+protocol errors then too, or, for answers and acknowledgements, when the list
+engine serves the beat. Spills and markers show when the block makes them,
+before the beat reaches the port, and refills when the chunk is merged.
 
 Scan
 ----
