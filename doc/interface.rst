@@ -203,7 +203,9 @@ Release rules:
   first. A release walk that runs in the meantime does not wait for it, so an
   operation is ordered against the other operations of its counter from the
   moment it is linked. An operation posted with a threshold that its counter
-  has already reached is released at once after it is linked.
+  has already reached is released at once after it is linked, unless the
+  counter has also reached its spilled part: it is then released in order
+  with the refilled operations, after their merge.
 * Every operation is released exactly once unless a core reset discards it.
 * With a resident list and no contention (``rel_ready`` high, no list
   operation running and no event of the other lane for the same bank ahead
@@ -367,8 +369,10 @@ What the block does
   reserve its chunk, the block chooses the least urgent (largest distance to
   its next threshold) of the lists that the victim selector holds
   (``VICTIM_ENTRIES`` / 8 a bank, each learned when its row is written) and
-  that have an operation ahead of their spilled part, and spills that prefix,
-  so spills for the level can stop until rows are next written. A counter
+  that have an operation on chip, so spills for the level can stop until rows
+  are next written. It spills the operations ahead of the counter's spilled
+  part, or the whole list when there is none, or, when the list starts with
+  its spilled part, the operations behind it. A counter
   with a refill in flight, from its REFILL_REQUEST up to its CONFIRM_ACK, or
   with a fire pending, is not chosen. A counter whose distance is at or
   below ``REFILL_WATERMARK`` would be fetched back at once, so it is spilled
@@ -384,7 +388,7 @@ What the block does
   ``REFILL_WATERMARK`` applies to a counter from its next event or list
   operation.
 * A chunk may be smaller than ``REFILL_CHUNK`` when the store is nearly
-  full; the block always keeps one entry for the marker of a spill.
+  full.
 * After every core or host reset, the block first sends MARKER with an epoch
   one more than the last marker's (the epoch counts on across core resets and
   has no defined start value, so an echo owed from before a reset never
@@ -415,12 +419,13 @@ Outcomes where requests meet
        has reached it; otherwise it waits for the next fire. No operation is
        lost or released twice.
    * - A refill and a post on one counter
-     - The post joins the resident list behind the spilled part's marker when
-       its threshold is equal or higher, so after the merge it follows every
-       older operation of equal threshold.
+     - The post joins the resident list behind the spilled part when its
+       threshold is equal or higher, or when the counter has reached the
+       spilled part, so after the merge it follows every older operation of
+       equal threshold.
    * - A spill and a release on one counter
      - Never at once: a counter with a fire pending is not chosen as a victim,
-       and a spilled prefix waits in host memory until the counter nears it.
+       and a spilled part waits in host memory until the counter nears it.
    * - AXI4-Lite read and write of one register in the same cycle
      - The write channel is served first; the read returns the new value.
    * - A statistics read while the statistic counts

@@ -100,7 +100,7 @@ the mapping stays one to one.
    * - Value (256x64)
      - value[31:0], distance[31:0]
    * - List (256x32)
-     - head[9:0], head valid, marker in list, head is marker, refilling,
+     - head[9:0], head valid, behind valid, head is marker, refilling,
        fire pending, next tag[15:0], near watermark
 
 Two copies of each macro
@@ -162,8 +162,8 @@ current, forwarded value, so an event that arrived during a list walk is never
 lost. Fire detection runs on every written row: a row fires when its head is
 an operation, its distance is zero and fire pending is clear. It then sets
 fire pending and queues a fire request with the counter, the value and the
-head. A row whose head is the marker of a spilled part asks for a refill when
-its distance is at or below ``REFILL_WATERMARK`` and refilling is clear.
+head. A row that starts with its spilled part asks for a refill when its
+distance is at or below ``REFILL_WATERMARK`` and refilling is clear.
 
 Fire queue and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,13 +345,24 @@ granted credits and filled post slots, below 64. Every POST is therefore taken
 at once. The list manager then locks the counter, allocates the reserved
 entry, gives it the counter's next tag, inserts it and re-arms the counter.
 
+When the list starts with its spilled part, the lock reply gives the spilled
+part's first threshold as the value plus the distance. A post below it goes
+ahead, and a marker entry is allocated behind it from the available count. If
+that count is zero, the post is withdrawn and a spill is called for. Any other
+post joins the operations behind the spilled part. Once the distance is zero
+the first threshold is no longer known, but the counter's refill is then due,
+so the post joins the operations behind and the merge puts it in threshold
+order. Such a post is released after that merge rather than at once.
+
 Release walk
 ~~~~~~~~~~~~
 
 A fire request starts a walk at the head it carries. Each operation whose
 threshold is at or below the value is pushed to the release queue and freed.
-The walk stops at the first operation above the value or at a marker, and the
-closing command re-arms the counter with the new head and clears the lock.
+The walk stops at the first operation above the value or at a marker entry,
+and the closing command re-arms the counter with the new head and clears the
+lock. A marker entry at which the walk stops is freed with the released
+operations, and the list is left headed by its spilled part.
 
 Event to release for a resident list, with ``rel_ready`` high, the list
 manager idle and no event of the other lane for the same bank ahead of it,
@@ -392,7 +403,7 @@ A spill starts when the free entries, less the chunks reserved for refills
 and the entries held for granted credits and queued posts, fall below
 ``SPILL_LEVEL``, or when a refill cannot reserve its chunk. The victim
 selector names the resident list with the largest distance among the lists
-that it holds (section Victim selector) whose head is an operation and which
+that it holds (section Victim selector) that have an operation on chip and
 are neither locked nor refilling, so spills for the level can stop until rows
 are next written. A list within ``REFILL_WATERMARK`` of its threshold would be
 fetched straight back, and spilling it again and again would stop the store
@@ -404,33 +415,43 @@ list manager serves spills and merges ahead of posts, so a steady stream of
 posts cannot hold off the spills that make room for it. The list manager locks it and checks that no spill or refill of it
 is in flight.
 
-The spilled part is the *prefix* of the list: every operation ahead of its
-marker, or the whole list when it has none. It is sent as SPILL_BEGIN, one
-SPILL_DESC per operation and SPILL_END with the count and a 16-bit sequence.
-The host puts the prefix in front of the counter's region. On chip the prefix
-is detached and held until SPILL_ACK, so that a host reset can replay it; it
-is freed at the acknowledgement.
+A counter's *spilled part* is what the host holds for it. It sorts as if it
+had arrived before every operation that stands behind it on chip, and its
+first threshold is the threshold of its first descriptor. A spill sends the
+victim's operations ahead of its spilled part (the whole list when it has
+none), or, when the list starts with its spilled part, every operation behind
+it. They go as SPILL_BEGIN, one SPILL_DESC per operation and SPILL_END with the
+count and a 16-bit sequence. The host merges them into the counter's region by
+threshold, each behind every descriptor of equal or lower threshold already
+there. Operations ahead of the spilled part all lie below its first threshold,
+so they simply go in front. On chip the spilled operations are detached and
+held until SPILL_ACK, so that a host reset can replay them, and they are freed
+at the acknowledgement.
 
-The list is left as the marker followed by whatever came after it. The marker
-is one store entry that stands for the whole spilled part: it carries the
-threshold of the spilled part's first descriptor and sorts as if it had
-arrived before every entry behind it. A whole-list spill allocates a new
-marker; a prefix spill gives the existing marker the prefix's first threshold.
-The counter is re-armed with the marker at its head, so its distance still
-measures the way to its nearest operation, wherever it lies.
+A list that starts with its spilled part needs no store entry for it. The list
+row says so (head is marker), its distance measures the way to the spilled
+part's first threshold, and its head names the first operation behind the
+spilled part, if any (behind valid). A spill of the part ahead therefore
+leaves the list headed by the spilled part, re-armed at the new first
+threshold, and a spill of the operations behind leaves it with nothing on
+chip. Either way a spilled counter holds no entry, so the store cannot fill
+with spilled counters, and every operation on chip can be spilled.
 
-Spilling a prefix rather than only whole lists matters when the store is full
-of spilled counters: a counter whose refilled chunk sits ahead of its marker
-can give those entries back, so a refill for another counter can always find
-room (see the design review, second series, case 2).
+A *marker entry* stands for the spilled part only where operations come ahead
+of it: after a merge that leaves descriptors in host memory, and after a post
+below the spilled part's first threshold. It is one store entry that carries
+the first threshold and sorts as if it had arrived before every entry behind
+it. A spill of the part ahead frees it, and so does a release walk that stops
+at it.
 
 Refill and merge
 ~~~~~~~~~~~~~~~~
 
-When the marker is at the head and the distance is at or below
+When the list starts with its spilled part and the distance is at or below
 ``REFILL_WATERMARK``, the bank sets refilling and asks for a refill. The list
-manager reserves ``REFILL_CHUNK`` entries (at most 32) from the refill pool of
-64 entries, which posts never take, and sends REFILL_REQUEST. If the pool
+manager reserves ``REFILL_CHUNK`` entries (at most 32) and one more for a
+marker entry from the refill pool of 64 entries, which posts never take, and
+sends REFILL_REQUEST. If the pool
 cannot give the chunk, the request waits and a spill is started. The host
 answers with REFILL_HEADER (count, its front position, the number remaining
 and the next threshold) and the descriptors, which it keeps until confirmed.
@@ -438,12 +459,14 @@ and the next threshold) and the descriptors, which it keeps until confirmed.
 Each descriptor is written into a reserved entry as it arrives and linked into
 a staging chain. Only when the whole chunk is in does the merge start, so a
 reset can never leave half a chunk in a list. The merge locks the counter and
-puts the chunk in place of the marker, merged with the entries behind the
-marker by threshold; on equal thresholds the chunk entry goes first, because
-every entry behind the marker arrived after every spilled one. When operations
-remain in host memory, the marker stays, with the next threshold, behind the
-last chunk entry and ahead of later entries of equal threshold. A second chunk
-is therefore merged behind the first, never ahead of it.
+puts the chunk in place of the spilled part, merged with the entries behind it
+by threshold; on equal thresholds the chunk entry goes first, because every
+entry behind the spilled part arrived after every spilled one. When operations
+remain in host memory, a marker entry (the reserved one, or the marker entry
+that was already there) stays with the next threshold behind the last chunk
+entry and ahead of later entries of equal threshold. A second chunk is
+therefore merged behind the first, never ahead of it. An unused marker
+reservation goes back when the merge closes.
 
 After the merge the block sends REFILL_CONFIRM with the position and count of
 the chunk. The host removes the chunk only if its front still equals that
