@@ -318,9 +318,11 @@ answers in the order of the requests.
   reset, and replays a spill with its own number, so
   a spill is new when its sequence is 1 to 32,767 ahead of the newest one
   applied (modulo 65,536), or when none has been applied since the last
-  kind-1 marker. A new spill's descriptors are put in front of the region, in
-  the order received, the front position goes back by the count, and its
-  sequence becomes the newest applied. Any other spill is a replay, and its
+  kind-1 marker. A new spill's descriptors are merged into the region by
+  threshold in the order received, each one behind every descriptor of equal
+  or lower threshold already there. The front position goes back by the count,
+  and the spill's sequence becomes the newest applied. Any other spill is a
+  replay, and its
   descriptors are dropped. In both cases the host answers SPILL_ACK with the
   counter and sequence. A spill cut short by a host reset (no SPILL_END) is
   dropped. Note that comparing with the last sequence of the same counter is
