@@ -353,8 +353,9 @@ section Host streams. The rules that are easiest to get wrong are these:
   marker that says 37, posts 38 to 40 are sent again.
 * Spill sequences. A spill is new when its sequence is 1 to 32,767 ahead of
   the newest one applied (modulo 65,536), or when none has been applied since
-  the last kind-1 marker; its descriptors go in front of the counter's region.
-  Any other spill is a replay and its descriptors are dropped. Every spill
+  the last kind-1 marker; its descriptors are merged into the counter's region
+  by threshold, each behind every descriptor of equal or lower threshold
+  already there. Any other spill is a replay and its descriptors are dropped. Every spill
   gets a SPILL_ACK, a replay too.
 * Refill confirmation. A REFILL_REQUEST is answered with a header and up to
   the wanted number of descriptors from the front of the region, and nothing
