@@ -256,7 +256,7 @@ Spill stream beats
      - Fields
    * - 0x1
      - SPILL_BEGIN
-     - counter 10:0, sequence 31:16
+     - counter 10:0, sequence 31:16, behind 32
    * - 0x2
      - SPILL_DESC
      - operation descriptor in bits 106:0
@@ -329,12 +329,12 @@ answers in the order of the requests.
   reset, and replays a spill with its own number, so
   a spill is new when its sequence is 1 to 32,767 ahead of the newest one
   applied (modulo 65,536), or when none has been applied since the last
-  kind-1 marker. A new spill's descriptors are merged into the region by
-  threshold in the order received, each one behind every descriptor of equal
-  or lower threshold already there. The front position goes back by the count,
-  and the spill's sequence becomes the newest applied. Any other spill is a
-  replay, and its
-  descriptors are dropped. In both cases the host answers SPILL_ACK with the
+  kind-1 marker. A new spill's descriptors are put in front of the region, in
+  the order received, or, when the spill has behind set, merged into the
+  region by threshold in the order received, each one behind every descriptor
+  of equal or lower threshold already there. The front position goes back by
+  the count, and the spill's sequence becomes the newest applied. Any other
+  spill is a replay, and its descriptors are dropped. In both cases the host answers SPILL_ACK with the
   counter and sequence. A spill cut short by a host reset (no SPILL_END) is
   dropped. Note that comparing with the last sequence of the same counter is
   not enough, because the block-wide sequence can come round to it again
@@ -363,9 +363,9 @@ What the block does
 
 * The block grants one credit for each free slot of its 8-slot post queue, but
   credits never take the available count below 64. The available count is
-  ``FREE_ENTRIES`` less the chunks reserved for refills and the entries held
-  for granted credits and queued posts. A POST is therefore always taken at
-  once. The operation gets the counter's next tag and joins its list behind
+  ``FREE_ENTRIES`` less the chunks reserved for refills, each with one entry
+  more for a marker, and two entries held for each granted credit and queued
+  post, the second for a marker. A POST is therefore always taken at once. The operation gets the counter's next tag and joins its list behind
   every operation with a lower or equal threshold.
 * When the available count falls below ``SPILL_LEVEL``, or a refill cannot
   reserve its chunk, the block chooses the least urgent (largest distance to
@@ -480,9 +480,9 @@ A read of ``STAT_CLEAR`` returns zero and answers OKAY.
      - ``SPILL_LEVEL``
      - RW
      - 96
-     - Bits 10:0. Spill when ``FREE_ENTRIES``, less the chunks reserved for
-       refills and the entries held for granted credits and queued posts, is
-       below this value.
+     - Bits 10:0. Spill when the available count (``FREE_ENTRIES`` less
+       refill reservations and the entries held for credits and queued posts,
+       as under What the block does) is below this value.
    * - 0x014
      - ``REFILL_WATERMARK``
      - RW

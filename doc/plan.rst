@@ -160,7 +160,8 @@ A command that writes the head re-arms the row: the distance becomes
 ``threshold - value`` (zero if the value is already there), computed with the
 current, forwarded value, so an event that arrived during a list walk is never
 lost. Fire detection runs on every written row: a row fires when its head is
-an operation, its distance is zero and fire pending is clear. It then sets
+an operation (head valid, head is marker clear), its distance is zero and
+fire pending is clear. It then sets
 fire pending and queues a fire request with the counter, the value and the
 head. A row that starts with its spilled part asks for a refill when its
 distance is at or below ``REFILL_WATERMARK`` and refilling is clear.
@@ -339,17 +340,17 @@ Posts and credits
 
 The host posts operations over the refill stream, only against credits. The
 block grants one credit for each free slot of its 8-slot post queue, and only
-while an entry outside the refill pool backs it: credits never take the
-*available* count, free entries less the refill reservations and less the
-granted credits and filled post slots, below 64. Every POST is therefore taken
-at once. The list manager then locks the counter, allocates the reserved
+while entries outside the refill pool back it: credits never take the
+*available* count, free entries less the refill reservations and less two
+entries for each granted credit and filled post slot, below 64. The second
+entry is for a marker entry that the post may need. Every POST is therefore
+taken at once. The list manager then locks the counter, allocates the reserved
 entry, gives it the counter's next tag, inserts it and re-arms the counter.
 
 When the list starts with its spilled part, the lock reply gives the spilled
 part's first threshold as the value plus the distance. A post below it goes
-ahead, and a marker entry is allocated behind it from the available count. If
-that count is zero, the post is withdrawn and a spill is called for. Any other
-post joins the operations behind the spilled part. Once the distance is zero
+ahead, and a marker entry is allocated behind it, the second entry that its
+credit held. Any other post joins the operations behind the spilled part. Once the distance is zero
 the first threshold is no longer known, but the counter's refill is then due,
 so the post joins the operations behind and the merge puts it in threshold
 order. Such a post is released after that merge rather than at once.
@@ -399,9 +400,8 @@ more than a cycle at the slow corner. The testbench measures this figure.
 Spill
 ~~~~~
 
-A spill starts when the free entries, less the chunks reserved for refills
-and the entries held for granted credits and queued posts, fall below
-``SPILL_LEVEL``, or when a refill cannot reserve its chunk. The victim
+A spill starts when the available count (section Posts and credits) falls
+below ``SPILL_LEVEL``, or when a refill cannot reserve its chunk. The victim
 selector names the resident list with the largest distance among the lists
 that it holds (section Victim selector) that have an operation on chip and
 are neither locked nor refilling, so spills for the level can stop until rows
@@ -421,10 +421,14 @@ first threshold is the threshold of its first descriptor. A spill sends the
 victim's operations ahead of its spilled part (the whole list when it has
 none), or, when the list starts with its spilled part, every operation behind
 it. They go as SPILL_BEGIN, one SPILL_DESC per operation and SPILL_END with the
-count and a 16-bit sequence. The host merges them into the counter's region by
-threshold, each behind every descriptor of equal or lower threshold already
-there. Operations ahead of the spilled part all lie below its first threshold,
-so they simply go in front. On chip the spilled operations are detached and
+count and a 16-bit sequence. The host puts operations from ahead of the
+spilled part in front of the counter's region. They lie at or below its first
+threshold, and one of equal threshold can only be a chunk entry, which came
+from the front of the region. A spill of the operations behind the spilled
+part sets behind in SPILL_BEGIN, and the host merges them into the region by
+threshold, each behind every descriptor of equal or lower threshold, since
+the spilled part sorts ahead of every operation behind it. On chip the spilled
+operations are detached and
 held until SPILL_ACK, so that a host reset can replay them, and they are freed
 at the acknowledgement.
 
@@ -460,13 +464,15 @@ Each descriptor is written into a reserved entry as it arrives and linked into
 a staging chain. Only when the whole chunk is in does the merge start, so a
 reset can never leave half a chunk in a list. The merge locks the counter and
 puts the chunk in place of the spilled part, merged with the entries behind it
-by threshold; on equal thresholds the chunk entry goes first, because every
-entry behind the spilled part arrived after every spilled one. When operations
+by threshold; on equal thresholds the chunk entry goes first, because the
+spilled part sorts ahead of every entry behind it. When operations
 remain in host memory, a marker entry (the reserved one, or the marker entry
 that was already there) stays with the next threshold behind the last chunk
 entry and ahead of later entries of equal threshold. A second chunk is
-therefore merged behind the first, never ahead of it. An unused marker
-reservation goes back when the merge closes.
+therefore merged behind the first, never ahead of it. When nothing remains, a
+marker entry that was there is freed. The part of a reservation that the
+answer does not use goes back at its header, and an unused marker reservation
+when the merge closes.
 
 After the merge the block sends REFILL_CONFIRM with the position and count of
 the chunk. The host removes the chunk only if its front still equals that
