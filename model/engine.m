@@ -11,6 +11,10 @@ const
   -- refuses, sends a confirmed slot's command from idle and locks a merge only when its bank is
   -- ready. false gives release 1.2.
   RELEASE_1_3: true;
+  -- The park holds one refill request of a bank that cannot take a command while a confirmed or
+  -- complete slot waits on it, and sends that slot's command with it. A confirm that a fire
+  -- launch passes over gets the next turn. false gives release 1.3.
+  PARK: true;
   -- The liveness property is checked only when true, since its final pass runs on one thread
   -- and takes longer than the rest of the run
   CHECK_LIVENESS: false;
@@ -138,6 +142,8 @@ var
   handed_back: boolean;
   spill_skip: boolean;
   post_blocked: boolean;
+  parked: CounterHolder;
+  confirm_turn: boolean;
 
   -- Other units and the host: the refill stream head, the post queue head, the victim that
   -- the selector offers while the store calls for a spill, and the answers that the host owes
@@ -151,6 +157,7 @@ var
   handed: array [Counter] of boolean;
   acknowledged: array [Slot] of boolean;
   cleared: array [Slot] of boolean;
+  passed_over: boolean;
 
 -- Table decode
 
@@ -235,6 +242,11 @@ end;
 function any_mergeable(): boolean;
 begin
   return exists s: Slot do mergeable(s) end;
+end;
+
+function parked_counter(c: Counter): boolean;
+begin
+  return parked.valid & parked.counter = c;
 end;
 
 function first_mergeable(): Slot;
@@ -387,6 +399,23 @@ begin
   state := STATE_COMMAND;
 end;
 
+-- A confirm or merge lock that a park takes room for
+procedure paired_command();
+var s: Slot;
+begin
+  if any_in(SLOT_REFILL_CONFIRMED) then
+    s := first_in(SLOT_REFILL_CONFIRMED);
+    op_slot := s;
+    passed_over := false;
+    offer(COMMAND_CLEAR_REFILLING, table[s].counter, STATE_CONFIRM_DONE);
+  else
+    s := first_mergeable();
+    op_slot := s;
+    op_counter := table[s].counter;
+    offer(COMMAND_LOCK, table[s].counter, STATE_MERGE_START);
+  end;
+end;
+
 -- The closing command of a list operation, already in the command register
 procedure finish();
 begin
@@ -515,6 +544,8 @@ var fire_launch: boolean;
 var take: boolean;
 var handed_back_next: boolean;
 var spill_skip_next: boolean;
+var turn_next: boolean;
+var confirm_ready: boolean;
 var s: Slot;
 var s2_request: Request;
 var port_free: boolean;
@@ -541,6 +572,8 @@ begin
   take := false;
   handed_back_next := handed_back;
   spill_skip_next := spill_skip;
+  turn_next := confirm_turn;
+  confirm_ready := any_in(SLOT_REFILL_CONFIRMED) & ready;
 
   switch state
   case STATE_IDLE:
@@ -551,6 +584,15 @@ begin
       undefine rx;
       rx.valid := false;
       state := STATE_RX_MATCH;
+    elsif PARK & confirm_turn & confirm_ready then
+      -- A confirm passed over by a fire launch goes ahead of the next one
+      main_start := true;
+      turn_next := false;
+      passed_over := false;
+      cover "confirm takes its turn ahead of a waiting fire" fire_waiting;
+      s := first_in(SLOT_REFILL_CONFIRMED);
+      op_slot := s;
+      offer(COMMAND_CLEAR_REFILLING, table[s].counter, STATE_CONFIRM_DONE);
     elsif fire_waiting then
       -- a fire request seen in an earlier cycle launches below
     elsif any_unsent(true) then
@@ -561,6 +603,16 @@ begin
       main_start := true;
       op_slot := first_unsent(false);
       state := STATE_SEND;
+    elsif PARK & parked.valid & refill_room() then
+      cover "parked request enters the table" true;
+      s := free_slot();
+      table[s].valid := true;
+      table[s].state := SLOT_REFILL_WAITING;
+      table[s].sent := false;
+      table[s].blocked := false;
+      table[s].counter := parked.counter;
+      undefine parked;
+      parked.valid := false;
     elsif refill_offered & refill_room() then
       take := true;
       s := free_slot();
@@ -569,6 +621,16 @@ begin
       table[s].sent := false;
       table[s].blocked := false;
       table[s].counter := port.counter;
+    elsif PARK & refill_offered & !ready & !parked.valid
+          & (any_in(SLOT_REFILL_CONFIRMED) | any_mergeable()) then
+      -- The request is parked with refilling set, and the waiting slot's command takes the room
+      cover "refill request parked with a confirm" any_in(SLOT_REFILL_CONFIRMED);
+      cover "refill request parked with a merge lock" !any_in(SLOT_REFILL_CONFIRMED);
+      main_start := true;
+      take := true;
+      parked.valid := true;
+      parked.counter := port.counter;
+      paired_command();
     elsif refill_offered & !handed_back then
       -- No table room: the request goes back to its bank, which raises it again
       main_start := true;
@@ -580,8 +642,10 @@ begin
       s := first_in(SLOT_REFILL_WAITING);
       table[s].state := SLOT_REFILL_REQUESTED;
       table[s].sent := false;
-    elsif RELEASE_1_3 & any_in(SLOT_REFILL_CONFIRMED) & ready & !fire_any then
+    elsif RELEASE_1_3 & confirm_ready & !fire_any then
       main_start := true;
+      turn_next := false;
+      passed_over := false;
       if fire_waiting then error "confirm command sent ahead of a waiting fire request"; end;
       cover "confirm command sent from idle" true;
       s := first_in(SLOT_REFILL_CONFIRMED);
@@ -616,9 +680,15 @@ begin
       offer(COMMAND_LOCK, post.counter, STATE_POST_START);
     end;
 
-    -- Release walk: the fire request carries the counter and its head
+    -- Release walk: the fire request carries the counter and its head. A confirm that could
+    -- have gone is passed over.
     fire_launch := idle_free & fire_any & !main_start;
     if fire_launch then
+      turn_next := confirm_ready;
+      if PARK & confirm_ready & passed_over then
+        error "a confirm with room is passed over by two fire launches in a row";
+      end;
+      passed_over := PARK & confirm_ready;
       take := true;
       op_counter := port.counter;
       begin_operation(port.counter, true);
@@ -628,6 +698,9 @@ begin
   case STATE_COMMAND:
     if ready then
       state := STATE_REPLY;
+    elsif PARK & opening() & request_taken then
+      -- Sent with a parked request, which leaves the bank at this edge
+      cover "command waits for its parked request to leave the bank" true;
     elsif RELEASE_1_3 & opening() then
       -- Withdrawn: nothing has changed, and idle chooses the operation again
       cover "opening command withdrawn" true;
@@ -808,6 +881,7 @@ begin
   refill_pick := refill_head;
   handed_back := handed_back_next;
   spill_skip := spill_skip_next;
+  confirm_turn := PARK & turn_next;
 end;
 
 startstate
@@ -857,6 +931,10 @@ begin
   handed_back := false;
   spill_skip := false;
   post_blocked := false;
+  undefine parked;
+  parked.valid := false;
+  confirm_turn := false;
+  passed_over := false;
 
   undefine rx;
   rx.valid := false;
@@ -955,15 +1033,24 @@ invariant "a queued request matches its row's flag"
     & requests_of(c, REQUEST_FIRE) <= 1 & requests_of(c, REQUEST_REFILL) <= 1
   end;
 
-invariant "refilling is set exactly while a request, a slot or a hand-back holds it"
+invariant "refilling is set exactly while a request, a slot, the park or a hand-back holds it"
   forall c: Counter do
-    rows[c].refilling = (request_for(c, REQUEST_REFILL) | refilling_slot_of(c) | handed[c])
+    rows[c].refilling
+      = (request_for(c, REQUEST_REFILL) | refilling_slot_of(c) | parked_counter(c) | handed[c])
+  end;
+
+invariant "a parked request has no table slot"
+  forall c: Counter do
+    parked_counter(c) -> !slot_of(c)
   end;
 
 -- A refill slot whose command waits for its bank (a merge's lock, or a confirm) can always
 -- get it. The engine handing back refill requests and withdrawing commands forever fails this.
 liveness "a refill slot waiting on its bank gets its command"
   !CHECK_LIVENESS | !(any_in(SLOT_REFILL_CONFIRMED) | any_mergeable());
+
+liveness "a parked refill request enters the table"
+  !CHECK_LIVENESS | !parked.valid;
 
 -- Reached cases
 
