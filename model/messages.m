@@ -13,10 +13,17 @@ const
   WATERMARK: 1;
   POSTS: 3;
   VALUE_MAX: 2;
-  THRESHOLD_MAX: 2;
+  THRESHOLD_MAX: 3;
   DEPTH: 1;
   POSITIONS: 3;
-  SEQUENCES: 2;
+  SEQUENCES: 8;
+
+  -- Unsent spills go oldest sequence first; false sends the one in the lowest table slot first
+  OLDEST_FIRST: true;
+
+  -- The host puts a spill of the operations ahead of a spilled part in front of its region;
+  -- false merges every spill behind the descriptors of equal threshold
+  PREFIX_IN_FRONT: true;
 
 type
   Counter: scalarset(COUNTERS);
@@ -27,11 +34,13 @@ type
   OpCount: 0..POSTS;
   ListIndex: 0..ENTRIES-1;
   ListLength: 0..ENTRIES;
-  ChunkIndex: 0..CHUNK-1;
   ChunkCount: 0..CHUNK;
+  ReserveIndex: 0..CHUNK;
+  ReserveCount: 0..CHUNK+1;
   Available: 0..ENTRIES;
   Position: 0..POSITIONS-1;
   Sequence: 0..SEQUENCES-1;
+  TableSlot: 0..COUNTERS-1;
   Slot: 0..DEPTH-1;
   Fill: 0..DEPTH;
 
@@ -57,6 +66,7 @@ type
     kind: MessageType;
     counter: Counter;
     sequence: Sequence;
+    behind: boolean;
     count: OpCount;
     position: Position;
     remaining: OpCount;
@@ -75,17 +85,25 @@ type
   SlotState: enum { SLOT_FREE, SLOT_GRANTED, SLOT_FULL };
   OpStatus: enum { OP_LIVE, OP_RELEASED, OP_DISCARDED };
 
+  -- spilled is the row's head_is_marker: the list starts with the spilled part, which has no
+  -- store entry, and first is that part's first threshold. Like the row's distance, first is
+  -- lost once the value reaches it. The reservation holds the chunk and one entry more for a
+  -- marker.
   CounterState: record
     value: Value;
+    spilled: boolean;
+    first: Threshold;
     list: array [ListIndex] of Entry;
     length: ListLength;
     spill: SpillState;
     sequence: Sequence;
+    table_slot: TableSlot;
+    behind: boolean;
     held: array [OpId] of Entry;
     held_length: OpCount;
     refill: RefillState;
-    reserved: array [ChunkIndex] of Entry;
-    reserved_count: ChunkCount;
+    reserved: array [ReserveIndex] of Entry;
+    reserved_count: ReserveCount;
     merged: ChunkCount;
     position: Position;
     more: boolean;
@@ -96,7 +114,6 @@ type
     descriptors: array [OpId] of Descriptor;
     length: OpCount;
     front: Position;
-    applied: Sequence;
   end;
 
   -- Counter and threshold are dropped once the host can no longer send the operation
@@ -113,6 +130,7 @@ var
   free: array [Entry] of boolean;
   free_count: Available;
   counters: array [Counter] of CounterState;
+  next_sequence: Sequence;
   slot: SlotState;
   slot_counter: Counter;
   slot_descriptor: Descriptor;
@@ -127,6 +145,7 @@ var
 
   -- Host
   regions: array [Counter] of Region;
+  newest: Sequence;
   host_credits: 0..1;
   created: OpCount;
   sent: OpCount;
@@ -180,12 +199,7 @@ end;
 
 function head_is_operation(c: Counter): boolean;
 begin
-  return counters[c].length > 0 & !store[counters[c].list[0]].marker;
-end;
-
-function head_is_marker(c: Counter): boolean;
-begin
-  return counters[c].length > 0 & store[counters[c].list[0]].marker;
+  return !counters[c].spilled & counters[c].length > 0 & !store[counters[c].list[0]].marker;
 end;
 
 function head_threshold(c: Counter): Threshold;
@@ -298,9 +312,9 @@ begin
   alias counter: counters[c] do
     undefine counter;
     counter.value := 0;
+    counter.spilled := false;
     counter.length := 0;
     counter.spill := SPILL_IDLE;
-    counter.sequence := 0;
     counter.held_length := 0;
     counter.refill := REFILL_IDLE;
     counter.reserved_count := 0;
@@ -321,7 +335,7 @@ end;
 procedure drop_refill(c: Counter);
 begin
   alias counter: counters[c] do
-    for i: ChunkIndex do
+    for i: ReserveIndex do
       if i < counter.reserved_count then release_entry(counter.reserved[i]); end;
     end;
     undefine counter.reserved;
@@ -340,23 +354,61 @@ end;
 
 -- Host regions
 
+function sequence_is_new(s: Sequence): boolean;
+var ahead: Sequence;
+begin
+  if isundefined(newest) then return true; end;
+  ahead := (s + SEQUENCES - newest) % SEQUENCES;
+  return ahead >= 1 & ahead < SEQUENCES / 2;
+end;
+
 procedure host_apply_spill(message: Message);
+var place: OpCount;
+var last: Threshold;
 begin
   alias region: regions[message.counter] do
-    cover "repeated spill dropped" !isundefined(region.applied) & region.applied = message.sequence;
-    if isundefined(region.applied) | region.applied != message.sequence then
+    cover "replayed spill dropped" !sequence_is_new(message.sequence);
+    if sequence_is_new(message.sequence) then
       assert region.length + message.count <= POSTS "host region overflow";
-      for i := POSTS - 1 to 0 by -1 do
-        if i < region.length then
-          region.descriptors[i + message.count] := region.descriptors[i];
+      if region.length > 0 then
+        last := message.descriptors[message.count - 1].threshold;
+        cover "spill ties with the first descriptor of the region" last = region.descriptors[0].threshold;
+      end;
+      cover "spill of the operations behind a spilled part applied" message.behind;
+      if PREFIX_IN_FRONT & !message.behind then
+        for i := POSTS - 1 to 0 by -1 do
+          if i < region.length then
+            region.descriptors[i + message.count] := region.descriptors[i];
+          end;
+        end;
+        for i: OpId do
+          if i < message.count then region.descriptors[i] := message.descriptors[i]; end;
+        end;
+        region.length := region.length + message.count;
+      else
+        -- Each descriptor goes behind every one of equal or lower threshold
+        for k: OpId do
+          if k < message.count then
+            place := 0;
+            for i: OpId do
+              if i < region.length then
+                if region.descriptors[i].threshold <= message.descriptors[k].threshold then
+                  place := i + 1;
+                end;
+              end;
+            end;
+            for i := POSTS - 1 to 1 by -1 do
+              if i > place & i <= region.length then
+                region.descriptors[i] := region.descriptors[i - 1];
+              end;
+            end;
+            region.descriptors[place] := message.descriptors[k];
+            region.length := region.length + 1;
+          end;
         end;
       end;
-      for i: OpId do
-        if i < message.count then region.descriptors[i] := message.descriptors[i]; end;
-      end;
-      region.length := region.length + message.count;
       region.front := (region.front + POSITIONS * POSTS - message.count) % POSITIONS;
-      region.applied := message.sequence;
+      newest := message.sequence;
     end;
   end;
 end;
@@ -401,12 +453,14 @@ begin
     clear_counter(c);
     clear_region(c);
   end;
+  next_sequence := 0;
   slot := SLOT_FREE;
   undefine slot_counter;
   undefine slot_descriptor;
   core_unechoed := true;
   taken := 0;
   unlink();
+  undefine newest;
   host_credits := 0;
   created := 0;
   sent := 0;
@@ -417,12 +471,24 @@ end;
 
 -- Counter events
 
+procedure arm(c: Counter; t: Threshold);
+begin
+  if t > counters[c].value then
+    counters[c].first := t;
+  else
+    undefine counters[c].first;
+  end;
+end;
+
 ruleset c: Counter do
   rule "event"
     !calm & counters[c].value < VALUE_MAX
   ==>
   begin
     counters[c].value := counters[c].value + 1;
+    if counters[c].spilled & !isundefined(counters[c].first) then
+      arm(c, counters[c].first);
+    end;
   end;
 end;
 
@@ -441,16 +507,58 @@ end;
 
 -- List engine: post
 
+-- A post below a spilled part that is not yet due goes ahead of it, behind a new marker entry
+function marker_needed(): boolean;
+begin
+  if slot != SLOT_FULL then return false; end;
+  if !counters[slot_counter].spilled | isundefined(counters[slot_counter].first) then return false; end;
+  return slot_descriptor.threshold < counters[slot_counter].first;
+end;
+
+-- The marker entry comes from outside the credits; while there is none the post waits and
+-- calls for a spill
+function marker_starved(): boolean;
+begin
+  return marker_needed() & available() = 0;
+end;
+
 rule "insert post"
-  slot = SLOT_FULL
+  slot = SLOT_FULL & !marker_starved()
 ==>
 var e: Entry;
+var m: Entry;
 begin
-  allocate(e);
-  store[e].marker := false;
-  store[e].threshold := slot_descriptor.threshold;
-  store[e].op := slot_descriptor.op;
-  insert_entry(slot_counter, e);
+  alias counter: counters[slot_counter] do
+    if marker_needed() then
+      cover "post ahead of a spilled part" true;
+      allocate(m);
+      store[m].marker := true;
+      store[m].threshold := counter.first;
+      allocate(e);
+      store[e].marker := false;
+      store[e].threshold := slot_descriptor.threshold;
+      store[e].op := slot_descriptor.op;
+      assert counter.length + 2 <= ENTRIES "list overflow";
+      for i := ENTRIES - 1 to 2 by -1 do
+        if i < counter.length + 2 then counter.list[i] := counter.list[i - 2]; end;
+      end;
+      counter.list[0] := e;
+      counter.list[1] := m;
+      counter.length := counter.length + 2;
+      counter.spilled := false;
+      undefine counter.first;
+    else
+      if counter.spilled then
+        cover "post behind a spilled part" !isundefined(counter.first);
+        cover "post behind a due spilled part" isundefined(counter.first);
+      end;
+      allocate(e);
+      store[e].marker := false;
+      store[e].threshold := slot_descriptor.threshold;
+      store[e].op := slot_descriptor.op;
+      insert_entry(slot_counter, e);
+    end;
+  end;
   operations[slot_descriptor.op].inserted := true;
   slot := SLOT_FREE;
   undefine slot_counter;
@@ -464,12 +572,28 @@ ruleset c: Counter do
     head_is_operation(c) & head_threshold(c) <= counters[c].value
   ==>
   var walking: boolean;
+  var e: Entry;
   begin
     walking := true;
     while walking do
       release(c, counters[c].list[0]);
       remove_head(c);
-      walking := head_is_operation(c) & head_threshold(c) <= counters[c].value;
+      walking := counters[c].length > 0;
+      if walking then
+        walking := !store[counters[c].list[0]].marker & head_threshold(c) <= counters[c].value;
+      end;
+    end;
+
+    -- A walk that stops at a marker entry frees it and leaves the spilled part at the head
+    if counters[c].length > 0 then
+      if store[counters[c].list[0]].marker then
+        cover "walk stops at a marker entry" true;
+        e := counters[c].list[0];
+        arm(c, store[e].threshold);
+        counters[c].spilled := true;
+        remove_head(c);
+        release_entry(e);
+      end;
     end;
   end;
 end;
@@ -478,13 +602,63 @@ end;
 
 function refill_wanted(c: Counter): boolean;
 begin
-  return counters[c].refill = REFILL_IDLE & head_is_marker(c)
-       & head_threshold(c) <= counters[c].value + WATERMARK;
+  if counters[c].refill != REFILL_IDLE | !counters[c].spilled then return false; end;
+  if isundefined(counters[c].first) then return true; end;
+  return counters[c].first <= counters[c].value + WATERMARK;
 end;
 
+-- A refill reserves its chunk and one entry for a marker
 function refill_blocked(): boolean;
 begin
-  return available() = 0 & exists c: Counter do refill_wanted(c) end;
+  return available() < 2 & exists c: Counter do refill_wanted(c) end;
+end;
+
+function spill_unsent(): boolean;
+begin
+  return exists c: Counter do counters[c].spill = SPILL_QUEUED end;
+end;
+
+-- A victim has an operation on chip, ahead of its spilled part and not due, or behind it.
+-- A list within the watermark would come straight back, so it goes only to make room for a
+-- refill.
+function victim(c: Counter): boolean;
+var target: Threshold;
+begin
+  if counters[c].spill != SPILL_IDLE | counters[c].refill != REFILL_IDLE then return false; end;
+  if counters[c].length = 0 then return false; end;
+  if counters[c].spilled then
+    if isundefined(counters[c].first) then return refill_blocked(); end;
+    target := counters[c].first;
+  else
+    if head_threshold(c) <= counters[c].value then return false; end;
+    target := head_threshold(c);
+  end;
+  return target > counters[c].value + WATERMARK | refill_blocked();
+end;
+
+function age(s: Sequence): Sequence;
+begin
+  return (next_sequence + SEQUENCES - s) % SEQUENCES;
+end;
+
+-- The spill that goes next among the unsent ones
+function sent_first(c: Counter): boolean;
+begin
+  for d: Counter do
+    if d != c & counters[d].spill = SPILL_QUEUED then
+      if OLDEST_FIRST then
+        if age(counters[d].sequence) > age(counters[c].sequence) then return false; end;
+      else
+        if counters[d].table_slot < counters[c].table_slot then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function no_other_unsent(c: Counter): boolean;
+begin
+  return forall d: Counter do d = c | counters[d].spill != SPILL_QUEUED end;
 end;
 
 procedure send_spill(c: Counter);
@@ -495,6 +669,7 @@ begin
     message.kind := SPILL;
     message.counter := c;
     message.sequence := counter.sequence;
+    message.behind := counter.behind;
     message.count := counter.held_length;
     for i: OpId do
       if i < counter.held_length then
@@ -508,47 +683,77 @@ begin
 end;
 
 ruleset c: Counter do
-  -- A victim has an operation at its head that is not due, and nothing in flight
+  -- Spills wait in the table until the link is up, and while it is, an unsent spill goes
+  -- before any new one
   rule "spill"
-    linked & counters[c].spill = SPILL_IDLE & counters[c].refill = REFILL_IDLE
-    & head_is_operation(c) & head_threshold(c) > counters[c].value
-    & (available() < SPILL_LEVEL | refill_blocked())
-    & (marker_index(c) < counters[c].length | available() > 0)
-    & has_space(to_host)
+    victim(c)
+    & (available() < SPILL_LEVEL | refill_blocked() | marker_starved())
+    & !(linked & spill_unsent())
   ==>
   var prefix: ListLength;
-  var e: Entry;
+  var drop: ListLength;
+  var used: boolean;
   begin
+    cover "spill for a post that waits for a marker entry" marker_starved();
     alias counter: counters[c] do
-      prefix := marker_index(c);
+      if counter.spilled then
+        cover "spill of the operations behind a spilled part" true;
+        prefix := counter.length;
+        drop := prefix;
+        counter.behind := true;
+      else
+        prefix := marker_index(c);
+        drop := prefix;
+        counter.behind := false;
+      end;
       for i: OpId do
         if i < prefix then counter.held[i] := counter.list[i]; end;
       end;
       counter.held_length := prefix;
-      for i: ListIndex do
-        if i + prefix < counter.length then counter.list[i] := counter.list[i + prefix]; end;
+
+      -- A marker entry that ends the spilled run is freed, and the row is re-armed at the
+      -- spilled part's first threshold
+      if !counter.spilled then
+        arm(c, store[counter.held[0]].threshold);
+        counter.spilled := true;
+        if prefix < counter.length then
+          cover "spill ends at a marker entry" true;
+          release_entry(counter.list[prefix]);
+          drop := prefix + 1;
+        end;
       end;
       for i: ListIndex do
-        if i >= counter.length - prefix & i < counter.length then undefine counter.list[i]; end;
+        if i + drop < counter.length then counter.list[i] := counter.list[i + drop]; end;
       end;
-      counter.length := counter.length - prefix;
-      cover "prefix spill behind an existing marker" counter.length > 0;
-      if counter.length = 0 then
-        allocate(e);
-        store[e].marker := true;
-        counter.list[0] := e;
-        counter.length := 1;
+      for i: ListIndex do
+        if i >= counter.length - drop & i < counter.length then undefine counter.list[i]; end;
       end;
-      store[counter.list[0]].threshold := store[counter.held[0]].threshold;
-      counter.sequence := (counter.sequence + 1) % SEQUENCES;
+      counter.length := counter.length - drop;
+
+      counter.sequence := next_sequence;
+      next_sequence := (next_sequence + 1) % SEQUENCES;
+      if !OLDEST_FIRST then
+        -- The lowest table slot that no other spill holds
+        counter.table_slot := COUNTERS - 1;
+        for s := COUNTERS - 1 to 0 by -1 do
+          used := false;
+          for d: Counter do
+            if d != c & counters[d].spill != SPILL_IDLE then
+              if counters[d].table_slot = s then used := true; end;
+            end;
+          end;
+          if !used then counter.table_slot := s; end;
+        end;
+      end;
+      counter.spill := SPILL_QUEUED;
     end;
-    send_spill(c);
   end;
 
-  rule "send spill again"
-    linked & counters[c].spill = SPILL_QUEUED & has_space(to_host)
+  rule "send spill"
+    linked & counters[c].spill = SPILL_QUEUED & sent_first(c) & has_space(to_host)
   ==>
   begin
+    cover "spill sent ahead of another unsent one" !no_other_unsent(c);
     send_spill(c);
   end;
 end;
@@ -556,26 +761,25 @@ end;
 -- List engine: refill
 
 ruleset c: Counter do
-  -- A refill request must follow its counter's spill on the stream
+  -- Unsent spills go first, so a refill request follows its counter's spill on the stream
   rule "request refill"
-    linked & refill_wanted(c) & counters[c].spill != SPILL_QUEUED
-    & available() > 0 & has_space(to_host)
+    linked & refill_wanted(c) & !spill_unsent() & available() >= 2 & has_space(to_host)
   ==>
   var want: ChunkCount;
   var e: Entry;
   var message: Message;
   begin
     cover "refill requested before its spill is acknowledged" counters[c].spill = SPILL_WAIT;
-    cover "refill of one entry" available() = 1;
+    cover "refill of one entry" available() = 2;
     alias counter: counters[c] do
-      want := (available() > CHUNK ? CHUNK : available());
-      for i: ChunkIndex do
-        if i < want then
+      want := (available() - 1 > CHUNK ? CHUNK : available() - 1);
+      for i: ReserveIndex do
+        if i <= want then
           allocate(e);
           counter.reserved[i] := e;
         end;
       end;
-      counter.reserved_count := want;
+      counter.reserved_count := want + 1;
       counter.refill := REFILL_WAIT;
       undefine message;
       message.kind := REFILL_REQUEST;
@@ -585,10 +789,14 @@ ruleset c: Counter do
     end;
   end;
 
+  -- The chunk is the reservation less its last entry, which becomes the marker entry for
+  -- what remains in host memory when the list has none
   rule "merge refill"
     counters[c].refill = REFILL_STAGED
   ==>
-  var marker: ListLength;
+  var chunk: ChunkCount;
+  var spare: Entry;
+  var ahead: ListLength;
   var old: array [ListIndex] of Entry;
   var old_length: ListLength;
   var rest: ListLength;
@@ -597,35 +805,52 @@ ruleset c: Counter do
   var marker_placed: boolean;
   begin
     alias counter: counters[c] do
-      marker := marker_index(c);
-      assert marker < counter.length "refill merged without a marker";
-      marker_entry := counter.list[marker];
+      chunk := counter.reserved_count - 1;
+      spare := counter.reserved[chunk];
+      if counter.spilled then
+        cover "merge into a list headed by its spilled part with operations behind" counter.length > 0;
+        ahead := 0;
+        rest := 0;
+        if counter.more then
+          cover "marker entry taken from the reservation" true;
+          store[spare].marker := true;
+          marker_entry := spare;
+        else
+          release_entry(spare);
+        end;
+      else
+        ahead := marker_index(c);
+        assert ahead < counter.length "refill merged without a marker";
+        rest := ahead + 1;
+        marker_entry := counter.list[ahead];
+        release_entry(spare);
+      end;
       old := counter.list;
       old_length := counter.length;
       undefine counter.list;
       counter.length := 0;
+      cover "chunk merged ahead of a kept marker and later entries" counter.more & rest < old_length;
 
       -- Entries ahead of the marker stay in front
       for i: ListIndex do
-        if i < marker then
+        if i < ahead then
           counter.list[counter.length] := old[i];
           counter.length := counter.length + 1;
         end;
       end;
 
       -- Chunk in place of the marker, ahead of equal thresholds
-      rest := marker + 1;
       merged := 0;
       marker_placed := !counter.more;
-      while merged < counter.reserved_count | rest < old_length do
-        if merged < counter.reserved_count
+      while merged < chunk | rest < old_length do
+        if merged < chunk
            & (rest >= old_length
               | store[counter.reserved[merged]].threshold <= store[old[rest]].threshold) then
           counter.list[counter.length] := counter.reserved[merged];
           merged := merged + 1;
         else
           -- Marker for the rest goes after the chunk and ahead of equal thresholds
-          if !marker_placed & merged = counter.reserved_count & store[old[rest]].threshold >= counter.next then
+          if !marker_placed & merged = chunk & store[old[rest]].threshold >= counter.next then
             store[marker_entry].threshold := counter.next;
             counter.list[counter.length] := marker_entry;
             counter.length := counter.length + 1;
@@ -641,10 +866,11 @@ ruleset c: Counter do
         counter.list[counter.length] := marker_entry;
         counter.length := counter.length + 1;
       end;
-      if !counter.more then release_entry(marker_entry); end;
-      cover "chunk merged ahead of a kept marker and later entries" counter.more & old_length > marker + 1;
+      if !counter.more & !counter.spilled then release_entry(marker_entry); end;
 
-      counter.merged := counter.reserved_count;
+      counter.spilled := false;
+      undefine counter.first;
+      counter.merged := chunk;
       undefine counter.reserved;
       counter.reserved_count := 0;
       undefine counter.more;
@@ -654,7 +880,7 @@ ruleset c: Counter do
   end;
 
   rule "send confirm"
-    linked & counters[c].refill = REFILL_MERGED & has_space(to_host)
+    linked & counters[c].refill = REFILL_MERGED & !spill_unsent() & has_space(to_host)
   ==>
   var message: Message;
   begin
@@ -683,6 +909,11 @@ begin
   marker_pending := false;
 end;
 
+function all_spilled(): boolean;
+begin
+  return forall c: Counter do counters[c].spilled | marker_index(c) < counters[c].length end;
+end;
+
 -- Block receive: every message is taken at once
 
 rule "block receives"
@@ -703,6 +934,7 @@ begin
     case POST:
       if slot != SLOT_GRANTED then error "POST without a credit"; end;
       cover "post to a counter with a refill in flight" counters[message.counter].refill != REFILL_IDLE;
+      cover "post taken while every counter holds a spilled part" all_spilled();
       slot := SLOT_FULL;
       taken := taken + 1;
       slot_counter := message.counter;
@@ -711,20 +943,22 @@ begin
     case REFILL_ANSWER:
       alias counter: counters[message.counter] do
         if counter.refill != REFILL_WAIT then error "REFILL_ANSWER without a request"; end;
-        if message.count = 0 | message.count > counter.reserved_count then
+        if message.count = 0 | message.count >= counter.reserved_count then
           error "REFILL_ANSWER count outside the reservation";
         end;
-        for i: ChunkIndex do
+
+        -- The chunk and one spare entry stay reserved
+        for i: ReserveIndex do
           if i < message.count then
             store[counter.reserved[i]].marker := false;
             store[counter.reserved[i]].threshold := message.descriptors[i].threshold;
             store[counter.reserved[i]].op := message.descriptors[i].op;
-          elsif i < counter.reserved_count then
+          elsif i > message.count & i < counter.reserved_count then
             release_entry(counter.reserved[i]);
             undefine counter.reserved[i];
           end;
         end;
-        counter.reserved_count := message.count;
+        counter.reserved_count := message.count + 1;
         counter.position := message.position;
         counter.more := message.remaining > 0;
         if message.remaining > 0 then counter.next := message.next; end;
@@ -741,6 +975,9 @@ begin
         end;
         undefine counter.held;
         counter.held_length := 0;
+        undefine counter.sequence;
+        undefine counter.table_slot;
+        undefine counter.behind;
         counter.spill := SPILL_IDLE;
       end;
 
@@ -814,6 +1051,7 @@ begin
       for c: Counter do
         clear_region(c);
       end;
+      undefine newest;
       for o: OpId do
         if o < created then
           if operations[o].status != OP_RELEASED then
@@ -881,6 +1119,7 @@ rule "host reset"
 begin
   cover "host reset with a refill answer outstanding" exists c: Counter do counters[c].refill = REFILL_WAIT end;
   cover "host reset with a confirm outstanding" exists c: Counter do counters[c].refill = REFILL_ACK_WAIT end;
+  cover "host reset with two spills unacknowledged" forall c: Counter do counters[c].spill != SPILL_IDLE end;
   unlink();
   if slot = SLOT_GRANTED then slot := SLOT_FREE; end;
   for c: Counter do
@@ -902,6 +1141,7 @@ begin
   for c: Counter do
     clear_counter(c);
   end;
+  next_sequence := 0;
   slot := SLOT_FREE;
   undefine slot_counter;
   undefine slot_descriptor;
@@ -918,7 +1158,8 @@ begin
   end;
 end;
 
--- Liveness: once resets, events and new posts stop, every due operation is released
+-- Liveness: once resets, events and new posts stop, every due operation is released, and a
+-- host with posts left gets a credit with no release to make room
 rule "calm"
   !calm
 ==>
@@ -947,7 +1188,7 @@ begin
         owners[counters[c].held[i]] := 1;
       end;
     end;
-    for i: ChunkIndex do
+    for i: ReserveIndex do
       if i < counters[c].reserved_count then
         if owners[counters[c].reserved[i]] = 1 then return false; end;
         owners[counters[c].reserved[i]] := 1;
@@ -960,13 +1201,16 @@ end;
 invariant "every entry is free or in exactly one list"
   entries_owned_once();
 
-function sorted(c: Counter): boolean;
+-- A marker entry stands only between operations, so every one of them can be freed by
+-- spilling the operations ahead of it
+function well_formed(c: Counter): boolean;
 var markers: 0..ENTRIES;
 begin
   markers := 0;
   for i: ListIndex do
     if i < counters[c].length then
       if store[counters[c].list[i]].marker then
+        if i = 0 then return false; end;
         markers := markers + 1;
       elsif operations[store[counters[c].list[i]].op].counter != c then
         return false;
@@ -976,66 +1220,100 @@ begin
       end;
     end;
   end;
+  if counters[c].spilled then return markers = 0; end;
   return markers <= 1;
 end;
 
-invariant "lists are sorted and hold one marker at most"
-  forall c: Counter do sorted(c) end;
+invariant "lists are sorted and marker entries stand only between operations"
+  forall c: Counter do well_formed(c) end;
 
--- Copies of every operation: resident and host copies are counted, others only noted
-procedure count_copies(var copies: array [OpId] of 0..POSTS * 2; var seen: array [OpId] of boolean);
+-- Region descriptors that a refill has taken on chip and the host has not yet removed
+function lent(c: Counter; i: OpId): boolean;
 begin
-  for o: OpId do
-    copies[o] := 0;
-    seen[o] := false;
+  switch counters[c].refill
+  case REFILL_STAGED:
+    return regions[c].front = counters[c].position & i + 1 < counters[c].reserved_count;
+  case REFILL_MERGED, REFILL_ACK_WAIT:
+    return regions[c].front = counters[c].position & i < counters[c].merged;
+  else
+    return false;
+  end;
+end;
+
+-- An operation is at home on chip (a list, a staged chunk or the post slot), in a held spill,
+-- in host memory, or released. A held spill that the host has applied and a chunk that the
+-- host has not yet removed are in both places, and count once.
+function placed_once(): boolean;
+var chip: array [OpId] of 0..ENTRIES + 1;
+var held: array [OpId] of 0..ENTRIES;
+var host: array [OpId] of 0..POSTS * COUNTERS;
+var lent_copies: array [OpId] of 0..POSTS * COUNTERS;
+var o: OpId;
+begin
+  for k: OpId do
+    chip[k] := 0;
+    held[k] := 0;
+    host[k] := 0;
+    lent_copies[k] := 0;
   end;
   for c: Counter do
     for i: ListIndex do
       if i < counters[c].length then
         if !store[counters[c].list[i]].marker then
-          copies[store[counters[c].list[i]].op] := copies[store[counters[c].list[i]].op] + 1;
+          o := store[counters[c].list[i]].op;
+          chip[o] := chip[o] + 1;
+        end;
+      end;
+    end;
+    if counters[c].refill = REFILL_STAGED then
+      for i: ReserveIndex do
+        if i + 1 < counters[c].reserved_count then
+          o := store[counters[c].reserved[i]].op;
+          chip[o] := chip[o] + 1;
         end;
       end;
     end;
     for i: OpId do
-      if i < regions[c].length then
-        copies[regions[c].descriptors[i].op] := copies[regions[c].descriptors[i].op] + 1;
-      end;
       if i < counters[c].held_length then
-        seen[store[counters[c].held[i]].op] := true;
+        o := store[counters[c].held[i]].op;
+        held[o] := held[o] + 1;
+      end;
+      if i < regions[c].length then
+        o := regions[c].descriptors[i].op;
+        host[o] := host[o] + 1;
+        if lent(c, i) then lent_copies[o] := lent_copies[o] + 1; end;
       end;
     end;
   end;
-  for i: Slot do
-    for k: OpId do
-      if i < to_block.fill then
-        if !isundefined(to_block.messages[i].descriptors[k].op) then
-          seen[to_block.messages[i].descriptors[k].op] := true;
+  if slot = SLOT_FULL then
+    chip[slot_descriptor.op] := chip[slot_descriptor.op] + 1;
+  end;
+
+  for k: OpId do
+    if k < created then
+      if chip[k] + held[k] > 1 | host[k] > 1 then return false; end;
+      if lent_copies[k] > 0 & held[k] > 0 then return false; end;
+      switch operations[k].status
+      case OP_LIVE:
+        if k < base + taken then
+          if held[k] = 0 & chip[k] + host[k] - lent_copies[k] != 1 then return false; end;
+        else
+          -- Not yet taken by the block: only on a stream, or lost and posted again
+          if chip[k] + held[k] + host[k] != 0 then return false; end;
         end;
-      end;
-      if i < to_host.fill then
-        if !isundefined(to_host.messages[i].descriptors[k].op) then
-          seen[to_host.messages[i].descriptors[k].op] := true;
-        end;
+      case OP_RELEASED:
+        -- After a core reset the host keeps its regions until the core marker reaches it
+        if chip[k] + held[k] != 0 | (host[k] != lent_copies[k] & !core_unechoed) then return false; end;
+      case OP_DISCARDED:
+        if chip[k] + held[k] != 0 then return false; end;
       end;
     end;
   end;
-  if slot = SLOT_FULL then seen[slot_descriptor.op] := true; end;
+  return true;
 end;
 
--- An operation that the block has not counted is sent again after the next marker
-function none_lost(): boolean;
-var copies: array [OpId] of 0..POSTS * 2;
-var seen: array [OpId] of boolean;
-begin
-  count_copies(copies, seen);
-  return forall o: OpId do
-    o < created -> (operations[o].status = OP_LIVE -> (copies[o] > 0 | seen[o] | o >= base + taken))
-  end;
-end;
-
-invariant "no operation is lost"
-  none_lost();
+invariant "every operation is on chip, in host memory or released, exactly once"
+  placed_once();
 
 function quiet(): boolean;
 begin
@@ -1043,28 +1321,25 @@ begin
        & forall c: Counter do counters[c].spill = SPILL_IDLE & counters[c].refill = REFILL_IDLE end;
 end;
 
+-- Once the value reaches the spilled part, the row no longer knows its threshold, and a post
+-- behind it may go below it
 function region_matches(c: Counter): boolean;
 var marker: ListLength;
+var front: Threshold;
 begin
   marker := marker_index(c);
-  if regions[c].length = 0 then return marker = counters[c].length; end;
+  if regions[c].length = 0 then return !counters[c].spilled & marker = counters[c].length; end;
+  front := regions[c].descriptors[0].threshold;
+  if counters[c].spilled then
+    if isundefined(counters[c].first) then return front <= counters[c].value; end;
+    return counters[c].first = front;
+  end;
   if marker = counters[c].length then return false; end;
-  return store[counters[c].list[marker]].threshold = regions[c].descriptors[0].threshold;
+  return store[counters[c].list[marker]].threshold = front;
 end;
 
-function held_once(): boolean;
-var copies: array [OpId] of 0..POSTS * 2;
-var seen: array [OpId] of boolean;
-begin
-  count_copies(copies, seen);
-  return forall o: OpId do
-           o < created -> copies[o] = (operations[o].status = OP_LIVE ? 1 : 0)
-         end
-       & forall c: Counter do region_matches(c) end;
-end;
-
-invariant "a quiet block holds every live operation exactly once"
-  quiet() -> held_once();
+invariant "a quiet block has a spilled part exactly where the host holds descriptors"
+  quiet() -> forall c: Counter do region_matches(c) end;
 
 function granted_credits(): 0..DEPTH + 2;
 var n: 0..DEPTH + 2;
@@ -1094,3 +1369,6 @@ end;
 
 liveness "due operations are released"
   calm -> !due();
+
+liveness "a host with posts left gets a credit"
+  calm -> (host_credits > 0 | (created = POSTS & base + taken = created & slot != SLOT_FULL));
