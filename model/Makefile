@@ -10,12 +10,15 @@ CFLAGS := -O2 -mcx16
 # Entry names in a messages trace are stable only with SCHEDULES=on, which costs about a third more time
 SCHEDULES ?= off
 
-.PHONY: all messages pipeline engine engine_1_2 engine_liveness clean
+.PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near pipeline engine \
+  engine_1_2 engine_liveness clean
 .SECONDARY:
 
-all: messages pipeline engine engine_1_2 engine_liveness
+all: messages messages_small messages_ties messages_lowest_slot messages_near pipeline engine \
+  engine_1_2 engine_liveness
 
 messages: $(BUILD)/messages.log
+messages_small: $(BUILD)/messages_small.log
 pipeline: $(BUILD)/pipeline.log
 engine: $(BUILD)/engine.log
 engine_1_2: $(BUILD)/engine_1_2.trace
@@ -25,7 +28,16 @@ engine_1_2: $(BUILD)/engine_1_2.trace
 # Its final pass runs on one thread, about six minutes.
 engine_liveness: $(BUILD)/engine_liveness.trace
 
-$(BUILD)/messages.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
+# A host that merges every spill behind equal thresholds releases out of order (counterexample 22
+# of the model notes), a replay of unsent spills by lowest table slot loses an operation
+# (counterexample 23), and a small store that holds only operations within the watermark takes no
+# more posts (counterexample 24). Each target passes only while its error is found.
+messages_ties: $(BUILD)/messages_ties.trace
+messages_lowest_slot: $(BUILD)/messages_lowest_slot.trace
+messages_near: $(BUILD)/messages_near.trace
+
+$(BUILD)/messages.c $(BUILD)/messages_small.c $(BUILD)/messages_ties.c $(BUILD)/messages_lowest_slot.c \
+  $(BUILD)/messages_near.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -40,7 +52,29 @@ $(BUILD)/engine_liveness.m: engine.m | $(BUILD)
 	sed 's/^  CHECK_LIVENESS: false;/  CHECK_LIVENESS: true;/' $< > $@
 	grep -q '^  CHECK_LIVENESS: true;' $@
 
-$(BUILD)/engine_1_2.c $(BUILD)/engine_liveness.c: $(BUILD)/%.c: $(BUILD)/%.m
+# Variants of the messages model. The small store has one entry outside the refill pool for two
+# counters; its cover points other than the one it is run for need a larger store and are taken
+# out.
+$(BUILD)/messages_ties.m: messages.m | $(BUILD)
+	sed 's/^  PREFIX_IN_FRONT: true;/  PREFIX_IN_FRONT: false;/' $< > $@
+	grep -q '^  PREFIX_IN_FRONT: false;' $@
+
+$(BUILD)/messages_lowest_slot.m: messages.m | $(BUILD)
+	sed 's/^  OLDEST_FIRST: true;/  OLDEST_FIRST: false;/' $< > $@
+	grep -q '^  OLDEST_FIRST: false;' $@
+
+SMALL_STORE := -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' -e '/^ *cover "/{/every counter holds a spilled part/!d;}'
+
+$(BUILD)/messages_small.m: messages.m | $(BUILD)
+	sed $(SMALL_STORE) -e 's/^  WATERMARK: 1;/  WATERMARK: 0;/' $< > $@
+	grep -q '^  ENTRIES: 3;' $@ && grep -q '^  WATERMARK: 0;' $@ && grep -q 'every counter holds a spilled part' $@
+
+$(BUILD)/messages_near.m: messages.m | $(BUILD)
+	sed $(SMALL_STORE) $< > $@
+	grep -q '^  ENTRIES: 3;' $@ && grep -q '^  WATERMARK: 1;' $@
+
+$(BUILD)/engine_1_2.c $(BUILD)/engine_liveness.c $(BUILD)/messages_small.c $(BUILD)/messages_ties.c \
+  $(BUILD)/messages_lowest_slot.c $(BUILD)/messages_near.c: $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
@@ -90,9 +124,27 @@ $(BUILD)/engine_liveness.trace: $(BUILD)/engine_liveness.verifier
 	  exit 1; \
 	fi
 
+EXPECT_messages_ties := operation released ahead of an earlier one
+EXPECT_messages_lowest_slot := invariant "every operation is on chip, in host memory or released, exactly once" failed|operation released ahead of an earlier one
+EXPECT_messages_near := liveness property "a host with posts left gets a credit" violated
+
+$(BUILD)/messages_ties.trace $(BUILD)/messages_lowest_slot.trace $(BUILD)/messages_near.trace: \
+  $(BUILD)/%.trace: $(BUILD)/%.verifier
+	@if $< > $@.partial 2>&1; then \
+	  echo "$*: FAILED, no error found where one must be, log in $@.partial"; \
+	  exit 1; \
+	elif grep -q -E '$(EXPECT_$*)' $@.partial; then \
+	  mv $@.partial $@; \
+	  echo "$*: fails as expected, $$(grep -m1 'states,' $@ | sed 's/^[[:space:]]*//; s/\.$$//'), trace in $@"; \
+	else \
+	  grep -m1 -A2 -E 'error trace|violated|failed|not hit' $@.partial; \
+	  echo "$*: FAILED, not the expected error, log in $@.partial"; \
+	  exit 1; \
+	fi
+
 $(BUILD):
 	mkdir -p $@
 
 clean:
-	rm -f $(BUILD)/messages.* $(BUILD)/pipeline.* $(BUILD)/engine.* $(BUILD)/engine_1_2.* \
+	rm -f $(BUILD)/messages.* $(BUILD)/messages_*.* $(BUILD)/pipeline.* $(BUILD)/engine.* $(BUILD)/engine_1_2.* \
 	  $(BUILD)/engine_liveness.*
