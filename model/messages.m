@@ -14,7 +14,7 @@ const
   POSTS: 3;
   VALUE_MAX: 2;
   THRESHOLD_MAX: 3;
-  DEPTH: 1;
+  DEPTH: 2;
   POSITIONS: 3;
   SEQUENCES: 8;
 
