@@ -10,20 +10,24 @@ CFLAGS := -O2 -mcx16
 # Entry names in a messages trace are stable only with SCHEDULES=on, which costs about a third more time
 SCHEDULES ?= off
 
-.PHONY: all messages pipeline engine engine_1_2 engine_liveness clean
+.PHONY: all messages pipeline engine engine_1_2 engine_liveness engine_1_3_liveness engine_liveness_4 clean
 .SECONDARY:
 
-all: messages pipeline engine engine_1_2 engine_liveness
+all: messages pipeline engine engine_1_2 engine_liveness engine_1_3_liveness engine_liveness_4
 
 messages: $(BUILD)/messages.log
 pipeline: $(BUILD)/pipeline.log
 engine: $(BUILD)/engine.log
 engine_1_2: $(BUILD)/engine_1_2.trace
 
-# Release 1.3 fails its liveness property on the first known limit of the specification
-# (counterexample 21 of the model notes), so the target passes only while that trace is found.
-# Its final pass runs on one thread, about six minutes.
-engine_liveness: $(BUILD)/engine_liveness.trace
+# The liveness runs free a spill's table slot at its close, since rumur's final liveness pass
+# runs on one thread. The design passes at three counters. Release 1.3 fails there on the first
+# known limit of the specification (counterexample 21 of the model notes), and the design fails
+# at four counters on the park's limit (counterexample 22); those two targets pass only while
+# their trace is found.
+engine_liveness: $(BUILD)/engine_liveness.log
+engine_1_3_liveness: $(BUILD)/engine_1_3_liveness.trace
+engine_liveness_4: $(BUILD)/engine_liveness_4.trace
 
 $(BUILD)/messages.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
 
@@ -31,16 +35,28 @@ $(BUILD)/%.c: %.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
-# Variants of the engine model, set by one constant each
+# Variants of the engine model, set by a few constants each
 $(BUILD)/engine_1_2.m: engine.m | $(BUILD)
-	sed 's/^  RELEASE_1_3: true;/  RELEASE_1_3: false;/' $< > $@
+	sed 's/^  RELEASE_1_3: true;/  RELEASE_1_3: false;/; s/^  PARK: true;/  PARK: false;/' $< > $@
 	grep -q '^  RELEASE_1_3: false;' $@
+	grep -q '^  PARK: false;' $@
 
 $(BUILD)/engine_liveness.m: engine.m | $(BUILD)
-	sed 's/^  CHECK_LIVENESS: false;/  CHECK_LIVENESS: true;/' $< > $@
+	sed 's/^  CHECK_LIVENESS: false;/  CHECK_LIVENESS: true;/; s/^  HELD_SPILLS: true;/  HELD_SPILLS: false;/' $< > $@
 	grep -q '^  CHECK_LIVENESS: true;' $@
+	grep -q '^  HELD_SPILLS: false;' $@
 
-$(BUILD)/engine_1_2.c $(BUILD)/engine_liveness.c: $(BUILD)/%.c: $(BUILD)/%.m
+$(BUILD)/engine_1_3_liveness.m: $(BUILD)/engine_liveness.m
+	sed 's/^  PARK: true;/  PARK: false;/' $< > $@
+	grep -q '^  PARK: false;' $@
+
+$(BUILD)/engine_liveness_4.m: $(BUILD)/engine_liveness.m
+	sed 's/^  Counter: scalarset(3);/  Counter: scalarset(4);/' $< > $@
+	grep -q '^  Counter: scalarset(4);' $@
+
+ENGINE_VARIANTS := engine_1_2 engine_liveness engine_1_3_liveness engine_liveness_4
+
+$(ENGINE_VARIANTS:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
@@ -77,16 +93,16 @@ $(BUILD)/engine_1_2.trace: $(BUILD)/engine_1_2.verifier
 
 LIMIT := liveness property "a refill slot waiting on its bank gets its command" violated
 
-$(BUILD)/engine_liveness.trace: $(BUILD)/engine_liveness.verifier
+$(BUILD)/engine_1_3_liveness.trace $(BUILD)/engine_liveness_4.trace: $(BUILD)/%.trace: $(BUILD)/%.verifier
 	@if $< > $@.partial 2>&1; then \
-	  echo "engine_liveness: FAILED, no error found where the first known limit must show, log in $@.partial"; \
+	  echo "$*: FAILED, no error found where its known limit must show, log in $@.partial"; \
 	  exit 1; \
 	elif grep -q '$(LIMIT)' $@.partial; then \
 	  mv $@.partial $@; \
-	  echo "engine_liveness: the first known limit shows as expected, trace in $@"; \
+	  echo "$*: the known limit shows as expected, $$(grep -m1 'states,' $@ | sed 's/^[[:space:]]*//; s/\.$$//'), trace in $@"; \
 	else \
 	  grep -m1 -A2 -E 'error trace|violated|failed|not hit' $@.partial; \
-	  echo "engine_liveness: FAILED, not the expected error, log in $@.partial"; \
+	  echo "$*: FAILED, not the expected error, log in $@.partial"; \
 	  exit 1; \
 	fi
 
@@ -94,5 +110,5 @@ $(BUILD):
 	mkdir -p $@
 
 clean:
-	rm -f $(BUILD)/messages.* $(BUILD)/pipeline.* $(BUILD)/engine.* $(BUILD)/engine_1_2.* \
-	  $(BUILD)/engine_liveness.*
+	rm -f $(BUILD)/messages.* $(BUILD)/pipeline.* $(BUILD)/engine.* \
+	  $(ENGINE_VARIANTS:%=$(BUILD)/%.*)

@@ -11,10 +11,17 @@ const
   -- refuses, sends a confirmed slot's command from idle and locks a merge only when its bank is
   -- ready. false gives release 1.2.
   RELEASE_1_3: true;
+  -- The park holds one refill request of a bank that cannot take a command while a confirmed or
+  -- complete slot waits on it, and sends that slot's command with it. A confirm that a fire
+  -- launch passes over gets the next turn. false gives release 1.3.
+  PARK: true;
   -- The liveness property is checked only when true, since its final pass runs on one thread
   -- and takes longer than the rest of the run
   CHECK_LIVENESS: false;
-  CHOICES: 6;
+  -- A spill holds its table slot until SPILL_ACK. false frees the slot at the spill's close, as
+  -- if it were sent and acknowledged at once, which the liveness runs use to stay within time.
+  HELD_SPILLS: true;
+  CHOICES: 5;
 
 type
   Counter: scalarset(3);
@@ -138,12 +145,16 @@ var
   handed_back: boolean;
   spill_skip: boolean;
   post_blocked: boolean;
+  parked: CounterHolder;
+  confirm_turn: boolean;
 
-  -- Other units and the host: the refill stream head, the post queue head, the victim that
-  -- the selector offers while the store calls for a spill, and the answers that the host owes
+  -- Other units and the host: the refill stream head, the post queue head, whether the
+  -- selector offers a victim while the store calls for a spill, and the answers that the host
+  -- owes. The counter of a victim, and of a post not yet tried, is picked only when the spill
+  -- check or the post's lock command first needs it, since nothing reads it before.
   rx: Beat;
   post: CounterHolder;
-  victim: CounterHolder;
+  victim_valid: boolean;
   owed: array [Slot] of boolean;
 
   -- Checker state
@@ -209,9 +220,12 @@ end;
 function unsent(s: Slot; spill: boolean): boolean;
 begin
   if !table[s].valid then return false; end;
-  if table[s].sent then return false; end;
-  if spill then return table[s].state = SLOT_SPILL_HELD; end;
-  return table[s].state = SLOT_REFILL_REQUESTED | table[s].state = SLOT_REFILL_CONFIRMING;
+  if spill then
+    if table[s].state != SLOT_SPILL_HELD then return false; end;
+  elsif table[s].state != SLOT_REFILL_REQUESTED & table[s].state != SLOT_REFILL_CONFIRMING then
+    return false;
+  end;
+  return !table[s].sent;
 end;
 
 function any_unsent(spill: boolean): boolean;
@@ -235,6 +249,11 @@ end;
 function any_mergeable(): boolean;
 begin
   return exists s: Slot do mergeable(s) end;
+end;
+
+function parked_counter(c: Counter): boolean;
+begin
+  return parked.valid & parked.counter = c;
 end;
 
 function first_mergeable(): Slot;
@@ -343,9 +362,9 @@ begin
   case STATE_IDLE:
     return any_in(SLOT_REFILL_WAITING) ? 2 : 1;
   case STATE_WALK:
-    return 6;
-  case STATE_MERGE_START:
     return 5;
+  case STATE_MERGE_START:
+    return 4;
   case STATE_POST_START, STATE_SPILL_START:
     return 3;
   else
@@ -353,21 +372,19 @@ begin
   end;
 end;
 
--- Closing re-arm picked by a choice: no head, or an operation or marker head, low or not
-procedure rearm(c: Counter; choice: 0..4);
+-- Closing re-arm picked by a choice: an operation or marker head, low or not. A close that
+-- leaves the list empty is left out, since an operation head that no event reaches does the same.
+procedure rearm(c: Counter; choice: 0..3);
 begin
   undefine command;
   command.kind := COMMAND_REARM;
   command.counter := c;
-  switch choice
-  case 0:
-    command.head := HEAD_NONE;
-  case 1, 2:
+  if choice < 2 then
     command.head := HEAD_OPERATION;
-    command.low := choice = 2;
+    command.low := choice = 1;
   else
     command.head := HEAD_MARKER;
-    command.low := choice = 4;
+    command.low := choice = 3;
   end;
 end;
 
@@ -385,6 +402,22 @@ begin
   command.counter := c;
   return_state := next;
   state := STATE_COMMAND;
+end;
+
+-- A confirm or merge lock that a park takes room for
+procedure paired_command();
+var s: Slot;
+begin
+  if any_in(SLOT_REFILL_CONFIRMED) then
+    s := first_in(SLOT_REFILL_CONFIRMED);
+    op_slot := s;
+    offer(COMMAND_CLEAR_REFILLING, table[s].counter, STATE_CONFIRM_DONE);
+  else
+    s := first_mergeable();
+    op_slot := s;
+    op_counter := table[s].counter;
+    offer(COMMAND_LOCK, table[s].counter, STATE_MERGE_START);
+  end;
 end;
 
 -- The closing command of a list operation, already in the command register
@@ -434,17 +467,26 @@ var row: RowRecord;
 var c: Counter;
 var s: Slot;
 begin
+  undefine request;
+  request.valid := false;
+  -- An event that reaches no threshold changes nothing, since every write has raised what its
+  -- row asks for
+  if !op.command & !effect.reaches then return; end;
   if op.command then
     c := command.counter;
   else
     c := effect.counter;
   end;
   row := rows[c];
-  undefine request;
-  request.valid := false;
 
   if op.command then
-    if command.kind = COMMAND_LOCK then reply := row; end;
+    -- The reply keeps only what the operation reads
+    if command.kind = COMMAND_LOCK then
+      reply := row;
+      undefine reply.low;
+      if return_state != STATE_SPILL_START then undefine reply.refilling; end;
+      if return_state = STATE_MERGE_START then undefine reply.head; end;
+    end;
     switch command.kind
     case COMMAND_LOCK:
       row.fire_pending := true;
@@ -515,6 +557,8 @@ var fire_launch: boolean;
 var take: boolean;
 var handed_back_next: boolean;
 var spill_skip_next: boolean;
+var turn_next: boolean;
+var confirm_ready: boolean;
 var s: Slot;
 var s2_request: Request;
 var port_free: boolean;
@@ -541,6 +585,8 @@ begin
   take := false;
   handed_back_next := handed_back;
   spill_skip_next := spill_skip;
+  turn_next := confirm_turn;
+  confirm_ready := any_in(SLOT_REFILL_CONFIRMED) & ready;
 
   switch state
   case STATE_IDLE:
@@ -551,6 +597,12 @@ begin
       undefine rx;
       rx.valid := false;
       state := STATE_RX_MATCH;
+    elsif PARK & confirm_turn & confirm_ready then
+      -- A confirm passed over by a fire launch goes ahead of the next one
+      main_start := true;
+      s := first_in(SLOT_REFILL_CONFIRMED);
+      op_slot := s;
+      offer(COMMAND_CLEAR_REFILLING, table[s].counter, STATE_CONFIRM_DONE);
     elsif fire_waiting then
       -- a fire request seen in an earlier cycle launches below
     elsif any_unsent(true) then
@@ -561,6 +613,15 @@ begin
       main_start := true;
       op_slot := first_unsent(false);
       state := STATE_SEND;
+    elsif PARK & parked.valid & refill_room() then
+      s := free_slot();
+      table[s].valid := true;
+      table[s].state := SLOT_REFILL_WAITING;
+      table[s].sent := false;
+      table[s].blocked := false;
+      table[s].counter := parked.counter;
+      undefine parked;
+      parked.valid := false;
     elsif refill_offered & refill_room() then
       take := true;
       s := free_slot();
@@ -569,6 +630,14 @@ begin
       table[s].sent := false;
       table[s].blocked := false;
       table[s].counter := port.counter;
+    elsif PARK & refill_offered & !ready & !parked.valid
+          & (any_in(SLOT_REFILL_CONFIRMED) | any_mergeable()) then
+      -- The request is parked with refilling set, and the waiting slot's command takes the room
+      main_start := true;
+      take := true;
+      parked.valid := true;
+      parked.counter := port.counter;
+      paired_command();
     elsif refill_offered & !handed_back then
       -- No table room: the request goes back to its bank, which raises it again
       main_start := true;
@@ -580,45 +649,50 @@ begin
       s := first_in(SLOT_REFILL_WAITING);
       table[s].state := SLOT_REFILL_REQUESTED;
       table[s].sent := false;
-    elsif RELEASE_1_3 & any_in(SLOT_REFILL_CONFIRMED) & ready & !fire_any then
+    elsif RELEASE_1_3 & confirm_ready & !fire_any then
       main_start := true;
       if fire_waiting then error "confirm command sent ahead of a waiting fire request"; end;
       cover "confirm command sent from idle" true;
       s := first_in(SLOT_REFILL_CONFIRMED);
       op_slot := s;
       offer(COMMAND_CLEAR_REFILLING, table[s].counter, STATE_CONFIRM_DONE);
-    elsif victim.valid & has_free_slot() & !spill_skip then
+    elsif victim_valid & has_free_slot() & !spill_skip then
       main_start := true;
       if fire_waiting then error "spill started ahead of a waiting fire request"; end;
       cover "a spill goes after a hand-back" handed_back;
-      op_counter := victim.counter;
       op_slot := free_slot();
-      undefine victim;
-      victim.valid := false;
+      victim_valid := false;
       state := STATE_SPILL_CHECK;
     elsif any_mergeable() then
       main_start := true;
       if fire_waiting then error "merge started ahead of a waiting fire request"; end;
+      -- With the park, a merge never finds its bank without room at this size
       if !RELEASE_1_3 | ready then
         cover "a merge goes after a hand-back" handed_back;
         s := first_mergeable();
         op_slot := s;
         op_counter := table[s].counter;
         offer(COMMAND_LOCK, table[s].counter, STATE_MERGE_START);
-      else
-        cover "a merge waits for its bank" true;
       end;
     elsif post.valid & !post_blocked then
       main_start := true;
       if fire_waiting then error "post started ahead of a waiting fire request"; end;
       cover "a post goes after a hand-back" handed_back;
-      op_counter := post.counter;
-      offer(COMMAND_LOCK, post.counter, STATE_POST_START);
+      undefine command;
+      command.kind := COMMAND_LOCK;
+      if !isundefined(post.counter) then
+        op_counter := post.counter;
+        command.counter := post.counter;
+      end;
+      return_state := STATE_POST_START;
+      state := STATE_COMMAND;
     end;
 
-    -- Release walk: the fire request carries the counter and its head
+    -- Release walk: the fire request carries the counter and its head. A confirm that could
+    -- have gone is passed over.
     fire_launch := idle_free & fire_any & !main_start;
     if fire_launch then
+      turn_next := confirm_ready;
       take := true;
       op_counter := port.counter;
       begin_operation(port.counter, true);
@@ -628,6 +702,8 @@ begin
   case STATE_COMMAND:
     if ready then
       state := STATE_REPLY;
+    elsif PARK & opening() & request_taken then
+      -- Sent with a parked request, which leaves the bank at this edge
     elsif RELEASE_1_3 & opening() then
       -- Withdrawn: nothing has changed, and idle chooses the operation again
       cover "opening command withdrawn" true;
@@ -670,6 +746,7 @@ begin
 
   case STATE_CONFIRM_DONE:
     clear_slot(op_slot);
+    turn_next := false;
     go_idle();
 
   case STATE_SEND:
@@ -692,6 +769,7 @@ begin
   case STATE_POST_START:
     if reply.fire_pending then
       post_blocked := true;
+      post.counter := op_counter;
       go_idle();
     else
       begin_operation(op_counter, false);
@@ -701,7 +779,7 @@ begin
         -- a post behind the head leaves the head as it is
         unlock(op_counter);
       else
-        rearm(op_counter, choice = 2 ? 2 : 1);
+        rearm(op_counter, choice = 2 ? 1 : 0);
       end;
       finish();
     end;
@@ -725,13 +803,15 @@ begin
         spill_skip_next := true;
         unlock(op_counter);
       else
-        s := op_slot;
-        table[s].valid := true;
-        table[s].state := SLOT_SPILL_HELD;
-        table[s].sent := false;
-        table[s].blocked := false;
-        table[s].counter := op_counter;
-        rearm(op_counter, choice + 3);
+        if HELD_SPILLS then
+          s := op_slot;
+          table[s].valid := true;
+          table[s].state := SLOT_SPILL_HELD;
+          table[s].sent := false;
+          table[s].blocked := false;
+          table[s].counter := op_counter;
+        end;
+        rearm(op_counter, choice + 2);
       end;
       finish();
     end;
@@ -802,12 +882,24 @@ begin
   command_issue := command_accept;
   if command_accept then command_in_flight := true; end;
 
+  -- Slot fields that no state of the slot reads
+  for t: Slot do
+    if table[t].valid then
+      if table[t].state != SLOT_SPILL_HELD & table[t].state != SLOT_REFILL_REQUESTED
+         & table[t].state != SLOT_REFILL_CONFIRMING then
+        undefine table[t].sent;
+      end;
+      if table[t].state != SLOT_REFILL_COMPLETE then undefine table[t].blocked; end;
+    end;
+  end;
+
   -- Registered engine signals
   request_taken := take;
   fire_waiting := fire_any & !fire_launch;
   refill_pick := refill_head;
   handed_back := handed_back_next;
   spill_skip := spill_skip_next;
+  confirm_turn := PARK & turn_next;
 end;
 
 startstate
@@ -857,20 +949,29 @@ begin
   handed_back := false;
   spill_skip := false;
   post_blocked := false;
+  undefine parked;
+  parked.valid := false;
+  confirm_turn := false;
 
   undefine rx;
   rx.valid := false;
   undefine post;
   post.valid := false;
-  undefine victim;
-  victim.valid := false;
+  victim_valid := false;
 end;
 
 -- Cycles
 
+-- A spill check, or the first cycle of a post's lock command, whose counter is not picked yet
+function pick_needed(): boolean;
+begin
+  return isundefined(op_counter)
+         & (state = STATE_SPILL_CHECK | (state = STATE_COMMAND & return_state = STATE_POST_START));
+end;
+
 ruleset event_wanted: boolean; choice: Choice do
   rule "cycle"
-    !event_in_s2() & choice < choices() & (event_wanted -> event_possible())
+    !event_in_s2() & !pick_needed() & choice < choices() & (event_wanted -> event_possible())
   ==>
   var effect: EventEffect;
   begin
@@ -879,15 +980,37 @@ ruleset event_wanted: boolean; choice: Choice do
   end;
 end;
 
-ruleset event_wanted: boolean; c: Counter; reaches: boolean; choice: Choice do
-  rule "cycle with an event in S2"
-    event_in_s2() & choice < choices() & (event_wanted -> event_possible())
+ruleset event_wanted: boolean; c: Counter; choice: Choice do
+  rule "cycle with an event in S2 that reaches its counter's threshold"
+    event_in_s2() & !pick_needed() & choice < choices() & (event_wanted -> event_possible())
   ==>
   var effect: EventEffect;
   begin
     effect.counter := c;
-    effect.reaches := reaches;
+    effect.reaches := true;
     clock(event_wanted, effect, choice);
+  end;
+end;
+
+ruleset event_wanted: boolean; choice: Choice do
+  rule "cycle with an event in S2 that reaches nothing"
+    event_in_s2() & !pick_needed() & choice < choices() & (event_wanted -> event_possible())
+  ==>
+  var effect: EventEffect;
+  begin
+    undefine effect;
+    effect.reaches := false;
+    clock(event_wanted, effect, choice);
+  end;
+end;
+
+ruleset c: Counter do
+  rule "victim or post counter picked"
+    pick_needed()
+  ==>
+  begin
+    op_counter := c;
+    if state = STATE_COMMAND then command.counter := c; end;
   end;
 end;
 
@@ -914,22 +1037,18 @@ ruleset s: Slot do
   end;
 end;
 
-ruleset c: Counter do
-  rule "post reaches the head of the post queue"
-    !post.valid
-  ==>
-  begin
-    post.valid := true;
-    post.counter := c;
-  end;
+rule "post reaches the head of the post queue"
+  !post.valid
+==>
+begin
+  post.valid := true;
+end;
 
-  rule "victim selector offers a counter"
-    !victim.valid
-  ==>
-  begin
-    victim.valid := true;
-    victim.counter := c;
-  end;
+rule "victim selector offers a counter"
+  !victim_valid
+==>
+begin
+  victim_valid := true;
 end;
 
 
@@ -955,15 +1074,22 @@ invariant "a queued request matches its row's flag"
     & requests_of(c, REQUEST_FIRE) <= 1 & requests_of(c, REQUEST_REFILL) <= 1
   end;
 
-invariant "refilling is set exactly while a request, a slot or a hand-back holds it"
+invariant "refilling is set exactly while a request, a slot, the park or a hand-back holds it"
   forall c: Counter do
-    rows[c].refilling = (request_for(c, REQUEST_REFILL) | refilling_slot_of(c) | handed[c])
+    rows[c].refilling
+      = (request_for(c, REQUEST_REFILL) | refilling_slot_of(c) | parked_counter(c) | handed[c])
+  end;
+
+invariant "a parked counter has no refill slot"
+  forall c: Counter do
+    parked_counter(c) -> !refill_slot_of(c)
   end;
 
 -- A refill slot whose command waits for its bank (a merge's lock, or a confirm) can always
--- get it. The engine handing back refill requests and withdrawing commands forever fails this.
+-- get it, and a parked request can always enter the table. The engine handing back refill
+-- requests and withdrawing commands forever fails this.
 liveness "a refill slot waiting on its bank gets its command"
-  !CHECK_LIVENESS | !(any_in(SLOT_REFILL_CONFIRMED) | any_mergeable());
+  !CHECK_LIVENESS | !(any_in(SLOT_REFILL_CONFIRMED) | any_mergeable() | parked.valid);
 
 -- Reached cases
 
@@ -980,3 +1106,16 @@ cover "lock finds fire_pending set"
 cover "fire queue full of refill requests while a refill slot waits on the bank"
   fire_used() = FIRE_QUEUE_DEPTH & !fire_queued()
   & (any_in(SLOT_REFILL_CONFIRMED) | any_mergeable());
+
+-- Reached cases of the park and the confirm turn, which release 1.3 reaches trivially
+cover "refill request parked with a confirm"
+  !PARK | (parked.valid & state = STATE_COMMAND & return_state = STATE_CONFIRM_DONE & request_taken);
+cover "refill request parked with a merge lock"
+  !PARK | (parked.valid & state = STATE_COMMAND & return_state = STATE_MERGE_START & request_taken);
+cover "command waits for its parked request to leave the bank"
+  !PARK | (state = STATE_COMMAND & opening() & request_taken & !command_ready());
+cover "parked request with room in the table"
+  !PARK | (parked.valid & refill_room());
+cover "confirm has its turn while a fire waits"
+  !PARK | (state = STATE_IDLE & !rx.valid & confirm_turn & fire_waiting
+           & any_in(SLOT_REFILL_CONFIRMED) & command_ready());
