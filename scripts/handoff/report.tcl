@@ -89,7 +89,7 @@ set report [list "# $header" \
   [format "%-6s %-6s %10s %-9s %-9s %s" mode corner slack_ps launch capture "startpoint -> endpoint"] {*}$paths]
 write_report $handoff_dir/hold/hold_report.txt $report
 
-# Insertion of each routed tree, register clock pins only
+# Insertion of each routed tree, SRAM clock pins included
 set table [list "# $header" \
   "# Register clock-pin arrival from the clock port, late rising edge with the mode's derates, in ps" \
   "# Parasitics:" {*}$parasitics "" \

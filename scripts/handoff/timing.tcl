@@ -57,7 +57,7 @@ foreach endpoint $endpoints {
   report_checks -path_delay min -to $endpoint -group_path_count 1 -format full_clock_expanded -digits 1 >> $paths
 }
 
-# Register clock-pin arrival, late rising edge with the mode's derates
+# Clock-pin arrival at registers and SRAMs, late rising edge with the mode's derates
 set lines {}
 foreach clock [dict get $clocks_of_mode $mode] {
   set times {}
