@@ -60,8 +60,10 @@ check-clock-wires:
 	exit $$status
 
 # The clock figures must fail on a copy of the tree whose latest core_clk
-# leaf buffer is made very weak, on the skew of core_clk, and that skew must
-# exceed the one measured on the tree as it is
+# leaf buffer is made very weak, on the skew of core_clk over every sink,
+# and that skew must exceed the one measured on the tree as it is. Where
+# the tree as it is already misses that skew, the copy must also fail a
+# figure that the tree as it is passes.
 CLOCK_FAULT_RUN = CHECK_MODE=func CHECK_CORNER=slow CHECK_THREADS=2 $(CHECKS_OPENROAD) -threads 2 scripts/clock_figures.tcl
 # The faulty copy is timed on the parasitics that the tree as it is reads:
 # the final SPEF when the final database is measured
@@ -79,15 +81,25 @@ check-clocks-fault:
 	CHECK_DB=$(CHECKS_BUILD)/fault/clock_weak_buffer.odb $(CLOCK_FAULT_SPEF) CHECK_REPORT=clock_figures_fault $(CLOCK_FAULT_RUN) >> $$log 2>&1; \
 	caught=$$?; \
 	wait $$base; \
-	before=$$(awk '$$2 == "core_clk_skew_slow_ps" {print $$3}' $(CHECKS_BUILD)/clock_figures_fault_base.txt); \
-	after=$$(awk '$$2 == "core_clk_skew_slow_ps" {print $$3}' $(CHECKS_BUILD)/clock_figures_fault.txt); \
-	echo "core_clk skew at the slow corner: $${before:-none} ps as built, $${after:-none} ps with the weak buffer"; \
+	as_built=$(CHECKS_BUILD)/clock_figures_fault_base.txt; \
+	faulty=$(CHECKS_BUILD)/clock_figures_fault.txt; \
+	before=$$(awk '$$2 == "core_clk_skew_slow_ps" {print $$3}' $$as_built); \
+	after=$$(awk '$$2 == "core_clk_skew_slow_ps" {print $$3}' $$faulty); \
+	echo "core_clk skew over every sink at the slow corner: $${before:-none} ps as built, $${after:-none} ps with the weak buffer"; \
 	if [ $$caught -eq 0 ]; then \
 	  echo "check-clocks-fault: the weak clock buffer was not caught"; exit 1; \
 	fi; \
-	if ! grep -q '^FIGURE core_clk_skew_slow_ps .* FAIL$$' $(CHECKS_BUILD)/clock_figures_fault.txt || \
+	if ! grep -q '^FIGURE core_clk_skew_slow_ps .* FAIL$$' $$faulty || \
 	    [ -z "$$before" ] || ! awk -v before=$$before -v after=$$after 'BEGIN {exit !(after > before)}'; then \
 	  grep -h -e '^FAIL' -e '^Error' $$log; echo "check-clocks-fault: the check failed, but not on a wider core_clk skew"; exit 1; \
+	fi; \
+	if grep -q '^FIGURE core_clk_skew_slow_ps .* FAIL$$' $$as_built; then \
+	  newly=$$(awk '$$1 == "FIGURE" && FNR == NR {verdict[$$2] = $$NF; next} \
+	    $$1 == "FIGURE" && $$NF == "FAIL" && verdict[$$2] == "PASS" {printf "%s ", $$2}' $$as_built $$faulty); \
+	  if [ -z "$$newly" ]; then \
+	    echo "check-clocks-fault: the tree as built misses the core_clk skew, and the weak buffer failed no figure that it passes"; exit 1; \
+	  fi; \
+	  echo "failed with the weak buffer alone: $$newly"; \
 	fi; \
 	echo "check-clocks-fault: the check failed on the weak clock buffer, as it must"
 

@@ -72,7 +72,8 @@ if {$spef ne "" && [info exists ::env(CHECK_SPEF_PARTIAL)]} {
 note "database $database, mode $mode, corner $corner, $parasitics, propagated clocks"
 note "arrival: OpenSTA pin property arrival_max_rise (late rising edge, with the mode's derates) at each sink, from the clock port"
 note "sinks: clock pins of edge-triggered registers and of macros; lockup latches and the clock gates' own CLK pins are not sinks"
-note "macro clock pins lead by a designed offset: they are left out of insertion and skew, and each one's lead over the mean register of its clock is listed and held to [join [dict get $macro_lead_window $corner] { to }] ps at this corner"
+note "insertion and skew are judged over every sink; the registers_only figures leave out the macro clock pins and are not judged"
+note "macro clock pins lead by a designed offset: each one's lead over the mean register of its clock is listed and held to [join [dict get $macro_lead_window $corner] { to }] ps at this corner"
 
 # Macro clock pins: every macro pin that carries a clock
 set macro_cells {}
@@ -85,7 +86,39 @@ foreach pin $macro_clock_pins {
   dict set macro_pin_names [get_full_name $pin] 1
 }
 
+# Arrival at each pin, by pin name
+proc arrivals_of {clock pins} {
+  set times {}
+  foreach pin $pins {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      unmeasured "$clock: no arrival at [get_full_name $pin]"
+      continue
+    }
+    dict set times [get_full_name $pin] $time
+  }
+  return $times
+}
+
+# Name and time of the earliest and of the latest pin
+proc earliest {times} {
+  return [lrange [lsort -real -stride 2 -index 1 $times] 0 1]
+}
+
+proc latest {times} {
+  return [lrange [lsort -real -decreasing -stride 2 -index 1 $times] 0 1]
+}
+
+proc spread {times} {
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+proc mean {times} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
+}
+
 set arrivals {}
+set register_arrivals {}
 foreach clock [dict get $clocks_of_mode $mode] {
   set registers {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -104,8 +137,8 @@ foreach clock [dict get $clocks_of_mode $mode] {
   if {[llength $falling]} {
     unmeasured "$clock: [llength $falling] registers take the falling edge, which is not measured here"
   }
-  if {![llength $sinks]} {
-    unmeasured "$clock has no sinks"
+  if {![llength $registers]} {
+    unmeasured "$clock reaches no register"
     continue
   }
 
@@ -127,69 +160,54 @@ foreach clock [dict get $clocks_of_mode $mode] {
     continue
   }
 
-  # Registers for insertion and skew; each macro clock pin by its lead
-  set times {}
-  set earliest_pin ""
-  set latest_pin ""
-  foreach pin $registers {
-    set time [get_property $pin arrival_max_rise]
-    if {![string is double -strict $time] || abs($time) > 1e6} {
-      unmeasured "$clock: no arrival at [get_full_name $pin]"
-      continue
-    }
-    if {$earliest_pin eq "" || $time < $earliest} {
-      set earliest $time
-      set earliest_pin [get_full_name $pin]
-    }
-    if {$latest_pin eq "" || $time > $latest} {
-      set latest $time
-      set latest_pin [get_full_name $pin]
-    }
-    lappend times $time
-  }
-  if {[llength $times] && [llength $macro_sinks]} {
-    set register_mean [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
-    set leads {}
-    foreach pin $macro_sinks {
-      set time [get_property $pin arrival_max_rise]
-      if {![string is double -strict $time] || abs($time) > 1e6} {
-        unmeasured "$clock: no arrival at [get_full_name $pin]"
-        continue
-      }
-      set lead [expr {$register_mean - $time}]
-      lappend leads $lead
-      note [format "%s macro clock pin %s at %.1f ps, lead %.1f ps" $clock [get_full_name $pin] $time $lead]
-    }
-    if {[llength $leads]} {
-      lassign [dict get $macro_lead_window $corner] lead_min lead_max
-      figure_at_least ${clock}_macro_lead_min_${corner}_ps [tcl::mathfunc::min {*}$leads] $lead_min
-      figure ${clock}_macro_lead_max_${corner}_ps [tcl::mathfunc::max {*}$leads] $lead_max
-    }
-  }
-  if {![llength $times]} {
+  set register_times [arrivals_of $clock $registers]
+  set macro_times [arrivals_of $clock $macro_sinks]
+  if {[dict size $register_times] != [llength $registers] || [dict size $macro_times] != [llength $macro_sinks]} {
     continue
   }
-  dict set arrivals $clock $times
-  note [format "%s: %d register clock pins and %d macro clock pins, at most %d sinks on one net, earliest register %s, latest %s" \
-    $clock [llength $times] [llength $macro_sinks] $widest $earliest_pin $latest_pin]
+  set times [dict merge $register_times $macro_times]
+  dict set arrivals $clock [dict values $times]
+  dict set register_arrivals $clock [dict values $register_times]
+
+  # Lead of each macro clock pin over the mean register
+  if {[dict size $macro_times]} {
+    set register_mean [mean [dict values $register_times]]
+    set leads {}
+    dict for {pin time} $macro_times {
+      set lead [expr {$register_mean - $time}]
+      lappend leads $lead
+      note [format "%s macro clock pin %s at %.1f ps, lead %.1f ps" $clock $pin $time $lead]
+    }
+    lassign [dict get $macro_lead_window $corner] lead_min lead_max
+    figure_at_least ${clock}_macro_lead_min_${corner}_ps [tcl::mathfunc::min {*}$leads] $lead_min
+    figure ${clock}_macro_lead_max_${corner}_ps [tcl::mathfunc::max {*}$leads] $lead_max
+  }
+
+  note [format "%s: %d register clock pins and %d macro clock pins, at most %d sinks on one net" \
+    $clock [dict size $register_times] [dict size $macro_times] $widest]
+  note [format "%s: earliest sink %s at %.1f ps, earliest register %s at %.1f ps, latest sink %s at %.1f ps" \
+    $clock {*}[earliest $times] {*}[earliest $register_times] {*}[latest $times]]
 }
 
 # Insertion and skew within each domain
 dict for {clock times} $arrivals {
-  set earliest [tcl::mathfunc::min {*}$times]
-  set latest [tcl::mathfunc::max {*}$times]
-  set mean [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]
   set limit [dict get $insertion_limits $clock]
-  figure ${clock}_insertion_min_${corner}_ps $earliest $limit
-  figure ${clock}_insertion_mean_${corner}_ps $mean $limit
-  figure ${clock}_insertion_max_${corner}_ps $latest $limit
-  figure ${clock}_skew_${corner}_ps [expr {$latest - $earliest}] $skew_limit
+  figure ${clock}_insertion_min_${corner}_ps [tcl::mathfunc::min {*}$times] $limit
+  figure ${clock}_insertion_mean_${corner}_ps [mean $times] $limit
+  figure ${clock}_insertion_max_${corner}_ps [tcl::mathfunc::max {*}$times] $limit
+  figure ${clock}_skew_${corner}_ps [spread $times] $skew_limit
+  set registers [dict get $register_arrivals $clock]
+  figure ${clock}_insertion_min_registers_only_${corner}_ps [format %.2f [tcl::mathfunc::min {*}$registers]] -
+  figure ${clock}_insertion_mean_registers_only_${corner}_ps [format %.2f [mean $registers]] -
+  figure ${clock}_insertion_max_registers_only_${corner}_ps [format %.2f [tcl::mathfunc::max {*}$registers]] -
+  figure ${clock}_skew_registers_only_${corner}_ps [format %.2f [spread $registers]] -
 }
 
 # Core and control clocks share their source and edges, so their skew is
 # the spread over both domains together
 if {$mode eq "func"} {
   set together {}
+  set together_registers {}
   foreach clock $related_clocks {
     if {![dict exists $arrivals $clock]} {
       unmeasured "skew between [join $related_clocks " and "]: $clock not measured"
@@ -197,10 +215,11 @@ if {$mode eq "func"} {
       break
     }
     lappend together {*}[dict get $arrivals $clock]
+    lappend together_registers {*}[dict get $register_arrivals $clock]
   }
   if {[llength $together]} {
-    set spread [expr {[tcl::mathfunc::max {*}$together] - [tcl::mathfunc::min {*}$together]}]
-    figure [join $related_clocks _]_skew_${corner}_ps $spread $skew_limit
+    figure [join $related_clocks _]_skew_${corner}_ps [spread $together] $skew_limit
+    figure [join $related_clocks _]_skew_registers_only_${corner}_ps [format %.2f [spread $together_registers]] -
   }
 }
 
