@@ -13,13 +13,15 @@ Release 1.2 passes the sign-off command with the release bars (SIGNOFF
 PASS, 29 checks passed, none open) on its build of record (flow of
 commit 3060e51, built from an empty build folder), and the project's
 simulations, area, clock wire and floorplan checks pass on the same
-database. Every clock target of the specification is met on the routed
-design but one: `scan_clk` in shift reaches 410.7 ps of insertion at SS
-against 350 ps (skew 56.4 ps, met), the one row in `signoff/pending`; four
-designs have missed it from a west-edge pin 585 um from the far tap.
-`core_clk` has 298.0 ps of insertion and 58.3 ps of skew at SS, the same
-58.3 ps to `ctl_clk`, and the routed trees agree with the clock stage
-within 12.1 ps.
+database. Two clock targets of the specification are missed on the routed
+design, and both stand in `signoff/pending`. `scan_clk` in shift reaches
+410.7 ps of insertion at SS against 350 ps, which four designs have missed
+from a west-edge pin 585 um from the far tap. The skew over every clock
+sink reads 95.4 ps on `core_clk` and to `ctl_clk` at SS and 97.1 ps on
+`scan_clk` in shift against 80 ps, because the SRAM clock pins are fed 37
+to 41 ps ahead of the earliest register for the macros' hold; over the
+registers alone it is 58.3 and 56.4 ps. `core_clk` has 298.0 ps of
+insertion at SS.
 
 **Known fault of release 1.2 (and 1.0 and 1.1): the list manager can hang
 on a full fire queue** (design review CR-24). A release walk's closing
@@ -98,7 +100,7 @@ parasitics.
 | Utilization, floorplan / routed | 52% | 52.03% / 55.61% | floorplan stage log; check-area | met |
 | Scan chains | 8, within one flop | 8 of 2,864 to 2,865 flops, 2 lockup latches, ordered by leaf (2 tree changes); all 8 shift in `make sims` | cts stage log; scan-sim | met |
 | Final netlist against the RTL, equivalence (`rtl`, `equiv`) | pass | pass | release run | met |
-| Insertion and skew, `core_clk`, clock stage, SS (FF) | about 330 ps, 60 ps | 305.9 ps (209.1), 48.2 ps (41.3) | check-clocks on cts.odb | met |
+| Insertion and skew over registers only, `core_clk`, clock stage, SS (FF) | about 330 ps, 60 ps | 305.9 ps (209.1), 48.2 ps (41.3) | check-clocks on cts.odb | met |
 | Setup / hold after the trees, func | positive | +9.3 ps / +14.7 ps (1,627 hold cells); shift -0.8 ps (1,222 cells) | cts_func and cts stage logs | shift met at global route |
 | Setup at global route, func, SS | positive | +1.9 ps after repair (-33.0 before) | route stage log | met |
 | Hold at global route, func / shift | positive | +11.6 ps (no cells) / 0.0 ps (11 cells) | route stage log | met |
@@ -114,12 +116,12 @@ parasitics.
 | Power, TT, workload / static IR drop | record / at most 3% | 210.1 mW (macros 176.1 mW, estimates) / 1.32% VDD, 1.12% VSS | release run | met |
 | Sign-off command with the release bars | SIGNOFF PASS | PASS, 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults) | release run | met |
 | Insertion, `core_clk`, routed, SS (FF) | 350 ps | 298.0 ps (212.8) | check-clocks on final.odb, extracted | met |
-| Skew within `core_clk` and to `ctl_clk`, routed, SS (FF) | 80 ps | 58.3 ps (53.4) | same | met |
-| Insertion and skew, `ctl_clk`, routed, SS (FF) | 420 ps, 80 ps | 255.2 ps, 7.7 ps (174.9, 4.4) | same | met |
-| Insertion and skew, `host_clk`, routed, SS (FF) | 350 ps, 80 ps | 211.4 ps, 28.5 ps (128.2, 22.3) | same | met |
-| Insertion and skew, `scan_clk` in shift, routed, SS (FF) | 350 ps, 80 ps | 410.7 ps, 56.4 ps (312.1, 71.9) | same | insertion open (pending) |
-| Macro clock lead, SS (FF) | 20 to 100 ps (10 to 60 ps) | `core_clk` 37.2 to 68.9 (17.6 to 49.7), `host_clk` 37.7 to 42.1 (19.0 to 23.4), `scan_clk` 40.0 to 67.0 (19.6 to 58.4) | same | met |
-| Clock stage against routed, `core_clk` and `scan_clk`, SS and FF | within about 15 ps | within 12.1 ps on every insertion and skew figure | check-clocks on cts.odb and final.odb | met |
+| Skew over every clock sink, SRAM clock pins included, within `core_clk` and to `ctl_clk`, routed, SS (FF) | 80 ps | 95.4 ps (77.1); over registers only 58.3 ps (53.4) | `make handoff` insertion table on final.odb, same sinks (over every sink); check-clocks (registers only) | open (pending) |
+| Insertion and skew, `ctl_clk`, routed, SS (FF) | 420 ps, 80 ps | 255.2 ps, 7.7 ps (174.9, 4.4) | check-clocks on final.odb, extracted | met |
+| Insertion and skew, `host_clk`, routed, SS (FF) | 350 ps, 80 ps | 211.4 ps, 63.8 ps (128.2, 40.3); skew over registers only 28.5 ps (22.3) | `make handoff` insertion table on final.odb, same sinks (over every sink); check-clocks (registers only) | met |
+| Insertion and skew, `scan_clk` in shift, routed, SS (FF) | 350 ps, 80 ps | 410.7 ps, 97.1 ps (312.1, 89.8); skew over registers only 56.4 ps (71.9) | `make handoff` insertion table on final.odb, same sinks (over every sink); check-clocks (registers only) | open (pending) |
+| Macro clock lead, SS (FF) | 20 to 100 ps (10 to 60 ps) | `core_clk` 37.2 to 68.9 (17.6 to 49.7), `host_clk` 37.7 to 42.1 (19.0 to 23.4), `scan_clk` 40.0 to 67.0 (19.6 to 58.4) | check-clocks on final.odb, extracted | met |
+| Clock stage against routed, `core_clk` and `scan_clk`, SS and FF | within about 15 ps | within 12.1 ps on every insertion and skew figure over registers only | check-clocks on cts.odb and final.odb | met |
 | Distribution wire below M5 | pin access only | 0.86 um a pin at worst; trunks 99.5%, taps 98.7%, branches 90.5% of wire on M5 to M7 | check-clock-wires on final.odb | met |
 | Hold buffers | under 10% of cell area | 1.08% (2,934 hold cells) | check-area on final.odb | met |
 | SLVT share | at most 25% of instances | 2.21% of 135,604 | check-area on final.odb | met |
@@ -134,10 +136,10 @@ placement estimates. Release 1.1 is the second design, routed, and release
 | Figure, SS (FF) | Limit | Release 1.0, routed | Second design, clock stage (eb9ddd1) | Second design, global route | Release 1.1 (second design), routed | Third design, clock stage (f7c8790) | Fourth design, clock stage (f32307e) | Fourth design, distribution extracted (2103e23) | Fourth design, routed (3060e51) |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | `core_clk` insertion | 350 | 428.5 (298.8) | 365.4 (257.5) | 390.9 (291.7) | 383.1 (288.6) | 350.6 (245.4) | 305.9 (209.1) | 284.5 (199.5) | 298.0 (212.8) |
-| `core_clk` skew, and to `ctl_clk` | 80 | 147.7 (114.3) | 57.9 (47.1) | 96.6 (89.5) | 101.2 (91.2) | 55.8 (45.0) | 48.2 (41.3) | 55.1 (50.0) | 58.3 (53.4) |
-| `host_clk` skew | 80 | 96.3 (66.2) | 33.9 (27.3) | 43.8 (37.4) | 46.0 (38.8) | 29.0 (21.5) | 29.0 (21.5) | 24.0 (18.4) | 28.5 (22.3) |
+| `core_clk` skew over registers only, and to `ctl_clk` | 80 | 147.7 (114.3) | 57.9 (47.1) | 96.6 (89.5) | 101.2 (91.2) | 55.8 (45.0) | 48.2 (41.3) | 55.1 (50.0) | 58.3 (53.4) |
+| `host_clk` skew over registers only | 80 | 96.3 (66.2) | 33.9 (27.3) | 43.8 (37.4) | 46.0 (38.8) | 29.0 (21.5) | 29.0 (21.5) | 24.0 (18.4) | 28.5 (22.3) |
 | `scan_clk` insertion in shift | 350 | 671.8 (474.3) | 433.3 (318.9) | 422.4 (303.0) | 462.8 (358.4) | 417.5 (306.9) | 417.5 (306.9) | 373.7 (281.5) | 410.7 (312.1) |
-| `scan_clk` skew in shift | 80 | 194.2 (165.7) | 50.0 (49.8) | 112.3 (97.0) | 112.1 (100.7) | 51.5 (63.7) | 51.5 (63.7) | 64.1 (66.3) | 56.4 (71.9) |
+| `scan_clk` skew over registers only in shift | 80 | 194.2 (165.7) | 50.0 (49.8) | 112.3 (97.0) | 112.1 (100.7) | 51.5 (63.7) | 51.5 (63.7) | 64.1 (66.3) | 56.4 (71.9) |
 | Hold cells after the clock stage, func / shift | | 3,123 / 7,827 | 1,966 / 1,229 | | | 1,644 / 1,222 | 1,627 / 1,222 | | |
 | Hold buffers, share of cell area | 10% | 4.05% | | | 1.53% | | | | 1.08% |
 
