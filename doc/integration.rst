@@ -12,11 +12,9 @@ specification*.
 
 Release 1.2 (the fourth clock design, flow of commit 3060e51) is the
 current release. It passes the sign-off command with the release bars, and
-on its routed design every clock meets its targets but one: ``core_clk``
-has 298.0 ps of insertion and 58.3 ps of skew at SS, the same 58.3 ps to
-``ctl_clk``, while ``scan_clk`` in shift has 410.7 ps of insertion against
-the specification's 350 ps (56.4 ps of skew, within 80 ps). The
-``scan_clk`` insertion is listed under Open items. The views kept under
+on its routed design two clock targets are missed, the ``scan_clk``
+insertion in shift and the skew over every clock sink, SRAM clock pins
+included. Both are listed under Open items. The views kept under
 ``handoff/`` and the figures below come from the release's build of
 record.
 
@@ -151,9 +149,10 @@ pin that selects ``scan_clk`` in scan mode. The table below is the clock
 insertion table of ``make handoff`` on the routed database of the release
 1.2 build of record (the flow of commit 3060e51, build/flow/final.odb,
 extracted parasitics; ``handoff/manifest.txt`` names the database): the
-arrival of the late rising edge at the register clock pins, from the clock
-pin, with the mode's 5% OCV derates. Macro clock pins are left out, because
-they are fed deliberately early to cover the SRAMs' hold.
+arrival of the late rising edge at the clock pins of the registers and
+SRAMs, from the clock pin, with the mode's 5% OCV derates. The SRAM clock
+pins are fed early to cover the macros' hold, so the minimum of each row
+that has SRAMs is an SRAM pin.
 
 .. list-table:: Insertion delay, min / mean / max (ps)
    :header-rows: 1
@@ -179,13 +178,14 @@ they are fed deliberately early to cover the SRAMs' hold.
      - 255.7 / 314.1 / 343.2
      - 222.3 / 280.6 / 312.1
 
-The two reports count different sets of clock pins: ``make check-clocks``,
-which leaves out lockup latches and the clock gates' own clock pins, reads
-239.7 ps for the earliest ``core_clk`` register at SS, against 202.6 ps
-here; the pins behind the difference were not listed.
+``make check-clocks`` takes the same sinks for its skew and gives the
+figures over the registers alone beside them: the earliest ``core_clk``
+register arrives at 239.7 ps at SS, against 202.6 ps for the earliest SRAM
+pin here.
 
 The targets of the specification are 350 ps of insertion (420 ps on
-``ctl_clk``) and 80 ps of skew within each domain, at SS on the routed design.
+``ctl_clk``) and 80 ps of skew over every clock sink of each domain, at SS on
+the routed design.
 The chip tree should balance each clock to the block's mean arrival, because
 the port budgets below count from it.
 
@@ -457,12 +457,18 @@ Open items
 ----------
 
 * ``scan_clk`` in shift reaches 410.7 ps of insertion at SS on the release
-  1.2 build of record, against the specification's 350 ps; its skew,
-  56.4 ps, meets 80 ps. Four designs of the tree have missed the insertion
-  from the west-edge scan pin, 585 um from the far tap, and it stands in
-  the pending list with its figure. On release 1.1 ``core_clk`` also
-  missed (383.1 ps, 101.2 ps of skew) and the macro clock leads left their
-  windows at FF; on the release 1.2 build both are met.
+  1.2 build of record, against the specification's 350 ps. Four designs of
+  the tree have missed the insertion from the west-edge scan pin, 585 um
+  from the far tap, and it stands in the pending list with its figure. On
+  release 1.1 ``core_clk`` also missed its insertion (383.1 ps) and the
+  macro clock leads left their windows at FF; on the release 1.2 build
+  both are met.
+* The skew over every clock sink misses 80 ps on release 1.2: 95.4 ps on
+  ``core_clk`` and to ``ctl_clk`` at SS, and 97.1 ps at SS and 89.8 ps at
+  FF on ``scan_clk`` in shift. The SRAM clock pins are fed early for the
+  macros' hold and arrive 37 to 41 ps ahead of the earliest register. Over
+  the registers alone the skew is 58.3 ps and 56.4 ps. The miss stands in
+  the pending list with its figure.
 * The routed database's last repairs are an ECO by Vt swaps (380 cells for
   setup in the functional mode, 129 for hold on scan-only cells in shift)
   and a buffer ECO that adds 33 and 41 hold buffers; no clock net needed a

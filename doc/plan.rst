@@ -838,8 +838,18 @@ release 1.1, so they hang on the host select, one stage earlier. The lead
 needed at FF is the macros' 50-ps hold and the 10-ps uncertainty, less the
 launching flop's clock-to-Q and the wire. The clock stage lists the lead of
 every macro pin at SS and FF, and ``make check-clocks`` holds every one to
-20 to 100 ps at SS and 10 to 60 ps at FF while it measures skew and
-insertion over the registers alone.
+20 to 100 ps at SS and 10 to 60 ps at FF.
+
+The skew target covers every clock sink, so the lead counts against it. In
+each tree that clocks an SRAM the earliest sink is an SRAM clock pin, and
+the skew over every sink is the spread of the registers plus the time by
+which that pin arrives ahead of the earliest register.
+``make check-clocks`` judges skew and insertion over every sink and
+reports the figures over the registers alone beside them. On release 1.2
+the earliest SRAM pins arrive 37 to 41 ps ahead of the earliest register,
+so ``core_clk`` (and with it the skew to ``ctl_clk``) and ``scan_clk`` in
+shift miss 80 ps over every sink while their registers alone meet it. The
+miss is listed in the pending list.
 
 Scan clock
 ~~~~~~~~~~
