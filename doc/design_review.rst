@@ -543,16 +543,13 @@ router's commands.
        hand-back. ``rel_valid`` stays low and ``evt_ready`` falls until a
        core reset (releases 1.0 to 1.2).
      - serious
-     - Release 1.3, an ECO on release 1.2's layout: an opening command that
-       its bank refuses is withdrawn, a confirm waits in its slot and is
-       sent from idle once its bank has room and no fire waits, and merges
-       go only to a bank with room. No register is added.
-     - bench ``full_fire_queue`` (both ways in; hangs on release 1.2's
-       RTL); engine model (*Protocol models*, counterexample 19: release 1.2
-       hangs in 346,446 states; release 1.3 passes every invariant in
-       12,653,221 states); the sign-off equiv check of the gates inserted
-       into the placed release database. The ECO itself is not built yet
-       (run record *Release 1.3 ECO*), so its own sign-off has not run.
+     - An opening command that its bank refuses is withdrawn, a confirm
+       waits in its slot and is sent from idle once its bank has room, and
+       merges go only to a bank with room (specification, section List
+       engine).
+     - bench run ``fire_queues``, case ``full_fire_queue`` (both ways in;
+       hangs on release 1.2's RTL); engine model (*Protocol models*,
+       counterexample 19)
    * - CR-25
      - The first form of the fix offered a waiting confirm or merge to its
        full bank, withdrew it and offered it again, in turn with refill
@@ -562,19 +559,113 @@ router's commands.
      - The idle confirm and the merge choice read the bank's
        ``command_ready``: a full bank holds back only its own confirms and
        merges, and posts while one of its merges waits.
-     - bench ``merge_beside_full_bank`` (hangs on release 1.2's RTL and on
-       the first form)
+     - bench run ``fire_queues``, case ``merge_beside_full_bank`` (hangs on
+       release 1.2's RTL and on the first form)
    * - CR-26
-     - Four cases that release 1.3 leaves open: fire queues holding only
-       refill requests while every table slot waits on them (a hang, also
-       in releases 1.0 to 1.2), the refill offer's fixed bank order, a
-       refused confirm held off by other banks' fires, and a refused
-       spill's dropped victim.
-     - serious (first), moderate, minor, minor
-     - Open. The first needs a new register (a parked refill request, or a
-       queue slot that refill requests never take); specification, section
-       Known limits of release 1.3.
-     - ``make eco-probes``: the first two probes hang as listed, and the others pass with their waits (specification, section Known limits of release 1.3)
+     - Fire queues that hold only refill requests while every refill slot
+       waits on such a bank: each hand-back takes the head request and the
+       bank raises it again into the slot just freed, so the queue never
+       drains (a hang, also in releases 1.0 to 1.2). The refill offer's
+       fixed bank order holds a higher bank's refill request, and the fires
+       behind it, for as long as the host holds its answers. A refused
+       confirm waits for an idle cycle with no fire at any bank's head.
+     - serious, moderate, minor
+     - The refill offer goes round robin over the banks, and a confirm
+       passed over by a fire launch takes the next idle turn. One refill
+       request is parked in the list manager when every refill slot waits
+       on its bank, and the waiting slot's command goes in its row. The
+       park does not close the hang: with more refilling counters on one
+       bank than its rows and the park absorb, it remains (open,
+       specification, section Known limits).
+     - bench run ``fire_queues``: ``refill_offer_order`` and
+       ``confirm_behind_fires`` fail on release 1.2's RTL and pass;
+       ``refill_only_fire_queue`` hangs on both (listed in ``tb/pending``);
+       engine model counterexample 25
+   * - CR-27
+     - After a link loss the list manager sent its unacknowledged spills
+       in table slot order. A new spill takes the lowest free slot, so once
+       an acknowledged spill's slot was reused, a newer spill went out
+       first. The host applies it and then takes the older one as a replay
+       and drops it, and the block frees that spill's operations at its
+       SPILL_ACK, so they are lost.
+     - serious
+     - Unsent spills are sent oldest sequence first (age back from the
+       next sequence).
+     - bench run ``spills``, cases ``spill_replay_order`` and
+       ``spill_replay_echo_wait`` (each fails on release 1.2's RTL); the
+       host model's check that sequences come in order after a marker;
+       message model (*Protocol models*)
+   * - CR-28
+     - A spilled part kept a marker entry in the op store, and a list whose
+       head was a marker was never spilled. Spilling a one-operation list
+       freed nothing, and operations behind a marker stayed on chip, so
+       with one post on each of 1,100 far counters only 960 were taken,
+       and posts stopped for good.
+     - serious
+     - A list that starts with its spilled part holds no store entry for
+       it, and the operations behind a spilled part can be spilled; the
+       host merges such a spill into its region by threshold (SPILL_BEGIN
+       bit behind), while a spill of the part ahead still goes in front.
+     - bench run ``spills``, cases ``posts_on_many_counters``,
+       ``posts_behind_markers`` and ``posts_behind_one_marker`` (each fails
+       on release 1.2's RTL, and each takes every post on the fixed RTL;
+       the flush after ``posts_behind_markers`` ends at its cycle limit
+       with refills still going, which stops the run, listed in
+       ``tb/pending``); message model (*Protocol models*)
+   * - CR-29
+     - Under a steady stream of fires at other banks, every idle cycle had
+       a fire waiting, and the sends, refill offers, reservations, spills,
+       merges and posts below the fires never ran: a counter's next
+       REFILL_REQUEST after its confirm waited for as long as the stream.
+     - moderate
+     - After a fire launch that held such work back, the next idle cycle
+       goes to that work.
+     - bench run ``fire_queues``, case ``confirm_behind_fires``
+
+Review of the spill changes
+---------------------------
+
+The changes of CR-28 were reviewed from the requirements and the
+specification alone, working cases through them step by step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A merge leaves chunk entries whose threshold equals the next one in
+       host memory ahead of the marker entry. A later spill of that part,
+       merged by threshold behind equal descriptors, put an older operation
+       behind a newer one of the same threshold.
+     - serious
+     - A spill of the part ahead goes in front of the region, as before;
+       only a spill of the operations behind the spilled part is merged,
+       and SPILL_BEGIN says which (bit behind).
+     - messages model (counterexample 22 without the fix); the host
+       model's check that a front spill lies at or below the region's
+       first threshold and a behind spill at or above it; no directed
+       bench case yet
+   * - SR-2
+     - A post below a spilled part needs a marker entry as well as its
+       own. With the available count at zero it was withdrawn and held the
+       post queue while every list on chip was near.
+     - serious
+     - A credit holds two entries, the second for a possible marker entry,
+       so a credited post is always linked at once.
+     - messages model (the restated counterexample 9); no directed bench
+       case yet
+   * - SR-3
+     - The reservation of a chunk plus a marker entry fits only one full
+       chunk at the available count's floor of 64.
+     - minor
+     - None needed: a second refill takes a smaller chunk, as it could
+       before.
+     - none
 
 Protocol model findings
 -----------------------

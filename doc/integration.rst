@@ -440,21 +440,24 @@ low while the system's own count of owed releases is above zero, for
 longer than the longest walk that its lists allow, can then assert
 ``core_rst_n`` and post the operations again.
 
-Release 1.3 is to fix it as a functional ECO of the list manager on
-release 1.2's layout: an opening command that its bank refuses is
-withdrawn, a confirm that finds its bank full waits in its table slot and
-is sent from idle once the bank has room and no fire waits, and a merge
-goes only to a bank that can take its lock. The ports, pins, outline,
-timing budgets and every other view are to stay those of release 1.2.
-Release 1.3 is not built yet, since the ECO's detailed route does not
-finish, so no hand-off view of it exists. Four cases remain open
-(specification, section Known limits of release 1.3). One of them is a
-hang that the earlier releases share: fire queues holding only refill
-requests while every in-flight table slot waits on those banks. The probe
-that reaches it holds the host's answers while more counters of one bank
-ask for refills than its fire queue holds. A host that answers refill
-requests and confirms promptly makes it unlikely but does not rule it out,
-and the watchdog above recovers from it.
+The same releases have further faults of the list manager (design review
+CR-26 to CR-29): fire queues that hold only refill requests can hang the
+block while the host holds its answers, spills that a link loss left unsent
+can go out newest first, so that the host drops an older one as a replay and
+its operations are lost, and the store can fill with spilled parts so that
+no credit comes again. A host that answers promptly, and keeps fewer lists
+than the store holds entries, makes these unlikely.
+
+The RTL after release 1.2 fixes these faults and CR-24, except that fire
+queues full of refill requests can still hang the block when more counters
+of one bank ask for refills than its queue and one parked request absorb
+(specification, section Known limits). It also changes the host protocol
+for the next release: SPILL_BEGIN bit 32 (behind) marks a
+spill of the operations behind a counter's spilled part, which the host
+merges into the region by threshold instead of putting it in front
+(*Mullite-TSM interface*, What the host must do). A host written for
+release 1.2 puts every spill in front, which is right only while that bit
+is clear. That RTL has not been laid out, so no hand-off view of it exists.
 
 Open items
 ----------

@@ -189,8 +189,8 @@ ahead of the waiting fires, and a post, merge or spill starting in the idle
 cycle after a refill hand-back could send their command to a bank whose
 queue a close had just filled, and the list manager then waited for
 ``command_ready`` with no way out (*Mullite-TSM design review*, CR-24).
-Since release 1.3 an opening command that its bank does not take at once
-is withdrawn: the list manager returns to idle, where the bank's requests
+An opening command that its bank does not take at once is now
+withdrawn: the list manager returns to idle, where the bank's requests
 are served first, and starts the operation again later (section List
 engine). A 4-entry event queue in front of S0 absorbs the cycles lost to
 commands and admission, so the lanes keep running.
@@ -217,12 +217,12 @@ counters, A and B of the same bank:
    waits in its command state. The bank admits no more events and no
    operation is released.
 
-In release 1.3 the refused command is withdrawn at step 6 and the slot is
-marked confirmed. The list manager serves the fires of A and B from idle and
-sends the confirm once the bank has room and no fire request waits. The
-model finds no deadlock in release 1.3 and none of the ordering faults that
-it checks. Its liveness check finds the first known limit of release 1.3
-(section List engine).
+The design withdraws the refused command at step 6 and marks the slot
+confirmed. The list manager serves the fires of A and B from idle and sends
+the confirm once the bank has room. The model finds no deadlock and none of
+the ordering faults that it checks. Its liveness check passes with three
+counters and finds the park's limit with four (section List engine, Known
+limits).
 
 The list lock
 ~~~~~~~~~~~~~
@@ -274,62 +274,60 @@ transactions (four slots: spills waiting for SPILL_ACK, refills waiting for
 their answer, confirms waiting for CONFIRM_ACK) sits in the list manager, the
 only unit that reads and writes it; ``tsm_spill_refill`` is the link layer
 around it (markers, credits, the post queue, beat parsing and send order).
-Fire requests are served first, then spills and merges that store pressure
-calls for, then posts. A CONFIRM_ACK marks its slot confirmed and the engine
-sends its bank command (clear refilling) at once; the slot is freed when the
-bank replies. If the bank's fire queue has no room, the command is withdrawn
-and the slot stays confirmed. A confirmed slot's command is then sent from
-idle after the fires, the sends, the refill requests and the reservations,
-ahead of spills, merges and posts, but only once its bank has room and while
-no fire request waits at any bank's head. A merge is started only for a
-complete slot whose bank can take its lock in that cycle, the lowest such
-slot first. While complete slots wait and none of their banks has room, the
-engine starts no merge and no post in that idle cycle. A full bank
-therefore holds back its own confirms and merges, and posts only while one
-of its merges waits, and the merges for other banks, which free table slots
-and so let the full bank's refill requests be taken, go ahead. The lock of a post, merge or spill that its bank refuses is
-withdrawn in the same way. Nothing has changed yet, so the post stays at the
-head of its queue and the merge's slot stays complete. A withdrawn spill's
-victim is dropped by the selector as for any started spill, and the selector
-offers that counter again only after its row is next written (see Known
-limits of release 1.3 below). A refill request that finds no slot in the table is
-handed back to its bank (refilling is cleared and the bank raises it again),
-and that hand-back alternates with taking new refills, so a request at the
-head of a bank's queue does not hold the fire requests behind it for long
-(but see the second of the known limits below). The store keeps a free
-count and hands out entries from a never-used range first and then from
-the free list, so no rebuild is needed after a reset.
+Fire requests are served first, then the host stream's sends, refill
+requests and reservations, then spills and merges that store pressure calls
+for, then posts. After a fire launch that held any of that work back, the
+next idle cycle goes to it, so a steady stream of fires at other banks slows
+the host stream's work but cannot hold it off. A CONFIRM_ACK marks its slot
+confirmed and the engine sends its bank command (clear refilling) at once;
+the slot is freed when the bank replies. If the bank's fire queue has no
+room, the command is withdrawn and the slot stays confirmed. A confirmed
+slot's command is then sent from idle once its bank has room, after the fire
+requests at the banks' heads, and ahead of the next fire once a fire launch
+has passed it over. A merge is started only for a complete slot whose bank
+can take its lock in that cycle, the lowest such slot first. While complete
+slots wait and none of their banks has room, the engine starts no merge and
+no post in that idle cycle. A full bank therefore holds back its own
+confirms and merges, and posts only while one of its merges waits, and the
+merges for other banks, which free table slots and so let the full bank's
+refill requests be taken, go ahead. The lock of a post, merge or spill that
+its bank refuses is withdrawn in the same way. Nothing has changed yet, so
+the post stays at the head of its queue and the merge's slot stays complete.
+A withdrawn spill's victim is dropped by the selector as for any started
+spill, and the selector offers that counter again only after its row is
+next written (see Known limits below).
 
-Known limits of release 1.3
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Refill requests are offered round robin over the banks, starting after the
+bank last served. A refill request that finds no refill room in the table is
+handed back to its bank (refilling is cleared and the bank raises it again at
+the tail of its queue), and that hand-back alternates with the operations
+below it, which are what make room. When a confirmed or complete slot waits
+on the offered request's bank and that bank cannot take a command, a
+hand-back would only turn the queue round. The engine then parks the request
+instead (its counter, with refilling still set), which frees its queue row
+for good, and sends the waiting slot's command in that row. The parked
+request goes into the table ahead of any new offer once there is room. The
+store keeps a free count and hands out entries from a never-used range first
+and then from the free list, so no rebuild is needed after a reset.
 
-Four cases remain open in release 1.3, each found by a reading of the RTL
-against this section and reached by a directed probe (``make eco-probes``).
-The first is a hang in releases 1.0 to 1.2 as well, and closing it needs a
-new register, which the ECO of release 1.3 does not add.
+Known limits
+^^^^^^^^^^^^
 
-- Fire queues that hold only refill requests, while the table has no
-  refill room and every slot that could free one waits on such a bank (a
-  confirmed slot, or a complete slot whose merge needs the lock). The slots
-  may wait on one bank or on several. A hand-back takes the head request
-  and the bank raises it again into the slot just freed, so the queue stays
-  full, and the engine turns the bank's requests round without end while
-  each waiting merge spends an idle cycle. Release 1.2 waits in the command
-  state instead. Fires of other banks are still served, but the operations
-  owed on these counters are not, and only a core reset recovers them. The
-  probe reaches it by holding the host's answers while more counters of
-  one bank ask for refills than its fire queue holds. A fix parks one refill request in the list manager (about
-  twelve flops), or keeps one queue slot that refill requests never take.
-- The refill offer takes the lowest bank with a refill request at its head.
-  While the table has no refill room, that bank is handed back and offered
-  again in turn, so the refill request at the head of a higher bank, and
-  the fire requests queued behind it, wait for as long as the host holds
-  its answers (6,427 cycles in the probe, with answers held for 5,000). A
-  rotating offer would bound the wait.
-- A confirm that its bank refused waits for an idle cycle with no fire
-  request at any bank's head, so a steady stream of fires on other banks
-  holds it off, with its table slot and refilling flag (8,059 cycles in the
-  probe, while 588 operations of the other banks were released).
+- One parked request frees one row. A slot that needs two commands after
+  the host's answer (its merge lock and then its confirm) can find that row
+  taken by a refill request raised in between, and when the park already
+  holds a request and every refill slot waits on banks whose queues hold
+  only refill requests, the engine turns those queues round without end.
+  The operations owed on those counters are not released until a core
+  reset. The engine model finds it with four counters (*Protocol models*,
+  counterexample 25), and the bench reaches it with thirteen counters of
+  one bank asking for refills while the host holds its answers.
+- A post is taken only against a credit, and credits come only while the
+  available count is above 64. When every entry outside the refill pool
+  holds an operation within ``REFILL_WATERMARK`` of its counter and no
+  refill waits, no spill is made for the spill level, so no credit comes
+  until an event releases one of them (*Protocol models*, counterexample
+  24).
 - A spill that its bank refuses drops its victim in the selector as a
   started spill does, so that counter is offered again only after its row
   is written. The next victim is spilled meanwhile, so the store still
@@ -704,16 +702,30 @@ Changes after the freeze
      - In release 1.0 the RVT select drove its whole local tree and took
        56 ps at SS on the path to the latest registers (*Mullite-TSM design
        review*, CR-11 to CR-15). The function is unchanged.
-   * - Release 1.3 (``eco/rtl.patch``, applied to a copy): the list
-       manager withdraws an opening command that its bank refuses, marks a
-       slot confirmed at its CONFIRM_ACK and sends a refused confirm from
-       idle once its bank has room and no fire waits, and merges only into a
-       bank with room. No register is added; the change is made as an ECO on
-       release 1.2's layout.
+   * - The list manager withdraws an opening command that its bank
+       refuses, marks a slot confirmed at its CONFIRM_ACK and sends a
+       refused confirm from idle once its bank has room, and merges only
+       into a bank with room
      - A bank command could wait for good on a fire queue that a closing
        re-arm had filled, since only the list manager at idle frees it
        (*Mullite-TSM design review*, CR-24 and CR-25; sections Fire queue
        and admission and List engine).
+   * - Refill requests are offered round robin; one can be parked in the
+       list manager; a confirm passed over by a fire launch, and the host
+       stream's work held back by one, get the next idle turn
+     - Fire queues full of refill requests hung the block, one bank's
+       refill requests held back another's, and a steady stream of fires
+       held off confirms and the host stream's work (design review, CR-26
+       and CR-29).
+   * - Unsent spills are sent oldest sequence first
+     - After a link loss a newer spill could go first, and the host then
+       dropped the older one as a replay (design review, CR-27).
+   * - A list that starts with its spilled part holds no store entry for
+       it; the operations behind a spilled part can be spilled, flagged by
+       SPILL_BEGIN's behind bit; a credit holds two entries
+     - The store filled with marker entries and with operations behind
+       markers, and posts stopped for good (design review, CR-28, SR-1 and
+       SR-2).
 
 Clock tree, power and hold
 --------------------------

@@ -23,28 +23,25 @@ to 41 ps ahead of the earliest register for the macros' hold; over the
 registers alone it is 58.3 and 56.4 ps. `core_clk` has 298.0 ps of
 insertion at SS.
 
-**Known fault of release 1.2 (and 1.0 and 1.1): the list manager can hang
-on a full fire queue** (design review CR-24). A release walk's closing
-re-arm can take the last free slot of its bank's fire queue; a bank command
-that follows before the list manager serves that bank's fires then waits for
-`command_ready` for good. Two ways in are known: a CONFIRM_ACK for a counter
-of that bank, taken at idle ahead of the waiting fires, and, after a refill
-request is handed back for want of an in-flight table slot, the lock command
-of a post, merge or spill for that bank while another refill request sits at
-its head. `rel_valid` then stays low and `evt_ready` falls for that bank
-until a core reset. The patched bench (`eco/tb.patch`) shows both hangs on
-the released RTL (cases `full_fire_queue` and `merge_beside_full_bank`),
-and the engine model finds the hang of release 1.2 (*Protocol models*,
-counterexample 19). The fix is written as the functional ECO of release 1.3
-(`eco/`): `eco/rtl.patch` passes the patched bench, its mutants and
-coverage, the engine model finds no deadlock in it, and its gates
-(`eco/list_manager_delta.v`) inserted into the release's placed database
-equal the patched RTL's synthesis (sign-off `equiv`). Release 1.3 is not
-built yet: on the rebuilt release 1.2 database the ECO's detailed route of
-the touched nets did not finish (run record *Release 1.3 ECO*), so there is
-no ECO database to sign off. Four cases stay open even with the fix
-(specification, section *Known limits of release 1.3*), and *Mullite-TSM
-integration notes* say what a system on releases 1.0 to 1.2 can do.
+**The sources on main are ahead of the layout.** Release 1.2's list
+manager has known faults (design review CR-24 and CR-26 to CR-29): it can
+hang on a full fire queue, it can replay spills out of order after a link
+loss and so lose operations, and its store can fill with spilled parts so
+that posts stop for good. The RTL on main carries the fixes, with a change
+to the host protocol (SPILL_BEGIN's behind bit, a merge of such a spill into
+the host's region, and two entries held for each credit; *Mullite-TSM
+interface*). That RTL has not been laid out or signed off, so `make` now
+builds a design that is not signed off; release 1.2 builds from its release
+commit, 62b455e. Two faults stay open in the RTL (specification, section
+*Known limits*): fire queues full of refill requests can still hang the
+block when more counters of one bank ask for refills than the parked request
+and the queue can absorb (bench case `refill_only_fire_queue` fails; engine
+model counterexample 25), and posts stop while every entry outside the
+refill pool holds an operation within the watermark (counterexample 24).
+`tb/pending` lists the failing bench cases. The scripts of the earlier ECO
+attempt at release 1.3 (`eco/`, `mk/eco.mk`, `mk/probes.mk` and
+`signoff/mullite_tsm_eco.toml`) stay in the tree, outside the build and CI,
+and run at commit e98f28f.
 
 ![Routed layout of release 1.2 (build of record, flow of commit 3060e51), M2 to M7 with the M7 supply straps](runs/layout_route_1.2_build.png)
 
@@ -153,8 +150,6 @@ about 21 ps less than the clock stage.
 
 ## Known weaknesses
 
-- Operations behind the marker entry of a spilled part are never spilled
-  themselves; only the prefix ahead of the marker is.
 - The list macro's field `spare` (`list_row_t` in `rtl/tsm_pkg.sv`) holds the
   near-watermark flag under that name.
 - Three mutants of the main draw survive: the refill FIFO write clock
@@ -218,31 +213,17 @@ about 21 ps less than the clock stage.
   the tool was not looked into.
 - The unit picture takes the unit of a logic cell from the nets it
   touches, since flat synthesis names only the registers.
-- Release 1.3's ECO route does not finish on the rebuilt release 1.2
-  database. With the new cells at their targets the detailed route of the
-  1,638 touched nets stalled at about 1,900 violations after six
-  iterations (9,446 after the first); with four sites of padding beside
-  each new cell it left 1,588 in its third iteration and stopped with
-  DRT-1231 (the SI pin of a release scan flop in bank 3 had no access
-  point). A second route at the targets reached 1,644 after nine
-  iterations. The route stage now removes the wires of such a pin's net and
-  routes again; its second route stood at about 1,600 when last read. A
-  route with two sites of padding ended with 30 violations at its limit of
-  sixteen iterations, still falling, so the place stage now pads by two
-  sites and the route stage allows 64 iterations; that pair has not run
-  yet. Run record *Release 1.3 ECO*.
 - The sign-off command's `rtl` check failed on the rebuilt release 1.2
   database in a full run beside the ECO's 12-thread detailed route (861
   registers unmatched, behind four flops that synthesis leaves unnamed in
   the refill FIFOs' read path), and passed 6 of 6 items when run alone on
   the same database. Full sign-off runs should not share the machine with
   a detailed route.
-- Four cases stay open in release 1.3's design (specification, section
-  *Known limits of release 1.3*): fire queues holding only refill requests
-  while every table slot waits on them (a hang that releases 1.0 to 1.2
-  share; closing it needs a register), the refill offer's fixed bank order,
-  a refused confirm held off by other banks' fires, and a refused spill's
-  dropped victim. `make eco-probes` reaches each of them.
+- A post to a counter that has already reached its spilled part joins the
+  operations behind it and is released after the next merge, not at once,
+  since the spilled part's first threshold is no longer known on chip.
+- The bench takes over 20 minutes to compile since the list manager cases
+  were added (one C++ file of the Verilator build).
 
 ## Building and testing
 
@@ -266,11 +247,7 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make shift-hold-agreement` | Hold skew of every scan chain step in shift at SS and FF, and its move from the clock stage to the final database by kind of step, beside the shift hold repair's margins (a measurement, not part of `make checks`) |
 | `make sims` | Four-state reset simulation and scan shift simulation, each with its bad-input test |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full (options in `SIGNOFF_FLAGS`) and the project's own checks; each part runs even when an earlier one fails |
-| `make eco` | Release 1.3, not yet complete: `make flow-gds` (release 1.2, kept by its stamps where built), the patches of `eco/` applied to copies of the RTL and the bench in build/eco/src, the patched RTL through the release's synthesis, and the ECO stages on the routed database into build/eco/flow (the change's cells and connections, their places, the incremental route of the touched nets, the timing repair, fill, the final database and GDS, the records and the layout picture); its route stage fails today |
-| `make eco-bench`, `make eco-function` | The patched bench on the patched RTL, and with it mutants and coverage (`signoff/mullite_tsm_eco.toml`); `make test` runs `eco-bench` |
-| `make eco-checks`, `make eco-sims` | `make checks` on the ECO's database, and `make sims` with the reset simulation on the patched synthesis and the scan simulation on the ECO's database |
-| `make eco-probes` | The directed probes of release 1.3's known limits (two must hang, three must pass), outside CI |
-| `make model` | The three Murphi models: messages, pipeline, and the fire queue with the list engine (release 1.2 must hang, and release 1.3's liveness check must find its first known limit) |
+| `make model` | The three Murphi models and their variants, outside CI: messages (three variants must fail: the first host tie rule, the lowest-slot replay and the small store's near limit), pipeline, and the fire queue with the list engine (release 1.2 must hang, release 1.3's liveness check must fail, and so must the design's with four counters) |
 
 `build/` is where every result goes; nothing in it is committed. A run of
 `.ci/run` on a clean clone with an empty HOME took 21.5 minutes (1,292 s)
@@ -288,20 +265,16 @@ flow of commit 3060e51 by documents, hand-off files and one comment in
 rebuild at the release commit runs the distribution route and every stage
 after it again.
 
-To rebuild and sign off release 1.2 from a clean checkout:
+To rebuild and sign off the design from a clean checkout (release 1.2 from
+a checkout of its release commit, 62b455e):
 
     make signoff SIGNOFF_FLAGS=--record           # flow to GDS, full sign-off with the record, project checks
     make signoff-run SIGNOFF_FLAGS=--release      # the release bars, against runs/signoff.csv
     make handoff                                  # hand-off views into build/handoff
 
-Release 1.3 is to be built on top, from the same checkout, once its route
-stage finishes:
-
-    make eco                                                         # release 1.2 to GDS, then the ECO
-    signoff run signoff/mullite_tsm_eco.toml --record --out build/signoff/eco_record
-    signoff run signoff/mullite_tsm_eco.toml --release --out build/signoff/eco_release
-    make eco-checks eco-sims                                         # make checks and make sims on the ECO's database
-    make handoff HANDOFF_DB=build/eco/flow/final.odb HANDOFF_PLACE_DB=build/flow/place.odb HANDOFF_BUILD=build/eco/handoff
+The earlier ECO attempt at release 1.3 runs from a checkout of commit
+e98f28f (`make eco`, `make eco-bench` and `make eco-probes` there); its
+route stage did not finish.
 
 The sign-off command refuses `--record` and `--release` in one run.
 
@@ -312,7 +285,7 @@ The sign-off command refuses `--record` and `--release` in one run.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | Simulation models of the four SRAM macros |
 | `tb/` | Self-checking testbench and reference model |
-| `eco/` | Release 1.3: the patches to copies of the RTL and the bench, the change as gates with its port table, the ECO stages and the known-limit probes |
+| `eco/` | The earlier ECO attempt at release 1.3, which runs at commit e98f28f: the patches to copies of the RTL and the bench, the change as gates with its port table, the ECO stages and the known-limit probes |
 | `tests/cases/` | Inputs of the testbench |
 | `model/` | Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
