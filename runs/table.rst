@@ -488,3 +488,12 @@ slack over the functional clocks unless the row says shift.
      - 1,874 after 6 iterations at the targets; DRT-1231 in iteration 2 with padding
      - 
      - release 1.3 ECO
+   * - 2026-12-27, first spill change alone (722fc1f), ``make flow-place`` at 4 threads
+     - synthesis, placement
+     - -66.2 / -3,383.8
+     - +190.8
+     - +10.0
+     - not routed
+     - not routed
+     - 17,361 + 23,595
+     - list manager and spill fixes
