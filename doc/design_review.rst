@@ -579,7 +579,7 @@ router's commands.
        specification, section Known limits).
      - bench run ``fire_queues``: ``refill_offer_order`` and
        ``confirm_behind_fires`` fail on release 1.2's RTL and pass;
-       ``refill_only_fire_queue`` hangs on both (listed in ``tb/pending``);
+       ``refill_only_fire_queue`` hangs on both (listed in ``signoff/pending``);
        engine model counterexample 25
    * - CR-27
      - After a link loss the list manager sent its unacknowledged spills
@@ -611,7 +611,7 @@ router's commands.
        on release 1.2's RTL, and each takes every post on the fixed RTL;
        the flush after ``posts_behind_markers`` ends at its cycle limit
        with refills still going, which stops the run, listed in
-       ``tb/pending``); message model (*Protocol models*)
+       ``signoff/pending``); message model (*Protocol models*)
    * - CR-29
      - Under a steady stream of fires at other banks, every idle cycle had
        a fire waiting, and the sends, refill offers, reservations, spills,

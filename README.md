@@ -38,7 +38,7 @@ block when more counters of one bank ask for refills than the parked request
 and the queue can absorb (bench case `refill_only_fire_queue` fails; engine
 model counterexample 25), and posts stop while every entry outside the
 refill pool holds an operation within the watermark (counterexample 24).
-`tb/pending` lists the failing bench cases. The scripts of the earlier ECO
+`signoff/pending` lists the failing bench cases. The scripts of the earlier ECO
 attempt at release 1.3 (`eco/`, `mk/eco.mk`, `mk/probes.mk` and
 `signoff/mullite_tsm_eco.toml`) stay in the tree, outside the build and CI,
 and run at commit e98f28f.
