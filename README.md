@@ -255,6 +255,9 @@ at commit 19f72b0 with the default `JOBS=8` on an otherwise idle machine,
 22.8 minutes (1,370 s) at commit 25225f6 beside an 8-thread clock stage,
 and 27.3 minutes (1,635 s) at commit 468bd8f with `JOBS=4` beside the
 release run; release 1.1's took 20.2 minutes (1,214 s) at commit e52b867.
+Since the list manager cases were added, the bench's Verilator build alone
+takes over 20 minutes (the sign-off bench check took 1,842 s at `-j 8`
+beside other jobs, at commit c81917f); a CI run has not been timed since.
 The flow of the release 1.2 build takes 10,876 s from an empty build
 folder to GDS at 8 threads, no stage over 20,529 MiB (run record *Release
 1.2 build*); the flow of release 1.1 took about 9,960 s. On that build the
