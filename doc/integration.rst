@@ -466,9 +466,9 @@ Open items
 * The skew over every clock sink misses 80 ps on release 1.2: 95.4 ps on
   ``core_clk`` and to ``ctl_clk`` at SS, and 97.1 ps at SS and 89.8 ps at
   FF on ``scan_clk`` in shift. The SRAM clock pins are fed early for the
-  macros' hold and arrive 37 to 41 ps ahead of the earliest register. Over
-  the registers alone the skew is 58.3 ps and 56.4 ps. The miss stands in
-  the pending list with its figure.
+  macros' hold and arrive 37 to 41 ps ahead of the earliest register at
+  SS. Over the registers alone the skew is 58.3 ps and 56.4 ps. The miss
+  stands in the pending list with its figure.
 * The routed database's last repairs are an ECO by Vt swaps (380 cells for
   setup in the functional mode, 129 for hold on scan-only cells in shift)
   and a buffer ECO that adds 33 and 41 hold buffers; no clock net needed a

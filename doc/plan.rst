@@ -846,10 +846,10 @@ the skew over every sink is the spread of the registers plus the time by
 which that pin arrives ahead of the earliest register.
 ``make check-clocks`` judges skew and insertion over every sink and
 reports the figures over the registers alone beside them. On release 1.2
-the earliest SRAM pins arrive 37 to 41 ps ahead of the earliest register,
-so ``core_clk`` (and with it the skew to ``ctl_clk``) and ``scan_clk`` in
-shift miss 80 ps over every sink while their registers alone meet it. The
-miss is listed in the pending list.
+the earliest SRAM pins arrive 37 to 41 ps ahead of the earliest register
+at SS, so ``core_clk`` (and with it the skew to ``ctl_clk``) and
+``scan_clk`` in shift miss 80 ps over every sink while their registers
+alone meet it. The miss is listed in the pending list.
 
 Scan clock
 ~~~~~~~~~~

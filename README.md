@@ -19,8 +19,8 @@ design, and both stand in `signoff/pending`. `scan_clk` in shift reaches
 from a west-edge pin 585 um from the far tap. The skew over every clock
 sink reads 95.4 ps on `core_clk` and to `ctl_clk` at SS and 97.1 ps on
 `scan_clk` in shift against 80 ps, because the SRAM clock pins are fed 37
-to 41 ps ahead of the earliest register for the macros' hold; over the
-registers alone it is 58.3 and 56.4 ps. `core_clk` has 298.0 ps of
+to 41 ps ahead of the earliest register at SS for the macros' hold; over
+the registers alone it is 58.3 and 56.4 ps. `core_clk` has 298.0 ps of
 insertion at SS.
 
 **Known fault of release 1.2 (and 1.0 and 1.1): the list manager can hang
