@@ -86,7 +86,9 @@
       "+test=core_reset",
       "+test=reset_sweep +host_period_ns=0.994",
       "+test=registers",
-      "+test=backpressure +host_period_ns=1.007 +host_phase_ns=0.63"
+      "+test=backpressure +host_period_ns=1.007 +host_phase_ns=0.63",
+      "+test=full_fire_queue",
+      "+test=merge_beside_full_bank"
     ]
   },
   "spec": "doc/plan.rst",
