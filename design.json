@@ -87,8 +87,8 @@
       "+test=reset_sweep +host_period_ns=0.994",
       "+test=registers",
       "+test=backpressure +host_period_ns=1.007 +host_phase_ns=0.63",
-      "+test=full_fire_queue",
-      "+test=merge_beside_full_bank"
+      "+test=fire_queues",
+      "+test=spills"
     ]
   },
   "spec": "doc/plan.rst",
