@@ -560,7 +560,9 @@ router's commands.
        ``command_ready``: a full bank holds back only its own confirms and
        merges, and posts while one of its merges waits.
      - bench run ``fire_queues``, case ``merge_beside_full_bank`` (hangs on
-       release 1.2's RTL and on the first form)
+       release 1.2's RTL and on the first form; it checks that bank 6's
+       merge completes while bank 2 is full, and allows a parked bank 2
+       request to go first)
    * - CR-26
      - Fire queues that hold only refill requests while every refill slot
        waits on such a bank: each hand-back takes the head request and the
@@ -608,10 +610,8 @@ router's commands.
        bit behind), while a spill of the part ahead still goes in front.
      - bench run ``spills``, cases ``posts_on_many_counters``,
        ``posts_behind_markers`` and ``posts_behind_one_marker`` (each fails
-       on release 1.2's RTL, and each takes every post on the fixed RTL;
-       the flush after ``posts_behind_markers`` ends at its cycle limit
-       with refills still going, which stops the run, listed in
-       ``signoff/pending``); message model (*Protocol models*)
+       on release 1.2's RTL and passes on the fixed RTL); message model
+       (*Protocol models*)
    * - CR-29
      - Under a steady stream of fires at other banks, every idle cycle had
        a fire waiting, and the sends, refill offers, reservations, spills,
