@@ -49,7 +49,7 @@ Units
      - core
      - Two copies each of the value macro (256x64) and list macro (256x32), a
        256-bit copy table, the read-modify-write pipeline, a 4-entry event
-       queue and an 8-entry fire queue.
+       queue, an 8-entry fire queue and a 256-bit refill table.
    * - Op store
      - ``tsm_op_store``
      - core
@@ -140,11 +140,11 @@ Pipeline
      - The update from S3's result and from the macro data, then a mux of the
        three candidate updates by the registered hit bits (youngest match
        first: S3, then H1 and H2, else the macro data). A command's field
-       writes are applied here.
+       writes are applied here, and fire and refill detection runs on the
+       result.
    * - S3
-     - Result register. Both macros of the other copy are written. Fire and
-       refill detection, the fire queue, the victim update and the command
-       reply.
+     - Result register. Both macros of the other copy are written. The fire
+       queue, the refill table, the victim update and the command reply.
    * - H1, H2
      - The last two results, kept for forwarding only.
 
@@ -164,40 +164,56 @@ an operation (head valid, head is marker clear), its distance is zero and
 fire pending is clear. It then sets
 fire pending and queues a fire request with the counter, the value and the
 head. A row that starts with its spilled part asks for a refill when its
-distance is at or below ``REFILL_WATERMARK`` and refilling is clear.
+distance is at or below ``REFILL_WATERMARK`` and refilling and fire pending
+are clear. It then sets refilling and marks the row in the refill table
+(section Refill requests).
 
 Fire queue and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has an 8-entry fire queue. An event is admitted into S0 only when
-the queue has a free slot for every op already in S0 to S3 and one more for a
-command. A firing op therefore never waits in S3. A bank command is taken
-only while the queue has a slot for it beyond the ops in flight, since the
-command can queue one request too (the re-arm of a closing command, or the
-refill request raised again when refilling is cleared).
+Each bank has an 8-entry fire queue, and it holds fire requests only. An
+event is admitted into S0 only when the queue has a free slot for it, one
+for every op already in S0 to S2 and one more for a command (a request
+raised in S3 already counts as queued). A firing op therefore never waits in
+S3. A bank command is taken only while the queue has one free slot beyond
+the ops in S0 to S2, since the command can queue a fire request too (the
+re-arm of a closing command). Events wait while a command is offered or
+held, so the command keeps the slot that it was taken with.
+
+``command_ready`` leaves the bank from a flop. The flop is loaded from the
+next values of the registers that the test reads, so it equals the test on
+the present values in every cycle. We register it because the list manager
+reads it across the strip, and the path from a bank's request through the
+test into the list manager's idle choice was the longest of ``core_clk`` at
+placement.
 
 That spare slot is enough for one command, not for two in a row. A command
 that takes it leaves the queue full, and only the list manager frees it, by
-taking the bank's requests from idle. The commands that close an operation
-always find room: a walk's close follows the walk's own take from that
-queue, and the close of a post, merge or spill follows its lock, which
+taking the bank's fire requests from idle. The commands that close an
+operation always find room: a walk's close follows the walk's own take from
+that queue, and the close of a post, merge or spill follows its lock, which
 needed the slot and queued nothing (a locked row raises nothing), while
-events cannot take the spare slot in between. A refill hand-back takes its
-request before it clears refilling. The commands that open an operation are
-another matter. In release 1.2 and earlier a CONFIRM_ACK, taken at idle
-ahead of the waiting fires, and a post, merge or spill starting in the idle
-cycle after a refill hand-back could send their command to a bank whose
-queue a close had just filled, and the list manager then waited for
-``command_ready`` with no way out (*Mullite-TSM design review*, CR-24).
-An opening command that its bank does not take at once is now
-withdrawn: the list manager returns to idle, where the bank's requests
-are served first, and starts the operation again later (section List
-engine). A 4-entry event queue in front of S0 absorbs the cycles lost to
-commands and admission, so the lanes keep running.
+events cannot take the spare slot in between. The commands that open an
+operation are another matter. A CONFIRM_ACK is taken at idle ahead of the
+waiting fires, and the lock of a post, merge or spill can be sent while
+fires wait or are still on their way from the bank, so their first command
+can reach a bank whose queue a close has just filled. The list manager must
+then not wait for ``command_ready``, since nothing else would free the
+queue. An opening command that its bank does not take at once is withdrawn:
+the list manager returns to idle, where the fire requests are served first,
+and starts the operation again later (section List engine).
 
-The engine model (*Protocol models*, section Engine model) finds the hang of
-release 1.2 with one bank, a fire queue of two, two table slots and two
-counters, A and B of the same bank:
+Refill requests wait in a table of their own (section Refill requests),
+and the list manager serves every fire request from idle. A full fire queue
+therefore always drains. It cannot fill with requests that wait for table
+room while the commands that make that room wait for queue slots, and a
+fire never waits behind a refill request. A 4-entry event queue in front of
+S0 absorbs the cycles lost to commands and admission, so the lanes keep
+running.
+
+The engine model (*Protocol models*, section Engine model) shows such a
+case with one bank, a fire queue of two, two table slots and two counters,
+A and B of the same bank:
 
 #. A's refill has been merged and its REFILL_CONFIRM is on its way to the
    host. A's head is an operation not yet due, the fire queue is empty and
@@ -213,16 +229,55 @@ counters, A and B of the same bank:
    ahead of a waiting fire.
 #. The CONFIRM_ACK offers A's bank command (clear refilling). The bank
    refuses it, since the queue is full and nothing is in flight.
-#. Only the list manager at idle takes requests from the queue, and it
-   waits in its command state. The bank admits no more events and no
-   operation is released.
+#. The list manager withdraws the command, marks A's slot confirmed and
+   returns to idle. It serves the fires of A and B, which frees the queue,
+   and sends the confirm once the bank has room.
 
-The design withdraws the refused command at step 6 and marks the slot
-confirmed. The list manager serves the fires of A and B from idle and sends
-the confirm once the bank has room. The model finds no deadlock and none of
-the ordering faults that it checks. Its liveness check passes with three
-counters and finds the park's limit with four (section List engine, Known
-limits).
+A list manager that waited in its command state at step 6 would hang: the
+bank admits no more events and no operation is released. The model finds
+that hang when the withdrawal is left out (counterexample 19), and with it
+finds no deadlock and none of the ordering faults that it checks. A design
+that parked a refill request in the list manager instead of keeping it in
+its bank fails the model's liveness check at four counters (counterexample
+25). The model of the refill port is described in *Protocol models*,
+section Engine model. Its liveness result at N counters is not yet entered
+here.
+
+Refill requests
+~~~~~~~~~~~~~~~
+
+The refill table has one bit a row. A row's bit is set in S3 when its
+update raised a refill request. Refilling stays set until the list manager
+clears it, with the command that follows CONFIRM_ACK, so a row has at most
+one request at a time. The bank offers one waiting row at a time to the list
+manager on a port of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``refill_valid``
+     - bank to list manager
+     - A request is offered.
+   * - ``refill_counter``
+     - bank to list manager
+     - Counter id of the offered row.
+   * - ``refill_ready``
+     - list manager to bank
+     - Takes the offer. It comes from a register and is high for one
+       cycle.
+
+The port offers the lowest waiting row after the row taken last, or, when
+there is none, the lowest waiting row. For example, with rows 5, 9 and 200
+waiting and row 7 taken last, the port offers 9, then 200, then 5. It holds
+its offer until the list manager takes it. The row's bit clears at the edge
+that takes it, and the port loads its next offer in the cycle after. A
+request waits in its bank for as long as the list manager's in-flight table
+has no refill room (section List engine), for example while the host holds
+its answers. It holds no fire queue slot meanwhile, and the bank's fires and
+commands go on.
 
 The list lock
 ~~~~~~~~~~~~~
@@ -274,54 +329,66 @@ transactions (four slots: spills waiting for SPILL_ACK, refills waiting for
 their answer, confirms waiting for CONFIRM_ACK) sits in the list manager, the
 only unit that reads and writes it; ``tsm_spill_refill`` is the link layer
 around it (markers, credits, the post queue, beat parsing and send order).
-Fire requests are served first, then the host stream's sends, refill
-requests and reservations, then spills and merges that store pressure calls
-for, then posts. After a fire launch that held any of that work back, the
-next idle cycle goes to it, so a steady stream of fires at other banks slows
-the host stream's work but cannot hold it off. A CONFIRM_ACK marks its slot
-confirmed and the engine sends its bank command (clear refilling) at once;
-the slot is freed when the bank replies. If the bank's fire queue has no
-room, the command is withdrawn and the slot stays confirmed. A confirmed
-slot's command is then sent from idle once its bank has room, after the fire
-requests at the banks' heads, and ahead of the next fire once a fire launch
-has passed it over. A merge is started only for a complete slot whose bank
-can take its lock in that cycle, the lowest such slot first. While complete
-slots wait and none of their banks has room, the engine starts no merge and
-no post in that idle cycle. A full bank therefore holds back its own
-confirms and merges, and posts only while one of its merges waits, and the
-merges for other banks, which free table slots and so let the full bank's
-refill requests be taken, go ahead. The lock of a post, merge or spill that
-its bank refuses is withdrawn in the same way. Nothing has changed yet, so
-the post stays at the head of its queue and the merge's slot stays complete.
-A withdrawn spill's victim is dropped by the selector as for any started
-spill, and the selector offers that counter again only after its row is
-next written (see Known limits below).
+The table has *refill room* when a slot is free and refills hold fewer than
+three, so that one slot is always left for the spills that free entries for
+them.
 
-Refill requests are offered round robin over the banks, starting after the
-bank last served. A refill request that finds no refill room in the table is
-handed back to its bank (refilling is cleared and the bank raises it again at
-the tail of its queue), and that hand-back alternates with the operations
-below it, which are what make room. When a confirmed or complete slot waits
-on the offered request's bank and that bank cannot take a command, a
-hand-back would only turn the queue round. The engine then parks the request
-instead (its counter, with refilling still set), which frees its queue row
-for good, and sends the waiting slot's command in that row. The parked
-request goes into the table ahead of any new offer once there is room. The
-store keeps a free count and hands out entries from a never-used range first
-and then from the free list, so no rebuild is needed after a reset.
+At idle the engine starts the first of these that applies:
+
+#. After a link loss, every slot is marked unsent and a half-received
+   answer is made void. Then a beat from the refill stream, and then the
+   freeing of a void answer's staged entries.
+#. The command of a confirmed slot whose bank has room, once a fire launch
+   has passed such a slot over (the confirm turn).
+#. A fire request, round robin over the banks, unless the last fire launch
+   held back work below it (the host turn).
+#. The host stream's sends: unsent spills, oldest sequence first, then
+   unsent refill requests and confirms.
+#. A refill request from a bank's refill port, when the table has refill
+   room.
+#. The reservation for a refill waiting for its chunk.
+#. The command of a confirmed slot whose bank has room, when no fire
+   request is at any bank's head.
+#. A spill, when store pressure calls for one.
+#. A merge, for a complete slot whose bank can take its lock in that cycle,
+   the lowest such slot first.
+#. A post.
+
+A refill take or a reservation can share its idle cycle with a fire launch,
+since neither touches what the other does. The two turns keep a steady
+stream of fires at other banks from holding off the rest. After a fire
+launch that held back any work below the fires, the next idle cycle goes to
+that work, and a confirmed slot that could have gone when a fire launched
+goes ahead of the next fire. Such a stream therefore slows the host
+stream's work but cannot hold it off.
+
+A CONFIRM_ACK marks its slot confirmed and the engine sends its bank command
+(clear refilling) at once; the slot is freed when the bank replies. If the
+bank's fire queue has no room, the command is withdrawn and the slot stays
+confirmed until its turn in the order above. While complete slots wait and
+none of their banks has room, the engine starts no merge and no post in that
+idle cycle. A full bank therefore holds back its own confirms and merges,
+and posts only while one of its merges waits. The merges for other banks,
+which lead to free table slots, go ahead. The lock of a post, merge or spill
+that its bank refuses is withdrawn in the same way. Nothing has changed yet,
+so the post stays at the head of its queue and the merge's slot stays
+complete. A withdrawn spill's victim is dropped by the selector as for any
+started spill, and the selector offers that counter again only after its row
+is next written (see Known limits below).
+
+Refill requests come from each bank's refill port (section Refill
+requests). The engine picks one a cycle ahead from registered copies of the
+ports, round robin over the banks starting after the bank last served, and
+takes it into a free slot only when the table has refill room. Its
+registered ready then pops the request from its bank. With no room the
+request stays on offer in its bank.
+
+The store keeps a free count and hands out entries from a never-used range
+first and then from the free list, so no rebuild is needed after a reset.
 
 Known limits
 ^^^^^^^^^^^^
 
-- One parked request frees one row. A slot that needs two commands after
-  the host's answer (its merge lock and then its confirm) can find that row
-  taken by a refill request raised in between, and when the park already
-  holds a request and every refill slot waits on banks whose queues hold
-  only refill requests, the engine turns those queues round without end.
-  The operations owed on those counters are not released until a core
-  reset. The engine model finds it with four counters (*Protocol models*,
-  counterexample 25), and the bench reaches it with thirteen counters of
-  one bank asking for refills while the host holds its answers.
 - A post is taken only against a credit, and credits come only while the
   available count is above 64. When every entry outside the refill pool
   holds an operation within ``REFILL_WATERMARK`` of its counter and no
@@ -453,10 +520,10 @@ When the list starts with its spilled part and the distance is at or below
 ``REFILL_WATERMARK``, the bank sets refilling and asks for a refill. The list
 manager reserves ``REFILL_CHUNK`` entries (at most 32) and one more for a
 marker entry from the refill pool of 64 entries, which posts never take, and
-sends REFILL_REQUEST. If the pool
-cannot give the chunk, the request waits and a spill is started. The host
-answers with REFILL_HEADER (count, its front position, the number remaining
-and the next threshold) and the descriptors, which it keeps until confirmed.
+sends REFILL_REQUEST. If the pool cannot give the chunk, the refill waits in
+its table slot and a spill is started. The host answers with REFILL_HEADER
+(count, its front position, the number remaining and the next threshold) and
+the descriptors, which it keeps until confirmed.
 
 Each descriptor is written into a reserved entry as it arrives and linked into
 a staging chain. Only when the whole chunk is in does the merge start, so a
@@ -710,13 +777,25 @@ Changes after the freeze
        re-arm had filled, since only the list manager at idle frees it
        (*Mullite-TSM design review*, CR-24 and CR-25; sections Fire queue
        and admission and List engine).
-   * - Refill requests are offered round robin; one can be parked in the
-       list manager; a confirm passed over by a fire launch, and the host
-       stream's work held back by one, get the next idle turn
-     - Fire queues full of refill requests hung the block, one bank's
-       refill requests held back another's, and a steady stream of fires
-       held off confirms and the host stream's work (design review, CR-26
-       and CR-29).
+   * - A raised refill request waits in its bank's refill table, not in
+       the fire queue, and reaches the list manager on a port of its own.
+       The list manager takes refill requests round robin over the banks
+       and only into table room, and hands none back
+     - Fire queues full of refill requests hung the block, and one bank's
+       refill requests held back another's and the fires behind them. A
+       first fix that parked one request in the list manager still hung
+       when more counters of one bank asked for refills than its queue and
+       the park could hold (design review, CR-26; sections Refill requests
+       and List engine).
+   * - A confirm passed over by a fire launch, and the host stream's work
+       held back by one, get the next idle turn
+     - A steady stream of fires held off confirms and the host stream's
+       work (design review, CR-26 and CR-29).
+   * - ``command_ready`` of each bank is a register loaded from the next
+       values of what it tests
+     - At placement the path from a bank's request through the ready test
+       into the list manager's idle choice was the worst of ``core_clk``
+       (-223.9 ps). The function is unchanged.
    * - Unsent spills are sent oldest sequence first
      - After a link loss a newer spill could go first, and the host then
        dropped the older one as a replay (design review, CR-27).
