@@ -561,8 +561,8 @@ router's commands.
        merges, and posts while one of its merges waits.
      - bench run ``fire_queues``, case ``merge_beside_full_bank`` (hangs on
        release 1.2's RTL and on the first form; it checks that bank 6's
-       merge completes while bank 2 is full, and allows a parked bank 2
-       request to go first)
+       merge completes while bank 2 holds eight refill requests, and allows
+       a bank 2 request to enter the table first)
    * - CR-26
      - Fire queues that hold only refill requests while every refill slot
        waits on such a bank: each hand-back takes the head request and the
@@ -573,16 +573,22 @@ router's commands.
        confirm waits for an idle cycle with no fire at any bank's head.
      - serious, moderate, minor
      - The refill offer goes round robin over the banks, and a confirm
-       passed over by a fire launch takes the next idle turn. One refill
-       request is parked in the list manager when every refill slot waits
-       on its bank, and the waiting slot's command goes in its row. The
-       park does not close the hang: with more refilling counters on one
-       bank than its rows and the park absorb, it remains (open,
-       specification, section Known limits).
+       passed over by a fire launch takes the next idle turn. Refill
+       requests leave the fire queue. Each bank marks a raised request in
+       a 256-bit table, one bit a row, and offers one at a time on a refill
+       port of its own, which the list manager takes only into table room
+       (specification, section Refill requests). The fire queue then holds
+       only fires, which the engine always serves, so it drains. A first
+       form, which parked one request in the list manager, still hung with
+       more refilling counters on one bank than its rows and the park
+       absorb.
      - bench run ``fire_queues``: ``refill_offer_order`` and
        ``confirm_behind_fires`` fail on release 1.2's RTL and pass;
-       ``refill_only_fire_queue`` hangs on both (listed in ``signoff/pending``);
-       engine model counterexample 25
+       ``refill_only_fire_queue`` hangs on release 1.2's RTL and on the
+       first form and passes with the refill port; with the refill port
+       the sign-off bench passes every run, at 2.0 events per cycle
+       (``bench_events_per_cycle``); engine model counterexample 25 (the
+       first form, at four counters)
    * - CR-27
      - After a link loss the list manager sent its unacknowledged spills
        in table slot order. A new spill takes the lowest free slot, so once

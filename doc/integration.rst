@@ -448,16 +448,26 @@ its operations are lost, and the store can fill with spilled parts so that
 no credit comes again. A host that answers promptly, and keeps fewer lists
 than the store holds entries, makes these unlikely.
 
-The RTL after release 1.2 fixes these faults and CR-24, except that fire
-queues full of refill requests can still hang the block when more counters
-of one bank ask for refills than its queue and one parked request absorb
-(specification, section Known limits). It also changes the host protocol
-for the next release: SPILL_BEGIN bit 32 (behind) marks a
-spill of the operations behind a counter's spilled part, which the host
-merges into the region by threshold instead of putting it in front
-(*Mullite-TSM interface*, What the host must do). A host written for
-release 1.2 puts every spill in front, which is right only while that bit
-is clear. That RTL has not been laid out, so no hand-off view of it exists.
+The RTL after release 1.2 fixes these faults and CR-24. A bank command that
+its bank refuses is withdrawn, and each bank keeps its refill requests in a
+table of their own, so its fire queue holds only fires and always drains
+(*Mullite-TSM specification*, sections Fire queue and admission and Refill
+requests). The limit that remains for the host (specification, section
+Known limits) is that credits stop while every store entry outside the 64-entry refill pool holds an
+operation within ``REFILL_WATERMARK`` of its counter and no refill waits,
+and they come again when an event releases one of those operations. It is a
+pause while events go on, but it does not end if the system's events depend
+on posts that wait for those credits. The host avoids it by keeping
+``REFILL_WATERMARK`` small, so that few operations are that near their
+counters at once, and by keeping the operations within that distance well
+below the 960 entries outside the refill pool.
+
+The same RTL changes the host protocol for the next release: SPILL_BEGIN
+bit 32 (behind) marks a spill of the operations behind a counter's spilled
+part, which the host merges into the region by threshold instead of putting
+it in front (*Mullite-TSM interface*, What the host must do). A host written
+for release 1.2 puts every spill in front, which is right only while that
+bit is clear. No hand-off view of that RTL exists.
 
 Open items
 ----------
