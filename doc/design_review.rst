@@ -673,6 +673,50 @@ specification alone, working cases through them step by step.
        before.
      - none
 
+Review of the refill port
+-------------------------
+
+The refill table and port, the fire queue that holds only fires and the
+list engine's refill offer were reviewed from the requirements and the
+specification alone, in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The specification did not say when the port's valid falls after a
+       take or how long the list manager ignores a bank it has just
+       served. Read one way, an offer copied before the take is taken a
+       second time, two slots refill one counter and the chunk is
+       released twice.
+     - serious (in the text)
+     - The specification now states it: the valid clears at the taking
+       edge, the port reloads a cycle later, and the list manager ignores
+       the bank while its ready is high. The RTL did this already.
+     - sign-off bench (fire_queues, refill_pool, spills)
+   * - RR-2
+     - A spill's lock refused by a bank whose fire queue has no room was
+       withdrawn after its victim had left the selector. With no other
+       victim and no later write to that row, a refill waiting for its
+       reservation waited for good.
+     - serious
+     - The victim leaves the selector only when its lock is taken (or
+       when the spill check finds its counter in the table).
+     - no directed bench case; the bench passes with the change
+   * - RR-3
+     - The bank's ``refill_valid`` and ``refill_ready`` read like the
+       host refill stream's ports of the same names.
+     - minor
+     - Renamed ``refill_request_valid``, ``refill_request_ready`` and
+       ``refill_request_counter``.
+     - none
+
 Protocol model findings
 -----------------------
 

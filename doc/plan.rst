@@ -182,7 +182,9 @@ held, so the command keeps the slot that it was taken with.
 
 ``command_ready`` leaves the bank from a flop. The flop is loaded from the
 next values of the registers that the test reads, so it equals the test on
-the present values in every cycle. We register it because the list manager
+the present values in every cycle. Those next values depend on the list
+manager only through its own registers (the command offer and the ready that
+pops the fire queue). We register it because the list manager
 reads it across the strip, and the path from a bank's request through the
 test into the list manager's idle choice was the longest of ``core_clk`` at
 placement.
@@ -258,13 +260,13 @@ manager on a port of its own:
    * - Signal
      - Direction
      - Meaning
-   * - ``refill_valid``
+   * - ``refill_request_valid``
      - bank to list manager
      - A request is offered.
-   * - ``refill_counter``
+   * - ``refill_request_counter``
      - bank to list manager
      - Counter id of the offered row.
-   * - ``refill_ready``
+   * - ``refill_request_ready``
      - list manager to bank
      - Takes the offer. It comes from a register and is high for one
        cycle.
@@ -272,8 +274,11 @@ manager on a port of its own:
 The port offers the lowest waiting row after the row taken last, or, when
 there is none, the lowest waiting row. For example, with rows 5, 9 and 200
 waiting and row 7 taken last, the port offers 9, then 200, then 5. It holds
-its offer until the list manager takes it. The row's bit clears at the edge
-that takes it, and the port loads its next offer in the cycle after. A
+its offer until the list manager takes it. The row's bit and the port's
+valid clear at the edge that takes it, and the port loads its next offer in
+the cycle after. The list manager chooses a bank in one cycle and raises its
+ready in the next, and it ignores that bank's port in the cycle its ready is
+high, so an offer is taken once only. A
 request waits in its bank for as long as the list manager's in-flight table
 has no refill room (section List engine), for example while the host holds
 its answers. It holds no fire queue slot meanwhile, and the bank's fires and
@@ -372,9 +377,10 @@ and posts only while one of its merges waits. The merges for other banks,
 which lead to free table slots, go ahead. The lock of a post, merge or spill
 that its bank refuses is withdrawn in the same way. Nothing has changed yet,
 so the post stays at the head of its queue and the merge's slot stays
-complete. A withdrawn spill's victim is dropped by the selector as for any
-started spill, and the selector offers that counter again only after its row
-is next written (see Known limits below).
+complete. A spill's victim leaves the selector only once its lock is taken
+(or when the spill check finds its counter in the table), so a withdrawn
+spill's victim is offered again, although its row may never be written
+again.
 
 Refill requests come from each bank's refill port (section Refill
 requests). The engine picks one a cycle ahead from registered copies of the
@@ -389,16 +395,11 @@ first and then from the free list, so no rebuild is needed after a reset.
 Known limits
 ^^^^^^^^^^^^
 
-- A post is taken only against a credit, and credits come only while the
-  available count is above 64. When every entry outside the refill pool
-  holds an operation within ``REFILL_WATERMARK`` of its counter and no
-  refill waits, no spill is made for the spill level, so no credit comes
-  until an event releases one of them (*Protocol models*, counterexample
-  24).
-- A spill that its bank refuses drops its victim in the selector as a
-  started spill does, so that counter is offered again only after its row
-  is written. The next victim is spilled meanwhile, so the store still
-  gains room.
+A post is taken only against a credit, and credits come only while the
+available count is above 64. When every entry outside the refill pool holds
+an operation within ``REFILL_WATERMARK`` of its counter and no refill waits,
+no spill is made for the spill level, so no credit comes until an event
+releases one of them (*Protocol models*, counterexample 24).
 
 Posts and credits
 ~~~~~~~~~~~~~~~~~
