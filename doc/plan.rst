@@ -355,9 +355,15 @@ At idle the engine starts the first of these that applies:
 #. The command of a confirmed slot whose bank has room, when no fire
    request is at any bank's head.
 #. A spill, when store pressure calls for one.
-#. A merge, for a complete slot whose bank can take its lock in that cycle,
-   the lowest such slot first.
+#. A merge, for a complete slot whose bank has room, the lowest such slot
+   first.
 #. A post.
+
+Whether a bank has room is read in this choice from a copy of its
+``command_ready`` registered in the list manager, a cycle late, because the
+bank's own flop lies across the strip. The command state reads the bank's
+``command_ready`` itself, so a command chosen on a stale copy is taken or
+withdrawn there like any other.
 
 A refill take or a reservation can share its idle cycle with a fire launch,
 since neither touches what the other does. The two turns keep a steady
@@ -793,10 +799,16 @@ Changes after the freeze
      - A steady stream of fires held off confirms and the host stream's
        work (design review, CR-26 and CR-29).
    * - ``command_ready`` of each bank is a register loaded from the next
-       values of what it tests
+       values of what it tests, and the idle choice reads a copy of it
+       registered in the list manager
      - At placement the path from a bank's request through the ready test
        into the list manager's idle choice was the worst of ``core_clk``
-       (-223.9 ps). The function is unchanged.
+       (-223.9 ps), and with the ready registered in the bank, the path
+       from that flop across the strip was (-130.4 ps). Only the idle
+       choice sees the ready a cycle late.
+   * - A spill's victim leaves the selector when its lock is taken
+     - A withdrawn spill lock left its victim out of the selector, and a
+       refill could then wait for good (design review, RR-2).
    * - Unsent spills are sent oldest sequence first
      - After a link loss a newer spill could go first, and the host then
        dropped the older one as a replay (design review, CR-27).
