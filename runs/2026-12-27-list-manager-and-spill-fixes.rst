@@ -7,18 +7,21 @@ and CR-25), fire queues full of refill requests and the fixed refill order
 (CR-26), spills replayed out of order after a link loss (CR-27), a store
 that fills with spilled parts (CR-28) and host stream work held off by a
 stream of fires (CR-29). This record covers the fixes in the RTL, the bench
-cases that show each fault, the protocol models and a trial synthesis. The
-fixed RTL has not been laid out, and no sign-off has run on it.
+cases that show each fault, the protocol models and the timing of the fixed
+RTL at placement. Its layout is the run record *Release 1.3 build*.
 
 The changes
 -----------
 
 - The release 1.3 fix of CR-24 (``eco/rtl.patch``) is applied to the RTL.
 - Unsent spills are sent oldest sequence first.
-- The refill offer goes round robin over the banks. One refill request can be
-  parked in the list manager when every refill slot waits on its bank, and
-  the waiting slot's command goes in its row. A confirm passed over by a fire
-  launch takes the next idle turn, and so does the host stream's work.
+- A raised refill request waits in its bank's refill table, one bit a row,
+  and reaches the list manager on a refill port of its own, which takes it
+  only into table room, round robin over the banks. The fire queue holds
+  only fires. A confirm passed over by a fire launch takes the next idle
+  turn, and so does the host stream's work.
+- A spill's victim leaves the selector only once its lock is taken (design
+  review RR-2).
 - A list that starts with its spilled part holds no store entry for it, and
   the operations behind a spilled part can be spilled. The host merges such a
   spill into its region by threshold (SPILL_BEGIN bit 32, behind), while a
@@ -35,16 +38,19 @@ Bench cases
 -----------
 
 Each case was run alone on release 1.2's RTL, with the testbench of the
-list manager cases, and on the fixed RTL at commit be045e9 (one bench build,
-``+test=NAME``). In the bench they run as two runs, ``fire_queues`` and
-``spills``, each of which stops at its first failing case.
+list manager cases, and on the first fixed RTL at commit be045e9 (one bench
+build, ``+test=NAME``), which parked one refill request in the list manager.
+In the bench they run as two runs, ``fire_queues`` and ``spills``, each of
+which stops at its first failing case. On the RTL with the refill port
+(commit 14b44b0) the sign-off bench passes every run, ``fire_queues`` with
+all five of its cases.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Release 1.2's RTL
-     - Fixed RTL
+     - First fixed RTL (park)
    * - ``full_fire_queue``
      - hang: ``rel_valid`` low for 2,000 cycles with 8 releases owed
      - pass
@@ -81,21 +87,32 @@ list manager cases, and on the fixed RTL at commit be045e9 (one bench build,
 The ten runs of the bench before these cases pass on the fixed RTL, with
 ``bench_events_per_cycle`` 2.0.
 
-The hang that remains
----------------------
+Refill port
+-----------
 
 With thirteen counters of one bank asking for refills while the host holds
-its answers, the fixed RTL still stops. A debug print of the list manager's
-idle cycles (not committed) showed every refill slot on bank 1 (one
-confirmed, two complete), the park holding counter 1394 and bank 1's fire
-queue holding only refill requests: each hand-back takes the head and the
-bank raises it again, so ``command_ready`` of bank 1 never rises. The engine
-model finds the same state with four counters (*Protocol models*,
-counterexample 25): the parked request frees one row, which the first
-waiting command takes, and a refill request raised in between takes the
-row that the slot's second command needs. A fix on the bank's side (refill
-requests never taking the queue's last row, with the raise deferred and not
-lost) was not tried.
+its answers, the first fixed RTL still stopped. A debug print of the list
+manager's idle cycles (not committed) showed every refill slot on bank 1
+(one confirmed, two complete), the park holding counter 1394 and bank 1's
+fire queue holding only refill requests: each hand-back took the head and
+the bank raised it again, so ``command_ready`` of bank 1 never rose. The
+engine model found the same state with four counters (*Protocol models*,
+counterexample 25): the parked request freed one row, which the first
+waiting command took, and a refill request raised in between took the row
+that the slot's second command needed.
+
+The cause is that a refill request held a fire queue row while it waited
+for table room. The requests now wait in a 256-bit table in each bank and
+come out on a port of their own, and the list manager leaves them there
+until it has room. Hand-back and park are gone. ``refill_only_fire_queue``
+passes, and so do ``refill_offer_order`` and ``confirm_behind_fires``, whose
+fires can no longer wait behind a refill request.
+
+A review of the port from the specification alone found that a spill lock
+withdrawn for want of fire queue room left its victim dropped from the
+selector, so that a refill waiting for its reservation could wait for good
+(RR-2). The victim is now dropped when the lock is taken. No bench case
+reaches that state; the bench passes with the change.
 
 Models
 ------
@@ -108,15 +125,55 @@ and fails at four (counterexample 25), and release 1.2's variant hangs. The
 engine model does not hold the host stream's turn after a fire launch
 (commit 498c1b9), which came after it.
 
-Trial synthesis
----------------
+Timing at placement
+-------------------
 
-``make flow-place`` at commit 722fc1f (the first spill change alone) gave
-129,735 instances (118,891 without buffers) and 23,495 registers against
-128,238 and 22,914 for release 1.2, and a placed setup slack of -66.2 ps at
-SS against -85.2 ps. The 581 registers more are mostly the banks' reply
-registers, whose value and distance the list manager now reads to learn a
-spilled part's first threshold. The later changes add 26 flops.
+``make flow-place`` at 8 threads (the report stage, SS, placement
+parasitics, ideal clocks). The first spill change alone gave 23,495
+registers against 22,914 for release 1.2; the 581 more are mostly the
+banks' reply registers, whose value and distance the list manager now reads
+to learn a spilled part's first threshold. The refill tables add 2,048
+flops; the table gives the flops that the scan stage swaps for scan twins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - core_clk WNS / TNS (ps)
+     - Scan flops
+     - Worst path
+   * - release 1.2
+     - -85.2
+     - 
+     - 
+   * - 722fc1f, first spill change (4 threads)
+     - -66.2 / -3,383.8
+     - 
+     - 
+   * - 9cc3512, park and turns
+     - -223.9 / -79,937.7
+     - 23,514
+     - a bank's ``request_valid`` through the ready test, across the strip,
+       into the idle choice and the table (612 of 619 endpoints below
+       -30 ps)
+   * - d1a5d06, refill table, ready registered in the bank
+     - -2,442.6 / -299,823.8
+     - 25,645
+     - the refill pick, a loop that came out as a chain of 256 stages
+   * - 87141e1, the pick as a tree
+     - -131.1
+     - 25,645
+     - the ready flop across the strip into the idle choice (-130.4 ps,
+       207 endpoints) and ``op_slot`` through the next-state encoding into
+       the command offer (-131.1 ps)
+   * - 14b44b0, a copy of the ready in the list manager, the command offer
+       as a flag
+     - -115.7 / -13,384.6
+     - 25,653
+     - a table slot index through its fanout tree into the table's write
+       (51 endpoints); the banks' S2 to S3 update at -94.9 ps
+
+The layout of 14b44b0 continues in the run record *Release 1.3 build*.
 
 Not run
 -------
