@@ -46,6 +46,71 @@ detailed_placement
 estimate_parasitics -placement
 sta::find_timing
 
+# Macro clock pins held back. From the tap net a macro pin arrives 40 to 60
+# ps ahead of its tree's registers at SS, which is more lead than the
+# macros' hold needs and takes the skew over every sink past the limit.
+# Each early driver becomes the fastest buffer that brings its pin to the
+# latest register of its clock less macro_skew_target. The Liberty gain is
+# a few ps above the measured one, so a second pass starts from the new
+# arrivals.
+set host_select_net [[$host_mux findITerm Y] getNet]
+set clock_latest {}
+foreach {clock selects} [list core $tap_muxes host [list $host_mux]] {
+  set times {}
+  foreach mux $selects {
+    foreach pin [registers_below [[$mux findITerm Y] getNet]] {
+      lappend times [scene_arrival $pin slow]
+    }
+  }
+  dict set clock_latest $clock [tcl::mathfunc::max {*}$times]
+}
+set macro_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clkmacro_* [$inst getName]]} {
+    lappend macro_drivers $inst
+  }
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst $macro_drivers {
+    set pin [lindex [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set clock [expr {[[$inst findITerm A] getNet] eq $host_select_net ? "host" : "core"}]
+    set early [expr {[dict get $clock_latest $clock] - $macro_skew_target - [scene_arrival $pin slow]}]
+    if {$early <= 0} {
+      continue
+    }
+    set load [expr {[load_pin_cap $pin] + $clock_wire_cap * 4.0}]
+    set delay [cell_figure [[$inst getMaster] getName] slow_delay $load]
+    set candidates [lsort -real -index 1 [lmap master $macro_slow_buffers {list $master [cell_figure $master slow_delay $load]}]]
+    set choice ""
+    foreach candidate $candidates {
+      lassign $candidate master candidate_delay
+      if {$candidate_delay <= $delay || [cell_figure $master typical_slew $load] > $leaf_slew_limit} {
+        continue
+      }
+      set choice $master
+      if {$candidate_delay - $delay >= $early} {
+        break
+      }
+    }
+    if {$choice ne ""} {
+      $inst swapMaster [$db findMaster $choice]
+    }
+  }
+  estimate_parasitics -placement
+  sta::find_timing
+}
+detailed_placement
+estimate_parasitics -placement
+sta::find_timing
+foreach clock {core host} {
+  puts [format "CTS %s macro pins held back to %.1f ps at SS" $clock [expr {[dict get $clock_latest $clock] - $macro_skew_target}]]
+}
+set driver_masters {}
+foreach inst $macro_drivers {
+  dict incr driver_masters [[$inst getMaster] getName]
+}
+puts "CTS macro drivers: $driver_masters"
+
 # Arrivals by tree, gated and ungated registers apart
 proc arrival_summary {pins scene} {
   if {![llength $pins]} {
@@ -114,7 +179,7 @@ foreach inst [$block getInsts] {
       }
       lappend leads [expr {[dict get $tree_means $tap_net $scene] - [scene_arrival $iterm $scene]}]
     }
-    puts [format "CTS macro lead %s/%s from %s: %.1f ps at SS, %.1f ps at FF" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$tap_net getName] {*}$leads]
+    puts [format "CTS macro lead %s/%s from %s through %s: %.1f ps at SS, %.1f ps at FF" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$tap_net getName] [[$inst getMaster] getName] {*}$leads]
   }
 }

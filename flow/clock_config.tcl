@@ -55,6 +55,10 @@ set tap_tolerance 30.0
 # beyond the launching flop's clock-to-Q; at SS it is taken from setup into
 # the macros.
 set macro_lead_window {slow {20.0 100.0} fast {10.0 60.0}}
+# A macro pin earlier than the latest register of its clock less this many
+# ps at SS gets a slower driver, chosen from these by Liberty at its load
+set macro_skew_target 72.0
+set macro_slow_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set balance_buffer BUFx8_ASAP7_75t_L
 set balance_buffers_max 8
 set balance_tolerance 10.0
