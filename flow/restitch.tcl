@@ -385,11 +385,12 @@ foreach inst $flops {
 for {set number 0} {$number < $scan_chains} {incr number} {
   [[$block findInst scan_out_buffer_$number] findITerm A] disconnect
 }
+set old_latch_nets {}
 foreach latch $old_latches {
   set net [[$latch findITerm Q] getNet]
   odb::dbInst_destroy $latch
-  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
+  if {$net ne "NULL"} {
+    lappend old_latch_nets [$net getName]
   }
 }
 set removed 0
@@ -402,6 +403,15 @@ foreach name $old_buffers {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
   incr removed
+}
+
+# A latch's output net that fed a hold buffer empties only with the buffer
+# gone, and its name is taken again below
+foreach name $old_latch_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
 }
 
 # Stitch, with a lockup latch at each change of tree, clocked and placed
