@@ -11,11 +11,11 @@ CFLAGS := -O2 -mcx16
 SCHEDULES ?= off
 
 .PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near pipeline engine \
-  engine_1_2 engine_liveness engine_1_3_liveness engine_liveness_4 clean
+  engine_1_2 engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4 clean
 .SECONDARY:
 
 all: messages messages_small messages_ties messages_lowest_slot messages_near pipeline engine \
-  engine_1_2 engine_liveness engine_1_3_liveness engine_liveness_4
+  engine_1_2 engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4
 
 messages: $(BUILD)/messages.log
 messages_small: $(BUILD)/messages_small.log
@@ -24,13 +24,15 @@ engine: $(BUILD)/engine.log
 engine_1_2: $(BUILD)/engine_1_2.trace
 
 # The liveness runs free a spill's table slot at its close, since rumur's final liveness pass
-# runs on one thread. The design passes at three counters. Release 1.3 fails there on the first
-# known limit of the specification (counterexample 21 of the model notes), and the design fails
-# at four counters on the park's limit (counterexample 25); those two targets pass only while
-# their trace is found.
+# runs on one thread. The design passes at three counters, and at four counters without spills
+# and without the property of the waiting refill requests, which stay within five minutes only
+# so. Release 1.3 fails at three counters on the first known limit of the specification
+# (counterexample 21 of the model notes), and the park design at four counters on the park's
+# limit (counterexample 25); those two targets pass only while their trace is found.
 engine_liveness: $(BUILD)/engine_liveness.log
+engine_liveness_4: $(BUILD)/engine_liveness_4.log
 engine_1_3_liveness: $(BUILD)/engine_1_3_liveness.trace
-engine_liveness_4: $(BUILD)/engine_liveness_4.trace
+engine_park_liveness_4: $(BUILD)/engine_park_liveness_4.trace
 
 # A host that merges every spill behind equal thresholds releases out of order (counterexample 22
 # of the model notes), a replay of unsent spills by lowest table slot loses an operation
@@ -48,8 +50,11 @@ $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 # Variants of the engine model, set by a few constants each
+OLDER := -e 's/^  REFILL_PORT: true;/  REFILL_PORT: false;/'
+
 $(BUILD)/engine_1_2.m: engine.m | $(BUILD)
-	sed 's/^  RELEASE_1_3: true;/  RELEASE_1_3: false;/; s/^  PARK: true;/  PARK: false;/' $< > $@
+	sed $(OLDER) -e 's/^  RELEASE_1_3: true;/  RELEASE_1_3: false;/; s/^  PARK: true;/  PARK: false;/' $< > $@
+	grep -q '^  REFILL_PORT: false;' $@
 	grep -q '^  RELEASE_1_3: false;' $@
 	grep -q '^  PARK: false;' $@
 
@@ -58,15 +63,25 @@ $(BUILD)/engine_liveness.m: engine.m | $(BUILD)
 	grep -q '^  CHECK_LIVENESS: true;' $@
 	grep -q '^  HELD_SPILLS: false;' $@
 
-$(BUILD)/engine_1_3_liveness.m: $(BUILD)/engine_liveness.m
-	sed 's/^  PARK: true;/  PARK: false;/' $< > $@
-	grep -q '^  PARK: false;' $@
+FOUR_COUNTERS := -e 's/^  Counter: scalarset(3);/  Counter: scalarset(4);/'
 
 $(BUILD)/engine_liveness_4.m: $(BUILD)/engine_liveness.m
-	sed 's/^  Counter: scalarset(3);/  Counter: scalarset(4);/' $< > $@
+	sed $(FOUR_COUNTERS) -e 's/^  SPILLS: true;/  SPILLS: false;/; s/^  REQUEST_LIVENESS: true;/  REQUEST_LIVENESS: false;/' $< > $@
+	grep -q '^  Counter: scalarset(4);' $@
+	grep -q '^  SPILLS: false;' $@
+	grep -q '^  REQUEST_LIVENESS: false;' $@
+
+$(BUILD)/engine_1_3_liveness.m: $(BUILD)/engine_liveness.m
+	sed $(OLDER) -e 's/^  PARK: true;/  PARK: false;/' $< > $@
+	grep -q '^  REFILL_PORT: false;' $@
+	grep -q '^  PARK: false;' $@
+
+$(BUILD)/engine_park_liveness_4.m: $(BUILD)/engine_liveness.m
+	sed $(OLDER) $(FOUR_COUNTERS) $< > $@
+	grep -q '^  REFILL_PORT: false;' $@
 	grep -q '^  Counter: scalarset(4);' $@
 
-ENGINE_VARIANTS := engine_1_2 engine_liveness engine_1_3_liveness engine_liveness_4
+ENGINE_VARIANTS := engine_1_2 engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4
 
 # Variants of the messages model. The small store has one entry outside the refill pool for two
 # counters; its cover points other than the one it is run for need a larger store and are taken
@@ -128,7 +143,7 @@ $(BUILD)/engine_1_2.trace: $(BUILD)/engine_1_2.verifier
 
 LIMIT := liveness property "a refill slot waiting on its bank gets its command" violated
 
-$(BUILD)/engine_1_3_liveness.trace $(BUILD)/engine_liveness_4.trace: $(BUILD)/%.trace: $(BUILD)/%.verifier
+$(BUILD)/engine_1_3_liveness.trace $(BUILD)/engine_park_liveness_4.trace: $(BUILD)/%.trace: $(BUILD)/%.verifier
 	@if $< > $@.partial 2>&1; then \
 	  echo "$*: FAILED, no error found where its known limit must show, log in $@.partial"; \
 	  exit 1; \

@@ -1,8 +1,8 @@
 -- Mullite-TSM bank fire queue and list engine, one rule per core_clk cycle
 --
--- One bank with its fire queue and admission rule, and the list engine with its idle
--- priorities, bank commands and in-flight table. The bank pipeline is reduced to the ops in
--- flight, and row data to what decides fires and refills.
+-- One bank with its fire queue, refill port and admission rule, and the list engine with its
+-- idle priorities, bank commands and in-flight table. The bank pipeline is reduced to the ops
+-- in flight, and row data to what decides fires and refills.
 
 const
   FIRE_QUEUE_DEPTH: 2;
@@ -15,9 +15,19 @@ const
   -- complete slot waits on it, and sends that slot's command with it. A confirm that a fire
   -- launch passes over gets the next turn. false gives release 1.3.
   PARK: true;
-  -- The liveness property is checked only when true, since its final pass runs on one thread
-  -- and takes longer than the rest of the run
+  -- Refill requests wait in a bit of their row and leave the bank on a port of their own, only
+  -- into table room, and after a fire launch that held other work back the next idle cycle goes
+  -- to that work. The fire queue then holds only fires, and the park and the hand-back are gone,
+  -- while the confirm turn stays. Needs RELEASE_1_3 and PARK; false gives the park design.
+  REFILL_PORT: true;
+  -- The liveness properties are checked only when true, since their final pass runs on one
+  -- thread and takes longer than the rest of the run
   CHECK_LIVENESS: false;
+  -- The property that every refill request waiting in its bank enters the table has the longest
+  -- paths to its goal and takes most of the final pass
+  REQUEST_LIVENESS: true;
+  -- false leaves out the victim selector and so every spill
+  SPILLS: true;
   -- A spill holds its table slot until SPILL_ACK. false frees the slot at the spill's close, as
   -- if it were sent and acknowledged at once, which the liveness runs use to stay within time.
   HELD_SPILLS: true;
@@ -131,6 +141,15 @@ var
   queue_count: QueueCount;
   port: Request;
 
+  -- Bank refill requests: the one raised in S3, the waiting rows and the refill port. The port
+  -- may load any waiting row, which covers the rotation. Its counter is picked in a step of
+  -- its own after the edge that loads it, and refill_raised keeps the row set at that edge,
+  -- which the pick must pass over.
+  s3_refill: CounterHolder;
+  refill_wanted: array [Counter] of boolean;
+  refill_port: CounterHolder;
+  refill_raised: CounterHolder;
+
   -- List manager
   state: State;
   return_state: State;
@@ -142,11 +161,13 @@ var
   request_taken: boolean;
   fire_waiting: boolean;
   refill_pick: boolean;
+  refill_taken: boolean;
   handed_back: boolean;
   spill_skip: boolean;
   post_blocked: boolean;
   parked: CounterHolder;
   confirm_turn: boolean;
+  host_turn: boolean;
 
   -- Other units and the host: the refill stream head, the post queue head, whether the
   -- selector offers a victim while the store calls for a spill, and the answers that the host
@@ -164,11 +185,6 @@ var
   cleared: array [Slot] of boolean;
 
 -- Table decode
-
-function slot_of(c: Counter): boolean;
-begin
-  return exists s: Slot do table[s].valid & table[s].counter = c end;
-end;
 
 function refill_slot(s: Slot): boolean;
 begin
@@ -354,6 +370,20 @@ begin
   return port.kind = REQUEST_FIRE;
 end;
 
+function refill_waiting(): boolean;
+begin
+  return exists c: Counter do refill_wanted[c] end;
+end;
+
+-- Work below the fires at idle, which gets the next idle cycle after a fire launch that held
+-- it back. reserve stands for a waiting refill finding two entries available.
+function host_work(refill_offered: boolean; reserve: boolean): boolean;
+begin
+  return any_unsent(true) | any_unsent(false) | (refill_offered & refill_room())
+       | (any_in(SLOT_REFILL_WAITING) & reserve) | (victim_valid & has_free_slot())
+       | any_mergeable() | (post.valid & !post_blocked);
+end;
+
 -- Number of choices the engine has in its current state. At idle a waiting refill may find
 -- fewer than two entries available, and then lets the lower priorities go.
 function choices(): 1..CHOICES;
@@ -367,6 +397,8 @@ begin
     return 4;
   case STATE_POST_START, STATE_SPILL_START:
     return 3;
+  case STATE_SPILL_CHECK:
+    return any_in(SLOT_SPILL_HELD) ? 2 : 1;
   else
     return 1;
   end;
@@ -555,6 +587,11 @@ var idle_free: boolean;
 var main_start: boolean;
 var fire_launch: boolean;
 var take: boolean;
+var refill_take: boolean;
+var host_turn_next: boolean;
+var work: boolean;
+var idle_confirm: boolean;
+var spill_start: boolean;
 var handed_back_next: boolean;
 var spill_skip_next: boolean;
 var turn_next: boolean;
@@ -571,27 +608,39 @@ begin
   command_accept := state = STATE_COMMAND & ready;
   event_issue := event_wanted & event_possible();
   fire_any := fire_at_head();
-  refill_head := false;
-  if port.valid & !request_taken then
-    refill_head := port.kind = REQUEST_REFILL;
+  if REFILL_PORT then
+    refill_head := refill_port.valid & !refill_taken;
+    refill_offered := refill_pick & !refill_taken;
+    if refill_offered & !refill_port.valid then error "refill offered from a stale pick"; end;
+  else
+    refill_head := false;
+    if port.valid & !request_taken then
+      refill_head := port.kind = REQUEST_REFILL;
+    end;
+    refill_offered := refill_pick & !request_taken;
+    if refill_offered & !refill_head then error "refill offered from a stale pick"; end;
   end;
-  refill_offered := refill_pick & !request_taken;
-  if refill_offered & !refill_head then error "refill offered from a stale pick"; end;
 
   -- List manager
   idle_free := state = STATE_IDLE & !rx.valid;
   main_start := false;
   fire_launch := false;
   take := false;
+  refill_take := false;
+  host_turn_next := host_turn;
   handed_back_next := handed_back;
   spill_skip_next := spill_skip;
   turn_next := confirm_turn;
   confirm_ready := any_in(SLOT_REFILL_CONFIRMED) & ready;
+  work := host_work(refill_offered, choice = 0);
+  idle_confirm := false;
+  spill_start := false;
 
   switch state
   case STATE_IDLE:
     handed_back_next := false;
     spill_skip_next := false;
+    host_turn_next := false;
     if rx.valid then
       received := rx;
       undefine rx;
@@ -603,7 +652,7 @@ begin
       s := first_in(SLOT_REFILL_CONFIRMED);
       op_slot := s;
       offer(COMMAND_CLEAR_REFILLING, table[s].counter, STATE_CONFIRM_DONE);
-    elsif fire_waiting then
+    elsif fire_waiting & !(REFILL_PORT & host_turn) then
       -- a fire request seen in an earlier cycle launches below
     elsif any_unsent(true) then
       main_start := true;
@@ -613,7 +662,7 @@ begin
       main_start := true;
       op_slot := first_unsent(false);
       state := STATE_SEND;
-    elsif PARK & parked.valid & refill_room() then
+    elsif PARK & !REFILL_PORT & parked.valid & refill_room() then
       s := free_slot();
       table[s].valid := true;
       table[s].state := SLOT_REFILL_WAITING;
@@ -623,14 +672,19 @@ begin
       undefine parked;
       parked.valid := false;
     elsif refill_offered & refill_room() then
-      take := true;
       s := free_slot();
       table[s].valid := true;
       table[s].state := SLOT_REFILL_WAITING;
       table[s].sent := false;
       table[s].blocked := false;
-      table[s].counter := port.counter;
-    elsif PARK & refill_offered & !ready & !parked.valid
+      if REFILL_PORT then
+        refill_take := true;
+        table[s].counter := refill_port.counter;
+      else
+        take := true;
+        table[s].counter := port.counter;
+      end;
+    elsif PARK & !REFILL_PORT & refill_offered & !ready & !parked.valid
           & (any_in(SLOT_REFILL_CONFIRMED) | any_mergeable()) then
       -- The request is parked with refilling set, and the waiting slot's command takes the room
       main_start := true;
@@ -638,7 +692,7 @@ begin
       parked.valid := true;
       parked.counter := port.counter;
       paired_command();
-    elsif refill_offered & !handed_back then
+    elsif !REFILL_PORT & refill_offered & !handed_back then
       -- No table room: the request goes back to its bank, which raises it again
       main_start := true;
       handed_back_next := true;
@@ -652,23 +706,27 @@ begin
     elsif RELEASE_1_3 & confirm_ready & !fire_any then
       main_start := true;
       if fire_waiting then error "confirm command sent ahead of a waiting fire request"; end;
-      cover "confirm command sent from idle" true;
+      idle_confirm := true;
       s := first_in(SLOT_REFILL_CONFIRMED);
       op_slot := s;
       offer(COMMAND_CLEAR_REFILLING, table[s].counter, STATE_CONFIRM_DONE);
     elsif victim_valid & has_free_slot() & !spill_skip then
       main_start := true;
-      if fire_waiting then error "spill started ahead of a waiting fire request"; end;
-      cover "a spill goes after a hand-back" handed_back;
+      if fire_waiting & !(REFILL_PORT & host_turn) then
+        error "spill started ahead of a waiting fire request";
+      end;
+      spill_start := true;
       op_slot := free_slot();
       victim_valid := false;
       state := STATE_SPILL_CHECK;
     elsif any_mergeable() then
       main_start := true;
-      if fire_waiting then error "merge started ahead of a waiting fire request"; end;
+      if fire_waiting & !(REFILL_PORT & host_turn) then
+        error "merge started ahead of a waiting fire request";
+      end;
       -- With the park, a merge never finds its bank without room at this size
       if !RELEASE_1_3 | ready then
-        cover "a merge goes after a hand-back" handed_back;
+        cover "a merge goes after a hand-back" REFILL_PORT | handed_back;
         s := first_mergeable();
         op_slot := s;
         op_counter := table[s].counter;
@@ -676,8 +734,10 @@ begin
       end;
     elsif post.valid & !post_blocked then
       main_start := true;
-      if fire_waiting then error "post started ahead of a waiting fire request"; end;
-      cover "a post goes after a hand-back" handed_back;
+      if fire_waiting & !(REFILL_PORT & host_turn) then
+        error "post started ahead of a waiting fire request";
+      end;
+      cover "a post goes after a hand-back" REFILL_PORT | handed_back;
       undefine command;
       command.kind := COMMAND_LOCK;
       if !isundefined(post.counter) then
@@ -693,16 +753,23 @@ begin
     fire_launch := idle_free & fire_any & !main_start;
     if fire_launch then
       turn_next := confirm_ready;
+      host_turn_next := fire_waiting & work;
       take := true;
       op_counter := port.counter;
       begin_operation(port.counter, true);
       state := STATE_WALK;
     end;
 
+    -- With the refill port only fires fill the queue, so a refused confirm always has a fire
+    -- ahead of it, whose launch gives it the confirm turn. With one bank the confirm from idle
+    -- is then never reached.
+    cover "confirm command sent from idle" REFILL_PORT | idle_confirm;
+    cover "a spill goes after a hand-back" REFILL_PORT | (spill_start & handed_back);
+
   case STATE_COMMAND:
     if ready then
       state := STATE_REPLY;
-    elsif PARK & opening() & request_taken then
+    elsif PARK & !REFILL_PORT & opening() & request_taken then
       -- Sent with a parked request, which leaves the bank at this edge
     elsif RELEASE_1_3 & opening() then
       -- Withdrawn: nothing has changed, and idle chooses the operation again
@@ -784,8 +851,9 @@ begin
       finish();
     end;
 
+  -- Choice 1 is a victim whose spill is held
   case STATE_SPILL_CHECK:
-    if slot_of(op_counter) then
+    if refill_slot_of(op_counter) | choice = 1 then
       spill_skip_next := true;
       go_idle();
     else
@@ -809,7 +877,6 @@ begin
           table[s].state := SLOT_SPILL_HELD;
           table[s].sent := false;
           table[s].blocked := false;
-          table[s].counter := op_counter;
         end;
         rearm(op_counter, choice + 2);
       end;
@@ -834,6 +901,41 @@ begin
   s2_request.valid := false;
   if s2.valid then
     update(s2, effect, s2_request);
+  end;
+
+  -- Refill port: a take clears the row's bit at the edge where the bank sees it, and the port
+  -- loads again at the edge after. A single waiting row is loaded here, and with more the
+  -- counter is picked after the edge.
+  if REFILL_PORT then
+    if refill_port.valid then
+      if refill_taken then
+        refill_wanted[refill_port.counter] := false;
+        undefine refill_port;
+        refill_port.valid := false;
+      end;
+    elsif refill_waiting() then
+      refill_port.valid := true;
+      if !exists c: Counter do exists d: Counter do c != d & refill_wanted[c] & refill_wanted[d] end end then
+        for c: Counter do
+          if refill_wanted[c] then refill_port.counter := c; end;
+        end;
+      end;
+    end;
+
+    -- S3 marks its raised request
+    if s3_refill.valid then
+      if refill_wanted[s3_refill.counter] then error "second refill request for one row"; end;
+      refill_wanted[s3_refill.counter] := true;
+      if isundefined(refill_port.counter) & refill_port.valid then refill_raised := s3_refill; end;
+    end;
+    undefine s3_refill;
+    s3_refill.valid := false;
+    if s2_request.valid & s2_request.kind = REQUEST_REFILL then
+      s3_refill.valid := true;
+      s3_refill.counter := s2_request.counter;
+      undefine s2_request;
+      s2_request.valid := false;
+    end;
   end;
 
   -- Fire queue: the port register loads the oldest row, else S3's request, else S2's
@@ -897,9 +999,11 @@ begin
   request_taken := take;
   fire_waiting := fire_any & !fire_launch;
   refill_pick := refill_head;
+  refill_taken := refill_take;
   handed_back := handed_back_next;
   spill_skip := spill_skip_next;
   confirm_turn := PARK & turn_next;
+  host_turn := REFILL_PORT & host_turn_next;
 end;
 
 startstate
@@ -911,7 +1015,15 @@ begin
     rows[c].refilling := false;
     active[c] := false;
     handed[c] := false;
+    refill_wanted[c] := false;
   end;
+  if REFILL_PORT & !(PARK & RELEASE_1_3) then error "the refill port needs PARK and RELEASE_1_3"; end;
+  undefine s3_refill;
+  s3_refill.valid := false;
+  undefine refill_port;
+  refill_port.valid := false;
+  undefine refill_raised;
+  refill_raised.valid := false;
   undefine s0;
   s0.valid := false;
   undefine s1;
@@ -946,12 +1058,14 @@ begin
   request_taken := false;
   fire_waiting := false;
   refill_pick := false;
+  refill_taken := false;
   handed_back := false;
   spill_skip := false;
   post_blocked := false;
   undefine parked;
   parked.valid := false;
   confirm_turn := false;
+  host_turn := false;
 
   undefine rx;
   rx.valid := false;
@@ -963,10 +1077,20 @@ end;
 -- Cycles
 
 -- A spill check, or the first cycle of a post's lock command, whose counter is not picked yet
-function pick_needed(): boolean;
+function operation_pick_needed(): boolean;
 begin
   return isundefined(op_counter)
          & (state = STATE_SPILL_CHECK | (state = STATE_COMMAND & return_state = STATE_POST_START));
+end;
+
+function refill_pick_needed(): boolean;
+begin
+  return refill_port.valid & isundefined(refill_port.counter);
+end;
+
+function pick_needed(): boolean;
+begin
+  return operation_pick_needed() | refill_pick_needed();
 end;
 
 ruleset event_wanted: boolean; choice: Choice do
@@ -1006,11 +1130,22 @@ end;
 
 ruleset c: Counter do
   rule "victim or post counter picked"
-    pick_needed()
+    operation_pick_needed()
   ==>
   begin
     op_counter := c;
     if state = STATE_COMMAND then command.counter := c; end;
+  end;
+end;
+
+ruleset c: Counter do
+  rule "refill port loads a waiting row"
+    refill_pick_needed() & refill_wanted[c] & !(refill_raised.valid & refill_raised.counter = c)
+  ==>
+  begin
+    refill_port.counter := c;
+    undefine refill_raised;
+    refill_raised.valid := false;
   end;
 end;
 
@@ -1045,7 +1180,7 @@ begin
 end;
 
 rule "victim selector offers a counter"
-  !victim_valid
+  SPILLS & !victim_valid
 ==>
 begin
   victim_valid := true;
@@ -1072,13 +1207,25 @@ invariant "a queued request matches its row's flag"
     (request_for(c, REQUEST_FIRE) -> rows[c].fire_pending)
     & (request_for(c, REQUEST_REFILL) -> rows[c].refilling)
     & requests_of(c, REQUEST_FIRE) <= 1 & requests_of(c, REQUEST_REFILL) <= 1
+    & (REFILL_PORT -> !request_for(c, REQUEST_REFILL))
   end;
 
 invariant "refilling is set exactly while a request, a slot, the park or a hand-back holds it"
   forall c: Counter do
     rows[c].refilling
-      = (request_for(c, REQUEST_REFILL) | refilling_slot_of(c) | parked_counter(c) | handed[c])
+      = (request_for(c, REQUEST_REFILL) | (s3_refill.valid & s3_refill.counter = c) | refill_wanted[c]
+         | refilling_slot_of(c) | parked_counter(c) | handed[c])
   end;
+
+-- A row leaves the bank's table in the cycle after the list manager takes it
+invariant "a refill request waits in its bank or in the table"
+  forall c: Counter do
+    (refill_wanted[c] & refilling_slot_of(c))
+      -> (refill_taken & refill_port.valid & refill_port.counter = c)
+  end;
+
+invariant "the refill port offers a waiting row"
+  (refill_port.valid & !isundefined(refill_port.counter)) -> refill_wanted[refill_port.counter];
 
 invariant "a parked counter has no refill slot"
   forall c: Counter do
@@ -1091,6 +1238,10 @@ invariant "a parked counter has no refill slot"
 liveness "a refill slot waiting on its bank gets its command"
   !CHECK_LIVENESS | !(any_in(SLOT_REFILL_CONFIRMED) | any_mergeable() | parked.valid);
 
+-- Every refill request that waits in its bank can enter the table
+liveness "a refill request waiting in its bank enters the table"
+  !CHECK_LIVENESS | !REQUEST_LIVENESS | !refill_waiting();
+
 -- Reached cases
 
 cover "a bank command finds the fire queue full"
@@ -1099,23 +1250,42 @@ cover "a closing re-arm takes the last slot"
   s3_valid & s3_command & state = STATE_REPLY & return_state = STATE_IDLE
   & command.kind = COMMAND_REARM & fire_used() = FIRE_QUEUE_DEPTH;
 cover "refill request handed back"
-  state = STATE_COMMAND & command.kind = COMMAND_CLEAR_REFILLING & handed[command.counter];
+  REFILL_PORT | (state = STATE_COMMAND & command.kind = COMMAND_CLEAR_REFILLING & handed[command.counter]);
 cover "lock finds fire_pending set"
   (state = STATE_POST_START | state = STATE_SPILL_START | state = STATE_MERGE_START)
   & reply.fire_pending;
 cover "fire queue full of refill requests while a refill slot waits on the bank"
-  fire_used() = FIRE_QUEUE_DEPTH & !fire_queued()
-  & (any_in(SLOT_REFILL_CONFIRMED) | any_mergeable());
+  REFILL_PORT
+  | (fire_used() = FIRE_QUEUE_DEPTH & !fire_queued() & (any_in(SLOT_REFILL_CONFIRMED) | any_mergeable()));
 
--- Reached cases of the park and the confirm turn, which release 1.3 reaches trivially
+-- Reached cases of the park and the confirm turn. Release 1.3 reaches them trivially, and the
+-- design those of the park.
 cover "refill request parked with a confirm"
-  !PARK | (parked.valid & state = STATE_COMMAND & return_state = STATE_CONFIRM_DONE & request_taken);
+  !PARK | REFILL_PORT | (parked.valid & state = STATE_COMMAND & return_state = STATE_CONFIRM_DONE & request_taken);
 cover "refill request parked with a merge lock"
-  !PARK | (parked.valid & state = STATE_COMMAND & return_state = STATE_MERGE_START & request_taken);
+  !PARK | REFILL_PORT | (parked.valid & state = STATE_COMMAND & return_state = STATE_MERGE_START & request_taken);
 cover "command waits for its parked request to leave the bank"
-  !PARK | (state = STATE_COMMAND & opening() & request_taken & !command_ready());
+  !PARK | REFILL_PORT | (state = STATE_COMMAND & opening() & request_taken & !command_ready());
 cover "parked request with room in the table"
-  !PARK | (parked.valid & refill_room());
+  !PARK | REFILL_PORT | (parked.valid & refill_room());
 cover "confirm has its turn while a fire waits"
   !PARK | (state = STATE_IDLE & !rx.valid & confirm_turn & fire_waiting
            & any_in(SLOT_REFILL_CONFIRMED) & command_ready());
+
+-- Reached cases of the refill port and the host turn, which the older designs reach trivially
+cover "refill requests wait in the bank while its fire queue is full and a refill slot waits on it"
+  !REFILL_PORT
+  | (refill_waiting() & fire_used() = FIRE_QUEUE_DEPTH & (any_in(SLOT_REFILL_CONFIRMED) | any_mergeable()));
+cover "two refill requests wait in the bank"
+  !REFILL_PORT
+  | exists c: Counter do exists d: Counter do c != d & refill_wanted[c] & refill_wanted[d] end end;
+cover "a refill request is raised while the port holds another"
+  !REFILL_PORT | (s3_refill.valid & refill_port.valid);
+cover "a refill request is offered while the table has no refill room"
+  !REFILL_PORT | (refill_pick & !refill_taken & !refill_room());
+cover "a confirm is taken while refill requests wait in the bank"
+  !REFILL_PORT
+  | (state = STATE_COMMAND & return_state = STATE_CONFIRM_DONE & command_ready() & refill_waiting());
+cover "host work has its turn while a fire waits"
+  !REFILL_PORT
+  | (state = STATE_IDLE & !rx.valid & host_turn & fire_waiting & host_work(refill_pick & !refill_taken, true));
