@@ -24,9 +24,9 @@ engine: $(BUILD)/engine.log
 engine_1_2: $(BUILD)/engine_1_2.trace
 
 # The liveness runs free a spill's table slot at its close, since rumur's final liveness pass
-# runs on one thread. The design passes at three counters, and at four counters without spills
-# and without the property of the waiting refill requests, which stay within five minutes only
-# so. Release 1.3 fails at three counters on the first known limit of the specification
+# runs on one thread. The design passes at three counters, and at four counters, where the run
+# leaves out spills and the property of the waiting refill requests to stay within five minutes.
+# Release 1.3 fails at three counters on the first known limit of the specification
 # (counterexample 21 of the model notes), and the park design at four counters on the park's
 # limit (counterexample 25); those two targets pass only while their trace is found.
 engine_liveness: $(BUILD)/engine_liveness.log
@@ -49,7 +49,8 @@ $(BUILD)/%.c: %.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
-# Variants of the engine model, set by a few constants each
+# Variants of the engine model, set by a few constants each. OLDER gives the designs before the
+# refill port.
 OLDER := -e 's/^  REFILL_PORT: true;/  REFILL_PORT: false;/'
 
 $(BUILD)/engine_1_2.m: engine.m | $(BUILD)
