@@ -588,7 +588,8 @@ router's commands.
        first form and passes with the refill port; with the refill port
        the sign-off bench passes every run, at 2.0 events per cycle
        (``bench_events_per_cycle``); engine model counterexample 25 (the
-       first form, at four counters)
+       first form, at four counters), and the engine model's liveness
+       checks of the refill port at three and four counters
    * - CR-27
      - After a link loss the list manager sent its unacknowledged spills
        in table slot order. A new spill takes the lowest free slot, so once

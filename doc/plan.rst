@@ -241,9 +241,11 @@ that hang when the withdrawal is left out (counterexample 19), and with it
 finds no deadlock and none of the ordering faults that it checks. A design
 that parked a refill request in the list manager instead of keeping it in
 its bank fails the model's liveness check at four counters (counterexample
-25). The model of the refill port is described in *Protocol models*,
-section Engine model. Its liveness result at N counters is not yet entered
-here.
+25). With the refill port the model passes its safety run and its
+liveness checks at three counters and, without spills, at four and five
+(*Protocol models*, section Engine model). The model reads a bank's ready
+in the idle choice in the same cycle; the RTL's copy a cycle late is not
+modelled.
 
 Refill requests
 ~~~~~~~~~~~~~~~
