@@ -1,7 +1,7 @@
 # Mullite-TSM sign-off configuration
 include = "signoff/mullite_tsm.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 # The routed database by default; -D stage=cts judges an earlier one
 [vars]

@@ -1,0 +1,115 @@
+Release 1.3 build
+=================
+
+The layout of the list manager and spill fixes (run record *List manager
+and spill fixes*) is a new run of the flow from synthesis, at 8 threads,
+on the RTL of commit 14b44b0 with the flow of commit 85c9c75. It is not an
+ECO on release 1.2's database: the refill tables add 2,048 flops and the
+list manager's idle choice changed, so most of the netlist moved. The
+build folder held the earlier trial placements of the same session, and
+every stage from synthesis on ran again for this RTL.
+
+Clock stage
+-----------
+
+The macro clock drivers are now held back at the clock stage: each early
+driver on a tap net becomes the fastest SLVT buffer that brings its SRAM
+clock pin to the latest register of its clock less 72 ps at SS (section
+*Macro clock pins* of the specification), in two passes, and no cell is
+added. A trial on release 1.2's placement took the skew over every sink
+at the clock stage from 90.8 to 71.9 ps at SS (commit a3290f7). On this
+build, ``make check-clocks`` on ``cts.odb`` (placement estimates) reads:
+
+.. list-table:: Clock stage, SS (FF), ps
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - This build
+     - Release 1.2's clock stage
+   * - ``core_clk`` insertion, latest sink
+     - 350
+     - 321.9 (221.9)
+     - 305.9 (209.1)
+   * - ``core_clk`` skew over every sink, and to ``ctl_clk``
+     - 80
+     - 78.7 (68.3)
+     - 90.8 at SS
+   * - ``core_clk`` skew over registers only
+     - 
+     - 58.2 (49.0)
+     - 48.2 (41.3)
+   * - ``host_clk`` skew over every sink
+     - 80
+     - 71.9 (47.0)
+     - 
+   * - ``scan_clk`` insertion in shift
+     - 350
+     - 419.1 (305.3)
+     - 417.5 (306.9)
+   * - ``scan_clk`` skew over every sink in shift
+     - 80
+     - 93.2 (84.8)
+     - 
+   * - Macro clock lead, ``core_clk``
+     - 20 to 100 (10 to 60)
+     - 30.6 to 47.1 (20.6 to 40.4)
+     - 
+   * - Macro clock lead, ``scan_clk`` in shift
+     - 20 to 100 (10 to 60)
+     - 22.0 to 66.9 (18.9 to 60.9)
+     - 
+
+The registers spread wider than in release 1.2 (263.7 to 321.9 ps at SS),
+so the target of the held-back pins is later and a few pins, already on
+the slowest buffer of the list, stay below it. In shift the macro drivers
+keep their functional choice, and ``scan_clk``'s skew over every sink and
+its largest macro lead at FF (60.9 ps against 60) miss at the clock stage.
+
+Stages
+------
+
+.. list-table:: Stage time at 8 threads and peak memory
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Peak MiB
+     - Result
+   * - synthesis
+     - 363
+     - 1,962
+     - 
+   * - floorplan, power grid, scan swap
+     - 52
+     - 808
+     - 25,653 flops swapped for scan twins
+   * - placement and its report
+     - 1,195
+     - 3,726
+     - core_clk -115.7 / -13,384.6 ps at SS
+   * - clock stage, func
+     - 1,894
+     - 3,460
+     - setup -514.0 before repair, +9.5 after; hold +14.9 after 1,837
+       buffers
+   * - clock stage, shift
+     - 1,219
+     - 3,699
+     - hold -46.8 before, 0.0 after 1,308 buffers; 8 chains of 3,206 to
+       3,207 flops, 2 lockup latches
+   * - distribution route
+     - 2,515
+     - 14,157
+     - 
+   * - route
+     - 2,732
+     - 7,260
+     - no overflow (M2 46.1%, M6 36.5%, M7 2.0%); setup -42.4 ps before
+       repair and -11.5 ps after; hold +5.0 ps func, 0.0 ps shift after 20
+       buffers
+
+The shift stage first stopped with ODB-0440: the functional hold repair
+had put a buffer after a lockup latch, and the latch's output net outlived
+the buffer, empty, under the name that the new latch's net takes (commit
+85c9c75 removes it).

@@ -152,10 +152,22 @@ about 21 ps less than the clock stage.
 
 - The list macro's field `spare` (`list_row_t` in `rtl/tsm_pkg.sv`) holds the
   near-watermark flag under that name.
-- Three mutants of the main draw survive: the refill FIFO write clock
-  inverted, a macro copy enable stuck at 1, and the victim drop decode. The
-  first two have no effect seen at the ports in zero-delay simulation; the
-  third only changes when spills happen, which the specification leaves free.
+- Two mutants of the main draw survive: the refill FIFO write clock
+  inverted and a macro copy enable stuck at 1, which have no effect seen at
+  the ports in zero-delay simulation. Four of the control draw survive: the
+  confirm turn left set after its confirm, which only reorders a confirm
+  against fires; a spill given up for a table match that does not let the
+  lower priorities go once, which the specification does not state; the
+  selector's mask of a dropped counter two cycles longer; and a fire queue
+  row written while the queue is full, which admission seems to keep out of
+  reach.
+- The engine model reads a bank's ready in the idle choice in the same
+  cycle, while the RTL reads a copy registered a cycle late; the model
+  does not hold the late copy. A withdrawn spill lock keeping its victim in
+  the selector (design review RR-2) has no directed bench case.
+- The pipeline model took 318 s at three threads on the shared machine in
+  the last `make model`, over the five minutes the models are kept under
+  (203 s at four threads in an earlier run).
 - The bench's victim-order case expects the exact order, which holds only
   while the selector tree settles between spills.
 - The scan shift simulation clocks every scan flop straight from `scan_clk`,
@@ -245,7 +257,7 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make shift-hold-agreement` | Hold skew of every scan chain step in shift at SS and FF, and its move from the clock stage to the final database by kind of step, beside the shift hold repair's margins (a measurement, not part of `make checks`) |
 | `make sims` | Four-state reset simulation and scan shift simulation, each with its bad-input test |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full (options in `SIGNOFF_FLAGS`) and the project's own checks; each part runs even when an earlier one fails |
-| `make model` | The three Murphi models and their variants, outside CI: messages (three variants must fail: the first host tie rule, the lowest-slot replay and the small store's near limit), pipeline, and the fire queue with the list engine (release 1.2 must hang, release 1.3's liveness check must fail, and so must the design's with four counters) |
+| `make model` | The three Murphi models and their variants, outside CI: messages (three variants must fail: the first host tie rule, the lowest-slot replay and the small store's near limit), pipeline, and the fire queues and refill ports with the list engine (the design passes its safety run and its liveness runs at three counters and, without spills, at four; release 1.2 must hang, and the liveness checks of the first release 1.3 design and of the park design with four counters must fail) |
 
 `build/` is where every result goes; nothing in it is committed. A run of
 `.ci/run` on a clean clone with an empty HOME took 21.5 minutes (1,292 s)
