@@ -11,6 +11,6 @@ mullite_tsm,max_delays_ns,1
 mullite_tsm,period_ns,1.1198
 mullite_tsm,power_mw,210.054
 mullite_tsm,setup_slack_ns,0.009941
-mullite_tsm,synth_cells,128198
+mullite_tsm,synth_cells,156101
 mullite_tsm,timed_endpoints,55499
 mullite_tsm,wire_length_um,1.27434e+06

@@ -23,25 +23,26 @@ to 41 ps ahead of the earliest register at SS for the macros' hold; over
 the registers alone it is 58.3 and 56.4 ps. `core_clk` has 298.0 ps of
 insertion at SS.
 
-**The sources on main are ahead of the layout.** Release 1.2's list
-manager has known faults (design review CR-24 and CR-26 to CR-29): it can
-hang on a full fire queue, it can replay spills out of order after a link
-loss and so lose operations, and its store can fill with spilled parts so
-that posts stop for good. The RTL on main carries the fixes, with a change
-to the host protocol (SPILL_BEGIN's behind bit, a merge of such a spill into
-the host's region, and two entries held for each credit; *Mullite-TSM
-interface*). That RTL has not been laid out or signed off, so `make` now
-builds a design that is not signed off; release 1.2 builds from its release
-commit, 62b455e. Two faults stay open in the RTL (specification, section
-*Known limits*): fire queues full of refill requests can still hang the
-block when more counters of one bank ask for refills than the parked request
-and the queue can absorb (bench case `refill_only_fire_queue` fails; engine
-model counterexample 25), and posts stop while every entry outside the
-refill pool holds an operation within the watermark (counterexample 24).
-`signoff/pending` lists the failing bench cases. The scripts of the earlier ECO
-attempt at release 1.3 (`eco/`, `mk/eco.mk`, `mk/probes.mk` and
-`signoff/mullite_tsm_eco.toml`) stay in the tree, outside the build and CI,
-and run at commit e98f28f.
+**The sources on main are ahead of the signed-off layout.** Release 1.2's
+list manager has known faults (design review CR-24 and CR-26 to CR-29): it
+can hang on a full fire queue or on fire queues full of refill requests, it
+can replay spills out of order after a link loss and so lose operations, and
+its store can fill with spilled parts so that posts stop for good. The RTL
+on main carries the fixes, with a change to the host protocol (SPILL_BEGIN's
+behind bit, a merge of such a spill into the host's region, and two entries
+held for each credit; *Mullite-TSM interface*): refill requests wait in a
+table in each bank and reach the list manager on a port of their own, so
+the fire queues hold only fires. Every bench run passes on it, with
+`bench_events_per_cycle` 2.0, and mutants (28 of 30, control 16 of 20) and
+coverage meet their bars. One stated limit remains (specification, section
+*Known limits*): posts stop while every entry outside the refill pool holds
+an operation within the watermark and no event comes (model counterexample
+24). The layout of that RTL is the run record *Release 1.3 build*; it has
+not been signed off at this commit, so `make` builds a design that is not
+signed off, and release 1.2 builds from its release commit, 62b455e. The
+scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
+`mk/probes.mk` and `signoff/mullite_tsm_eco.toml`) stay in the tree,
+outside the build and CI, and run at commit e98f28f.
 
 ![Routed layout of release 1.2 (build of record, flow of commit 3060e51), M2 to M7 with the M7 supply straps](runs/layout_route_1.2_build.png)
 
