@@ -497,3 +497,30 @@ slack over the functional clocks unless the row says shift.
      - not routed
      - 17,361 + 23,595
      - list manager and spill fixes
+   * - 2026-12-27, park and turns (9cc3512), ``make flow-place``
+     - synthesis, placement
+     - -223.9 / -79,937.7
+     - +154.7
+     - +10.1
+     - not routed
+     - not routed
+     - 
+     - list manager and spill fixes
+   * - 2026-12-27, refill table, ready registered in the bank (d1a5d06)
+     - synthesis, placement
+     - -2,442.6 / -299,823.8
+     - +97.1
+     - +10.1
+     - not routed
+     - not routed
+     - 
+     - list manager and spill fixes
+   * - 2026-12-27, ready copy in the list manager (14b44b0), the build
+     - GDS
+     - -115.7 / -13,384.6 placed; +9.5 after the clock stage; -11.5 / -131.1 at global route after repair
+     - +216.2 placed
+     - +14.9 func, 0.0 shift after the clock stage; +5.0 func, 0.0 shift at global route
+     - none
+     - 
+     - 19,721 + 23,595 at synthesis
+     - release 1.3 build
