@@ -113,3 +113,62 @@ The shift stage first stopped with ODB-0440: the functional hold repair
 had put a buffer after a lockup latch, and the latch's output net outlived
 the buffer, empty, under the name that the new latch's net takes (commit
 85c9c75 removes it).
+
+Global route
+------------
+
+``make check-clocks`` on ``route_global.odb``, each mode and corner with
+that stage's own SPEF (global-route parasitics, the distribution on the
+clock stage's estimate):
+
+.. list-table:: Global route, SS (FF), ps
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - This build
+   * - ``core_clk`` insertion, latest sink
+     - 350
+     - 313.1 (216.4)
+   * - ``core_clk`` skew over every sink, and to ``ctl_clk``
+     - 80
+     - 76.2 (65.3)
+   * - ``core_clk`` skew over registers only
+     - 
+     - 56.6 (46.8)
+   * - ``host_clk`` skew over every sink
+     - 80
+     - 70.2 (46.4)
+   * - ``ctl_clk`` skew
+     - 80
+     - 12.9 (7.3)
+   * - ``scan_clk`` insertion in shift
+     - 350
+     - 416.4 (302.8)
+   * - ``scan_clk`` skew over every sink in shift
+     - 80
+     - 90.9 (82.7)
+   * - Macro clock lead, ``core_clk``
+     - 20 to 100 (10 to 60)
+     - 30.6 to 46.7 (21.1 to 40.1)
+   * - Macro clock lead, ``scan_clk`` in shift
+     - 20 to 100 (10 to 60)
+     - 21.6 to 61.4 (18.5 to 58.9)
+
+In the functional mode every clock target is met at global route, the skew
+over every sink included. In shift, ``scan_clk`` misses its insertion as in
+every design since release 1.0, and its skew over every sink misses too,
+since the macro drivers keep their functional choice.
+
+Detailed route
+--------------
+
+The detailed route started at 09:58 and its first pass ended after about
+62 minutes with 61,624 violations (50,233 in release 1.2's build, whose
+whole detailed route took 4,225 s). Every stage of this build ran about 2.5
+to 3 times slower than the same stage of release 1.2's build (clock stage
+1,894 s against 586 s, global route 2,732 s against 1,043 s), on a machine
+reading 2.0 GHz and shared with trial runs of the clock stage at 4 threads.
+At the commit of this record the detailed route had not finished, so the
+ECO stages, the final database, the GDS, the sign-off and the project's
+checks on the routed design have not run.
