@@ -984,11 +984,16 @@ each tree that clocks an SRAM the earliest sink is an SRAM clock pin, and
 the skew over every sink is the spread of the registers plus the time by
 which that pin arrives ahead of the earliest register.
 ``make check-clocks`` judges skew and insertion over every sink and
-reports the figures over the registers alone beside them. On release 1.2
-the earliest SRAM pins arrive 37 to 41 ps ahead of the earliest register
-at SS, so ``core_clk`` (and with it the skew to ``ctl_clk``) and
-``scan_clk`` in shift miss 80 ps over every sink while their registers
-alone meet it. The miss is listed in the pending list.
+reports the figures over the registers alone beside them. From the tap
+buffer an SRAM pin would arrive 37 to 41 ps ahead of the earliest register
+at SS (release 1.2), more lead than hold needs, so the clock stage holds it
+back: once the taps are balanced, each early driver is swapped for the
+fastest SLVT buffer (BUFx12f down to BUFx4) that brings its pin to the
+latest register of its clock less 72 ps at SS, in two passes, the second
+from the measured arrivals. No cell is added. The drivers are chosen in
+the functional mode and keep that choice in shift, where ``scan_clk``'s
+registers arrive later, so ``scan_clk``'s skew over every sink still
+misses 80 ps (listed in the pending list).
 
 Scan clock
 ~~~~~~~~~~
