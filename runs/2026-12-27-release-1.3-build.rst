@@ -160,6 +160,21 @@ over every sink included. In shift, ``scan_clk`` misses its insertion as in
 every design since release 1.0, and its skew over every sink misses too,
 since the macro drivers keep their functional choice.
 
+A shift-stage counterpart was tried on release 1.2's placement (a copy of
+that build, the stage scripts run by hand, not in this build): the host
+select's scan spur searched on its registers' mean (it had stopped at
+4.4 um, 50 to 57 ps from its aim) and each macro driver still earlier than
+``scan_clk``'s latest register less 72 ps stepped to the next slower buffer,
+drivers on a select's own net left alone. At global route that read
+``scan_clk`` skew over every sink 74.9 ps at SS and 63.9 ps at FF (91.9 and
+81.9 ps before), insertion 411.8 ps at SS, hold at the SRAM inputs +5.2 ps
+in shift at worst, and 13 shift hold buffers at global route. A first form
+that also slowed the host drivers on the host select sped the host tree by
+15 ps and broke the host macro leads (10.9 ps at SS). The change lies on the
+branch wt-trim (commits 8283096 and aee3676) and is not in this build,
+whose detailed route had started; taking it reruns the shift clock stage
+and every stage after it.
+
 Detailed route
 --------------
 
