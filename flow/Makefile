@@ -68,7 +68,7 @@ flow-report: flow-placement
 # Clock distribution, trees and repair in the functional mode, then the scan
 # clock balance and hold repair in shift, each a stage of its own
 CTS_FUNC_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_trunks.tcl flow/clock_procs.tcl flow/clock_local.tcl flow/clock_cells.tcl flow/clock_balance.tcl constraints/*.sdc
-CTS_SHIFT_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_procs.tcl flow/clock_shift.tcl flow/restitch.tcl constraints/*.sdc
+CTS_SHIFT_INPUTS = $(OPENROAD_COMMON) flow/cts.tcl flow/clock_config.tcl flow/clock_procs.tcl flow/clock_cells.tcl flow/clock_shift.tcl flow/restitch.tcl constraints/*.sdc
 
 flow-cts-func: flow-report
 	$(call stage,cts_func,$(CTS_FUNC_INPUTS) $(FLOW_BUILD)/place.odb,$(FLOW_BUILD)/cts_func.odb,FLOW_MODE=func $(OPENROAD) flow/cts.tcl,openroad -version)
