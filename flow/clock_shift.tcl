@@ -34,8 +34,8 @@ estimate_parasitics -placement
 # The search above aims each spur at its select's input arrival, which
 # holds only while the select's own delay stays put. The host select stands
 # about 90 um below the line, so its delay follows the slew of the spur's
-# last wire, and its registers ended about 18 ps before the other trees'.
-# A select still early by more than the tolerance has its spur length
+# last wire and its registers can end well before the other trees'. A
+# select still early by more than the tolerance has its spur length
 # searched again on its registers' mean.
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
@@ -84,9 +84,8 @@ foreach select $selects {
 # scan_clk's latest register by more than macro_skew_target. Each such
 # driver steps to the next buffer of macro_slow_buffers until it does not;
 # the functional mode only gains skew. Drivers on a select's own net stay
-# as they are, because a lighter select speeds up its whole tree (a slower
-# host driver brought every host register 15 ps earlier and cut the host
-# macro leads to 9.4 ps at FF).
+# as they are, because a lighter select speeds up its whole tree and the
+# host macro pins would lose the lead that their hold needs.
 set scan_latest 0.0
 foreach select $selects {
   foreach pin [registers_below [[$select findITerm Y] getNet]] {
