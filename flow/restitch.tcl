@@ -360,6 +360,11 @@ for {set region 0} {$region < $scan_chains} {incr region} {
   }
   set best ""
   foreach tree_order [permutations [dict keys $groups]] {
+    # scan_out is timed against core_clk in the functional mode, where the
+    # last flop still drives it, so no chain ends on the host tree
+    if {[llength $tree_order] > 1 && [lindex $tree_order end] eq "u_host_clock_mux"} {
+      continue
+    }
     set x $start_x
     set y $start_y
     set chain {}
