@@ -651,7 +651,9 @@ built: each chain covers one eighth of the flops along the strip, takes the
 flops of a clock leaf together, and goes from the leaves that arrive latest
 to the earliest in 15-ps steps, so that a shift path mostly runs from a later
 clock to an earlier one. A chain changes tree at two places in all, each
-through a lockup latch, and no chain ends on a synchronizer's first stage.
+through a lockup latch, and no chain ends on a synchronizer's first stage
+or on the host tree (in ``func`` the last flop still drives ``scan_out``,
+which is timed against ``core_clk``).
 ASAP7 has no scan flop with a reset pin, which the synchronous resets allow
 for; its SDFH flop has an inverted output only, so the chains invert at every
 flop. Clock gates take ``scan_en`` as their test enable. The shift
@@ -990,10 +992,12 @@ at SS (release 1.2), more lead than hold needs, so the clock stage holds it
 back: once the taps are balanced, each early driver is swapped for the
 fastest SLVT buffer (BUFx12f down to BUFx4) that brings its pin to the
 latest register of its clock less 72 ps at SS, in two passes, the second
-from the measured arrivals. No cell is added. The drivers are chosen in
-the functional mode and keep that choice in shift, where ``scan_clk``'s
-registers arrive later, so ``scan_clk``'s skew over every sink still
-misses 80 ps (listed in the pending list).
+from the measured arrivals. No cell is added. In shift, where
+``scan_clk``'s registers arrive later, the shift clock stage steps each
+driver that is still earlier than ``scan_clk``'s latest register less 72 ps
+to the next slower buffer, and leaves the drivers on the host select's own
+net alone, since slowing them would speed the whole host tree. The host
+select's scan spur is sized on its registers' mean arrival.
 
 Scan clock
 ~~~~~~~~~~
