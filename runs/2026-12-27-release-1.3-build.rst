@@ -3,7 +3,9 @@ Release 1.3 build
 
 The layout of the list manager and spill fixes (run record *List manager
 and spill fixes*) is a new run of the flow from synthesis, at 8 threads,
-on the RTL of commit 14b44b0 with the flow of commit 85c9c75. It is not an
+on the RTL of commit 14b44b0, first with the flow of commit 85c9c75 and,
+from the shift clock stage on, with that of commit 6a4c32c (section Detailed
+route and restart). It is not an
 ECO on release 1.2's database: the refill tables add 2,048 flops and the
 list manager's idle choice changed, so most of the netlist moved. The
 build folder held the earlier trial placements of the same session, and
@@ -160,23 +162,21 @@ over every sink included. In shift, ``scan_clk`` misses its insertion as in
 every design since release 1.0, and its skew over every sink misses too,
 since the macro drivers keep their functional choice.
 
-A shift-stage counterpart was tried on release 1.2's placement (a copy of
-that build, the stage scripts run by hand, not in this build): the host
-select's scan spur searched on its registers' mean (it had stopped at
-4.4 um, 50 to 57 ps from its aim) and each macro driver still earlier than
-``scan_clk``'s latest register less 72 ps stepped to the next slower buffer,
-drivers on a select's own net left alone. At global route that read
-``scan_clk`` skew over every sink 74.9 ps at SS and 63.9 ps at FF (91.9 and
-81.9 ps before), insertion 411.8 ps at SS, hold at the SRAM inputs +5.2 ps
-in shift at worst, and 13 shift hold buffers at global route. A first form
-that also slowed the host drivers on the host select sped the host tree by
-15 ps and broke the host macro leads (10.9 ps at SS). The change lies on the
-branch wt-trim (commits 8283096 and aee3676) and is not in this build,
-whose detailed route had started; taking it reruns the shift clock stage
-and every stage after it.
+A shift-stage counterpart was first tried on release 1.2's placement (a
+copy of that build, the stage scripts run by hand): the host select's scan
+spur sized on its registers' mean (it had stopped at 4.4 um, 50 to 57 ps
+from its aim) and each macro driver still earlier than ``scan_clk``'s
+latest register less 72 ps stepped to the next slower buffer, drivers on a
+select's own net left alone. At global route that read ``scan_clk`` skew
+over every sink 74.9 ps at SS and 63.9 ps at FF (91.9 and 81.9 ps before),
+insertion 411.8 ps at SS, hold at the SRAM inputs +5.2 ps in shift at
+worst, and 13 shift hold buffers at global route. A first form that also
+slowed the host drivers on the host select sped the host tree by 15 ps and
+broke the host macro leads (10.9 ps at SS). The figures above are from this
+build's first shift clock stage, without that change.
 
-Detailed route
---------------
+Detailed route and restart
+--------------------------
 
 The detailed route started at 09:58 and its first pass ended after about
 62 minutes with 61,624 violations (50,233 in release 1.2's build, whose
@@ -184,6 +184,21 @@ whole detailed route took 4,225 s). Every stage of this build ran about 2.5
 to 3 times slower than the same stage of release 1.2's build (clock stage
 1,894 s against 586 s, global route 2,732 s against 1,043 s), on a machine
 reading 2.0 GHz and shared with trial runs of the clock stage at 4 threads.
-At the commit of this record the detailed route had not finished, so the
-ECO stages, the final database, the GDS, the sign-off and the project's
-checks on the routed design have not run.
+
+Beside the detailed route, the sign-off command ran its logic checks on the
+global route's netlist (``-D stage=route_global --only
+gatesim,equiv,rtl,structure,crossings``): equivalence and structure passed,
+and crossings failed on one unlisted crossing,
+``g_refill_fifo[1].u_fifo.write_word[51]_reg`` (``host_clk``) to
+``scan_out[3]`` (``core_clk``). The shift clock stage had ordered chain 3's
+trees by shortest wire and put its host registers last, and in ``func`` the
+last flop still drives ``scan_out``. The restitch now skips a tree order
+that ends on the host tree (commit 6a4c32c).
+The detailed route was stopped in its second pass at 11:31, and the build
+went on from the shift clock stage with that fix and the shift-stage
+hold-back above (commits 6a1b70a and 3c40e85), so that every stage from the shift clock stage on runs
+again.
+
+At the commit of this record the rerun had not reached the detailed route,
+so the ECO stages, the final database, the GDS, the sign-off and the
+project's checks on the routed design have not run.
