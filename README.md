@@ -37,16 +37,18 @@ the fire queues hold only fires. Every bench run passes on it, with
 coverage meet their bars. One stated limit remains (specification, section
 *Known limits*): posts stop while every entry outside the refill pool holds
 an operation within the watermark and no event comes (model counterexample
-24). The layout of that RTL is the run record *Release 1.3 build*. It
-reached the detailed route in this commit's session; at global route it
-meets setup after repair only to -11.5 ps (the routed ECO's Vt swaps are
-still to come), hold in both modes, and every functional clock target,
-the skew over every clock sink included (`core_clk` 76.2 ps at SS, since
-the clock stage now holds the SRAM clock drivers back), while `scan_clk` in
-shift still misses its insertion and its skew over every sink. It has not
-been routed to the end or signed off at this commit, so `make` builds a
-design that is not signed off, and release 1.2 builds from its release
-commit, 62b455e. The
+24). The layout of that RTL is the run record *Release 1.3 build*. Its
+first pass reached the detailed route: at global route it met hold in both
+modes and setup after repair to -11.5 ps (the routed ECO's Vt swaps were
+still to come), and every functional clock target, the skew over every
+clock sink included (`core_clk` 76.2 ps at SS), since the clock stage now
+holds the SRAM clock drivers back. The sign-off's crossings check on that
+netlist found a scan chain ending on a `host_clk` register, which drives
+`scan_out` in the functional mode; the restitch was mended and the build
+went on again from the shift clock stage, now with the shift-mode hold-back
+of the macro drivers too. At this commit it has not been routed to the end
+or signed off, so `make` builds a design that is not signed off, and
+release 1.2 builds from its release commit, 62b455e. The
 scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
 `mk/probes.mk` and `signoff/mullite_tsm_eco.toml`) stay in the tree,
 outside the build and CI, and run at commit e98f28f.
