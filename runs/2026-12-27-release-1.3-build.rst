@@ -194,7 +194,7 @@ and crossings failed on one unlisted crossing,
 trees by shortest wire and put its host registers last, and in ``func`` the
 last flop still drives ``scan_out``. The restitch now skips a tree order
 that ends on the host tree (commit 6a4c32c).
-The detailed route was stopped in its second pass at 11:31, and the build
+The detailed route was stopped in its second pass at 11:27, and the build
 went on from the shift clock stage with that fix and the shift-stage
 hold-back above (commits 6a1b70a and 3c40e85), so that every stage from the shift clock stage on runs
 again.
