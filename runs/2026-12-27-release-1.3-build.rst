@@ -199,6 +199,40 @@ went on from the shift clock stage with that fix and the shift-stage
 hold-back above (commits 6a1b70a and 3c40e85), so that every stage from the shift clock stage on runs
 again.
 
-At the commit of this record the rerun had not reached the detailed route,
-so the ECO stages, the final database, the GDS, the sign-off and the
-project's checks on the routed design have not run.
+The shift clock stage of the rerun took 2,103 s (3,708 MiB). Its hold
+repair added 1,307 buffers (hold -46.1 ps before, 0.0 ps after), chain 3
+now starts on the host tree, and the chains keep 2 tree changes and 2
+lockup latches. On its ``cts.odb`` the sign-off's crossings check passes (7
+of 7 items, ``-D stage=cts --only crossings``), and ``make check-clocks``
+reads ``scan_clk`` in shift at:
+
+.. list-table:: Shift clock stage of the rerun, SS (FF), ps
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Rerun
+     - First pass
+   * - ``scan_clk`` insertion, latest sink
+     - 350
+     - 422.1 (305.3)
+     - 419.1 (305.3)
+   * - ``scan_clk`` skew over every sink
+     - 80
+     - 72.7 (65.7)
+     - 93.2 (84.8)
+   * - ``scan_clk`` skew over registers only
+     - 
+     - 51.5 (49.2)
+     - 55.0
+   * - Macro clock lead, ``scan_clk``
+     - 20 to 100 (10 to 60)
+     - 22.8 to 44.1 (19.5 to 42.4)
+     - 22.0 to 66.9 (18.9 to 60.9)
+
+The functional clock stage is the first pass's, kept by its stamp. At the
+commit of this record the rerun was in its distribution route, so the
+global and detailed routes, the ECO stages, the final database, the GDS,
+the sign-off and the project's checks on the routed design have not run.
+The logic checks of the first pass's global-route netlist also gave
+``rtl`` 6 of 6 items passed (1,517 s); its ``gatesim`` had not finished.

@@ -46,9 +46,12 @@ holds the SRAM clock drivers back. The sign-off's crossings check on that
 netlist found a scan chain ending on a `host_clk` register, which drives
 `scan_out` in the functional mode; the restitch was mended and the build
 went on again from the shift clock stage, now with the shift-mode hold-back
-of the macro drivers too. At this commit it has not been routed to the end
-or signed off, so `make` builds a design that is not signed off, and
-release 1.2 builds from its release commit, 62b455e. The
+of the macro drivers too. On the rerun's clock stage the crossings check
+passes and `scan_clk`'s skew over every sink is 72.7 ps at SS (65.7 ps at
+FF); its insertion, 422.1 ps at SS, still misses 350 ps. At this commit the
+rerun is in its distribution route: it has not been routed or signed off,
+so `make` builds a design that is not signed off, and release 1.2 builds
+from its release commit, 62b455e. The
 scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
 `mk/probes.mk` and `signoff/mullite_tsm_eco.toml`) stay in the tree,
 outside the build and CI, and run at commit e98f28f.
