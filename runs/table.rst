@@ -516,7 +516,7 @@ slack over the functional clocks unless the row says shift.
      - 
      - list manager and spill fixes
    * - 2026-12-27, ready copy in the list manager (14b44b0), the build
-     - GDS
+     - first pass into the detailed route (stopped); rerun from the shift clock stage
      - -115.7 / -13,384.6 placed; +9.5 after the clock stage; -11.5 / -131.1 at global route after repair
      - +216.2 placed
      - +14.9 func, 0.0 shift after the clock stage; +5.0 func, 0.0 shift at global route
