@@ -278,8 +278,11 @@ at commit 19f72b0 with the default `JOBS=8` on an otherwise idle machine,
 22.8 minutes (1,370 s) at commit 25225f6 beside an 8-thread clock stage,
 and 27.3 minutes (1,635 s) at commit 468bd8f with `JOBS=4` beside the
 release run; release 1.1's took 20.2 minutes (1,214 s) at commit e52b867.
-With the list manager cases the sign-off bench check takes about 250 s at
-`-j 8`, its build included; a CI run has not been timed since.
+With the list manager cases the sign-off bench check took 548 s at `-j 4`
+beside an 8-thread detailed route, its build included, and its twelve runs
+about 48 s in all on a lightly loaded machine (84 s beside the route); the
+mutants check took 1,542 s and coverage 755 s in the same run. A CI run has
+not been timed since.
 The flow of the release 1.2 build takes 10,876 s from an empty build
 folder to GDS at 8 threads, no stage over 20,529 MiB (run record *Release
 1.2 build*); the flow of release 1.1 took about 9,960 s. On that build the
