@@ -280,7 +280,7 @@ and 27.3 minutes (1,635 s) at commit 468bd8f with `JOBS=4` beside the
 release run; release 1.1's took 20.2 minutes (1,214 s) at commit e52b867.
 With the list manager cases the sign-off bench check took 548 s at `-j 4`
 beside an 8-thread detailed route, its build included, and its twelve runs
-about 48 s in all on a lightly loaded machine (84 s beside the route); the
+48 s in all beside a synthesis and a 4-thread clock stage (84 s beside the route); the
 mutants check took 1,542 s and coverage 755 s in the same run. A CI run has
 not been timed since.
 The flow of the release 1.2 build takes 10,876 s from an empty build
