@@ -33,17 +33,31 @@ proc utilization {block {with_taps 0}} {
   return [expr {100.0 * ($cells + $macros) / (double([$core dx]) * [$core dy])}]
 }
 
-# Utilization at floorplan, from that stage's own database
+# Outline at floorplan, from that stage's own database. The 52% starting
+# utilization set the outline at RTL freeze; later netlists keep the
+# outline, so their utilization is reported, not held to 52%.
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $build_dir/floorplan.odb
-set floorplan_utilization [utilization [[$floorplan_db getChip] getBlock]]
-set target [expr {100.0 * $utilization}]
-set message [format "utilization at floorplan %.2f%%, target %.0f%% +/- 1" $floorplan_utilization $target]
-if {abs($floorplan_utilization - $target) <= 1.0} {
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set units [$floorplan_block getDbUnitsPerMicron]
+set core [$floorplan_block getCoreArea]
+set die [$floorplan_block getDieArea]
+lassign $frozen_core_size frozen_width frozen_height
+set outline [list [expr {double([$core dx]) / $units}] [expr {double([$core dy]) / $units}] \
+  [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]
+set frozen [list $frozen_width $frozen_height [expr {$frozen_width + 2 * $core_margin}] [expr {$frozen_height + 2 * $core_margin}]]
+set message [format "outline at floorplan: core %.3f x %.3f um, die %.3f x %.3f um, frozen core %.3f x %.3f um, die %.3f x %.3f um" \
+  {*}$outline {*}$frozen]
+set outline_error 0.0
+foreach measured $outline expected $frozen {
+  set outline_error [expr {max($outline_error, abs($measured - $expected))}]
+}
+if {$outline_error < 0.001} {
   pass $message
 } else {
   fail $message
 }
+pass [format "utilization at floorplan %.2f%% (%.0f%% at RTL freeze)" [utilization $floorplan_block] [expr {100.0 * $utilization}]]
 odb::dbDatabase_destroy $floorplan_db
 
 read_db $placed_db
