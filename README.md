@@ -34,7 +34,9 @@ held for each credit; *Mullite-TSM interface*): refill requests wait in a
 table in each bank and reach the list manager on a port of their own, so
 the fire queues hold only fires. Every bench run passes on it, with
 `bench_events_per_cycle` 2.0, and mutants (28 of 30, control 16 of 20) and
-coverage meet their bars. One stated limit remains (specification, section
+coverage meet their bars. On the outline fixed at RTL freeze (52% then)
+its utilization is 56.02% at floorplan and 59.16% after placement. One
+stated limit remains (specification, section
 *Known limits*): posts stop while every entry outside the refill pool holds
 an operation within the watermark and no event comes (model counterexample
 24). The layout of that RTL is the run record *Release 1.3 build*. Its
