@@ -235,4 +235,9 @@ commit of this record the rerun was in its distribution route, so the
 global and detailed routes, the ECO stages, the final database, the GDS,
 the sign-off and the project's checks on the routed design have not run.
 The logic checks of the first pass's global-route netlist also gave
-``rtl`` 6 of 6 items passed (1,517 s); its ``gatesim`` had not finished.
+``rtl`` 6 of 6 items passed (1,517 s) and ``gatesim`` 24 of 24 (2,879 s at
+``-j 6`` beside the route), so the gate-level runs fit the time-outs with
+the bench's longer runs. The project's floorplan check passes on the
+build's floorplan and placement (utilization 56.02% at floorplan on the
+frozen outline, 59.16% after placement), and ``signoff run --early`` on its
+``place.odb`` passes placement, sdc, constrained and exceptions.
