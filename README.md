@@ -36,13 +36,12 @@ the fire queues hold only fires. Every bench run passes on it, with
 `bench_events_per_cycle` 2.0, and mutants (28 of 30, control 16 of 20) and
 coverage meet their bars. On the outline fixed at RTL freeze (52% then)
 its utilization is 56.02% at floorplan and 59.16% after placement. One
-stated limit remains (specification, section
-*Known limits*): posts stop while every entry outside the refill pool holds
+stated limit remains (specification, section *Known limits*): posts stop while every entry outside the refill pool holds
 an operation within the watermark and no event comes (model counterexample
 24). The layout of that RTL is the run record *Release 1.3 build*. Its
-first pass reached the detailed route: at global route it met hold in both
-modes and setup after repair to -11.5 ps (the routed ECO's Vt swaps were
-still to come), and every functional clock target, the skew over every
+first pass reached the detailed route. At global route it met hold in
+both modes, read -11.5 ps of setup after repair (the routed ECO's Vt swaps
+were still to come), and met every functional clock target, the skew over every
 clock sink included (`core_clk` 76.2 ps at SS), since the clock stage now
 holds the SRAM clock drivers back. The sign-off's crossings check on that
 netlist found a scan chain ending on a `host_clk` register, which drives
@@ -53,8 +52,7 @@ passes and `scan_clk`'s skew over every sink is 72.7 ps at SS (65.7 ps at
 FF); its insertion, 422.1 ps at SS, still misses 350 ps. At this commit the
 rerun is in its distribution route: it has not been routed or signed off,
 so `make` builds a design that is not signed off, and release 1.2 builds
-from its release commit, 62b455e. The
-scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
+from its release commit, 62b455e. The scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
 `mk/probes.mk` and `signoff/mullite_tsm_eco.toml`) stay in the tree,
 outside the build and CI, and run at commit e98f28f.
 
