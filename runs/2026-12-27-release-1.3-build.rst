@@ -230,9 +230,10 @@ reads ``scan_clk`` in shift at:
      - 22.8 to 44.1 (19.5 to 42.4)
      - 22.0 to 66.9 (18.9 to 60.9)
 
-The functional clock stage is the first pass's, kept by its stamp. At the
-commit of this record the rerun was in its distribution route, so the
-global and detailed routes, the ECO stages, the final database, the GDS,
+The functional clock stage is the first pass's, kept by its stamp. The
+rerun's distribution route took 2,801 s (14,164 MiB). At the commit of this
+record the rerun was in its global route, so the global and detailed
+routes, the ECO stages, the final database, the GDS,
 the sign-off and the project's checks on the routed design have not run.
 The logic checks of the first pass's global-route netlist also gave
 ``rtl`` 6 of 6 items passed (1,517 s) and ``gatesim`` 24 of 24 (2,879 s at

@@ -50,7 +50,8 @@ went on again from the shift clock stage, now with the shift-mode hold-back
 of the macro drivers too. On the rerun's clock stage the crossings check
 passes and `scan_clk`'s skew over every sink is 72.7 ps at SS (65.7 ps at
 FF); its insertion, 422.1 ps at SS, still misses 350 ps. At this commit the
-rerun is in its distribution route: it has not been routed or signed off,
+rerun has finished its distribution route and is in its global route: it
+has not been routed or signed off,
 so `make` builds a design that is not signed off, and release 1.2 builds
 from its release commit, 62b455e. The scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
 `mk/probes.mk` and `signoff/mullite_tsm_eco.toml`) stay in the tree,
