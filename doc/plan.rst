@@ -409,6 +409,12 @@ an operation within ``REFILL_WATERMARK`` of its counter and no refill waits,
 no spill is made for the spill level, so no credit comes until an event
 releases one of them (*Protocol models*, counterexample 24).
 
+A refill that cannot reserve its chunk, while no list that the victim
+selector offers has a larger distance than the refill's counter, waits in its
+table slot. Posts then
+wait as above, until an event releases operations or brings the refill's
+counter nearer than a resident list.
+
 Posts and credits
 ~~~~~~~~~~~~~~~~~
 
@@ -482,9 +488,19 @@ are neither locked nor refilling, so spills for the level can stop until rows
 are next written. A list within ``REFILL_WATERMARK`` of its threshold would be
 fetched straight back, and spilling it again and again would stop the store
 from draining, so the bank marks such a row in the list macro's last bit
-(near watermark), and the list manager spills it only to make room for a
-refill that cannot reserve its chunk. When the spill level alone calls for a
-spill and the victim is near, spills for the level pause for 255 cycles. The
+(near watermark). The list manager spills a near list only to make room for a
+refill that cannot reserve its chunk, and only when the near list's distance
+is larger than the distance of the refill's own counter. It reads that
+distance from the refill counter's row, with a command that writes nothing,
+before it locks the victim. A refill refused this way is
+deferred, so the next waiting refill asks for room instead and the room that
+a spill makes goes to the refill that asked for it. Deferred refills ask again
+255 cycles after the last refusal, or once they leave the waiting state; each
+try reads two rows and sends nothing to the host. Every spill for a refill
+therefore puts nearer operations on chip in place of farther ones, and with no
+event and no post the swaps end and the block comes to rest. When the spill
+level alone calls for a spill and the victim is near, spills for the level
+pause for 255 cycles. The
 list manager serves spills and merges ahead of posts, so a steady stream of
 posts cannot hold off the spills that make room for it. The list manager locks it and checks that no spill or refill of it
 is in flight.
