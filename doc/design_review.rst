@@ -628,6 +628,20 @@ router's commands.
      - After a fire launch that held such work back, the next idle cycle
        goes to that work.
      - bench run ``fire_queues``, case ``confirm_behind_fires``
+   * - CR-30
+     - With more operations within ``REFILL_WATERMARK`` than the store
+       holds, a refill that could not reserve its chunk spilled whatever
+       list the victim selector named, and the distances were never
+       compared. The refilled list became the next victim, so with no
+       event and no post the block spilled and refilled lists of equal
+       distance about every 140 cycles for as long as it was left alone.
+     - moderate
+     - A near list is spilled for such a refill only when its distance is
+       larger than that of the refill's counter, which is read from its
+       row first. A refused refill is deferred and the next waiting one
+       asks for room.
+     - bench run ``spills``, case ``refill_churn_rest`` (fails on the RTL
+       before the fix)
 
 Review of the spill changes
 ---------------------------
