@@ -546,7 +546,8 @@ When the list starts with its spilled part and the distance is at or below
 manager reserves ``REFILL_CHUNK`` entries (at most 32) and one more for a
 marker entry from the refill pool of 64 entries, which posts never take, and
 sends REFILL_REQUEST. If the pool cannot give the chunk, the refill waits in
-its table slot and a spill is started. The host answers with REFILL_HEADER
+its table slot, and a spill is started when the victim is not near or is
+farther than the refill's counter (section Spill). The host answers with REFILL_HEADER
 (count, its front position, the number remaining and the next threshold) and
 the descriptors, which it keeps until confirmed.
 
