@@ -353,7 +353,9 @@ At idle the engine starts the first of these that applies:
    unsent refill requests and confirms.
 #. A refill request from a bank's refill port, when the table has refill
    room.
-#. The reservation for a refill waiting for its chunk.
+#. The reservation for a refill waiting for its chunk: the refill that a
+   spill was made for (section Spill), else the lowest slot that is not
+   deferred, else the lowest slot.
 #. The command of a confirmed slot whose bank has room, when no fire
    request is at any bank's head.
 #. A spill, when store pressure calls for one.
@@ -411,9 +413,8 @@ releases one of them (*Protocol models*, counterexample 24).
 
 A refill that cannot reserve its chunk, while no list that the victim
 selector offers has a larger distance than the refill's counter, waits in its
-table slot. Posts then
-wait as above, until an event releases operations or brings the refill's
-counter nearer than a resident list.
+table slot. Posts then wait as above, until an event releases operations or
+brings the refill's counter nearer than a resident list.
 
 Posts and credits
 ~~~~~~~~~~~~~~~~~
@@ -485,25 +486,28 @@ below ``SPILL_LEVEL``, or when a refill cannot reserve its chunk. The victim
 selector names the resident list with the largest distance among the lists
 that it holds (section Victim selector) that have an operation on chip and
 are neither locked nor refilling, so spills for the level can stop until rows
-are next written. A list within ``REFILL_WATERMARK`` of its threshold would be
-fetched straight back, and spilling it again and again would stop the store
-from draining, so the bank marks such a row in the list macro's last bit
-(near watermark). The list manager spills a near list only to make room for a
-refill that cannot reserve its chunk, and only when the near list's distance
-is larger than the distance of the refill's own counter. It reads that
+are next written. The list manager locks the victim and checks that no spill
+or refill of it is in flight. It serves spills and merges ahead of posts, so
+a steady stream of posts cannot hold off the spills that make room for it.
+
+A list within ``REFILL_WATERMARK`` of its threshold would be fetched straight
+back, and spilling it again and again would stop the store from draining, so
+the bank marks such a row in the list macro's last bit (near watermark). When
+the spill level alone calls for a spill and the victim is near, spills for the
+level pause for 255 cycles. A near list is spilled only to make room for a
+refill that cannot reserve its chunk, and only when its distance is larger
+than the distance of the refill's own counter. The list manager reads that
 distance from the refill counter's row, with a command that writes nothing,
-before it locks the victim. A refill refused this way is
-deferred, so the next waiting refill asks for room instead and the room that
-a spill makes goes to the refill that asked for it. Deferred refills ask again
-255 cycles after the last refusal, or once they leave the waiting state; each
-try reads two rows and sends nothing to the host. Every spill for a refill
-therefore puts nearer operations on chip in place of farther ones, and with no
-event and no post the swaps end and the block comes to rest. When the spill
-level alone calls for a spill and the victim is near, spills for the level
-pause for 255 cycles. The
-list manager serves spills and merges ahead of posts, so a steady stream of
-posts cannot hold off the spills that make room for it. The list manager locks it and checks that no spill or refill of it
-is in flight.
+before it locks the victim.
+
+The room that such a spill makes goes to the refill it was made for: while
+that refill waits, the next reservation is its own. A refill that is refused
+a near victim gives up that claim and is deferred, so the next waiting refill
+asks for room instead. Deferred refills ask again 255 cycles after the last
+refusal, or once they leave the waiting state, and each try reads two rows and
+sends nothing to the host. Every spill for a refill therefore puts nearer
+operations on chip in place of farther ones, and with no event and no post
+the swaps end and the block comes to rest.
 
 A counter's *spilled part* is what the host holds for it. It sorts as if it
 had arrived before every operation that stands behind it on chip, and its
