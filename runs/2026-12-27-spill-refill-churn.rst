@@ -15,7 +15,7 @@ request about every 140 cycles.
 The fix
 -------
 
-The fix went in as two commits. The first (51b82ed) reads the distance of
+The fix went in as three commits. The first (51b82ed) reads the distance of
 the starved refill's counter from its row before the victim's lock
 (``STATE_SPILL_PROBE``, a command that writes nothing), and keeps a near
 victim unless its distance is larger. The compare is registered, so the
@@ -30,6 +30,13 @@ frees the room, A's refill can reserve first. B starves again and A is
 spilled for it again. The second commit (1c9d198) records the slot of the
 refill that a spill was made for, and while that refill waits the next
 reservation goes to it.
+
+With three counters the model then found the claim holding due work back
+(counterexample 28): the spill for the claimed refill freed one entry where
+it needed two, no victim was farther than it, and every later spill was
+tried for it, so a nearer refill whose operation was due never got one. The
+third commit (6e4ce7f) drops the claim when the claimed refill is refused a
+near victim, as well as deferring it.
 
 Bench case
 ----------
@@ -61,6 +68,8 @@ counters comes back and is released once, in order.
    * - commit 6ff501f
      - pass: 0 and 0 beats, ``FREE_ENTRIES`` 1 and 97 operations in host
        memory at rest; drained with nothing pending
+   * - commit 6e4ce7f
+     - pass (the whole bench: twelve runs, 90 s in all)
 
 The credits stopped with 959 operations on chip, 160 in host memory and
 ``FREE_ENTRIES`` 65. The case adds about 73,500
