@@ -10,15 +10,21 @@ CFLAGS := -O2 -mcx16
 # Entry names in a messages trace are stable only with SCHEDULES=on, which costs about a third more time
 SCHEDULES ?= off
 
-.PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near pipeline engine \
-  engine_1_2 engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4 clean
+.PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near messages_churn \
+  messages_rest_victim_last messages_rest pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
+  engine_1_3_liveness engine_park_liveness_4 clean
 .SECONDARY:
 
-all: messages messages_small messages_ties messages_lowest_slot messages_near pipeline engine \
-  engine_1_2 engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4
+# messages_rest goes last: the design fails it (counterexample 27 of the model notes), and it
+# should not hold back the other runs
+all: messages messages_small messages_ties messages_lowest_slot messages_near messages_churn \
+  messages_rest_victim_last pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
+  engine_1_3_liveness engine_park_liveness_4 messages_rest
 
 messages: $(BUILD)/messages.log
 messages_small: $(BUILD)/messages_small.log
+messages_rest: $(BUILD)/messages_rest.log
+messages_rest_victim_last: $(BUILD)/messages_rest_victim_last.log
 pipeline: $(BUILD)/pipeline.log
 engine: $(BUILD)/engine.log
 engine_1_2: $(BUILD)/engine_1_2.trace
@@ -42,8 +48,14 @@ messages_ties: $(BUILD)/messages_ties.trace
 messages_lowest_slot: $(BUILD)/messages_lowest_slot.trace
 messages_near: $(BUILD)/messages_near.trace
 
+# With the old rule for lists within the watermark, a starved refill spills any victim, and the
+# block swaps the same lists in and out for good (counterexample 26). That target passes only
+# while the rest check finds it.
+messages_churn: $(BUILD)/messages_churn.trace
+
 $(BUILD)/messages.c $(BUILD)/messages_small.c $(BUILD)/messages_ties.c $(BUILD)/messages_lowest_slot.c \
-  $(BUILD)/messages_near.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
+  $(BUILD)/messages_near.c $(BUILD)/messages_churn.c $(BUILD)/messages_rest.c \
+  $(BUILD)/messages_rest_victim_last.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -105,7 +117,30 @@ $(BUILD)/messages_near.m: messages.m | $(BUILD)
 	sed $(SMALL_STORE) $< > $@
 	grep -q '^  ENTRIES: 3;' $@ && grep -q '^  WATERMARK: 1;' $@
 
-MESSAGES_VARIANTS := messages_small messages_ties messages_lowest_slot messages_near
+# The rest check counts spills once events and posts stop. Near lists fill the store only when it
+# is small, so it runs with the small store, watermark 1, a chunk of one entry and two posts. The
+# cover points and both liveness properties are taken out, since that store fails the latter on
+# counterexample 24.
+REST := -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' -e 's/^  CHUNK: 2;/  CHUNK: 1;/' -e 's/^  POSTS: 3;/  POSTS: 2;/' \
+  -e '/^ *cover "/d' -e '/^liveness "/,+1d' -e 's/^  CHECK_REST: false;/  CHECK_REST: true;/'
+REST_CHECKS = grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ && grep -q '^  POSTS: 2;' $@ \
+  && grep -q '^  CHECK_REST: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
+VICTIM_LAST := -e 's/^  VICTIM_REFILL_LAST: false;/  VICTIM_REFILL_LAST: true;/'
+
+$(BUILD)/messages_rest.m: messages.m | $(BUILD)
+	sed $(REST) $< > $@
+	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@
+
+$(BUILD)/messages_rest_victim_last.m: messages.m | $(BUILD)
+	sed $(REST) $(VICTIM_LAST) $< > $@
+	$(REST_CHECKS) && grep -q '^  VICTIM_REFILL_LAST: true;' $@
+
+$(BUILD)/messages_churn.m: messages.m | $(BUILD)
+	sed $(REST) $(VICTIM_LAST) -e 's/^  NEAR_FARTHER: true;/  NEAR_FARTHER: false;/' $< > $@
+	$(REST_CHECKS) && grep -q '^  VICTIM_REFILL_LAST: true;' $@ && grep -q '^  NEAR_FARTHER: false;' $@
+
+MESSAGES_VARIANTS := messages_small messages_ties messages_lowest_slot messages_near messages_churn \
+  messages_rest messages_rest_victim_last
 
 $(ENGINE_VARIANTS:%=$(BUILD)/%.c) $(MESSAGES_VARIANTS:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -160,9 +195,10 @@ $(BUILD)/engine_1_3_liveness.trace $(BUILD)/engine_park_liveness_4.trace: $(BUIL
 EXPECT_messages_ties := operation released ahead of an earlier one
 EXPECT_messages_lowest_slot := invariant "every operation is on chip, in host memory or released, exactly once" failed|operation released ahead of an earlier one
 EXPECT_messages_near := liveness property "a host with posts left gets a credit" violated
+EXPECT_messages_churn := invariant "the block comes to rest once events and posts stop" failed
 
-$(BUILD)/messages_ties.trace $(BUILD)/messages_lowest_slot.trace $(BUILD)/messages_near.trace: \
-  $(BUILD)/%.trace: $(BUILD)/%.verifier
+$(BUILD)/messages_ties.trace $(BUILD)/messages_lowest_slot.trace $(BUILD)/messages_near.trace \
+  $(BUILD)/messages_churn.trace: $(BUILD)/%.trace: $(BUILD)/%.verifier
 	@if $< > $@.partial 2>&1; then \
 	  echo "$*: FAILED, no error found where one must be, log in $@.partial"; \
 	  exit 1; \

@@ -25,11 +25,25 @@ const
   -- false merges every spill behind the descriptors of equal threshold
   PREFIX_IN_FRONT: true;
 
+  -- A list within the watermark is spilled for a refill only when it is farther from its
+  -- threshold than the refill's counter; false spills it for any refill that cannot reserve
+  NEAR_FARTHER: true;
+
+  -- A counter spilled while a refill cannot reserve lets the other waiting refills that were not
+  -- spilled so reserve ahead of its own; false lets any waiting refill take the room
+  VICTIM_REFILL_LAST: false;
+
+  -- Spills made once events and new posts stop are counted, and more than REST_SPILLS of them
+  -- with no post taken in between is an error
+  CHECK_REST: false;
+  REST_SPILLS: 4;
+
 type
   Counter: scalarset(COUNTERS);
   Entry: scalarset(ENTRIES);
   Value: 0..VALUE_MAX;
   Threshold: 1..THRESHOLD_MAX;
+  Distance: 0..THRESHOLD_MAX;
   OpId: 0..POSTS-1;
   OpCount: 0..POSTS;
   ListIndex: 0..ENTRIES-1;
@@ -108,6 +122,7 @@ type
     position: Position;
     more: boolean;
     next: Threshold;
+    yielded: boolean;
   end;
 
   Region: record
@@ -154,6 +169,7 @@ var
   -- Checker state
   operations: array [OpId] of Operation;
   calm: boolean;
+  rest_spills: 0..REST_SPILLS + 1;
 
 -- Store and lists
 
@@ -467,6 +483,7 @@ begin
   base := 0;
   undefine operations;
   calm := false;
+  rest_spills := 0;
 end;
 
 -- Counter events
@@ -560,6 +577,7 @@ begin
     end;
   end;
   operations[slot_descriptor.op].inserted := true;
+  rest_spills := 0;
   slot := SLOT_FREE;
   undefine slot_counter;
   undefine slot_descriptor;
@@ -618,22 +636,35 @@ begin
   return exists c: Counter do counters[c].spill = SPILL_QUEUED end;
 end;
 
--- A victim has an operation on chip, ahead of its spilled part and not due, or behind it.
--- A list within the watermark would come straight back, so it goes only to make room for a
--- refill.
-function victim(c: Counter): boolean;
+-- The row's distance, zero once the value has reached the spilled part or the head
+function distance(c: Counter): Distance;
 var target: Threshold;
+begin
+  if counters[c].spilled then
+    if isundefined(counters[c].first) then return 0; end;
+    target := counters[c].first;
+  else
+    target := head_threshold(c);
+  end;
+  if target <= counters[c].value then return 0; end;
+  return target - counters[c].value;
+end;
+
+-- A list within the watermark would come straight back, so it goes only to make room for a
+-- refill, and only for one whose counter is nearer still
+function near_victim(c: Counter): boolean;
+begin
+  if !NEAR_FARTHER then return refill_blocked(); end;
+  return available() < 2 & exists r: Counter do refill_wanted(r) & distance(r) < distance(c) end;
+end;
+
+-- A victim has an operation on chip, ahead of its spilled part and not due, or behind it
+function victim(c: Counter): boolean;
 begin
   if counters[c].spill != SPILL_IDLE | counters[c].refill != REFILL_IDLE then return false; end;
   if counters[c].length = 0 then return false; end;
-  if counters[c].spilled then
-    if isundefined(counters[c].first) then return refill_blocked(); end;
-    target := counters[c].first;
-  else
-    if head_threshold(c) <= counters[c].value then return false; end;
-    target := head_threshold(c);
-  end;
-  return target > counters[c].value + WATERMARK | refill_blocked();
+  if !counters[c].spilled & head_threshold(c) <= counters[c].value then return false; end;
+  return distance(c) > WATERMARK | near_victim(c);
 end;
 
 function age(s: Sequence): Sequence;
@@ -695,6 +726,9 @@ ruleset c: Counter do
   var used: boolean;
   begin
     cover "spill for a post that waits for a marker entry" marker_starved();
+    cover "list within the watermark spilled for a nearer refill" distance(c) <= WATERMARK;
+    if CHECK_REST & calm & rest_spills <= REST_SPILLS then rest_spills := rest_spills + 1; end;
+    if VICTIM_REFILL_LAST & refill_blocked() then counters[c].yielded := true; end;
     alias counter: counters[c] do
       if counter.spilled then
         cover "spill of the operations behind a spilled part" true;
@@ -764,6 +798,8 @@ ruleset c: Counter do
   -- Unsent spills go first, so a refill request follows its counter's spill on the stream
   rule "request refill"
     linked & refill_wanted(c) & !spill_unsent() & available() >= 2 & has_space(to_host)
+    & !(!isundefined(counters[c].yielded)
+        & exists d: Counter do d != c & refill_wanted(d) & isundefined(counters[d].yielded) end)
   ==>
   var want: ChunkCount;
   var e: Entry;
@@ -772,6 +808,7 @@ ruleset c: Counter do
     cover "refill requested before its spill is acknowledged" counters[c].spill = SPILL_WAIT;
     cover "refill of one entry" available() = 2;
     alias counter: counters[c] do
+      undefine counter.yielded;
       want := (available() - 1 > CHUNK ? CHUNK : available() - 1);
       for i: ReserveIndex do
         if i <= want then
@@ -1355,6 +1392,9 @@ begin
   end;
   return n;
 end;
+
+invariant "the block comes to rest once events and posts stop"
+  rest_spills <= REST_SPILLS;
 
 invariant "credits match the post slot"
   linked -> granted_credits() = (slot = SLOT_GRANTED ? 1 : 0);
