@@ -10,21 +10,18 @@ CFLAGS := -O2 -mcx16
 # Entry names in a messages trace are stable only with SCHEDULES=on, which costs about a third more time
 SCHEDULES ?= off
 
-.PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near messages_churn \
-  messages_rest_victim_last messages_rest pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
+.PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near messages_rest \
+  messages_churn messages_unclaimed pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
   engine_1_3_liveness engine_park_liveness_4 clean
 .SECONDARY:
 
-# messages_rest goes last: the design fails it (counterexample 27 of the model notes), and it
-# should not hold back the other runs
-all: messages messages_small messages_ties messages_lowest_slot messages_near messages_churn \
-  messages_rest_victim_last pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
-  engine_1_3_liveness engine_park_liveness_4 messages_rest
+all: messages messages_small messages_ties messages_lowest_slot messages_near messages_rest \
+  messages_churn messages_unclaimed pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
+  engine_1_3_liveness engine_park_liveness_4
 
 messages: $(BUILD)/messages.log
 messages_small: $(BUILD)/messages_small.log
 messages_rest: $(BUILD)/messages_rest.log
-messages_rest_victim_last: $(BUILD)/messages_rest_victim_last.log
 pipeline: $(BUILD)/pipeline.log
 engine: $(BUILD)/engine.log
 engine_1_2: $(BUILD)/engine_1_2.trace
@@ -49,13 +46,15 @@ messages_lowest_slot: $(BUILD)/messages_lowest_slot.trace
 messages_near: $(BUILD)/messages_near.trace
 
 # With the old rule for lists within the watermark, a starved refill spills any victim, and the
-# block swaps the same lists in and out for good (counterexample 26). That target passes only
-# while the rest check finds it.
+# block swaps the same lists in and out for good (counterexample 26). Without the room claim the
+# victim's own refill can take the room that its spill made (counterexample 27). Each target
+# passes only while the rest check finds its churn.
 messages_churn: $(BUILD)/messages_churn.trace
+messages_unclaimed: $(BUILD)/messages_unclaimed.trace
 
 $(BUILD)/messages.c $(BUILD)/messages_small.c $(BUILD)/messages_ties.c $(BUILD)/messages_lowest_slot.c \
-  $(BUILD)/messages_near.c $(BUILD)/messages_churn.c $(BUILD)/messages_rest.c \
-  $(BUILD)/messages_rest_victim_last.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
+  $(BUILD)/messages_near.c $(BUILD)/messages_rest.c $(BUILD)/messages_churn.c \
+  $(BUILD)/messages_unclaimed.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -125,22 +124,21 @@ REST := -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' -e 's/^  CHUNK: 2;/  CHUNK: 1;/' -e
   -e '/^ *cover "/d' -e '/^liveness "/,+1d' -e 's/^  CHECK_REST: false;/  CHECK_REST: true;/'
 REST_CHECKS = grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ && grep -q '^  POSTS: 2;' $@ \
   && grep -q '^  CHECK_REST: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
-VICTIM_LAST := -e 's/^  VICTIM_REFILL_LAST: false;/  VICTIM_REFILL_LAST: true;/'
 
 $(BUILD)/messages_rest.m: messages.m | $(BUILD)
 	sed $(REST) $< > $@
-	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@
-
-$(BUILD)/messages_rest_victim_last.m: messages.m | $(BUILD)
-	sed $(REST) $(VICTIM_LAST) $< > $@
-	$(REST_CHECKS) && grep -q '^  VICTIM_REFILL_LAST: true;' $@
+	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@ && grep -q '^  ROOM_CLAIM: true;' $@
 
 $(BUILD)/messages_churn.m: messages.m | $(BUILD)
-	sed $(REST) $(VICTIM_LAST) -e 's/^  NEAR_FARTHER: true;/  NEAR_FARTHER: false;/' $< > $@
-	$(REST_CHECKS) && grep -q '^  VICTIM_REFILL_LAST: true;' $@ && grep -q '^  NEAR_FARTHER: false;' $@
+	sed $(REST) -e 's/^  NEAR_FARTHER: true;/  NEAR_FARTHER: false;/' $< > $@
+	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: false;' $@ && grep -q '^  ROOM_CLAIM: true;' $@
 
-MESSAGES_VARIANTS := messages_small messages_ties messages_lowest_slot messages_near messages_churn \
-  messages_rest messages_rest_victim_last
+$(BUILD)/messages_unclaimed.m: messages.m | $(BUILD)
+	sed $(REST) -e 's/^  ROOM_CLAIM: true;/  ROOM_CLAIM: false;/' $< > $@
+	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@ && grep -q '^  ROOM_CLAIM: false;' $@
+
+MESSAGES_VARIANTS := messages_small messages_ties messages_lowest_slot messages_near messages_rest \
+  messages_churn messages_unclaimed
 
 $(ENGINE_VARIANTS:%=$(BUILD)/%.c) $(MESSAGES_VARIANTS:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -196,9 +194,10 @@ EXPECT_messages_ties := operation released ahead of an earlier one
 EXPECT_messages_lowest_slot := invariant "every operation is on chip, in host memory or released, exactly once" failed|operation released ahead of an earlier one
 EXPECT_messages_near := liveness property "a host with posts left gets a credit" violated
 EXPECT_messages_churn := invariant "the block comes to rest once events and posts stop" failed
+EXPECT_messages_unclaimed := $(EXPECT_messages_churn)
 
 $(BUILD)/messages_ties.trace $(BUILD)/messages_lowest_slot.trace $(BUILD)/messages_near.trace \
-  $(BUILD)/messages_churn.trace: $(BUILD)/%.trace: $(BUILD)/%.verifier
+  $(BUILD)/messages_churn.trace $(BUILD)/messages_unclaimed.trace: $(BUILD)/%.trace: $(BUILD)/%.verifier
 	@if $< > $@.partial 2>&1; then \
 	  echo "$*: FAILED, no error found where one must be, log in $@.partial"; \
 	  exit 1; \

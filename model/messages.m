@@ -29,9 +29,9 @@ const
   -- threshold than the refill's counter; false spills it for any refill that cannot reserve
   NEAR_FARTHER: true;
 
-  -- A counter spilled while a refill cannot reserve lets the other waiting refills that were not
-  -- spilled so reserve ahead of its own; false lets any waiting refill take the room
-  VICTIM_REFILL_LAST: false;
+  -- A spill made for a refill that cannot reserve claims the room for that refill, and while it
+  -- waits no other refill reserves; false lets any waiting refill take the room
+  ROOM_CLAIM: true;
 
   -- Spills made once events and new posts stop are counted, and more than REST_SPILLS of them
   -- with no post taken in between is an error
@@ -122,7 +122,6 @@ type
     position: Position;
     more: boolean;
     next: Threshold;
-    yielded: boolean;
   end;
 
   Region: record
@@ -153,6 +152,7 @@ var
   marker_pending: boolean;
   core_unechoed: boolean;
   taken: OpCount;
+  room_claim: Counter;
 
   -- Streams
   to_host: Channel;
@@ -337,6 +337,18 @@ begin
   end;
 end;
 
+-- Room claim
+function room_for(c: Counter): boolean;
+begin
+  if isundefined(room_claim) then return true; end;
+  return room_claim = c;
+end;
+
+procedure drop_claim(c: Counter);
+begin
+  if room_for(c) then undefine room_claim; end;
+end;
+
 procedure close_refill(c: Counter);
 begin
   alias counter: counters[c] do
@@ -475,6 +487,7 @@ begin
   undefine slot_descriptor;
   core_unechoed := true;
   taken := 0;
+  undefine room_claim;
   unlink();
   undefine newest;
   host_credits := 0;
@@ -564,6 +577,7 @@ begin
       counter.length := counter.length + 2;
       counter.spilled := false;
       undefine counter.first;
+      drop_claim(slot_counter);
     else
       if counter.spilled then
         cover "post behind a spilled part" !isundefined(counter.first);
@@ -650,21 +664,26 @@ begin
   return target - counters[c].value;
 end;
 
--- A list within the watermark would come straight back, so it goes only to make room for a
--- refill, and only for one whose counter is nearer still
-function near_victim(c: Counter): boolean;
-begin
-  if !NEAR_FARTHER then return refill_blocked(); end;
-  return available() < 2 & exists r: Counter do refill_wanted(r) & distance(r) < distance(c) end;
-end;
-
 -- A victim has an operation on chip, ahead of its spilled part and not due, or behind it
-function victim(c: Counter): boolean;
+function eligible(c: Counter): boolean;
 begin
   if counters[c].spill != SPILL_IDLE | counters[c].refill != REFILL_IDLE then return false; end;
   if counters[c].length = 0 then return false; end;
-  if !counters[c].spilled & head_threshold(c) <= counters[c].value then return false; end;
-  return distance(c) > WATERMARK | near_victim(c);
+  return counters[c].spilled | head_threshold(c) > counters[c].value;
+end;
+
+function far_victim(c: Counter): boolean;
+begin
+  if !eligible(c) then return false; end;
+  return distance(c) > WATERMARK;
+end;
+
+-- A list within the watermark would come straight back, so it goes only to make room for a
+-- refill, and only for one whose counter is nearer still
+function victim_for(c: Counter; r: Counter): boolean;
+begin
+  if !eligible(c) | !refill_wanted(r) | !room_for(r) then return false; end;
+  return distance(c) > WATERMARK | !NEAR_FARTHER | distance(c) > distance(r);
 end;
 
 function age(s: Sequence): Sequence;
@@ -713,74 +732,77 @@ begin
   end;
 end;
 
+procedure spill(c: Counter);
+var prefix: ListLength;
+var drop: ListLength;
+var used: boolean;
+begin
+  if CHECK_REST & calm & rest_spills <= REST_SPILLS then rest_spills := rest_spills + 1; end;
+  alias counter: counters[c] do
+    if counter.spilled then
+      cover "spill of the operations behind a spilled part" true;
+      prefix := counter.length;
+      drop := prefix;
+      counter.behind := true;
+    else
+      prefix := marker_index(c);
+      drop := prefix;
+      counter.behind := false;
+    end;
+    for i: OpId do
+      if i < prefix then counter.held[i] := counter.list[i]; end;
+    end;
+    counter.held_length := prefix;
+
+    -- A marker entry that ends the spilled run is freed, and the row is re-armed at the
+    -- spilled part's first threshold
+    if !counter.spilled then
+      arm(c, store[counter.held[0]].threshold);
+      counter.spilled := true;
+      if prefix < counter.length then
+        cover "spill ends at a marker entry" true;
+        release_entry(counter.list[prefix]);
+        drop := prefix + 1;
+      end;
+    end;
+    for i: ListIndex do
+      if i + drop < counter.length then counter.list[i] := counter.list[i + drop]; end;
+    end;
+    for i: ListIndex do
+      if i >= counter.length - drop & i < counter.length then undefine counter.list[i]; end;
+    end;
+    counter.length := counter.length - drop;
+
+    counter.sequence := next_sequence;
+    next_sequence := (next_sequence + 1) % SEQUENCES;
+    if !OLDEST_FIRST then
+      -- The lowest table slot that no other spill holds
+      counter.table_slot := COUNTERS - 1;
+      for s := COUNTERS - 1 to 0 by -1 do
+        used := false;
+        for d: Counter do
+          if d != c & counters[d].spill != SPILL_IDLE then
+            if counters[d].table_slot = s then used := true; end;
+          end;
+        end;
+        if !used then counter.table_slot := s; end;
+      end;
+    end;
+    counter.spill := SPILL_QUEUED;
+  end;
+end;
+
 ruleset c: Counter do
   -- Spills wait in the table until the link is up, and while it is, an unsent spill goes
   -- before any new one
   rule "spill"
-    victim(c)
-    & (available() < SPILL_LEVEL | refill_blocked() | marker_starved())
+    !refill_blocked() & far_victim(c)
+    & (available() < SPILL_LEVEL | marker_starved())
     & !(linked & spill_unsent())
   ==>
-  var prefix: ListLength;
-  var drop: ListLength;
-  var used: boolean;
   begin
     cover "spill for a post that waits for a marker entry" marker_starved();
-    cover "list within the watermark spilled for a nearer refill" distance(c) <= WATERMARK;
-    if CHECK_REST & calm & rest_spills <= REST_SPILLS then rest_spills := rest_spills + 1; end;
-    if VICTIM_REFILL_LAST & refill_blocked() then counters[c].yielded := true; end;
-    alias counter: counters[c] do
-      if counter.spilled then
-        cover "spill of the operations behind a spilled part" true;
-        prefix := counter.length;
-        drop := prefix;
-        counter.behind := true;
-      else
-        prefix := marker_index(c);
-        drop := prefix;
-        counter.behind := false;
-      end;
-      for i: OpId do
-        if i < prefix then counter.held[i] := counter.list[i]; end;
-      end;
-      counter.held_length := prefix;
-
-      -- A marker entry that ends the spilled run is freed, and the row is re-armed at the
-      -- spilled part's first threshold
-      if !counter.spilled then
-        arm(c, store[counter.held[0]].threshold);
-        counter.spilled := true;
-        if prefix < counter.length then
-          cover "spill ends at a marker entry" true;
-          release_entry(counter.list[prefix]);
-          drop := prefix + 1;
-        end;
-      end;
-      for i: ListIndex do
-        if i + drop < counter.length then counter.list[i] := counter.list[i + drop]; end;
-      end;
-      for i: ListIndex do
-        if i >= counter.length - drop & i < counter.length then undefine counter.list[i]; end;
-      end;
-      counter.length := counter.length - drop;
-
-      counter.sequence := next_sequence;
-      next_sequence := (next_sequence + 1) % SEQUENCES;
-      if !OLDEST_FIRST then
-        -- The lowest table slot that no other spill holds
-        counter.table_slot := COUNTERS - 1;
-        for s := COUNTERS - 1 to 0 by -1 do
-          used := false;
-          for d: Counter do
-            if d != c & counters[d].spill != SPILL_IDLE then
-              if counters[d].table_slot = s then used := true; end;
-            end;
-          end;
-          if !used then counter.table_slot := s; end;
-        end;
-      end;
-      counter.spill := SPILL_QUEUED;
-    end;
+    spill(c);
   end;
 
   rule "send spill"
@@ -792,14 +814,25 @@ ruleset c: Counter do
   end;
 end;
 
+-- While a refill cannot reserve, every spill is made for one waiting refill, the claimed one
+-- while it waits
+ruleset c: Counter; r: Counter do
+  rule "spill for a refill"
+    refill_blocked() & victim_for(c, r) & !(linked & spill_unsent())
+  ==>
+  begin
+    cover "list within the watermark spilled for a nearer refill" distance(c) <= WATERMARK;
+    if ROOM_CLAIM then room_claim := r; end;
+    spill(c);
+  end;
+end;
+
 -- List engine: refill
 
 ruleset c: Counter do
   -- Unsent spills go first, so a refill request follows its counter's spill on the stream
   rule "request refill"
-    linked & refill_wanted(c) & !spill_unsent() & available() >= 2 & has_space(to_host)
-    & !(!isundefined(counters[c].yielded)
-        & exists d: Counter do d != c & refill_wanted(d) & isundefined(counters[d].yielded) end)
+    linked & refill_wanted(c) & room_for(c) & !spill_unsent() & available() >= 2 & has_space(to_host)
   ==>
   var want: ChunkCount;
   var e: Entry;
@@ -807,8 +840,8 @@ ruleset c: Counter do
   begin
     cover "refill requested before its spill is acknowledged" counters[c].spill = SPILL_WAIT;
     cover "refill of one entry" available() = 2;
+    drop_claim(c);
     alias counter: counters[c] do
-      undefine counter.yielded;
       want := (available() - 1 > CHUNK ? CHUNK : available() - 1);
       for i: ReserveIndex do
         if i <= want then
@@ -1183,6 +1216,7 @@ begin
   undefine slot_counter;
   undefine slot_descriptor;
   taken := 0;
+  undefine room_claim;
   core_unechoed := true;
   unlink();
   for o: OpId do
@@ -1395,6 +1429,15 @@ end;
 
 invariant "the block comes to rest once events and posts stop"
   rest_spills <= REST_SPILLS;
+
+function claim_waits(): boolean;
+begin
+  if isundefined(room_claim) then return true; end;
+  return refill_wanted(room_claim);
+end;
+
+invariant "a room claim names a waiting refill"
+  claim_waits();
 
 invariant "credits match the post slot"
   linked -> granted_credits() = (slot = SLOT_GRANTED ? 1 : 0);
