@@ -3,7 +3,8 @@
 BUILD := ../build/model
 THREADS ?= 4
 RUMUR := rumur
-RUMUR_FLAGS := --deadlock-detection off --threads $(THREADS)
+DEADLOCK := off
+RUMUR_FLAGS = --deadlock-detection $(DEADLOCK) --threads $(THREADS)
 CC := cc
 CFLAGS := -O2 -mcx16
 
@@ -11,12 +12,12 @@ CFLAGS := -O2 -mcx16
 SCHEDULES ?= off
 
 .PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near messages_rest \
-  messages_churn messages_unclaimed pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
+  messages_churn messages_unclaimed messages_stall pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
   engine_1_3_liveness engine_park_liveness_4 clean
 .SECONDARY:
 
 all: messages messages_small messages_ties messages_lowest_slot messages_near messages_rest \
-  messages_churn messages_unclaimed pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
+  messages_churn messages_unclaimed messages_stall pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
   engine_1_3_liveness engine_park_liveness_4
 
 messages: $(BUILD)/messages.log
@@ -52,9 +53,16 @@ messages_near: $(BUILD)/messages_near.trace
 messages_churn: $(BUILD)/messages_churn.trace
 messages_unclaimed: $(BUILD)/messages_unclaimed.trace
 
+# With three counters the room claim can hold a due refill back behind the claimed one, which no
+# victim can serve (counterexample 28). That target passes only while the stall is found.
+messages_stall: $(BUILD)/messages_stall.trace
+
 $(BUILD)/messages.c $(BUILD)/messages_small.c $(BUILD)/messages_ties.c $(BUILD)/messages_lowest_slot.c \
   $(BUILD)/messages_near.c $(BUILD)/messages_rest.c $(BUILD)/messages_churn.c \
-  $(BUILD)/messages_unclaimed.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
+  $(BUILD)/messages_unclaimed.c $(BUILD)/messages_stall.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
+
+# The stall check needs rumur's deadlock detection
+$(BUILD)/messages_rest.c $(BUILD)/messages_stall.c: DEADLOCK := stuck
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -125,9 +133,12 @@ REST := -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' -e 's/^  CHUNK: 2;/  CHUNK: 1;/' -e
 REST_CHECKS = grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ && grep -q '^  POSTS: 2;' $@ \
   && grep -q '^  CHECK_REST: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
 
+STALL := -e 's/^  CHECK_STALL: false;/  CHECK_STALL: true;/'
+
 $(BUILD)/messages_rest.m: messages.m | $(BUILD)
-	sed $(REST) $< > $@
-	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@ && grep -q '^  ROOM_CLAIM: true;' $@
+	sed $(REST) $(STALL) $< > $@
+	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@ && grep -q '^  ROOM_CLAIM: true;' $@ \
+	  && grep -q '^  CHECK_STALL: true;' $@
 
 $(BUILD)/messages_churn.m: messages.m | $(BUILD)
 	sed $(REST) -e 's/^  NEAR_FARTHER: true;/  NEAR_FARTHER: false;/' $< > $@
@@ -137,8 +148,17 @@ $(BUILD)/messages_unclaimed.m: messages.m | $(BUILD)
 	sed $(REST) -e 's/^  ROOM_CLAIM: true;/  ROOM_CLAIM: false;/' $< > $@
 	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@ && grep -q '^  ROOM_CLAIM: false;' $@
 
+# The stall needs a third counter, and the resets are left out to keep the run short
+$(BUILD)/messages_stall.m: messages.m | $(BUILD)
+	sed -e 's/^  COUNTERS: 2;/  COUNTERS: 3;/' -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' -e 's/^  CHUNK: 2;/  CHUNK: 1;/' \
+	  -e 's/^  POSTS: 3;/  POSTS: 4;/' -e '/^ *cover "/d' -e '/^liveness "/,+1d' $(STALL) \
+	  -e 's/^  RESETS: true;/  RESETS: false;/' $< > $@
+	grep -q '^  COUNTERS: 3;' $@ && grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ \
+	  && grep -q '^  POSTS: 4;' $@ && grep -q '^  CHECK_STALL: true;' $@ && grep -q '^  RESETS: false;' $@ \
+	  && grep -q '^  ROOM_CLAIM: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
+
 MESSAGES_VARIANTS := messages_small messages_ties messages_lowest_slot messages_near messages_rest \
-  messages_churn messages_unclaimed
+  messages_churn messages_unclaimed messages_stall
 
 $(ENGINE_VARIANTS:%=$(BUILD)/%.c) $(MESSAGES_VARIANTS:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -195,9 +215,11 @@ EXPECT_messages_lowest_slot := invariant "every operation is on chip, in host me
 EXPECT_messages_near := liveness property "a host with posts left gets a credit" violated
 EXPECT_messages_churn := invariant "the block comes to rest once events and posts stop" failed
 EXPECT_messages_unclaimed := $(EXPECT_messages_churn)
+EXPECT_messages_stall := ^[[:space:]]*deadlock$$
 
 $(BUILD)/messages_ties.trace $(BUILD)/messages_lowest_slot.trace $(BUILD)/messages_near.trace \
-  $(BUILD)/messages_churn.trace $(BUILD)/messages_unclaimed.trace: $(BUILD)/%.trace: $(BUILD)/%.verifier
+  $(BUILD)/messages_churn.trace $(BUILD)/messages_unclaimed.trace $(BUILD)/messages_stall.trace: \
+  $(BUILD)/%.trace: $(BUILD)/%.verifier
 	@if $< > $@.partial 2>&1; then \
 	  echo "$*: FAILED, no error found where one must be, log in $@.partial"; \
 	  exit 1; \

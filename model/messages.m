@@ -38,6 +38,11 @@ const
   CHECK_REST: false;
   REST_SPILLS: 4;
 
+  -- With deadlock detection on, a state after the calm rule in which a taken operation is due
+  -- and no rule can fire is an error. That check leaves the resets out (RESETS false).
+  CHECK_STALL: false;
+  RESETS: true;
+
 type
   Counter: scalarset(COUNTERS);
   Entry: scalarset(ENTRIES);
@@ -1184,7 +1189,7 @@ end;
 -- Resets
 
 rule "host reset"
-  !calm
+  RESETS & !calm
 ==>
 begin
   cover "host reset with a refill answer outstanding" exists c: Counter do counters[c].refill = REFILL_WAIT end;
@@ -1200,7 +1205,7 @@ begin
 end;
 
 rule "core reset"
-  !calm
+  RESETS & !calm
 ==>
 begin
   for e: Entry do
@@ -1236,6 +1241,21 @@ rule "calm"
 ==>
 begin
   calm := true;
+end;
+
+function due_taken(): boolean;
+begin
+  return exists o: OpId do
+    o < created & operations[o].status = OP_LIVE & operations[o].inserted
+    & operations[o].threshold <= counters[operations[o].counter].value
+  end;
+end;
+
+-- Once nothing taken is due the block may stop
+rule "at rest"
+  CHECK_STALL & calm & !due_taken()
+==>
+begin
 end;
 
 -- Properties
