@@ -12,17 +12,18 @@ CFLAGS := -O2 -mcx16
 SCHEDULES ?= off
 
 .PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near messages_rest \
-  messages_churn messages_unclaimed messages_stall pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
-  engine_1_3_liveness engine_park_liveness_4 clean
+  messages_churn messages_unclaimed messages_stall messages_kept_claim pipeline engine engine_1_2 \
+  engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4 clean
 .SECONDARY:
 
 all: messages messages_small messages_ties messages_lowest_slot messages_near messages_rest \
-  messages_churn messages_unclaimed messages_stall pipeline engine engine_1_2 engine_liveness engine_liveness_4 \
-  engine_1_3_liveness engine_park_liveness_4
+  messages_churn messages_unclaimed messages_stall messages_kept_claim pipeline engine engine_1_2 \
+  engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4
 
 messages: $(BUILD)/messages.log
 messages_small: $(BUILD)/messages_small.log
 messages_rest: $(BUILD)/messages_rest.log
+messages_stall: $(BUILD)/messages_stall.log
 pipeline: $(BUILD)/pipeline.log
 engine: $(BUILD)/engine.log
 engine_1_2: $(BUILD)/engine_1_2.trace
@@ -53,16 +54,17 @@ messages_near: $(BUILD)/messages_near.trace
 messages_churn: $(BUILD)/messages_churn.trace
 messages_unclaimed: $(BUILD)/messages_unclaimed.trace
 
-# With three counters the room claim can hold a due refill back behind the claimed one, which no
-# victim can serve (counterexample 28). That target passes only while the stall is found.
-messages_stall: $(BUILD)/messages_stall.trace
+# With three counters a claim that is kept while no victim can serve it holds a due refill back
+# behind the claimed one (counterexample 28). That target passes only while the stall is found.
+messages_kept_claim: $(BUILD)/messages_kept_claim.trace
 
 $(BUILD)/messages.c $(BUILD)/messages_small.c $(BUILD)/messages_ties.c $(BUILD)/messages_lowest_slot.c \
   $(BUILD)/messages_near.c $(BUILD)/messages_rest.c $(BUILD)/messages_churn.c \
-  $(BUILD)/messages_unclaimed.c $(BUILD)/messages_stall.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
+  $(BUILD)/messages_unclaimed.c $(BUILD)/messages_stall.c $(BUILD)/messages_kept_claim.c: \
+  RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
 
 # The stall check needs rumur's deadlock detection
-$(BUILD)/messages_rest.c $(BUILD)/messages_stall.c: DEADLOCK := stuck
+$(BUILD)/messages_rest.c $(BUILD)/messages_stall.c $(BUILD)/messages_kept_claim.c: DEADLOCK := stuck
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -138,27 +140,37 @@ STALL := -e 's/^  CHECK_STALL: false;/  CHECK_STALL: true;/'
 $(BUILD)/messages_rest.m: messages.m | $(BUILD)
 	sed $(REST) $(STALL) $< > $@
 	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@ && grep -q '^  ROOM_CLAIM: true;' $@ \
-	  && grep -q '^  CHECK_STALL: true;' $@
+	  && grep -q '^  CLAIM_DROP: true;' $@ && grep -q '^  CHECK_STALL: true;' $@
 
 $(BUILD)/messages_churn.m: messages.m | $(BUILD)
 	sed $(REST) -e 's/^  NEAR_FARTHER: true;/  NEAR_FARTHER: false;/' $< > $@
-	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: false;' $@ && grep -q '^  ROOM_CLAIM: true;' $@
+	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: false;' $@ && grep -q '^  ROOM_CLAIM: true;' $@ \
+	  && grep -q '^  CLAIM_DROP: true;' $@
 
 $(BUILD)/messages_unclaimed.m: messages.m | $(BUILD)
 	sed $(REST) -e 's/^  ROOM_CLAIM: true;/  ROOM_CLAIM: false;/' $< > $@
 	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@ && grep -q '^  ROOM_CLAIM: false;' $@
 
-# The stall needs a third counter, and the resets are left out to keep the run short
+# The stall needs a third counter. The resets are left out and the streams hold one message each,
+# so that the design's run ends within five minutes.
+THREE_COUNTERS := -e 's/^  COUNTERS: 2;/  COUNTERS: 3;/' -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' \
+  -e 's/^  CHUNK: 2;/  CHUNK: 1;/' -e 's/^  POSTS: 3;/  POSTS: 4;/' -e 's/^  DEPTH: 2;/  DEPTH: 1;/' \
+  -e '/^ *cover "/d' -e '/^liveness "/,+1d' $(STALL) -e 's/^  RESETS: true;/  RESETS: false;/'
+THREE_CHECKS = grep -q '^  COUNTERS: 3;' $@ && grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ \
+  && grep -q '^  POSTS: 4;' $@ && grep -q '^  DEPTH: 1;' $@ && grep -q '^  CHECK_STALL: true;' $@ \
+  && grep -q '^  RESETS: false;' $@ \
+  && grep -q '^  ROOM_CLAIM: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
+
 $(BUILD)/messages_stall.m: messages.m | $(BUILD)
-	sed -e 's/^  COUNTERS: 2;/  COUNTERS: 3;/' -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' -e 's/^  CHUNK: 2;/  CHUNK: 1;/' \
-	  -e 's/^  POSTS: 3;/  POSTS: 4;/' -e '/^ *cover "/d' -e '/^liveness "/,+1d' $(STALL) \
-	  -e 's/^  RESETS: true;/  RESETS: false;/' $< > $@
-	grep -q '^  COUNTERS: 3;' $@ && grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ \
-	  && grep -q '^  POSTS: 4;' $@ && grep -q '^  CHECK_STALL: true;' $@ && grep -q '^  RESETS: false;' $@ \
-	  && grep -q '^  ROOM_CLAIM: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
+	sed $(THREE_COUNTERS) -e 's/^  CHECK_REST: false;/  CHECK_REST: true;/' $< > $@
+	$(THREE_CHECKS) && grep -q '^  CLAIM_DROP: true;' $@ && grep -q '^  CHECK_REST: true;' $@
+
+$(BUILD)/messages_kept_claim.m: messages.m | $(BUILD)
+	sed $(THREE_COUNTERS) -e 's/^  CLAIM_DROP: true;/  CLAIM_DROP: false;/' $< > $@
+	$(THREE_CHECKS) && grep -q '^  CLAIM_DROP: false;' $@ && grep -q '^  CHECK_REST: false;' $@
 
 MESSAGES_VARIANTS := messages_small messages_ties messages_lowest_slot messages_near messages_rest \
-  messages_churn messages_unclaimed messages_stall
+  messages_churn messages_unclaimed messages_stall messages_kept_claim
 
 $(ENGINE_VARIANTS:%=$(BUILD)/%.c) $(MESSAGES_VARIANTS:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -215,10 +227,10 @@ EXPECT_messages_lowest_slot := invariant "every operation is on chip, in host me
 EXPECT_messages_near := liveness property "a host with posts left gets a credit" violated
 EXPECT_messages_churn := invariant "the block comes to rest once events and posts stop" failed
 EXPECT_messages_unclaimed := $(EXPECT_messages_churn)
-EXPECT_messages_stall := ^[[:space:]]*deadlock$$
+EXPECT_messages_kept_claim := ^[[:space:]]*deadlock$$
 
 $(BUILD)/messages_ties.trace $(BUILD)/messages_lowest_slot.trace $(BUILD)/messages_near.trace \
-  $(BUILD)/messages_churn.trace $(BUILD)/messages_unclaimed.trace $(BUILD)/messages_stall.trace: \
+  $(BUILD)/messages_churn.trace $(BUILD)/messages_unclaimed.trace $(BUILD)/messages_kept_claim.trace: \
   $(BUILD)/%.trace: $(BUILD)/%.verifier
 	@if $< > $@.partial 2>&1; then \
 	  echo "$*: FAILED, no error found where one must be, log in $@.partial"; \

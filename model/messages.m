@@ -33,6 +33,10 @@ const
   -- waits no other refill reserves; false lets any waiting refill take the room
   ROOM_CLAIM: true;
 
+  -- A claimed refill that no eligible list may be spilled for gives up its claim, so that the
+  -- next waiting refill asks for room; false keeps the claim until that refill reserves
+  CLAIM_DROP: true;
+
   -- Spills made once events and new posts stop are counted, and more than REST_SPILLS of them
   -- with no post taken in between is an error
   CHECK_REST: false;
@@ -830,6 +834,24 @@ ruleset c: Counter; r: Counter do
     if ROOM_CLAIM then room_claim := r; end;
     spill(c);
   end;
+end;
+
+-- The victim selector offers the eligible list farthest from its threshold, and when even that
+-- one is refused to the claimed refill, the claim is dropped. With no such list nothing is tried
+-- and the claim stands. A list whose counter waits for a refill holds a table slot, so an offer
+-- of it is withdrawn, not refused.
+function offered(c: Counter): boolean;
+begin
+  return eligible(c) & !refill_wanted(c);
+end;
+
+rule "drop claim"
+  CLAIM_DROP & !isundefined(room_claim) & refill_blocked() & !(linked & spill_unsent())
+  & (exists c: Counter do offered(c) end)
+  & !(exists c: Counter do offered(c) & victim_for(c, room_claim) end)
+==>
+begin
+  undefine room_claim;
 end;
 
 -- List engine: refill
