@@ -3,22 +3,27 @@
 BUILD := ../build/model
 THREADS ?= 4
 RUMUR := rumur
-RUMUR_FLAGS := --deadlock-detection off --threads $(THREADS)
+DEADLOCK := off
+RUMUR_FLAGS = --deadlock-detection $(DEADLOCK) --threads $(THREADS)
 CC := cc
 CFLAGS := -O2 -mcx16
 
 # Entry names in a messages trace are stable only with SCHEDULES=on, which costs about a third more time
 SCHEDULES ?= off
 
-.PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near pipeline engine \
-  engine_1_2 engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4 clean
+.PHONY: all messages messages_small messages_ties messages_lowest_slot messages_near messages_rest \
+  messages_churn messages_unclaimed messages_stall messages_kept_claim pipeline engine engine_1_2 \
+  engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4 clean
 .SECONDARY:
 
-all: messages messages_small messages_ties messages_lowest_slot messages_near pipeline engine \
-  engine_1_2 engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4
+all: messages messages_small messages_ties messages_lowest_slot messages_near messages_rest \
+  messages_churn messages_unclaimed messages_stall messages_kept_claim pipeline engine engine_1_2 \
+  engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4
 
 messages: $(BUILD)/messages.log
 messages_small: $(BUILD)/messages_small.log
+messages_rest: $(BUILD)/messages_rest.log
+messages_stall: $(BUILD)/messages_stall.log
 pipeline: $(BUILD)/pipeline.log
 engine: $(BUILD)/engine.log
 engine_1_2: $(BUILD)/engine_1_2.trace
@@ -42,8 +47,24 @@ messages_ties: $(BUILD)/messages_ties.trace
 messages_lowest_slot: $(BUILD)/messages_lowest_slot.trace
 messages_near: $(BUILD)/messages_near.trace
 
+# With the old rule for lists within the watermark, a starved refill spills any victim, and the
+# block swaps the same lists in and out for good (counterexample 26). Without the room claim the
+# victim's own refill can take the room that its spill made (counterexample 27). Each target
+# passes only while the rest check finds its churn.
+messages_churn: $(BUILD)/messages_churn.trace
+messages_unclaimed: $(BUILD)/messages_unclaimed.trace
+
+# With three counters a claim that is kept while no victim can serve it holds a due refill back
+# behind the claimed one (counterexample 28). That target passes only while the stall is found.
+messages_kept_claim: $(BUILD)/messages_kept_claim.trace
+
 $(BUILD)/messages.c $(BUILD)/messages_small.c $(BUILD)/messages_ties.c $(BUILD)/messages_lowest_slot.c \
-  $(BUILD)/messages_near.c: RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
+  $(BUILD)/messages_near.c $(BUILD)/messages_rest.c $(BUILD)/messages_churn.c \
+  $(BUILD)/messages_unclaimed.c $(BUILD)/messages_stall.c $(BUILD)/messages_kept_claim.c: \
+  RUMUR_FLAGS += --scalarset-schedules $(SCHEDULES)
+
+# The stall check needs rumur's deadlock detection
+$(BUILD)/messages_rest.c $(BUILD)/messages_stall.c $(BUILD)/messages_kept_claim.c: DEADLOCK := stuck
 
 $(BUILD)/%.c: %.m | $(BUILD)
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -105,7 +126,51 @@ $(BUILD)/messages_near.m: messages.m | $(BUILD)
 	sed $(SMALL_STORE) $< > $@
 	grep -q '^  ENTRIES: 3;' $@ && grep -q '^  WATERMARK: 1;' $@
 
-MESSAGES_VARIANTS := messages_small messages_ties messages_lowest_slot messages_near
+# The rest check counts spills once events and posts stop. Near lists fill the store only when it
+# is small, so it runs with the small store, watermark 1, a chunk of one entry and two posts. The
+# cover points and both liveness properties are taken out, since that store fails the latter on
+# counterexample 24.
+REST := -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' -e 's/^  CHUNK: 2;/  CHUNK: 1;/' -e 's/^  POSTS: 3;/  POSTS: 2;/' \
+  -e '/^ *cover "/d' -e '/^liveness "/,+1d' -e 's/^  CHECK_REST: false;/  CHECK_REST: true;/'
+REST_CHECKS = grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ && grep -q '^  POSTS: 2;' $@ \
+  && grep -q '^  CHECK_REST: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
+
+STALL := -e 's/^  CHECK_STALL: false;/  CHECK_STALL: true;/'
+
+$(BUILD)/messages_rest.m: messages.m | $(BUILD)
+	sed $(REST) $(STALL) $< > $@
+	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@ && grep -q '^  ROOM_CLAIM: true;' $@ \
+	  && grep -q '^  CLAIM_DROP: true;' $@ && grep -q '^  CHECK_STALL: true;' $@
+
+$(BUILD)/messages_churn.m: messages.m | $(BUILD)
+	sed $(REST) -e 's/^  NEAR_FARTHER: true;/  NEAR_FARTHER: false;/' $< > $@
+	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: false;' $@ && grep -q '^  ROOM_CLAIM: true;' $@ \
+	  && grep -q '^  CLAIM_DROP: true;' $@
+
+$(BUILD)/messages_unclaimed.m: messages.m | $(BUILD)
+	sed $(REST) -e 's/^  ROOM_CLAIM: true;/  ROOM_CLAIM: false;/' $< > $@
+	$(REST_CHECKS) && grep -q '^  NEAR_FARTHER: true;' $@ && grep -q '^  ROOM_CLAIM: false;' $@
+
+# The stall needs a third counter. The resets are left out and the streams hold one message each,
+# so that the design's run ends within five minutes.
+THREE_COUNTERS := -e 's/^  COUNTERS: 2;/  COUNTERS: 3;/' -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' \
+  -e 's/^  CHUNK: 2;/  CHUNK: 1;/' -e 's/^  POSTS: 3;/  POSTS: 4;/' -e 's/^  DEPTH: 2;/  DEPTH: 1;/' \
+  -e '/^ *cover "/d' -e '/^liveness "/,+1d' $(STALL) -e 's/^  RESETS: true;/  RESETS: false;/'
+THREE_CHECKS = grep -q '^  COUNTERS: 3;' $@ && grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ \
+  && grep -q '^  POSTS: 4;' $@ && grep -q '^  DEPTH: 1;' $@ && grep -q '^  CHECK_STALL: true;' $@ \
+  && grep -q '^  RESETS: false;' $@ \
+  && grep -q '^  ROOM_CLAIM: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
+
+$(BUILD)/messages_stall.m: messages.m | $(BUILD)
+	sed $(THREE_COUNTERS) -e 's/^  CHECK_REST: false;/  CHECK_REST: true;/' $< > $@
+	$(THREE_CHECKS) && grep -q '^  CLAIM_DROP: true;' $@ && grep -q '^  CHECK_REST: true;' $@
+
+$(BUILD)/messages_kept_claim.m: messages.m | $(BUILD)
+	sed $(THREE_COUNTERS) -e 's/^  CLAIM_DROP: true;/  CLAIM_DROP: false;/' $< > $@
+	$(THREE_CHECKS) && grep -q '^  CLAIM_DROP: false;' $@ && grep -q '^  CHECK_REST: false;' $@
+
+MESSAGES_VARIANTS := messages_small messages_ties messages_lowest_slot messages_near messages_rest \
+  messages_churn messages_unclaimed messages_stall messages_kept_claim
 
 $(ENGINE_VARIANTS:%=$(BUILD)/%.c) $(MESSAGES_VARIANTS:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
@@ -160,8 +225,12 @@ $(BUILD)/engine_1_3_liveness.trace $(BUILD)/engine_park_liveness_4.trace: $(BUIL
 EXPECT_messages_ties := operation released ahead of an earlier one
 EXPECT_messages_lowest_slot := invariant "every operation is on chip, in host memory or released, exactly once" failed|operation released ahead of an earlier one
 EXPECT_messages_near := liveness property "a host with posts left gets a credit" violated
+EXPECT_messages_churn := invariant "the block comes to rest once events and posts stop" failed
+EXPECT_messages_unclaimed := $(EXPECT_messages_churn)
+EXPECT_messages_kept_claim := ^[[:space:]]*deadlock$$
 
-$(BUILD)/messages_ties.trace $(BUILD)/messages_lowest_slot.trace $(BUILD)/messages_near.trace: \
+$(BUILD)/messages_ties.trace $(BUILD)/messages_lowest_slot.trace $(BUILD)/messages_near.trace \
+  $(BUILD)/messages_churn.trace $(BUILD)/messages_unclaimed.trace $(BUILD)/messages_kept_claim.trace: \
   $(BUILD)/%.trace: $(BUILD)/%.verifier
 	@if $< > $@.partial 2>&1; then \
 	  echo "$*: FAILED, no error found where one must be, log in $@.partial"; \

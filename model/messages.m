@@ -25,11 +25,34 @@ const
   -- false merges every spill behind the descriptors of equal threshold
   PREFIX_IN_FRONT: true;
 
+  -- A list within the watermark is spilled for a refill only when it is farther from its
+  -- threshold than the refill's counter; false spills it for any refill that cannot reserve
+  NEAR_FARTHER: true;
+
+  -- A spill made for a refill that cannot reserve claims the room for that refill, and while it
+  -- waits no other refill reserves; false lets any waiting refill take the room
+  ROOM_CLAIM: true;
+
+  -- A claimed refill that no eligible list may be spilled for gives up its claim, so that the
+  -- next waiting refill asks for room; false keeps the claim until that refill reserves
+  CLAIM_DROP: true;
+
+  -- Spills made once events and new posts stop are counted, and more than REST_SPILLS of them
+  -- with no post taken in between is an error
+  CHECK_REST: false;
+  REST_SPILLS: 4;
+
+  -- With deadlock detection on, a state after the calm rule in which a taken operation is due
+  -- and no rule can fire is an error. That check leaves the resets out (RESETS false).
+  CHECK_STALL: false;
+  RESETS: true;
+
 type
   Counter: scalarset(COUNTERS);
   Entry: scalarset(ENTRIES);
   Value: 0..VALUE_MAX;
   Threshold: 1..THRESHOLD_MAX;
+  Distance: 0..THRESHOLD_MAX;
   OpId: 0..POSTS-1;
   OpCount: 0..POSTS;
   ListIndex: 0..ENTRIES-1;
@@ -138,6 +161,7 @@ var
   marker_pending: boolean;
   core_unechoed: boolean;
   taken: OpCount;
+  room_claim: Counter;
 
   -- Streams
   to_host: Channel;
@@ -154,6 +178,7 @@ var
   -- Checker state
   operations: array [OpId] of Operation;
   calm: boolean;
+  rest_spills: 0..REST_SPILLS + 1;
 
 -- Store and lists
 
@@ -321,6 +346,18 @@ begin
   end;
 end;
 
+-- Room claim
+function room_for(c: Counter): boolean;
+begin
+  if isundefined(room_claim) then return true; end;
+  return room_claim = c;
+end;
+
+procedure drop_claim(c: Counter);
+begin
+  if room_for(c) then undefine room_claim; end;
+end;
+
 procedure close_refill(c: Counter);
 begin
   alias counter: counters[c] do
@@ -459,6 +496,7 @@ begin
   undefine slot_descriptor;
   core_unechoed := true;
   taken := 0;
+  undefine room_claim;
   unlink();
   undefine newest;
   host_credits := 0;
@@ -467,6 +505,7 @@ begin
   base := 0;
   undefine operations;
   calm := false;
+  rest_spills := 0;
 end;
 
 -- Counter events
@@ -547,6 +586,7 @@ begin
       counter.length := counter.length + 2;
       counter.spilled := false;
       undefine counter.first;
+      drop_claim(slot_counter);
     else
       if counter.spilled then
         cover "post behind a spilled part" !isundefined(counter.first);
@@ -560,6 +600,7 @@ begin
     end;
   end;
   operations[slot_descriptor.op].inserted := true;
+  rest_spills := 0;
   slot := SLOT_FREE;
   undefine slot_counter;
   undefine slot_descriptor;
@@ -618,22 +659,40 @@ begin
   return exists c: Counter do counters[c].spill = SPILL_QUEUED end;
 end;
 
--- A victim has an operation on chip, ahead of its spilled part and not due, or behind it.
--- A list within the watermark would come straight back, so it goes only to make room for a
--- refill.
-function victim(c: Counter): boolean;
+-- The row's distance, zero once the value has reached the spilled part or the head
+function distance(c: Counter): Distance;
 var target: Threshold;
+begin
+  if counters[c].spilled then
+    if isundefined(counters[c].first) then return 0; end;
+    target := counters[c].first;
+  else
+    target := head_threshold(c);
+  end;
+  if target <= counters[c].value then return 0; end;
+  return target - counters[c].value;
+end;
+
+-- A victim has an operation on chip, ahead of its spilled part and not due, or behind it
+function eligible(c: Counter): boolean;
 begin
   if counters[c].spill != SPILL_IDLE | counters[c].refill != REFILL_IDLE then return false; end;
   if counters[c].length = 0 then return false; end;
-  if counters[c].spilled then
-    if isundefined(counters[c].first) then return refill_blocked(); end;
-    target := counters[c].first;
-  else
-    if head_threshold(c) <= counters[c].value then return false; end;
-    target := head_threshold(c);
-  end;
-  return target > counters[c].value + WATERMARK | refill_blocked();
+  return counters[c].spilled | head_threshold(c) > counters[c].value;
+end;
+
+function far_victim(c: Counter): boolean;
+begin
+  if !eligible(c) then return false; end;
+  return distance(c) > WATERMARK;
+end;
+
+-- A list within the watermark would come straight back, so it goes only to make room for a
+-- refill, and only for one whose counter is nearer still
+function victim_for(c: Counter; r: Counter): boolean;
+begin
+  if !eligible(c) | !refill_wanted(r) | !room_for(r) then return false; end;
+  return distance(c) > WATERMARK | !NEAR_FARTHER | distance(c) > distance(r);
 end;
 
 function age(s: Sequence): Sequence;
@@ -682,71 +741,77 @@ begin
   end;
 end;
 
+procedure spill(c: Counter);
+var prefix: ListLength;
+var drop: ListLength;
+var used: boolean;
+begin
+  if CHECK_REST & calm & rest_spills <= REST_SPILLS then rest_spills := rest_spills + 1; end;
+  alias counter: counters[c] do
+    if counter.spilled then
+      cover "spill of the operations behind a spilled part" true;
+      prefix := counter.length;
+      drop := prefix;
+      counter.behind := true;
+    else
+      prefix := marker_index(c);
+      drop := prefix;
+      counter.behind := false;
+    end;
+    for i: OpId do
+      if i < prefix then counter.held[i] := counter.list[i]; end;
+    end;
+    counter.held_length := prefix;
+
+    -- A marker entry that ends the spilled run is freed, and the row is re-armed at the
+    -- spilled part's first threshold
+    if !counter.spilled then
+      arm(c, store[counter.held[0]].threshold);
+      counter.spilled := true;
+      if prefix < counter.length then
+        cover "spill ends at a marker entry" true;
+        release_entry(counter.list[prefix]);
+        drop := prefix + 1;
+      end;
+    end;
+    for i: ListIndex do
+      if i + drop < counter.length then counter.list[i] := counter.list[i + drop]; end;
+    end;
+    for i: ListIndex do
+      if i >= counter.length - drop & i < counter.length then undefine counter.list[i]; end;
+    end;
+    counter.length := counter.length - drop;
+
+    counter.sequence := next_sequence;
+    next_sequence := (next_sequence + 1) % SEQUENCES;
+    if !OLDEST_FIRST then
+      -- The lowest table slot that no other spill holds
+      counter.table_slot := COUNTERS - 1;
+      for s := COUNTERS - 1 to 0 by -1 do
+        used := false;
+        for d: Counter do
+          if d != c & counters[d].spill != SPILL_IDLE then
+            if counters[d].table_slot = s then used := true; end;
+          end;
+        end;
+        if !used then counter.table_slot := s; end;
+      end;
+    end;
+    counter.spill := SPILL_QUEUED;
+  end;
+end;
+
 ruleset c: Counter do
   -- Spills wait in the table until the link is up, and while it is, an unsent spill goes
   -- before any new one
   rule "spill"
-    victim(c)
-    & (available() < SPILL_LEVEL | refill_blocked() | marker_starved())
+    !refill_blocked() & far_victim(c)
+    & (available() < SPILL_LEVEL | marker_starved())
     & !(linked & spill_unsent())
   ==>
-  var prefix: ListLength;
-  var drop: ListLength;
-  var used: boolean;
   begin
     cover "spill for a post that waits for a marker entry" marker_starved();
-    alias counter: counters[c] do
-      if counter.spilled then
-        cover "spill of the operations behind a spilled part" true;
-        prefix := counter.length;
-        drop := prefix;
-        counter.behind := true;
-      else
-        prefix := marker_index(c);
-        drop := prefix;
-        counter.behind := false;
-      end;
-      for i: OpId do
-        if i < prefix then counter.held[i] := counter.list[i]; end;
-      end;
-      counter.held_length := prefix;
-
-      -- A marker entry that ends the spilled run is freed, and the row is re-armed at the
-      -- spilled part's first threshold
-      if !counter.spilled then
-        arm(c, store[counter.held[0]].threshold);
-        counter.spilled := true;
-        if prefix < counter.length then
-          cover "spill ends at a marker entry" true;
-          release_entry(counter.list[prefix]);
-          drop := prefix + 1;
-        end;
-      end;
-      for i: ListIndex do
-        if i + drop < counter.length then counter.list[i] := counter.list[i + drop]; end;
-      end;
-      for i: ListIndex do
-        if i >= counter.length - drop & i < counter.length then undefine counter.list[i]; end;
-      end;
-      counter.length := counter.length - drop;
-
-      counter.sequence := next_sequence;
-      next_sequence := (next_sequence + 1) % SEQUENCES;
-      if !OLDEST_FIRST then
-        -- The lowest table slot that no other spill holds
-        counter.table_slot := COUNTERS - 1;
-        for s := COUNTERS - 1 to 0 by -1 do
-          used := false;
-          for d: Counter do
-            if d != c & counters[d].spill != SPILL_IDLE then
-              if counters[d].table_slot = s then used := true; end;
-            end;
-          end;
-          if !used then counter.table_slot := s; end;
-        end;
-      end;
-      counter.spill := SPILL_QUEUED;
-    end;
+    spill(c);
   end;
 
   rule "send spill"
@@ -758,12 +823,43 @@ ruleset c: Counter do
   end;
 end;
 
+-- While a refill cannot reserve, every spill is made for one waiting refill, the claimed one
+-- while it waits
+ruleset c: Counter; r: Counter do
+  rule "spill for a refill"
+    refill_blocked() & victim_for(c, r) & !(linked & spill_unsent())
+  ==>
+  begin
+    cover "list within the watermark spilled for a nearer refill" distance(c) <= WATERMARK;
+    if ROOM_CLAIM then room_claim := r; end;
+    spill(c);
+  end;
+end;
+
+-- The victim selector offers the eligible list farthest from its threshold, and when even that
+-- one is refused to the claimed refill, the claim is dropped. With no such list nothing is tried
+-- and the claim stands. A list whose counter waits for a refill holds a table slot, so an offer
+-- of it is withdrawn, not refused.
+function offered(c: Counter): boolean;
+begin
+  return eligible(c) & !refill_wanted(c);
+end;
+
+rule "drop claim"
+  CLAIM_DROP & !isundefined(room_claim) & refill_blocked() & !(linked & spill_unsent())
+  & (exists c: Counter do offered(c) end)
+  & !(exists c: Counter do offered(c) & victim_for(c, room_claim) end)
+==>
+begin
+  undefine room_claim;
+end;
+
 -- List engine: refill
 
 ruleset c: Counter do
   -- Unsent spills go first, so a refill request follows its counter's spill on the stream
   rule "request refill"
-    linked & refill_wanted(c) & !spill_unsent() & available() >= 2 & has_space(to_host)
+    linked & refill_wanted(c) & room_for(c) & !spill_unsent() & available() >= 2 & has_space(to_host)
   ==>
   var want: ChunkCount;
   var e: Entry;
@@ -771,6 +867,7 @@ ruleset c: Counter do
   begin
     cover "refill requested before its spill is acknowledged" counters[c].spill = SPILL_WAIT;
     cover "refill of one entry" available() = 2;
+    drop_claim(c);
     alias counter: counters[c] do
       want := (available() - 1 > CHUNK ? CHUNK : available() - 1);
       for i: ReserveIndex do
@@ -1114,7 +1211,7 @@ end;
 -- Resets
 
 rule "host reset"
-  !calm
+  RESETS & !calm
 ==>
 begin
   cover "host reset with a refill answer outstanding" exists c: Counter do counters[c].refill = REFILL_WAIT end;
@@ -1130,7 +1227,7 @@ begin
 end;
 
 rule "core reset"
-  !calm
+  RESETS & !calm
 ==>
 begin
   for e: Entry do
@@ -1146,6 +1243,7 @@ begin
   undefine slot_counter;
   undefine slot_descriptor;
   taken := 0;
+  undefine room_claim;
   core_unechoed := true;
   unlink();
   for o: OpId do
@@ -1165,6 +1263,21 @@ rule "calm"
 ==>
 begin
   calm := true;
+end;
+
+function due_taken(): boolean;
+begin
+  return exists o: OpId do
+    o < created & operations[o].status = OP_LIVE & operations[o].inserted
+    & operations[o].threshold <= counters[operations[o].counter].value
+  end;
+end;
+
+-- Once nothing taken is due the block may stop
+rule "at rest"
+  CHECK_STALL & calm & !due_taken()
+==>
+begin
 end;
 
 -- Properties
@@ -1355,6 +1468,18 @@ begin
   end;
   return n;
 end;
+
+invariant "the block comes to rest once events and posts stop"
+  rest_spills <= REST_SPILLS;
+
+function claim_waits(): boolean;
+begin
+  if isundefined(room_claim) then return true; end;
+  return refill_wanted(room_claim);
+end;
+
+invariant "a room claim names a waiting refill"
+  claim_waits();
 
 invariant "credits match the post slot"
   linked -> granted_credits() = (slot = SLOT_GRANTED ? 1 : 0);
