@@ -638,10 +638,12 @@ router's commands.
      - moderate
      - A near list is spilled for such a refill only when its distance is
        larger than that of the refill's counter, which is read from its
-       row first. A refused refill is deferred and the next waiting one
-       asks for room.
+       row first, and the room goes to that refill. A refused refill gives
+       up that claim and is deferred, and the next waiting one asks for
+       room.
      - bench run ``spills``, case ``refill_churn_rest`` (fails on the RTL
-       before the fix)
+       before the fix); messages model (*Protocol models*, counterexamples
+       26 to 28)
 
 Review of the spill changes
 ---------------------------

@@ -7,7 +7,8 @@ operation when its counter reaches the operation's threshold, and spills the
 least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
-instances at synthesis (135,604 in the routed design, fill and taps aside).
+instances at synthesis in release 1.2 (135,604 in its routed design, fill
+and taps aside); the RTL on main synthesizes to 156,730.
 
 Release 1.2 passes the sign-off command with the release bars (SIGNOFF
 PASS, 29 checks passed, none open) on its build of record (flow of
@@ -24,36 +25,36 @@ the registers alone it is 58.3 and 56.4 ps. `core_clk` has 298.0 ps of
 insertion at SS.
 
 **The sources on main are ahead of the signed-off layout.** Release 1.2's
-list manager has known faults (design review CR-24 and CR-26 to CR-29): it
+list manager has known faults (design review CR-24 and CR-26 to CR-30): it
 can hang on a full fire queue or on fire queues full of refill requests, it
-can replay spills out of order after a link loss and so lose operations, and
-its store can fill with spilled parts so that posts stop for good. The RTL
-on main carries the fixes, with a change to the host protocol (SPILL_BEGIN's
-behind bit, a merge of such a spill into the host's region, and two entries
-held for each credit; *Mullite-TSM interface*): refill requests wait in a
-table in each bank and reach the list manager on a port of their own, so
-the fire queues hold only fires. Every bench run passes on it, with
-`bench_events_per_cycle` 2.0, and mutants (28 of 30, control 16 of 20) and
-coverage meet their bars. On the outline fixed at RTL freeze (52% then)
-its utilization is 56.02% at floorplan and 59.16% after placement. One
-stated limit remains (specification, section *Known limits*): posts stop while every entry outside the refill pool holds
-an operation within the watermark and no event comes (model counterexample
-24). The layout of that RTL is the run record *Release 1.3 build*. Its
-first pass reached the detailed route. At global route it met hold in
-both modes, read -11.5 ps of setup after repair (the routed ECO's Vt swaps
-were still to come), and met every functional clock target, the skew over every
-clock sink included (`core_clk` 76.2 ps at SS), since the clock stage now
-holds the SRAM clock drivers back. The sign-off's crossings check on that
-netlist found a scan chain ending on a `host_clk` register, which drives
-`scan_out` in the functional mode; the restitch was mended and the build
-went on again from the shift clock stage, now with the shift-mode hold-back
-of the macro drivers too. On the rerun's clock stage the crossings check
-passes and `scan_clk`'s skew over every sink is 72.7 ps at SS (65.7 ps at
-FF); its insertion, 422.1 ps at SS, still misses 350 ps. At this commit the
-rerun has finished its distribution route and is in its global route: it
-has not been routed or signed off,
-so `make` builds a design that is not signed off, and release 1.2 builds
-from its release commit, 62b455e. The scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
+can replay spills out of order after a link loss and so lose operations, its
+store can fill with spilled parts so that posts stop for good, and with more
+work near its thresholds than the store holds it spills and refills the same
+lists without end. The RTL on main carries the fixes, with a change to the
+host protocol (SPILL_BEGIN's behind bit, a merge of such a spill into the
+host's region, and two entries held for each credit; *Mullite-TSM
+interface*): refill requests wait in a table in each bank and reach the list
+manager on a port of their own, so the fire queues hold only fires, and a
+list near its threshold is spilled for a refill only when it is farther than
+the refill's counter, with the room going to that refill (run record *Spill
+and refill churn*). Every bench run passes on it (commit 6e4ce7f), with
+`bench_events_per_cycle` 2.0; mutants (28 of 30, control 16 of 20),
+coverage (96.1% of lines, 94.5% of branches) and size (143,573 cells
+without buffers) meet their bars on the RTL of commit 1c9d198, one commit
+before the last list manager change. On the outline fixed at RTL freeze
+(52% then) the RTL's utilization is 56.09% at floorplan. One stated limit
+remains (specification, section *Known limits*): posts stop while every
+entry outside the refill pool holds an operation within the watermark and
+no event comes (model counterexample 24).
+
+The layout of that RTL is a new run of the flow from synthesis on commit
+6e4ce7f (run record *Release 1.3 build*). At this commit it is in its
+clock stage; it has not been routed or signed off, so `make` builds a
+design that is not signed off, and release 1.2 builds from its release
+commit, 62b455e. The earlier build of the list manager fixes (RTL of commit
+14b44b0, before the churn fix) is carried on to GDS as a trial of the
+late stages on the same floorplan; it is not a release candidate. The
+scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
 `mk/probes.mk` and `signoff/mullite_tsm_eco.toml`) stay in the tree,
 outside the build and CI, and run at commit e98f28f.
 
@@ -177,9 +178,21 @@ about 21 ps less than the clock stage.
   reach.
 - The engine model reads a bank's ready in the idle choice in the same
   cycle, while the RTL reads a copy registered a cycle late; the model
-  does not hold the late copy. A withdrawn spill lock keeping its victim in
-  the selector (design review RR-2) has no directed bench case.
-- The pipeline model took 318 s at three threads on the shared machine in
+  does not hold the late copy. It does not model the list manager's read of
+  a starved refill's distance or the room claim either. A withdrawn spill
+  lock keeping its victim in the selector (design review RR-2) has no
+  directed bench case.
+- The churn case (`refill_churn_rest`) reaches the deferral of refused
+  refills and the room claim, but no bench case checks the order in which
+  deferred refills ask again, or the claim drop of model counterexample 28
+  on its own. The bench cannot set `VICTIM_ENTRIES`, so only the default
+  of 32 is simulated.
+- At rest with refills deferred, the list manager tries each of them again
+  every 255 cycles (a row read, a lock and its release); nothing reaches
+  the host streams.
+- The bench runs took 80 to 90 s in all on the loaded machine, against the
+  bench's 40-s budget, which slows gatesim and mutants.
+- The pipeline model took 343 s at three threads on the shared machine in
   the last `make model`, over the five minutes the models are kept under
   (203 s at four threads in an earlier run).
 - The bench's victim-order case expects the exact order, which holds only
@@ -271,7 +284,7 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make shift-hold-agreement` | Hold skew of every scan chain step in shift at SS and FF, and its move from the clock stage to the final database by kind of step, beside the shift hold repair's margins (a measurement, not part of `make checks`) |
 | `make sims` | Four-state reset simulation and scan shift simulation, each with its bad-input test |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` in full (options in `SIGNOFF_FLAGS`) and the project's own checks; each part runs even when an earlier one fails |
-| `make model` | The three Murphi models and their variants, outside CI: messages (three variants must fail: the first host tie rule, the lowest-slot replay and the small store's near limit), pipeline, and the fire queues and refill ports with the list engine (the design passes its safety run and its liveness runs at three counters and, without spills, at four; release 1.2 must hang, and the liveness checks of the first release 1.3 design and of the park design with four counters must fail) |
+| `make model` | The three Murphi models and their variants, outside CI: messages (the design passes its runs, the rest and stall checks included; six variants must fail: the first host tie rule, the lowest-slot replay, the small store's near limit, a starved refill that spills any victim, the distance rule without the room claim, and the claim kept when its refill is refused), pipeline, and the fire queues and refill ports with the list engine (the design passes its safety run and its liveness runs at three counters and, without spills, at four; release 1.2 must hang, and the liveness checks of the first release 1.3 design and of the park design with four counters must fail) |
 
 `build/` is where every result goes; nothing in it is committed. A run of
 `.ci/run` on a clean clone with an empty HOME took 21.5 minutes (1,292 s)
