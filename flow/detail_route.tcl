@@ -2,9 +2,11 @@
 source flow/open.tcl
 open_stage route_global
 
-# Eight threads: at twelve the router's peak reached 47.6 GB on this
-# 48-GB machine. The count stays fixed so that the result repeats.
-set_thread_count 8
+# Twelve threads. With glibc's heaps the router's peak reached 47.6 GB at
+# twelve on this 48-GB machine; with jemalloc it peaked at 22.7 GB at eight
+# on the release 1.3 trial, whose route ran on 7.6 cores for 9,098 s. The
+# count stays fixed so that the result repeats.
+set_thread_count 12
 if {![grt::have_routes]} {
   error "route_global.odb holds no global routes"
 }
