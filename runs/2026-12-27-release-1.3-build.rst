@@ -231,10 +231,7 @@ reads ``scan_clk`` in shift at:
      - 22.0 to 66.9 (18.9 to 60.9)
 
 The functional clock stage is the first pass's, kept by its stamp. The
-rerun's distribution route took 2,801 s (14,164 MiB). At the commit of this
-record the rerun was in its global route, so the global and detailed
-routes, the ECO stages, the final database, the GDS,
-the sign-off and the project's checks on the routed design have not run.
+rerun's distribution route took 2,801 s (14,164 MiB).
 The logic checks of the first pass's global-route netlist also gave
 ``rtl`` 6 of 6 items passed (1,517 s) and ``gatesim`` 24 of 24 (2,879 s at
 ``-j 6`` beside the route), so the gate-level runs fit the time-outs with
@@ -242,3 +239,68 @@ the bench's longer runs. The project's floorplan check passes on the
 build's floorplan and placement (utilization 56.02% at floorplan on the
 frozen outline, 59.16% after placement), and ``signoff run --early`` on its
 ``place.odb`` passes placement, sdc, constrained and exceptions.
+
+The rerun as a trial
+--------------------
+
+The churn fix (run record *Spill and refill churn*) changed the list
+manager after this build had reached its distribution route, so the build
+of commit 14b44b0 no longer lays out the RTL on main. It went on to GDS as
+a trial of the late stages on the same floorplan and flow, beside the new
+build below.
+
+.. list-table:: Trial from the route stage on, 8 threads
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Peak MiB
+     - Result
+   * - route
+     - 2,544
+     - 7,237
+     - no overflow (M2 46.0%, M6 36.8%, M7 2.0%); setup -43.3 ps before
+       repair, -12.1 ps after; hold +5.0 ps func with no buffer, 0.0 ps
+       shift after 24 buffers (-20.6 before)
+   * - detailed route
+     - 9,098
+     - 22,733
+     - 61,926 violations after the first pass, 6,300 after the second,
+       0 at the end; no antenna violation, every net routed
+
+The detailed route ran on 7.6 cores on average (17.6 hours of CPU time in
+2.3 hours), so it is bound by its threads; the flow now runs it at twelve.
+
+New build
+---------
+
+The new build runs the flow of commit dafad53 from synthesis on the RTL of
+commit 6e4ce7f, at 8 threads (12 in the detailed route).
+
+.. list-table:: New build, stage time and peak memory
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Peak MiB
+     - Result
+   * - synthesis
+     - 245
+     - 1,999
+     - 156,730 instances, 143,625 without buffers, 25,706 registers
+   * - floorplan, power grid, scan swap
+     - 47
+     - 810
+     - utilization 56.09% at floorplan
+   * - placement and its report
+     - 638 and 259
+     - 1,750 and 3,664
+     - core_clk -190.4 / -10,641.8 ps at SS, the worst paths from the core
+       reset synchronizer to the banks' refill tables through placement
+       buffers; host_clk +168.1 ps
+   * - clock stage, func
+     - 1,774
+     - 3,476
+     - setup -368.7 ps before repair, +6.1 after; hold +14.2 after 2,154
+       buffers
+

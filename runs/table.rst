@@ -524,3 +524,21 @@ slack over the functional clocks unless the row says shift.
      - 
      - 19,721 + 23,595 at synthesis
      - release 1.3 build
+   * - 2026-12-27, the same build from the route stage on, as a trial (flow of 6a4c32c)
+     - detailed route, then the ECO stages
+     - -12.1 / -215.4 at global route after repair
+     - 
+     - +5.0 func, 0.0 shift at global route
+     - none
+     - 0 after the detailed route (9,098 s, 22,733 MiB)
+     - 
+     - release 1.3 build
+   * - 2026-12-27, churn fix (6e4ce7f), new build from synthesis
+     - clock stage
+     - -190.4 / -10,641.8 placed; +6.1 after the functional clock stage
+     - +168.1 placed
+     - +14.2 func after the clock stage
+     - 
+     - 
+     - 20,257 + 23,595 at floorplan
+     - release 1.3 build
