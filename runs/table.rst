@@ -524,7 +524,7 @@ slack over the functional clocks unless the row says shift.
      - 
      - 19,721 + 23,595 at synthesis
      - release 1.3 build
-   * - 2026-12-27, the same build from the route stage on, as a trial (flow of 6a4c32c)
+   * - 2026-12-27, the same build from the route stage on, as a trial (flow of 6ffd198)
      - detailed route, then the ECO stages
      - -12.1 / -215.4 at global route after repair
      - 
