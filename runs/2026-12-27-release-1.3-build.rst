@@ -303,4 +303,54 @@ commit 6e4ce7f, at 8 threads (12 in the detailed route).
      - 3,476
      - setup -368.7 ps before repair, +6.1 after; hold +14.2 after 2,154
        buffers
+   * - clock stage, shift
+     - 2,383
+     - 3,720
+     - hold -34.0 ps before, -0.3 ps after 1,293 buffers (left to the route
+       stage's shift round)
+
+``make check-clocks`` on the new build's ``cts.odb`` (placement estimates):
+
+.. list-table:: New build, clock stage, SS (FF), ps
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - New build
+     - Trial (first pass, rerun in shift)
+   * - ``core_clk`` insertion, latest sink
+     - 350
+     - 326.4 (225.1)
+     - 321.9 (221.9)
+   * - ``core_clk`` skew over every sink, and to ``ctl_clk``
+     - 80
+     - 83.2 (71.7)
+     - 78.7 (68.3)
+   * - ``core_clk`` skew over registers only
+     - 
+     - 57.6 (51.4)
+     - 58.2 (49.0)
+   * - ``host_clk`` skew over every sink
+     - 80
+     - 68.6 (43.2)
+     - 71.9 (47.0)
+   * - ``scan_clk`` insertion in shift
+     - 350
+     - 427.1 (309.2)
+     - 422.1 (305.3)
+   * - ``scan_clk`` skew over every sink in shift
+     - 80
+     - 78.5 (70.1)
+     - 72.7 (65.7)
+   * - Macro clock lead, ``core_clk``
+     - 20 to 100 (10 to 60)
+     - 26.6 to 47.7 (17.6 to 41.2)
+     - 30.6 to 47.1 (20.6 to 40.4)
+
+The clock stage held the core macro pins back to 255.3 ps at SS (the
+latest register, a gated one of bank 4 at 326.4 ps, less 72 ps), with 32
+of the 44 macro drivers on BUFx4_ASAP7_75t_SL, and the earliest SRAM clock
+pin still came at 243.2 ps. The skew over every sink therefore misses 80
+ps at the clock stage by 3.2 ps at SS. The trial's first pass read 78.7 ps
+at this stage and 76.2 ps at global route.
 
