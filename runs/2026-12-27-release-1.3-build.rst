@@ -308,6 +308,10 @@ commit 6e4ce7f, at 8 threads (12 in the detailed route).
      - 3,720
      - hold -34.0 ps before, -0.3 ps after 1,293 buffers (left to the route
        stage's shift round)
+   * - distribution route
+     - 3,234
+     - 14,176
+     - 
 
 ``make check-clocks`` on the new build's ``cts.odb`` (placement estimates):
 
