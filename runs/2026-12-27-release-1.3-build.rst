@@ -313,6 +313,11 @@ commit 6e4ce7f, at 8 threads (12 in the detailed route).
      - 14,176
      - 
 
+The project's floorplan check passes on the new build's placement (56.09%
+at floorplan, 59.26% after placement, 8 chains of 3,213 to 3,214 flops), and
+``signoff run --early`` on its ``place.odb`` passes placement, sdc,
+constrained and exceptions (670 s at ``-j 2``).
+
 ``make check-clocks`` on the new build's ``cts.odb`` (placement estimates):
 
 .. list-table:: New build, clock stage, SS (FF), ps
