@@ -267,6 +267,22 @@ build below.
      - 22,733
      - 61,926 violations after the first pass, 6,300 after the second,
        0 at the end; no antenna violation, every net routed
+   * - ECO by Vt swaps
+     - 935
+     - 4,709
+     - 1,109 cells LVT to SLVT for setup (+10.7 ps after), 1,382 swaps in
+       all with the shift hold swaps
+   * - hold ECO, func
+     - 744
+     - 6,420
+     - 8 clock nets split for slew (23 loads); hold -23.6 ps before, 150
+       buffers
+   * - hold ECO, shift, and the route of both rounds
+     - 5,411
+     - 22,414
+     - 116 buffers; 0 violations after the route, every net routed; shift
+       hold +0.6 ps after; 4 of 25,655 register clock pins over the ECO's
+       55-ps slew target at TT (56.2 ps worst)
 
 The detailed route ran on 7.6 cores on average (17.6 hours of CPU time in
 2.3 hours), so it is bound by its threads; the flow now runs it at twelve.
