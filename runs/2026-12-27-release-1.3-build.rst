@@ -284,8 +284,17 @@ build below.
        hold +0.6 ps after; 4 of 25,655 register clock pins over the ECO's
        55-ps slew target at TT (56.2 ps worst)
 
+   * - final database and GDS
+     - 576 and 56
+     - 6,072 and 1,750
+     - setup +10.6 ps, hold +4.3 ps func (flow's extraction); 928,691 fill
+       and 16,646 tap cells; GDS of 302 MB
+
 The detailed route ran on 7.6 cores on average (17.6 hours of CPU time in
-2.3 hours), so it is bound by its threads; the flow now runs it at twelve.
+2.3 hours), so it is bound by its threads; the flow now runs it, and the
+ECO's route session, at twelve. The trial's routed layout, M2 to M7, is
+``runs/layout_route_1.3_trial.png``. The sign-off command has not run on
+the trial's final database.
 
 New build
 ---------
