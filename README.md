@@ -53,8 +53,11 @@ its clock stages and its distribution route and is in its global route; it
 has not been routed or signed off, so `make` builds a
 design that is not signed off, and release 1.2 builds from its release
 commit, 62b455e. The earlier build of the list manager fixes (RTL of commit
-14b44b0, before the churn fix) is carried on to GDS as a trial of the
-late stages on the same floorplan; it is not a release candidate. The
+14b44b0, before the churn fix) went on to GDS as a trial of the late stages
+on the same floorplan: no overflow, 0 violations after a 9,098-s detailed
+route, and setup +10.6 ps and hold +4.3 ps on its final database in the
+flow's own timing (picture `runs/layout_route_1.3_trial.png`). It is not a
+release candidate, and the sign-off command has not run on it. The
 scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
 `mk/probes.mk` and `signoff/mullite_tsm_eco.toml`) stay in the tree,
 outside the build and CI, and run at commit e98f28f.
