@@ -296,6 +296,57 @@ ECO's route session, at twelve. The trial's routed layout, M2 to M7, is
 ``runs/layout_route_1.3_trial.png``. The sign-off command has not run on
 the trial's final database.
 
+``make checks`` on the trial's ``final.odb`` with its extracted parasitics
+passes the hold-buffer share (1.07%), the SLVT share (2.65%) and the clock
+wire check (0.68 um a pin below M5 at worst), each of whose bad-input tests
+fails as it must. The clock figures miss in both modes:
+
+.. list-table:: Trial, routed and extracted, SS (FF), ps
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Routed
+     - Global route
+   * - ``core_clk`` insertion, latest sink
+     - 350
+     - 325.1 (242.0)
+     - 313.1 (216.4)
+   * - ``core_clk`` skew over every sink, and to ``ctl_clk``
+     - 80
+     - 93.6 (93.3)
+     - 76.2 (65.3)
+   * - ``core_clk`` skew over registers only
+     - 
+     - 79.5 (82.6)
+     - 56.6 (46.8)
+   * - ``host_clk`` skew over every sink
+     - 80
+     - 64.6 (42.6)
+     - 70.2 (46.4)
+   * - ``scan_clk`` insertion in shift
+     - 350
+     - 423.2 (332.0)
+     - 416.4 (302.8)
+   * - ``scan_clk`` skew over every sink in shift
+     - 80
+     - 97.9 (104.1)
+     - 90.9 (82.7)
+   * - ``scan_clk`` skew over registers only in shift
+     - 
+     - 76.0 (88.3)
+     - 
+
+The registers spread about 23 ps wider than at global route, where release
+1.2's build agreed with its clock stage within 12.1 ps. The earliest
+register is ``u_victim.g_bank[3].g_low_stage[1].g_low_node[0].held[31]_reg``
+at 245.6 ps and the latest ``g_bank[6].u_bank.h2_record[2]_reg`` at 325.1
+ps at SS, and the earliest sink an SRAM clock pin at 231.5 ps. The cause has
+not been looked into; the routed ECO's clock-slew split, which puts late
+registers behind a new buffer, is one candidate for the late end. Because
+the tree as built already misses the ``core_clk`` skew, the clock check's
+bad-input test cannot show a new miss, and ``make checks`` fails on it.
+
 New build
 ---------
 
