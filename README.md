@@ -196,6 +196,11 @@ about 21 ps less than the clock stage.
   the host streams.
 - The bench runs took 80 to 90 s in all on the loaded machine, against the
   bench's 40-s budget, which slows gatesim and mutants.
+- On the routed trial build (RTL of 14b44b0) the clock registers spread
+  about 23 ps wider than at its global route: `core_clk` skew over every
+  sink 93.6 ps at SS, and 79.5 ps over registers alone, against 76.2 and
+  56.6 ps at global route (run record *Release 1.3 build*). The cause has
+  not been found, and the new build may show the same.
 - The pipeline model took 343 s at three threads on the shared machine in
   the last `make model`, over the five minutes the models are kept under
   (203 s at four threads in an earlier run).
