@@ -388,6 +388,12 @@ commit 6e4ce7f, at 8 threads (12 in the detailed route).
      - 3,234
      - 14,176
      - 
+   * - route
+     - 2,944
+     - 7,283
+     - no overflow (M2 46.5%, M6 35.8%, M7 2.4%); setup -98.6 ps before
+       repair, -7.6 ps after; hold +7.3 ps func with no buffer, 0.0 ps
+       shift after 16 buffers (-11.8 before)
 
 The project's floorplan check passes on the new build's placement (56.09%
 at floorplan, 59.26% after placement, 8 chains of 3,213 to 3,214 flops), and

@@ -534,11 +534,11 @@ slack over the functional clocks unless the row says shift.
      - 
      - release 1.3 build
    * - 2026-12-27, churn fix (6e4ce7f), new build from synthesis
-     - clock stage
-     - -190.4 / -10,641.8 placed; +6.1 after the functional clock stage
+     - global route; detailed route started
+     - -190.4 / -10,641.8 placed; +6.1 after the functional clock stage; -7.6 / -27.4 at global route after repair
      - +168.1 placed
-     - +14.2 func after the clock stage
-     - 
+     - +14.2 func after the clock stage; +7.3 func, 0.0 shift at global route
+     - none
      - 
      - 20,257 + 23,595 at floorplan
      - release 1.3 build

@@ -49,8 +49,8 @@ no event comes (model counterexample 24).
 
 The layout of that RTL is a new run of the flow from synthesis on commit
 6e4ce7f (run record *Release 1.3 build*). At this commit it has finished
-its clock stages and its distribution route and is in its global route; it
-has not been routed or signed off, so `make` builds a
+its global route (no overflow, setup -7.6 ps after repair, hold met in both
+modes) and is in its detailed route; it has not been routed or signed off, so `make` builds a
 design that is not signed off, and release 1.2 builds from its release
 commit, 62b455e. The earlier build of the list manager fixes (RTL of commit
 14b44b0, before the churn fix) went on to GDS as a trial of the late stages
