@@ -341,11 +341,35 @@ The registers spread about 23 ps wider than at global route, where release
 1.2's build agreed with its clock stage within 12.1 ps. The earliest
 register is ``u_victim.g_bank[3].g_low_stage[1].g_low_node[0].held[31]_reg``
 at 245.6 ps and the latest ``g_bank[6].u_bank.h2_record[2]_reg`` at 325.1
-ps at SS, and the earliest sink an SRAM clock pin at 231.5 ps. The cause has
-not been looked into; the routed ECO's clock-slew split, which puts late
-registers behind a new buffer, is one candidate for the late end. Because
-the tree as built already misses the ``core_clk`` skew, the clock check's
-bad-input test cannot show a new miss, and ``make checks`` fails on it.
+ps at SS, and the earliest sink an SRAM clock pin at 231.5 ps. Because the tree as built already misses the ``core_clk`` skew, the clock
+check's bad-input test cannot show a new miss, and ``make checks`` fails on
+it.
+
+A comparison of every ``core_clk`` register's arrival at SS on the
+trial's global route (its own SPEF, the distribution on the clock stage's
+estimate) and on its final database (extracted), with a scratch OpenSTA
+script that is not part of the project, finds two causes. The leaf wires
+agree within 9.4 ps, and the mean arrival is 6.0 ps earlier routed. The
+spread comes from above the leaves:
+
+- Branch nets timed on the clock stage's estimate. On
+  ``clkbranch_core_6_50_net`` (its BUFx24 at 478.2, 61.3 um) the stage from
+  the branch buffer's input to its leaves' inputs takes 62.0 ps at global
+  route and 91.5 ps routed, so the 14 registers of
+  ``clkleaf_core_6_1991_net`` (bank 6's record registers) arrive 28 ps
+  later. The net's wire is the one of the distribution route (the same 39
+  pins and the same resistance in the distribution's own extraction and in
+  the final one; 17.4 fF routed against 13.7 fF alone and 22.0 fF in the
+  estimate), so the estimate, not the detailed route, is what is off.
+- The routed ECO's clock-slew split. Taking loads off a gated leaf net
+  speeds the registers left on it: on ``g_bank[5].u_bank.g_fire_row[6]``'s
+  clock gate the stage to ``row_data[32]_reg`` takes 35.7 ps routed and
+  54.3 ps at global route, while the moved loads arrive later behind
+  their new buffer.
+
+Neither is mended at this commit. The balance at the clock stage would need
+the distribution's extracted delays, and the split would need to keep the
+registers on both sides of it within the skew.
 
 New build
 ---------

@@ -199,8 +199,11 @@ about 21 ps less than the clock stage.
 - On the routed trial build (RTL of 14b44b0) the clock registers spread
   about 23 ps wider than at its global route: `core_clk` skew over every
   sink 93.6 ps at SS, and 79.5 ps over registers alone, against 76.2 and
-  56.6 ps at global route (run record *Release 1.3 build*). The cause has
-  not been found, and the new build may show the same.
+  56.6 ps at global route (run record *Release 1.3 build*). Two causes are
+  found and not mended: branch nets whose routed delay exceeds the clock
+  stage's estimate by up to 30 ps, and the routed ECO's clock-slew split,
+  which speeds the registers left on a split leaf net by up to 19 ps. The
+  new build will show the same unless the flow changes.
 - The pipeline model took 343 s at three threads on the shared machine in
   the last `make model`, over the five minutes the models are kept under
   (203 s at four threads in an earlier run).
