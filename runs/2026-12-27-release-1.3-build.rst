@@ -418,6 +418,11 @@ commit 6e4ce7f, at 8 threads (12 in the detailed route).
      - no overflow (M2 46.5%, M6 35.8%, M7 2.4%); setup -98.6 ps before
        repair, -7.6 ps after; hold +7.3 ps func with no buffer, 0.0 ps
        shift after 16 buffers (-11.8 before)
+   * - detailed route, 12 threads (not finished at this commit)
+     - 
+     - 23,309 so far
+     - 63,808 violations after the first pass (39 minutes, on 11.4 cores),
+       7,520 after the second
 
 The project's floorplan check passes on the new build's placement (56.09%
 at floorplan, 59.26% after placement, 8 chains of 3,213 to 3,214 flops), and
