@@ -422,7 +422,7 @@ commit 6e4ce7f, at 8 threads (12 in the detailed route).
      - 
      - 23,309 so far
      - 63,808 violations after the first pass (39 minutes, on 11.4 cores),
-       7,520 after the second
+       7,520 after the second, 1,336 after the sixth (2 hours in)
 
 The project's floorplan check passes on the new build's placement (56.09%
 at floorplan, 59.26% after placement, 8 chains of 3,213 to 3,214 flops), and
