@@ -646,6 +646,22 @@ router's commands.
      - bench run ``spills``, case ``refill_churn_rest`` (fails on the RTL
        before the fix); messages model (*Protocol models*, counterexamples
        26 to 28)
+   * - CR-31
+     - The fix of CR-30 left refused refills in their table slots. Three of
+       them held every refill slot, so a refill raised later, even for a
+       counter whose operations were due, never reached the table and its
+       operations stayed in host memory. Deferred refills were also tried
+       back to back, each against the list that stood in for the victim the
+       try before had locked, so a refill was refused while a farther list
+       was on chip.
+     - serious
+     - A new refill request takes the slot of a refused one, which goes
+       back to its bank and asks again at its next event, or at once if it
+       has come nearer. No spill starts for ``VICTIM_SETTLE`` cycles after a
+       try that ends without one, and none is made for a refill while a
+       spill waits for its acknowledgement.
+     - bench run ``spills``, cases ``refill_table_refused`` and
+       ``refill_retry_victim`` (each fails on the RTL before the fix)
 
 Review of the spill changes
 ---------------------------

@@ -380,11 +380,17 @@ What the block does
   below ``REFILL_WATERMARK`` would be fetched back at once, so it is spilled
   only to make room for a refill that cannot reserve its chunk, and only when
   its distance is larger than that of the refill's counter. The room then
-  goes to that refill. Otherwise the refill waits until an event releases
-  operations or brings its counter nearer, so with no event and no post the
-  block comes to rest. When the spill level alone calls for a spill and the
-  least urgent list is that near, spills for the level pause for 255 cycles.
-  The on-chip copies are freed when SPILL_ACK arrives.
+  goes to that refill. When no such list is on chip, the refill waits until
+  an event releases operations or brings its counter nearer, so with no
+  event and no post the block comes to rest. No spill is made for a refill
+  while another spill waits for its SPILL_ACK. The block keeps at most three
+  refills between the raised request and CONFIRM_ACK. When a fourth counter
+  asks and one of the three waits after a refusal, the new request takes its
+  place, and that counter asks again at its next event or list operation, or
+  at once if it is due or has come nearer since it was refused. When the
+  spill level alone calls for a spill and the least urgent list is that
+  near, spills for the level pause for 255 cycles. The on-chip copies are
+  freed when SPILL_ACK arrives.
 * When a spilled counter comes within ``REFILL_WATERMARK`` of its spilled part
   (the distance is at or below the setting), the block reserves a chunk of up
   to ``REFILL_CHUNK`` entries and sends REFILL_REQUEST. It merges the answer

@@ -252,8 +252,10 @@ Refill requests
 
 The refill table has one bit a row. A row's bit is set in S3 when its
 update raised a refill request. Refilling stays set until the list manager
-clears it, with the command that follows CONFIRM_ACK, so a row has at most
-one request at a time. The bank offers one waiting row at a time to the list
+clears it, with the command that follows CONFIRM_ACK or with the return of a
+refused refill, so a row has at most one request at a time. The return
+command raises the refill again only at a distance at or below its threshold
+field (and the watermark), one less than the distance at the refusal. The bank offers one waiting row at a time to the list
 manager on a port of its own:
 
 .. list-table::
@@ -414,7 +416,11 @@ releases one of them (*Protocol models*, counterexample 24).
 A refill that cannot reserve its chunk, while no list that the victim
 selector offers has a larger distance than the refill's counter, waits in its
 table slot. Posts then wait as above, until an event releases operations or
-brings the refill's counter nearer than a resident list.
+brings the refill's counter nearer than a resident list. Refills hold at most
+three of the four table slots, so a new refill request displaces a refused
+one (section Spill). The displaced list stays in host memory, even once room
+is made, until its counter's next event or list operation, and its release
+then waits for the refill's round trip.
 
 Posts and credits
 ~~~~~~~~~~~~~~~~~
@@ -501,13 +507,32 @@ distance from the refill counter's row, with a command that writes nothing,
 before it locks the victim.
 
 The room that such a spill makes goes to the refill it was made for: while
-that refill waits, the next reservation is its own. A refill that is refused
-a near victim gives up that claim and is deferred, so the next waiting refill
-asks for room instead. Deferred refills ask again 255 cycles after the last
-refusal, or once they leave the waiting state, and each try reads two rows and
-sends nothing to the host. Every spill for a refill therefore puts nearer
-operations on chip in place of farther ones, and with no event and no post
-the swaps end and the block comes to rest.
+that refill waits, the next reservation is its own. One spill frees enough
+for a reservation, so no spill is made for a refill while another spill waits
+for its SPILL_ACK; a second try before the acknowledgement could drop the
+claim and let the spilled counter's own refill take the room. A refill that
+is refused a near victim gives up that claim and is deferred, so the next
+waiting refill asks for room instead. Deferred refills ask again 255 cycles
+after the last refusal, or once they leave the waiting state, and each try
+reads two rows and sends nothing to the host. Every spill for a refill
+therefore puts nearer operations on chip in place of farther ones, and with
+no event and no post the swaps end and the block comes to rest.
+
+A try locks its victim, which leaves the victim selector, and a refusal
+writes the row back. The selector offers the list again only after the bank
+pipeline and its tree, so for ``VICTIM_SETTLE`` (16) cycles after a try that
+ends without a spill no spill starts. Otherwise the next try would be weighed
+against the next list in place of the farther one, and refused wrongly. The
+selector checks at elaboration that its tree fits in that time.
+
+Refills hold at most three table slots, and refused ones could hold all
+three and keep every later request in its bank. A new refill request
+therefore takes the slot of a deferred refill. That refill goes back to its
+bank with a command that clears its refilling bit and carries the distance it
+was refused at. The bank raises the refill again at once if the counter has
+come nearer since or is due, and otherwise when the row is next written. A
+refill at distance 0 is never refused, since a list at distance 0 has a fire
+pending or a refill raised and is never a victim.
 
 A counter's *spilled part* is what the host holds for it. It sorts as if it
 had arrived before every operation that stands behind it on chip, and its
@@ -571,9 +596,9 @@ when the merge closes.
 
 After the merge the block sends REFILL_CONFIRM with the position and count of
 the chunk. The host removes the chunk only if its front still equals that
-position, and always acknowledges. Refilling stays set until CONFIRM_ACK, so a
-counter never asks for its next chunk while the host may still hold the last
-one at its front. A replayed request before the confirm gets the same chunk,
+position, and always acknowledges. Once REFILL_REQUEST is sent, refilling
+stays set until CONFIRM_ACK, so a counter never asks for its next chunk while
+the host may still hold the last one at its front. A replayed request before the confirm gets the same chunk,
 and a replayed confirm after it is ignored.
 
 Markers, epochs and replay
