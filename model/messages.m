@@ -37,6 +37,11 @@ const
   -- next waiting refill asks for room; false keeps the claim until that refill reserves
   CLAIM_DROP: true;
 
+  -- A refill that cannot reserve asks for a spill, and drops its claim, only while no spill is
+  -- queued or waits for its SPILL_ACK, and until then spills are made for the level; false lets
+  -- it ask while another spill is in flight
+  ONE_SPILL: true;
+
   -- Spills made once events and new posts stop are counted, and more than REST_SPILLS of them
   -- with no post taken in between is an error
   CHECK_REST: false;
@@ -654,6 +659,18 @@ begin
   return available() < 2 & exists c: Counter do refill_wanted(c) end;
 end;
 
+function spill_in_flight(): boolean;
+begin
+  return exists c: Counter do counters[c].spill != SPILL_IDLE end;
+end;
+
+-- One spill frees enough for a reservation, so a blocked refill asks for room only once the
+-- spills in flight are acknowledged. Until then spills are made for the level.
+function refill_starved(): boolean;
+begin
+  return refill_blocked() & !(ONE_SPILL & spill_in_flight());
+end;
+
 function spill_unsent(): boolean;
 begin
   return exists c: Counter do counters[c].spill = SPILL_QUEUED end;
@@ -805,7 +822,7 @@ ruleset c: Counter do
   -- Spills wait in the table until the link is up, and while it is, an unsent spill goes
   -- before any new one
   rule "spill"
-    !refill_blocked() & far_victim(c)
+    !refill_starved() & far_victim(c)
     & (available() < SPILL_LEVEL | marker_starved())
     & !(linked & spill_unsent())
   ==>
@@ -823,11 +840,11 @@ ruleset c: Counter do
   end;
 end;
 
--- While a refill cannot reserve, every spill is made for one waiting refill, the claimed one
--- while it waits
+-- While a refill is starved, every spill is made for one waiting refill, the claimed one while
+-- it waits
 ruleset c: Counter; r: Counter do
   rule "spill for a refill"
-    refill_blocked() & victim_for(c, r) & !(linked & spill_unsent())
+    refill_starved() & victim_for(c, r) & !(linked & spill_unsent())
   ==>
   begin
     cover "list within the watermark spilled for a nearer refill" distance(c) <= WATERMARK;
@@ -846,7 +863,7 @@ begin
 end;
 
 rule "drop claim"
-  CLAIM_DROP & !isundefined(room_claim) & refill_blocked() & !(linked & spill_unsent())
+  CLAIM_DROP & !isundefined(room_claim) & refill_starved() & !(linked & spill_unsent())
   & (exists c: Counter do offered(c) end)
   & !(exists c: Counter do offered(c) & victim_for(c, room_claim) end)
 ==>
