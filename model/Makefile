@@ -72,11 +72,11 @@ $(BUILD)/%.c: %.m | $(BUILD)
 
 # Variants of the engine model, set by a few constants each. OLDER gives the designs before the
 # refill port.
-OLDER := -e 's/^  REFILL_PORT: true;/  REFILL_PORT: false;/'
+OLDER := -e 's/^  REFILL_PORT: true;/  REFILL_PORT: false;/; s/^  REFILL_RETURN: true;/  REFILL_RETURN: false;/'
 
 $(BUILD)/engine_1_2.m: engine.m | $(BUILD)
 	sed $(OLDER) -e 's/^  RELEASE_1_3: true;/  RELEASE_1_3: false;/; s/^  PARK: true;/  PARK: false;/' $< > $@
-	grep -q '^  REFILL_PORT: false;' $@
+	grep -q '^  REFILL_PORT: false;' $@ && grep -q '^  REFILL_RETURN: false;' $@
 	grep -q '^  RELEASE_1_3: false;' $@
 	grep -q '^  PARK: false;' $@
 
@@ -95,12 +95,12 @@ $(BUILD)/engine_liveness_4.m: $(BUILD)/engine_liveness.m
 
 $(BUILD)/engine_1_3_liveness.m: $(BUILD)/engine_liveness.m
 	sed $(OLDER) -e 's/^  PARK: true;/  PARK: false;/' $< > $@
-	grep -q '^  REFILL_PORT: false;' $@
+	grep -q '^  REFILL_PORT: false;' $@ && grep -q '^  REFILL_RETURN: false;' $@
 	grep -q '^  PARK: false;' $@
 
 $(BUILD)/engine_park_liveness_4.m: $(BUILD)/engine_liveness.m
 	sed $(OLDER) $(FOUR_COUNTERS) $< > $@
-	grep -q '^  REFILL_PORT: false;' $@
+	grep -q '^  REFILL_PORT: false;' $@ && grep -q '^  REFILL_RETURN: false;' $@
 	grep -q '^  Counter: scalarset(4);' $@
 
 ENGINE_VARIANTS := engine_1_2 engine_liveness engine_liveness_4 engine_1_3_liveness engine_park_liveness_4
@@ -133,7 +133,8 @@ $(BUILD)/messages_near.m: messages.m | $(BUILD)
 REST := -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' -e 's/^  CHUNK: 2;/  CHUNK: 1;/' -e 's/^  POSTS: 3;/  POSTS: 2;/' \
   -e '/^ *cover "/d' -e '/^liveness "/,+1d' -e 's/^  CHECK_REST: false;/  CHECK_REST: true;/'
 REST_CHECKS = grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ && grep -q '^  POSTS: 2;' $@ \
-  && grep -q '^  CHECK_REST: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
+  && grep -q '^  CHECK_REST: true;' $@ && grep -q '^  ONE_SPILL: true;' $@ \
+  && ! grep -q -E '^ *(cover|liveness) "' $@
 
 STALL := -e 's/^  CHECK_STALL: false;/  CHECK_STALL: true;/'
 
@@ -159,7 +160,8 @@ THREE_COUNTERS := -e 's/^  COUNTERS: 2;/  COUNTERS: 3;/' -e 's/^  ENTRIES: 5;/  
 THREE_CHECKS = grep -q '^  COUNTERS: 3;' $@ && grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ \
   && grep -q '^  POSTS: 4;' $@ && grep -q '^  DEPTH: 1;' $@ && grep -q '^  CHECK_STALL: true;' $@ \
   && grep -q '^  RESETS: false;' $@ \
-  && grep -q '^  ROOM_CLAIM: true;' $@ && ! grep -q -E '^ *(cover|liveness) "' $@
+  && grep -q '^  ROOM_CLAIM: true;' $@ && grep -q '^  ONE_SPILL: true;' $@ \
+  && ! grep -q -E '^ *(cover|liveness) "' $@
 
 $(BUILD)/messages_stall.m: messages.m | $(BUILD)
 	sed $(THREE_COUNTERS) -e 's/^  CHECK_REST: false;/  CHECK_REST: true;/' $< > $@

@@ -20,6 +20,11 @@ const
   -- to that work. The fire queue then holds only fires, and the park and the hand-back are gone,
   -- while the confirm turn stays. Needs RELEASE_1_3 and PARK; false gives the park design.
   REFILL_PORT: true;
+  -- A waiting refill that was refused a near victim is deferred. A refill request offered while
+  -- the table has no refill room and a waiting refill is deferred sends that refill back to its
+  -- bank, which raises it again at once or at the row's next write, and the request then takes
+  -- its slot. Needs REFILL_PORT; false gives the refill port design without the return.
+  REFILL_RETURN: true;
   -- The liveness properties are checked only when true, since their final pass runs on one
   -- thread and takes longer than the rest of the run
   CHECK_LIVENESS: false;
@@ -60,13 +65,15 @@ type
   end;
 
   -- REARM writes the head and clears fire_pending, UNLOCK only clears fire_pending
-  CommandKind: enum { COMMAND_LOCK, COMMAND_REARM, COMMAND_UNLOCK, COMMAND_CLEAR_REFILLING };
+  -- RETURN clears refilling and raises the refill again only when nearer is set
+  CommandKind: enum { COMMAND_LOCK, COMMAND_REARM, COMMAND_UNLOCK, COMMAND_CLEAR_REFILLING, COMMAND_RETURN };
 
   Command: record
     kind: CommandKind;
     counter: Counter;
     head: Head;
     low: boolean;
+    nearer: boolean;
   end;
 
   -- An event picks its counter in S2, the only stage that acts on it here
@@ -94,6 +101,7 @@ type
     state: SlotState;
     sent: boolean;
     blocked: boolean;
+    deferred: boolean;
     counter: Counter;
   end;
 
@@ -122,7 +130,8 @@ type
     STATE_SPILL_CHECK,
     STATE_SPILL_START,
     STATE_MERGE_START,
-    STATE_CONFIRM_DONE
+    STATE_CONFIRM_DONE,
+    STATE_REFILL_RETURN
   };
 
 var
@@ -267,6 +276,43 @@ begin
   return exists s: Slot do mergeable(s) end;
 end;
 
+-- Waiting refills refused a near victim, and those that a refusal may still defer
+function deferred(s: Slot): boolean;
+begin
+  return in_state(s, SLOT_REFILL_WAITING) & table[s].deferred;
+end;
+
+function any_deferred(): boolean;
+begin
+  return exists s: Slot do deferred(s) end;
+end;
+
+function first_deferred(): Slot;
+begin
+  for s: Slot do
+    if deferred(s) then return s; end;
+  end;
+  error "no deferred slot";
+end;
+
+function starving(s: Slot): boolean;
+begin
+  return in_state(s, SLOT_REFILL_WAITING) & !table[s].deferred;
+end;
+
+function any_starving(): boolean;
+begin
+  return exists s: Slot do starving(s) end;
+end;
+
+function first_starving(): Slot;
+begin
+  for s: Slot do
+    if starving(s) then return s; end;
+  end;
+  error "no starving slot";
+end;
+
 function parked_counter(c: Counter): boolean;
 begin
   return parked.valid & parked.counter = c;
@@ -291,12 +337,13 @@ begin
   return has_free_slot() & used < IN_FLIGHT_SLOTS - 1;
 end;
 
--- The first command of a post, merge, spill or confirm, which release 1.3 withdraws when its
--- bank refuses it
+-- The first command of a post, merge, spill, confirm or refill return, which release 1.3
+-- withdraws when its bank refuses it
 function opening(): boolean;
 begin
   return return_state = STATE_POST_START | return_state = STATE_MERGE_START
-       | return_state = STATE_SPILL_START | return_state = STATE_CONFIRM_DONE;
+       | return_state = STATE_SPILL_START | return_state = STATE_CONFIRM_DONE
+       | return_state = STATE_REFILL_RETURN;
 end;
 
 -- Bank occupancy
@@ -375,28 +422,44 @@ begin
   return exists c: Counter do refill_wanted[c] end;
 end;
 
+function return_possible(): boolean;
+begin
+  return REFILL_RETURN & refill_pick & !refill_taken & any_deferred();
+end;
+
+-- A refill asks for a spill only while no spill waits for its SPILL_ACK
+function refusal_possible(): boolean;
+begin
+  return REFILL_RETURN & any_starving() & !any_in(SLOT_SPILL_HELD);
+end;
+
 -- Work below the fires at idle, which gets the next idle cycle after a fire launch that held
 -- it back. reserve stands for a waiting refill finding two entries available.
 function host_work(refill_offered: boolean; reserve: boolean): boolean;
 begin
   return any_unsent(true) | any_unsent(false) | (refill_offered & refill_room())
-       | (any_in(SLOT_REFILL_WAITING) & reserve) | (victim_valid & has_free_slot())
+       | (any_in(SLOT_REFILL_WAITING) & reserve) | (REFILL_RETURN & refill_offered & any_deferred())
+       | (victim_valid & has_free_slot())
        | any_mergeable() | (post.valid & !post_blocked);
 end;
 
 -- Number of choices the engine has in its current state. At idle a waiting refill may find
--- fewer than two entries available, and then lets the lower priorities go.
+-- fewer than two entries available, and then lets the lower priorities go. A refill return
+-- chosen then finds its counter nearer than at the refusal (choice 2) or not.
 function choices(): 1..CHOICES;
 begin
   switch state
   case STATE_IDLE:
+    if return_possible() then return 3; end;
     return any_in(SLOT_REFILL_WAITING) ? 2 : 1;
   case STATE_WALK:
     return 5;
   case STATE_MERGE_START:
     return 4;
-  case STATE_POST_START, STATE_SPILL_START:
+  case STATE_POST_START:
     return 3;
+  case STATE_SPILL_START:
+    return refusal_possible() ? 4 : 3;
   case STATE_SPILL_CHECK:
     return any_in(SLOT_SPILL_HELD) ? 2 : 1;
   else
@@ -502,7 +565,8 @@ begin
   undefine request;
   request.valid := false;
   -- An event that reaches no threshold changes nothing, since every write has raised what its
-  -- row asks for
+  -- row asks for. A row whose refill came back without a raise asks at its next write, for which
+  -- an event that reaches its counter's threshold stands.
   if !op.command & !effect.reaches then return; end;
   if op.command then
     c := command.counter;
@@ -550,6 +614,12 @@ begin
       end;
       handed[c] := false;
       row.refilling := false;
+    case COMMAND_RETURN:
+      if !deferred(op_slot) | table[op_slot].counter != c then
+        error "refill returned that is not a deferred waiting refill";
+      end;
+      cleared[op_slot] := true;
+      row.refilling := false;
     end;
   elsif effect.reaches & row.head != HEAD_NONE then
     row.low := true;
@@ -564,7 +634,8 @@ begin
       request.counter := c;
     end;
   elsif row.head = HEAD_MARKER then
-    if row.low & !row.refilling & !row.fire_pending then
+    if row.low & !row.refilling & !row.fire_pending
+       & !(op.command & command.kind = COMMAND_RETURN & !command.nearer) then
       row.refilling := true;
       request.valid := true;
       request.kind := REQUEST_REFILL;
@@ -668,6 +739,7 @@ begin
       table[s].state := SLOT_REFILL_WAITING;
       table[s].sent := false;
       table[s].blocked := false;
+      table[s].deferred := false;
       table[s].counter := parked.counter;
       undefine parked;
       parked.valid := false;
@@ -677,6 +749,7 @@ begin
       table[s].state := SLOT_REFILL_WAITING;
       table[s].sent := false;
       table[s].blocked := false;
+      table[s].deferred := false;
       if REFILL_PORT then
         refill_take := true;
         table[s].counter := refill_port.counter;
@@ -703,6 +776,13 @@ begin
       s := first_in(SLOT_REFILL_WAITING);
       table[s].state := SLOT_REFILL_REQUESTED;
       table[s].sent := false;
+    elsif return_possible() then
+      -- The offered request is taken from idle once the returned refill's slot is free
+      main_start := true;
+      s := first_deferred();
+      op_slot := s;
+      offer(COMMAND_RETURN, table[s].counter, STATE_REFILL_RETURN);
+      command.nearer := choice = 2;
     elsif RELEASE_1_3 & confirm_ready & !fire_any then
       main_start := true;
       if fire_waiting then error "confirm command sent ahead of a waiting fire request"; end;
@@ -775,6 +855,7 @@ begin
       -- Withdrawn: nothing has changed, and idle chooses the operation again
       cover "opening command withdrawn" true;
       cover "confirm command withdrawn" return_state = STATE_CONFIRM_DONE;
+      cover "refill return withdrawn" !REFILL_RETURN | return_state = STATE_REFILL_RETURN;
       go_idle();
     end;
 
@@ -814,6 +895,10 @@ begin
   case STATE_CONFIRM_DONE:
     clear_slot(op_slot);
     turn_next := false;
+    go_idle();
+
+  case STATE_REFILL_RETURN:
+    clear_slot(op_slot);
     go_idle();
 
   case STATE_SEND:
@@ -860,15 +945,20 @@ begin
       offer(COMMAND_LOCK, op_counter, STATE_SPILL_START);
     end;
 
-  -- Choice 2 is a victim near its watermark, or no entry for a new marker
+  -- Choice 2 is a victim near its watermark, or no entry for a new marker, and choice 3 a near
+  -- victim refused to a waiting refill, which defers that refill
   case STATE_SPILL_START:
     if reply.fire_pending then
       spill_skip_next := true;
       go_idle();
     else
       begin_operation(op_counter, false);
-      if reply.head != HEAD_OPERATION | reply.refilling | choice = 2 then
+      if reply.head != HEAD_OPERATION | reply.refilling | choice >= 2 then
         spill_skip_next := true;
+        if choice = 3 then
+          s := first_starving();
+          table[s].deferred := true;
+        end;
         unlock(op_counter);
       else
         if HELD_SPILLS then
@@ -992,6 +1082,7 @@ begin
         undefine table[t].sent;
       end;
       if table[t].state != SLOT_REFILL_COMPLETE then undefine table[t].blocked; end;
+      if table[t].state != SLOT_REFILL_WAITING then undefine table[t].deferred; end;
     end;
   end;
 
@@ -1018,6 +1109,7 @@ begin
     refill_wanted[c] := false;
   end;
   if REFILL_PORT & !(PARK & RELEASE_1_3) then error "the refill port needs PARK and RELEASE_1_3"; end;
+  if REFILL_RETURN & !REFILL_PORT then error "the refill return needs REFILL_PORT"; end;
   undefine s3_refill;
   s3_refill.valid := false;
   undefine refill_port;
@@ -1289,3 +1381,11 @@ cover "a confirm is taken while refill requests wait in the bank"
 cover "host work has its turn while a fire waits"
   !REFILL_PORT
   | (state = STATE_IDLE & !rx.valid & host_turn & fire_waiting & host_work(refill_pick & !refill_taken, true));
+
+-- Reached cases of the refill return, which the older designs reach trivially
+cover "a refused refill goes back to its bank"
+  !REFILL_RETURN | (state = STATE_COMMAND & return_state = STATE_REFILL_RETURN & command_ready());
+cover "a returned refill is raised again at once"
+  !REFILL_RETURN | (state = STATE_REPLY & return_state = STATE_REFILL_RETURN & s3_refill.valid);
+cover "a refill request is still offered when a returned refill's slot is freed"
+  !REFILL_RETURN | (state = STATE_REFILL_RETURN & refill_pick & !refill_taken);
