@@ -855,7 +855,7 @@ begin
       -- Withdrawn: nothing has changed, and idle chooses the operation again
       cover "opening command withdrawn" true;
       cover "confirm command withdrawn" return_state = STATE_CONFIRM_DONE;
-      cover "refill return withdrawn" !REFILL_RETURN | return_state = STATE_REFILL_RETURN;
+      cover "refill return withdrawn" !REFILL_RETURN | !SPILLS | return_state = STATE_REFILL_RETURN;
       go_idle();
     end;
 
@@ -1382,10 +1382,11 @@ cover "host work has its turn while a fire waits"
   !REFILL_PORT
   | (state = STATE_IDLE & !rx.valid & host_turn & fire_waiting & host_work(refill_pick & !refill_taken, true));
 
--- Reached cases of the refill return, which the older designs reach trivially
+-- Reached cases of the refill return, which the older designs and the runs without spills reach
+-- trivially, since only a spill try defers a refill
 cover "a refused refill goes back to its bank"
-  !REFILL_RETURN | (state = STATE_COMMAND & return_state = STATE_REFILL_RETURN & command_ready());
+  !REFILL_RETURN | !SPILLS | (state = STATE_COMMAND & return_state = STATE_REFILL_RETURN & command_ready());
 cover "a returned refill is raised again at once"
-  !REFILL_RETURN | (state = STATE_REPLY & return_state = STATE_REFILL_RETURN & s3_refill.valid);
+  !REFILL_RETURN | !SPILLS | (state = STATE_REPLY & return_state = STATE_REFILL_RETURN & s3_refill.valid);
 cover "a refill request is still offered when a returned refill's slot is freed"
-  !REFILL_RETURN | (state = STATE_REFILL_RETURN & refill_pick & !refill_taken);
+  !REFILL_RETURN | !SPILLS | (state = STATE_REFILL_RETURN & refill_pick & !refill_taken);
