@@ -42,7 +42,9 @@ engine_park_liveness_4: $(BUILD)/engine_park_liveness_4.trace
 # A host that merges every spill behind equal thresholds releases out of order (counterexample 22
 # of the model notes), a replay of unsent spills by lowest table slot loses an operation
 # (counterexample 23), and a small store that holds only operations within the watermark takes no
-# more posts (counterexample 24). Each target passes only while its error is found.
+# more posts (counterexample 24). Each target passes only while its error is found. Since a
+# refill asks for room only with no spill in flight, the first of them is no longer found at
+# this size and messages_ties fails, which is open.
 messages_ties: $(BUILD)/messages_ties.trace
 messages_lowest_slot: $(BUILD)/messages_lowest_slot.trace
 messages_near: $(BUILD)/messages_near.trace
@@ -71,7 +73,7 @@ $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 # Variants of the engine model, set by a few constants each. OLDER gives the designs before the
-# refill port.
+# refill port, which have no refill return either.
 OLDER := -e 's/^  REFILL_PORT: true;/  REFILL_PORT: false;/; s/^  REFILL_RETURN: true;/  REFILL_RETURN: false;/'
 
 $(BUILD)/engine_1_2.m: engine.m | $(BUILD)
