@@ -110,9 +110,19 @@ ENGINE_VARIANTS := engine_1_2 engine_liveness engine_liveness_4 engine_1_3_liven
 # Variants of the messages model. The small store has one entry outside the refill pool for two
 # counters; its cover points other than the one it is run for need a larger store and are taken
 # out.
+# At the main size a refill is short of room only while a spill waits for its SPILL_ACK, so with
+# ONE_SPILL no list within the watermark is spilled for a refill there. The main run leaves that
+# cover point to the rest run, which reaches it, and the tie variant, whose counterexample 22
+# needs such a spill, runs without ONE_SPILL.
+NEAR_SPILL_COVER := list within the watermark spilled for a nearer refill
+
+$(BUILD)/messages.m: messages.m | $(BUILD)
+	sed '/^ *cover "$(NEAR_SPILL_COVER)"/d' $< > $@
+	grep -q '^  ONE_SPILL: true;' $@ && ! grep -q '$(NEAR_SPILL_COVER)' $@
+
 $(BUILD)/messages_ties.m: messages.m | $(BUILD)
-	sed 's/^  PREFIX_IN_FRONT: true;/  PREFIX_IN_FRONT: false;/' $< > $@
-	grep -q '^  PREFIX_IN_FRONT: false;' $@
+	sed -e 's/^  PREFIX_IN_FRONT: true;/  PREFIX_IN_FRONT: false;/' -e 's/^  ONE_SPILL: true;/  ONE_SPILL: false;/' $< > $@
+	grep -q '^  PREFIX_IN_FRONT: false;' $@ && grep -q '^  ONE_SPILL: false;' $@
 
 $(BUILD)/messages_lowest_slot.m: messages.m | $(BUILD)
 	sed 's/^  OLDEST_FIRST: true;/  OLDEST_FIRST: false;/' $< > $@
@@ -129,14 +139,14 @@ $(BUILD)/messages_near.m: messages.m | $(BUILD)
 	grep -q '^  ENTRIES: 3;' $@ && grep -q '^  WATERMARK: 1;' $@
 
 # The rest check counts spills once events and posts stop. Near lists fill the store only when it
-# is small, so it runs with the small store, watermark 1, a chunk of one entry and two posts. The
-# cover points and both liveness properties are taken out, since that store fails the latter on
-# counterexample 24.
+# is small, so it runs with the small store, watermark 1, a chunk of one entry and two posts. Both
+# liveness properties are taken out, since that store fails them on counterexample 24, and so is
+# every cover point but the near list spilled for a refill, which only this size reaches.
 REST := -e 's/^  ENTRIES: 5;/  ENTRIES: 3;/' -e 's/^  CHUNK: 2;/  CHUNK: 1;/' -e 's/^  POSTS: 3;/  POSTS: 2;/' \
-  -e '/^ *cover "/d' -e '/^liveness "/,+1d' -e 's/^  CHECK_REST: false;/  CHECK_REST: true;/'
+  -e '/^ *cover "/{/$(NEAR_SPILL_COVER)/!d;}' -e '/^liveness "/,+1d' -e 's/^  CHECK_REST: false;/  CHECK_REST: true;/'
 REST_CHECKS = grep -q '^  ENTRIES: 3;' $@ && grep -q '^  CHUNK: 1;' $@ && grep -q '^  POSTS: 2;' $@ \
   && grep -q '^  CHECK_REST: true;' $@ && grep -q '^  ONE_SPILL: true;' $@ \
-  && ! grep -q -E '^ *(cover|liveness) "' $@
+  && ! grep -q -E '^liveness "' $@ && [ "$$(grep -c -E '^ *cover "' $@)" = 1 ]
 
 STALL := -e 's/^  CHECK_STALL: false;/  CHECK_STALL: true;/'
 
@@ -173,7 +183,7 @@ $(BUILD)/messages_kept_claim.m: messages.m | $(BUILD)
 	sed $(THREE_COUNTERS) -e 's/^  CLAIM_DROP: true;/  CLAIM_DROP: false;/' $< > $@
 	$(THREE_CHECKS) && grep -q '^  CLAIM_DROP: false;' $@ && grep -q '^  CHECK_REST: false;' $@
 
-MESSAGES_VARIANTS := messages_small messages_ties messages_lowest_slot messages_near messages_rest \
+MESSAGES_VARIANTS := messages messages_small messages_ties messages_lowest_slot messages_near messages_rest \
   messages_churn messages_unclaimed messages_stall messages_kept_claim
 
 $(ENGINE_VARIANTS:%=$(BUILD)/%.c) $(MESSAGES_VARIANTS:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
