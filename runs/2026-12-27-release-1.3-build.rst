@@ -474,3 +474,38 @@ pin still came at 243.2 ps. The skew over every sink therefore misses 80
 ps at the clock stage by 3.2 ps at SS. The trial's first pass read 78.7 ps
 at this stage and 76.2 ps at global route.
 
+
+Build of 1cc0e3f
+----------------
+
+The refused-refill fixes (run record *Refused refills*) changed the list
+manager and the bank again, so the layout started once more from synthesis,
+with the flow of commit ad79ca0, in the same build folder. The new build of
+6e4ce7f was left at its detailed route, which the end of a session stopped
+after its sixth pass. A first run on commit b2f7b77 was stopped at its shift
+clock stage when commit 1cc0e3f changed the list manager's near test.
+
+.. list-table:: Build of 1cc0e3f, stage time and peak memory
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Peak MiB
+     - Result
+   * - synthesis
+     - 306
+     - 1,971
+     - 157,389 instances, 144,306 without buffers, 25,720 registers
+   * - floorplan, power grid, scan swap
+     - 65
+     - 812
+     - utilization 56.21% at floorplan
+   * - placement and its report
+     - 737 and 350
+     - 1,764 and 3,673
+     - core_clk -81.5 / -7,163.1 ps at SS; host_clk +107.9 ps
+   * - clock stage, func
+     - 2,118
+     - 3,415
+     - setup -572.9 ps before repair, +9.1 after; hold +13.9 after 1,860
+       buffers

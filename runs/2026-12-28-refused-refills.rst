@@ -1,0 +1,127 @@
+Refused refills
+===============
+
+The churn fix of commit 6e4ce7f kept a refill that was refused a near victim
+in its slot of the in-flight table, deferred, and tried it again 255 cycles
+after the last refusal (*Mullite-TSM design review*, CR-31). Two faults came
+with it. Refills hold at most three of the four slots, and three refused
+ones held all three: ``STATE_IDLE`` takes a request from the refill port only
+with ``refill_room``, so a refill raised later never reached the table, and
+no spill was ever tried for it, even when its operations were due. And when
+the pause ended, every deferred refill was tried back to back. A try locks
+its victim, which leaves the victim selector (``victim_drop_valid``), and the
+refusal's row write brings it back only through the selector's registered
+tree some cycles later, so the next try was weighed against the next list
+and refused while a farther list was on chip.
+
+The fix
+-------
+
+Commit b2f7b77 makes three changes to the list manager and one to the bank.
+
+- A new refill request that finds no refill room while a refused refill waits
+  takes that refill's slot. The engine sends the refused counter's bank a
+  return command (``STATE_REFILL_RETURN``), which clears refilling. The
+  command carries the distance the refill was refused at, kept in the slot's
+  threshold field while it waits, and the bank's refill test for that one
+  command compares against it (``limit_refill``) in place of the watermark.
+  The refill is thus raised again at once if the counter has come nearer
+  since, or is due, and otherwise when the row is next written.
+- After a spill try that ends without a spill, no spill starts for
+  ``VICTIM_SETTLE`` (16) cycles. The selector checks at elaboration that the
+  bank pipeline and its tree fit in that time.
+- A refill asks for a spill only while no spill waits for its SPILL_ACK and
+  the free counts have settled. One spill frees enough for a reservation, and
+  a second try before the acknowledgement could drop the room claim and let
+  the spilled counter's own refill take the room.
+
+Commit 1cc0e3f then stops a victim that could not be spilled anyway (no
+head, only its spilled part, refilling or a fire pending) from counting as a
+near refusal. Only the selector's lag offers such a victim, and as a refusal
+it deferred the refill, dropped its claim and overwrote its refused distance.
+
+Bench cases
+-----------
+
+Both cases are in the ``spills`` run, and the host answers every beat at
+once.
+
+``refill_table_refused`` spills 16 counters whole with eight posts each at
+their value plus 6,003 to 6,024, and counter D (1100) with four at plus
+20,003 to 20,012. Then 240 counters get four posts each at plus 1,005 to
+1,020 until the credits stop, ``REFILL_WATERMARK`` goes to 10,000 and each of
+the 16 gets an event of increment 0. Eight are refilled (the eighth in part)
+until ``FREE_ENTRIES`` reads 1, and the others wait. 3,000 cycles later D gets
+an event of 20,007, and its two due operations must be released within 2,000
+cycles.
+
+``refill_retry_victim`` refills near lists (at 2,003) until fewer than two
+entries are available, with counter V at 4,701 on chip. RI (at 5,003) and RJ
+(at 4,803) ask 2,000 cycles apart, and neither may cause a SPILL_BEGIN or
+REFILL_REQUEST. Then RJ gets an event of 200, which brings it to 4,603, nearer
+than V. V must be spilled and RJ's REFILL_REQUEST must follow within 1,500
+cycles, and after 2,000 cycles of settling the host streams must stay quiet
+for 5,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``refill_table_refused``
+     - ``refill_retry_victim``
+   * - commit 6e4ce7f
+     - fail: D at value 20,007 owes 2 releases 2,000 cycles after its event,
+       0 REFILL_REQUEST and 0 SPILL_BEGIN beats
+     - fail: RJ is not refilled within 1,500 cycles and V stays on chip
+   * - commit b2f7b77
+     - pass: D's request 279 cycles after its event (1 SPILL_BEGIN, of
+       counter 1024 at 6,003)
+     - pass: RJ's request 316 cycles after its event; 0 and 0 beats in the
+       window
+   * - b2f7b77 with ``slot_deferred`` held at 0 (hand mutant)
+     - fail, as on 6e4ce7f
+     - pass
+   * - b2f7b77 with the settle wait removed (hand mutant)
+     - pass
+     - fail, as on 6e4ce7f
+   * - commit 1cc0e3f
+     - pass
+     - pass
+
+With both cases the ``spills`` run reaches about 523 us of simulated time
+(29 s of wall time, 16 s before), and its watchdog went from 500 to 700 us.
+All twelve runs pass on commit 1cc0e3f with the cases (``signoff run --only
+lock,design,bench``), with ``bench_events_per_cycle`` 2.0 and 96 s of runs in
+all on the loaded machine, against the bench's 40-s budget.
+
+Two more hand mutants of b2f7b77 pass the whole bench with these cases: the
+one-spill term ``!(|slot_spill)`` removed from ``refill_starved``, and the
+bank's ``limit_refill`` bound disabled, so that a returned refill asks again
+at once whatever its distance.
+
+Models
+------
+
+The messages model has a switch for the one-spill rule (``ONE_SPILL``), and
+the engine model the return of a refused refill (``REFILL_RETURN``: a
+deferral that stands for a refusal, and the return as a first command from
+idle, withdrawn on a full fire queue). ``make -C model THREADS=2``, target by
+target: ``messages`` (2,707,456 states, 223 s), ``messages_small``,
+``messages_rest`` (119,240 states, with the cover point of a near list
+spilled for a refill reached), ``messages_stall`` (7,872,827 states, 393 s),
+``engine`` (15,421,394 states, 532 s, every cover point reached, the
+return's four among them), ``engine_liveness`` and ``engine_liveness_4``
+find no error; the seven variants that must fail do, on their
+counterexamples. With ``ONE_SPILL`` the main size no longer spills a near
+list for a refill, so ``messages`` leaves that cover point to the rest run,
+and ``messages_ties`` runs without the switch (*Protocol models*). Neither
+model has the settle wait or the selector's lag, the wait for settled
+counts, or, in the messages model, the table's limit of three refills.
+
+Not covered
+-----------
+
+- The bench cannot set ``VICTIM_ENTRIES``, so only the default is run.
+- At rest the list manager still tries each deferred refill every 255 cycles
+  (a row read, a lock and its release). Nothing reaches the host streams, but
+  the engine is not idle.
