@@ -183,18 +183,22 @@ about 21 ps less than the clock stage.
 - The engine model reads a bank's ready in the idle choice in the same
   cycle, while the RTL reads a copy registered a cycle late; the model
   does not hold the late copy. It does not model the list manager's read of
-  a starved refill's distance or the room claim either. A withdrawn spill
-  lock keeping its victim in the selector (design review RR-2) has no
-  directed bench case.
-- The churn case (`refill_churn_rest`) reaches the deferral of refused
-  refills and the room claim, but no bench case checks the order in which
-  deferred refills ask again, or the claim drop of model counterexample 28
-  on its own. The bench cannot set `VICTIM_ENTRIES`, so only the default
-  of 32 is simulated.
+  a starved refill's distance or the room claim either. Neither model has
+  the settle wait after a spill try (the selector's lag) or the wait for
+  settled counts, and the messages model has no limit of three refills, so
+  the return of a refused refill is modelled only in the engine model. A
+  withdrawn spill lock keeping its victim in the selector (design review
+  RR-2) has no directed bench case.
+- The churn case (`refill_churn_rest`) and the refused-refill cases
+  (`refill_table_refused`, `refill_retry_victim`) reach the deferral, the
+  room claim, the return of a refused refill and the settle wait, but no
+  bench case checks the claim drop of model counterexample 28 on its own.
+  The bench cannot set `VICTIM_ENTRIES`, so only the default of 32 is
+  simulated.
 - At rest with refills deferred, the list manager tries each of them again
   every 255 cycles (a row read, a lock and its release); nothing reaches
   the host streams.
-- The bench runs took 80 to 90 s in all on the loaded machine, against the
+- The bench runs took 90 to 100 s in all on the loaded machine, against the
   bench's 40-s budget, which slows gatesim and mutants.
 - On the routed trial build (RTL of 14b44b0) the clock registers spread
   about 23 ps wider than at its global route: `core_clk` skew over every
@@ -203,10 +207,11 @@ about 21 ps less than the clock stage.
   found and not mended: branch nets whose routed delay exceeds the clock
   stage's estimate by up to 30 ps, and the routed ECO's clock-slew split,
   which speeds the registers left on a split leaf net by up to 19 ps. The
-  new build will show the same unless the flow changes.
-- The pipeline model took 343 s at three threads on the shared machine in
-  the last `make model`, over the five minutes the models are kept under
-  (203 s at four threads in an earlier run).
+  build of 1cc0e3f runs the same flow and will show the same.
+- Three model runs take over the five minutes the models are kept under:
+  the pipeline (343 s at three threads, 203 s at four in an earlier run),
+  `engine` (532 s at two threads) and `messages_stall` (393 s at two
+  threads), on the shared machine.
 - The bench's victim-order case expects the exact order, which holds only
   while the selector tree settles between spills.
 - The scan shift simulation clocks every scan flop straight from `scan_clk`,
