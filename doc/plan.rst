@@ -255,7 +255,8 @@ update raised a refill request. Refilling stays set until the list manager
 clears it, with the command that follows CONFIRM_ACK or with the return of a
 refused refill, so a row has at most one request at a time. The return
 command raises the refill again only at a distance at or below its threshold
-field (and the watermark), one less than the distance at the refusal. The bank offers one waiting row at a time to the list
+field (and the watermark), one less than the distance at the refusal, and
+keeps the row's near mark. The bank offers one waiting row at a time to the list
 manager on a port of its own:
 
 .. list-table::

@@ -475,15 +475,18 @@ ps at the clock stage by 3.2 ps at SS. The trial's first pass read 78.7 ps
 at this stage and 76.2 ps at global route.
 
 
-Build of 1cc0e3f
+Build of 5c0e76a
 ----------------
 
 The refused-refill fixes (run record *Refused refills*) changed the list
 manager and the bank again, so the layout started once more from synthesis,
 with the flow of commit ad79ca0, in the same build folder. The new build of
 6e4ce7f was left at its detailed route, which the end of a session stopped
-after its sixth pass. A first run on commit b2f7b77 was stopped at its shift
-clock stage when commit 1cc0e3f changed the list manager's near test.
+after its sixth pass. A run on commit b2f7b77 was stopped at its shift clock
+stage when commit 1cc0e3f changed the list manager's near test, and the run
+on 1cc0e3f at its distribution route when commit 5c0e76a changed the bank's
+near mark. The table below is the run on 1cc0e3f up to its shift clock
+stage, and the run on 5c0e76a follows it.
 
 .. list-table:: Build of 1cc0e3f, stage time and peak memory
    :header-rows: 1
@@ -509,3 +512,15 @@ clock stage when commit 1cc0e3f changed the list manager's near test.
      - 3,415
      - setup -572.9 ps before repair, +9.1 after; hold +13.9 after 1,860
        buffers
+   * - clock stage, shift
+     - 2,426
+     - 3,646
+     - hold -40.1 ps before, 0.0 ps after 1,287 buffers
+
+``make check-clocks`` on that run's ``cts.odb`` (placement estimates) read
+``core_clk`` 320.9 ps of insertion (224.3 at FF), skew over every sink and to
+``ctl_clk`` 77.8 ps (70.8) and over registers only 54.5 ps (50.0),
+``host_clk`` skew 62.4 ps, and ``scan_clk`` in shift 428.6 ps of insertion
+(314.6) and 71.8 ps of skew over every sink (67.1). The RTL changes of
+5c0e76a touch one bit of each bank, so its clock stage is expected to read
+much the same.

@@ -39,6 +39,11 @@ Commit 1cc0e3f then stops a victim that could not be spilled anyway (no
 head, only its spilled part, refilling or a fire pending) from counting as a
 near refusal. Only the selector's lag offers such a victim, and as a refusal
 it deferred the refill, dropped its claim and overwrote its refused distance.
+Commit 5c0e76a keeps the row's near mark (spare) through the return command.
+The bank had set it from the same limited test as the refill, so a returned
+row lost its mark although it was still within the watermark, and a list
+with operations behind its spilled part could be spilled once for the spill
+level.
 
 Bench cases
 -----------
@@ -87,6 +92,9 @@ for 5,000.
    * - commit 1cc0e3f
      - pass
      - pass
+   * - commit 5c0e76a
+     - pass
+     - pass
 
 With both cases the ``spills`` run reaches about 523 us of simulated time
 (29 s of wall time, 16 s before), and its watchdog went from 500 to 700 us.
@@ -94,10 +102,27 @@ All twelve runs pass on commit 1cc0e3f with the cases (``signoff run --only
 lock,design,bench``), with ``bench_events_per_cycle`` 2.0 and 96 s of runs in
 all on the loaded machine, against the bench's 40-s budget.
 
-Two more hand mutants of b2f7b77 pass the whole bench with these cases: the
-one-spill term ``!(|slot_spill)`` removed from ``refill_starved``, and the
-bank's ``limit_refill`` bound disabled, so that a returned refill asks again
-at once whatever its distance.
+Two more hand mutants of b2f7b77 passed the whole bench with these cases:
+the one-spill term ``!(|slot_spill)`` removed from ``refill_starved``, and
+the bank's ``limit_refill`` bound disabled, so that a returned refill asks
+again at once whatever its distance. The first needs a host that answers
+late. ``refill_claim_late_ack`` takes the state of ``refill_retry_victim``,
+lowers the watermark to 4,650 so that V's spill raises no refill of its own,
+and holds the host's answers for 1,000 cycles from just before RJ's event. V
+is spilled for RJ, and RJ's REFILL_REQUEST must be the first after the
+answers resume, within 300 cycles (22 on 5c0e76a). On the mutant RJ tries
+again while V's SPILL_ACK is held, is refused and loses its claim, and the
+first request after the hold is RI's::
+
+   BENCH FAIL case refill_claim_late_ack: refill claim late ack: the first
+   REFILL_REQUEST within 300 cycles of V's SPILL_ACK is for 1042, RJ (1043)
+   expected, for which V was spilled
+
+With it the ``spills`` run reaches 644 us against its 700-us watchdog. The
+second mutant makes the returned refills cycle through the table inside the
+block, and ``refill_churn_rest`` then ends with 1 operation in host memory
+after the near work is released, against 85 on the design, where the lists
+given back stay in host memory as the specification's known limits say.
 
 Models
 ------
@@ -117,6 +142,19 @@ list for a refill, so ``messages`` leaves that cover point to the rest run,
 and ``messages_ties`` runs without the switch (*Protocol models*). Neither
 model has the settle wait or the selector's lag, the wait for settled
 counts, or, in the messages model, the table's limit of three refills.
+
+Function run
+------------
+
+``signoff run --only lock,design,size,bench,coverage,mutants`` on commit
+4f71f52's tree (RTL of 1cc0e3f, the late-ack case not yet merged), at
+``-j 4`` beside the flow: bench 12 of 12 runs, coverage 96.4% of lines and
+95.0% of branches, mutants 27 of 30 (90%) and control 14 of 20 (70%, at
+the bar of 70), size 144,260 cells without buffers and ties. New survivors
+against the run of 1c9d198 are the bank's limited refill bound with bit 0
+stuck at 1 (a returned refill asks again at once when its refused distance
+is odd), and two of the victim selector in which a list that is no longer
+eligible stays in the selector until a try locks and drops it.
 
 Not covered
 -----------
