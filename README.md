@@ -8,7 +8,7 @@ least urgent lists to host memory when the store runs low. It is one flat
 block on ASAP7 at 893 MHz (`core_clk`), with a 446.5 MHz control clock, a
 1 GHz host clock and a scan clock, 40 SRAM macros and about 128,000
 instances at synthesis in release 1.2 (135,604 in its routed design, fill
-and taps aside); the RTL on main synthesizes to 156,730.
+and taps aside); the RTL on main synthesizes to 157,339.
 
 Release 1.2 passes the sign-off command with the release bars (SIGNOFF
 PASS, 29 checks passed, none open) on its build of record (flow of
@@ -25,7 +25,7 @@ the registers alone it is 58.3 and 56.4 ps. `core_clk` has 298.0 ps of
 insertion at SS.
 
 **The sources on main are ahead of the signed-off layout.** Release 1.2's
-list manager has known faults (design review CR-24 and CR-26 to CR-30): it
+list manager has known faults (design review CR-24 and CR-26 to CR-31): it
 can hang on a full fire queue or on fire queues full of refill requests, it
 can replay spills out of order after a link loss and so lose operations, its
 store can fill with spilled parts so that posts stop for good, and with more
@@ -34,30 +34,33 @@ lists without end. The RTL on main carries the fixes, with a change to the
 host protocol (SPILL_BEGIN's behind bit, a merge of such a spill into the
 host's region, and two entries held for each credit; *Mullite-TSM
 interface*): refill requests wait in a table in each bank and reach the list
-manager on a port of their own, so the fire queues hold only fires, and a
-list near its threshold is spilled for a refill only when it is farther than
-the refill's counter, with the room going to that refill (run record *Spill
-and refill churn*). Every bench run passes on it (commit 6e4ce7f), with
-`bench_events_per_cycle` 2.0; mutants (28 of 30, control 16 of 20),
-coverage (96.1% of lines, 94.5% of branches) and size (143,573 cells
-without buffers) meet their bars on the RTL of commit 1c9d198, one commit
-before the last list manager change. On the outline fixed at RTL freeze
-(52% then) the RTL's utilization is 56.09% at floorplan. One stated limit
+manager on a port of their own, so the fire queues hold only fires; a list
+near its threshold is spilled for a refill only when it is farther than the
+refill's counter, with the room going to that refill; and refused refills
+give their table slots to new requests, no refill is weighed against a
+victim that the selector has not yet shown again, and one spill at a time is
+made for refills (run records *Spill and refill churn* and *Refused
+refills*). Every bench run passes on it (commit 5c0e76a), with
+`bench_events_per_cycle` 2.0; mutants (27 of 30, control 14 of 20, at its
+bar of 70%), coverage (96.4% of lines, 95.0% of branches) and size (144,260
+cells without buffers) meet their bars on the RTL of commit 1cc0e3f, one
+commit before the last bank change. On the outline fixed at RTL freeze (52%
+then) the RTL's utilization is 56.21% at floorplan. One stated limit
 remains (specification, section *Known limits*): posts stop while every
 entry outside the refill pool holds an operation within the watermark and
 no event comes (model counterexample 24).
 
 The layout of that RTL is a new run of the flow from synthesis on commit
-6e4ce7f (run record *Release 1.3 build*). At this commit it has finished
-its global route (no overflow, setup -7.6 ps after repair, hold met in both
-modes) and is in its detailed route; it has not been routed or signed off, so `make` builds a
-design that is not signed off, and release 1.2 builds from its release
-commit, 62b455e. The earlier build of the list manager fixes (RTL of commit
-14b44b0, before the churn fix) went on to GDS as a trial of the late stages
-on the same floorplan: no overflow, 0 violations after a 9,098-s detailed
-route, and setup +10.6 ps and hold +4.3 ps on its final database in the
-flow's own timing (picture `runs/layout_route_1.3_trial.png`). It is not a
-release candidate, and the sign-off command has not run on it. The
+5c0e76a (run record *Release 1.3 build*, section *Build of 5c0e76a*). At
+this commit it is in its clock stages; it has not been routed or signed
+off, so `make` builds a design that is not signed off, and release 1.2
+builds from its release commit, 62b455e. Earlier builds of the list manager
+fixes were stopped when the RTL changed. The build of commit 14b44b0 went on
+to GDS as a trial of the late stages on the same floorplan: no overflow, 0
+violations after a 9,098-s detailed route, and setup +10.6 ps and hold +4.3
+ps on its final database in the flow's own timing (picture
+`runs/layout_route_1.3_trial.png`). It is not a release candidate, and the
+sign-off command has not run on it. The
 scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
 `mk/probes.mk` and `signoff/mullite_tsm_eco.toml`) stay in the tree,
 outside the build and CI, and run at commit e98f28f.
