@@ -61,8 +61,8 @@ Units
    * - Victim selector
      - ``tsm_victim_select``
      - core
-     - ``VICTIM_ENTRIES`` flop entries (a multiple of 8, 8 per bank at 64),
-       pipelined tournament tree.
+     - ``VICTIM_ENTRIES`` flop entries (a multiple of 8; 32 in the block,
+       4 per bank), pipelined tournament tree.
    * - Spill and refill engine
      - ``tsm_spill_refill``
      - core
