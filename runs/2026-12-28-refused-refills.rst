@@ -143,6 +143,33 @@ and ``messages_ties`` runs without the switch (*Protocol models*). Neither
 model has the settle wait or the selector's lag, the wait for settled
 counts, or, in the messages model, the table's limit of three refills.
 
+Three more checks close the hand mutants of the return and the selector
+survivors of the function run below. ``refill_churn_rest`` now checks that
+of the lists that waited refused at rest, at most three (the refills the
+table still held) are fetched once the near work is released with no event
+on their counters; on 5c0e76a three of 25 are fetched and 85 operations stay
+in host memory, while a bank that asks again at once (the ``limit_refill``
+bound disabled, or its bit 0 stuck at 1 with the case's odd refused distance
+of 30,003) fetches 24 of 25. ``refill_return_near`` spills four lists whole
+at 4,803, each with one post behind its spilled part, and has all four ask
+while V (4,701) is the farthest resident list: the fourth displaces one of
+the others, and no SPILL_BEGIN or REFILL_REQUEST may follow, also at
+``SPILL_LEVEL`` 2047. On the bank of 1cc0e3f, whose return cleared the near
+mark, two of the four were spilled for the level::
+
+   BENCH FAIL case refill_return_near: 2 SPILL_BEGIN and 1 REFILL_REQUEST
+   beats within 1500 cycles of the R lists' events, spilled 1036 1039,
+   although no list on chip is farther than theirs
+
+``victim_refilling_bank`` fills one bank's four selector entries with lists
+that then start refilling while the host holds its answers, posts a nearer
+list in that bank and raises the spill level: the new list must be spilled
+within 1,000 cycles (33 on the design, for each bank in turn). With either
+selector mutant that keeps a list that is no longer eligible, the new list is
+never learned and stays on chip. All twelve runs pass on commit 7eaa654, and
+the ``spills`` run reaches 778 us (its watchdog is now 1,000 us; 47 s of wall
+time, 115 s for the whole bench).
+
 Function run
 ------------
 
