@@ -521,6 +521,77 @@ stage, and the run on 5c0e76a follows it.
 ``core_clk`` 320.9 ps of insertion (224.3 at FF), skew over every sink and to
 ``ctl_clk`` 77.8 ps (70.8) and over registers only 54.5 ps (50.0),
 ``host_clk`` skew 62.4 ps, and ``scan_clk`` in shift 428.6 ps of insertion
-(314.6) and 71.8 ps of skew over every sink (67.1). The RTL changes of
-5c0e76a touch one bit of each bank, so its clock stage is expected to read
-much the same.
+(314.6) and 71.8 ps of skew over every sink (67.1).
+
+.. list-table:: Build of 5c0e76a, stage time and peak memory
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Peak MiB
+     - Result
+   * - synthesis
+     - 322
+     - 1,971
+     - 157,339 instances, 144,190 without buffers, 25,720 registers
+   * - floorplan, power grid, scan swap
+     - 64
+     - 812
+     - utilization 56.18% at floorplan
+   * - placement and its report
+     - 937 and 300
+     - 1,764 and 3,756
+     - core_clk -125.8 / -21,998.9 ps at SS; host_clk +208.0 ps
+   * - clock stage, func
+     - 2,070
+     - 3,422
+     - setup -590.5 ps before repair, +9.2 after; hold +13.4 after 2,147
+       buffers
+   * - clock stage, shift
+     - 2,328
+     - 3,726
+     - hold -35.5 ps before, 0.0 ps after 1,375 buffers
+
+``make check-clocks`` on the ``cts.odb`` of 5c0e76a (placement estimates):
+
+.. list-table:: Build of 5c0e76a, clock stage, SS (FF), ps
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 5c0e76a
+     - 1cc0e3f
+   * - ``core_clk`` insertion, latest sink
+     - 350
+     - 329.0 (228.6)
+     - 320.9 (224.3)
+   * - ``core_clk`` skew over every sink, and to ``ctl_clk``
+     - 80
+     - 85.5 (74.8)
+     - 77.8 (70.8)
+   * - ``core_clk`` skew over registers only
+     - 
+     - 58.8 (53.4)
+     - 54.5 (50.0)
+   * - ``host_clk`` skew over every sink
+     - 80
+     - 54.6 (44.4)
+     - 62.4
+   * - ``scan_clk`` insertion in shift
+     - 350
+     - 429.6 (309.9)
+     - 428.6 (314.6)
+   * - ``scan_clk`` skew over every sink in shift
+     - 80
+     - 77.2 (67.5)
+     - 71.8 (67.1)
+   * - Macro clock lead, ``core_clk``
+     - 20 to 100 (10 to 60)
+     - 24.7 to 49.2 (13.9 to 42.2)
+     - 27.4 to 48.5 (14.3 to 41.8)
+
+The two netlists differ in a few cells of each bank, and their placements
+and clock stages differ in their details. The skew over every ``core_clk`` sink misses 80
+ps at the clock stage of 5c0e76a by 5.5 ps at SS, as that of 6e4ce7f did by
+3.2 ps; the macro drivers are held back to the latest register less 72 ps,
+and the registers themselves spread 58.8 ps.
