@@ -193,16 +193,24 @@ about 21 ps less than the clock stage.
   withdrawn spill lock keeping its victim in the selector (design review
   RR-2) has no directed bench case.
 - The churn case (`refill_churn_rest`) and the refused-refill cases
-  (`refill_table_refused`, `refill_retry_victim`) reach the deferral, the
-  room claim, the return of a refused refill and the settle wait, but no
-  bench case checks the claim drop of model counterexample 28 on its own.
+  (`refill_table_refused`, `refill_retry_victim`, `refill_claim_late_ack`,
+  `refill_return_near`) reach the deferral, the room claim, the return of a
+  refused refill, the settle wait and the one-spill rule, but no bench case
+  checks the claim drop of model counterexample 28 on its own. Which
+  refused refill a new request displaces (the lowest table slot) is not
+  stated in the specification, and the bench does not depend on it.
   The bench cannot set `VICTIM_ENTRIES`, so only the default of 32 is
   simulated.
-- At rest with refills deferred, the list manager tries each of them again
-  every 255 cycles (a row read, a lock and its release); nothing reaches
-  the host streams.
-- The bench runs took 90 to 100 s in all on the loaded machine, against the
-  bench's 40-s budget, which slows gatesim and mutants.
+- The bench runs took about 115 s in all on the loaded machine (the
+  `spills` run 47 s of it), against the bench's 40-s budget, which slows
+  gatesim and mutants.
+- A refill displaced from the in-flight table by a new request stays in
+  host memory, even once room is made, until its counter's next event or
+  list operation (specification, section *Known limits*); the bench checks
+  that it does. At rest with refills deferred, the list manager also tries
+  each of the three it holds again every 255 cycles (a row read, a lock and
+  its release); nothing reaches the host streams, but the engine is not
+  idle.
 - On the routed trial build (RTL of 14b44b0) the clock registers spread
   about 23 ps wider than at its global route: `core_clk` skew over every
   sink 93.6 ps at SS, and 79.5 ps over registers alone, against 76.2 and
