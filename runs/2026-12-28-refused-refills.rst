@@ -173,15 +173,47 @@ time, 115 s for the whole bench).
 Function run
 ------------
 
-``signoff run --only lock,design,size,bench,coverage,mutants`` on commit
-4f71f52's tree (RTL of 1cc0e3f, the late-ack case not yet merged), at
-``-j 4`` beside the flow: bench 12 of 12 runs, coverage 96.4% of lines and
-95.0% of branches, mutants 27 of 30 (90%) and control 14 of 20 (70%, at
-the bar of 70), size 144,260 cells without buffers and ties. New survivors
-against the run of 1c9d198 are the bank's limited refill bound with bit 0
-stuck at 1 (a returned refill asks again at once when its refused distance
-is odd), and two of the victim selector in which a list that is no longer
-eligible stays in the selector until a try locks and drops it.
+``signoff run --only lock,design,size,bench,coverage,mutants`` at ``-j 4``
+beside the flow, first on commit 4f71f52's tree (RTL of 1cc0e3f) and then on
+commit d89c6e6 (RTL of 5c0e76a with every case above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - 4f71f52
+     - d89c6e6
+   * - Bench runs
+     - all pass
+     - 12 of 12
+     - 12 of 12
+   * - Coverage, lines / branches
+     - 90%
+     - 96.4% / 95.0%
+     - 96.4% / 95.0%
+   * - Mutants, all
+     - 85%
+     - 27 of 30
+     - 28 of 30
+   * - Mutants, control
+     - 70%
+     - 14 of 20
+     - 14 of 20
+   * - Cells without buffers and ties
+     - 150,000
+     - 144,260
+     - 144,150
+
+The survivor of the first run in the bank's limited refill bound (bit 0
+stuck at 1) is caught in the second by ``refill_churn_rest``. The two
+selector survivors (ids 100 and 104) leave one entry of one bank holding a
+list that is no longer eligible. ``victim_refilling_bank`` catches the hand
+mutants that do so for every entry of a bank, but with one stale entry the
+list manager locks it once, gives it back and spills the nearer list 17
+cycles later (51 cycles after the spill level rises, against 33 to 34 on the
+design), and the specification gives no bound that this breaks. Against the
+run of 1c9d198 (28 of 30, 16 of 20) the control draw lost these two.
 
 Not covered
 -----------

@@ -41,10 +41,10 @@ give their table slots to new requests, no refill is weighed against a
 victim that the selector has not yet shown again, and one spill at a time is
 made for refills (run records *Spill and refill churn* and *Refused
 refills*). Every bench run passes on it (commit 5c0e76a), with
-`bench_events_per_cycle` 2.0; mutants (27 of 30, control 14 of 20, at its
-bar of 70%), coverage (96.4% of lines, 95.0% of branches) and size (144,260
-cells without buffers) meet their bars on the RTL of commit 1cc0e3f, one
-commit before the last bank change. On the outline fixed at RTL freeze (52%
+`bench_events_per_cycle` 2.0, and mutants (28 of 30, control 14 of 20, at
+its bar of 70%), coverage (96.4% of lines, 95.0% of branches) and size
+(144,150 cells without buffers) meet their bars (function run of commit
+d89c6e6). On the outline fixed at RTL freeze (52%
 then) the RTL's utilization is 56.21% at floorplan. One stated limit
 remains (specification, section *Known limits*): posts stop while every
 entry outside the refill pool holds an operation within the watermark and
@@ -182,7 +182,11 @@ about 21 ps less than the clock stage.
   lower priorities go once, which the specification does not state; the
   selector's mask of a dropped counter two cycles longer; and a fire queue
   row written while the queue is full, which admission seems to keep out of
-  reach.
+  reach. Two more of the control draw survive on the RTL of 5c0e76a: one
+  selector entry that keeps a list no longer eligible, by a removal stuck
+  off or a write stuck on. The list manager then locks that list once,
+  gives it back and spills the next one 17 cycles later, which no stated
+  bound forbids (run record *Refused refills*).
 - The engine model reads a bank's ready in the idle choice in the same
   cycle, while the RTL reads a copy registered a cycle late; the model
   does not hold the late copy. It does not model the list manager's read of
