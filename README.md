@@ -40,12 +40,12 @@ refill's counter, with the room going to that refill; and refused refills
 give their table slots to new requests, no refill is weighed against a
 victim that the selector has not yet shown again, and one spill at a time is
 made for refills (run records *Spill and refill churn* and *Refused
-refills*). Every bench run passes on it (commit 5c0e76a), with
-`bench_events_per_cycle` 2.0, and mutants (28 of 30, control 14 of 20, at
-its bar of 70%), coverage (96.4% of lines, 95.0% of branches) and size
-(144,150 cells without buffers) meet their bars (function run of commit
-d89c6e6). On the outline fixed at RTL freeze (52%
-then) the RTL's utilization is 56.21% at floorplan. One stated limit
+refills*). In the function run of commit d89c6e6 (RTL of 5c0e76a) every
+bench run passes, with `bench_events_per_cycle` 2.0, and mutants (28 of 30,
+control 14 of 20, at its bar of 70%), coverage (96.4% of lines, 95.0% of
+branches) and size (144,150 cells without buffers) meet their bars. On the
+outline fixed at RTL freeze (52% then) the RTL's utilization is 56.18% at
+floorplan. One stated limit
 remains (specification, section *Known limits*): posts stop while every
 entry outside the refill pool holds an operation within the watermark and
 no event comes (model counterexample 24).
