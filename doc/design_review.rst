@@ -659,9 +659,12 @@ router's commands.
        back to its bank and asks again at its next event, or at once if it
        has come nearer. No spill starts for ``VICTIM_SETTLE`` cycles after a
        try that ends without one, and none is made for a refill while a
-       spill waits for its acknowledgement.
+       spill waits for its acknowledgement. The return keeps the row's near
+       mark.
      - bench run ``spills``, cases ``refill_table_refused`` and
-       ``refill_retry_victim`` (each fails on the RTL before the fix)
+       ``refill_retry_victim`` (each fails on the RTL before the fix),
+       ``refill_claim_late_ack``, ``refill_return_near`` and the displaced
+       lists' check of ``refill_churn_rest``
 
 Review of the spill changes
 ---------------------------
