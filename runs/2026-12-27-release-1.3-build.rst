@@ -591,7 +591,12 @@ stage, and the run on 5c0e76a follows it.
      - 27.4 to 48.5 (14.3 to 41.8)
 
 The two netlists differ in a few cells of each bank, and their placements
-and clock stages differ in their details. The skew over every ``core_clk`` sink misses 80
+and clock stages differ in their details.
+
+The project's floorplan check passes on the placement of 5c0e76a (56.18% at
+floorplan, 59.41% after placement, 8 chains of 3,215 flops), and
+``signoff run --early`` on its ``place.odb`` passes lock, placement, sdc,
+constrained and exceptions (674 s at ``-j 2``). The skew over every ``core_clk`` sink misses 80
 ps at the clock stage of 5c0e76a by 5.5 ps at SS, as that of 6e4ce7f did by
 3.2 ps; the macro drivers are held back to the latest register less 72 ps,
 and the registers themselves spread 58.8 ps.
