@@ -551,6 +551,16 @@ stage, and the run on 5c0e76a follows it.
      - 2,328
      - 3,726
      - hold -35.5 ps before, 0.0 ps after 1,375 buffers
+   * - distribution route
+     - 2,701
+     - 14,273
+     - 
+   * - route
+     - 2,931
+     - 7,313
+     - no overflow (M2 46.6%, M6 37.0%, M7 2.3%); setup -52.6 ps before
+       repair, -46.1 ps after; hold +6.1 ps func with no buffer, 0.0 ps
+       shift after 27 buffers (-10.4 before)
 
 ``make check-clocks`` on the ``cts.odb`` of 5c0e76a (placement estimates):
 
@@ -596,7 +606,17 @@ and clock stages differ in their details.
 The project's floorplan check passes on the placement of 5c0e76a (56.18% at
 floorplan, 59.41% after placement, 8 chains of 3,215 flops), and
 ``signoff run --early`` on its ``place.odb`` passes lock, placement, sdc,
-constrained and exceptions (674 s at ``-j 2``). The skew over every ``core_clk`` sink misses 80
+constrained and exceptions (674 s at ``-j 2``).
+
+The setup miss at global route is larger than the earlier builds' (-7.6 and
+-12.1 ps after repair). Its worst paths run inside the list manager, from a
+slot of the in-flight table (``slots[122]``) through the idle choice to the
+command register (``command_q[38]``), 1,396.5 ps of arrival against the
+period; the idle choice gained the return of a refused refill in b2f7b77.
+The routed ECO's threshold-voltage swaps closed -12.1 ps on the trial
+(1,109 swaps), and the SLVT share stands at 2.65% of a 25% limit, so they
+are the next step; the detailed route started at the end of this session
+and will run again in the next. The skew over every ``core_clk`` sink misses 80
 ps at the clock stage of 5c0e76a by 5.5 ps at SS, as that of 6e4ce7f did by
 3.2 ps; the macro drivers are held back to the latest register less 72 ps,
 and the registers themselves spread 58.8 ps.
