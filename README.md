@@ -52,8 +52,9 @@ no event comes (model counterexample 24).
 
 The layout of that RTL is a new run of the flow from synthesis on commit
 5c0e76a (run record *Release 1.3 build*, section *Build of 5c0e76a*). At
-this commit it is in its clock stages; it has not been routed or signed
-off, so `make` builds a design that is not signed off, and release 1.2
+this commit it has finished its global route (no overflow, setup -46.1 ps
+after repair on the list manager's idle choice, hold met in both modes) and
+is in its detailed route; it has not been routed or signed off, so `make` builds a design that is not signed off, and release 1.2
 builds from its release commit, 62b455e. Earlier builds of the list manager
 fixes were stopped when the RTL changed. The build of commit 14b44b0 went on
 to GDS as a trial of the late stages on the same floorplan: no overflow, 0
