@@ -249,6 +249,28 @@ dict for {name state} $states {
     dict set rewired $net_name 1
   }
 }
+# Nets that the detailed route left in a violation lose their wires in the
+# functional round too, so that the route session routes them afresh on new
+# guides; left in place, its router starts again from the same stuck wires
+if {$mode eq "func"} {
+  set drc_report $build_dir/reports/route_drc.rpt
+  if {![file exists $drc_report]} {
+    error "no report of the detailed route's violations, $drc_report"
+  }
+  set file [open $drc_report]
+  set violation_nets {}
+  foreach {- net_name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    dict set violation_nets $net_name 1
+  }
+  close $file
+  foreach net_name [dict keys $violation_nets] {
+    if {[$block findNet $net_name] eq "NULL"} {
+      error "net $net_name of $drc_report is not in $input.odb"
+    }
+    dict set rewired $net_name 1
+  }
+  puts "ECO $mode: [dict size $violation_nets] nets in the detailed route's violations routed again"
+}
 set rewired_nets 0
 foreach net_name [dict keys $rewired] {
   if {$net_name eq ""} {
