@@ -37,6 +37,26 @@ set_thread_count 12
 # The shift mode's timing of the result follows, on fresh parasitics.
 if {$mode eq "route"} {
   file mkdir $build_dir/reports
+  # Pins that this session's router found without an access point
+  # (DRT-1231) on nets that the rounds did not touch, in the build of
+  # 5c0e76a. Their nets lose their wires and get new guides, so that the
+  # router connects the pins afresh.
+  set access_pins {{g_refill_fifo\[0\].u_fifo.u_ram.u_macro rdata_out[27]}}
+  global_route -start_incremental
+  foreach entry $access_pins {
+    lassign $entry inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      puts "ECO $mode: no cell $inst_name, pin $pin_name left as it is"
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "ECO $mode: wires of [$net getName] removed, on $inst_name/$pin_name"
+    }
+  }
+  global_route -end_incremental -allow_congestion
   if {![design_is_routed]} {
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 16
     puts "ECO $mode: [drt::detailed_route_num_drvs] violations after detailed route"
