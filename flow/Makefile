@@ -115,7 +115,7 @@ flow-eco: flow-eco-vt
 	$(call stage,eco_func,$(OPENROAD_COMMON) flow/extract.tcl flow/eco_slew.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_vt.odb,$(FLOW_BUILD)/route_eco_func.odb,FLOW_EXTRACT=route_vt $(OPENROAD) flow/extract.tcl && FLOW_EXTRACT=route_vt $(OPENROAD) flow/eco_slew.tcl && FLOW_MODE=func $(OPENROAD) flow/eco.tcl,openroad -version)
 
 flow-eco-shift: flow-eco
-	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/extract.tcl flow/eco_slew.tcl flow/eco.tcl constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_EXTRACT=route_eco_func $(OPENROAD) flow/extract.tcl && FLOW_MODE=shift $(OPENROAD) flow/eco.tcl && $(ROUTER_MALLOC) FLOW_MODE=route $(OPENROAD) flow/eco.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/extract.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/eco_slew.tcl,openroad -version)
+	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/extract.tcl flow/eco_slew.tcl flow/eco.tcl flow/eco_access_pins.txt constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_EXTRACT=route_eco_func $(OPENROAD) flow/extract.tcl && FLOW_MODE=shift $(OPENROAD) flow/eco.tcl && $(ROUTER_MALLOC) FLOW_MODE=route $(OPENROAD) flow/eco.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/extract.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/eco_slew.tcl,openroad -version)
 
 # Setup repair in the functional mode (flow/eco_vt.tcl) and shift hold on
 # scan-only cells (flow/eco_vt_hold.tcl) on the routed database by Vt swaps

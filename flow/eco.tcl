@@ -38,17 +38,23 @@ set_thread_count 12
 if {$mode eq "route"} {
   file mkdir $build_dir/reports
   # Pins that this session's router found without an access point
-  # (DRT-1231) on nets that the rounds did not touch, in the build of
-  # 5c0e76a. Their nets lose their wires and get new guides, so that the
-  # router connects the pins afresh.
-  set access_pins {{g_refill_fifo\[0\].u_fifo.u_ram.u_macro rdata_out[27]}}
+  # (DRT-1231) on nets that the rounds did not touch, one "cell pin" a line
+  # in flow/eco_access_pins.txt. Their nets lose their wires and get new
+  # guides, so that the router connects the pins afresh.
+  set file [open flow/eco_access_pins.txt]
+  set access_pins {}
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      lappend access_pins [split [string trim $line]]
+    }
+  }
+  close $file
   global_route -start_incremental
   foreach entry $access_pins {
     lassign $entry inst_name pin_name
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
-      puts "ECO $mode: no cell $inst_name, pin $pin_name left as it is"
-      continue
+      error "no cell $inst_name of flow/eco_access_pins.txt in $input.odb"
     }
     set net [[$inst findITerm $pin_name] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
