@@ -39,7 +39,7 @@ if {$mode eq "route"} {
   file mkdir $build_dir/reports
   # Pins that this session's router found without an access point
   # (DRT-1231) on nets that the rounds did not touch, one "cell pin" a line
-  # in flow/eco_access_pins.txt. Their nets lose their wires and get new
+  # in flow/eco_access_pins.txt, "*" for every pin of the cell. Their nets lose their wires and get new
   # guides, so that the router connects the pins afresh.
   set file [open flow/eco_access_pins.txt]
   set access_pins {}
@@ -56,11 +56,16 @@ if {$mode eq "route"} {
     if {$inst eq "NULL"} {
       error "no cell $inst_name of flow/eco_access_pins.txt in $input.odb"
     }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "ECO $mode: wires of [$net getName] removed, on $inst_name/$pin_name"
+    set iterms [expr {$pin_name eq "*" ? [$inst getITerms] : [list [$inst findITerm $pin_name]]}]
+    set cleared 0
+    foreach iterm $iterms {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
     }
+    puts "ECO $mode: wires of $cleared nets removed, on $inst_name/$pin_name"
   }
   global_route -end_incremental -allow_congestion
   if {![design_is_routed]} {
