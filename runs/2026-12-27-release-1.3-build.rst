@@ -620,3 +620,87 @@ and will run again in the next. The skew over every ``core_clk`` sink misses 80
 ps at the clock stage of 5c0e76a by 5.5 ps at SS, as that of 6e4ce7f did by
 3.2 ps; the macro drivers are held back to the latest register less 72 ps,
 and the registers themselves spread 58.8 ps.
+
+Build of record
+---------------
+
+The build folder of the run above was lost with its checkpoints, so the
+layout of 5c0e76a ran again from an empty build folder, from commit
+f2c7ab5 (RTL of 5c0e76a, flow of ad79ca0), with ``make flow-gds`` at 8
+threads (12 in the detailed route and the routed ECO). Every stage up to
+the global route repeated the earlier run's figures exactly (placement
+-125.8 ps, 2,147 and 1,375 hold buffers at the clock stages, -46.1 ps at
+global route), in about half the stage time on a machine reading 2.45 GHz.
+The detailed route ended its sixteen passes with 39 violations, all in one
+band of M4 to M6 over the op store's bank 2 SRAM (x 341.7 to 358.7 um, y
+88.0 to 93.5 um), where it had held between 65 and 92 since its fourth
+pass. Commit cded7c7 then made the routed ECO's functional round take the
+wires off the 27 nets named in the detailed route's report, so that its
+route session routes them afresh on new guides; the stages from ``eco_func``
+on ran with that flow.
+
+.. list-table:: Build of record, stage time and peak memory
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Peak MiB
+     - Result
+   * - synthesis
+     - 158
+     - 1,917
+     - 157,339 instances, 144,190 without buffers, 25,720 registers
+   * - floorplan, power grid, scan swap
+     - 33
+     - 811
+     - utilization 56.18% at floorplan
+   * - placement and its report
+     - 443 and 202
+     - 1,764 and 3,755
+     - core_clk -125.8 / -21,998.9 ps at SS; host_clk +208.0 ps
+   * - clock stage, func
+     - 1,059
+     - 3,428
+     - setup +9.2 ps, hold +13.4 ps after 2,147 buffers
+   * - clock stage, shift
+     - 1,370
+     - 3,735
+     - hold 0.0 ps after 1,375 buffers; 8 chains of 3,215 flops, 2 tree
+       changes, 2 lockup latches
+   * - distribution route
+     - 1,394
+     - 14,254
+     - 
+   * - route
+     - 1,574
+     - 7,322
+     - no overflow; setup -52.6 ps before repair, -46.1 ps after; hold
+       +6.1 ps func, 0.0 ps shift after 27 buffers
+   * - detailed route
+     - 8,366
+     - 23,385
+     - 39 violations in one band over bank 2's op store SRAM, 0 antenna
+       violations, every net routed
+   * - Vt swaps
+     - 735
+     - 4,764
+     - setup -32.1 ps routed, +10.0 ps after 1,138 LVT to SLVT swaps; 184
+       swaps to a slower Vt on scan-only cells (shift hold -17.4 to -15.2
+       ps)
+   * - hold ECO, func
+     - 580
+     - 6,477
+     - 4 clock nets split for slew (7 loads), 68 hold buffers, 27 nets of
+       the detailed route's violations unrouted
+
+The route session of the hold ECO then stopped twice in its first pass,
+about seven minutes in, on a register file pin without an access point::
+
+    [ERROR DRT-1231] Pin g_refill_fifo\[0\].u_fifo.u_ram.u_macro/rdata_out[27] does not have access point
+
+The net on that pin (``g_refill_fifo[0].u_fifo.fetch_data[27]``) kept its
+wires through both rounds, and no new cell stands within 3 um of the
+macro's west edge. With that net routed afresh (commits 6996890 and
+ba02964, ``flow/eco_access_pins.txt``) the router stopped on
+``rdata_out[28]`` of the same macro, so commit 47c885c routes every net of
+that macro afresh. The cause inside the router was not found.

@@ -43,23 +43,39 @@ made for refills (run records *Spill and refill churn* and *Refused
 refills*). In the function run of commit d89c6e6 (RTL of 5c0e76a) every
 bench run passes, with `bench_events_per_cycle` 2.0, and mutants (28 of 30,
 control 14 of 20, at its bar of 70%), coverage (96.4% of lines, 95.0% of
-branches) and size (144,150 cells without buffers) meet their bars. On the
-outline fixed at RTL freeze (52% then) the RTL's utilization is 56.18% at
-floorplan. One stated limit
-remains (specification, section *Known limits*): posts stop while every
-entry outside the refill pool holds an operation within the watermark and
-no event comes (model counterexample 24).
+branches) and size (144,150 cells without buffers) meet their bars; the
+function run of commit f2c7ab5 (same RTL) gave the same figures, its bench
+runs taking 58 s in all. On the outline fixed at RTL freeze (52% then) the
+RTL's utilization is 56.18% at floorplan. Two stated limits remain
+(specification, section *Known limits*): posts stop while every entry
+outside the refill pool holds an operation within the watermark and no
+event comes (model counterexample 24), and a refill that a new request
+displaces from the in-flight table stays in host memory, even once events
+have made room, until its own counter's next event or list operation.
 
-The layout of that RTL is a new run of the flow from synthesis on commit
-5c0e76a (run record *Release 1.3 build*, section *Build of 5c0e76a*). At
-this commit it has finished its global route (no overflow, setup -46.1 ps
-after repair on the list manager's idle choice, hold met in both modes) and
-is in its detailed route; it has not been routed or signed off, so `make` builds a design that is not signed off, and release 1.2
-builds from its release commit, 62b455e. Earlier builds of the list manager
-fixes were stopped when the RTL changed. The build of commit 14b44b0 went on
-to GDS as a trial of the late stages on the same floorplan: no overflow, 0
-violations after a 9,098-s detailed route, and setup +10.6 ps and hold +4.3
-ps on its final database in the flow's own timing (picture
+The layout of that RTL is the build of record of commit 5c0e76a, a new run
+of the flow from an empty build folder (run record *Release 1.3 build*,
+section *Build of record*). It has not been finished or signed off, so the
+last finished and signed-off layout is still release 1.2's, which builds
+from its release commit, 62b455e, and `make` on main builds a design that
+is not signed off. Every stage up to the global route repeated the earlier
+run of 5c0e76a exactly (no overflow, setup -46.1 ps after repair, hold met
+in both modes). The detailed route took 8,366 s and ended with 39
+violations, all in one band of M4 to M6 over the op store's bank 2 SRAM
+(x 341.7 to 358.7 um, y 88.0 to 93.5 um). The Vt swaps then took setup
+from -32.1 ps to +10.0 ps (1,138 cells to SLVT), and the hold ECO's
+functional round added 68 hold buffers and took the wires off the 27
+nets of those violations, for its route session to route afresh. That
+session stopped twice on a register file pin without an access point
+(DRT-1231, `rdata_out[27]` and then `rdata_out[28]` of
+`g_refill_fifo[0]`'s macro, nets that no round touched), and runs again
+with every net of that macro routed afresh (commit 47c885c). Final
+database, GDS, the sign-off command and the project's checks have not run
+on this build. Earlier builds of the list manager fixes were stopped when
+the RTL changed. The build of commit 14b44b0 went on to GDS as a trial of
+the late stages on the same floorplan: no overflow, 0 violations after a
+9,098-s detailed route, and setup +10.6 ps and hold +4.3 ps on its final
+database in the flow's own timing (picture
 `runs/layout_route_1.3_trial.png`). It is not a release candidate, and the
 sign-off command has not run on it. The
 scripts of the earlier ECO attempt at release 1.3 (`eco/`, `mk/eco.mk`,
