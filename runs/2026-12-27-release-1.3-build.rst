@@ -703,4 +703,19 @@ wires through both rounds, and no new cell stands within 3 um of the
 macro's west edge. With that net routed afresh (commits 6996890 and
 ba02964, ``flow/eco_access_pins.txt``) the router stopped on
 ``rdata_out[28]`` of the same macro, so commit 47c885c routes every net of
-that macro afresh. The cause inside the router was not found.
+that macro afresh (210 nets). The cause inside the router was not found.
+That third run passed the point of the first two. Its first pass ended
+with 1,460 violations, its second with 147 and its third with 81, and its
+later passes work on the band over bank 2's SRAM on one thread, as the
+detailed route's last eight passes did (from 92 violations after its
+fourth pass to 39 after its sixteenth, about an hour). The final database,
+the GDS, the sign-off command and the project's checks have not run on
+this build.
+
+The band is 17 um wide over the SRAM and 5.5 um tall. The global route
+gave 153 nets guides there, 138 of them on M6, where the macro blocks M4
+and below and the M5 supply straps stand every 5.4 um. Most of them join
+cells around the op store with no unit of their own, and 29 reach the op
+store itself. The global route shows no overflow there, so the congestion
+map does not warn of it; a lower M6 capacity over the op store SRAMs in
+the global route would spread these nets, and has not been tried.

@@ -68,10 +68,13 @@ functional round added 68 hold buffers and took the wires off the 27
 nets of those violations, for its route session to route afresh. That
 session stopped twice on a register file pin without an access point
 (DRT-1231, `rdata_out[27]` and then `rdata_out[28]` of
-`g_refill_fifo[0]`'s macro, nets that no round touched), and runs again
-with every net of that macro routed afresh (commit 47c885c). Final
-database, GDS, the sign-off command and the project's checks have not run
-on this build. Earlier builds of the list manager fixes were stopped when
+`g_refill_fifo[0]`'s macro, nets that no round touched). With every net
+of that macro routed afresh (commit 47c885c) its third run passed that
+point and came down to 81 violations in three passes, but its later passes
+again work on the same band over bank 2's SRAM on one thread, as the
+detailed route's last eight passes did for about an hour. The final
+database, the GDS, the sign-off command and the project's checks have not
+run on this build. Earlier builds of the list manager fixes were stopped when
 the RTL changed. The build of commit 14b44b0 went on to GDS as a trial of
 the late stages on the same floorplan: no overflow, 0 violations after a
 9,098-s detailed route, and setup +10.6 ps and hold +4.3 ps on its final
