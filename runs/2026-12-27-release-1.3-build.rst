@@ -713,9 +713,9 @@ the GDS, the sign-off command and the project's checks have not run on
 this build.
 
 The band is 17 um wide over the SRAM and 5.5 um tall. The global route
-gave 153 nets guides there, 138 of them on M6, where the macro blocks M4
-and below and the M5 supply straps stand every 5.4 um. Most of them join
-cells around the op store with no unit of their own, and 29 reach the op
-store itself. The global route shows no overflow there, so the congestion
+gave 153 nets guides there (138 guide boxes on M6, 195 on M5), on M6 where the macro blocks M4
+and below, and on M5 between supply straps every 5.4 um. Most of the nets join
+logic cells that flat synthesis leaves unnamed, and 29 reach the op store
+itself. The global route shows no overflow there, so the congestion
 map does not warn of it; a lower M6 capacity over the op store SRAMs in
 the global route would spread these nets, and has not been tried.
