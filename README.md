@@ -310,6 +310,15 @@ about 21 ps less than the clock stage.
   the refill FIFOs' read path), and passed 6 of 6 items when run alone on
   the same database. Full sign-off runs should not share the machine with
   a detailed route.
+- The detailed router spends its last passes on one band over the op
+  store's bank 2 SRAM (x 341.7 to 358.7 um, y 88.0 to 93.5 um), on one
+  thread: in the build of record of 5c0e76a the detailed route ended with
+  39 violations there after 8,366 s, and the hold ECO's route session came
+  back to it. The global route shows no overflow there. The hold ECO's
+  route session also stopped twice on register file pins without an access
+  point (DRT-1231) on nets that no round touched; `flow/eco_access_pins.txt`
+  names the cells whose nets it routes afresh, and that list is kept by
+  hand (run record *Release 1.3 build*, section *Build of record*).
 - A post to a counter that has already reached its spilled part joins the
   operations behind it and is released after the next merge, not at once,
   since the spilled part's first threshold is no longer known on chip.
