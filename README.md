@@ -358,6 +358,12 @@ beside an 8-thread detailed route, its build included, and its twelve runs
 48 s in all beside a synthesis and a 4-thread clock stage (84 s beside the route); the
 mutants check took 1,542 s and coverage 755 s in the same run. A CI run has
 not been timed since.
+The build of record of 5c0e76a took 14,599 s from an empty build folder
+to the end of its detailed route (8,366 s of it in the detailed route, 12
+threads, 23,385 MiB), then 735 s for the Vt swaps and 388 s for the hold
+ECO's functional round, on a machine reading 2.45 GHz; its stages up to
+the global route took about half as long as the same stages of the earlier
+run of 5c0e76a.
 The flow of the release 1.2 build takes 10,876 s from an empty build
 folder to GDS at 8 threads, no stage over 20,529 MiB (run record *Release
 1.2 build*); the flow of release 1.1 took about 9,960 s. On that build the
