@@ -718,4 +718,10 @@ and below, and on M5 between supply straps every 5.4 um. Most of the nets join
 logic cells that flat synthesis leaves unnamed, and 29 reach the op store
 itself. The global route shows no overflow there, so the congestion
 map does not warn of it; a lower M6 capacity over the op store SRAMs in
-the global route would spread these nets, and has not been tried.
+the global route would spread these nets. A first trial of it, a region
+adjustment of 0.2 on M6 over each op store SRAM in a session of the first
+global route alone, printed GRT-0113 (underflow in the capacity reduction)
+for many cells and had not cleared its overflow after 23 rip-up
+iterations, so it was stopped and nothing was judged from it. Without the
+adjustment that global route gave 143 nets guides in the band, with M6 at
+36.8% and M7 at 2.2% of their capacity over the whole block.
