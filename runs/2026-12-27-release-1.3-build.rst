@@ -705,12 +705,21 @@ ba02964, ``flow/eco_access_pins.txt``) the router stopped on
 ``rdata_out[28]`` of the same macro, so commit 47c885c routes every net of
 that macro afresh (210 nets). The cause inside the router was not found.
 That third run passed the point of the first two. Its first pass ended
-with 1,460 violations, its second with 147 and its third with 81, and its
-later passes work on the band over bank 2's SRAM on one thread, as the
-detailed route's last eight passes did (from 92 violations after its
-fourth pass to 39 after its sixteenth, about an hour). The final database,
-the GDS, the sign-off command and the project's checks have not run on
-this build.
+with 1,460 violations, its second with 147, its third with 81, its sixth
+with 34 and its thirteenth with 4, and its later passes worked on the band
+over bank 2's SRAM on one thread, as the detailed route's last eight
+passes had (from 92 violations after its fourth pass to 39 after its
+sixteenth, about an hour). It ended its sixteenth pass after about 100
+minutes with every net routed and 3 violations, all M6 shorts at the
+band's east end::
+
+    Short  net24859 and VDD          (357.877, 89.600) - (358.595, 89.601) on M6
+    Short  net31061 and net34052     (358.405, 89.920) - (358.595, 89.952) on M6
+    Short  net24580 and net20538     (357.621, 87.744) - (358.187, 87.776) on M6
+
+The final database, the GDS, the sign-off command and the project's checks
+have not run on this build; the sign-off's routing and DRC checks would
+fail on these three.
 
 The band is 17 um wide over the SRAM and 5.5 um tall. The global route
 gave 153 nets guides there (138 guide boxes on M6, 195 on M5), on M6 where the macro blocks M4

@@ -70,9 +70,10 @@ session stopped twice on a register file pin without an access point
 (DRT-1231, `rdata_out[27]` and then `rdata_out[28]` of
 `g_refill_fifo[0]`'s macro, nets that no round touched). With every net
 of that macro routed afresh (commit 47c885c) its third run passed that
-point and came down to 81 violations in three passes, but its later passes
-again work on the same band over bank 2's SRAM on one thread, as the
-detailed route's last eight passes did for about an hour. The final
+point and ended its sixteen passes with every net routed and 3 violations,
+all M6 shorts at the east edge of the same band over bank 2's SRAM (x 357.6
+to 358.6 um, y 87.7 to 90.0 um), one of them with a VDD strap's via stack.
+The sign-off's routing and DRC checks would fail on them. The final
 database, the GDS, the sign-off command and the project's checks have not
 run on this build. Earlier builds of the list manager fixes were stopped when
 the RTL changed. The build of commit 14b44b0 went on to GDS as a trial of
