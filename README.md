@@ -72,7 +72,7 @@ session stopped twice on a register file pin without an access point
 of that macro routed afresh (commit 47c885c) its third run passed that
 point and ended its sixteen passes with every net routed and 3 violations,
 all M6 shorts at the east edge of the same band over bank 2's SRAM (x 357.6
-to 358.6 um, y 87.7 to 90.0 um), one of them with a VDD strap's via stack.
+to 358.6 um, y 87.7 to 90.0 um), one of them with VDD.
 The sign-off's routing and DRC checks would fail on them. The final
 database, the GDS, the sign-off command and the project's checks have not
 run on this build. Earlier builds of the list manager fixes were stopped when
