@@ -717,9 +717,13 @@ band's east end::
     Short  net31061 and net34052     (358.405, 89.920) - (358.595, 89.952) on M6
     Short  net24580 and net20538     (357.621, 87.744) - (358.187, 87.776) on M6
 
-The final database, the GDS, the sign-off command and the project's checks
-have not run on this build; the sign-off's routing and DRC checks would
-fail on these three.
+The sign-off's routing and DRC checks would fail on these three. The
+shift stage took 6,526 s in all (6,105 MiB), and its route session's
+timing read shift hold -0.3 ps. The final stage (303 s) then wrote
+``final.odb`` with 920,342 fill and 16,646 tap cells, func setup +10.0 ps
+and hold +2.5 ps in the flow's own timing, and the GDS (305 MB). The
+sign-off command, ``make checks``, ``make sims`` on the final netlist and
+``make handoff`` have not run on this build.
 
 The band is 17 um wide over the SRAM and 5.5 um tall. The global route
 gave 153 nets guides there (138 guide boxes on M6, 195 on M5), on M6 where the macro blocks M4

@@ -543,7 +543,7 @@ slack over the functional clocks unless the row says shift.
      - 20,257 + 23,595 at floorplan
      - release 1.3 build
    * - 2026-12-28, refused-refill fixes (5c0e76a), build of record from an empty build folder
-     - hold ECO route session (third run ended with 3 violations; the first two stopped on DRT-1231)
+     - final database and GDS, with 3 M6 shorts left by the hold ECO route session (the first two runs stopped on DRT-1231); not signed off
      - -125.8 / -21,998.9 placed; +9.2 after the functional clock stage; -46.1 / -1,490.5 at global route after repair; -32.1 routed, +10.0 after 1,138 Vt swaps
      - +208.0 placed
      - +13.4 func, 0.0 shift after the clock stage; +6.1 func, 0.0 shift at global route; -8.0 func, -15.2 shift routed after the Vt swaps, before the hold ECO

@@ -73,9 +73,12 @@ of that macro routed afresh (commit 47c885c) its third run passed that
 point and ended its sixteen passes with every net routed and 3 violations,
 all M6 shorts at the east edge of the same band over bank 2's SRAM (x 357.6
 to 358.6 um, y 87.7 to 90.0 um), one of them with VDD.
-The sign-off's routing and DRC checks would fail on them. The final
-database, the GDS, the sign-off command and the project's checks have not
-run on this build. Earlier builds of the list manager fixes were stopped when
+The sign-off's routing and DRC checks would fail on them. The flow then
+wrote its final database and GDS (eco_shift 6,526 s, final 303 s): in the
+flow's own timing setup is +10.0 ps and hold +2.5 ps in func, and shift
+hold -0.3 ps after the route session. The sign-off command, the project's
+checks, the hand-off views and the routed picture have not run on this
+build, so it is not a release. Earlier builds of the list manager fixes were stopped when
 the RTL changed. The build of commit 14b44b0 went on to GDS as a trial of
 the late stages on the same floorplan: no overflow, 0 violations after a
 9,098-s detailed route, and setup +10.6 ps and hold +4.3 ps on its final
