@@ -91,6 +91,8 @@ outside the build and CI, and run at commit e98f28f.
 
 ![Routed layout of release 1.2 (build of record, flow of commit 3060e51), M2 to M7 with the M7 supply straps](runs/layout_route_1.2_build.png)
 
+![Final database of the build of record of 5c0e76a, not signed off (3 M6 shorts over bank 2's op store SRAM), M2 to M7 with the M7 supply straps](runs/layout_route_1.3_build.png)
+
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, and the
 release note *Mullite-TSM release 1.2* in `doc/release.rst`.
