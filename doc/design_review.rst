@@ -348,9 +348,10 @@ router's commands.
    * - CR-8
      - Detailed routing peaked at 47.6 GB on a 48-GB machine at 12 threads.
      - serious
-     - Detailed routing and the ECO rounds pinned at 12 threads (at 8 up
+     - Detailed routing and the ECO rounds pinned at 14 threads (at 8 up
        to release 1.3's trial build: 22,733 MiB in 9,098 s, and the ECO's
-       route session 22,414 MiB in 5,411 s), the router with jemalloc
+       route session 22,414 MiB in 5,411 s; at 12 on the build of record of
+       5c0e76a: 23,385 MiB), the router with jemalloc
        preloaded. Met on the build of the second clock design
        (commit eb9ddd1): 20,632 MiB in 3,120 s. Before it: 41,462 MiB at 8 threads with
        jemalloc in the release build (15e0449; 41,394 MiB at dc80cca),

@@ -2,11 +2,12 @@
 source flow/open.tcl
 open_stage route_global
 
-# Twelve threads. With glibc's heaps the router's peak reached 47.6 GB at
-# twelve on this 48-GB machine; with jemalloc it peaked at 22.7 GB at eight
-# on the release 1.3 trial, whose route ran on 7.6 cores for 9,098 s. The
-# count stays fixed so that the result repeats.
-set_thread_count 12
+# Fourteen threads of the machine's fifteen cores. With glibc's heaps the
+# router's peak reached 47.6 GB at twelve on this 48-GB machine; with
+# jemalloc it peaked at 22.7 GB at eight on the release 1.3 trial and 23.4
+# GB at twelve on the build of record of 5c0e76a. The count stays fixed so
+# that the result repeats.
+set_thread_count 14
 if {![grt::have_routes]} {
   error "route_global.odb holds no global routes"
 }

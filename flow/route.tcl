@@ -22,9 +22,14 @@ set_wire_rc -clock -layers $clock_wire_layers
 # M7 vertically. In a first pass with the platform's flat 0.25, 7,800 of the
 # 8,500 units of overflow were horizontal and over the macros, so M6 keeps
 # all its tracks and M7, nearly unused, most of them. M2 and M3 keep more
-# in reserve for pin access in the rows. The first pass then overflowed by
-# 1,350, which the rip-up iterations cleared.
-set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.15 M6 0.0 M7 0.1}
+# in reserve for pin access in the rows. M6 keeps a tenth of its tracks
+# for the detailed router: with none kept, the global route of the RTL of
+# 5c0e76a put 82 nets on M6 in a 5.4-um slice over the op store's bank 2
+# SRAM, below its control pins, where M6 has about 78 tracks between
+# straps, and the detailed route ended with 39 violations there (run
+# record Release 1.3 build). With 0.1 the same global route has no
+# overflow either, at 3.4% more wire (1,967,519 um against 1,903,638).
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.15 M6 0.1 M7 0.1}
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
