@@ -15,7 +15,7 @@ OPENROAD_COMMON := $(FLOW_COMMON) flow/open.tcl
 export FLOW_BUILD
 export FLOW_RTL
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts-func flow-cts flow-clock-route flow-route flow-detail-route flow-eco flow-eco-shift flow-eco-vt flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
+.PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-placement flow-place flow-report flow-cts-func flow-cts flow-clock-route flow-route flow-detail-route flow-eco flow-eco-shift flow-eco-fix flow-eco-vt flow-final flow-gds layout-picture check-floorplan check-floorplan-fault early
 
 # stage name, input files, output file, command, tool
 define stage
@@ -117,6 +117,15 @@ flow-eco: flow-eco-vt
 flow-eco-shift: flow-eco
 	$(call stage,eco_shift,$(OPENROAD_COMMON) flow/extract.tcl flow/eco_slew.tcl flow/eco.tcl flow/eco_access_pins.txt constraints/*.sdc $(FLOW_BUILD)/route_eco_func.odb,$(FLOW_BUILD)/route_eco.odb,FLOW_EXTRACT=route_eco_func $(OPENROAD) flow/extract.tcl && FLOW_MODE=shift $(OPENROAD) flow/eco.tcl && $(ROUTER_MALLOC) FLOW_MODE=route $(OPENROAD) flow/eco.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/extract.tcl && FLOW_EXTRACT=route_eco $(OPENROAD) flow/eco_slew.tcl,openroad -version)
 
+# Repair rounds on the result of the route session: the nets that its
+# violation report names are routed again afresh, in up to two sessions
+# (flow/eco.tcl, FLOW_MODE=fix); a round with nothing to mend passes the
+# database on
+ECO_FIX_COMMAND = FLOW_MODE=fix FLOW_FIX_ROUND=1 $(ROUTER_MALLOC) $(OPENROAD) flow/eco.tcl && FLOW_MODE=fix FLOW_FIX_ROUND=2 $(ROUTER_MALLOC) $(OPENROAD) flow/eco.tcl
+
+flow-eco-fix: flow-eco-shift
+	$(call stage,eco_fix,$(OPENROAD_COMMON) flow/eco.tcl $(FLOW_BUILD)/route_eco.odb $(FLOW_BUILD)/reports/eco_drc.rpt,$(FLOW_BUILD)/route_fix.odb,$(ECO_FIX_COMMAND),openroad -version)
+
 # Setup repair in the functional mode (flow/eco_vt.tcl) and shift hold on
 # scan-only cells (flow/eco_vt_hold.tcl) on the routed database by Vt swaps
 # alone, which change no wire; the swaps are applied in a session that does
@@ -126,11 +135,12 @@ ECO_VT_COMMAND = $(OPENROAD) flow/eco_vt.tcl && $(OPENROAD) flow/eco_vt_hold.tcl
 flow-eco-vt: flow-detail-route
 	$(call stage,eco_vt,$(OPENROAD_COMMON) flow/eco_vt.tcl flow/eco_vt_hold.tcl flow/eco_vt_apply.tcl constraints/*.sdc $(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route_vt.odb,$(ECO_VT_COMMAND),openroad -version)
 
-# The final database comes from the hold ECO's route_eco.odb; with
-# FLOW_FINAL_FROM=route_vt it is taken from the Vt-swap ECO, and with
+# The final database comes from the repair rounds' route_fix.odb; with
+# FLOW_FINAL_FROM=route_eco it is taken from the hold ECO's route session,
+# with FLOW_FINAL_FROM=route_vt from the Vt-swap ECO, and with
 # FLOW_FINAL_FROM=route straight from the detailed route
-FLOW_FINAL_FROM ?= route_eco
-FLOW_FINAL_AFTER := $(if $(filter route,$(FLOW_FINAL_FROM)),flow-detail-route,$(if $(filter route_vt,$(FLOW_FINAL_FROM)),flow-eco-vt,flow-eco-shift))
+FLOW_FINAL_FROM ?= route_fix
+FLOW_FINAL_AFTER := $(if $(filter route,$(FLOW_FINAL_FROM)),flow-detail-route,$(if $(filter route_vt,$(FLOW_FINAL_FROM)),flow-eco-vt,$(if $(filter route_eco,$(FLOW_FINAL_FROM)),flow-eco-shift,flow-eco-fix)))
 
 flow-final: $(FLOW_FINAL_AFTER)
 	$(call stage,final,$(OPENROAD_COMMON) flow/final.tcl constraints/*.sdc $(FLOW_BUILD)/$(FLOW_FINAL_FROM).odb,$(FLOW_BUILD)/final.odb,FLOW_FINAL_FROM=$(FLOW_FINAL_FROM) $(OPENROAD) flow/final.tcl,openroad -version)

@@ -23,14 +23,83 @@
 set flow_corners {slow fast}
 source flow/open.tcl
 set mode $::env(FLOW_MODE)
-set rounds {func {route_vt route_eco_func} shift {route_eco_func route_eco_shift} route {route_eco_shift route_eco}}
+set rounds {func {route_vt route_eco_func} shift {route_eco_func route_eco_shift} route {route_eco_shift route_eco}
+  fix1 {route_eco route_fix1} fix2 {route_fix1 route_fix}}
+if {$mode eq "fix"} {
+  set mode fix$::env(FLOW_FIX_ROUND)
+}
 lassign [dict get $rounds $mode] input output
 open_stage $input
 set block [ord::get_db_block]
-# Twelve threads, as in the detailed route stage: the route session of
+# Fourteen threads, as in the detailed route stage: the route session of
 # release 1.3's trial build ran on eight for 5,411 s and peaked at 22,414
 # MiB
-set_thread_count 12
+set_thread_count 14
+
+# Repair rounds on the routed result (FLOW_MODE=fix, FLOW_FIX_ROUND 1 and
+# 2, each a session of its own, since the router crashed once in a session
+# that had edited the design ahead of it). Each round takes the previous
+# route's violation report, removes the wires of every net that it names
+# (supply nets keep theirs), gives those nets new guides and routes them
+# again; a round whose input has no violation writes the database as it
+# is. The router's later passes rework the wires that they find in place,
+# and a short that outlasts them can clear once its nets are routed anew
+# (run record Release 1.3 build).
+if {[string match fix* $mode]} {
+  set round [string index $mode end]
+  set drc_report $build_dir/reports/[expr {$round == 1 ? "eco_drc.rpt" : "fix1_drc.rpt"}]
+  if {![file exists $drc_report]} {
+    error "no violation report $drc_report of the route ahead of fix round $round"
+  }
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set violations [regexp -all {violation type:} $text]
+  set violation_nets {}
+  foreach {- net_name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set violation_nets $net_name 1
+  }
+  if {$violations > 0 && [dict size $violation_nets] == 0} {
+    error "$drc_report lists $violations violations and names no net"
+  }
+  if {$violations == 0 && [string first "net:" $text] >= 0} {
+    error "$drc_report names nets in no violation this script reads"
+  }
+  puts "ECO $mode: $violations violations in $drc_report, on [dict size $violation_nets] nets"
+  if {$violations == 0} {
+    write_db $build_dir/$output.odb
+    file copy -force $drc_report $build_dir/reports/${mode}_drc.rpt
+    puts "ECO $mode: no violation, the routed wires stand"
+    exit 0
+  }
+  global_route -start_incremental
+  set cleared 0
+  foreach net_name [dict keys $violation_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "net $net_name of $drc_report is not in $input.odb"
+    }
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ECO $mode: wires of $cleared nets removed"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build_dir/reports/${mode}_drc.rpt -verbose 1 -droute_end_iter 16
+  puts "ECO $mode: [drt::detailed_route_num_drvs] violations after detailed route"
+  set routed [design_is_routed -verbose]
+  puts "ECO $mode: [expr {$routed ? "every net routed" : "unrouted nets"}]"
+  global_connect
+  write_db $build_dir/$output.odb
+  if {!$routed} {
+    error "the design has unrouted nets"
+  }
+  exit 0
+}
 
 # Detailed route of the nets that the two rounds left without wires, with
 # the router's own checks; a design with every net routed keeps its wires.
@@ -216,8 +285,12 @@ if {$mode eq "shift"} {
 }
 # The margin over the mode's own uncertainty: the sign-off reads the same
 # extraction rules, so a few picoseconds cover the difference in its
-# parasitics; the buffer count is capped at 1% of the cells
-set eco_hold_margin 5
+# parasitics; the buffer count is capped at 1% of the cells. The route
+# session that follows both rounds moves hold by a few picoseconds, since
+# it routes their buffers' nets (run record Release 1.3 build: from 5 ps to
+# -0.3 ps on a scan step), so the shift round, whose buffers delay no
+# functional path, repairs to 10 ps
+set eco_hold_margin [expr {$mode eq "shift" ? 10 : 5}]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -slack_max $eco_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 set locked {}

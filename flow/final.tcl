@@ -1,7 +1,7 @@
 # Filler cells, final database, DEF, netlist and extracted parasitics
 set flow_corners {slow fast}
 source flow/open.tcl
-open_stage [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route_eco"}]
+open_stage [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route_fix"}]
 set block [ord::get_db_block]
 
 # Filler cells. The placer fills a gap only with fillers of the threshold
