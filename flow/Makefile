@@ -121,7 +121,7 @@ flow-eco-shift: flow-eco
 # violation report names are routed again afresh, in up to two sessions
 # (flow/eco.tcl, FLOW_MODE=fix); a round with nothing to mend passes the
 # database on
-ECO_FIX_COMMAND = FLOW_MODE=fix FLOW_FIX_ROUND=1 $(ROUTER_MALLOC) $(OPENROAD) flow/eco.tcl && FLOW_MODE=fix FLOW_FIX_ROUND=2 $(ROUTER_MALLOC) $(OPENROAD) flow/eco.tcl
+ECO_FIX_COMMAND = $(ROUTER_MALLOC) FLOW_MODE=fix FLOW_FIX_ROUND=1 $(OPENROAD) flow/eco.tcl && $(ROUTER_MALLOC) FLOW_MODE=fix FLOW_FIX_ROUND=2 $(OPENROAD) flow/eco.tcl
 
 flow-eco-fix: flow-eco-shift
 	$(call stage,eco_fix,$(OPENROAD_COMMON) flow/eco.tcl $(FLOW_BUILD)/route_eco.odb $(FLOW_BUILD)/reports/eco_drc.rpt,$(FLOW_BUILD)/route_fix.odb,$(ECO_FIX_COMMAND),openroad -version)
