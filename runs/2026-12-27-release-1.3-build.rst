@@ -738,3 +738,168 @@ for many cells and had not cleared its overflow after 23 rip-up
 iterations, so it was stopped and nothing was judged from it. Without the
 adjustment that global route gave 143 nets guides in the band, with M6 at
 36.8% and M7 at 2.2% of their capacity over the whole block.
+
+Build with the repair rounds
+----------------------------
+
+The layout of 5c0e76a ran once more from an empty build folder, with
+``make flow-gds`` at 8 threads (14 in the detailed route and in the
+routed ECO's sessions). The flow of commit 4e19bbe keeps a tenth of M6's
+capacity from the global route (adjustments M2 0.5, M3 0.3, M4 0.25, M5
+0.15, M6 0.1, M7 0.1), and that of commit 62e0f01 adds the repair rounds
+after the hold ECO's route session and repairs shift hold to 10 ps on the
+scan inputs. Every stage to the distribution route repeated the earlier
+runs' figures (placement -125.8 ps, 2,147 and 1,375 hold buffers at the
+clock stages). A global-route trial from the distribution route's
+database had shown the cost and the gain of the M6 setting: no overflow,
+M6 at 39.4% and M7 at 3.1% of their capacity, 1,967,519 um of wire
+against 1,903,638 um with M6 closed, and 76 nets with M6 guides in a
+slice of the band over bank 2's SRAM (y 88.6 to 94.0 um) against 82.
+
+.. list-table:: Build with the repair rounds, stage time and peak memory
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Peak MiB
+     - Result
+   * - synthesis
+     - 179
+     - 1,979
+     - 157,339 instances
+   * - floorplan, power grid, scan swap
+     - 34
+     - 811
+     - utilization 56.18% at floorplan; 8 chains of 3,215 flops, 2
+       lockup latches
+   * - placement and its report
+     - 438 and 272
+     - 1,764 and 3,755
+     - core_clk -125.8 / -21,998.9 ps at SS; host_clk +208.0 ps
+   * - clock stage, func
+     - 1,107
+     - 3,418
+     - setup +9.2 ps, hold +13.4 ps after 2,147 buffers
+   * - clock stage, shift
+     - 1,306
+     - 3,739
+     - hold 0.0 ps after 1,375 buffers
+   * - distribution route
+     - 1,319
+     - 14,235
+     - 
+   * - route
+     - 1,663
+     - 7,354
+     - no overflow; setup -131.3 ps before repair, -72.8 ps after (worst
+       path from ``g_bank[0].u_bank.request[26]_reg`` to
+       ``u_list_manager.op_value[16]_reg``, mostly wire); hold +3.2 ps
+       func with no cells, 0.0 ps shift after 31 buffers
+   * - detailed route
+     - 5,187
+     - 23,724
+     - 2 violations (M6, over bank 2's SRAM at x 357.6 to 358.6 um, y 88.9
+       to 89.8 um), 0 antenna violations, every net routed; violations
+       after its passes 63,475, 6,288, 3,486, 122, 24, 18 and 2 from the
+       thirteenth
+   * - Vt swaps
+     - 493
+     - 4,790
+     - setup -71.0 ps routed, +10.4 ps after 1,401 LVT to SLVT swaps; 180
+       swaps to a slower Vt on scan-only cells (shift hold -18.1 to -15.9
+       ps)
+   * - hold ECO, func
+     - 396
+     - 6,513
+     - 6 clock nets split for slew (13 loads), 77 hold buffers, the 4 nets
+       of the detailed route's violations unrouted
+   * - hold ECO, shift, and its route session
+     - 3,468
+     - 24,511
+     - 199 hold buffers (shift hold -13.2 ps before); 3 violations, every
+       net routed; shift hold +5.2 ps after the route; 0 of 25,722
+       register clock pins over 55 ps at TT
+   * - repair rounds
+     - 1,412
+     - 24,479
+     - first round: the 4 signal nets of the 3 violations routed afresh,
+       0 violations; second round: nothing to mend
+   * - final and GDS
+     - 270 and 24
+     - 6,138 and 1,765
+     - 917,630 fill and 16,646 tap cells; func setup +10.3 ps, hold +2.0
+       ps in the flow's timing
+
+The route session first stopped in its second pass on a scan enable pin
+without an access point::
+
+    [ERROR DRT-1231] Pin spill_data\[56\]_reg/SE does not have access point
+
+No new cell stands beside that register; ``place21484`` abuts it and
+was placed at the placement stage. With that net's wires removed as well
+(commit d03e395, ``flow/eco_access_pins.txt``) the session ran its
+sixteen passes (2,918 violations after the first, 142, 54, then 8 and 3
+from the fifth) and ended with::
+
+    Metal Spacing  _075403_ and bank 2's SRAM  (358.432, 91.680) - (358.501, 91.704) on M4
+    Short          net20259 and VDD            (357.781, 89.600) - (358.595, 89.601) on M6
+    Short          net24578 and net22520       (357.877, 91.648) - (358.059, 91.680) on M6
+
+All three lie in the strip between the SRAM's east (pin) edge at x 358.43
+um and the M5 supply straps at x 358.80 to 359.11 um. The M6 tracks lie
+at 16 + 64k nm, and the M6 supply straps' edges fall 1 nm inside the
+tracks next to them (VSS 88.929 to 89.217 um, VDD 89.313 to 89.601 um):
+a wire on the track at y 89.616 um overlaps VDD by 1 nm, and one on the
+track at 88.912 um stands 1 nm from VSS, which is where the detailed
+route's two violations and the VDD short lie. The first repair round
+removed the wires of the four signal nets, gave them new guides and
+routed them in 1,088 s (86 violations after its first pass, 14, 5, and
+0 after its seventh); the second round found no violation and passed the
+database on. The repair rounds' first run stopped at once: their command
+set FLOW_MODE for the jemalloc test rather than for OpenROAD (commit
+d03e395 mends it).
+
+The sign-off command then ran on the final database with ``--record``
+(commit d03e395's tree, ``-j 8``, 7,160 s, beside ``make checks`` with two
+threads a session and ``make sims`` for its first hour). It passed 27
+checks: setup +9.9 ps at SS and hold +2.0 ps at FF in func, shift hold
++5.2 ps at FF; routing 0 violations, 0 shorts and 0 of 170,467 nets open;
+DRC 258 rules clean; LVS 7 of 7 items; 215.1 mW at TT; IR drop 1.55% on
+VDD and 1.35% on VSS; clock-pin slew 54.0 ps at TT; mutants 28 of 30 and
+14 of 20; coverage 96.4% of lines and 95.0% of branches. It failed
+``rtl``: 861 of 25,757 registers' next states differ from the RTL, and
+every difference comes through 6 registers of the final netlist without a
+partner (four unnamed ones, ``_279768_`` to ``_279771_``, and the lockup
+latches). Run again alone on the same database and tree (``--only rtl``,
+``--out build/signoff/rtl``, the machine otherwise idle), ``rtl`` passed 6
+of 6 items in 282 s. The release bars have not been run on this build.
+
+``make sims`` passed (reset simulation, and all 8 chains of 3,215 flops
+shifting through the final netlist, each with its bad-input test).
+``make checks`` on ``final.odb`` with its extracted parasitics passed the
+area figures (hold buffers 1.18% of cell area, SLVT 3.22% of 167,860
+instances, utilization 60.53%) and the clock wire figures (0.97 um a pin
+below M5 at worst), and missed:
+
+.. list-table:: make checks, clock figures missed, SS (FF), ps
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - ``scan_clk`` insertion in shift, latest sink
+     - 350
+     - 429.7 (321.8); mean 382.3
+   * - skew over every sink, ``core_clk`` and to ``ctl_clk``
+     - 80
+     - 92.5 (73.2); registers alone 68.5 (54.2)
+   * - skew over every sink, ``scan_clk`` in shift
+     - 80
+     - 91.4 (84.3); registers alone 73.0 (70.2)
+   * - ``host_clk`` register-file clock lead over the mean register
+     - at least 20 (10)
+     - 14.7 to 17.8 (11.5 to 14.6)
+
+The test with a weak clock buffer widened the ``core_clk`` skew from 92.5
+to 100.5 ps, and since that figure already fails as built and no other
+figure turned from pass to fail, the test reports itself failed.

@@ -551,3 +551,12 @@ slack over the functional clocks unless the row says shift.
      - 39 after the detailed route (8,366 s, 23,385 MiB), in one band over bank 2's op store SRAM
      - 20,328 + 23,595 at floorplan
      - release 1.3 build
+   * - 2026-12-30, the same RTL (5c0e76a), flow of d03e395 (M6 kept at a tenth in the global route, repair rounds after the hold ECO's route session), from an empty build folder
+     - final database and GDS, routed clean after the first repair round; sign-off with ``--record``: 27 checks passed, ``rtl`` failed beside ``make checks``
+     - -125.8 / -21,998.9 placed; +9.2 after the functional clock stage; -72.8 / -1,014.1 at global route after repair; -71.0 routed, +10.4 after 1,401 Vt swaps; +9.9 at sign-off
+     - +208.0 placed
+     - +13.4 func, 0.0 shift after the clock stage; +3.2 func, 0.0 shift at global route; +2.0 func, +5.2 shift at FF at sign-off
+     - none
+     - 2 after the detailed route (5,187 s, 23,724 MiB), 3 after the hold ECO's route session, 0 after the first repair round
+     - 20,328 + 23,595 at floorplan
+     - release 1.3 build

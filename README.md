@@ -53,32 +53,37 @@ event comes (model counterexample 24), and a refill that a new request
 displaces from the in-flight table stays in host memory, even once events
 have made room, until its own counter's next event or list operation.
 
-The layout of that RTL is the build of record of commit 5c0e76a, a new run
-of the flow from an empty build folder (run record *Release 1.3 build*,
-section *Build of record*). It has not been finished or signed off, so the
-last finished and signed-off layout is still release 1.2's, which builds
-from its release commit, 62b455e, and `make` on main builds a design that
-is not signed off. Every stage up to the global route repeated the earlier
-run of 5c0e76a exactly (no overflow, setup -46.1 ps after repair, hold met
-in both modes). The detailed route took 8,366 s and ended with 39
-violations, all in one band of M4 to M6 over the op store's bank 2 SRAM
-(x 341.7 to 358.7 um, y 88.0 to 93.5 um). The Vt swaps then took setup
-from -32.1 ps to +10.0 ps (1,138 cells to SLVT), and the hold ECO's
-functional round added 68 hold buffers and took the wires off the 27
-nets of those violations, for its route session to route afresh. That
-session stopped twice on a register file pin without an access point
-(DRT-1231, `rdata_out[27]` and then `rdata_out[28]` of
-`g_refill_fifo[0]`'s macro, nets that no round touched). With every net
-of that macro routed afresh (commit 47c885c) its third run passed that
-point and ended its sixteen passes with every net routed and 3 violations,
-all M6 shorts at the east edge of the same band over bank 2's SRAM (x 357.6
-to 358.6 um, y 87.7 to 90.0 um), one of them with VDD.
-The sign-off's routing and DRC checks would fail on them. The flow then
-wrote its final database and GDS (eco_shift 6,526 s, final 303 s): in the
-flow's own timing setup is +10.0 ps and hold +2.5 ps in func, and shift
-hold -0.3 ps after the route session. The sign-off command, the project's
-checks, the hand-off views and the routed picture have not run on this
-build, so it is not a release. Earlier builds of the list manager fixes were stopped when
+The layout of that RTL is the build of commit d03e395, run from an empty
+build folder to GDS with the flow on main (run record *Release 1.3 build*,
+section *Build with the repair rounds*): the global route keeps a tenth of
+M6's capacity, the shift hold repair works to 10 ps, the hold ECO's route
+session routes afresh the nets of the pins listed in
+`flow/eco_access_pins.txt`, and repair rounds after that session route
+afresh the nets of its violations. The detailed route left 2 violations
+and the route session 3, all over the op store's bank 2 SRAM at its east
+(pin) edge; the first repair round routed their 4 signal nets afresh with
+0 violations. On its final database the sign-off command with `--record`
+(runs/signoff.csv is that run's) passed 27 checks and failed one, `rtl`
+(861 of 25,757 registers' next states differ from the RTL, behind 6
+registers that it could not pair), in a run that shared the machine with
+`make checks`; run again alone on the same database and tree
+(`--only rtl`), `rtl` passed 6 of 6 items in 282 s.
+The release bars have not been run on it, so it is not signed off, and the
+last signed-off layout is still release 1.2's, which builds from its release
+commit, 62b455e. In the `--record` run: setup +9.9 ps at SS and hold +2.0 ps at FF
+in func, shift hold +5.2 ps at FF; routing 0 violations and 0 of 170,467
+nets open; DRC and LVS pass; 215.1 mW at TT; IR drop 1.55% on VDD and
+1.35% on VSS; clock-pin slew 54.0 ps at TT. `make sims` passes on it. `make
+checks` passes the area, hold-buffer (1.18%), SLVT (3.22%) and clock wire
+figures, and misses the three clock items of `signoff/pending`: `scan_clk`
+insertion in shift (429.7 ps at SS against 350), the skew over every clock
+sink (`core_clk` 92.5 ps and `scan_clk` in shift 91.4 ps at SS against 80)
+and the `host_clk` register files' clock lead (14.7 ps at SS against at
+least 20). Its test with a weak clock buffer fails, since the tree as built
+already misses the `core_clk` skew and the weak buffer (which widens it to
+100.5 ps) fails no figure that passes as built. The hand-off views have not
+been written from this build.
+Earlier builds of the list manager fixes were stopped when
 the RTL changed. The build of commit 14b44b0 went on to GDS as a trial of
 the late stages on the same floorplan: no overflow, 0 violations after a
 9,098-s detailed route, and setup +10.6 ps and hold +4.3 ps on its final
@@ -91,7 +96,7 @@ outside the build and CI, and run at commit e98f28f.
 
 ![Routed layout of release 1.2 (build of record, flow of commit 3060e51), M2 to M7 with the M7 supply straps](runs/layout_route_1.2_build.png)
 
-![Final database of the build of record of 5c0e76a, not signed off (3 M6 shorts over bank 2's op store SRAM), M2 to M7 with the M7 supply straps](runs/layout_route_1.3_build.png)
+![Final database of the build of commit d03e395 (RTL of 5c0e76a), not signed off, M2 to M7 with the M7 supply straps](runs/layout_route_1.3_build.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, and the
@@ -310,21 +315,33 @@ about 21 ps less than the clock stage.
   the tool was not looked into.
 - The unit picture takes the unit of a logic cell from the nets it
   touches, since flat synthesis names only the registers.
-- The sign-off command's `rtl` check failed on the rebuilt release 1.2
-  database in a full run beside the ECO's 12-thread detailed route (861
-  registers unmatched, behind four flops that synthesis leaves unnamed in
-  the refill FIFOs' read path), and passed 6 of 6 items when run alone on
-  the same database. Full sign-off runs should not share the machine with
-  a detailed route.
-- The detailed router spends its last passes on one band over the op
-  store's bank 2 SRAM (x 341.7 to 358.7 um, y 88.0 to 93.5 um), on one
-  thread: in the build of record of 5c0e76a the detailed route ended with
-  39 violations there after 8,366 s, and the hold ECO's route session came
-  back to it. The global route shows no overflow there. The hold ECO's
-  route session also stopped twice on register file pins without an access
+- The sign-off command's `rtl` check failed with 861 registers unmatched,
+  behind registers that synthesis leaves unnamed in the refill FIFOs' read
+  path, in full runs that shared the machine: on the rebuilt release 1.2
+  database beside a 12-thread detailed route, and on the build of
+  d03e395 beside `make checks`. Run alone on the same databases it passed
+  6 of 6 items both times; the cause inside the check was not looked into.
+  Full sign-off runs should not share the machine.
+- The detailed router's last passes and the hold ECO's route session
+  leave a few violations in the strip between the op store's bank 2 SRAM's
+  east (pin) edge (x 358.43 um) and the M5 supply straps at x 358.80 to
+  359.11 um, at y 88.9 to 91.7 um. There the M6 supply straps' edges fall
+  1 nm inside the neighbouring M6 tracks (a wire on the track at y 89.616
+  um overlaps VDD by 1 nm). In the build of d03e395 the detailed route
+  left 2 and the route session 3, and the first repair round routed their
+  nets afresh with none left; nothing shows that a repair round always
+  clears them. The route session also stops on pins without an access
   point (DRT-1231) on nets that no round touched; `flow/eco_access_pins.txt`
-  names the cells whose nets it routes afresh, and that list is kept by
-  hand (run record *Release 1.3 build*, section *Build of record*).
+  names the cells and pins whose nets it routes afresh, and that list is
+  kept by hand, from the runs that stopped (run record *Release 1.3 build*).
+- The clock stage holds each macro clock driver back to the latest
+  register of its clock less 72 ps, which leaves the `host_clk` register
+  files 14.7 to 17.8 ps ahead of their mean register at SS, against at
+  least 20 ps (`signoff/pending`).
+- `make checks`' test with a weak clock buffer fails on the build of
+  d03e395: the tree as built misses the `core_clk` skew over every sink, so
+  the weak buffer, which widens it from 92.5 to 100.5 ps, turns no passing
+  figure into a failing one.
 - A post to a counter that has already reached its spilled part joins the
   operations behind it and is released after the next merge, not at once,
   since the spilled part's first threshold is no longer known on chip.
@@ -344,7 +361,7 @@ jemalloc for the detailed router (Debian package `libjemalloc2`, at
 | `make test` | What CI runs (`.ci/run`): lock, design, bench, mutants and coverage through `signoff`, the flow through placement, the floorplan and scan check (and its bad-input test), and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-place` | Synthesis, floorplan, power grid, scan flop swap and placement into `build/flow/` |
-| `make flow-gds` | The flow on to the clock distribution and trees, the distribution's own route on M6 and M7, routing, the ECO by Vt swaps (setup in func, hold on scan-only cells in shift), the hold ECO by buffers in each mode with a detailed route of their nets, fill, the final database and GDS (`FLOW_FINAL_FROM=route_vt` takes the final database from the Vt swaps, `route` straight from the detailed route) |
+| `make flow-gds` | The flow on to the clock distribution and trees, the distribution's own route on M6 and M7, routing, the ECO by Vt swaps (setup in func, hold on scan-only cells in shift), the hold ECO by buffers in each mode with a detailed route of their nets, the repair rounds that route the nets of the route session's violations again, fill, the final database and GDS. The final database comes from the repair rounds by default; `FLOW_FINAL_FROM=route_eco` takes it from the hold ECO's route session, `route_vt` from the Vt swaps and `route` straight from the detailed route |
 | `make unit-picture`, `make clock-picture` | Pictures of the cells by unit and of the clock trees by level |
 | `make handoff` | The hand-off views of the final routed database into `build/handoff` |
 | `make checks` | Skew and insertion of every clock in both modes, hold-buffer and SLVT shares, routed clock wire by layer for each class of clock net, each with its bad-input test |
@@ -364,12 +381,12 @@ beside an 8-thread detailed route, its build included, and its twelve runs
 48 s in all beside a synthesis and a 4-thread clock stage (84 s beside the route); the
 mutants check took 1,542 s and coverage 755 s in the same run. A CI run has
 not been timed since.
-The build of record of 5c0e76a took 14,599 s from an empty build folder
-to the end of its detailed route (8,366 s of it in the detailed route, 12
-threads, 23,385 MiB), then 735 s for the Vt swaps and 388 s for the hold
-ECO's functional round, on a machine reading 2.45 GHz; its stages up to
-the global route took about half as long as the same stages of the earlier
-run of 5c0e76a.
+The build of commit d03e395 took 17,568 s of stage time from an empty
+build folder to GDS (5,187 s in the detailed route at 14 threads, 23,724
+MiB; 3,468 s in the hold ECO's shift round and route session and 1,412 s
+in the repair rounds, each peaking near 24,500 MiB), and its sign-off run
+with `--record` took 7,160 s at `-j 8`, beside `make checks` and `make
+sims` for its first hour.
 The flow of the release 1.2 build takes 10,876 s from an empty build
 folder to GDS at 8 threads, no stage over 20,529 MiB (run record *Release
 1.2 build*); the flow of release 1.1 took about 9,960 s. On that build the
