@@ -59,8 +59,8 @@ check-clock-wires:
 	grep -h -e '^NOTE' -e '^TABLE' -e '^FIGURE' -e '^FAIL' -e '^Error' $(CHECKS_BUILD)/logs/clock_wires.log; \
 	exit $$status
 
-# The clock figures must fail on a copy of the tree whose latest core_clk
-# leaf buffer is made very weak, on the skew of core_clk over every sink,
+# The clock figures must fail on a copy of the tree whose most loaded
+# core_clk leaf buffer is made very weak, on the skew of core_clk over every sink,
 # and that skew must exceed the one measured on the tree as it is. Where
 # the tree as it is already misses that skew, the copy must also fail a
 # figure that the tree as it is passes.

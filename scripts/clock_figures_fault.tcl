@@ -1,4 +1,5 @@
-# Bad input for the clock figures: a copy of the tree with its latest core_clk leaf buffer made very weak
+# Bad input for the clock figures: a copy of the tree with its most loaded
+# core_clk leaf buffer (the latest of those) made very weak
 source flow/config.tcl
 set report_name clock_figures_fault
 source scripts/figures.tcl
@@ -46,6 +47,7 @@ if {![llength $nets]} {
   error "no core_clk select [lindex $clock_muxes 0].u_mux*"
 }
 set leaves {}
+set leaf_registers {}
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
@@ -69,27 +71,35 @@ while {[llength $nets]} {
   set driver [$net getFirstOutput]
   if {$registers && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     lappend leaves [$driver getInst]
+    dict set leaf_registers [$driver getInst] $registers
   }
 }
 if {![llength $leaves]} {
   error "no buffer drives core_clk registers in $database: no clock tree to weaken"
 }
 
-# The latest leaf, so that slowing it widens the spread of arrivals
-set latest ""
-set latest_arrival 0.0
+# The leaf that drives the most register clock pins, and the latest of
+# those: a weak buffer there delays the most registers by the most. The
+# latest leaf alone can drive a single pin, and a weak buffer there moves
+# the latest arrival by a few ps only.
+set chosen ""
+set chosen_arrival 0.0
+set chosen_registers 0
 foreach leaf $leaves {
   set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
-  if {$latest eq "" || $arrival > $latest_arrival} {
-    set latest $leaf
-    set latest_arrival $arrival
+  set registers [dict get $leaf_registers $leaf]
+  if {$chosen eq "" || $registers > $chosen_registers ||
+      ($registers == $chosen_registers && $arrival > $chosen_arrival)} {
+    set chosen $leaf
+    set chosen_arrival $arrival
+    set chosen_registers $registers
   }
 }
 
-set old_master [[$latest getMaster] getName]
-$latest swapMaster [[ord::get_db] findMaster $weak_master]
-puts [format "FAULT %s: %s made %s, output arrival %.1f ps, of %d leaf buffers" \
-  [$latest getName] $old_master $weak_master $latest_arrival [llength $leaves]]
+set old_master [[$chosen getMaster] getName]
+$chosen swapMaster [[ord::get_db] findMaster $weak_master]
+puts [format "FAULT %s: %s made %s, %d register clock pins, output arrival %.1f ps, of %d leaf buffers" \
+  [$chosen getName] $old_master $weak_master $chosen_registers $chosen_arrival [llength $leaves]]
 
 file mkdir $checks_dir/fault
 write_db $checks_dir/fault/clock_weak_buffer.odb

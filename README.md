@@ -79,10 +79,13 @@ figures, and misses the three clock items of `signoff/pending`: `scan_clk`
 insertion in shift (429.7 ps at SS against 350), the skew over every clock
 sink (`core_clk` 92.5 ps and `scan_clk` in shift 91.4 ps at SS against 80)
 and the `host_clk` register files' clock lead (14.7 ps at SS against at
-least 20). Its test with a weak clock buffer fails, since the tree as built
-already misses the `core_clk` skew and the weak buffer (which widens it to
-100.5 ps) fails no figure that passes as built. The hand-off views have not
-been written from this build.
+least 20). Its test with a weak clock buffer, which makes the most loaded
+`core_clk` leaf buffer weak, has not run on this final database; on the
+clock-stage database of the same flow (`cts_func.odb`, placement
+estimates) the weak buffer widens the `core_clk` skew over every sink from
+85.8 to 147.2 ps and fails the `core_clk` insertion (390.7 ps against 350),
+which passes as built (329.2 ps). The hand-off views have not been written
+from this build.
 Earlier builds of the list manager fixes were stopped when
 the RTL changed. The build of commit 14b44b0 went on to GDS as a trial of
 the late stages on the same floorplan: no overflow, 0 violations after a
@@ -338,10 +341,9 @@ about 21 ps less than the clock stage.
   register of its clock less 72 ps, which leaves the `host_clk` register
   files 14.7 to 17.8 ps ahead of their mean register at SS, against at
   least 20 ps (`signoff/pending`).
-- `make checks`' test with a weak clock buffer fails on the build of
-  d03e395: the tree as built misses the `core_clk` skew over every sink, so
-  the weak buffer, which widens it from 92.5 to 100.5 ps, turns no passing
-  figure into a failing one.
+- `make checks`' test with a weak clock buffer has been run on a clock-stage
+  database only, not on a final one; whether it fails a figure there that
+  the routed tree passes is not yet shown.
 - A post to a counter that has already reached its spilled part joins the
   operations behind it and is released after the next merge, not at once,
   since the spilled part's first threshold is no longer known on chip.
