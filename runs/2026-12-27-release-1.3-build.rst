@@ -903,3 +903,102 @@ below M5 at worst), and missed:
 The test with a weak clock buffer widened the ``core_clk`` skew from 92.5
 to 100.5 ps, and since that figure already fails as built and no other
 figure turned from pass to fail, the test reports itself failed.
+
+The sign-off command with the release bars then ran on the same final
+database (``--release``, ``-j 10``, the machine otherwise idle). Its log
+showed lock, size, structure, design, bench, coverage, equiv, grid, drc,
+crossings, lvs, mutants and gatesim passed, and ``rtl`` failed again, with
+5 of 6 items. The build folder and that run's report were lost with the
+machine before the run ended, so the rest of its verdict and its figures
+are not known.
+
+Rebuild on a slower machine
+---------------------------
+
+The build folder of the build with the repair rounds did not survive, so
+the same tree (RTL of 5c0e76a, flow of d03e395) ran again with ``make
+flow-gds`` from an empty build folder, on a machine whose cores read 2.0
+GHz. Every figure that its stages print so far equals the earlier run's,
+and its stages took 1.2 to 2.4 times as long (the clock stages and the
+distribution route shared the machine with the ``rtl`` runs below):
+
+.. list-table:: Rebuild, stage time and result
+   :header-rows: 1
+
+   * - Stage
+     - Seconds (earlier run)
+     - Result
+   * - synthesis
+     - 315 (179)
+     - 157,339 instances, 144,190 without buffers, 25,720 registers
+   * - floorplan, power grid, scan swap
+     - 68 (34)
+     - utilization 56.18%; 8 chains of 3,215 flops, 2 lockup latches
+   * - placement and its report
+     - 805 and 329 (438 and 272)
+     - core_clk -125.8 / -21,998.9 ps at SS
+   * - clock stage, func
+     - 2,088 (1,107)
+     - setup +9.2 ps, hold +13.4 ps
+   * - clock stage, shift
+     - 2,211 (1,306)
+     - hold 0.0 ps
+   * - distribution route
+     - 3,106 (1,319)
+     -
+   * - route
+     - 3,583 (1,663)
+     - setup -72.8 ps after repair; hold +3.2 ps func, 0.0 ps shift
+   * - detailed route
+     - running when this was written (5,187)
+     - violations after its first two passes 63,475 and 6,288, as in the
+       earlier run
+
+At the earlier run's pace the stages from the detailed route to the final
+database take about 11,700 s, and here about twice that, so the final
+database and the sign-off runs on it were not reached when this was
+written.
+
+``rtl`` alone and beside other checks, on the rebuild's earlier databases
+(``-D stage=...``):
+
+.. list-table:: rtl on earlier databases of the rebuild
+   :header-rows: 1
+
+   * - Database
+     - Run
+     - rtl
+   * - scan.odb (flops swapped, no chains)
+     - ``--only rtl``, ``-j 2``
+     - pass, 6 of 6, 436 s; nothing left unproved
+   * - scan.odb
+     - with size, structure, equiv, gatesim and crossings, ``-j 6``
+     - pass, 6 of 6, 754 s
+   * - place.odb (chains stitched, 2 lockup latches)
+     - ``--only rtl``, ``-j 1``
+     - pass, 6 of 6, 455 s; the two lockup latches unpaired and nothing
+       else
+   * - place.odb
+     - with size, structure, equiv, gatesim and crossings, ``-j 6``, beside
+       the clock stage
+     - pass, 6 of 6, 2,156 s
+
+On these databases the four unnamed synthesis registers
+``_279768_`` to ``_279771_`` (``DFFHQNx1`` on ``core_clock``, whose
+outputs lost their names in synthesis) are paired with the RTL in every
+run, loaded or not. What makes them unpaired in a whole run on the final
+database is not known: the two whole runs on it failed ``rtl`` and the
+one run of ``rtl`` alone on it passed. (crossings failed on place.odb,
+whose chains are not yet ordered by leaf: a ``host_clk`` synchronizer
+stage ends chain 7 there; the clock stage orders the chains by clock
+leaf, and crossings passed on the earlier final database.)
+
+The bad-input test of the clock figures made the latest ``core_clk`` leaf
+buffer weak; on the earlier final database that leaf drove a light load
+and the test failed by its own rule. It now weakens the leaf that drives
+the most register clock pins, the latest of those (commit d4cd9ea). On
+the rebuild's ``cts_func.odb`` (placement estimates) it chose
+``clkleaf_core_0_137`` (``BUFx8`` to ``HB1xp67``, 16 register clock pins
+of 1,134 leaves), the ``core_clk`` skew over every sink rose from 85.75
+to 147.18 ps and the insertion from 329.24 to 390.67 ps against 350, a
+figure that passes as built, and the test passed.

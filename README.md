@@ -68,9 +68,14 @@ and the route session 3, all over the op store's bank 2 SRAM at its east
 registers that it could not pair), in a run that shared the machine with
 `make checks`; run again alone on the same database and tree
 (`--only rtl`), `rtl` passed 6 of 6 items in 282 s.
-The release bars have not been run on it, so it is not signed off, and the
-last signed-off layout is still release 1.2's, which builds from its release
-commit, 62b455e. In the `--record` run: setup +9.9 ps at SS and hold +2.0 ps at FF
+The sign-off command with the release bars then ran on it once and failed
+`rtl` again (5 of 6 items; the machine and the build folder were lost
+before that run ended), so it is not signed off, and the last signed-off
+layout is still release 1.2's, which builds from its release commit,
+62b455e. A rebuild of the same tree from an empty build folder repeats
+every stage figure so far; it had not reached its final database when
+this was written (run record *Release 1.3 build*, section *Rebuild on a
+slower machine*). In the `--record` run: setup +9.9 ps at SS and hold +2.0 ps at FF
 in func, shift hold +5.2 ps at FF; routing 0 violations and 0 of 170,467
 nets open; DRC and LVS pass; 215.1 mW at TT; IR drop 1.55% on VDD and
 1.35% on VSS; clock-pin slew 54.0 ps at TT. `make sims` passes on it. `make
