@@ -950,14 +950,14 @@ distribution route shared the machine with the ``rtl`` runs below):
      - 3,583 (1,663)
      - setup -72.8 ps after repair; hold +3.2 ps func, 0.0 ps shift
    * - detailed route
-     - running when this was written (5,187)
-     - violations after its first two passes 63,475 and 6,288, as in the
-       earlier run
+     - 11,979 (5,187)
+     - 2 violations, as in the earlier run (63,475, 6,288, 3,486, 122 and
+       24 after its first five passes); peak 23,675 MiB
 
-At the earlier run's pace the stages from the detailed route to the final
-database take about 11,700 s, and here about twice that, so the final
-database and the sign-off runs on it were not reached when this was
-written.
+The Vt swaps were running when this was written. At the earlier run's
+pace the stages after the detailed route take about 6,500 s to the final
+database, and here about twice that, so the final database and the
+sign-off runs on it were not reached in this run.
 
 ``rtl`` alone and beside other checks, on the rebuild's earlier databases
 (``-D stage=...``):
