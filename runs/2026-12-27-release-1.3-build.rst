@@ -955,9 +955,9 @@ distribution route shared the machine with the ``rtl`` runs below):
        24 after its first five passes); peak 23,675 MiB
 
 The Vt swaps were running when this was written. At the earlier run's
-pace the stages after the detailed route take about 6,500 s to the final
-database, and here about twice that, so the final database and the
-sign-off runs on it were not reached in this run.
+pace the stages from the Vt swaps to the repair rounds take about 5,500 s
+before the final stage, and here about twice that, so the final
+database and the sign-off runs on it were not reached in this run.
 
 ``rtl`` alone and beside other checks, on the rebuild's earlier databases
 (``-D stage=...``):
